@@ -44,6 +44,7 @@ module plm_channel (
     output wire         up_cmp_valid,
     output wire [4:0]   up_cmp_lock,
     output wire [1:0]   up_cmp_code,
+    output wire         up_cmp_error,
     output wire         up_mdone_valid,
     output wire [2:0]   up_mdone_rec,
     output wire         up_mdone_error,

@@ -34,7 +34,11 @@
 `define UPF_ERROR       0
 `define UPF_ADD_PARTIAL 1
 
+// down-link flag of a merge: it holds a data entry, not the merge entry
+`define DNF_DATA_ENTRY  0
+
 // completion codes
-`define CMP_DONE    2'd0
-`define CMP_OLD_BAD 2'd1
-`define CMP_ERROR   2'd2
+`define CMP_DONE_DELTA 2'd0
+`define CMP_DONE       2'd1
+`define CMP_OLD_BAD    2'd2
+`define CMP_BAD_DONE   2'd3

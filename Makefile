@@ -1,0 +1,18 @@
+# Litija-PLM build
+
+BUILD ?= build
+THREADS ?= 8
+
+.PHONY: all test ci model sim signoff handoff clean
+
+all: place
+
+include tools/tools.mk
+-include tb/rules.mk
+-include model/rules.mk
+-include flow/plm_channel/rules.mk
+-include flow/litija_plm/rules.mk
+-include signoff/rules.mk
+
+clean:
+	rm -rf $(BUILD)/*

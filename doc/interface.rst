@@ -1,0 +1,425 @@
+Litija-PLM interface
+====================
+
+Litija-PLM keeps the parity of lines striped over the eight 32-bit subchannels
+of one four-channel DDR5 controller. The fabric writes lines and asks for
+rebuilt lines on two valid/ready ports at the north edge. Each subchannel has
+its own controller port at the south edge, served by its own channel
+partition. This document gives what is seen at those ports and at the
+configuration registers, and the link between the partitions and the top,
+which is the partition's own port list. All sizes here are for the planned
+``LINE_DEPTH`` of 6.
+
+Addresses
+---------
+
+A line is 64 bytes. A fabric address ``addr[29:0]`` is
+``{stripe[26:0], subchannel[2:0]}``. For stripe ``s``:
+
+========================  ==================  ==================================
+item                      value               example, stripe 0x00209
+========================  ==================  ==================================
+parity home               ``s[2:0]``          subchannel 1
+parity bank               ``s[1:0]``          bank 1
+cache index in the bank   ``s[8:2]``          0x02
+cache tag                 ``s[26:9]``         0x00001
+========================  ==================  ==================================
+
+The seven lines of a stripe whose subchannel is not the parity home hold data.
+The parity line holds their XOR. The controller of subchannel ``c`` sees the
+stripe number as its line address (``chN_req_addr``).
+
+The block keeps one invariant for every stripe, at every moment when no
+operation of that stripe is in flight:
+
+    parity line in DRAM XOR partial parity held in the block (cache line and
+    eviction buffer) = XOR of the seven data lines in DRAM.
+
+Fabric write port
+-----------------
+
+=================  =====  ====================================================
+port               dir    meaning
+=================  =====  ====================================================
+``fab_wr_valid``   in     a beat is offered
+``fab_wr_ready``   out    the beat is taken in a cycle with both high
+``fab_wr_op``      in     0 line write, 1 rebuild read, 2 configuration,
+                          3 reserved
+``fab_wr_addr``    in     line address
+``fab_wr_data``    in     one half line (beat 0: bytes 0 to 31, beat 1: bytes
+                          32 to 63), or a configuration packet
+``fab_wr_mask``    in     byte enables of the half line (bit ``i`` for byte
+                          ``i`` of the beat)
+``fab_wr_tag``     in     request tag, returned with the response
+=================  =====  ====================================================
+
+A line write takes two beats. ``op``, ``addr`` and ``tag`` are taken from the
+first beat and ignored on the second. The port takes one beat a cycle, so one
+line write every two cycles is the sustained rate. A rebuild read and a
+configuration packet take one beat each, and their mask is ignored. An
+operation code of 3 is taken, dropped and counted in ``ERR_REQUEST``.
+
+``fab_wr_ready`` is low while the core domain is in reset and in the cycle
+after it leaves reset, so a request offered in the first cycle after reset is
+taken in the second. It is also low while:
+
+* the first beat's line is busy (an earlier write of the same line, or any
+  operation that holds the whole stripe, has not finished),
+* the lock table has no free entry and the stripe has none,
+* the partition of the line has no free hold-buffer entry for a write,
+* a flush is running or a configuration packet waits for the block to drain.
+
+A line write to a parity home (``addr[2:0] == addr[5:3]``) is taken on both
+beats, dropped and counted in ``ERR_PARITY_HOME``. It gives no response.
+
+Line write
+~~~~~~~~~~
+
+The write is ordered with every other request of its line by the lock table.
+Its partition reads the old line, writes the new bytes under the mask, and
+sends ``(old XOR new) AND mask`` to the stripe's parity bank, which adds it to
+the stripe's partial parity. The write has no response on the fabric.
+
+================================  ============================================
+condition                         what happens
+================================  ============================================
+normal                            read old, write new under mask, delta to the
+                                  bank
+line's subchannel failed          old line rebuilt from the other seven, delta
+                                  to the bank, nothing written to the failed
+                                  subchannel
+parity home failed                new bytes written, no delta
+old line has uncorrectable        no delta. The write is redone as a write to a
+bytes, no subchannel failed       failed line, then the whole line (rebuilt old
+                                  bytes with the new bytes under the mask) is
+                                  written. ``ERR_OLD_LINE`` counts it.
+old line has uncorrectable        new bytes written under the mask. The delta
+bytes, another subchannel failed  leaves out the bad bytes. ``ERR_OLD_LINE``
+                                  counts it. Parity of those bytes stays wrong
+                                  and the count is the only record.
+================================  ============================================
+
+Rebuild read
+~~~~~~~~~~~~
+
+A rebuild read of line ``(s, f)`` returns the line rebuilt from the other
+seven lines of the stripe and the block's partial parity. It waits until no
+eviction record holds stripe ``s``, then holds the whole stripe until the
+rebuilt line has left its partition. The response is two beats on the
+read-response port with the request's tag.
+
+The response has ``fab_rd_error`` high on both beats and zero data when no
+subchannel is marked failed, when ``f`` is not the failed subchannel, when
+``(s, f)`` is a parity home, or when it ended with an error (a contributing
+line with uncorrectable bytes, or a channel reset). Only the last case is
+counted (``ERR_REBUILD``).
+
+Read-response port
+------------------
+
+=================  =====  ====================================================
+port               dir    meaning
+=================  =====  ====================================================
+``fab_rd_valid``   out    a beat is offered
+``fab_rd_ready``   in     the beat is taken in a cycle with both high
+``fab_rd_data``    out    half line (beat 0 bytes 0 to 31) or status word
+``fab_rd_tag``     out    tag of the request
+``fab_rd_last``    out    last beat of the response
+``fab_rd_error``   out    the response carries no valid data
+``fab_error_irq``  out    level, high while any error counter is not zero and
+                          ``IRQ_ENABLE`` is set
+=================  =====  ====================================================
+
+A rebuild response has two beats and a status response one. The beats of one
+response are never interleaved with another's. Responses leave in the order
+their data is complete, which is free between requests. The port may hold
+``fab_rd_ready`` low for any time. The block then stalls rebuilds at their
+grant, never inside the pipeline.
+
+Configuration packets
+---------------------
+
+A configuration beat carries a packet in ``fab_wr_data``.
+
+================  ====================  ======================================
+opcode [3:0]      name                  effect
+================  ====================  ======================================
+0                 ``NOP``               none
+1                 ``SET_FAILED``        ``FAILED_VALID`` gets ``data[8]`` and
+                                        ``FAILED_SUB`` gets ``data[6:4]``
+2                 ``FLUSH``             every valid cache line is evicted and
+                                        merged into DRAM
+3                 ``STATUS``            one status beat returns with the tag
+4                 ``CLEAR_ERRORS``      every error counter is set to zero
+5                 ``SET_IRQ``           ``IRQ_ENABLE`` gets ``data[16]``
+6 to 15           reserved              counted in ``ERR_REQUEST``
+================  ====================  ======================================
+
+``SET_FAILED`` and ``FLUSH`` wait until the lock table is empty and every
+eviction record is clear, and the port takes no further request until they
+have finished. A flush has finished when every bank has walked all its lines
+and every record is clear. Other packets take effect in the cycle after they
+are taken, in order with the requests around them.
+
+Registers
+~~~~~~~~~
+
+Every register is reset by the core reset.
+
+====================  =====  ============================================
+register              bits   meaning
+====================  =====  ============================================
+``FAILED_VALID``      1      a subchannel is marked failed
+``FAILED_SUB``        3      which one
+``IRQ_ENABLE``        1      drives ``fab_error_irq``, reset value 1
+``ERR_PARITY_HOME``   8      data writes to a parity home
+``ERR_OLD_LINE``      8      writes whose old line had uncorrectable bytes
+``ERR_MERGE``         8      merges that ended with an error (uncorrectable
+                             old parity, or cut off by a channel reset)
+``ERR_CHANNEL``       8      writes ended by a channel reset
+``ERR_REBUILD``       8      rebuilds and recomputes that ended with an error
+``ERR_REQUEST``       8      reserved operation codes and opcodes
+====================  =====  ============================================
+
+Counters stop at 255.
+
+The status beat holds, from bit 0: ``FAILED_SUB`` [2:0], ``FAILED_VALID``
+[3], ``IRQ_ENABLE`` [4], flush running [5], lock entries in use [11:6],
+``ERR_PARITY_HOME`` [23:16], ``ERR_OLD_LINE`` [31:24], ``ERR_MERGE`` [39:32],
+``ERR_CHANNEL`` [47:40], ``ERR_REBUILD`` [55:48], ``ERR_REQUEST`` [63:56].
+Other bits are zero.
+
+Controller ports
+----------------
+
+Each partition has one controller port (``chN_`` at the top, ``ch_`` on the
+partition), clocked by its own ``ch_clk`` at 800 MHz.
+
+===================  =====  ==================================================
+port                 dir    meaning
+===================  =====  ==================================================
+``ch_req_valid``     out    a request beat is offered
+``ch_req_ready``     in     the beat is taken in a cycle with both high
+``ch_req_write``     out    1 write, 0 read
+``ch_req_tag``       out    hold-buffer entry of the operation
+``ch_req_addr``      out    stripe number
+``ch_req_data``      out    half line of a write
+``ch_req_mask``      out    byte enables of a write
+``ch_req_last``      out    last beat of the request
+``ch_rsp_valid``     in     a response beat (the port has no ready)
+``ch_rsp_tag``       in     tag of the read
+``ch_rsp_data``      in     half line
+``ch_rsp_mask``      in     bytes that the controller found uncorrectable
+``ch_rsp_last``      in     last beat of the response
+===================  =====  ==================================================
+
+A read is one beat (``last`` high, data and mask zero). A write is two beats,
+bytes 0 to 31 then 32 to 63, with the same tag and address. The controller
+must keep the order of requests to one address, and may return reads of
+different addresses in any order. A read returns two beats in order, and the
+beats of two reads are never interleaved. A partition issues a read only when
+both of its beats have room in its response FIFO, so responses never wait.
+
+Link between the partitions and the top
+---------------------------------------
+
+Each partition has its own down-link from the top and up-link to it, with
+128-bit flits, four to a line. Every link input is registered at the
+partition's edge before any logic uses it, and every link output comes
+straight from a register, so each long wire has a whole cycle at the top.
+
+Down-link
+~~~~~~~~~
+
+The top sends flits with no back-pressure. The flits of one line arrive in
+four consecutive cycles, flit 0 first, and the header fields (``dn_kind``,
+``dn_lock``, ``dn_stripe``, ``dn_flags``, ``dn_aux``) are equal on all four.
+
+================  ======  =====================================================
+kind              flits   meaning and fields
+================  ======  =====================================================
+``WRITE``         4       new line (``dn_data``) and byte enables (``dn_mask``)
+                          of a write. Flags: ``OLD_REBUILD`` (the old line is
+                          rebuilt from seven contributions, not read),
+                          ``WRITE_DRAM``, ``SEND_DELTA``, ``FULL_LINE``
+                          (write all 64 bytes after the rebuild)
+``READ_CONTRIB``  1       read the line of stripe ``dn_stripe`` and send it up
+                          as a contribution to partition ``dn_aux``. Flag
+                          ``ADD_PARTIAL``: the bank adds its partial parity
+                          to this contribution
+``REBUILD``       1       gather seven contributions for lock ``dn_lock``.
+                          Flag ``RECOMPUTE`` clear: send the result up as a
+                          rebuilt line. Set: write it as the parity line
+``MERGE``         4       evicted partial parity of stripe ``dn_stripe`` from
+                          eviction record ``dn_aux`` (bank, slot). Flag
+                          ``DATA_ENTRY``: it holds a data entry
+``CONTRIB``       4       a contribution for lock ``dn_lock``, passed
+                          through its bank
+================  ======  =====================================================
+
+``dn_ready`` is high when the partition's core side is out of reset and its
+channel side has been released. The top starts no operation toward a
+partition whose ``dn_ready`` is low. Flits that were already on their way are
+still taken, and their operations end with an error.
+
+Hold-buffer credits
+~~~~~~~~~~~~~~~~~~~
+
+A partition has ``LINE_DEPTH`` data entries, one merge entry and one rebuild
+entry, eight in all, and the hold-buffer entry number is the read's
+``ch_req_tag``. The top keeps one credit counter for each class and
+partition, set at reset to 6, 1 and 1. It takes a credit when it sends
+``WRITE`` (data), ``MERGE`` (merge, else data with the ``DATA_ENTRY`` flag),
+``READ_CONTRIB`` and ``REBUILD`` (rebuild). A partition returns a credit with a
+one-cycle pulse on ``up_credit_data``, ``up_credit_merge`` or
+``up_credit_rebuild`` when it frees an entry of that class.
+
+The merge and rebuild entries are what keeps the block free of deadlock. A
+merge never waits for a data entry, so the eviction buffers always drain. A
+contribution never waits for a data entry either, so a rebuild passes even
+when every data entry holds a write whose delta waits for eviction room, and
+the victim that the rebuild pins is freed once it has passed.
+
+Up-link
+~~~~~~~
+
+A partition asks for the up-link for a whole line with ``up_req``,
+``up_req_kind`` and ``up_req_bank``, and holds them until it sees ``up_gnt``.
+With ``up_gnt`` high at the partition's pin in cycle ``g``, flit 0 is on the
+``up_`` outputs in cycle ``g+2`` and flits 1 to 3 follow in the next three
+cycles, with equal header fields. The partition changes its request no
+earlier than cycle ``g+2``, and the top grants the same partition again no
+earlier than ``g+4``. A granted flit never waits, so the parity update
+latency is fixed.
+
+==============  ======  ======================================================
+kind            flits   meaning
+==============  ======  ======================================================
+``DELTA``       4       delta of a write for bank ``up_req_bank``. The top
+                        grants it only when the bank has room for a victim
+``CONTRIB``     4       contribution for partition ``up_target``, through
+                        bank ``up_req_bank``. Flag ``ADD_PARTIAL`` as sent
+                        down. Granted only with the target's four down-link
+                        cycles booked, whatever the eviction buffer holds
+``REBUILT``     4       rebuilt line for the read-response port. Granted only
+                        with a free line of the read-response buffer booked
+``FIX``         1       ask the top to recompute the parity of
+                        ``up_stripe``
+==============  ======  ======================================================
+
+``up_flags`` carries ``ERROR`` (the data is not valid, for a contribution or a
+rebuilt line) and ``ADD_PARTIAL``.
+
+The parity update runs over these register edges. A delta's last flit is
+written into its bank four cycles after it leaves the partition, against the
+limit of six.
+
+=====  =====================================================================
+edge   register
+=====  =====================================================================
+E0     partition's up-link output register
+E1     hub register at the centre of the strip
+E2     bank input register, tag read on a line's first flit
+E3     tag compare registered, data macro read
+E4     data macro write of ``(old AND hit) XOR delta``, tag write on a miss
+=====  =====================================================================
+
+Completions
+~~~~~~~~~~~
+
+``up_cmp_valid`` pulses once for each operation that the partition finishes,
+with its lock entry on ``up_cmp_lock``.
+
+================  ==========================================================
+``up_cmp_code``   meaning
+================  ==========================================================
+``DONE_DELTA``    finished, a delta line was sent
+``DONE``          finished, no delta was sent
+``OLD_BAD``       a write's old line had uncorrectable bytes and no subchannel
+                  is failed. No delta was sent, and the entry now waits for
+                  seven contributions under the same lock entry
+``BAD_DONE``      finished, the old line had uncorrectable bytes and another
+                  subchannel is failed. A delta of the good bytes was sent
+================  ==========================================================
+
+``up_cmp_error`` marks an operation that ended with an error (a write or
+recompute cut off by a channel reset, or a rebuild with an uncorrectable
+contribution). A write is
+finished when the controller has taken the last beat of its write (or when
+its delta is sent, with ``WRITE_DRAM`` clear). The target of a rebuild is
+finished when the rebuilt line has left it, or when the controller has taken
+the parity line of a recompute. Contributions send no completion.
+
+The sequencer clears a write's busy bit when the completion has come and,
+after ``DONE_DELTA``, the bank has written the delta's last flit.
+
+``up_mdone_valid`` pulses when a merge is finished, with its record on
+``up_mdone_rec``, so the bank frees the record. ``up_mdone_error`` marks a
+merge whose old parity had uncorrectable bytes. With no subchannel failed,
+the partial is then dropped and the partition sends ``FIX`` for the stripe,
+so the top recomputes its parity under a whole-stripe lock (rebuilding the
+parity line from the seven data lines and the partials still held). With a
+subchannel failed, the merge writes only the good bytes, the bad ones stay
+marked in DRAM, and ``ERR_MERGE`` counts it.
+
+Merges of one parity line are ordered by the partition, which starts a merge
+only when no other merge of the same stripe is in its hold buffer.
+
+Resets
+------
+
+``core_rst_n`` and each ``chN_rst_n`` are asynchronous, asserted low. Each
+domain has its own reset synchronizer. The core reset is synchronized once at
+the top and reaches every partition through two pipeline registers, so the
+whole core domain leaves reset in one cycle.
+
+A core reset alone:
+
+* resets the sequencer, lock table, banks' valid bits, eviction records,
+  hold buffers, credits, registers and counters, so the partial parity of
+  open stripes is lost (software flushes before a planned core reset),
+* resets both sides of every FIFO between the core and channel domains,
+* keeps the channel side from taking or issuing a new request until every
+  read that it forwarded before the reset has returned and been dropped. A
+  count that only the channel reset clears tracks them. A write burst
+  already started toward the controller is finished with its mask cleared.
+
+A reset of channel ``N`` alone:
+
+* resets both sides of partition ``N``'s two FIFOs, and its core side holds
+  ``dn_ready`` low until the channel side is out of reset,
+* ends every operation of partition ``N`` that still needed its controller
+  with an error. A write whose delta is already in the bank, or a merge that
+  was cut off, also sends ``FIX`` for its stripe, because DRAM no longer
+  matches the parity. They are counted in ``ERR_CHANNEL``, ``ERR_MERGE``
+  and ``ERR_REBUILD`` by kind,
+* leaves the other partitions running. Their operations on stripes that need
+  partition ``N`` wait for its ``dn_ready``.
+
+No port takes a transfer while the logic behind it is in reset. A request on
+the fabric port or a controller response in the first cycle after its
+domain's reset ends is handled like any other.
+
+Where requests meet
+-------------------
+
+================================  ============================================
+case                              outcome
+================================  ============================================
+two writes to one line            the second waits at the port until the
+                                  first has finished, DRAM and parity see
+                                  them in port order
+writes to two lines of a stripe   run side by side, deltas meet in the bank
+                                  in any order (XOR), the result is the same
+write and rebuild of one stripe   port order, the later one waits
+rebuild and an eviction of its    the rebuild waits for the record to clear,
+stripe                            a victim evicted after the rebuild has
+                                  locked the stripe stays in the eviction
+                                  buffer until the rebuild has passed
+two stripes on one cache line     the later delta evicts the earlier partial
+                                  (merged into its parity home)
+flush among writes                writes before the flush are in the cache
+                                  or DRAM by its end, the port holds later
+                                  ones until it has finished
+responses of two rebuilds         order free, tags tell them apart
+================================  ============================================
