@@ -1,0 +1,66 @@
+# Tools of the flow and how they are called
+
+SYNTH    ?= gatesyn
+PNR      ?= laypnr
+SIM      ?= poppy
+EQ       ?= eqcheck
+OPENROAD ?= openroad
+
+# Every tool run takes this many threads, whatever THREADS says, because up to
+# eight jobs share the machine.
+TOOL_THREADS := 4
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+# synthesis
+# $(call synth,TOP,FILE_LIST,INCLUDE_DIR,SDC,OUT_DIR[,MACRO_LIBS])
+synth = mkdir -p $(5) && \
+	SYNTH_TOP=$(1) SYNTH_FILES=$(2) SYNTH_INCLUDE=$(3) SYNTH_SDC=$(4) SYNTH_OUT=$(5) \
+	$(if $(6),SYNTH_MACRO_LIBS='$(6)') SYNTH_THREADS=$(TOOL_THREADS) \
+	$(SYNTH) --run-record $(5)/run.json tools/synth.tcl > $(5)/synth.log 2>&1 \
+	|| { tail -20 $(5)/synth.log; exit 1; }
+
+# place and route, one stage a run
+# $(call pnr,LEVEL,STAGE[,VARS]) runs flow/common/STAGE.tcl on build/LEVEL, with
+# the layout tool's own settings from the hook
+pnr = mkdir -p $(BUILD)/$(1) && \
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) $(if $(wildcard tools/hooks/pnr.tcl),FLOW_HOOK=tools/hooks/pnr.tcl) $(3) \
+	$(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(BUILD)/$(1)/$(2).log \
+	flow/common/$(2).tcl > /dev/null 2>&1 \
+	|| { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
+
+# plain OpenROAD, for what reads a DEF (pictures, checks)
+# $(call openroad,SCRIPT,LOG[,VARS])
+openroad = $(3) QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit -no_splash -threads $(TOOL_THREADS) -log $(2) $(1) > /dev/null 2>&1 \
+	|| { tail -30 $(2); exit 1; }
+
+# simulation, four-state
+# $(call sim,FILE_LIST,TOP,SEED[,PLUSARGS])
+sim = $(SIM) sim -f $(1) --top $(2) --seed $(3) $(4)
+
+# equivalence
+# $(call eq,JOB_FILE)
+eq = $(EQ) --config $(1)
+
+# content stamps
+# A stage depends on its stamp, which holds the sha256 of the contents of the
+# stage's inputs and settings and is rewritten only when that sum changes. A
+# touched file or a fresh checkout then redoes nothing, and an edit anywhere in
+# the inputs redoes the stage and, through its outputs, those after it. Give a
+# stamp its inputs as target variables: STAMP_FILES and STAMP_SETTINGS.
+.PHONY: FORCE
+FORCE:
+
+%.stamp: FORCE
+	@mkdir -p $(@D)
+	@for f in $(STAMP_FILES); do [ -f "$$f" ] || { echo "missing input $$f for $@"; exit 1; }; done
+	@sum=$$( { for f in $(STAMP_FILES); do echo "$$f"; cat "$$f"; done; echo '$(STAMP_SETTINGS)'; } \
+		| sha256sum | cut -c1-64 ); \
+	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo "$$sum" > $@; echo "inputs changed: $@"; fi
+
+# files of a Verilog file list, comments and options left out; a path that is not
+# found from the project's root counts from the list's folder
+# $(call list_files,FILE_LIST)
+list_files = $(shell sed -e 's://.*$$::' -e 's:\#.*$$::' -e '/^[[:space:]]*[-+]/d' $(1) 2>/dev/null | \
+	while read -r f; do [ -z "$$f" ] || { [ -e "$$f" ] && echo "$$f" || echo "$(dir $(1))$$f"; }; done)
