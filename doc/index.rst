@@ -1,0 +1,15 @@
+Litija-PLM documents
+====================
+
+Litija-PLM keeps the cross-channel parity of one four-channel DDR5 memory
+controller. Its documents are:
+
+* *Litija-PLM design plan*: function, units, links, throughput, clocks,
+  floorplan, sizes and margins.
+* *Litija-PLM interface*: ports, registers, link protocol, resets, and the
+  outcome wherever requests meet.
+* *Litija-PLM design review*: the review's failing cases, their fixes and the
+  runs that cover them.
+* *Litija-PLM integration notes*: hand-off views, placement among the
+  neighbours, clocks, scan, power and what the chip must guarantee.
+* *Litija-PLM clock offset record*: every intentional clock offset.

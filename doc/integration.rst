@@ -1,0 +1,124 @@
+Litija-PLM integration notes
+============================
+
+Litija-PLM is placed once for each four-channel DDR5 controller, three times
+in the processor. It is a strip of about 1,225 by 204 um (planned) between the
+controller to its south and the fabric home agents to its north. Inside it,
+eight copies of the hardened channel partition ``plm_channel`` sit in a row
+along the south edge, one in front of each subchannel's controller port, and
+the top's logic and parity banks fill the northern part. The design itself is
+described in the design plan, and what is seen at the ports in *Litija-PLM
+interface*.
+
+Hand-off
+--------
+
+None of the views below has been built yet. The Makefile builds each of them
+from a clean checkout.
+
+===================================  ============  =========================
+view                                 level         corners or modes
+===================================  ============  =========================
+abstract (LEF)                       partition     
+timing model (Liberty)               partition     SS, TT and FF
+GDS, with the partitions merged      top           
+netlist                              both          
+parasitics (SPEF)                    both          SS and FF
+constraints (SDC)                    both          ``func`` and ``shift``
+clock offset record                  both          
+===================================  ============  =========================
+
+Placement and pins
+------------------
+
+The block's long edges face its neighbours, and no signal pin sits on the
+short edges.
+
+==============  ========================================================
+edge            pins
+==============  ========================================================
+south           ``chN_`` ports, ``chN_clk``, ``chN_rst_n`` and scan chains
+                12 + 2N and 13 + 2N, each group in front of partition N
+                (``u_channel0`` at the west end)
+north, middle   ``fab_`` ports, ``core_clk``, ``core_rst_n``
+north           ``scan_en`` and scan chains 0 to 11
+==============  ========================================================
+
+Each controller should sit directly south of its partition so that its port
+wires stay short, because the 440 ps channel port budget assumes it. The
+fabric's port registers should sit near mid north for the same reason. The
+block routes up to M7, and the chip may route over it from M8 up.
+
+Clocks and resets
+-----------------
+
+=================  ======================  ==============================================
+port               frequency               at the boundary
+=================  ======================  ==============================================
+``core_clk``       1.35 GHz                from the fabric's tree, mid north edge.
+                                           Insertion inside the block is at most 640 ps
+                                           and is reported in the timing model, so that
+                                           the chip's tree can balance against it.
+``chN_clk``        800 MHz                 from controller N, which times its port to
+                                           this clock at the boundary. Asynchronous to
+                                           ``core_clk`` and to the other channels.
+                                           Insertion inside the block is at most 380 ps.
+``core_rst_n``     asynchronous, low       synchronized inside the block
+``chN_rst_n``      asynchronous, low       synchronized inside partition N
+=================  ======================  ==============================================
+
+Port delays are budgeted against the mean clock arrival at the block: 300 ps
+of the cycle for the fabric ports and 440 ps for the controller ports, in mode
+``func``. Each reset can be asserted alone, and the block then keeps the ports
+behind it from taking transfers (see the Resets section of the interface
+specification).
+
+Scan
+----
+
+The modes are ``func`` (``scan_en`` low) and ``shift`` (``scan_en`` high).
+In ``shift`` the chip's clock controller drives ``scan_clk`` at 100 MHz on
+every clock port, and the block has no clock mux of its own. There are 28
+chains (``scan_in`` and ``scan_out`` 27 to 0), each inside one clock domain.
+Chains 0 to 11 are clocked by ``core_clk``, and chains 12 + 2N and 13 + 2N by
+``chN_clk``. Chains 0 to 5 pass through all eight partitions and are the
+longest, about 11,000 flops each (estimate, see the design plan), so one load
+takes about 110 us.
+Reset synchronizer flops are not in any chain.
+
+Power
+-----
+
+The supply is VDD and VSS, reached through the top's M7 straps. Static IR
+drop inside the block is held to 3% per rail, of which 1% is spent in the
+partitions and 2% in the top. The chip's own drop down to the block's straps
+comes on top of that. The twelve macros are counted at 38 mW together, and
+the logic's power will be given from the workload run's activity once the
+block is placed.
+
+What the chip must guarantee
+----------------------------
+
+* Each controller keeps the order of requests to one address. It may return
+  reads of different addresses in any order, but never interleaves the beats
+  of two reads.
+* A controller answers only the reads that the block issued, with their tag.
+  Its responses cannot be stalled, and the block reserves room for them
+  before it issues a read.
+* The sustained rate of one line write per two cycles is measured by the
+  testbench against a controller model with a 40 ns read latency. That
+  latency belongs to the testbench and is not a property of the block. The design plan's Throughput section gives how far the rate
+  holds at longer latencies.
+* Software flushes the block before a planned core reset, because the partial
+  parity of open stripes is held in flops that the core reset clears.
+* The fabric may hold ``fab_rd_ready`` low for any time. Rebuilds then stall,
+  and writes go on.
+
+Open items
+----------
+
+* Every view in the hand-off table is still to be built.
+* The die and partition outlines, the core clock insertion, the link timing
+  and the scan chain lengths are estimates until the first placement.
+* No clock offsets exist yet, and the offset record is empty.
+* IR drop and power have not been measured.

@@ -1,0 +1,21 @@
+Litija-PLM clock offset record
+==============================
+
+An intentional clock offset moves the clock arrival at a group of sinks away
+from the balanced arrival of its tree, to give time to a path that needs it.
+Every such offset is listed here with its pin group, the offset aimed for, the
+offset reached in the routed database, and the path it pays for. An offset is
+positive when the group's clock arrives later than the balanced arrival of
+its own level's tree, measured in mode ``func`` at the SS corner. Each offset
+must be within 100 ps, and the record must match the routed databases of both
+levels.
+
+No offsets exist yet, because the clock trees have not been built. The design
+plan expects them, if anywhere, on the lock-table flops and the SRAM clock
+pins.
+
+============================  ===================  =====================  ==========================
+pin group                     target offset (ps)   achieved offset (ps)   path it pays for
+============================  ===================  =====================  ==========================
+none
+============================  ===================  =====================  ==========================
