@@ -30,10 +30,11 @@ pnr = mkdir -p $(BUILD)/$(1) && \
 	|| { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
 
 # plain OpenROAD, for what reads a DEF (pictures, checks)
-# $(call openroad,SCRIPT,LOG[,VARS])
-openroad = $(3) QT_QPA_PLATFORM=offscreen \
-	$(OPENROAD) -exit -no_splash -threads $(TOOL_THREADS) -log $(2) $(1) > /dev/null 2>&1 \
-	|| { tail -30 $(2); exit 1; }
+# $(call openroad,SCRIPT,LOG[,VARS]) stops the recipe on a failure;
+# $(call openroad_status,...) only returns it
+openroad_status = $(3) QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit -no_splash -threads $(TOOL_THREADS) -log $(2) $(1) > /dev/null 2>&1
+openroad = $(openroad_status) || { tail -30 $(2); exit 1; }
 
 # simulation, four-state
 # $(call sim,FILE_LIST,TOP,SEED[,PLUSARGS])
