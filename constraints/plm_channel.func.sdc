@@ -1,0 +1,68 @@
+# plm_channel, mode func (ps, fF)
+
+# core_clk
+create_clock -name core_clk -period 740.7 [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# ch_clk
+create_clock -name ch_clk -period 1250 [get_ports ch_clk]
+set_clock_uncertainty -setup 40 [get_clocks ch_clk]
+set_clock_uncertainty -hold 8 [get_clocks ch_clk]
+
+# scan enable held low in functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [get_ports {dn_* up_* scan_out*}]
+set_load 6 [get_ports {ch_*}]
+
+source /opt/signoff/sdc.tcl
+
+# link to the top, core_clk
+# Every link input is registered at the partition's edge and every link output
+# comes straight from a register, so a link path is one register-to-register
+# cycle that the two levels share. Of 740.7 - 25 = 715.7 ps, the top's long wire
+# (up to 535 um from the hub, with its repeaters and the far register's setup) is
+# planned at about 555 ps; we give it 560 ps as the outside delay, and the
+# partition keeps 155.7 ps for clock-to-output and its short run to the north
+# pins, or for the run from the pins to its edge register with setup.
+set core_outside [at_mean_arrival core_clk]
+set link_inputs [get_ports -filter "direction == input" {dn_* up_* cfg_* core_sync_rst_n}]
+set link_outputs [get_ports -filter "direction == output" {dn_* up_*}]
+set_input_delay {*}$core_outside -max 560 $link_inputs
+set_input_delay {*}$core_outside -min 0 $link_inputs
+set_output_delay {*}$core_outside -max 560 $link_outputs
+set_output_delay {*}$core_outside -min 0 $link_outputs
+
+# channel controller, ch_clk
+set ch_outside [at_mean_arrival ch_clk]
+set channel_inputs [get_ports -filter "direction == input" {ch_req_* ch_rsp_*}]
+set channel_outputs [get_ports -filter "direction == output" {ch_req_* ch_rsp_*}]
+set_input_delay {*}$ch_outside -max 440 $channel_inputs
+set_input_delay {*}$ch_outside -min 0 $channel_inputs
+set_output_delay {*}$ch_outside -max 440 $channel_outputs
+set_output_delay {*}$ch_outside -min 0 $channel_outputs
+
+# scan ports, half a period each side in this mode
+set_input_delay {*}$core_outside -max 370 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_en}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_en}]
+set_output_delay {*}$core_outside -max 370 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_input_delay {*}$ch_outside -max 625 [get_ports {scan_in[6] scan_in[7]}]
+set_input_delay {*}$ch_outside -min 0 [get_ports {scan_in[6] scan_in[7]}]
+set_output_delay {*}$ch_outside -max 625 [get_ports {scan_out[6] scan_out[7]}]
+set_output_delay {*}$ch_outside -min 0 [get_ports {scan_out[6] scan_out[7]}]
+
+# channel reset
+# ch_rst_n is the controller's raw reset and reaches only the reset synchronizer's
+# asynchronous pins; it is bounded to one ch_clk period and has no hold check.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports ch_rst_n]
+set_false_path -hold -from [get_ports ch_rst_n]

@@ -1,0 +1,39 @@
+# placement: pins spread, scan chains stitched by location, design repair
+
+source flow/common/setup.tcl
+source flow/common/scan.tcl
+source flow/common/pins.tcl
+load_design floorplan
+load_constraints
+run_hook
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# pins along their edges
+global_placement -skip_io -density $place_density
+place_edge_pins
+
+# chains by the first placement
+global_placement -density $place_density
+stitch_scan_chains
+
+# timing-driven placement with the chains
+global_placement -density $place_density -timing_driven
+
+# repair
+# The fan-out bound gives the scan enable and other wide nets a buffer tree.
+estimate_parasitics -placement
+set_max_fanout $max_fanout [current_design]
+repair_design
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+save_stage place

@@ -1,0 +1,56 @@
+include = "signoff/plm_channel.limits.toml"
+design = "$design_json"
+
+[vars]
+design_json = "designs/plm_channel.json"
+
+[files]
+synth = "build/plm_channel/synth/plm_channel.v"
+def = "build/plm_channel/place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/plm_channel.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/plm_channel.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+# port budgets, from the partition's constraints
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.37]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = ["ch_req_*", "ch_rsp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+load_ff = 6
+
+[[timing.port]]
+name = ["ch_req_*", "ch_rsp_*"]
+modes = ["shift"]
+load_ff = 6
+
+[[timing.port]]
+name = ["dn_*", "up_*", "cfg_*", "core_sync_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = ["scan_in[6]", "scan_in[7]", "scan_out[6]", "scan_out[7]"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
