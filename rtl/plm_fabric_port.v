@@ -1,0 +1,457 @@
+`include "plm_defines.vh"
+
+// Fabric ports. Every beat is taken into the ingress register. A line write's
+// two beats are assembled in a pool entry that holds the line until it has
+// gone down to its partition, and each request's first beat queues for the
+// sequencer's lookup. fab_wr_ready is registered, so it only counts room that
+// no later event can take. Responses wait in lines of their own and leave in
+// the order their data is complete.
+module plm_fabric_port (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    // write port
+    input  wire         fab_wr_valid,
+    output reg          fab_wr_ready,
+    input  wire [1:0]   fab_wr_op,
+    input  wire [29:0]  fab_wr_addr,
+    input  wire [255:0] fab_wr_data,
+    input  wire [31:0]  fab_wr_mask,
+    input  wire [7:0]   fab_wr_tag,
+
+    // read-response port
+    output reg          fab_rd_valid,
+    input  wire         fab_rd_ready,
+    output reg  [255:0] fab_rd_data,
+    output reg  [7:0]   fab_rd_tag,
+    output reg          fab_rd_last,
+    output reg          fab_rd_error,
+
+    // requests to the sequencer
+    output wire         head_valid,
+    output wire [1:0]   head_op,
+    output wire [29:0]  head_addr,
+    output wire [7:0]   head_tag,
+    output wire [1:0]   head_pool,
+    output wire [3:0]   head_opcode,
+    output wire [4:0]   head_value,
+    input  wire         head_pop,
+    input  wire         block_release,
+    output reg          parity_home_event,
+    output reg          request_event,
+
+    // write lines
+    input  wire         pool_grant,
+    input  wire [1:0]   pool_grant_index,
+    input  wire [4:0]   pool_grant_lock,
+    input  wire [3:0]   pool_grant_flags,
+    output wire [3:0]   pool_ready,
+    output wire [11:0]  pool_part,
+    output wire [19:0]  pool_lock,
+    output wire [107:0] pool_stripe,
+    output wire [15:0]  pool_flags,
+    output wire [7:0]   pool_flit,
+    output wire [511:0] pool_data,
+    output wire [63:0]  pool_mask,
+    input  wire [3:0]   pool_start,
+
+    // rebuilt lines from the hub
+    output wire         line_free,
+    output wire         line_free_index,
+    input  wire         line_reserve,
+    input  wire         line_write,
+    input  wire         line_write_index,
+    input  wire [1:0]   line_write_flit,
+    input  wire [127:0] line_write_data,
+    input  wire         line_write_error,
+    input  wire [7:0]   line_write_tag,
+
+    // responses made by the sequencer
+    output wire         port_response_free,
+    input  wire         port_response,
+    input  wire         port_response_status,
+    input  wire [7:0]   port_response_tag,
+    input  wire [63:0]  status
+);
+
+    integer i;
+
+    // ingress register
+    reg         in_valid;
+    reg         in_second;
+    reg [1:0]   in_op;
+    reg [29:0]  in_addr;
+    reg [255:0] in_data;
+    reg [31:0]  in_mask;
+    reg [7:0]   in_tag;
+    reg         expect_second;
+    reg         block;
+
+    wire taking = fab_wr_valid && fab_wr_ready;
+    wire taking_first = taking && !expect_second;
+    wire taking_line = taking_first && fab_wr_op == 2'd0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            in_valid <= 1'b0;
+            expect_second <= 1'b0;
+        end else begin
+            in_valid <= taking;
+            if (taking) begin
+                expect_second <= taking_line;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (taking) begin
+            in_second <= expect_second;
+            in_op <= fab_wr_op;
+            in_addr <= fab_wr_addr;
+            in_data <= fab_wr_data;
+            in_mask <= fab_wr_mask;
+            in_tag <= fab_wr_tag;
+        end
+    end
+
+    wire in_first = in_valid && !in_second;
+    wire in_parity_home = in_addr[2:0] == in_addr[5:3];
+    wire in_line = in_first && in_op == 2'd0 && !in_parity_home;
+    wire in_request = in_first && (in_line || in_op == 2'd1 || in_op == 2'd2);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            parity_home_event <= 1'b0;
+            request_event <= 1'b0;
+        end else begin
+            parity_home_event <= in_first && in_op == 2'd0 && in_parity_home;
+            request_event <= in_first && in_op == 2'd3;
+        end
+    end
+
+    // request queue, head first
+    reg [1:0]  queue_op [0:2];
+    reg [29:0] queue_addr [0:2];
+    reg [7:0]  queue_tag [0:2];
+    reg [1:0]  queue_pool [0:2];
+    reg [3:0]  queue_opcode [0:2];
+    reg [4:0]  queue_value [0:2];
+    reg [1:0]  queue_count;
+
+    wire [1:0] queue_slot = head_pop ? queue_count - 2'd1 : queue_count;
+    wire [1:0] alloc_index;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            queue_count <= 2'd0;
+        end else if (in_request && !head_pop) begin
+            queue_count <= queue_count + 2'd1;
+        end else if (!in_request && head_pop) begin
+            queue_count <= queue_count - 2'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (head_pop) begin
+            for (i = 0; i < 2; i = i + 1) begin
+                queue_op[i] <= queue_op[i + 1];
+                queue_addr[i] <= queue_addr[i + 1];
+                queue_tag[i] <= queue_tag[i + 1];
+                queue_pool[i] <= queue_pool[i + 1];
+                queue_opcode[i] <= queue_opcode[i + 1];
+                queue_value[i] <= queue_value[i + 1];
+            end
+        end
+        if (in_request) begin
+            queue_op[queue_slot] <= in_op;
+            queue_addr[queue_slot] <= in_addr;
+            queue_tag[queue_slot] <= in_tag;
+            queue_pool[queue_slot] <= alloc_index;
+            queue_opcode[queue_slot] <= in_data[3:0];
+            queue_value[queue_slot] <= {in_data[8], in_data[6:4], in_data[16]};
+        end
+    end
+
+    assign head_valid = queue_count != 2'd0;
+    assign head_op = queue_op[0];
+    assign head_addr = queue_addr[0];
+    assign head_tag = queue_tag[0];
+    assign head_pool = queue_pool[0];
+    assign head_opcode = queue_opcode[0];
+    assign head_value = queue_value[0];
+
+    // write line pool
+    reg [3:0]   entry_used;
+    reg [3:0]   entry_full;
+    reg [3:0]   entry_granted;
+    reg [3:0]   entry_sending;
+    reg [1:0]   entry_flit [0:3];
+    reg [2:0]   entry_part [0:3];
+    reg [26:0]  entry_stripe [0:3];
+    reg [4:0]   entry_lock [0:3];
+    reg [3:0]   entry_flags [0:3];
+    reg [511:0] entry_data [0:3];
+    reg [63:0]  entry_mask [0:3];
+    reg [1:0]   fill_index;
+    reg [1:0]   lowest_free;
+    reg [2:0]   free_count;
+
+    always @(*) begin
+        lowest_free = 2'd0;
+        free_count = 3'd0;
+        for (i = 3; i >= 0; i = i - 1) begin
+            if (!entry_used[i]) begin
+                lowest_free = i[1:0];
+                free_count = free_count + 3'd1;
+            end
+        end
+    end
+
+    assign alloc_index = lowest_free;
+
+    always @(posedge clk) begin
+        if (in_line) begin
+            fill_index <= alloc_index;
+        end
+    end
+
+    wire in_fill = in_valid && in_second && entry_used[fill_index] && !entry_full[fill_index];
+
+    always @(posedge clk) begin
+        for (i = 0; i < 4; i = i + 1) begin
+            if (!rst_n) begin
+                entry_used[i] <= 1'b0;
+                entry_full[i] <= 1'b0;
+                entry_granted[i] <= 1'b0;
+                entry_sending[i] <= 1'b0;
+                entry_flit[i] <= 2'd0;
+            end else if (in_line && alloc_index == i[1:0]) begin
+                entry_used[i] <= 1'b1;
+                entry_full[i] <= 1'b0;
+                entry_granted[i] <= 1'b0;
+                entry_sending[i] <= 1'b0;
+                entry_flit[i] <= 2'd0;
+            end else begin
+                if (in_fill && fill_index == i[1:0]) begin
+                    entry_full[i] <= 1'b1;
+                end
+                if (pool_grant && pool_grant_index == i[1:0]) begin
+                    entry_granted[i] <= 1'b1;
+                end
+                if (pool_start[i]) begin
+                    entry_sending[i] <= 1'b1;
+                    entry_flit[i] <= 2'd1;
+                end else if (entry_sending[i]) begin
+                    entry_flit[i] <= entry_flit[i] + 2'd1;
+                    if (entry_flit[i] == 2'd3) begin
+                        entry_used[i] <= 1'b0;
+                        entry_sending[i] <= 1'b0;
+                    end
+                end
+            end
+        end
+    end
+
+    // A line leaves flit by flit from the bottom of its entry.
+    always @(posedge clk) begin
+        for (i = 0; i < 4; i = i + 1) begin
+            if (in_line && alloc_index == i[1:0]) begin
+                entry_part[i] <= in_addr[2:0];
+                entry_stripe[i] <= in_addr[29:3];
+                entry_data[i][255:0] <= in_data;
+                entry_mask[i][31:0] <= in_mask;
+            end else if (in_fill && fill_index == i[1:0]) begin
+                entry_data[i][511:256] <= in_data;
+                entry_mask[i][63:32] <= in_mask;
+            end else if (pool_start[i] || entry_sending[i]) begin
+                entry_data[i] <= {128'd0, entry_data[i][511:128]};
+                entry_mask[i] <= {16'd0, entry_mask[i][63:16]};
+            end
+            if (pool_grant && pool_grant_index == i[1:0]) begin
+                entry_lock[i] <= pool_grant_lock;
+                entry_flags[i] <= pool_grant_flags;
+            end
+        end
+    end
+
+    genvar e;
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : g_pool
+            assign pool_ready[e] = entry_used[e] && entry_full[e] && entry_granted[e] && !entry_sending[e];
+            assign pool_part[e*3 +: 3] = entry_part[e];
+            assign pool_lock[e*5 +: 5] = entry_lock[e];
+            assign pool_stripe[e*27 +: 27] = entry_stripe[e];
+            assign pool_flags[e*4 +: 4] = entry_flags[e];
+            assign pool_flit[e*2 +: 2] = entry_sending[e] ? entry_flit[e] : 2'd0;
+            assign pool_data[e*128 +: 128] = entry_data[e][127:0];
+            assign pool_mask[e*16 +: 16] = entry_mask[e][15:0];
+        end
+    endgenerate
+
+    // write-port ready, counted without the pops of this cycle
+    wire [2:0] queue_need = {1'b0, queue_count} + {2'd0, in_first} + {2'd0, taking_first};
+    wire [2:0] pool_need = {2'd0, in_first && in_op == 2'd0} + {2'd0, taking_line};
+    wire       blocking_packet = taking_first && fab_wr_op == 2'd2 && (fab_wr_data[3:0] == 4'd1 || fab_wr_data[3:0] == 4'd2);
+    wire       block_next = block ? !block_release : blocking_packet;
+    wire       second_next = taking ? taking_line : expect_second;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            block <= 1'b0;
+            fab_wr_ready <= 1'b0;
+        end else begin
+            block <= block_next;
+            fab_wr_ready <= second_next || (!block_next && queue_need <= 3'd2 && free_count > pool_need);
+        end
+    end
+
+    // response lines
+    reg [1:0]   line_state [0:1];
+    reg [511:0] line_data [0:1];
+    reg [7:0]   line_tag [0:1];
+    reg [1:0]   line_error;
+    reg         free_line;
+    reg         free_line_any;
+
+    localparam LINE_FREE     = 2'd0;
+    localparam LINE_RESERVED = 2'd1;
+    localparam LINE_FULL     = 2'd2;
+
+    always @(*) begin
+        free_line = 1'b0;
+        free_line_any = 1'b0;
+        for (i = 1; i >= 0; i = i - 1) begin
+            if (line_state[i] == LINE_FREE) begin
+                free_line = i[0];
+                free_line_any = 1'b1;
+            end
+        end
+    end
+
+    assign line_free = free_line_any;
+    assign line_free_index = free_line;
+
+    wire line_complete = line_write && line_write_flit == 2'd3;
+
+    // port response line
+    reg        port_valid;
+    reg        port_status;
+    reg [7:0]  port_tag;
+    reg [63:0] port_word;
+
+    assign port_response_free = !port_valid;
+
+    // order of completion, the port response as id 2
+    reg [1:0] order [0:2];
+    reg [1:0] order_count;
+    wire      order_pop;
+    wire [1:0] order_base = order_pop ? order_count - 2'd1 : order_count;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            order_count <= 2'd0;
+        end else begin
+            order_count <= order_count + {1'b0, line_complete} + {1'b0, port_response} - {1'b0, order_pop};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (order_pop) begin
+            order[0] <= order[1];
+            order[1] <= order[2];
+        end
+        if (line_complete) begin
+            order[order_base] <= {1'b0, line_write_index};
+        end
+        if (port_response) begin
+            order[order_base + {1'b0, line_complete}] <= 2'd2;
+        end
+    end
+
+    // output register
+    reg        out_beat;
+    wire [1:0] head_id = order[0];
+    wire       head_port = head_id[1];
+    wire       head_any = order_count != 2'd0;
+    wire       head_single = head_port && port_status;
+    wire       advance = !fab_rd_valid || fab_rd_ready;
+    wire       load = advance && head_any;
+    wire       last_beat = head_single || out_beat;
+
+    assign order_pop = load && last_beat;
+
+    wire [511:0] head_line = line_data[head_id[0]];
+    wire         head_error = head_port ? !port_status : line_error[head_id[0]];
+    wire [255:0] head_half = out_beat ? head_line[511:256] : head_line[255:0];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fab_rd_valid <= 1'b0;
+            out_beat <= 1'b0;
+        end else if (advance) begin
+            fab_rd_valid <= head_any;
+            if (load) begin
+                out_beat <= !last_beat;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (load) begin
+            fab_rd_tag <= head_port ? port_tag : line_tag[head_id[0]];
+            fab_rd_last <= last_beat;
+            fab_rd_error <= head_error;
+            if (head_port) begin
+                fab_rd_data <= port_status ? {192'd0, port_word} : 256'd0;
+            end else begin
+                fab_rd_data <= head_error ? 256'd0 : head_half;
+            end
+        end
+    end
+
+    // line and port response state
+    always @(posedge clk) begin
+        for (i = 0; i < 2; i = i + 1) begin
+            if (!rst_n) begin
+                line_state[i] <= LINE_FREE;
+            end else if (line_reserve && free_line == i[0]) begin
+                line_state[i] <= LINE_RESERVED;
+            end else if (line_complete && line_write_index == i[0]) begin
+                line_state[i] <= LINE_FULL;
+            end else if (order_pop && !head_port && head_id[0] == i[0]) begin
+                line_state[i] <= LINE_FREE;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (line_write) begin
+            line_data[line_write_index][line_write_flit * 128 +: 128] <= line_write_data;
+            if (line_write_flit == 2'd0) begin
+                line_tag[line_write_index] <= line_write_tag;
+                line_error[line_write_index] <= line_write_error;
+            end else if (line_write_error) begin
+                line_error[line_write_index] <= 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            port_valid <= 1'b0;
+        end else if (port_response) begin
+            port_valid <= 1'b1;
+        end else if (order_pop && head_port) begin
+            port_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (port_response) begin
+            port_status <= port_response_status;
+            port_tag <= port_response_tag;
+            port_word <= status;
+        end
+    end
+
+endmodule

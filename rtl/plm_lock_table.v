@@ -1,0 +1,258 @@
+`include "plm_defines.vh"
+
+// Stripe lock table. Each of the 32 entries holds one stripe with a busy bit
+// per line, or the whole stripe for an operation that rebuilds from seven
+// lines. A lookup compares, tests, picks a free entry and sets the bit in the
+// same cycle, so the next lookup sees it. Completions clear the bits, and an
+// entry is free when no bit is left.
+module plm_lock_table (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    // lookup and set
+    input  wire         look_valid,
+    input  wire         look_allowed,
+    input  wire [26:0]  look_stripe,
+    input  wire [2:0]   look_line,
+    input  wire         look_whole,
+    input  wire [1:0]   look_kind,
+    input  wire [7:0]   look_tag,
+    output wire         look_done,
+    output wire [4:0]   look_lock,
+
+    // partition completions
+    input  wire [7:0]   cmp_valid,
+    input  wire [39:0]  cmp_lock,
+    input  wire [15:0]  cmp_code,
+    input  wire [7:0]   cmp_error,
+    output wire [7:0]   cmp_rebuild_error,
+    output wire [7:0]   cmp_write_error,
+
+    // whole-stripe operations waiting to issue
+    input  wire [4:0]   pick_from,
+    output wire         pick_valid,
+    output wire [4:0]   pick_lock,
+    output wire [26:0]  pick_stripe,
+    output wire [1:0]   pick_kind,
+    output wire [2:0]   pick_target,
+    input  wire         issue_commit,
+    input  wire [4:0]   issue_lock,
+    input  wire [2:0]   issue_target,
+    output wire         issue_ready,
+
+    // state
+    output wire [31:0]  freed,
+    output wire [31:0]  in_use,
+    input  wire [4:0]   tag_lock,
+    output wire [7:0]   tag_value
+);
+
+    localparam OP_REDO = 2'd3;
+
+    integer i;
+    integer d;
+
+    reg [26:0] stripe [0:31];
+    reg [7:0]  busy [0:31];
+    reg [31:0] whole;
+    reg [31:0] op_pend;
+    reg [31:0] op_active;
+    reg [1:0]  op_kind [0:31];
+    reg [2:0]  op_target [0:31];
+    reg [7:0]  tag [0:31];
+    reg [7:0]  redo_pend [0:31];
+
+    // entries in use
+    reg [31:0] valid;
+
+    always @(*) begin
+        for (i = 0; i < 32; i = i + 1) begin
+            valid[i] = busy[i] != 8'd0;
+        end
+    end
+
+    assign in_use = valid;
+
+    // lookup: compare, busy test and free pick in parallel
+    reg [31:0] hit;
+    reg        conflict;
+    reg [4:0]  free_index;
+    reg        free_any;
+    reg [4:0]  hit_index;
+
+    always @(*) begin
+        conflict = 1'b0;
+        hit_index = 5'd0;
+        for (i = 0; i < 32; i = i + 1) begin
+            hit[i] = valid[i] && stripe[i] == look_stripe;
+            hit_index = hit_index | ({5{hit[i]}} & i[4:0]);
+            if (hit[i] && (whole[i] || busy[i][look_line] || look_whole)) begin
+                conflict = 1'b1;
+            end
+        end
+        free_index = 5'd0;
+        free_any = 1'b0;
+        for (i = 31; i >= 0; i = i - 1) begin
+            if (!valid[i]) begin
+                free_index = i[4:0];
+                free_any = 1'b1;
+            end
+        end
+    end
+
+    wire hit_any = hit != 32'd0;
+
+    assign look_done = look_valid && look_allowed && (hit_any ? !conflict : free_any);
+    assign look_lock = hit_any ? hit_index : free_index;
+
+    wire allocate = look_done && !hit_any;
+
+    // completions, one bit per entry and line
+    reg [7:0] cmp_finish [0:31];
+    reg [7:0] cmp_bad [0:31];
+
+    always @(*) begin
+        for (i = 0; i < 32; i = i + 1) begin
+            for (d = 0; d < 8; d = d + 1) begin
+                cmp_finish[i][d] = cmp_valid[d] && cmp_lock[d*5 +: 5] == i[4:0];
+                cmp_bad[i][d] = cmp_finish[i][d] && cmp_code[d*2 +: 2] == `CMP_OLD_BAD;
+                cmp_finish[i][d] = cmp_finish[i][d] && cmp_code[d*2 +: 2] != `CMP_OLD_BAD;
+            end
+        end
+    end
+
+    reg [7:0]  busy_next [0:31];
+    reg [31:0] free_next;
+
+    always @(*) begin
+        for (i = 0; i < 32; i = i + 1) begin
+            busy_next[i] = busy[i] & ~cmp_finish[i];
+            if (look_done && hit[i]) begin
+                busy_next[i] = busy_next[i] | (8'd1 << look_line);
+            end
+            free_next[i] = valid[i] && busy_next[i] == 8'd0;
+        end
+    end
+
+    assign freed = free_next;
+
+    // entry state
+    always @(posedge clk) begin
+        for (i = 0; i < 32; i = i + 1) begin
+            if (!rst_n) begin
+                busy[i] <= 8'd0;
+                whole[i] <= 1'b0;
+                op_pend[i] <= 1'b0;
+                op_active[i] <= 1'b0;
+                redo_pend[i] <= 8'd0;
+            end else if (allocate && free_index == i[4:0]) begin
+                busy[i] <= 8'd1 << look_line;
+                whole[i] <= look_whole;
+                op_pend[i] <= look_whole;
+                op_active[i] <= 1'b0;
+                redo_pend[i] <= 8'd0;
+            end else if (free_next[i]) begin
+                busy[i] <= 8'd0;
+                whole[i] <= 1'b0;
+                op_pend[i] <= 1'b0;
+                op_active[i] <= 1'b0;
+                redo_pend[i] <= 8'd0;
+            end else begin
+                busy[i] <= busy_next[i];
+                if (cmp_bad[i] != 8'd0) begin
+                    whole[i] <= 1'b1;
+                end
+                if (issue_commit && issue_lock == i[4:0]) begin
+                    op_pend[i] <= 1'b0;
+                    op_active[i] <= 1'b1;
+                end else if ((cmp_finish[i] & (8'd1 << op_target[i])) != 8'd0) begin
+                    op_active[i] <= 1'b0;
+                end
+                if (issue_commit && issue_lock == i[4:0] && !op_pend[i]) begin
+                    redo_pend[i] <= (redo_pend[i] | cmp_bad[i]) & ~(8'd1 << issue_target);
+                end else begin
+                    redo_pend[i] <= redo_pend[i] | cmp_bad[i];
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (i = 0; i < 32; i = i + 1) begin
+            if (allocate && free_index == i[4:0]) begin
+                stripe[i] <= look_stripe;
+                op_kind[i] <= look_kind;
+                op_target[i] <= look_line;
+                tag[i] <= look_tag;
+            end else if (issue_commit && issue_lock == i[4:0] && !op_pend[i]) begin
+                op_kind[i] <= OP_REDO;
+                op_target[i] <= issue_target;
+            end
+        end
+    end
+
+    // operations ready to issue: a fresh whole-stripe operation, or the redo
+    // of a write whose old line was bad once every other line has finished
+    reg [31:0] ready;
+    reg [2:0]  redo_line [0:31];
+
+    always @(*) begin
+        for (i = 0; i < 32; i = i + 1) begin
+            ready[i] = valid[i] && !op_active[i]
+                       && (op_pend[i] || (redo_pend[i] != 8'd0 && (busy[i] & ~redo_pend[i]) == 8'd0));
+            redo_line[i] = 3'd0;
+            for (d = 7; d >= 0; d = d - 1) begin
+                if (redo_pend[i][d]) begin
+                    redo_line[i] = d[2:0];
+                end
+            end
+        end
+    end
+
+    // round-robin pick, starting at pick_from
+    wire [63:0] ready_twice = {ready, ready};
+    wire [31:0] ready_rotated = ready_twice[{1'b0, pick_from} +: 32];
+    reg  [4:0]  pick_offset;
+
+    always @(*) begin
+        pick_offset = 5'd0;
+        for (i = 31; i >= 0; i = i - 1) begin
+            if (ready_rotated[i]) begin
+                pick_offset = i[4:0];
+            end
+        end
+    end
+
+    wire [4:0] pick = pick_from + pick_offset;
+    wire       pick_any = ready != 32'd0;
+
+    assign pick_valid = pick_any;
+    assign pick_lock = pick;
+    assign pick_stripe = stripe[pick];
+    assign pick_kind = op_pend[pick] ? op_kind[pick] : OP_REDO;
+    assign pick_target = op_pend[pick] ? op_target[pick] : redo_line[pick];
+    assign issue_ready = ready[issue_lock];
+
+    // completion errors by the kind of operation: an error of a whole-stripe
+    // operation's target is a rebuild error, any other a write error
+    reg [7:0] rebuild_error;
+    reg [7:0] write_error;
+
+    always @(*) begin
+        for (d = 0; d < 8; d = d + 1) begin
+            rebuild_error[d] = 1'b0;
+            for (i = 0; i < 32; i = i + 1) begin
+                if ((cmp_finish[i][d] || cmp_bad[i][d]) && op_active[i] && op_target[i] == d[2:0]) begin
+                    rebuild_error[d] = 1'b1;
+                end
+            end
+            rebuild_error[d] = rebuild_error[d] && cmp_error[d];
+            write_error[d] = cmp_valid[d] && cmp_error[d] && !rebuild_error[d];
+        end
+    end
+
+    assign cmp_rebuild_error = rebuild_error;
+    assign cmp_write_error = write_error;
+    assign tag_value = tag[tag_lock];
+
+endmodule

@@ -1,0 +1,507 @@
+`include "plm_defines.vh"
+
+// One parity-cache bank. Flits from the hub go through the E2 to E4 pipeline:
+// the tag is read on a line's first flit, compared at E3 while the data macro
+// is read, and at E4 a delta is XORed into the cached partial, a contribution
+// picks up the stripe's partial on its way to its target, or a flush walk
+// empties the line. A delta that misses on a valid line moves the victim into
+// an eviction slot and opens a record, which the parity home's merge clears.
+module plm_parity_bank #(
+    parameter BANK = 0
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    // flits from the hub
+    input  wire         in_valid,
+    input  wire [1:0]   in_kind,
+    input  wire [1:0]   in_flit,
+    input  wire [127:0] in_data,
+    input  wire [4:0]   in_lock,
+    input  wire [26:0]  in_stripe,
+    input  wire [1:0]   in_flags,
+    input  wire [2:0]   in_src,
+    input  wire [2:0]   in_target,
+
+    // eviction room for delta grants
+    input  wire         delta_grant,
+    output reg          room,
+
+    // contribution flits toward their target, zero while not valid
+    output reg          pass_valid,
+    output reg  [2:0]   pass_target,
+    output reg  [1:0]   pass_flit,
+    output reg  [127:0] pass_data,
+    output reg  [4:0]   pass_lock,
+    output reg  [26:0]  pass_stripe,
+    output reg  [1:0]   pass_flags,
+    output reg  [2:0]   pass_src,
+
+    // contribution that has picked up the partial
+    output reg          partial_done,
+    output reg  [4:0]   partial_done_lock,
+
+    // merges toward the parity home
+    output wire         merge_req,
+    output wire [2:0]   merge_part,
+    output wire [26:0]  merge_stripe,
+    output wire [2:0]   merge_rec,
+    output wire [1:0]   merge_flit,
+    output wire [127:0] merge_data,
+    input  wire         merge_start,
+    input  wire         mdone_low_valid,
+    input  wire [2:0]   mdone_low_rec,
+    input  wire         mdone_high_valid,
+    input  wire [2:0]   mdone_high_rec,
+
+    // stripes whose victims must stay
+    input  wire [1:0]   pin_valid,
+    input  wire [53:0]  pin_stripe,
+
+    // record lookup for rebuilds and recomputes
+    input  wire [26:0]  query_stripe,
+    output wire         query_hit,
+
+    // flush
+    input  wire         flush_start,
+    output wire         flush_busy,
+    output wire         records_empty
+);
+
+    localparam KIND_DELTA   = 2'd0;
+    localparam KIND_CONTRIB = 2'd1;
+    localparam KIND_WALK    = 2'd2;
+
+    localparam SLOT_FREE = 2'd0;
+    localparam SLOT_FILL = 2'd1;
+    localparam SLOT_FULL = 2'd2;
+    localparam SLOT_SEND = 2'd3;
+
+    integer i;
+
+    // cache valid bits
+    reg [127:0] line_valid;
+
+    // eviction records and slots
+    reg [7:0]   rec_valid;
+    reg [26:0]  rec_stripe [0:7];
+    reg [1:0]   slot_state [0:1];
+    reg [2:0]   slot_rec [0:1];
+    reg [26:0]  slot_stripe [0:1];
+    reg [511:0] slot_data [0:1];
+    reg [1:0]   slot_pinned;
+    reg [1:0]   reserved;
+    reg         free_slot;
+    reg         free_slot_any;
+    reg [2:0]   free_rec;
+    reg         free_rec_any;
+    reg [1:0]   free_slot_count;
+    reg [3:0]   free_rec_count;
+
+    // flush walk
+    reg         walking;
+    reg [6:0]   walk_index;
+    reg         walk_line;
+    reg [1:0]   walk_flit;
+
+    wire walk_start;
+    wire walk_skip = !walk_line && !line_valid[walk_index];
+
+    // stage input: the walk takes the pipeline only while the block is drained
+    wire        walk_inject = walking & (walk_line | walk_start);
+    wire        stage_valid = walk_inject | in_valid;
+    wire [1:0]  stage_kind = walk_inject ? KIND_WALK : in_kind;
+    wire [1:0]  stage_flit = walk_inject ? walk_flit : in_flit;
+    wire [26:0] stage_stripe = walk_inject ? {18'd0, walk_index, BANK[1:0]} : in_stripe;
+    wire        stage_partial = in_flags[`UPF_ADD_PARTIAL];
+    wire        stage_reads = stage_kind != KIND_CONTRIB || stage_partial;
+
+    // E2 register
+    reg         s2_valid;
+    reg [1:0]   s2_kind;
+    reg [1:0]   s2_flit;
+    reg [127:0] s2_data;
+    reg [4:0]   s2_lock;
+    reg [26:0]  s2_stripe;
+    reg [1:0]   s2_flags;
+    reg [2:0]   s2_src;
+    reg [2:0]   s2_target;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            s2_valid <= 1'b0;
+        end else begin
+            s2_valid <= stage_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        s2_kind <= stage_kind;
+        s2_flit <= stage_flit;
+        s2_data <= in_data;
+        s2_lock <= in_lock;
+        s2_stripe <= stage_stripe;
+        s2_flags <= walk_inject ? 2'b00 : in_flags;
+        s2_src <= in_src;
+        s2_target <= in_target;
+    end
+
+    wire [6:0] s2_index = s2_stripe[8:2];
+    wire       s2_reads = s2_kind != KIND_CONTRIB || s2_flags[`UPF_ADD_PARTIAL];
+
+    // E3 register
+    reg         s3_valid;
+    reg [1:0]   s3_kind;
+    reg [1:0]   s3_flit;
+    reg [127:0] s3_data;
+    reg [4:0]   s3_lock;
+    reg [26:0]  s3_stripe;
+    reg [1:0]   s3_flags;
+    reg [2:0]   s3_src;
+    reg [2:0]   s3_target;
+    reg         s3_hit;
+    reg         s3_old_valid;
+    reg [17:0]  s3_old_tag;
+    reg [1:0]   s3_slot_match;
+
+    // Only the low 18 bits of a tag word are used.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [63:0] tag_read;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            s3_valid <= 1'b0;
+        end else begin
+            s3_valid <= s2_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        s3_kind <= s2_kind;
+        s3_flit <= s2_flit;
+        s3_data <= s2_data;
+        s3_lock <= s2_lock;
+        s3_stripe <= s2_stripe;
+        s3_flags <= s2_flags;
+        s3_src <= s2_src;
+        s3_target <= s2_target;
+    end
+
+    // line results, taken on the first flit and kept for the other three
+    always @(posedge clk) begin
+        if (s2_valid && s2_flit == 2'd0) begin
+            s3_hit <= line_valid[s2_index] && tag_read[17:0] == s2_stripe[26:9];
+            s3_old_valid <= line_valid[s2_index];
+            s3_old_tag <= tag_read[17:0];
+            for (i = 0; i < 2; i = i + 1) begin
+                s3_slot_match[i] <= slot_state[i] != SLOT_FREE && slot_stripe[i] == s2_stripe;
+            end
+        end
+    end
+
+    wire [6:0] s3_index = s3_stripe[8:2];
+    wire       s3_first = s3_valid && s3_flit == 2'd0;
+    wire       s3_last = s3_valid && s3_flit == 2'd3;
+    wire       s3_delta = s3_valid && s3_kind == KIND_DELTA;
+    wire       s3_walk = s3_valid && s3_kind == KIND_WALK;
+    wire       s3_contrib = s3_valid && s3_kind == KIND_CONTRIB;
+    wire       s3_partial = s3_flags[`UPF_ADD_PARTIAL];
+    wire       s3_new_victim = s3_first && s3_old_valid && ((s3_delta && !s3_hit) || s3_walk);
+
+    // tag macro: read at E2 on a first flit, written at E4 on a miss
+    wire tag_write = s3_first && s3_delta && !s3_hit;
+    wire tag_read_enable = stage_valid && stage_flit == 2'd0 && stage_reads;
+
+    plm_sram_128x64 u_tag (
+        .clk        (clk),
+        .enable     (tag_write | tag_read_enable),
+        .write      (tag_write),
+        .address    (tag_write ? s3_index : stage_stripe[8:2]),
+        .write_data ({46'd0, s3_stripe[26:9]}),
+        .read_data  (tag_read)
+    );
+
+    // data macros: flit k sits in macro k[0] at {index, k[1]}
+    wire [127:0] data_read [0:1];
+    wire [127:0] old_flit = s3_flit[0] ? data_read[1] : data_read[0];
+    wire [127:0] new_flit = (old_flit & {128{s3_hit}}) ^ s3_data;
+
+    genvar m;
+    generate
+        for (m = 0; m < 2; m = m + 1) begin : g_data
+            wire read_here = s2_valid && s2_reads && s2_flit[0] == m;
+            wire write_here = s3_delta && s3_flit[0] == m;
+
+            plm_sram_256x128 u_data (
+                .clk        (clk),
+                .enable     (read_here | write_here),
+                .write      (write_here),
+                .address    (write_here ? {s3_index, s3_flit[1]} : {s2_index, s2_flit[1]}),
+                .write_data (new_flit),
+                .read_data  (data_read[m])
+            );
+        end
+    endgenerate
+
+    assign walk_start = !walk_line && line_valid[walk_index] && free_slot_any && free_rec_any && reserved == 2'd0;
+
+    // valid bits
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            line_valid <= 128'd0;
+        end else if (s3_first && s3_delta) begin
+            line_valid[s3_index] <= 1'b1;
+        end else if (s3_first && s3_walk) begin
+            line_valid[s3_index] <= 1'b0;
+        end
+    end
+
+    // free slot and record picks
+    always @(*) begin
+        free_slot = 1'b0;
+        free_slot_any = 1'b0;
+        free_slot_count = 2'd0;
+        for (i = 1; i >= 0; i = i - 1) begin
+            if (slot_state[i] == SLOT_FREE) begin
+                free_slot = i[0];
+                free_slot_any = 1'b1;
+                free_slot_count = free_slot_count + 2'd1;
+            end
+        end
+        free_rec = 3'd0;
+        free_rec_any = 1'b0;
+        free_rec_count = 4'd0;
+        for (i = 7; i >= 0; i = i - 1) begin
+            if (!rec_valid[i]) begin
+                free_rec = i[2:0];
+                free_rec_any = 1'b1;
+                free_rec_count = free_rec_count + 4'd1;
+            end
+        end
+    end
+
+    // victim being written into its slot
+    reg victim_active;
+    reg victim_slot;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            victim_active <= 1'b0;
+        end else if (s3_new_victim) begin
+            victim_active <= 1'b1;
+            victim_slot <= free_slot;
+        end else if (s3_last) begin
+            victim_active <= 1'b0;
+        end
+    end
+
+    wire       victim_write = s3_new_victim || (victim_active && s3_valid && !s3_first);
+    wire       victim_index = s3_new_victim ? free_slot : victim_slot;
+
+    // reservations: one per granted delta until its first flit reaches E4
+    wire reserve_release = s3_first && s3_delta;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            reserved <= 2'd0;
+        end else if (delta_grant && !reserve_release) begin
+            reserved <= reserved + 2'd1;
+        end else if (!delta_grant && reserve_release) begin
+            reserved <= reserved - 2'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            room <= 1'b0;
+        end else begin
+            room <= {1'b0, free_slot_count} > {1'b0, reserved} + {2'd0, delta_grant}
+                    && free_rec_count > {2'd0, reserved} + {3'd0, delta_grant};
+        end
+    end
+
+    // merge of the oldest unpinned full slot
+    reg       sending;
+    reg       send_slot;
+    reg [1:0] send_flit;
+
+    wire      candidate_valid = (slot_state[0] == SLOT_FULL && !slot_pinned[0])
+                                || (slot_state[1] == SLOT_FULL && !slot_pinned[1]);
+    wire      candidate = !(slot_state[0] == SLOT_FULL && !slot_pinned[0]);
+    wire      current_slot = sending ? send_slot : candidate;
+    wire [1:0] current_flit = sending ? send_flit : 2'd0;
+    wire [26:0] current_stripe = slot_stripe[current_slot];
+
+    assign merge_req = !sending && candidate_valid;
+    assign merge_part = current_stripe[2:0];
+    assign merge_stripe = current_stripe;
+    assign merge_rec = slot_rec[current_slot];
+    assign merge_flit = current_flit;
+    assign merge_data = current_slot ? slot_data[1][127:0] : slot_data[0][127:0];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            sending <= 1'b0;
+            send_flit <= 2'd0;
+        end else if (merge_start) begin
+            sending <= 1'b1;
+            send_slot <= candidate;
+            send_flit <= 2'd1;
+        end else if (sending) begin
+            sending <= send_flit != 2'd3;
+            send_flit <= send_flit + 2'd1;
+        end
+    end
+
+    // slots
+    always @(posedge clk) begin
+        for (i = 0; i < 2; i = i + 1) begin
+            if (!rst_n) begin
+                slot_state[i] <= SLOT_FREE;
+            end else if (victim_write && victim_index == i[0] && s3_last) begin
+                slot_state[i] <= SLOT_FULL;
+            end else if (s3_new_victim && free_slot == i[0]) begin
+                slot_state[i] <= SLOT_FILL;
+            end else if (merge_start && candidate == i[0]) begin
+                slot_state[i] <= SLOT_SEND;
+            end else if (sending && send_slot == i[0] && send_flit == 2'd3) begin
+                slot_state[i] <= SLOT_FREE;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (s3_new_victim) begin
+            slot_rec[free_slot] <= free_rec;
+            slot_stripe[free_slot] <= {s3_old_tag, s3_index, BANK[1:0]};
+        end
+    end
+
+    // Slots are rotated a flit at a time, so the flit in use is always at the
+    // bottom: a victim enters from the top, and a merge or a contribution that
+    // picks up the partial reads the bottom and turns the slot once round.
+    always @(posedge clk) begin
+        for (i = 0; i < 2; i = i + 1) begin
+            if (victim_write && victim_index == i[0]) begin
+                slot_data[i] <= {old_flit, slot_data[i][511:128]};
+            end else if ((sending && send_slot == i[0]) || (merge_start && candidate == i[0])
+                         || (s3_contrib && s3_partial && s3_slot_match[i])) begin
+                slot_data[i] <= {slot_data[i][127:0], slot_data[i][511:128]};
+            end
+        end
+    end
+
+    // A pin set by the sequencer is seen here one cycle late. That is safe,
+    // because the sequencer checks the records in the same cycle, and a slot
+    // opened after that check is full three cycles later at the earliest.
+    always @(posedge clk) begin
+        for (i = 0; i < 2; i = i + 1) begin
+            slot_pinned[i] <= (pin_valid[0] && pin_stripe[26:0] == slot_stripe[i])
+                              || (pin_valid[1] && pin_stripe[53:27] == slot_stripe[i]);
+        end
+    end
+
+    // records
+    always @(posedge clk) begin
+        for (i = 0; i < 8; i = i + 1) begin
+            if (!rst_n) begin
+                rec_valid[i] <= 1'b0;
+            end else if (s3_new_victim && free_rec == i[2:0]) begin
+                rec_valid[i] <= 1'b1;
+            end else if ((mdone_low_valid && mdone_low_rec == i[2:0])
+                         || (mdone_high_valid && mdone_high_rec == i[2:0])) begin
+                rec_valid[i] <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (s3_new_victim) begin
+            rec_stripe[free_rec] <= {s3_old_tag, s3_index, BANK[1:0]};
+        end
+    end
+
+    reg query_match;
+
+    always @(*) begin
+        query_match = 1'b0;
+        for (i = 0; i < 8; i = i + 1) begin
+            if (rec_valid[i] && rec_stripe[i] == query_stripe) begin
+                query_match = 1'b1;
+            end
+        end
+    end
+
+    assign query_hit = query_match;
+    assign records_empty = rec_valid == 8'd0;
+
+    // contribution pass-through
+    wire [127:0] match_flit = (slot_data[0][127:0] & {128{s3_slot_match[0]}})
+                              | (slot_data[1][127:0] & {128{s3_slot_match[1]}});
+    wire [127:0] partial_flit = (old_flit & {128{s3_hit}}) ^ match_flit;
+    wire [127:0] pass_value = s3_partial ? s3_data ^ partial_flit : s3_data;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            pass_valid <= 1'b0;
+        end else begin
+            pass_valid <= s3_contrib;
+        end
+    end
+
+    // The pass registers of the four banks are ORed on their way down, so
+    // they hold zero while not valid.
+    always @(posedge clk) begin
+        pass_target <= s3_target & {3{s3_contrib}};
+        pass_flit <= s3_flit & {2{s3_contrib}};
+        pass_data <= pass_value & {128{s3_contrib}};
+        pass_lock <= s3_lock & {5{s3_contrib}};
+        pass_stripe <= s3_stripe & {27{s3_contrib}};
+        pass_flags <= s3_flags & {2{s3_contrib}};
+        pass_src <= s3_src & {3{s3_contrib}};
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            partial_done <= 1'b0;
+        end else begin
+            partial_done <= s3_last && s3_contrib && s3_partial;
+        end
+    end
+
+    always @(posedge clk) begin
+        partial_done_lock <= s3_lock;
+    end
+
+    // flush walk: one line at a time, each with a slot and a record free
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            walking <= 1'b0;
+            walk_index <= 7'd0;
+            walk_line <= 1'b0;
+            walk_flit <= 2'd0;
+        end else if (flush_start) begin
+            walking <= 1'b1;
+            walk_index <= 7'd0;
+            walk_line <= 1'b0;
+            walk_flit <= 2'd0;
+        end else if (walking) begin
+            if (walk_start) begin
+                walk_line <= 1'b1;
+                walk_flit <= 2'd1;
+            end else if (walk_line) begin
+                walk_flit <= walk_flit + 2'd1;
+                walk_line <= walk_flit != 2'd3;
+            end
+            if (walk_skip || (walk_line && walk_flit == 2'd3)) begin
+                walk_index <= walk_index + 7'd1;
+                walking <= walk_index != 7'd127;
+            end
+        end
+    end
+
+    assign flush_busy = walking;
+
+endmodule

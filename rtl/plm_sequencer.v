@@ -1,0 +1,420 @@
+`include "plm_defines.vh"
+
+// Sequencer. Requests from the fabric port and recomputes asked for by the
+// partitions take their lock in the lookup stage, one a cycle, and writes then
+// go down with their data. Operations that rebuild a line from seven others
+// wait in the lock table until their stripe has no eviction record and every
+// partition they need has a rebuild credit, and then issue all their commands
+// at once. Configuration packets that change the block wait here until it has
+// drained.
+module plm_sequencer (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    // request at the head of the fabric port
+    input  wire         head_valid,
+    input  wire [1:0]   head_op,
+    input  wire [29:0]  head_addr,
+    input  wire [7:0]   head_tag,
+    input  wire [1:0]   head_pool,
+    input  wire [3:0]   head_opcode,
+    output wire         head_pop,
+    output wire         block_release,
+
+    // write data in the fabric port's pool
+    output wire         pool_grant,
+    output wire [1:0]   pool_grant_index,
+    output wire [4:0]   pool_grant_lock,
+    output wire [3:0]   pool_grant_flags,
+
+    // port responses
+    input  wire         port_response_free,
+    output wire         port_response,
+    output wire         port_response_status,
+    output wire [7:0]   port_response_tag,
+
+    // recompute requests from the hub
+    input  wire         fix_grant,
+    input  wire         fix_push,
+    input  wire [26:0]  fix_stripe,
+    output reg          fix_room,
+
+    // credits and partition state
+    input  wire [7:0]   data_credit_ok,
+    input  wire [7:0]   rebuild_credit_ok,
+    input  wire [7:0]   partition_ready,
+    output wire [7:0]   take_data_credit,
+
+    // commands to the partitions
+    output wire [7:0]   command_load,
+    output wire [7:0]   command_rebuild,
+    output wire [4:0]   command_lock,
+    output wire [26:0]  command_stripe,
+    output wire [2:0]   command_target,
+    output wire [2:0]   command_partial,
+    output wire         command_recompute,
+
+    // completions and bank events
+    input  wire [7:0]   cmp_valid,
+    input  wire [39:0]  cmp_lock,
+    input  wire [15:0]  cmp_code,
+    input  wire [7:0]   cmp_error,
+    input  wire [3:0]   partial_valid,
+    input  wire [19:0]  partial_lock,
+
+    // banks
+    output wire [26:0]  query_stripe,
+    input  wire         query_hit,
+    output wire [1:0]   pin_valid,
+    output wire [53:0]  pin_stripe,
+    input  wire         records_empty,
+    input  wire         walk_busy,
+    output wire         flush_start,
+
+    // configuration
+    input  wire         failed_valid,
+    input  wire [2:0]   failed_sub,
+    output wire         set_failed,
+    output wire         set_irq,
+    output wire         clear_errors,
+    output reg          flush_running,
+    output wire [5:0]   locks_in_use,
+
+    // error events
+    output wire [7:0]   old_line_event,
+    output wire [7:0]   channel_event,
+    output wire [8:0]   rebuild_event,
+    output wire         request_event,
+
+    // response tags by lock
+    input  wire [4:0]   tag_lock,
+    output wire [7:0]   tag_value
+);
+
+    localparam OP_REBUILD_READ = 2'd0;
+    localparam OP_FAILED_WRITE = 2'd1;
+    localparam OP_RECOMPUTE    = 2'd2;
+
+    localparam CFG_NOP          = 4'd0;
+    localparam CFG_SET_FAILED   = 4'd1;
+    localparam CFG_FLUSH        = 4'd2;
+    localparam CFG_STATUS       = 4'd3;
+    localparam CFG_CLEAR_ERRORS = 4'd4;
+    localparam CFG_SET_IRQ      = 4'd5;
+
+    integer i;
+
+    // recompute queue
+    reg [26:0] fix_queue [0:3];
+    reg [2:0]  fix_count;
+    reg [2:0]  fix_reserved;
+    wire       fix_pop;
+    wire [1:0] fix_slot = fix_pop ? fix_count[1:0] - 2'd1 : fix_count[1:0];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fix_count <= 3'd0;
+        end else if (fix_push && !fix_pop) begin
+            fix_count <= fix_count + 3'd1;
+        end else if (!fix_push && fix_pop) begin
+            fix_count <= fix_count - 3'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (fix_pop) begin
+            fix_queue[0] <= fix_queue[1];
+            fix_queue[1] <= fix_queue[2];
+            fix_queue[2] <= fix_queue[3];
+        end
+        if (fix_push) begin
+            fix_queue[fix_slot] <= fix_stripe;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fix_reserved <= 3'd0;
+        end else if (fix_grant && !fix_push) begin
+            fix_reserved <= fix_reserved + 3'd1;
+        end else if (!fix_grant && fix_push) begin
+            fix_reserved <= fix_reserved - 3'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fix_room <= 1'b0;
+        end else begin
+            fix_room <= {1'b0, fix_count} + {1'b0, fix_reserved} + {3'd0, fix_grant} < 4'd4;
+        end
+    end
+
+    wire        fix_valid = fix_count != 3'd0;
+    wire [26:0] fix_head = fix_queue[0];
+
+    // port request decode
+    wire [26:0] port_stripe = head_addr[29:3];
+    wire [2:0]  port_sub = head_addr[2:0];
+    wire [2:0]  port_home = head_addr[5:3];
+    wire        is_write = head_op == 2'd0;
+    wire        is_rebuild = head_op == 2'd1;
+    wire        is_config = head_op == 2'd2;
+    wire        sub_failed = failed_valid && port_sub == failed_sub;
+    wire        home_failed = failed_valid && port_home == failed_sub;
+    wire        rebuild_ok = sub_failed && port_sub != port_home;
+    wire        needs_lock = is_write || (is_rebuild && rebuild_ok);
+
+    reg [3:0] write_flags;
+
+    always @(*) begin
+        write_flags = 4'd0;
+        if (sub_failed) begin
+            write_flags[`DNF_OLD_REBUILD] = 1'b1;
+            write_flags[`DNF_SEND_DELTA] = 1'b1;
+        end else if (home_failed) begin
+            write_flags[`DNF_WRITE_DRAM] = 1'b1;
+        end else begin
+            write_flags[`DNF_WRITE_DRAM] = 1'b1;
+            write_flags[`DNF_SEND_DELTA] = 1'b1;
+        end
+    end
+
+    // drain for configuration that changes the block
+    wire [31:0] lock_in_use;
+    wire        draining = head_valid && is_config && (head_opcode == CFG_SET_FAILED || head_opcode == CFG_FLUSH);
+    wire        drained = lock_in_use == 32'd0 && records_empty && !walk_busy;
+
+    // lookup source alternates between the port and the recompute queue
+    reg use_fix;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            use_fix <= 1'b0;
+        end else begin
+            use_fix <= fix_valid && !draining && (!use_fix || !head_valid);
+        end
+    end
+
+    // A waiting recompute holds back port requests of its stripe, so the
+    // stripe's entry drains and the recompute cannot starve.
+    wire fix_blocks_port = fix_valid && fix_head == port_stripe;
+    wire fix_drop = use_fix && fix_valid && failed_valid;
+
+    wire port_lookup = !use_fix && head_valid && needs_lock && !fix_blocks_port;
+    wire fix_lookup = use_fix && fix_valid && !failed_valid && !draining;
+
+    wire        look_valid = port_lookup || fix_lookup;
+    wire [26:0] look_stripe = use_fix ? fix_head : port_stripe;
+    wire [2:0]  look_line = use_fix ? fix_head[2:0] : port_sub;
+    wire        look_whole = use_fix || sub_failed;
+    wire [1:0]  look_kind = use_fix ? OP_RECOMPUTE : (is_write ? OP_FAILED_WRITE : OP_REBUILD_READ);
+    wire        look_allowed = use_fix || !is_write || (data_credit_ok[port_sub] && partition_ready[port_sub]);
+    wire        look_done;
+    wire [4:0]  look_lock;
+
+    // issue register
+    reg         issue_valid;
+    reg [4:0]   issue_lock;
+    reg [26:0]  issue_stripe;
+    reg [1:0]   issue_kind;
+    reg [2:0]   issue_target;
+    reg [4:0]   pick_from;
+    wire        pick_valid;
+    wire [4:0]  pick_lock;
+    wire [26:0] pick_stripe;
+    wire [1:0]  pick_kind;
+    wire [2:0]  pick_target;
+    wire        issue_ready;
+    wire        issue_commit;
+    wire [31:0] lock_freed;
+    wire [7:0]  rebuild_error;
+    wire [7:0]  write_error;
+
+    plm_lock_table u_lock_table (
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .look_valid        (look_valid),
+        .look_allowed      (look_allowed),
+        .look_stripe       (look_stripe),
+        .look_line         (look_line),
+        .look_whole        (look_whole),
+        .look_kind         (look_kind),
+        .look_tag          (head_tag),
+        .look_done         (look_done),
+        .look_lock         (look_lock),
+        .cmp_valid         (cmp_valid),
+        .cmp_lock          (cmp_lock),
+        .cmp_code          (cmp_code),
+        .cmp_error         (cmp_error),
+        .cmp_rebuild_error (rebuild_error),
+        .cmp_write_error   (write_error),
+        .pick_from         (pick_from),
+        .pick_valid        (pick_valid),
+        .pick_lock         (pick_lock),
+        .pick_stripe       (pick_stripe),
+        .pick_kind         (pick_kind),
+        .pick_target       (pick_target),
+        .issue_commit      (issue_commit),
+        .issue_lock        (issue_lock),
+        .issue_target      (issue_target),
+        .issue_ready       (issue_ready),
+        .freed             (lock_freed),
+        .in_use            (lock_in_use),
+        .tag_lock          (tag_lock),
+        .tag_value         (tag_value)
+    );
+
+    // port requests without a lock
+    wire port_turn = !use_fix && head_valid;
+    wire error_response = port_turn && is_rebuild && !rebuild_ok && port_response_free;
+    wire status_response = port_turn && is_config && head_opcode == CFG_STATUS && port_response_free;
+    wire config_now = port_turn && is_config && (head_opcode == CFG_NOP || head_opcode == CFG_CLEAR_ERRORS
+                      || head_opcode == CFG_SET_IRQ || head_opcode > CFG_SET_IRQ);
+    wire failed_now = port_turn && is_config && head_opcode == CFG_SET_FAILED && drained;
+    wire flush_now = port_turn && is_config && head_opcode == CFG_FLUSH && drained && !flush_running;
+    wire flush_end = port_turn && is_config && head_opcode == CFG_FLUSH && flush_running && drained;
+
+    assign head_pop = (port_lookup && look_done) || error_response || status_response || config_now
+                      || failed_now || flush_end;
+    assign block_release = failed_now || flush_end;
+    assign fix_pop = (fix_lookup && look_done) || fix_drop;
+
+    assign pool_grant = port_lookup && look_done && is_write;
+    assign pool_grant_index = head_pool;
+    assign pool_grant_lock = look_lock;
+    assign pool_grant_flags = write_flags;
+    assign take_data_credit = pool_grant ? (8'd1 << port_sub) : 8'd0;
+
+    assign port_response = error_response || status_response;
+    assign port_response_status = is_config;
+    assign port_response_tag = head_tag;
+
+    assign set_failed = failed_now;
+    assign set_irq = config_now && head_opcode == CFG_SET_IRQ;
+    assign clear_errors = config_now && head_opcode == CFG_CLEAR_ERRORS;
+    assign flush_start = flush_now;
+    assign request_event = config_now && head_opcode > CFG_SET_IRQ;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            flush_running <= 1'b0;
+        end else if (flush_now) begin
+            flush_running <= 1'b1;
+        end else if (flush_end) begin
+            flush_running <= 1'b0;
+        end
+    end
+
+    // issue of whole-stripe operations, checked one cycle after the pick
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            issue_valid <= 1'b0;
+            pick_from <= 5'd0;
+        end else begin
+            issue_valid <= pick_valid;
+            pick_from <= pick_lock + 5'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        issue_lock <= pick_lock;
+        issue_stripe <= pick_stripe;
+        issue_kind <= pick_kind;
+        issue_target <= pick_target;
+    end
+
+    wire [2:0] issue_home = issue_stripe[2:0];
+    wire       issue_rebuild = issue_kind == OP_REBUILD_READ || issue_kind == OP_RECOMPUTE;
+    wire [7:0] target_bit = 8'd1 << issue_target;
+    wire [7:0] issue_need = ~target_bit | (issue_rebuild ? target_bit : 8'd0);
+
+    // pins keep a stripe's victims in their bank until its operation is done
+    // with the partial parity
+    reg        pin_used [0:1];
+    reg [26:0] pin_stripe_q [0:1];
+    reg [4:0]  pin_lock [0:1];
+    reg        pin_until_free [0:1];
+
+    wire pin_free = !pin_used[0] || !pin_used[1];
+    wire pin_slot = pin_used[0];
+
+    assign issue_commit = issue_valid && issue_ready && !query_hit && pin_free
+                          && (rebuild_credit_ok & issue_need) == issue_need
+                          && (partition_ready & issue_need) == issue_need;
+
+    reg [1:0] partial_hit;
+
+    always @(*) begin
+        for (i = 0; i < 2; i = i + 1) begin
+            partial_hit[i] = lock_freed[pin_lock[i]];
+            if (!pin_until_free[i]) begin
+                if ((partial_valid[0] && partial_lock[4:0] == pin_lock[i])
+                    || (partial_valid[1] && partial_lock[9:5] == pin_lock[i])
+                    || (partial_valid[2] && partial_lock[14:10] == pin_lock[i])
+                    || (partial_valid[3] && partial_lock[19:15] == pin_lock[i])) begin
+                    partial_hit[i] = 1'b1;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (i = 0; i < 2; i = i + 1) begin
+            if (!rst_n) begin
+                pin_used[i] <= 1'b0;
+            end else if (issue_commit && pin_slot == i[0]) begin
+                pin_used[i] <= 1'b1;
+            end else if (partial_hit[i]) begin
+                pin_used[i] <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (issue_commit) begin
+            pin_stripe_q[pin_slot] <= issue_stripe;
+            pin_lock[pin_slot] <= issue_lock;
+            pin_until_free[pin_slot] <= issue_kind == OP_RECOMPUTE;
+        end
+    end
+
+    assign pin_valid = {pin_used[1], pin_used[0]};
+    assign pin_stripe = {pin_stripe_q[1], pin_stripe_q[0]};
+    assign query_stripe = issue_stripe;
+
+    // commands
+    assign command_load = issue_commit ? issue_need : 8'd0;
+    assign command_rebuild = issue_rebuild ? target_bit : 8'd0;
+    assign command_lock = issue_lock;
+    assign command_stripe = issue_stripe;
+    assign command_target = issue_target;
+    assign command_partial = issue_kind == OP_RECOMPUTE ? issue_home ^ 3'd1 : issue_home;
+    assign command_recompute = issue_kind == OP_RECOMPUTE;
+
+    // error events
+    reg [7:0] old_line;
+
+    always @(*) begin
+        for (i = 0; i < 8; i = i + 1) begin
+            old_line[i] = cmp_valid[i] && (cmp_code[i*2 +: 2] == `CMP_OLD_BAD || cmp_code[i*2 +: 2] == `CMP_BAD_DONE);
+        end
+    end
+
+    assign old_line_event = old_line;
+    assign channel_event = write_error;
+    assign rebuild_event = {fix_drop, rebuild_error};
+
+    // entries in use
+    reg [5:0] in_use_count;
+
+    always @(*) begin
+        in_use_count = 6'd0;
+        for (i = 0; i < 32; i = i + 1) begin
+            in_use_count = in_use_count + {5'd0, lock_in_use[i]};
+        end
+    end
+
+    assign locks_in_use = in_use_count;
+
+endmodule

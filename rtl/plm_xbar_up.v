@@ -1,0 +1,474 @@
+`include "plm_defines.vh"
+
+// Link hub at the centre of the strip. Every partition's up-link arrives here
+// over its long wire into the E1 register. A request is granted only when its
+// whole line can pass without waiting: a delta needs its bank's input and
+// eviction room, a contribution its bank's input and its target's four
+// down-link cycles, a rebuilt line a free response line, and a FIX room in the
+// recompute queue. Granted flits then find their bank by stripe.
+module plm_xbar_up (
+    input  wire          clk,
+    input  wire          rst_n,
+
+    // up-links of the eight partitions
+    input  wire [7:0]    up_req,
+    input  wire [15:0]   up_req_kind,
+    input  wire [15:0]   up_req_bank,
+    output reg  [7:0]    up_gnt,
+    input  wire [7:0]    up_valid,
+    input  wire [15:0]   up_kind,
+    input  wire [15:0]   up_flit,
+    input  wire [1023:0] up_data,
+    input  wire [39:0]   up_lock,
+    input  wire [215:0]  up_stripe,
+    input  wire [15:0]   up_flags,
+    input  wire [23:0]   up_target,
+    input  wire [7:0]    up_cmp_valid,
+    input  wire [39:0]   up_cmp_lock,
+    input  wire [15:0]   up_cmp_code,
+    input  wire [7:0]    up_cmp_error,
+    input  wire [7:0]    up_mdone_valid,
+    input  wire [23:0]   up_mdone_rec,
+    input  wire [7:0]    up_mdone_error,
+    input  wire [7:0]    up_credit_data,
+    input  wire [7:0]    up_credit_merge,
+    input  wire [7:0]    up_credit_rebuild,
+
+    // the same, registered
+    output reg  [7:0]    cmp_valid,
+    output reg  [39:0]   cmp_lock,
+    output reg  [15:0]   cmp_code,
+    output reg  [7:0]    cmp_error,
+    output reg  [7:0]    mdone_valid,
+    output reg  [23:0]   mdone_rec,
+    output reg  [7:0]    mdone_error,
+    output reg  [7:0]    credit_data,
+    output reg  [7:0]    credit_merge,
+    output reg  [7:0]    credit_rebuild,
+
+    // bank inputs
+    output wire [3:0]    bank_valid,
+    output wire [7:0]    bank_kind,
+    output wire [7:0]    bank_flit,
+    output wire [511:0]  bank_data,
+    output wire [19:0]   bank_lock,
+    output wire [107:0]  bank_stripe,
+    output wire [7:0]    bank_flags,
+    output wire [11:0]   bank_src,
+    output wire [11:0]   bank_target,
+    input  wire [3:0]    bank_room,
+    output wire [3:0]    delta_grant,
+
+    // down-link booking of contributions
+    output wire [7:0]    book,
+    input  wire [7:0]    contrib_set,
+    input  wire [2:0]    contrib_target_value,
+
+    // rebuilt lines
+    input  wire          line_free,
+    input  wire          line_free_index,
+    output wire          line_reserve,
+    output wire          line_write,
+    output wire          line_write_index,
+    output wire [1:0]    line_write_flit,
+    output wire [127:0]  line_write_data,
+    output wire          line_write_error,
+    output wire [4:0]    line_write_lock,
+
+    // recompute requests
+    input  wire          fix_room,
+    output wire          fix_grant,
+    output wire          fix_push,
+    output wire [26:0]   fix_stripe
+);
+
+    integer q;
+    integer b;
+    integer s_index;
+
+    // round-robin pick, first request at or after start
+    function [7:0] round_robin;
+        input [7:0] request;
+        input [2:0] start;
+        reg   [15:0] twice;
+        reg   [7:0]  rotated;
+        reg   [7:0]  first;
+        begin
+            twice = {request, request} >> start;
+            rotated = twice[7:0];
+            first = rotated & (~rotated + 8'd1);
+            twice = {first, first} << start;
+            round_robin = twice[15:8];
+        end
+    endfunction
+
+    function [2:0] encode;
+        input [7:0] one_hot;
+        integer k;
+        begin
+            encode = 3'd0;
+            for (k = 0; k < 8; k = k + 1) begin
+                if (one_hot[k]) begin
+                    encode = encode | k[2:0];
+                end
+            end
+        end
+    endfunction
+
+    // request registers
+    reg [7:0]  req;
+    reg [15:0] req_kind;
+    reg [15:0] req_bank;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            req <= 8'd0;
+        end else begin
+            req <= up_req;
+        end
+    end
+
+    always @(posedge clk) begin
+        req_kind <= up_req_kind;
+        req_bank <= up_req_bank;
+    end
+
+    // E1 register
+    reg [7:0]    e1_valid;
+    reg [15:0]   e1_kind;
+    reg [15:0]   e1_flit;
+    reg [1023:0] e1_data;
+    reg [39:0]   e1_lock;
+    reg [215:0]  e1_stripe;
+    reg [15:0]   e1_flags;
+    reg [23:0]   e1_target;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            e1_valid <= 8'd0;
+        end else begin
+            e1_valid <= up_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        e1_kind <= up_kind;
+        e1_flit <= up_flit;
+        e1_data <= up_data;
+        e1_lock <= up_lock;
+        e1_stripe <= up_stripe;
+        e1_flags <= up_flags;
+        e1_target <= up_target;
+    end
+
+    // merges and credits
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            mdone_valid <= 8'd0;
+            credit_data <= 8'd0;
+            credit_merge <= 8'd0;
+            credit_rebuild <= 8'd0;
+        end else begin
+            mdone_valid <= up_mdone_valid;
+            credit_data <= up_credit_data;
+            credit_merge <= up_credit_merge;
+            credit_rebuild <= up_credit_rebuild;
+        end
+    end
+
+    always @(posedge clk) begin
+        mdone_rec <= up_mdone_rec;
+        mdone_error <= up_mdone_error;
+    end
+
+    // Completions pass six registers here. A partition sends DONE_DELTA no
+    // earlier than the cycle in which flit 0 of its delta is on the up-link,
+    // and the delta's last flit is written into its bank six cycles later, so
+    // a busy bit never clears before the bank holds the delta.
+    reg [7:0]  cmp_valid_pipe [0:4];
+    reg [39:0] cmp_lock_pipe [0:4];
+    reg [15:0] cmp_code_pipe [0:4];
+    reg [7:0]  cmp_error_pipe [0:4];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            for (s_index = 0; s_index < 5; s_index = s_index + 1) begin
+                cmp_valid_pipe[s_index] <= 8'd0;
+            end
+            cmp_valid <= 8'd0;
+        end else begin
+            cmp_valid_pipe[0] <= up_cmp_valid;
+            for (s_index = 1; s_index < 5; s_index = s_index + 1) begin
+                cmp_valid_pipe[s_index] <= cmp_valid_pipe[s_index - 1];
+            end
+            cmp_valid <= cmp_valid_pipe[4];
+        end
+    end
+
+    always @(posedge clk) begin
+        cmp_lock_pipe[0] <= up_cmp_lock;
+        cmp_code_pipe[0] <= up_cmp_code;
+        cmp_error_pipe[0] <= up_cmp_error;
+        for (s_index = 1; s_index < 5; s_index = s_index + 1) begin
+            cmp_lock_pipe[s_index] <= cmp_lock_pipe[s_index - 1];
+            cmp_code_pipe[s_index] <= cmp_code_pipe[s_index - 1];
+            cmp_error_pipe[s_index] <= cmp_error_pipe[s_index - 1];
+        end
+        cmp_lock <= cmp_lock_pipe[4];
+        cmp_code <= cmp_code_pipe[4];
+        cmp_error <= cmp_error_pipe[4];
+    end
+
+    // target of each partition's outstanding contribution
+    reg [2:0] contrib_target [0:7];
+
+    always @(posedge clk) begin
+        for (q = 0; q < 8; q = q + 1) begin
+            if (contrib_set[q]) begin
+                contrib_target[q] <= contrib_target_value;
+            end
+        end
+    end
+
+    // The partition's request is stale until two cycles after it saw the
+    // grant, and we see it one cycle later, so a granted partition sits out
+    // three decisions.
+    reg [1:0] lockout [0:7];
+    reg [1:0] bank_hold [0:3];
+    reg [1:0] rebuilt_hold;
+    reg [1:0] contrib_hold;
+    reg [2:0] delta_start [0:3];
+    reg [2:0] contrib_start;
+    reg [2:0] rebuilt_start;
+    reg [2:0] fix_start;
+
+    reg [7:0] eligible;
+    reg [7:0] contrib_request;
+    reg [7:0] rebuilt_request;
+    reg [7:0] fix_request;
+    reg [7:0] delta_request [0:3];
+    reg [3:0] bank_free;
+
+    always @(*) begin
+        for (b = 0; b < 4; b = b + 1) begin
+            bank_free[b] = bank_hold[b] == 2'd0;
+        end
+        for (q = 0; q < 8; q = q + 1) begin
+            eligible[q] = req[q] && lockout[q] == 2'd0;
+            contrib_request[q] = eligible[q] && req_kind[q*2 +: 2] == `UP_CONTRIB
+                                 && bank_free[req_bank[q*2 +: 2]] && contrib_hold == 2'd0;
+            rebuilt_request[q] = eligible[q] && req_kind[q*2 +: 2] == `UP_REBUILT
+                                 && rebuilt_hold == 2'd0 && line_free;
+            fix_request[q] = eligible[q] && req_kind[q*2 +: 2] == `UP_FIX && fix_room;
+        end
+    end
+
+    // One contribution line at a time: an operation's seven all go to one
+    // target, whose down-link takes a line every four cycles anyway, and it
+    // leaves every booking clear of the others.
+    wire [7:0] contrib_grant = round_robin(contrib_request, contrib_start);
+    wire [2:0] contrib_index = encode(contrib_grant);
+    wire [1:0] contrib_bank = req_bank[contrib_index*2 +: 2];
+    wire       contrib_any = contrib_grant != 8'd0;
+
+    reg [7:0] delta_grant_bank [0:3];
+    reg [7:0] delta_grant_all;
+
+    always @(*) begin
+        delta_grant_all = 8'd0;
+        for (b = 0; b < 4; b = b + 1) begin
+            for (q = 0; q < 8; q = q + 1) begin
+                delta_request[b][q] = eligible[q] && req_kind[q*2 +: 2] == `UP_DELTA
+                                      && req_bank[q*2 +: 2] == b[1:0];
+            end
+            if (!bank_free[b] || !bank_room[b] || (contrib_any && contrib_bank == b[1:0])) begin
+                delta_request[b] = 8'd0;
+            end
+            delta_grant_bank[b] = round_robin(delta_request[b], delta_start[b]);
+            delta_grant_all = delta_grant_all | delta_grant_bank[b];
+        end
+    end
+
+    wire [7:0] rebuilt_grant = round_robin(rebuilt_request, rebuilt_start);
+    wire [7:0] fix_grant_one = round_robin(fix_request, fix_start);
+    wire [7:0] grant = delta_grant_all | contrib_grant | rebuilt_grant | fix_grant_one;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            up_gnt <= 8'd0;
+        end else begin
+            up_gnt <= grant;
+        end
+    end
+
+    always @(posedge clk) begin
+        for (q = 0; q < 8; q = q + 1) begin
+            if (!rst_n) begin
+                lockout[q] <= 2'd0;
+            end else if (grant[q]) begin
+                lockout[q] <= 2'd3;
+            end else if (lockout[q] != 2'd0) begin
+                lockout[q] <= lockout[q] - 2'd1;
+            end
+        end
+        for (b = 0; b < 4; b = b + 1) begin
+            if (!rst_n) begin
+                bank_hold[b] <= 2'd0;
+                delta_start[b] <= 3'd0;
+            end else if (delta_grant_bank[b] != 8'd0 || (contrib_any && contrib_bank == b[1:0])) begin
+                bank_hold[b] <= 2'd3;
+            end else if (bank_hold[b] != 2'd0) begin
+                bank_hold[b] <= bank_hold[b] - 2'd1;
+            end
+            if (rst_n && delta_grant_bank[b] != 8'd0) begin
+                delta_start[b] <= encode(delta_grant_bank[b]) + 3'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            rebuilt_hold <= 2'd0;
+            contrib_hold <= 2'd0;
+            contrib_start <= 3'd0;
+            rebuilt_start <= 3'd0;
+            fix_start <= 3'd0;
+        end else begin
+            if (rebuilt_grant != 8'd0) begin
+                rebuilt_hold <= 2'd3;
+                rebuilt_start <= encode(rebuilt_grant) + 3'd1;
+            end else if (rebuilt_hold != 2'd0) begin
+                rebuilt_hold <= rebuilt_hold - 2'd1;
+            end
+            if (contrib_any) begin
+                contrib_hold <= 2'd3;
+                contrib_start <= contrib_index + 3'd1;
+            end else if (contrib_hold != 2'd0) begin
+                contrib_hold <= contrib_hold - 2'd1;
+            end
+            if (fix_grant_one != 8'd0) begin
+                fix_start <= encode(fix_grant_one) + 3'd1;
+            end
+        end
+    end
+
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_delta
+            assign delta_grant[g] = delta_grant_bank[g] != 8'd0;
+        end
+    endgenerate
+
+    assign book = contrib_any ? (8'd1 << contrib_target[contrib_index]) : 8'd0;
+    assign line_reserve = rebuilt_grant != 8'd0;
+    assign fix_grant = fix_grant_one != 8'd0;
+
+    // crossbar into the banks, by the stripe's bank
+    reg [7:0]   bank_select [0:3];
+    reg [3:0]   bank_valid_r;
+    reg [7:0]   bank_kind_r;
+    reg [7:0]   bank_flit_r;
+    reg [511:0] bank_data_r;
+    reg [19:0]  bank_lock_r;
+    reg [107:0] bank_stripe_r;
+    reg [7:0]   bank_flags_r;
+    reg [11:0]  bank_src_r;
+    reg [11:0]  bank_target_r;
+
+    always @(*) begin
+        bank_kind_r = 8'd0;
+        bank_flit_r = 8'd0;
+        bank_data_r = 512'd0;
+        bank_lock_r = 20'd0;
+        bank_stripe_r = 108'd0;
+        bank_flags_r = 8'd0;
+        bank_src_r = 12'd0;
+        bank_target_r = 12'd0;
+        for (b = 0; b < 4; b = b + 1) begin
+            for (q = 0; q < 8; q = q + 1) begin
+                bank_select[b][q] = e1_valid[q]
+                                    && (e1_kind[q*2 +: 2] == `UP_DELTA || e1_kind[q*2 +: 2] == `UP_CONTRIB)
+                                    && e1_stripe[q*27 +: 2] == b[1:0];
+                if (bank_select[b][q]) begin
+                    bank_kind_r[b*2 +: 2] = bank_kind_r[b*2 +: 2] | e1_kind[q*2 +: 2];
+                    bank_flit_r[b*2 +: 2] = bank_flit_r[b*2 +: 2] | e1_flit[q*2 +: 2];
+                    bank_data_r[b*128 +: 128] = bank_data_r[b*128 +: 128] | e1_data[q*128 +: 128];
+                    bank_lock_r[b*5 +: 5] = bank_lock_r[b*5 +: 5] | e1_lock[q*5 +: 5];
+                    bank_stripe_r[b*27 +: 27] = bank_stripe_r[b*27 +: 27] | e1_stripe[q*27 +: 27];
+                    bank_flags_r[b*2 +: 2] = bank_flags_r[b*2 +: 2] | e1_flags[q*2 +: 2];
+                    bank_src_r[b*3 +: 3] = bank_src_r[b*3 +: 3] | q[2:0];
+                    bank_target_r[b*3 +: 3] = bank_target_r[b*3 +: 3] | e1_target[q*3 +: 3];
+                end
+            end
+            bank_valid_r[b] = bank_select[b] != 8'd0;
+        end
+    end
+
+    assign bank_valid = bank_valid_r;
+    assign bank_kind = bank_kind_r;
+    assign bank_flit = bank_flit_r;
+    assign bank_data = bank_data_r;
+    assign bank_lock = bank_lock_r;
+    assign bank_stripe = bank_stripe_r;
+    assign bank_flags = bank_flags_r;
+    assign bank_src = bank_src_r;
+    assign bank_target = bank_target_r;
+
+    // rebuilt lines into the response line booked at the grant
+    reg rebuilt_line;
+    reg rebuilt_line_now;
+
+    always @(posedge clk) begin
+        if (line_reserve) begin
+            rebuilt_line <= line_free_index;
+        end
+    end
+
+    reg         rebuilt_valid;
+    reg [1:0]   rebuilt_flit;
+    reg [127:0] rebuilt_data;
+    reg         rebuilt_error;
+    reg [4:0]   rebuilt_lock;
+    reg         fix_valid;
+    reg [26:0]  fix_value;
+
+    always @(*) begin
+        rebuilt_valid = 1'b0;
+        rebuilt_flit = 2'd0;
+        rebuilt_data = 128'd0;
+        rebuilt_error = 1'b0;
+        rebuilt_lock = 5'd0;
+        fix_valid = 1'b0;
+        fix_value = 27'd0;
+        for (q = 0; q < 8; q = q + 1) begin
+            if (e1_valid[q] && e1_kind[q*2 +: 2] == `UP_REBUILT) begin
+                rebuilt_valid = 1'b1;
+                rebuilt_flit = rebuilt_flit | e1_flit[q*2 +: 2];
+                rebuilt_data = rebuilt_data | e1_data[q*128 +: 128];
+                rebuilt_error = rebuilt_error | e1_flags[q*2 + `UPF_ERROR];
+                rebuilt_lock = rebuilt_lock | e1_lock[q*5 +: 5];
+            end
+            if (e1_valid[q] && e1_kind[q*2 +: 2] == `UP_FIX) begin
+                fix_valid = 1'b1;
+                fix_value = fix_value | e1_stripe[q*27 +: 27];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rebuilt_valid && rebuilt_flit == 2'd0) begin
+            rebuilt_line_now <= rebuilt_line;
+        end
+    end
+
+    assign line_write = rebuilt_valid;
+    assign line_write_index = rebuilt_flit == 2'd0 ? rebuilt_line : rebuilt_line_now;
+    assign line_write_flit = rebuilt_flit;
+    assign line_write_data = rebuilt_data;
+    assign line_write_error = rebuilt_error;
+    assign line_write_lock = rebuilt_lock;
+
+    assign fix_push = fix_valid;
+    assign fix_stripe = fix_value;
+
+endmodule
