@@ -1,0 +1,1344 @@
+// Litija-PLM top-level testbench
+
+`include "plm_defines.vh"
+
+module plm_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import plm_ref_pkg::*;
+  import plm_tb_pkg::*;
+
+  localparam real CH_PERIOD = 1.25;
+  localparam int  QUEUE_LIMIT = 24;
+  localparam int  STALL_LIMIT = 30000;
+
+  typedef struct {
+    bit [1:0]   op;
+    bit [29:0]  addr;
+    bit [255:0] data;
+    bit [31:0]  mask;
+    bit [7:0]   tag;
+    bit         second;
+    bit         settled;
+    int         lock_max;
+  } beat_t;
+
+  // run settings
+  string  test_name;
+  int     seed;
+  real    core_period;
+  real    watchdog_us;
+
+  // clocks and resets
+  logic   core_clk;
+  logic   core_rst_n;
+  logic   ch_clk [8];
+  logic   ch_rst_n [8];
+
+  // fabric ports
+  logic         fab_wr_valid;
+  wire          fab_wr_ready;
+  logic [1:0]   fab_wr_op;
+  logic [29:0]  fab_wr_addr;
+  logic [255:0] fab_wr_data;
+  logic [31:0]  fab_wr_mask;
+  logic [7:0]   fab_wr_tag;
+  wire          fab_rd_valid;
+  logic         fab_rd_ready;
+  wire  [255:0] fab_rd_data;
+  wire  [7:0]   fab_rd_tag;
+  wire          fab_rd_last;
+  wire          fab_rd_error;
+  wire          fab_error_irq;
+
+  // controller ports
+  wire          ch_req_valid [8];
+  wire          ch_req_ready [8];
+  wire          ch_req_write [8];
+  wire  [2:0]   ch_req_tag [8];
+  wire  [26:0]  ch_req_addr [8];
+  wire  [255:0] ch_req_data [8];
+  wire  [31:0]  ch_req_mask [8];
+  wire          ch_req_last [8];
+  wire          ch_rsp_valid [8];
+  wire  [2:0]   ch_rsp_tag [8];
+  wire  [255:0] ch_rsp_data [8];
+  wire  [31:0]  ch_rsp_mask [8];
+  wire          ch_rsp_last [8];
+
+  wire  [`PLM_TOP_SCAN-1:0] scan_out;
+
+  litija_plm dut (
+      .core_clk(core_clk),
+      .core_rst_n(core_rst_n),
+      .fab_wr_valid(fab_wr_valid),
+      .fab_wr_ready(fab_wr_ready),
+      .fab_wr_op(fab_wr_op),
+      .fab_wr_addr(fab_wr_addr),
+      .fab_wr_data(fab_wr_data),
+      .fab_wr_mask(fab_wr_mask),
+      .fab_wr_tag(fab_wr_tag),
+      .fab_rd_valid(fab_rd_valid),
+      .fab_rd_ready(fab_rd_ready),
+      .fab_rd_data(fab_rd_data),
+      .fab_rd_tag(fab_rd_tag),
+      .fab_rd_last(fab_rd_last),
+      .fab_rd_error(fab_rd_error),
+      .fab_error_irq(fab_error_irq),
+      .ch0_clk(ch_clk[0]),
+      .ch0_rst_n(ch_rst_n[0]),
+      .ch0_req_valid(ch_req_valid[0]),
+      .ch0_req_ready(ch_req_ready[0]),
+      .ch0_req_write(ch_req_write[0]),
+      .ch0_req_tag(ch_req_tag[0]),
+      .ch0_req_addr(ch_req_addr[0]),
+      .ch0_req_data(ch_req_data[0]),
+      .ch0_req_mask(ch_req_mask[0]),
+      .ch0_req_last(ch_req_last[0]),
+      .ch0_rsp_valid(ch_rsp_valid[0]),
+      .ch0_rsp_tag(ch_rsp_tag[0]),
+      .ch0_rsp_data(ch_rsp_data[0]),
+      .ch0_rsp_mask(ch_rsp_mask[0]),
+      .ch0_rsp_last(ch_rsp_last[0]),
+
+      .ch1_clk(ch_clk[1]),
+      .ch1_rst_n(ch_rst_n[1]),
+      .ch1_req_valid(ch_req_valid[1]),
+      .ch1_req_ready(ch_req_ready[1]),
+      .ch1_req_write(ch_req_write[1]),
+      .ch1_req_tag(ch_req_tag[1]),
+      .ch1_req_addr(ch_req_addr[1]),
+      .ch1_req_data(ch_req_data[1]),
+      .ch1_req_mask(ch_req_mask[1]),
+      .ch1_req_last(ch_req_last[1]),
+      .ch1_rsp_valid(ch_rsp_valid[1]),
+      .ch1_rsp_tag(ch_rsp_tag[1]),
+      .ch1_rsp_data(ch_rsp_data[1]),
+      .ch1_rsp_mask(ch_rsp_mask[1]),
+      .ch1_rsp_last(ch_rsp_last[1]),
+
+      .ch2_clk(ch_clk[2]),
+      .ch2_rst_n(ch_rst_n[2]),
+      .ch2_req_valid(ch_req_valid[2]),
+      .ch2_req_ready(ch_req_ready[2]),
+      .ch2_req_write(ch_req_write[2]),
+      .ch2_req_tag(ch_req_tag[2]),
+      .ch2_req_addr(ch_req_addr[2]),
+      .ch2_req_data(ch_req_data[2]),
+      .ch2_req_mask(ch_req_mask[2]),
+      .ch2_req_last(ch_req_last[2]),
+      .ch2_rsp_valid(ch_rsp_valid[2]),
+      .ch2_rsp_tag(ch_rsp_tag[2]),
+      .ch2_rsp_data(ch_rsp_data[2]),
+      .ch2_rsp_mask(ch_rsp_mask[2]),
+      .ch2_rsp_last(ch_rsp_last[2]),
+
+      .ch3_clk(ch_clk[3]),
+      .ch3_rst_n(ch_rst_n[3]),
+      .ch3_req_valid(ch_req_valid[3]),
+      .ch3_req_ready(ch_req_ready[3]),
+      .ch3_req_write(ch_req_write[3]),
+      .ch3_req_tag(ch_req_tag[3]),
+      .ch3_req_addr(ch_req_addr[3]),
+      .ch3_req_data(ch_req_data[3]),
+      .ch3_req_mask(ch_req_mask[3]),
+      .ch3_req_last(ch_req_last[3]),
+      .ch3_rsp_valid(ch_rsp_valid[3]),
+      .ch3_rsp_tag(ch_rsp_tag[3]),
+      .ch3_rsp_data(ch_rsp_data[3]),
+      .ch3_rsp_mask(ch_rsp_mask[3]),
+      .ch3_rsp_last(ch_rsp_last[3]),
+
+      .ch4_clk(ch_clk[4]),
+      .ch4_rst_n(ch_rst_n[4]),
+      .ch4_req_valid(ch_req_valid[4]),
+      .ch4_req_ready(ch_req_ready[4]),
+      .ch4_req_write(ch_req_write[4]),
+      .ch4_req_tag(ch_req_tag[4]),
+      .ch4_req_addr(ch_req_addr[4]),
+      .ch4_req_data(ch_req_data[4]),
+      .ch4_req_mask(ch_req_mask[4]),
+      .ch4_req_last(ch_req_last[4]),
+      .ch4_rsp_valid(ch_rsp_valid[4]),
+      .ch4_rsp_tag(ch_rsp_tag[4]),
+      .ch4_rsp_data(ch_rsp_data[4]),
+      .ch4_rsp_mask(ch_rsp_mask[4]),
+      .ch4_rsp_last(ch_rsp_last[4]),
+
+      .ch5_clk(ch_clk[5]),
+      .ch5_rst_n(ch_rst_n[5]),
+      .ch5_req_valid(ch_req_valid[5]),
+      .ch5_req_ready(ch_req_ready[5]),
+      .ch5_req_write(ch_req_write[5]),
+      .ch5_req_tag(ch_req_tag[5]),
+      .ch5_req_addr(ch_req_addr[5]),
+      .ch5_req_data(ch_req_data[5]),
+      .ch5_req_mask(ch_req_mask[5]),
+      .ch5_req_last(ch_req_last[5]),
+      .ch5_rsp_valid(ch_rsp_valid[5]),
+      .ch5_rsp_tag(ch_rsp_tag[5]),
+      .ch5_rsp_data(ch_rsp_data[5]),
+      .ch5_rsp_mask(ch_rsp_mask[5]),
+      .ch5_rsp_last(ch_rsp_last[5]),
+
+      .ch6_clk(ch_clk[6]),
+      .ch6_rst_n(ch_rst_n[6]),
+      .ch6_req_valid(ch_req_valid[6]),
+      .ch6_req_ready(ch_req_ready[6]),
+      .ch6_req_write(ch_req_write[6]),
+      .ch6_req_tag(ch_req_tag[6]),
+      .ch6_req_addr(ch_req_addr[6]),
+      .ch6_req_data(ch_req_data[6]),
+      .ch6_req_mask(ch_req_mask[6]),
+      .ch6_req_last(ch_req_last[6]),
+      .ch6_rsp_valid(ch_rsp_valid[6]),
+      .ch6_rsp_tag(ch_rsp_tag[6]),
+      .ch6_rsp_data(ch_rsp_data[6]),
+      .ch6_rsp_mask(ch_rsp_mask[6]),
+      .ch6_rsp_last(ch_rsp_last[6]),
+
+      .ch7_clk(ch_clk[7]),
+      .ch7_rst_n(ch_rst_n[7]),
+      .ch7_req_valid(ch_req_valid[7]),
+      .ch7_req_ready(ch_req_ready[7]),
+      .ch7_req_write(ch_req_write[7]),
+      .ch7_req_tag(ch_req_tag[7]),
+      .ch7_req_addr(ch_req_addr[7]),
+      .ch7_req_data(ch_req_data[7]),
+      .ch7_req_mask(ch_req_mask[7]),
+      .ch7_req_last(ch_req_last[7]),
+      .ch7_rsp_valid(ch_rsp_valid[7]),
+      .ch7_rsp_tag(ch_rsp_tag[7]),
+      .ch7_rsp_data(ch_rsp_data[7]),
+      .ch7_rsp_mask(ch_rsp_mask[7]),
+      .ch7_rsp_last(ch_rsp_last[7]),
+      .scan_en(1'b0),
+      .scan_in({`PLM_TOP_SCAN{1'b0}}),
+      .scan_out(scan_out)
+  );
+
+  for (genvar c = 0; c < 8; c++) begin : controller
+    plm_ctrl_model u_model (
+        .clk(ch_clk[c]),
+        .rst_n(ch_rst_n[c]),
+        .channel(3'(c)),
+        .req_valid(ch_req_valid[c]),
+        .req_ready(ch_req_ready[c]),
+        .req_write(ch_req_write[c]),
+        .req_tag(ch_req_tag[c]),
+        .req_addr(ch_req_addr[c]),
+        .req_data(ch_req_data[c]),
+        .req_mask(ch_req_mask[c]),
+        .req_last(ch_req_last[c]),
+        .rsp_valid(ch_rsp_valid[c]),
+        .rsp_tag(ch_rsp_tag[c]),
+        .rsp_data(ch_rsp_data[c]),
+        .rsp_mask(ch_rsp_mask[c]),
+        .rsp_last(ch_rsp_last[c])
+    );
+  end
+
+  // clocks
+  initial begin
+    core_clk = 0;
+    core_period = 0.7407;
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2) core_clk = ~core_clk;
+  end
+
+  // Each channel clock gets its own phase against the core clock and the others.
+  for (genvar c = 0; c < 8; c++) begin : channel_clock
+    initial begin
+      int phase_seed = 1;
+      void'($value$plusargs("seed=%d", phase_seed));
+      ch_clk[c] = 0;
+      #(((phase_seed * 389 + c * 157) % 1250) * 0.001);
+      forever #(CH_PERIOD / 2) ch_clk[c] = ~ch_clk[c];
+    end
+  end
+
+  // bench state
+  plm_ref_model model;
+  beat_t      beats [$];
+  beat_t      on_port;
+  beat_t      first_beat;
+  bit         first_taken;
+  bit         drop_requests;
+  bit         stop_traffic;
+  int         gap_pct;
+  longint     cycle;
+  longint     last_progress;
+  int         core_low_edges;
+  bit         outputs_defined;
+
+  // read-response sink
+  int         rd_ready_pct;
+  bit         rd_hold;
+  bit         in_response;
+  bit [7:0]   response_tag;
+  bit [255:0] response_low;
+  bit         response_error;
+  bit         rd_waiting;
+  bit [7:0]   waiting_tag;
+  bit [255:0] waiting_data;
+  bit         waiting_last;
+  bit         waiting_error;
+  bit [63:0]  status_words [bit [7:0]];
+  bit [63:0]  last_status;
+  bit         tag_busy [256];
+
+  // figures
+  int         lines_taken;
+  longint     line_cycles [$];
+  bit         measure;
+
+  function automatic void fail(string message);
+    bench_fail($sformatf("cycle %0d: %s", cycle, message));
+  endfunction
+
+  // fabric requests
+  function automatic bit contributions_flagged(bit [29:0] addr);
+    for (int j = 0; j < 8; j++)
+      if (j != addr[2:0] && dram[j].flagged(addr[29:3]) != 0)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void take_beat(beat_t b);
+    line_t     data;
+    bytes_t    mask;
+    bit [29:0] addr;
+    if (b.second) begin
+      data = {b.data, first_beat.data};
+      mask = {b.mask, first_beat.mask};
+      addr = first_beat.addr;
+      first_taken = 0;
+      model.line_write(addr, data, mask, dram[addr[2:0]].flagged(addr[29:3]));
+      lines_taken++;
+      if (measure)
+        line_cycles.push_back(cycle);
+      return;
+    end
+    case (b.op)
+      OP_WRITE: begin
+        first_beat = b;
+        first_taken = 1;
+      end
+      OP_REBUILD:
+        model.rebuild_read(b.tag, b.addr, contributions_flagged(b.addr), cycle);
+      OP_CONFIG: begin
+        model.config_packet(b.tag, b.data, cycle, b.lock_max, b.settled);
+      end
+      default:
+        model.reserved_op();
+    endcase
+  endfunction
+
+  // responses
+  function automatic void end_response(bit [7:0] tag);
+    model.expected.delete(tag);
+    tag_busy[tag] = 0;
+  endfunction
+
+  function automatic void take_response();
+    plm_expect e;
+    string     problem;
+    if (in_response) begin
+      if (fab_rd_tag != response_tag)
+        fail($sformatf("response tag %0d between the beats of tag %0d", fab_rd_tag, response_tag));
+      if (!fab_rd_last)
+        fail($sformatf("rebuild response tag %0d longer than two beats", response_tag));
+      if (fab_rd_error != response_error)
+        fail($sformatf("error flag differs between the beats of tag %0d", response_tag));
+      e = model.expected[response_tag];
+      problem = model.check_rebuilt(e, {fab_rd_data, response_low}, fab_rd_error, response_tag);
+      if (problem != "")
+        fail(problem);
+      in_response = 0;
+      end_response(response_tag);
+      return;
+    end
+
+    if (!model.expected.exists(fab_rd_tag))
+      fail($sformatf("response with tag %0d, which has no request", fab_rd_tag));
+    e = model.expected[fab_rd_tag];
+    if (e.status) begin
+      if (!fab_rd_last)
+        fail($sformatf("status response tag %0d without last", fab_rd_tag));
+      problem = model.check_status(e, fab_rd_data, fab_rd_error, fab_rd_tag);
+      if (problem != "")
+        fail(problem);
+      status_words[fab_rd_tag] = fab_rd_data[63:0];
+      last_status = fab_rd_data[63:0];
+      end_response(fab_rd_tag);
+      return;
+    end
+    if (fab_rd_last)
+      fail($sformatf("rebuild response tag %0d of one beat", fab_rd_tag));
+    in_response = 1;
+    response_tag = fab_rd_tag;
+    response_low = fab_rd_data;
+    response_error = fab_rd_error;
+  endfunction
+
+  function automatic void check_outputs();
+    if (core_low_edges >= 3) begin
+      if (fab_wr_ready !== 1'b0)
+        fail("fab_wr_ready not low in core reset");
+      if (fab_rd_valid !== 1'b0)
+        fail("fab_rd_valid not low in core reset");
+      if (fab_error_irq !== 1'b0)
+        fail("fab_error_irq not low in core reset");
+    end
+    if (outputs_defined && $isunknown({fab_wr_ready, fab_rd_valid, fab_error_irq}))
+      fail("fabric control output unknown");
+  endfunction
+
+  // fabric driver, monitor and read-response sink
+  always @(posedge core_clk) begin
+    bit taken;
+    bit rd_taken;
+    cycle++;
+    core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
+    if (core_low_edges >= 3)
+      outputs_defined = 1;
+    check_outputs();
+
+    // write port
+    taken = fab_wr_valid && fab_wr_ready === 1'b1 && core_rst_n;
+    if (taken) begin
+      take_beat(on_port);
+      last_progress = cycle;
+    end
+    if (drop_requests) begin
+      beats.delete();
+      first_taken = 0;
+      taken = 1;
+      drop_requests = 0;
+    end
+    if (taken || !fab_wr_valid) begin
+      if (beats.size() != 0 && $urandom_range(99) >= gap_pct) begin
+        on_port = beats.pop_front();
+        fab_wr_valid <= 1;
+        fab_wr_data <= on_port.data;
+        fab_wr_mask <= on_port.mask;
+        // the second beat's op, address and tag are ignored, so they carry noise
+        fab_wr_op <= on_port.second ? 2'($urandom) : on_port.op;
+        fab_wr_addr <= on_port.second ? 30'($urandom) : on_port.addr;
+        fab_wr_tag <= on_port.second ? 8'($urandom) : on_port.tag;
+      end else begin
+        fab_wr_valid <= 0;
+        fab_wr_op <= 2'($urandom);
+        fab_wr_addr <= 30'($urandom);
+        fab_wr_data <= {8{$urandom}};
+        fab_wr_mask <= $urandom;
+        fab_wr_tag <= 8'($urandom);
+      end
+    end
+
+    // read-response port
+    rd_taken = fab_rd_valid === 1'b1 && fab_rd_ready && core_rst_n;
+    if (!core_rst_n) begin
+      in_response = 0;
+      rd_waiting = 0;
+    end else begin
+      if (rd_waiting && (fab_rd_valid !== 1'b1 || fab_rd_tag != waiting_tag || fab_rd_data != waiting_data
+                         || fab_rd_last != waiting_last || fab_rd_error != waiting_error))
+        fail("response beat changed before it was taken");
+      if (rd_taken) begin
+        take_response();
+        last_progress = cycle;
+      end
+      rd_waiting = fab_rd_valid === 1'b1 && !fab_rd_ready;
+      waiting_tag = fab_rd_tag;
+      waiting_data = fab_rd_data;
+      waiting_last = fab_rd_last;
+      waiting_error = fab_rd_error;
+    end
+    fab_rd_ready <= !rd_hold && $urandom_range(99) < rd_ready_pct;
+
+    if ((beats.size() != 0 || fab_wr_valid || model.expected.size() != 0) && cycle - last_progress > STALL_LIMIT)
+      fail($sformatf("no progress for %0d cycles: %0d beats queued, %0d responses due",
+                     STALL_LIMIT, beats.size(), model.expected.size()));
+  end
+
+  // request helpers
+  function automatic line_t random_line();
+    line_t line;
+    for (int word = 0; word < 16; word++)
+      line[word*32 +: 32] = $urandom;
+    return line;
+  endfunction
+
+  function automatic bytes_t random_mask(int full_pct);
+    if ($urandom_range(99) < full_pct)
+      return '1;
+    return {$urandom, $urandom};
+  endfunction
+
+  // k-th data line of a stripe, k from 0 to 6
+  function automatic bit [2:0] data_sub(bit [26:0] stripe, int k);
+    return 3'(stripe[2:0] + 1 + k);
+  endfunction
+
+  function automatic bit [29:0] random_data_line(bit [26:0] stripe);
+    return {stripe, data_sub(stripe, $urandom_range(6))};
+  endfunction
+
+  // Regions keep the runs' phases apart, and their tag bits differ.
+  function automatic bit [26:0] region_base(int number);
+    return {5'(seed * 11 + 3), 5'(number), 17'd0};
+  endfunction
+
+  function automatic void set_ready(int pct);
+    for (int c = 0; c < 8; c++)
+      ready_pct[c] = pct;
+  endfunction
+
+  task automatic wait_space();
+    while (beats.size() >= QUEUE_LIMIT)
+      @(posedge core_clk);
+  endtask
+
+  task automatic push_pair(beat_t first, beat_t second);
+    wait_space();
+    beats.push_back(first);
+    beats.push_back(second);
+  endtask
+
+  function automatic void write_beats(bit [29:0] addr, line_t data, bytes_t mask,
+                                      output beat_t first, output beat_t second);
+    first = '{op: OP_WRITE, addr: addr, data: data[255:0], mask: mask[31:0], tag: 8'($urandom),
+              second: 0, settled: 0, lock_max: 0};
+    second = first;
+    second.second = 1;
+    second.data = data[511:256];
+    second.mask = mask[63:32];
+  endfunction
+
+  task automatic write_line(bit [29:0] addr, line_t data, bytes_t mask);
+    beat_t first;
+    beat_t second;
+    write_beats(addr, data, mask, first, second);
+    push_pair(first, second);
+  endtask
+
+  task automatic alloc_tag(output bit [7:0] tag);
+    int start = $urandom_range(255);
+    forever begin
+      for (int i = 0; i < 256; i++)
+        if (!tag_busy[8'(start + i)]) begin
+          tag = 8'(start + i);
+          tag_busy[tag] = 1;
+          return;
+        end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic push_one(bit [1:0] op, bit [29:0] addr, bit [255:0] data, bit [7:0] tag,
+                          bit settled = 0, int lock_max = LOCK_COUNT);
+    beat_t b;
+    b = '{op: op, addr: addr, data: data, mask: $urandom, tag: tag, second: 0,
+          settled: settled, lock_max: lock_max};
+    wait_space();
+    beats.push_back(b);
+  endtask
+
+  task automatic rebuild(bit [29:0] addr);
+    bit [7:0] tag;
+    alloc_tag(tag);
+    push_one(OP_REBUILD, addr, {8{$urandom}}, tag);
+  endtask
+
+  task automatic send_config(bit [3:0] opcode, bit [255:0] fields = '0);
+    push_one(OP_CONFIG, 30'($urandom), {fields[255:4], opcode}, 8'($urandom));
+  endtask
+
+  task automatic reserved_op();
+    push_one(OP_RESERVED, 30'($urandom), {8{$urandom}}, 8'($urandom));
+  endtask
+
+  task automatic status_now(bit settled, int lock_max, output bit [63:0] word);
+    bit [7:0] tag;
+    alloc_tag(tag);
+    push_one(OP_CONFIG, 30'($urandom), {252'($urandom), CFG_STATUS}, tag, settled, lock_max);
+    while (!status_words.exists(tag))
+      @(posedge core_clk);
+    word = status_words[tag];
+    status_words.delete(tag);
+  endtask
+
+  task automatic wait_port_idle();
+    while (beats.size() != 0 || fab_wr_valid)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_responses();
+    while (model.expected.size() != 0)
+      @(posedge core_clk);
+  endtask
+
+  task automatic set_failed(bit valid, bit [2:0] sub);
+    bit [63:0] word;
+    send_config(CFG_SET_FAILED, {247'd0, valid, 1'b0, sub, 4'd0});
+    status_now(0, LOCK_COUNT, word);
+    for (int c = 0; c < 8; c++)
+      write_barred[c] = valid && c == sub;
+  endtask
+
+  // The level follows the status word's counters and IRQ_ENABLE.
+  task automatic check_irq(bit [63:0] word);
+    bit expected_irq = word[4] && word[63:16] != 0;
+    repeat (4) @(posedge core_clk);
+    if (fab_error_irq !== expected_irq)
+      fail($sformatf("fab_error_irq %b, expected %b from status %h", fab_error_irq, expected_irq, word));
+  endtask
+
+  function automatic int outstanding_reads();
+    int total = 0;
+    for (int c = 0; c < 8; c++)
+      total += outstanding[c];
+    return total;
+  endfunction
+
+  // end checks
+  // Every data line must match the model, and every parity line the XOR of its
+  // stripe except in bytes that its controller still flags.
+  function automatic void check_memory(string where);
+    bit     stripes [bit [26:0]];
+    int     misses = 0;
+    line_t  expected_parity;
+    line_t  parity;
+    bytes_t wrong;
+    foreach (model.touched[s])
+      stripes[s] = 1;
+    for (int c = 0; c < 8; c++)
+      foreach (dram[c].mem[s])
+        stripes[s] = 1;
+
+    foreach (stripes[s]) begin
+      bit [2:0] home = s[2:0];
+      for (int j = 0; j < 8; j++) begin
+        bit [29:0] addr = {s, j[2:0]};
+        line_t     stored = dram[j].read(s);
+        if (j == home || model.stale.exists(addr))
+          continue;
+        if (!model.settle(addr, stored)) begin
+          misses++;
+          if (misses <= 8)
+            $display("%s: line %0h (stripe %0h sub %0d) differs in bytes %h", where, addr, s, j,
+                     differing_bytes(stored, model.line(addr)));
+        end
+        if (model.must_clear.exists(addr) && dram[j].flagged(s) != 0) begin
+          misses++;
+          $display("%s: line %0h still has flagged bytes %h after its write", where, addr, dram[j].flagged(s));
+        end
+      end
+      if (model.unknown.exists(s))
+        continue;
+      expected_parity = model.parity(s);
+      parity = dram[home].read(s);
+      wrong = differing_bytes(parity, expected_parity) & ~dram[home].flagged(s);
+      if (wrong != 0) begin
+        misses++;
+        if (misses <= 8)
+          $display("%s: parity of stripe %0h (home %0d) differs in bytes %h", where, s, home, wrong);
+      end
+    end
+    model.must_clear.delete();
+    if (misses != 0)
+      fail($sformatf("%s: %0d lines differ from the model", where, misses));
+    $display("%s: %0d stripes match the model", where, stripes.size());
+  endfunction
+
+  // Flush, wait until the lock table is empty, then read the settled status,
+  // see that the block stays idle and compare the DRAMs with the model.
+  task automatic quiesce(string where);
+    bit [63:0] word;
+    longint    seen [8];
+    int        tries = 0;
+    send_config(CFG_FLUSH);
+    status_now(0, LOCK_COUNT, word);
+    while (word[11:6] != 0) begin
+      if (++tries > 40)
+        fail($sformatf("%s: lock table not empty after a flush", where));
+      repeat (200) @(posedge core_clk);
+      status_now(0, LOCK_COUNT, word);
+    end
+    wait_responses();
+    status_now(1, 0, word);
+    for (int c = 0; c < 8; c++)
+      seen[c] = requests[c];
+    repeat (150) @(posedge core_clk);
+    for (int c = 0; c < 8; c++)
+      if (requests[c] != seen[c])
+        fail($sformatf("%s: controller %0d got requests after the flush had finished", where, c));
+    check_memory(where);
+    model.checkpoint(word);
+  endtask
+
+  // resets
+  function automatic void unsettle_lines(int channel);
+    foreach (model.history[addr])
+      if ((channel < 0 || addr[2:0] == channel) && dram[addr[2:0]].read(addr[29:3]) != model.line(addr))
+        model.unsettle(addr);
+  endfunction
+
+  task automatic core_reset_assert();
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 0;
+    drop_requests = 1;
+    model.core_reset();
+    unsettle_lines(-1);
+    foreach (tag_busy[t])
+      tag_busy[t] = 0;
+    status_words.delete();
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge core_clk);
+    #(core_period * 0.6);
+    core_rst_n = 1;
+  endtask
+
+  task automatic channel_reset_assert(int channel);
+    @(posedge ch_clk[channel]);
+    #(CH_PERIOD * 0.3);
+    ch_rst_n[channel] = 0;
+    unsettle_lines(channel);
+    model.channel_reset(64);
+  endtask
+
+  task automatic channel_reset_release(int channel);
+    @(posedge ch_clk[channel]);
+    #(CH_PERIOD * 0.6);
+    ch_rst_n[channel] = 1;
+  endtask
+
+  function automatic void report_rate(string figure);
+    int    first = line_cycles.size() / 8;
+    int    last = line_cycles.size() * 7 / 8;
+    real   rate;
+    if (last <= first || line_cycles[last] == line_cycles[first])
+      fail($sformatf("too few lines to measure %s", figure));
+    rate = real'(last - first) / real'(line_cycles[last] - line_cycles[first]);
+    $display("FIGURE %s %0.3f", figure, rate);
+  endfunction
+
+  // runs
+
+  // Streams full-line writes in address order, seven lines a stripe, past the
+  // 512 lines of the cache. The rate is the specification's throughput target.
+  task automatic run_workload();
+    bit [26:0] base = region_base(1);
+    set_ready(100);
+    jitter_cycles = 4;
+    gap_pct = 0;
+    measure = 1;
+    for (int i = 0; i < 600; i++)
+      for (int k = 0; k < 7; k++)
+        write_line({base + 27'(i), data_sub(base + 27'(i), k)}, random_line(), '1);
+    wait_port_idle();
+    measure = 0;
+    report_rate("write_lines_per_cycle");
+  endtask
+
+  task automatic run_random();
+    bit [26:0] base = region_base(2);
+    set_ready(95);
+    jitter_cycles = 16;
+    gap_pct = 0;
+    measure = 1;
+    for (int i = 0; i < 1500; i++)
+      write_line(random_data_line(base + 27'($urandom_range(4095))), random_line(), random_mask(70));
+    wait_port_idle();
+    measure = 0;
+    report_rate("random_write_lines_per_cycle");
+  endtask
+
+  task automatic run_collisions();
+    bit [26:0] stripe = region_base(3) + 17;
+    bit [29:0] one_line = random_data_line(stripe);
+    set_ready(85);
+    jitter_cycles = 24;
+    gap_pct = 10;
+
+    // one line, one stripe, one bank index
+    repeat (40)
+      write_line(one_line, random_line(), random_mask(20));
+    repeat (60)
+      write_line(random_data_line(stripe + 1), random_line(), random_mask(40));
+    for (int i = 0; i < 60; i++)
+      write_line(random_data_line(stripe + 2 + 27'(512 * (i % 3))), random_line(), random_mask(50));
+    for (int i = 0; i < 90; i++)
+      case ($urandom_range(2))
+        0: write_line(one_line, random_line(), random_mask(30));
+        1: write_line(random_data_line(stripe + 1), random_line(), random_mask(30));
+        default: write_line(random_data_line(stripe + 2 + 27'(512 * $urandom_range(2))), random_line(),
+                            random_mask(30));
+      endcase
+    quiesce("collisions");
+
+    // rebuild racing an eviction of its stripe
+    set_failed(1, 3);
+    for (int n = 0; n < 30; n++) begin
+      bit [26:0] victim = region_base(3) + 27'(4096 + n * 8);
+      bit [26:0] other;
+      if (victim[2:0] == 3)
+        victim++;
+      other = victim + 512;
+      write_line({victim, victim[2:0] == 6 ? 3'd7 : 3'd6}, random_line(), '1);
+      repeat ($urandom_range(40)) @(posedge core_clk);
+      case (n % 3)
+        0: begin
+          write_line(random_data_line(other), random_line(), random_mask(50));
+          rebuild({victim, 3'd3});
+        end
+        1: begin
+          rebuild({victim, 3'd3});
+          write_line(random_data_line(other), random_line(), random_mask(50));
+        end
+        default: begin
+          write_line({victim, 3'd3}, random_line(), random_mask(50));
+          write_line(random_data_line(other), random_line(), random_mask(50));
+          rebuild({victim, 3'd3});
+        end
+      endcase
+    end
+    wait_responses();
+  endtask
+
+  // Flushes arrive among streaming writes, and two stripes take turns on one
+  // bank line.
+  task automatic run_flush();
+    bit [26:0] base = region_base(4);
+    bit [63:0] word;
+    set_ready(80);
+    jitter_cycles = 24;
+    gap_pct = 5;
+    for (int i = 0; i < 240; i++) begin
+      for (int k = 0; k < 7; k += 2)
+        write_line({base + 27'(i), data_sub(base + 27'(i), k)}, random_line(), random_mask(80));
+      if (i == 80 || i == 160) begin
+        send_config(CFG_FLUSH);
+        status_now(0, LOCK_COUNT, word);
+      end
+    end
+    for (int i = 0; i < 120; i++)
+      write_line(random_data_line(base + 27'(600 + 512 * (i % 2))), random_line(), random_mask(50));
+    send_config(CFG_FLUSH);
+    for (int i = 0; i < 200; i++) begin
+      write_line(random_data_line(base + 27'($urandom_range(1023))), random_line(), random_mask(60));
+      if (i % 70 == 35)
+        send_config(CFG_FLUSH);
+    end
+  endtask
+
+  task automatic run_degraded();
+    bit [26:0] base = region_base(5);
+    bit [2:0]  failed_sub = 5;
+    set_ready(90);
+    jitter_cycles = 32;
+    gap_pct = 15;
+    repeat (150)
+      write_line(random_data_line(base + 27'($urandom_range(63))), random_line(), random_mask(50));
+    quiesce("before the failure");
+
+    set_failed(1, failed_sub);
+    for (int i = 0; i < 300; i++) begin
+      bit [26:0] s = base + 27'($urandom_range(127));
+      int choice = $urandom_range(99);
+      if (choice < 35)
+        write_line(random_data_line(s), random_line(), random_mask(50));
+      else if (choice < 45)
+        write_line({s, failed_sub}, random_line(), random_mask(50));
+      else if (choice < 70)
+        rebuild({s, failed_sub});
+      else if (choice < 75)
+        rebuild(random_data_line(s));
+      else if (choice < 85) begin
+        // two rebuilds in flight on different banks
+        bit [26:0] pair = {s[26:2], 2'b00};
+        rebuild({pair, failed_sub});
+        rebuild({pair + 27'(1 + $urandom_range(2)), failed_sub});
+      end else begin
+        write_line(random_data_line(s), random_line(), random_mask(50));
+        rebuild({s, failed_sub});
+      end
+    end
+    wait_responses();
+  endtask
+
+  task automatic run_config();
+    bit [26:0] base = region_base(6);
+    bit [63:0] word;
+    set_ready(90);
+    jitter_cycles = 16;
+    gap_pct = 20;
+
+    repeat (20)
+      write_line(random_data_line(base + 27'($urandom_range(255))), random_line(), random_mask(50));
+    status_now(0, LOCK_COUNT, word);
+    repeat (3)
+      reserved_op();
+    send_config(4'd7);
+    send_config(4'd15);
+    send_config(CFG_NOP);
+    for (int i = 0; i < 4; i++) begin
+      bit [26:0] s = base + 27'($urandom_range(255));
+      write_line({s, s[2:0]}, random_line(), '1);
+    end
+    repeat (10)
+      write_line(random_data_line(base + 27'($urandom_range(255))), random_line(), random_mask(50));
+    status_now(0, LOCK_COUNT, word);
+    quiesce("errors counted");
+    check_irq(last_status);
+
+    // the enable masks the level, never the counters
+    send_config(CFG_SET_IRQ, 256'd0);
+    status_now(0, LOCK_COUNT, word);
+    check_irq(word);
+    reserved_op();
+    repeat (5)
+      write_line(random_data_line(base + 27'($urandom_range(255))), random_line(), random_mask(50));
+    status_now(0, LOCK_COUNT, word);
+    check_irq(word);
+    send_config(CFG_SET_IRQ, 256'd1 << 16);
+    status_now(0, LOCK_COUNT, word);
+    check_irq(word);
+    send_config(CFG_CLEAR_ERRORS);
+    status_now(0, LOCK_COUNT, word);
+    check_irq(word);
+
+    // counters stop at 255
+    for (int i = 0; i < 300; i++) begin
+      if (i % 2)
+        reserved_op();
+      else
+        send_config(4'(6 + $urandom_range(9)));
+      if (i % 4 == 0)
+        write_line(random_data_line(base + 27'($urandom_range(255))), random_line(), random_mask(50));
+    end
+    status_now(0, LOCK_COUNT, word);
+    check_irq(word);
+
+    // packets among traffic
+    for (int i = 0; i < 120; i++) begin
+      int choice = $urandom_range(99);
+      if (choice < 60)
+        write_line(random_data_line(base + 27'($urandom_range(255))), random_line(), random_mask(50));
+      else if (choice < 70)
+        send_config(CFG_CLEAR_ERRORS);
+      else if (choice < 80)
+        reserved_op();
+      else if (choice < 85)
+        send_config(CFG_SET_IRQ, 256'($urandom_range(1)) << 16);
+      else if (choice < 90)
+        send_config(CFG_NOP);
+      else begin
+        bit [7:0] tag;
+        alloc_tag(tag);
+        push_one(OP_CONFIG, 30'($urandom), {252'($urandom), CFG_STATUS}, tag);
+      end
+    end
+    wait_responses();
+    send_config(CFG_SET_IRQ, 256'd1 << 16);
+  endtask
+
+  // The read-response port and the controllers hold ready low for long stretches.
+  task automatic run_backpressure();
+    bit [26:0] base = region_base(7);
+    bit [2:0]  failed_sub = 6;
+    set_ready(90);
+    jitter_cycles = 16;
+    gap_pct = 10;
+    repeat (100)
+      write_line(random_data_line(base + 27'($urandom_range(127))), random_line(), random_mask(50));
+    quiesce("before the failure");
+    set_failed(1, failed_sub);
+
+    rd_ready_pct = 30;
+    for (int phase = 0; phase < 4; phase++) begin
+      int first_held = $urandom_range(7);
+      int second_held = $urandom_range(7);
+      ready_hold[first_held] = 1;
+      ready_hold[second_held] = phase % 2;
+      rd_hold = phase % 2 == 0;
+      fork
+        begin
+          repeat (1500) @(posedge core_clk);
+          ready_hold[first_held] = 0;
+          ready_hold[second_held] = 0;
+          rd_hold = 0;
+        end
+      join_none
+      for (int i = 0; i < 80; i++) begin
+        bit [26:0] s = base + 27'($urandom_range(127));
+        int choice = $urandom_range(99);
+        if (choice < 60)
+          write_line(random_data_line(s), random_line(), random_mask(50));
+        else if (choice < 95)
+          rebuild({s, failed_sub});
+        else begin
+          bit [7:0] tag;
+          alloc_tag(tag);
+          push_one(OP_CONFIG, 30'($urandom), {252'($urandom), CFG_STATUS}, tag);
+        end
+      end
+      wait_port_idle();
+      while (ready_hold[first_held] || rd_hold)
+        @(posedge core_clk);
+    end
+    rd_ready_pct = 100;
+    wait_responses();
+  endtask
+
+  // Controllers flag uncorrectable bytes in old lines and old parity.
+  task automatic run_errors();
+    bit [26:0] base = region_base(8);
+    bit [2:0]  failed_sub = 4;
+    bit [63:0] word;
+    set_ready(90);
+    jitter_cycles = 16;
+    gap_pct = 10;
+
+    // old lines, no subchannel failed: the write is redone whole
+    for (int i = 0; i < 8; i++) begin
+      bit [26:0] s = base + 27'(i * 3);
+      bit [2:0]  sub = data_sub(s, $urandom_range(6));
+      bytes_t    bad = 64'd1 << $urandom_range(63);
+      bytes_t    mask = random_mask(0);
+      if (i == 0) begin
+        bad = 64'd1 << 5;
+        mask = 64'd1 << 40;
+      end
+      dram[sub].flag(s, bad | (64'd1 << $urandom_range(63)));
+      write_line({s, sub}, random_line(), mask);
+    end
+
+    // old parity in a merge, no subchannel failed: the parity is recomputed
+    for (int i = 0; i < 6; i++) begin
+      bit [26:0] s = base + 27'(64 + i * 5);
+      dram[s[2:0]].flag(s, 64'd1 << $urandom_range(63));
+      model.count_later(ERR_MERGE);
+      write_line(random_data_line(s), random_line(), '1);
+    end
+
+    // the stripe is written again while its bad merge runs
+    begin
+      bit [26:0] s = base + 27'(128);
+      bit [2:0]  sub = data_sub(s, 1);
+      dram[s[2:0]].flag(s, 64'hff << 8);
+      model.count_later(ERR_MERGE);
+      model.count_hi[ERR_MERGE]++;
+      write_line({s, sub}, random_line(), '1);
+      repeat (150) @(posedge core_clk);
+      write_line(random_data_line(s + 512), random_line(), '1);
+      write_line({s, sub}, random_line(), random_mask(50));
+      write_line({s, data_sub(s, 4)}, random_line(), random_mask(50));
+    end
+
+    for (int i = 0; i < 3; i++) begin
+      bit [26:0] s = base + 27'(200 + i);
+      write_line({s, s[2:0]}, random_line(), '1);
+    end
+    repeat (2)
+      reserved_op();
+    quiesce("errors, no subchannel failed");
+
+    set_failed(1, failed_sub);
+
+    // old lines with a failed subchannel: bad bytes under the mask leave the parity wrong
+    for (int i = 0; i < 4; i++) begin
+      bit [26:0] s = base + 27'(256 + i * 8);
+      bit [2:0]  sub;
+      bytes_t    bad = (64'd1 << $urandom_range(63)) | (64'd1 << $urandom_range(63));
+      if (s[2:0] == failed_sub)
+        s++;
+      sub = data_sub(s, 0) == failed_sub ? data_sub(s, 1) : data_sub(s, 0);
+      dram[sub].flag(s, bad);
+      write_line({s, sub}, random_line(), bad | random_mask(0));
+      repeat (10) @(posedge core_clk);
+      rebuild({s, failed_sub});
+    end
+
+    // bad bytes outside the mask stay flagged, so a rebuild of the stripe fails
+    begin
+      bit [26:0] s = base + 27'(300);
+      bit [2:0]  sub;
+      bytes_t    bad = 64'd1 << 17;
+      if (s[2:0] == failed_sub)
+        s++;
+      sub = data_sub(s, 0) == failed_sub ? data_sub(s, 1) : data_sub(s, 0);
+      dram[sub].flag(s, bad);
+      write_line({s, sub}, random_line(), ~bad & random_mask(0));
+      wait_port_idle();
+      repeat (300) @(posedge core_clk);
+      rebuild({s, failed_sub});
+    end
+
+    // old parity with a failed subchannel: only the good bytes are merged
+    begin
+      bit [26:0] s = base + 27'(320);
+      if (s[2:0] == failed_sub)
+        s++;
+      write_line({s, failed_sub}, random_line(), '1);
+      write_line({s, data_sub(s, 0) == failed_sub ? data_sub(s, 1) : data_sub(s, 0)}, random_line(), '1);
+      wait_port_idle();
+      status_now(0, LOCK_COUNT, word);
+      while (word[11:6] != 0) begin
+        repeat (50) @(posedge core_clk);
+        status_now(0, LOCK_COUNT, word);
+      end
+      dram[s[2:0]].flag(s, 64'h3 << 30);
+      model.count_later(ERR_MERGE);
+      quiesce("bad parity merged with a failed subchannel");
+      rebuild({s, failed_sub});
+    end
+
+    // a bad contribution fails the rebuild
+    begin
+      bit [26:0] s = base + 27'(340);
+      if (s[2:0] == failed_sub)
+        s++;
+      dram[data_sub(s, 0) == failed_sub ? data_sub(s, 1) : data_sub(s, 0)].flag(s, 64'd1 << 60);
+      rebuild({s, failed_sub});
+    end
+    wait_responses();
+  endtask
+
+  // A core reset cuts traffic while reads are out at the controllers. The
+  // first request after it goes to a region that the reset left consistent.
+  task automatic run_core_reset();
+    bit [26:0] region_a = region_base(9);
+    bit [26:0] region_b = region_base(10);
+    int        taken_before;
+    longint    released;
+    set_ready(85);
+    jitter_cycles = 48;
+    gap_pct = 5;
+    repeat (100)
+      write_line(random_data_line(region_a + 27'($urandom_range(63))), random_line(), random_mask(50));
+    quiesce("before the core reset");
+
+    stop_traffic = 0;
+    fork
+      while (!stop_traffic) begin
+        beat_t first;
+        beat_t second;
+        write_beats(random_data_line(region_a + 27'($urandom_range(127))), random_line(), random_mask(50),
+                    first, second);
+        wait_space();
+        if (!stop_traffic) begin
+          beats.push_back(first);
+          beats.push_back(second);
+        end
+      end
+    join_none
+    taken_before = lines_taken;
+    while (lines_taken < taken_before + 150)
+      @(posedge core_clk);
+    for (int i = 0; i < 2000 && outstanding_reads() < 6; i++)
+      @(posedge core_clk);
+    stop_traffic = 1;
+    $display("core reset with %0d reads out at the controllers", outstanding_reads());
+    core_reset_assert();
+    repeat (6 + $urandom_range(6)) @(posedge core_clk);
+    write_line(random_data_line(region_b), random_line(), random_mask(50));
+    taken_before = lines_taken;
+    core_reset_release();
+    released = cycle;
+    while (lines_taken == taken_before)
+      @(posedge core_clk);
+    $display("first write after the core reset taken %0d cycles after its release", cycle - released);
+
+    for (int i = 0; i < 300; i++)
+      write_line(random_data_line(region_b + 27'($urandom_range(127))), random_line(), random_mask(50));
+  endtask
+
+  // One channel is reset while writes wait at its controller. Each line is
+  // written once, so a write cut by the reset leaves either its old or new data.
+  task automatic run_channel_reset();
+    bit [26:0] base = region_base(11);
+    int        channel = $urandom_range(7);
+    int        next_stripe = 0;
+    int        taken_before;
+    bit [63:0] word;
+    set_ready(90);
+    jitter_cycles = 24;
+    gap_pct = 5;
+
+    stop_traffic = 0;
+    fork
+      while (!stop_traffic) begin
+        bit [26:0] s = base + 27'(next_stripe);
+        next_stripe++;
+        for (int k = 0; k < 7 && !stop_traffic; k++) begin
+          beat_t first;
+          beat_t second;
+          write_beats({s, data_sub(s, k)}, random_line(), random_mask(50), first, second);
+          wait_space();
+          beats.push_back(first);
+          beats.push_back(second);
+        end
+      end
+    join_none
+
+    taken_before = lines_taken;
+    while (lines_taken < taken_before + 100)
+      @(posedge core_clk);
+    ready_hold[channel] = 1;
+    repeat (300) @(posedge core_clk);
+    $display("channel %0d reset with %0d lines taken", channel, lines_taken);
+    channel_reset_assert(channel);
+    ready_hold[channel] = 0;
+    repeat (12) @(posedge ch_clk[channel]);
+
+    // the first request after the reset goes to the reset channel
+    begin
+      beat_t first;
+      beat_t second;
+      bit [26:0] s = base + 27'(50000);
+      int place = first_taken && beats.size() != 0 && beats[0].second ? 1 : 0;
+      if (s[2:0] == channel)
+        s++;
+      write_beats({s, 3'(channel)}, random_line(), '1, first, second);
+      beats.insert(place, second);
+      beats.insert(place, first);
+    end
+    channel_reset_release(channel);
+    taken_before = lines_taken;
+    while (lines_taken < taken_before + 200)
+      @(posedge core_clk);
+    stop_traffic = 1;
+    wait_port_idle();
+  endtask
+
+  // Fills the lock table behind a full eviction buffer, then builds the
+  // deadlock of a rebuild, a pinned victim and full hold buffers.
+  task automatic run_lock_full();
+    bit [26:0] base = region_base(12);
+    bit [26:0] second_base = region_base(13);
+    bit [26:0] pinned = second_base + 8;
+    set_ready(95);
+    jitter_cycles = 8;
+    gap_pct = 0;
+
+    // warm bank 0, then evict it while merges to subchannels 0 and 4 wait
+    for (int i = 0; i < 128; i++)
+      write_line({base + 27'(4 * i), 3'(i % 2 ? 2 : 5)}, random_line(), '1);
+    wait_port_idle();
+    repeat (300) @(posedge core_clk);
+    ready_hold[0] = 1;
+    ready_hold[4] = 1;
+    fork
+      begin
+        repeat (2500) @(posedge core_clk);
+        ready_hold[0] = 0;
+        ready_hold[4] = 0;
+      end
+    join_none
+    for (int i = 0; i < 60; i++)
+      write_line({base + 27'(512 + 4 * i), 3'(1 + i % 3)}, random_line(), '1);
+    wait_port_idle();
+    while (ready_hold[0])
+      @(posedge core_clk);
+    quiesce("full lock table");
+
+    // rebuild of a stripe whose victim is pinned while partition 3 is full
+    set_failed(1, 1);
+    write_line({pinned, 3'd2}, random_line(), '1);
+    for (int i = 3; i < 43; i++)
+      write_line({second_base + 27'(4 * i), 3'(i % 2 ? 6 : 5)}, random_line(), '1);
+    wait_port_idle();
+    repeat (200) @(posedge core_clk);
+    ready_hold[0] = 1;
+    ready_hold[4] = 1;
+    fork
+      begin
+        repeat (3000) @(posedge core_clk);
+        ready_hold[0] = 0;
+        ready_hold[4] = 0;
+      end
+    join_none
+    for (int i = 3; i < 15; i++)
+      write_line({second_base + 27'(512 + 4 * i), 3'd3}, random_line(), '1);
+    rebuild({pinned, 3'd1});
+    write_line({pinned + 27'(512), 3'd5}, random_line(), '1);
+    for (int i = 15; i < 43; i++)
+      write_line({second_base + 27'(512 + 4 * i), 3'd3}, random_line(), '1);
+    wait_port_idle();
+    wait_responses();
+  endtask
+
+  // main
+  initial begin
+    $timeformat(-9, 3, " ns", 0);
+    make_drams();
+    model = new();
+    seed = 1;
+    watchdog_us = 400;
+    rd_ready_pct = 90;
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($urandom(seed));
+    $display("test %s, seed %0d", test_name, seed);
+
+    // every domain starts in reset
+    fab_wr_valid = 0;
+    fab_rd_ready = 0;
+    core_rst_n = 1;
+    for (int c = 0; c < 8; c++)
+      ch_rst_n[c] = 1;
+    #0.05;
+    core_rst_n = 0;
+    for (int c = 0; c < 8; c++)
+      ch_rst_n[c] = 0;
+    repeat (12) @(posedge core_clk);
+    for (int c = 0; c < 8; c++) begin
+      #(0.001 * $urandom_range(400));
+      ch_rst_n[c] = 1;
+    end
+    #0.2;
+    core_rst_n = 1;
+
+    case (test_name)
+      "workload":      run_workload();
+      "random":        run_random();
+      "collisions":    run_collisions();
+      "flush":         run_flush();
+      "degraded":      run_degraded();
+      "config":        run_config();
+      "backpressure":  run_backpressure();
+      "errors":        run_errors();
+      "core_reset":    run_core_reset();
+      "channel_reset": run_channel_reset();
+      "lock_full":     run_lock_full();
+      default:         fail($sformatf("no run named %s", test_name));
+    endcase
+
+    quiesce("end of run");
+    if (test_name == "channel_reset" && last_status[55:32] == 0)
+      fail("the channel reset ended no operation with an error");
+    $display("%0d line writes, %0d rebuilds, %0d packets, %0d core cycles", model.writes, model.rebuilds,
+             model.configs, cycle);
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  initial begin
+    real limit;
+    limit = 400;
+    void'($value$plusargs("watchdog_us=%f", limit));
+    #(limit * 1000.0);
+    fail($sformatf("watchdog: run not finished after %0.0f us", limit));
+  end
+
+endmodule

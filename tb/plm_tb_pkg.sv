@@ -1,0 +1,81 @@
+// Controller DRAMs and knobs shared by the testbench's modules
+
+package plm_tb_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import plm_ref_pkg::*;
+
+  // lines of one subchannel, with the bytes its controller reports uncorrectable
+  class plm_dram;
+    line_t  mem    [bit [26:0]];
+    bytes_t poison [bit [26:0]];
+    int     channel;
+
+    function new(int channel);
+      this.channel = channel;
+    endfunction
+
+    function line_t read(bit [26:0] stripe);
+      if (mem.exists(stripe))
+        return mem[stripe];
+      return line_at_start(stripe, channel[2:0]);
+    endfunction
+
+    function bytes_t flagged(bit [26:0] stripe);
+      if (poison.exists(stripe))
+        return poison[stripe];
+      return '0;
+    endfunction
+
+    // A written byte is good again.
+    function void write_half(bit [26:0] stripe, bit half, bit [255:0] data, bit [31:0] mask);
+      line_t  line = read(stripe);
+      bytes_t bad = flagged(stripe);
+      for (int i = 0; i < 32; i++)
+        if (mask[i]) begin
+          line[half*256 + i*8 +: 8] = data[i*8 +: 8];
+          bad[half*32 + i] = 0;
+        end
+      mem[stripe] = line;
+      if (bad == 0)
+        poison.delete(stripe);
+      else
+        poison[stripe] = bad;
+    endfunction
+
+    function void flag(bit [26:0] stripe, bytes_t bytes);
+      poison[stripe] = flagged(stripe) | bytes;
+    endfunction
+  endclass
+
+  plm_dram dram [8];
+
+  // controller knobs
+  int     ready_pct [8];
+  bit     ready_hold [8];
+  bit     write_barred [8];
+  int     latency_cycles = 32;
+  int     jitter_cycles = 16;
+
+  // controller activity
+  longint requests [8];
+  int     outstanding [8];
+
+  function automatic void make_drams();
+    for (int c = 0; c < 8; c++)
+      if (dram[c] == null) begin
+        dram[c] = new(c);
+        ready_pct[c] = 100;
+      end
+  endfunction
+
+  function automatic void bench_fail(string message);
+    $display("%t: %s", $realtime, message);
+    $display("BENCH FAIL");
+    $error("%s", message);
+    $finish;
+  endfunction
+
+endpackage

@@ -1,0 +1,45 @@
+# top-level testbench, in Verilator and in the simulator
+
+TB_DIR    := $(BUILD)/tb
+TB_TOP    := plm_tb
+TB_PERIOD := 0.7407
+TB_SEED   ?= 1
+TB_RUNS   := workload random collisions flush degraded config backpressure errors core_reset \
+             channel_reset lock_full
+TB_FILES  := tb/models/fakeram_256x128.v tb/models/fakeram7_128x64.v model/plm_ref_model.sv \
+             tb/plm_tb_pkg.sv tb/plm_ctrl_model.sv tb/plm_tb.sv
+TB_RTL    := $(call list_files,rtl/litija_plm.f)
+
+.PHONY: bench bench-build sim
+
+bench-build: $(TB_DIR)/obj/V$(TB_TOP)
+
+$(TB_DIR)/obj/V$(TB_TOP): $(TB_RTL) rtl/plm_defines.vh $(TB_FILES) tb/rules.mk
+	@mkdir -p $(TB_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Irtl \
+		--top-module $(TB_TOP) -Mdir $(TB_DIR)/obj -j $(TOOL_THREADS) $(TB_RTL) $(TB_FILES) \
+		> $(TB_DIR)/build.log 2>&1 || { grep -m 20 '%Error' $(TB_DIR)/build.log; exit 1; }
+
+# A run passes when its last line of its own is BENCH PASS and nothing failed.
+tb_verdict = if grep -q -e 'BENCH FAIL' -e '%Error' -e '^Error' $(1) \
+	|| [ "$$(grep -v -e '^- ' -e '^\s*$$' $(1) | tail -1)" != "BENCH PASS" ]; then \
+	echo "FAIL $(2) ($(1))"; fail=1; else echo "pass $(2) $$(grep -h '^FIGURE' $(1) | tr '\n' ' ')"; fi
+
+bench: bench-build
+	@fail=0; for run in $(TB_RUNS); do \
+		start=$$(date +%s.%N); \
+		./$(TB_DIR)/obj/V$(TB_TOP) +test=$$run +seed=$(TB_SEED) +period_ns=$(TB_PERIOD) > $(TB_DIR)/$$run.log 2>&1; \
+		printf '%6.1f s  ' $$(echo "$$(date +%s.%N) - $$start" | bc); \
+		$(call tb_verdict,$(TB_DIR)/$$run.log,$$run); \
+	done; exit $$fail
+
+$(TB_DIR)/bench.f: rtl/litija_plm.f tb/rules.mk
+	@mkdir -p $(TB_DIR)
+	{ cat rtl/litija_plm.f; for f in $(TB_FILES); do echo $$f; done; } > $@
+
+sim: $(TB_DIR)/bench.f
+	@fail=0; for run in $(TB_RUNS); do \
+		$(call sim,$(TB_DIR)/bench.f,$(TB_TOP),$(TB_SEED),+test=$$run +period_ns=$(TB_PERIOD)) \
+			> $(TB_DIR)/sim_$$run.log 2>&1; \
+		$(call tb_verdict,$(TB_DIR)/sim_$$run.log,$$run); \
+	done; exit $$fail
