@@ -32,7 +32,7 @@ First review
        rebuild waits until no record holds its stripe, adds the cached and
        the evicted partial, pins a later victim of its stripe until it has
        passed, and is granted whatever the eviction buffer holds.
-     - message model; planned: bench run ``collisions``
+     - message model; bench run ``collisions``
    * - R2
      - A flush during streaming writes. A merge's old parity sits behind a
        write's old line in the in-order response FIFO, and that write's delta
@@ -41,14 +41,14 @@ First review
      - Every read is tagged with its hold-buffer entry and leaves the
        response FIFO into that entry on arrival. Deltas wait in their
        entries.
-     - message model; planned: bench run ``flush``
+     - message model; bench run ``flush``
    * - R3
      - A warm cache and 33 writes to bank 0's stripes. The 32 lock entries
        hold writes whose deltas wait for bank 0, whose victims wait for a
        lock entry.
      - serious
      - Evictions take no lock entry (R1's records).
-     - message model; planned: bench runs ``deadlock`` and ``random``
+     - message model; bench runs ``lock_full`` and ``random``
    * - R4
      - The merge entry counted inside a ``LINE_DEPTH`` of 6 leaves 5 data
        entries and 0.49 lines a cycle. A depth chosen only for cell count (4
@@ -57,8 +57,8 @@ First review
      - The merge entry is kept beyond ``LINE_DEPTH``, merges may also use free
        data entries, and the depth is the one nearest 35,000 cells among those
        that reach 0.5.
-     - planned: bench run ``workload`` (``write_lines_per_cycle``);
-       planned: run record of the depth choice
+     - bench run ``workload`` (``write_lines_per_cycle``); planned: run
+       record of the depth choice
    * - R5
      - The rate had no address pattern and the planned run was too short to
        evict. Random stripes evict on every write and the hold buffers bound
@@ -68,15 +68,15 @@ First review
        stripes. A second run on random stripes reports its rate and limit and
        must end with correct parity. Its rate below 0.5 stays listed as a
        limit of the fixed sizes.
-     - planned: bench runs ``workload`` and ``random``
+     - bench runs ``workload`` and ``random``
    * - R6
      - Partition 2 reads 0x105 and then 0x106, and the controller returns
        0x106 first. Both deltas use the wrong old line.
      - serious
      - Request and response carry a tag naming the hold-buffer entry. The
        controller keeps order per address only.
-     - planned: every bench run (the controller model reorders reads of
-       different addresses)
+     - every bench run (the controller model reorders reads of different
+       addresses)
    * - R7
      - Subchannel 3 failed, rebuilds on banks 0 and 1 granted in the same
        cycle. Both banks send flits to partition 3's down-link, which takes
@@ -84,7 +84,7 @@ First review
      - serious
      - The hub books the target's four down-link cycles, or a read-response
        line, before it grants anything that a bank passes through.
-     - message model; planned: bench run ``degraded``
+     - message model; bench run ``degraded``
    * - R8
      - A core reset alone with pointers 5 and 2 in the request FIFO. The
        channel side replays 11 requests and the response FIFO hands stale
@@ -93,15 +93,15 @@ First review
      - A reset of either domain resets both sides of each FIFO, each side
        waits for the other's release, a started burst finishes with its mask
        cleared, and a count kept by the channel reset drops stale responses.
-     - planned: bench runs ``core_reset`` and ``channel_reset``
+     - bench runs ``core_reset`` and ``channel_reset``
    * - R9
      - Valid bits in the tag macro start at all ones in gate simulation and
        at random in silicon. The first write evicts a garbage partial.
      - serious
      - The valid bits are flops reset with the core domain, and a core reset
        drops open partials.
-     - planned: four-state simulation after reset; planned: bench run
-       ``core_reset``
+     - bench run ``core_reset``; planned: four-state simulation after
+       reset
    * - R10
      - Byte 5 of an old line comes back as 0xFF marked uncorrectable, and the
        delta is built from it. The parity is wrong and unmarked.
@@ -109,7 +109,7 @@ First review
      - A bad old line sends no delta and the write is redone from a rebuilt
        old line. A merge with bad old parity asks for a recompute (see C3).
        Both are counted.
-     - planned: bench run ``errors``
+     - bench run ``errors``
    * - R11
      - A 23 um band under the bank row gives 838 tracks for 1,380 link wires
        a side.
@@ -132,7 +132,7 @@ First review
        collides with itself.
      - minor
      - The tag is read and written on a line's first flit only.
-     - bank pipeline model
+     - planned: bank pipeline model
    * - R14
      - The cell ceilings in the limits are twice the estimates.
      - minor
@@ -162,7 +162,7 @@ Second review
      - Each partition has a rebuild entry of its own, with its own credits,
        for contributions and recomputes. The tag and the response FIFO
        already allow eight lines.
-     - message model; planned: bench run ``deadlock``
+     - message model; bench run ``lock_full``
    * - C2
      - An old line with an uncorrectable byte 5 and no subchannel failed. The
        write redone as a write to a failed line updates the parity and never
@@ -170,7 +170,7 @@ Second review
      - serious
      - After the rebuild the whole line (rebuilt old bytes with the new ones
        under the mask) is written to its subchannel.
-     - message model; planned: bench run ``errors``
+     - message model; bench run ``errors``
    * - C3
      - A merge with bad old parity recomputes from the data lines, which
        already hold a newer write whose delta is in the cache. That delta is
@@ -179,7 +179,7 @@ Second review
      - The partial is dropped and the partition sends a ``FIX``. The top
        recomputes under a whole-stripe lock, from the data lines and the
        partials still held.
-     - message model; planned: bench run ``errors``
+     - message model; bench run ``errors``
    * - C4
      - Subchannel 5 failed and its line is stale in DRAM. A recompute or a
        redo reads it as good data and overwrites the only copy of its newest
@@ -189,7 +189,7 @@ Second review
        the good bytes only and leave the bad ones marked, and writes send the
        delta of their good bytes. A write whose masked bytes were bad leaves
        those parity bytes wrong, and its counter is the only record.
-     - planned: bench run ``errors``
+     - bench run ``errors``
    * - C5
      - A write counted as issued once queued, then its channel is reset
        while the controller holds ready low. The write is lost without an
@@ -198,7 +198,7 @@ Second review
      - A write finishes only when its controller has taken the last beat. A
        write cut off after its delta went up, and a merge cut off, send a
        ``FIX`` and are counted.
-     - message model; planned: bench run ``channel_reset``
+     - message model; bench run ``channel_reset``
    * - C6
      - A core reset with reads outstanding, then a new read reusing tag 0
        while the controller answers out of order. The stale-response count
@@ -206,7 +206,7 @@ Second review
      - serious
      - After a core reset the channel side takes and issues nothing until
        every read forwarded before the reset has returned and been dropped.
-     - message model; planned: bench run ``core_reset``
+     - message model; bench run ``core_reset``
 
 Also checked and found sound by the first review: the 4-cycle parity update,
 the macro loop, the lock lookup-and-set, a 515 um link, the 1% and 2% IR

@@ -478,21 +478,23 @@ block channel pin to register and back      770 ps (1,250 - 440 - 40)   derived
 partition channel port delay                445 ps, the block's 440     planned
                                             plus 5 ps for the top's
                                             4 um of wire
-partition link pins, clock to pin and       100 ps, so the partition's  planned
-pin to register                             link port delay is
-                                            640.7 ps
-top link path, partition pin to hub         640.7 ps, of which about    estimate
-register                                    575 ps for the 535 um wire
+link, inside the partition (clock to pin,   155.7 ps                    planned
+or pin to edge register)
+link, top side (wire, repeaters and the     560 ps, the partition's     planned
+far register's setup)                       link port delay
 macro loop, E3 read to E4 write             375 to 525 ps of 715        estimate
 lock lookup-and-set                         about 620 ps of 715         estimate
 Gray pointer crossings                      one ``core_clk`` period     planned
 ==========================================  ==========================  =========
 
-The end links are the top's tightest paths, with about 25 ps left after the
-wire, the setup and the uncertainty. They close only if the hub and the end
-partitions get ``core_clk`` within about 25 ps of each other. If placement
-shows less, the end links get a repeater register, which takes one of the two
-spare cycles of the parity update. The lock loop has about 95 ps left, so an
+A link shares one cycle between the levels. After the 25 ps uncertainty,
+715.7 ps are left, and the top's side gets 560 ps because the design review
+estimated about 555 ps for a 515 um link with its repeaters. The end links are
+about 535 um, so they are the top's tightest paths and have no margin. They
+close only if the hub and the end partitions get ``core_clk`` at about the
+same time, because the links run both ways and an offset helps one direction
+only. If placement shows otherwise, the end links get a repeater register, which takes
+one of the two spare cycles of the parity update. The lock loop has about 95 ps left, so an
 offset of up to 100 ps on the lock-table flops can recover a late placement.
 A clock offset on the macros does not help the macro loop, which starts and
 ends at the same clock pin.
