@@ -26,7 +26,7 @@ module plm_config_decoder (
 
     output reg         failed_valid,
     output reg  [2:0]  failed_sub,
-    output reg  [63:0] status,
+    output wire [63:0] status,
     output reg         error_irq
 );
 
@@ -106,9 +106,7 @@ module plm_config_decoder (
         end
     end
 
-    always @(posedge clk) begin
-        status <= {err_request, err_rebuild, err_channel, err_merge, err_old_line, err_parity_home,
-                   4'd0, locks_in_use, flush_running, irq_enable, failed_valid, failed_sub};
-    end
+    assign status = {err_request, err_rebuild, err_channel, err_merge, err_old_line, err_parity_home,
+                     4'd0, locks_in_use, flush_running, irq_enable, failed_valid, failed_sub};
 
 endmodule

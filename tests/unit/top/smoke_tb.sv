@@ -1,0 +1,352 @@
+// Block smoke test of the top: writes, evictions, flush, rebuilds, status
+`timescale 1ns/1ps
+
+`define CHANNEL(n) \
+    logic         ch``n``_req_valid; \
+    logic         ch``n``_req_ready; \
+    logic         ch``n``_req_write; \
+    logic [2:0]   ch``n``_req_tag; \
+    logic [26:0]  ch``n``_req_addr; \
+    logic [255:0] ch``n``_req_data; \
+    logic [31:0]  ch``n``_req_mask; \
+    logic         ch``n``_req_last; \
+    logic         ch``n``_rsp_valid; \
+    logic [2:0]   ch``n``_rsp_tag; \
+    logic [255:0] ch``n``_rsp_data; \
+    logic [31:0]  ch``n``_rsp_mask; \
+    logic         ch``n``_rsp_last; \
+    ctrl_model #(.LATENCY(30 + n), .SEED(n + 1)) u_ctrl``n`` ( \
+        .clk (ch_clk[n]), .rst_n (ch_rst_n[n]), \
+        .req_valid (ch``n``_req_valid), .req_ready (ch``n``_req_ready), .req_write (ch``n``_req_write), \
+        .req_tag (ch``n``_req_tag), .req_addr (ch``n``_req_addr), .req_data (ch``n``_req_data), \
+        .req_mask (ch``n``_req_mask), .req_last (ch``n``_req_last), \
+        .rsp_valid (ch``n``_rsp_valid), .rsp_tag (ch``n``_rsp_tag), .rsp_data (ch``n``_rsp_data), \
+        .rsp_mask (ch``n``_rsp_mask), .rsp_last (ch``n``_rsp_last));
+
+`define PORTS(n) \
+    .ch``n``_clk (ch_clk[n]), .ch``n``_rst_n (ch_rst_n[n]), \
+    .ch``n``_req_valid (ch``n``_req_valid), .ch``n``_req_ready (ch``n``_req_ready), \
+    .ch``n``_req_write (ch``n``_req_write), .ch``n``_req_tag (ch``n``_req_tag), \
+    .ch``n``_req_addr (ch``n``_req_addr), .ch``n``_req_data (ch``n``_req_data), \
+    .ch``n``_req_mask (ch``n``_req_mask), .ch``n``_req_last (ch``n``_req_last), \
+    .ch``n``_rsp_valid (ch``n``_rsp_valid), .ch``n``_rsp_tag (ch``n``_rsp_tag), \
+    .ch``n``_rsp_data (ch``n``_rsp_data), .ch``n``_rsp_mask (ch``n``_rsp_mask), \
+    .ch``n``_rsp_last (ch``n``_rsp_last)
+
+module smoke_tb;
+
+    logic       core_clk = 1'b0;
+    logic       core_rst_n = 1'b0;
+    logic [7:0] ch_clk = 8'd0;
+    logic [7:0] ch_rst_n = 8'd0;
+
+    always #0.37035 core_clk = !core_clk;
+
+    for (genvar n = 0; n < 8; n++) begin : g_clock
+        always #(0.625 + 0.003 * n) ch_clk[n] = !ch_clk[n];
+    end
+
+    logic         fab_wr_valid = 1'b0;
+    logic         fab_wr_ready;
+    logic [1:0]   fab_wr_op = '0;
+    logic [29:0]  fab_wr_addr = '0;
+    logic [255:0] fab_wr_data = '0;
+    logic [31:0]  fab_wr_mask = '0;
+    logic [7:0]   fab_wr_tag = '0;
+    logic         fab_rd_valid;
+    logic         fab_rd_ready = 1'b1;
+    logic [255:0] fab_rd_data;
+    logic [7:0]   fab_rd_tag;
+    logic         fab_rd_last;
+    logic         fab_rd_error;
+    logic         fab_error_irq;
+    logic         scan_en = 1'b0;
+    logic [27:0]  scan_in = '0;
+    logic [27:0]  scan_out;
+
+    `CHANNEL(0)
+    `CHANNEL(1)
+    `CHANNEL(2)
+    `CHANNEL(3)
+    `CHANNEL(4)
+    `CHANNEL(5)
+    `CHANNEL(6)
+    `CHANNEL(7)
+
+    litija_plm dut (
+        .core_clk (core_clk), .core_rst_n (core_rst_n),
+        .fab_wr_valid (fab_wr_valid), .fab_wr_ready (fab_wr_ready), .fab_wr_op (fab_wr_op),
+        .fab_wr_addr (fab_wr_addr), .fab_wr_data (fab_wr_data), .fab_wr_mask (fab_wr_mask),
+        .fab_wr_tag (fab_wr_tag),
+        .fab_rd_valid (fab_rd_valid), .fab_rd_ready (fab_rd_ready), .fab_rd_data (fab_rd_data),
+        .fab_rd_tag (fab_rd_tag), .fab_rd_last (fab_rd_last), .fab_rd_error (fab_rd_error),
+        .fab_error_irq (fab_error_irq),
+        `PORTS(0), `PORTS(1), `PORTS(2), `PORTS(3), `PORTS(4), `PORTS(5), `PORTS(6), `PORTS(7),
+        .scan_en (scan_en), .scan_in (scan_in), .scan_out (scan_out)
+    );
+
+    // expected contents of every line written
+    logic [511:0] expected [int unsigned];
+    int errors = 0;
+    longint cycles = 0;
+
+    always @(posedge core_clk) cycles <= cycles + 1;
+
+    initial begin
+        #200000;
+        $display("smoke: watchdog at cycle %0d", cycles);
+        $display("BENCH FAIL");
+        $finish;
+    end
+
+    // responses
+    typedef struct {
+        logic [7:0]   tag;
+        logic [511:0] line;
+        logic         error;
+        logic [63:0]  word;
+    } response_t;
+
+    response_t responses [$];
+    logic [255:0] first_half;
+    logic         in_second = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (fab_rd_valid && fab_rd_ready) begin
+            if (fab_rd_last) begin
+                response_t r;
+                r.tag = fab_rd_tag;
+                r.line = {fab_rd_data, in_second ? first_half : 256'd0};
+                r.word = fab_rd_data[63:0];
+                r.error = fab_rd_error;
+                responses.push_back(r);
+                in_second <= 1'b0;
+            end else begin
+                first_half <= fab_rd_data;
+                in_second <= 1'b1;
+            end
+        end
+    end
+
+    task automatic beat(input logic [1:0] op, input logic [29:0] addr, input logic [255:0] data,
+                        input logic [31:0] mask, input logic [7:0] tag);
+        fab_wr_valid <= 1'b1;
+        fab_wr_op <= op;
+        fab_wr_addr <= addr;
+        fab_wr_data <= data;
+        fab_wr_mask <= mask;
+        fab_wr_tag <= tag;
+        do @(posedge core_clk); while (!fab_wr_ready);
+        fab_wr_valid <= 1'b0;
+    endtask
+
+    task automatic write_line(input logic [29:0] addr, input logic [511:0] data, input logic [63:0] mask);
+        logic [511:0] line;
+        line = expected.exists(addr) ? expected[addr] : '0;
+        for (int i = 0; i < 64; i++) begin
+            if (mask[i]) line[i*8 +: 8] = data[i*8 +: 8];
+        end
+        expected[addr] = line;
+        beat(2'd0, addr, data[255:0], mask[31:0], 8'd0);
+        beat(2'd0, addr, data[511:256], mask[63:32], 8'd0);
+    endtask
+
+    task automatic config_packet(input logic [3:0] opcode, input logic [255:0] data, input logic [7:0] tag);
+        beat(2'd2, '0, data | {252'd0, opcode}, '0, tag);
+    endtask
+
+    task automatic wait_response(output response_t r);
+        int guard = 0;
+        while (responses.size() == 0) begin
+            @(posedge core_clk);
+            guard++;
+            if (guard > 20000) begin
+                $display("smoke: no response");
+                $display("BENCH FAIL");
+                $finish;
+            end
+        end
+        r = responses.pop_front();
+    endtask
+
+    function automatic logic [511:0] dram(input int sub, input logic [26:0] stripe);
+        case (sub)
+            0: return u_ctrl0.peek(stripe);
+            1: return u_ctrl1.peek(stripe);
+            2: return u_ctrl2.peek(stripe);
+            3: return u_ctrl3.peek(stripe);
+            4: return u_ctrl4.peek(stripe);
+            5: return u_ctrl5.peek(stripe);
+            6: return u_ctrl6.peek(stripe);
+            default: return u_ctrl7.peek(stripe);
+        endcase
+    endfunction
+
+    // a data line of the stripe that is not the given one
+    function automatic logic [2:0] other_line(input logic [26:0] stripe, input int avoid);
+        for (int sub = 0; sub < 8; sub++) begin
+            if (sub != stripe[2:0] && sub != avoid) return 3'(sub);
+        end
+        return 3'd0;
+    endfunction
+
+    function automatic logic [511:0] random_line();
+        logic [511:0] line;
+        for (int i = 0; i < 16; i++) line[i*32 +: 32] = $urandom;
+        return line;
+    endfunction
+
+    // every data line as expected, and parity the XOR of the seven, skipping
+    // the failed subchannel whose DRAM is stale
+    task automatic check_stripes(input logic [26:0] stripes [$], input int failed);
+        foreach (stripes[k]) begin
+            logic [26:0]  s;
+            logic [511:0] parity;
+            s = stripes[k];
+            parity = '0;
+            for (int sub = 0; sub < 8; sub++) begin
+                logic [29:0]  addr;
+                logic [511:0] want;
+                if (sub == s[2:0]) continue;
+                addr = {s, sub[2:0]};
+                want = expected.exists(addr) ? expected[addr] : '0;
+                parity ^= want;
+                if (sub != failed && dram(sub, s) !== want) begin
+                    $display("smoke: stripe %h line %0d differs in DRAM", s, sub);
+                    errors++;
+                end
+            end
+            if (s[2:0] != failed && dram(s[2:0], s) !== parity) begin
+                $display("smoke: stripe %h parity differs: %h want %h", s, dram(s[2:0], s), parity);
+                errors++;
+            end
+        end
+    endtask
+
+    task automatic flush();
+        response_t r;
+        config_packet(4'd2, '0, 8'h00);
+        config_packet(4'd3, '0, 8'h5a);
+        wait_response(r);
+        if (r.tag !== 8'h5a || r.word[5] !== 1'b0) begin
+            $display("smoke: status after flush %h tag %h", r.word, r.tag);
+            errors++;
+        end
+        repeat (400) @(posedge core_clk);
+    endtask
+
+    logic [26:0] stripes [$];
+
+    initial begin
+        response_t r;
+        longint start;
+        int lines;
+
+        repeat (10) @(posedge core_clk);
+        core_rst_n <= 1'b1;
+        ch_rst_n <= 8'hff;
+        repeat (20) @(posedge core_clk);
+
+        // writes to 24 stripes, then 24 that share their cache lines
+        start = cycles;
+        lines = 0;
+        for (int group = 0; group < 2; group++) begin
+            for (int k = 0; k < 24; k++) begin
+                logic [26:0] s;
+                s = 27'(k + group * 512 + 3);
+                stripes.push_back(s);
+                for (int sub = 0; sub < 8; sub++) begin
+                    if (sub == s[2:0]) continue;
+                    write_line({s, sub[2:0]}, random_line(), '1);
+                    lines++;
+                end
+            end
+        end
+        $display("smoke: %0d lines in %0d cycles", lines, cycles - start);
+
+        // partial masks on lines already written
+        for (int k = 0; k < 8; k++) begin
+            logic [26:0] s;
+            s = stripes[k];
+            write_line({s, 3'((s[2:0] + 1) % 8)}, random_line(), 64'h00ff_0000_f0f0_0001);
+        end
+
+        flush();
+        check_stripes(stripes, -1);
+
+        // status and counters
+        config_packet(4'd3, '0, 8'h11);
+        wait_response(r);
+        if (r.word[63:16] !== '0 || r.word[3] !== 1'b0 || r.word[4] !== 1'b1) begin
+            $display("smoke: status %h", r.word);
+            errors++;
+        end
+
+        // subchannel 3 failed: rebuild reads, and writes to its lines
+        config_packet(4'd1, 256'h130, 8'h00);
+        for (int k = 0; k < 12; k++) begin
+            logic [26:0] s;
+            logic [29:0] addr;
+            s = stripes[k];
+            if (s[2:0] == 3'd3) continue;
+            addr = {s, 3'd3};
+            beat(2'd1, addr, '0, '0, 8'(k));
+            wait_response(r);
+            if (r.error || r.tag !== 8'(k) || r.line !== expected[addr]) begin
+                $display("smoke: rebuild of stripe %h: error %b tag %h", s, r.error, r.tag);
+                errors++;
+            end
+        end
+        for (int k = 12; k < 20; k++) begin
+            logic [26:0] s;
+            s = stripes[k];
+            if (s[2:0] == 3'd3) continue;
+            write_line({s, 3'd3}, random_line(), '1);
+            write_line({s, other_line(s, 3)}, random_line(), '1);
+        end
+        for (int k = 12; k < 20; k++) begin
+            logic [26:0] s;
+            logic [29:0] addr;
+            s = stripes[k];
+            if (s[2:0] == 3'd3) continue;
+            addr = {s, 3'd3};
+            beat(2'd1, addr, '0, '0, 8'(k));
+            wait_response(r);
+            if (r.error || r.line !== expected[addr]) begin
+                $display("smoke: rebuild after write of stripe %h: error %b", s, r.error);
+                errors++;
+            end
+        end
+
+        // a rebuild read of a healthy line is answered with an error
+        beat(2'd1, {stripes[0], other_line(stripes[0], 3)}, '0, '0, 8'h77);
+        wait_response(r);
+        if (!r.error || r.tag !== 8'h77) begin
+            $display("smoke: rebuild of a healthy line gave no error");
+            errors++;
+        end
+
+        flush();
+        check_stripes(stripes, 3);
+
+        // a parity-home write is counted and a reserved opcode too
+        beat(2'd0, {stripes[0], stripes[0][2:0]}, '0, '1, 8'd0);
+        beat(2'd0, {stripes[0], stripes[0][2:0]}, '0, '1, 8'd0);
+        config_packet(4'd9, '0, 8'h00);
+        config_packet(4'd3, '0, 8'h22);
+        wait_response(r);
+        if (r.word[23:16] !== 8'd1 || r.word[63:56] !== 8'd1 || !fab_error_irq) begin
+            $display("smoke: counters %h irq %b", r.word, fab_error_irq);
+            errors++;
+        end
+
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("smoke: %0d errors", errors);
+            $display("BENCH FAIL");
+        end
+        $finish;
+    end
+
+endmodule
