@@ -21,10 +21,9 @@ synth = mkdir -p $(5) && \
 	|| { tail -20 $(5)/synth.log; exit 1; }
 
 # place and route, one stage a run
-# $(call pnr,LEVEL,STAGE[,VARS]) runs flow/common/STAGE.tcl on build/LEVEL, with
-# the layout tool's own settings from the hook
+# $(call pnr,LEVEL,STAGE[,VARS]) runs flow/common/STAGE.tcl on build/LEVEL
 pnr = mkdir -p $(BUILD)/$(1) && \
-	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) $(if $(wildcard tools/hooks/pnr.tcl),FLOW_HOOK=tools/hooks/pnr.tcl) $(3) \
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) $(3) \
 	$(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(BUILD)/$(1)/$(2).log \
 	flow/common/$(2).tcl > /dev/null 2>&1 \
 	|| { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
