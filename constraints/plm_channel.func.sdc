@@ -35,12 +35,21 @@ source /opt/signoff/sdc.tcl
 # partition keeps 155.7 ps for clock-to-output and its short run to the north
 # pins, or for the run from the pins to its edge register with setup.
 set core_outside [at_mean_arrival core_clk]
-set link_inputs [get_ports -filter "direction == input" {dn_* up_* cfg_* core_sync_rst_n}]
+set link_inputs [get_ports -filter "direction == input" {dn_* up_* cfg_*}]
 set link_outputs [get_ports -filter "direction == output" {dn_* up_*}]
 set_input_delay {*}$core_outside -max 560 $link_inputs
 set_input_delay {*}$core_outside -min 0 $link_inputs
 set_output_delay {*}$core_outside -max 560 $link_outputs
 set_output_delay {*}$core_outside -min 0 $link_outputs
+
+# core reset, core_clk
+# core_sync_rst_n reaches the partition's synchronous resets unregistered and fans
+# out over the whole core side, so its budget is split the other way: the top's
+# last reset pipeline register for each partition sits at that partition's north
+# edge and keeps 150 ps for clock-to-output and the short wire, and the partition
+# has the remaining 565.7 ps for its reset tree and the reset logic.
+set_input_delay {*}$core_outside -max 150 [get_ports core_sync_rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports core_sync_rst_n]
 
 # channel controller, ch_clk
 set ch_outside [at_mean_arrival ch_clk]
@@ -66,3 +75,33 @@ set_output_delay {*}$ch_outside -min 0 [get_ports {scan_out[6] scan_out[7]}]
 # asynchronous pins; it is bounded to one ch_clk period and has no hold check.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports ch_rst_n]
 set_false_path -hold -from [get_ports ch_rst_n]
+
+# Gray-pointer FIFOs between core_clk and ch_clk
+# A pointer crosses in Gray code into a two-flop synchronizer, so one bit moves
+# at a time and a late bit only delays the count by a cycle. Each path into a
+# pointer synchronizer's first stage is bounded to one core_clk period, which
+# keeps the Gray code's skew under a cycle of either clock, and has no hold check.
+# The exceptions name data pins, so that scan paths into the same flops keep
+# their hold checks.
+set pointer_syncs [get_pins {u_req_fifo.u_*ptr_sync.first_stage*/D u_rsp_fifo.u_*ptr_sync.first_stage*/D}]
+set_max_delay 740.7 -ignore_clock_latency -to $pointer_syncs
+set_false_path -hold -to $pointer_syncs
+
+# The reset handshake of each FIFO crosses as levels that hold for at least eight
+# cycles of the sending clock, through two-flop synchronizers. Bounded and cut
+# for hold like the pointers.
+set handshake_syncs [get_pins {u_req_fifo.u_*_handshake.first_stage*/D u_rsp_fifo.u_*_handshake.first_stage*/D}]
+set_max_delay 740.7 -ignore_clock_latency -to $handshake_syncs
+set_false_path -hold -to $handshake_syncs
+
+# FIFO slots are written on the writing clock and read through the read side's
+# multiplexer. A slot holds still from its write until the read pointer has
+# passed the pointer synchronizer, at least two reading cycles later, so its paths
+# into the reading domain's registers (and the request FIFO's to the ch_req
+# ports) are bounded to one core_clk period and have no hold check. Slots are
+# read by no register of their own clock, and the scan paths out of them end on
+# scan inputs or scan_out, which keep their checks.
+set fifo_slots [get_cells {u_req_fifo.slot_write*value* u_rsp_fifo.slot_write*value*}]
+set slot_readers [concat [get_pins -of_objects [all_registers] -filter "lib_pin_name == D"] [get_ports -filter "direction == output" ch_req_*]]
+set_max_delay 740.7 -ignore_clock_latency -from $fifo_slots -to $slot_readers
+set_false_path -hold -from $fifo_slots -to $slot_readers

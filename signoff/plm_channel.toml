@@ -1,8 +1,5 @@
 include = "signoff/plm_channel.limits.toml"
-design = "$design_json"
-
-[vars]
-design_json = "designs/plm_channel.json"
+design = "designs/plm_channel.json"
 
 [files]
 synth = "build/plm_channel/synth/plm_channel.v"
@@ -25,7 +22,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 # port budgets, from the partition's constraints
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.37]
+input_ns = [0.0, 0.15]
 output_ns = [0.0, 0.37]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
@@ -44,7 +41,7 @@ modes = ["shift"]
 load_ff = 6
 
 [[timing.port]]
-name = ["dn_*", "up_*", "cfg_*", "core_sync_rst_n"]
+name = ["dn_*", "up_*", "cfg_*"]
 modes = ["func"]
 input_ns = [0.0, 0.56]
 output_ns = [0.0, 0.56]

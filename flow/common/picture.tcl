@@ -13,11 +13,9 @@ foreach lef $macro_lefs {
 }
 read_def $::env(FLOW_BUILD)/$::env(FLOW_STAGE).def
 
-# cells and pins over a faint grid, without the routing layers' tracks
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Tracks/*" visible false
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+# cells and pins, without the supply rails that would cover them
 file mkdir [file dirname $::env(FLOW_IMAGE)]
-save_image -resolution 0.1 $::env(FLOW_IMAGE)
+save_image -resolution 0.2 \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {{Tracks/Pref} false} -display_option {{Tracks/Non Pref} false} \
+    $::env(FLOW_IMAGE)

@@ -16,6 +16,9 @@ place_edge_pins
 global_placement -density $place_density
 stitch_scan_chains
 
+# a buffer at every port, so that each pin sees one known cell
+buffer_ports -inputs -outputs
+
 # timing-driven placement with the chains
 global_placement -density $place_density -timing_driven
 

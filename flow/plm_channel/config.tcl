@@ -8,10 +8,13 @@ set macro_libs {}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
 
 # floorplan
-# The die is sized for the routed cell area at 68% of the core. See the floorplan
-# section of the specification for the growth from synthesis to routing.
+# The die is sized for the routed cell area at 68% of the core. The first full
+# synthesis gave 8,246 um2, 9,487 um2 with scan flops, and about 10,630 um2 after
+# 12% growth to routing, so the core needs 15,630 um2. The width stays that of one
+# partition's slot in the strip (eight partitions with 12 um channels), and the
+# height takes the rest: 418 rows.
 set die_width  141.048
-set die_height 78.03
+set die_height 112.86
 set core_margin 0.54
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
