@@ -57,8 +57,9 @@ First review
      - The merge entry is kept beyond ``LINE_DEPTH``, merges may also use free
        data entries, and the depth is the one nearest 35,000 cells among those
        that reach 0.5.
-     - bench run ``workload`` (``write_lines_per_cycle``); planned: run
-       record of the depth choice
+     - bench run ``workload`` (``write_lines_per_cycle``); run
+       ``plm_channel-synth-1`` (cells at each depth); planned: workload run at
+       depths 4 and 5
    * - R5
      - The rate had no address pattern and the planned run was too short to
        evict. Random stripes evict on every write and the hold buffers bound
@@ -123,10 +124,11 @@ First review
      - 6,700 um2 of cells in 135 by 73 um is 68% before the clock tree, repair
        and hold buffers add 8 to 24%.
      - minor
-     - The partition is sized for its routed area (141 by 78 um planned) and
-       the die grows to 1,225 by 204 um.
-     - planned: floorplan check of placed utilization; routed utilization
-       in the partition's first routed run
+     - The partition is sized for its routed area. At its first synthesis
+       that is 141 by 113 um, and the die 1,225 by 239 um.
+     - run ``plm_channel-synth-1``; floorplan check of placed utilization
+       (``check-floorplan-plm_channel``); planned: routed utilization in the
+       partition's first routed run
    * - R13
      - The single-port tag macro read at E2 and written at E4 for every flit
        collides with itself.
@@ -139,7 +141,7 @@ First review
      - No change. The counts are estimates and synthesis settings alone move
        them by half. The ceiling catches a runaway netlist, and each count
        stands against its estimate in the README.
-     - planned: synthesis run record of both levels
+     - run ``plm_channel-synth-1``; planned: first synthesis of the top
 
 Second review
 -------------

@@ -2,7 +2,7 @@ Litija-PLM integration notes
 ============================
 
 Litija-PLM is placed once for each four-channel DDR5 controller, three times
-in the processor. It is a strip of about 1,225 by 204 um (planned) between the
+in the processor. It is a strip of about 1,225 by 239 um (planned) between the
 controller to its south and the fabric home agents to its north. Inside it,
 eight copies of the hardened channel partition ``plm_channel`` sit in a row
 along the south edge, one in front of each subchannel's controller port, and
@@ -82,8 +82,8 @@ every clock port, and the block has no clock mux of its own. There are 28
 chains (``scan_in`` and ``scan_out`` 27 to 0), each inside one clock domain.
 Chains 0 to 11 are clocked by ``core_clk``, and chains 12 + 2N and 13 + 2N by
 ``chN_clk``. Chains 0 to 5 pass through all eight partitions and are the
-longest, about 11,000 flops each (estimate, see the design plan), so one load
-takes about 110 us.
+longest, about 16,000 flops each (estimate, see the design plan), so one load
+takes about 160 us.
 Reset synchronizer flops are not in any chain.
 
 Power

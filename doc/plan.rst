@@ -305,25 +305,26 @@ scan ports         level       domain        flops
 =================  ==========  ============  ========================================
 
 The partition's channel domain holds little more than the response FIFO's
-storage, about 4,800 flops, so about 8,400 of its flops are on ``core_clk``
-(estimates). Chains 0 to 5 of the top therefore hold about 11,000 flops each,
-five times the length of the others, and set the shift time.
+storage, about 4,800 of its 17,017 flops, so about 12,200 are on ``core_clk``.
+Chains 0 to 5 of the top therefore hold about 16,000 flops each, some seven
+times the length of a partition's channel chain, and set the shift time
+(estimate until the chains are stitched).
 
 Floorplan
 ---------
 
-The block is a strip about 6 to 1 between two neighbours. The channel
-controllers lie along the south long edge, and the fabric home agents along
-the north edge.
+The block is a long strip between two neighbours (the outline is derived
+under Partition area). The channel controllers lie along the south long edge,
+and the fabric home agents along the north edge.
 
 =====================  ===========================================  ============================
 region                 planned outline (um)                         contents
 =====================  ===========================================  ============================
-die                    1,225 by 204                                 
-partitions             141 by 78 each, from y = 4 to 82, west       ``u_channel0`` to
+die                    1,225 by 239                                 
+partitions             141 by 113 each, from y = 4 to 117, west     ``u_channel0`` to
                        edges at x = 6.5 + 153 N                     ``u_channel7``, west to east
 channels               12 wide between partitions                   repeaters only
-top region             y = 82 to 204                                top logic, banks, links
+top region             y = 117 to 239                               top logic, banks, links
 bank row               84 tall under the north edge, about 360      four banks and the fabric
                        wide and centred (estimate)                  column
 fabric column          between banks 1 and 2, centred at x = 612    fabric port, decoder,
@@ -381,7 +382,7 @@ the macros. Every cut must stay under 70%, which beside the hub needs at least
 2,189 tracks. M6 power straps over the bank row may therefore take at most
 about 16% of its M6 tracks, so the denser mesh over the banks is built on M7.
 If a cut still overflows, the links move to M6 over the partitions (about
-1,220 tracks) with repeaters in the channels.
+1,760 tracks) with repeaters in the channels.
 
 The longest link runs from ``u_channel0``'s pins, centred at x = 77, to the hub
 at x = 612, about 535 um.
@@ -422,40 +423,50 @@ for wires, clocks and timing.
 Partition area
 ~~~~~~~~~~~~~~
 
-We size the partition for its routed cell area, not its synthesized one.
+We size the partition for its routed cell area, not its synthesized one. The
+first synthesis (run ``plm_channel-synth-1``, ``LINE_DEPTH`` 6) replaced the
+plan's first estimates.
 
-===========================================  ================  ==========
-item                                         figure            basis
-===========================================  ================  ==========
-cells after synthesis with scan              35,000            estimate
-flops, seven hold-buffer entries             12,500            estimate
-cell area after synthesis with scan          6,700 um2         estimate
-growth through clock tree, repair and hold   12%               estimate
-routed cell area                             7,500 um2         estimate
-core area at 68% utilization                 11,000 um2        planned
-outline                                      141 by 78 um      planned
-===========================================  ================  ==========
+===========================================  ===============  ===================
+item                                         first estimate   first synthesis
+===========================================  ===============  ===================
+cells                                        35,000           43,458
+flops                                        12,500           17,017
+cell area with scan flops                    6,700 um2        about 9,300 um2
+growth through clock tree, repair and hold   12%              12% (estimate)
+routed cell area                             7,500 um2        about 10,400 um2
+core area at 68% utilization                 11,000 um2       about 15,300 um2
+outline                                      141 by 78 um     141 by 113 um
+===========================================  ===============  ===================
 
-The width comes from the strip. Eight partitions and seven 12 um channels
-with 6.5 um at each end give a die 1,225 um wide, and 1,225 / 6 gives about
-204 um of height. The partitions and the 4 um below them take 82 um, and the
-top region 122 um (the 84 um macros, the 30 um band and margins).
+The first estimate left out most of the two FIFOs (7,232 flops together) and
+the eighth hold-buffer entry. Each step of ``LINE_DEPTH`` costs about 1,240
+flops, one data entry with its accumulator and error bits.
 
-The eighth hold-buffer entry (the rebuild entry) came after this estimate. At
-about 700 scan flops it adds some 250 um2, which would need 141 by 81 um. We
-keep 141 by 78 um until the first synthesis gives the real area and then
-change only the height, because the strip fixes the width.
+The width comes from the strip. Eight partitions and seven 12 um channels with
+6.5 um at each end give a die 1,225 um wide. The top region needs 122 um of
+height (the 84 um macros, the 30 um band and margins), and the partitions and
+the 4 um below them take the rest. At the first estimate that gave 1,225 by 204
+um, 6.0 to 1. With the partition at 141 by 113 um the die is 1,225 by 239 um,
+5.1 to 1 (planned until the first placement of the top).
+
+We keep the width and let the height grow. A strip of 6 to 1 would need
+partitions of about 156 by 98 um and a die of about 1,345 by 224 um, which
+moves the end partitions' links out to about 590 um and lengthens the clock
+trunk, and both are already the tightest budgets. Should ``LINE_DEPTH`` 4 reach
+the throughput target, the partition would shrink to about 141 by 93 um and the
+die to 1,225 by 219 um (5.6 to 1).
 
 Cells
 ~~~~~
 
-================  ====================  ======================
-level             cells (estimate)      ceiling in the limits
-================  ====================  ======================
-``plm_channel``   35,000                70,000
-``litija_plm``    37,000 of its own     74,000
-whole block       317,000               
-================  ====================  ======================
+================  ==================  =================  ======================
+level             cells (estimate)    first synthesis    ceiling in the limits
+================  ==================  =================  ======================
+``plm_channel``   35,000              43,458             70,000
+``litija_plm``    37,000 of its own   not yet            74,000
+whole block       317,000             
+================  ==================  =================  ======================
 
 The ceilings are twice the estimates because synthesis settings alone move
 the count by half. Each level's count stands against its estimate in the
