@@ -600,7 +600,7 @@ generate
 
         assign acc_write[e*4 +: 4] = ((((dn_merge & flit_target[e]) | contrib_in) ? dn_quarter : 4'b0000)
                                    | (beat_in ? rsp_quarters : 4'b0000));
-        assign acc_keep[e*4 +: 4]  = loaded_q;
+        assign acc_keep[e*4 +: 4]  = alloc[e] ? 4'b0000 : loaded_q;
 
         always @(posedge clk) begin
             if (rst) begin
@@ -628,7 +628,7 @@ generate
                 stripe_q   <= dn_stripe;
                 aux_q      <= dn_aux;
                 contribs_q <= 3'd0;
-                loaded_q   <= 4'b0000;
+                loaded_q   <= quarters_written;
                 order_q    <= dn_merge ? same_stripe : {ENTRIES{1'b0}};
                 send_q     <= 1'b0;
                 fix_q      <= 1'b0;
