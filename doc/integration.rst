@@ -82,8 +82,7 @@ every clock port, and the block has no clock mux of its own. There are 28
 chains (``scan_in`` and ``scan_out`` 27 to 0), each inside one clock domain.
 Chains 0 to 11 are clocked by ``core_clk``, and chains 12 + 2N and 13 + 2N by
 ``chN_clk``. Chains 0 to 5 pass through all eight partitions and are the
-longest, about 16,000 flops each (estimate, see the design plan), so one load
-takes about 160 us.
+longest, about 16,000 flops each, so one load takes about 160 us.
 Reset synchronizer flops are not in any chain.
 
 Power

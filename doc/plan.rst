@@ -304,11 +304,10 @@ scan ports         level       domain        flops
 ``[13+2N]``        top         ``chN_clk``   chain 7 of partition N
 =================  ==========  ============  ========================================
 
-The partition's channel domain holds little more than the response FIFO's
-storage, about 4,800 of its 17,017 flops, so about 12,200 are on ``core_clk``.
-Chains 0 to 5 of the top therefore hold about 16,000 flops each, some seven
-times the length of a partition's channel chain, and set the shift time
-(estimate until the chains are stitched).
+The partition's first placement (run ``plm_channel-place-1``) stitched about
+1,994 flops into each of its chains 0 to 5 and 2,527 into each of chains 6 and
+7. Chains 0 to 5 of the top therefore hold about 16,000 flops each, some six
+times the length of the others, and set the shift time.
 
 Floorplan
 ---------
