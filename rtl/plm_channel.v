@@ -429,13 +429,15 @@ wire [26:0]  fifo_addr  = req_rd_data[315:289];
 wire         fifo_last  = req_rd_data[288];
 wire [31:0]  fifo_mask  = req_rd_data[287:256];
 
+// write and last are qualified with valid, so they are known from reset on
+// although the slots are not reset
 assign ch_req_valid = cutoff | (req_rd_valid & ~drain);
-assign ch_req_write = cutoff | fifo_write;
+assign ch_req_write = cutoff | (fifo_write & req_rd_valid);
 assign ch_req_tag   = cutoff ? burst_tag : fifo_tag;
 assign ch_req_addr  = cutoff ? burst_addr : fifo_addr;
 assign ch_req_data  = req_rd_data[255:0];
 assign ch_req_mask  = cutoff ? 32'd0 : fifo_mask;
-assign ch_req_last  = cutoff | fifo_last;
+assign ch_req_last  = cutoff | (fifo_last & req_rd_valid);
 assign req_rd_pop   = ~cutoff & ~drain & ch_req_ready;
 
 always @(posedge ch_clk) begin
