@@ -225,7 +225,7 @@ initial begin
 end
 
 // top model: credits, grants and the up-link monitor
-int credit_data = 6;
+int credit_data = `PLM_LINE_DEPTH;
 int credit_merge = 1;
 int credit_rebuild = 1;
 int core_cycle = 0;
@@ -265,7 +265,7 @@ bit       request_seen = 0;
 always @(posedge core_clk) begin
     core_cycle++;
     if (!core_sync_rst_n) begin
-        credit_data = 6;
+        credit_data = `PLM_LINE_DEPTH;
         credit_merge = 1;
         credit_rebuild = 1;
         request_seen = 0;
@@ -472,7 +472,7 @@ task automatic test_writes(input int count);
     foreach (old_line[stripe])
         check(memory[stripe] == ((old_line[stripe] & ~byte_bits(new_mask[stripe])) | (new_line[stripe] & byte_bits(new_mask[stripe]))),
               $sformatf("line %0h written under its mask", stripe));
-    check(credit_data == 6, "every data credit returned");
+    check(credit_data == `PLM_LINE_DEPTH, "every data credit returned");
 endtask
 
 // two merges of one parity line, one in the merge entry and one in a data entry
@@ -495,7 +495,7 @@ task automatic test_merges();
     check(memory[stripe] == (parity ^ first ^ second), "both partials merged");
     check(memory_writes[stripe] == 4, "each merge wrote the line once");
     idle(10);
-    check(credit_merge == 1 && credit_data == 6, "merge credits returned");
+    check(credit_merge == 1 && credit_data == `PLM_LINE_DEPTH, "merge credits returned");
 endtask
 
 // contribution read and rebuild
@@ -643,8 +643,9 @@ task automatic test_channel_reset();
     int errors = 0;
     int fixes = 0;
     int delta_errors = 0;
+    int count = (`PLM_LINE_DEPTH < 4) ? `PLM_LINE_DEPTH : 4;
 
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < count; k++) begin
         int stripe = 27'h800 + k;
         memory[stripe] = random_line();
         memory_bad[stripe] = 0;
@@ -660,18 +661,19 @@ task automatic test_channel_reset();
     check(!dn_ready, "dn_ready low after a channel reset");
     ready_percent = 70;
 
-    repeat (4) begin
+    repeat (count) begin
         wait_completion(c);
         errors += c.error;
         delta_errors += c.error && c.code == `CMP_DONE_DELTA;
     end
-    check(errors == 4, "every write in flight ends with error");
+    check(errors == count, "every write in flight ends with error");
     idle(40);
     while (up_lines.size() != 0) begin
         line = up_lines.pop_front();
         fixes += (line.kind == `UP_FIX);
     end
-    check(delta_errors > 0 && fixes == delta_errors, $sformatf("FIX for each write whose delta was sent (%0d, %0d)", fixes, delta_errors));
+    check(fixes == delta_errors, $sformatf("FIX for each write whose delta was sent (%0d, %0d)", fixes, delta_errors));
+    check(`PLM_LINE_DEPTH < 4 || delta_errors > 0, "the reset caught a write whose delta had gone");
     wait (dn_ready);
     test_writes(3);
 endtask
