@@ -1,5 +1,5 @@
-Channel partition micro-architecture
-====================================
+Litija-PLM channel partition micro-architecture
+===============================================
 
 The channel partition ``plm_channel`` has a core side on ``core_clk`` and a
 channel side on ``ch_clk``, joined by two Gray-pointer FIFOs. The core side
