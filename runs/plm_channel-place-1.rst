@@ -55,7 +55,14 @@ chains   clock     flops
 The two reset synchronizer flops of ``ch_rst_n`` stay without scan. The floorplan
 check (``make check-floorplan-plm_channel``) passes all 23 items: utilization,
 core margin, pin sides and layer, clock entries, routing layers, scan enable,
-swap, each chain's clock domain, continuity and end, coverage and balance.
+swap, each chain's clock domain, continuity and end, coverage and balance. The
+same check fails on its bad case (``make test-check-floorplan``), as it should,
+on utilization, pin side, pin layer, a branched chain and uncovered flops.
+
+Sign-off's early run on the placed DEF (``make early-plm_channel``) ends in
+SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc passed, in
+both modes. Its crossings check, run alone on the same DEF, passes the six
+crossings that ``signoff/plm_channel.toml`` lists.
 
 Cause and fix on the way
 ------------------------
@@ -76,6 +83,9 @@ from this placement, each corner in a run of its own, from the func constraints
 without their ``set_driving_cell`` lines. They rest on estimated wires and ideal
 clocks, so the top's figures from them are estimates until the partition is
 routed.
+
+The picture ``doc/images/plm_channel_placed.png`` is drawn from the placed DEF
+by ``make picture-plm_channel`` (``flow/common/picture.tcl``).
 
 Not checked
 -----------

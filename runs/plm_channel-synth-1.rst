@@ -1,9 +1,10 @@
 plm_channel-synth-1: first full synthesis of the partition
 ==========================================================
 
-The partition was synthesized from its full RTL (``rtl/plm_channel.f``) at SS,
-with LVT and RVT cells, registers kept by name and polarity, and the func
-constraints (``make synth-plm_channel``). The line depth was then swept from 2 to
+The partition was synthesized from its full RTL (``rtl/plm_channel.f``, as of
+the commit "Load, not XOR, the first merge flit into an entry that held an
+earlier line") at SS, with LVT and RVT cells, registers kept by name and
+polarity, and the func constraints (``make synth-plm_channel``). The line depth was then swept from 2 to
 6 on copies of the RTL with ``PLM_LINE_DEPTH`` changed (``make
 depths-plm_channel``).
 
@@ -13,15 +14,20 @@ Cell counts
 =====  ======  =========  ===========  ========================
 depth  cells   registers  area (um2)   against 35,000
 =====  ======  =========  ===========  ========================
-2      27,966  12,065     5,430        -20%
-3      31,662  13,300     6,113        -10%
-4      35,135  14,537     6,796        +0.4%
-5      39,154  15,776     7,515        +12%
-6      43,458  17,017     8,053        +24%
+2      27,869  12,065     5,441        -20%
+3      31,527  13,300     6,131        -10%
+4      35,149  14,537     6,811        +0.4%
+5      39,143  15,776     7,514        +12%
+6      43,176  17,017     8,253        +23%
 =====  ======  =========  ===========  ========================
 
+The synthesis that the layout uses (depth 6, from ``rtl/`` itself) gave 43,458
+cells and 8,053 um2. It differs from the sweep's depth 6 only in the files'
+paths, which change the order in which synthesis meets the gates, so counts
+move by about 1% and area by about 2.5% between equal texts.
+
 Depth 6 is the planned one. Depth 4 comes nearest the estimate, but the design
-review (finding R4) expects it to fall short of 0.5 lines a cycle, so the choice
+review table (R4) expects it to fall short of 0.5 lines a cycle, so the choice
 waits for the workload run at each depth. Each depth step costs about 1,240
 registers, one data entry of the hold buffer with its accumulator and error
 bits. At depth 6 the registers are:
@@ -68,9 +74,8 @@ and the partition the rest. What remains (-121 ps) sits on unbuffered wide nets,
 whose buffers synthesis leaves to layout. Placement met timing
 (plm_channel-place-1).
 
-Open
-----
+Not checked
+-----------
 
-The counts above at depth 6 were taken with a one-line edit to
-``plm_channel_ctrl.v`` in the work tree; the depth sweep ran before it and
-before the final form of the FIFO exceptions, which moved the count by under 2%.
+The throughput at each depth is the testbench's to measure; this run gives only
+the size.

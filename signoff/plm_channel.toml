@@ -51,3 +51,25 @@ name = ["scan_in[6]", "scan_in[7]", "scan_out[6]", "scan_out[7]"]
 modes = ["func"]
 input_ns = [0.0, 0.625]
 output_ns = [0.0, 0.625]
+
+# crossings between core_clk and ch_clk
+[[crossing]]
+scheme = "reset"
+from = ["ch_rst_n"]
+reason = "the controller's raw reset, into the channel reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_req_fifo.wr_gray*", "u_req_fifo.rd_gray*", "u_rsp_fifo.wr_gray*", "u_rsp_fifo.rd_gray*"]
+reason = "Gray-coded FIFO pointers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_req_fifo.wr_request*", "u_req_fifo.rd_request*", "u_req_fifo.u_wr_handshake.second_stage*", "u_req_fifo.u_rd_handshake.second_stage*",
+        "u_rsp_fifo.wr_request*", "u_rsp_fifo.rd_request*", "u_rsp_fifo.u_wr_handshake.second_stage*", "u_rsp_fifo.u_rd_handshake.second_stage*"]
+reason = "reset handshake levels of the FIFOs, held for eight cycles of the sending clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_req_fifo.slot_write*", "u_rsp_fifo.slot_write*"]
+reason = "FIFO words, read only behind the synchronized write pointer"
