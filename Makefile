@@ -13,6 +13,8 @@ include tools/tools.mk
 -include flow/plm_channel/rules.mk
 -include flow/litija_plm/rules.mk
 -include signoff/rules.mk
+-include tests/unit/channel/rules.mk
+-include tests/unit/top/rules.mk
 
 clean:
 	rm -rf $(BUILD)/*

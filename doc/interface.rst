@@ -214,7 +214,10 @@ port                 dir    meaning
 ===================  =====  ==================================================
 
 A read is one beat (``last`` high, data and mask zero). A write is two beats,
-bytes 0 to 31 then 32 to 63, with the same tag and address. The controller
+bytes 0 to 31 then 32 to 63, with the same tag and address, and
+``ch_req_valid`` may be low between them. A write burst that a core reset
+cuts is closed with a second beat whose mask is zero. Of the two response
+beats, the one with ``ch_rsp_last`` low carries bytes 0 to 31. The controller
 must keep the order of requests to one address, and may return reads of
 different addresses in any order. A read returns two beats in order, and the
 beats of two reads are never interleaved. A partition issues a read only when
@@ -284,13 +287,24 @@ Up-link
 ~~~~~~~
 
 A partition asks for the up-link for a whole line with ``up_req``,
-``up_req_kind`` and ``up_req_bank``, and holds them until it sees ``up_gnt``.
+``up_req_kind`` and ``up_req_bank`` (``stripe[1:0]`` of the line, for every
+kind). It may change its request in any cycle before a grant, for example to
+put a contribution ahead of a delta that waits for eviction room. The top
+answers with ``up_gnt`` and names what it grants on ``up_gnt_kind`` and
+``up_gnt_bank``, taken from a request that it has seen. The partition then
+sends a line of that kind and bank, which it still holds, because a line
+that has been requested is never dropped.
+
 With ``up_gnt`` high at the partition's pin in cycle ``g``, flit 0 is on the
 ``up_`` outputs in cycle ``g+2`` and flits 1 to 3 follow in the next three
-cycles, with equal header fields. The partition changes its request no
-earlier than cycle ``g+2``, and the top grants the same partition again no
-earlier than ``g+4``. A granted flit never waits, so the parity update
-latency is fixed.
+cycles, with equal header fields. From cycle ``g+3`` the request shows only
+lines not yet granted, and the top grants the same partition again no
+earlier than ``g+4``, from a request presented in ``g+3`` or later. A granted
+flit never waits, so the parity update latency is fixed.
+
+Without the change of request, a partition whose delta waits for room in a
+bank that holds a victim pinned by a rebuild could never send its
+contribution to that rebuild, and the block would hang.
 
 ==============  ======  ======================================================
 kind            flits   meaning
@@ -309,6 +323,18 @@ kind            flits   meaning
 
 ``up_flags`` carries ``ERROR`` (the data is not valid, for a contribution or a
 rebuilt line) and ``ADD_PARTIAL``.
+
+``up_target`` is the ``dn_aux`` of the contribution read, and zero for the
+other kinds. The data of a ``FIX`` flit is not defined. On the down-link, bit
+0 of ``dn_flags`` on a ``CONTRIB`` flit is the ``ERROR`` flag that the
+contribution left its partition with. A ``CONTRIB`` line that no entry is
+gathering for is dropped.
+
+A contribution with ``ERROR`` spoils the line it goes into. A rebuilt line is
+then sent with ``ERROR``, a recompute writes nothing, and a write that
+rebuilds its old line sends no delta and writes nothing. Each completes with
+``up_cmp_error``. "Another subchannel is failed" means that ``FAILED_VALID``
+is set and ``FAILED_SUB`` is not the partition's own ``cfg_channel_id``.
 
 The parity update runs over these register edges. A delta's last flit is
 written into its bank four cycles after it leaves the partition, against the
@@ -343,12 +369,14 @@ with its lock entry on ``up_cmp_lock``.
 ================  ==========================================================
 
 ``up_cmp_error`` marks an operation that ended with an error (a write or
-recompute cut off by a channel reset, or a rebuild with an uncorrectable
-contribution). A write is
-finished when the controller has taken the last beat of its write (or when
-its delta is sent, with ``WRITE_DRAM`` clear). The target of a rebuild is
-finished when the rebuilt line has left it, or when the controller has taken
-the parity line of a recompute. Contributions send no completion.
+recompute cut off by a channel reset, or a line spoilt by a contribution
+with ``ERROR``). A write is finished when its delta has been granted and the
+controller has taken the last beat of its write (only the grant, with
+``WRITE_DRAM`` clear). After ``OLD_BAD`` the entry gathers its seven
+contributions, sends the delta and writes the whole line, whatever
+``FULL_LINE`` said. The target of a rebuild is finished when the rebuilt line
+has been granted, or when the controller has taken the parity line of a
+recompute. Contributions send no completion.
 
 The sequencer clears a write's busy bit when the completion has come and,
 after ``DONE_DELTA``, the bank has written the delta's last flit.
@@ -362,8 +390,12 @@ parity line from the seven data lines and the partials still held). With a
 subchannel failed, the merge writes only the good bytes, the bad ones stay
 marked in DRAM, and ``ERR_MERGE`` counts it.
 
-Merges of one parity line are ordered by the partition, which starts a merge
-only when no other merge of the same stripe is in its hold buffer.
+``up_mdone_valid`` comes once the merged parity has been taken by the
+controller, or once the merge's ``FIX`` has been granted. Merges of one
+parity line are ordered by the partition, which reads the old parity of a
+merge only when no older merge or recompute of the same stripe is left in its
+hold buffer. Otherwise a merge could read the parity line before a recompute
+writes it.
 
 Resets
 ------
@@ -391,7 +423,11 @@ A reset of channel ``N`` alone:
 * ends every operation of partition ``N`` that still needed its controller
   with an error. A write whose delta is already in the bank, or a merge that
   was cut off, also sends ``FIX`` for its stripe, because DRAM no longer
-  matches the parity. They are counted in ``ERR_CHANNEL``, ``ERR_MERGE``
+  matches the parity. A contribution read sends its line with ``ERROR``. A
+  recompute that is cut off writes nothing and sends no ``FIX``, so that
+  stripe's parity stays wrong until it is written again, and the count is
+  the record. A write taken by the controller just before the reset may
+  still be reported as cut, which costs one needless recompute. They are counted in ``ERR_CHANNEL``, ``ERR_MERGE``
   and ``ERR_REBUILD`` by kind,
 * leaves the other partitions running. Their operations on stripes that need
   partition ``N`` wait for its ``dn_ready``.
