@@ -163,7 +163,9 @@ Second review
      - serious
      - Each partition has a rebuild entry of its own, with its own credits,
        for contributions and recomputes. The tag and the response FIFO
-       already allow eight lines.
+       already allow eight lines. A partition may also change its up-link
+       request before the grant, so that a contribution is not held behind a
+       delta that waits for eviction room.
      - message model; bench run ``lock_full``
    * - C2
      - An old line with an uncorrectable byte 5 and no subchannel failed. The
@@ -199,7 +201,9 @@ Second review
      - serious
      - A write finishes only when its controller has taken the last beat. A
        write cut off after its delta went up, and a merge cut off, send a
-       ``FIX`` and are counted.
+       ``FIX`` and are counted. A recompute that is itself cut off writes
+       nothing, and that stripe's parity stays wrong with only the counter
+       as record.
      - message model; bench run ``channel_reset``
    * - C6
      - A core reset with reads outstanding, then a new read reusing tag 0

@@ -358,7 +358,9 @@ The port list of ``plm_channel`` gives 193 link wires from a partition to the
 top (up-link flits, requests, completions, credits and ``dn_ready``) and 190
 from the top to it (down-link flits and ``up_gnt``), 383 in all. Four
 partitions lie on each side of the hub, so 1,532 link wires cross the cut
-beside it. Configuration, reset and scan wires add about 20 at any cut.
+beside it. The grant's kind and bank, which the interface specification has
+added and the port list does not carry yet, add 4 wires a partition and bring
+the cut beside the hub to 1,548 (64%). Configuration, reset and scan wires add about 20 at any cut.
 
 The links run horizontally on M4 and M6 (20.8 and 15.6 tracks per um, 36.5 in
 all). Outside the bank row they can use the top region's whole height of 122
@@ -378,8 +380,8 @@ beside the hub                             1,532         2,406            64%
 
 Under the bank row the 2,406 tracks are 1,094 in the band and 1,312 on M6 over
 the macros. Every cut must stay under 70%, which beside the hub needs at least
-2,189 tracks. M6 power straps over the bank row may therefore take at most
-about 16% of its M6 tracks, so the denser mesh over the banks is built on M7.
+2,211 tracks. M6 power straps over the bank row may therefore take at most
+about 15% of its M6 tracks, so the denser mesh over the banks is built on M7.
 If a cut still overflows, the links move to M6 over the partitions (about
 1,760 tracks) with repeaters in the channels.
 
@@ -429,12 +431,12 @@ plan's first estimates.
 ===========================================  ===============  ===================
 item                                         first estimate   first synthesis
 ===========================================  ===============  ===================
-cells                                        35,000           43,458
+cells                                        35,000           43,176
 flops                                        12,500           17,017
-cell area with scan flops                    6,700 um2        about 9,300 um2
+cell area with scan flops                    6,700 um2        about 9,500 um2
 growth through clock tree, repair and hold   12%              12% (estimate)
-routed cell area                             7,500 um2        about 10,400 um2
-core area at 68% utilization                 11,000 um2       about 15,300 um2
+routed cell area                             7,500 um2        about 10,600 um2
+core area at 68% utilization                 11,000 um2       about 15,600 um2
 outline                                      141 by 78 um     141 by 113 um
 ===========================================  ===============  ===================
 
@@ -462,14 +464,22 @@ Cells
 ================  ==================  =================  ======================
 level             cells (estimate)    first synthesis    ceiling in the limits
 ================  ==================  =================  ======================
-``plm_channel``   35,000              43,458             70,000
-``litija_plm``    37,000 of its own   not yet            74,000
+``plm_channel``   35,000              43,176             70,000
+``litija_plm``    37,000 of its own   78,971             74,000
 whole block       317,000             
 ================  ==================  =================  ======================
 
 The ceilings are twice the estimates because synthesis settings alone move
 the count by half. Each level's count stands against its estimate in the
 README.
+
+The top's first synthesis (run ``litija_plm-synth-1``) is more than twice its
+estimate and above its ceiling. Most of the gap is an inverter behind nearly
+every register, which keeps its polarity on flops that have only an inverted
+output, and a hold multiplexer on every enabled register, because the top had
+no clock gates yet. Gating the wide registers is expected to remove most of
+the multiplexers. Until the top's count settles, its 37,000 stays the
+estimate and the miss stays open.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -493,7 +503,8 @@ or pin to edge register)
 link, top side (wire, repeaters and the     560 ps, the partition's     planned
 far register's setup)                       link port delay
 macro loop, E3 read to E4 write             375 to 525 ps of 715        estimate
-lock lookup-and-set                         about 620 ps of 715         estimate
+lock lookup-and-set                         about 620 ps of 715         estimate,
+                                                                        not yet met
 Gray pointer crossings                      one ``core_clk`` period     planned
 ==========================================  ==========================  =========
 
@@ -504,8 +515,11 @@ about 535 um, so they are the top's tightest paths and have no margin. They
 close only if the hub and the end partitions get ``core_clk`` at about the
 same time, because the links run both ways and an offset helps one direction
 only. If placement shows otherwise, the end links get a repeater register, which takes
-one of the two spare cycles of the parity update. The lock loop has about 95 ps left, so an
-offset of up to 100 ps on the lock-table flops can recover a late placement.
+one of the two spare cycles of the parity update. The lock loop has about 95 ps left on the review's estimate, so an offset of
+up to 100 ps on the lock-table flops can recover a late placement. The top's
+first synthesis put all of its 20 worst endpoints on this path, far beyond
+that (run ``litija_plm-synth-1``), so the lock table's logic must come down
+before any offset can help.
 A clock offset on the macros does not help the macro loop, which starts and
 ends at the same clock pin.
 
@@ -533,8 +547,8 @@ crossings are cut for hold, and about 5% in the top (estimates). The top's
 share depends on its offsets. At FF the smallest delay cell (``HB1xp67``, 0.058
 um2) gives about 15 ps, so a 50 ps offset on a capture group costs about three
 of them on every input whose shortest path is shorter. On the 1,400 macro input
-pins that is about 250 um2, half of what the 7% allows on the top's estimated
-7,000 um2 of cells. We therefore put an offset on the smallest pin group that
+pins that is about 250 um2, a third of what the 7% allows on the top's
+10,960 um2 of cells at its first synthesis. We therefore put an offset on the smallest pin group that
 closes its path and size it to that path. We plan no SLVT in the partition and SLVT in the top only where the
 lock loop, the end links or the macro loop need it, under 10% of cells
 (planned).
