@@ -8,6 +8,8 @@ controller. Its documents are:
   floorplan, sizes and margins.
 * *Litija-PLM interface*: ports, registers, link protocol, resets, and the
   outcome wherever requests meet.
+* *Litija-PLM channel partition micro-architecture*: how the partition's RTL
+  does what the interface specifies.
 * *Litija-PLM design review*: the review's failing cases, their fixes and the
   runs that cover them.
 * *Litija-PLM integration notes*: hand-off views, placement among the
