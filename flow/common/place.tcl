@@ -17,7 +17,11 @@ global_placement -density $place_density
 stitch_scan_chains
 
 # a buffer at every port, so that each pin sees one known cell
+# The scan enable is held by case analysis in this mode, and the tool passes over
+# constant ports, so the case is lifted while the buffers go in.
+unset_case_analysis [get_ports $scan_enable]
 buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports $scan_enable]
 
 # timing-driven placement with the chains
 global_placement -density $place_density -timing_driven
