@@ -2,8 +2,7 @@
 
 # utilization
 # The die is sized so that the routed cells fill 68% of the core. Placement sees
-# the cells before the clock tree, repair and hold buffers, which the floorplan
-# section of the specification puts at 12% more area.
+# the cells before the clock tree, repair and hold buffers, which add about 12%.
 set target_utilization_pct 68
 set target_growth_pct 12
 set target_utilization_tolerance_pct 4
