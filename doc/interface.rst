@@ -59,15 +59,22 @@ line write every two cycles is the sustained rate. A rebuild read and a
 configuration packet take one beat each, and their mask is ignored. An
 operation code of 3 is taken, dropped and counted in ``ERR_REQUEST``.
 
-``fab_wr_ready`` is low while the core domain is in reset and in the cycle
-after it leaves reset, so a request offered in the first cycle after reset is
-taken in the second. It is also low while:
+``fab_wr_ready`` depends on registered state only, because the port's input
+and output budgets leave no time for a path from ``fab_wr_addr`` to it. The
+port has an ingress buffer of two beats, and ready is high whenever the buffer
+has room for a beat. It is low while the core domain is in reset and in the
+cycle after it leaves reset, so a request offered in the first cycle after
+reset is taken in the second.
 
-* the first beat's line is busy (an earlier write of the same line, or any
-  operation that holds the whole stripe, has not finished),
+A request in the ingress buffer waits there, and so fills the buffer, while:
+
+* its line is busy (an earlier write of the same line, or an operation that
+  holds or has reserved the whole stripe, has not finished),
 * the lock table has no free entry and the stripe has none,
 * the partition of the line has no free hold-buffer entry for a write,
 * a flush is running or a configuration packet waits for the block to drain.
+
+Requests leave the buffer in the order they were taken.
 
 A line write to a parity home (``addr[2:0] == addr[5:3]``) is taken on both
 beats, dropped and counted in ``ERR_PARITY_HOME``. It gives no response.
@@ -93,26 +100,49 @@ old line has uncorrectable        no delta. The write is redone as a write to a
 bytes, no subchannel failed       failed line, then the whole line (rebuilt old
                                   bytes with the new bytes under the mask) is
                                   written. ``ERR_OLD_LINE`` counts it.
-old line has uncorrectable        new bytes written under the mask. The delta
-bytes, another subchannel failed  leaves out the bad bytes. ``ERR_OLD_LINE``
-                                  counts it. Parity of those bytes stays wrong
-                                  and the count is the only record.
+old line has uncorrectable        new bytes written under the mask, except
+bytes, another subchannel failed  the bad ones, which stay marked in DRAM. The
+                                  delta leaves them out. ``ERR_OLD_LINE``
+                                  counts it, and a later rebuild that needs
+                                  those bytes ends with an error.
 ================================  ============================================
 
 Rebuild read
 ~~~~~~~~~~~~
 
 A rebuild read of line ``(s, f)`` returns the line rebuilt from the other
-seven lines of the stripe and the block's partial parity. It waits until no
-eviction record holds stripe ``s``, then holds the whole stripe until the
-rebuilt line has left its partition. The response is two beats on the
-read-response port with the request's tag.
+seven lines of the stripe and the block's partial parity. The response is two
+beats on the read-response port with the request's tag.
+
+Gathering operations
+~~~~~~~~~~~~~~~~~~~~
+
+A rebuild read, a write to the failed line, the redo of a write after
+``OLD_BAD`` and a recompute all gather seven contributions, and they share
+one set of rules.
+
+1. The operation reserves its whole stripe in the lock table when it is
+   taken (the redo of a write reserves it when ``OLD_BAD`` arrives), so every
+   later request of the stripe waits behind it.
+2. It starts only when no other operation holds a line of the stripe and no
+   eviction record holds the stripe. Victims evicted while it waits are merged
+   as usual.
+3. It starts by taking, in one cycle, every credit it needs: the rebuild
+   credit of each of the seven contributing partitions, and the target's
+   rebuild credit (rebuild read, recompute) or data credit (write to the
+   failed line, already held by the redo). Otherwise two gathers could each
+   hold a credit that the other waits for.
+4. From its start until its lock is released, a victim of the stripe stays in
+   its eviction buffer, so that no merge changes the parity line between the
+   contribution read and the end of the operation.
+5. Its target finishes only after all seven contributions have arrived, even
+   when one carries ``ERROR``, so a lock entry is never reused while
+   contributions for it are on their way.
 
 The response has ``fab_rd_error`` high on both beats and zero data when no
 subchannel is marked failed, when ``f`` is not the failed subchannel, when
-``(s, f)`` is a parity home, or when it ended with an error (a contributing
-line with uncorrectable bytes, or a channel reset). Only the last case is
-counted (``ERR_REBUILD``).
+``(s, f)`` is a parity home, or when a contributing line had uncorrectable
+bytes. Only the last case is counted (``ERR_REBUILD``).
 
 Read-response port
 ------------------
@@ -155,9 +185,11 @@ opcode [3:0]      name                  effect
 6 to 15           reserved              counted in ``ERR_REQUEST``
 ================  ====================  ======================================
 
-``SET_FAILED`` and ``FLUSH`` wait until the lock table is empty and every
-eviction record is clear, and the port takes no further request until they
-have finished. A flush has finished when every bank has walked all its lines
+``SET_FAILED`` and ``FLUSH`` wait until the lock table is empty, every
+eviction record is clear and the recompute queue is empty, and the port takes
+no further request until they have finished. Once a subchannel is marked
+failed, a victim whose parity home is that subchannel is dropped when it
+leaves the cache, because its parity line can no longer be written. A flush has finished when every bank has walked all its lines
 and every record is clear. Other packets take effect in the cycle after they
 are taken, in order with the requests around them.
 
@@ -174,10 +206,9 @@ register              bits   meaning
 ``IRQ_ENABLE``        1      drives ``fab_error_irq``, reset value 1
 ``ERR_PARITY_HOME``   8      data writes to a parity home
 ``ERR_OLD_LINE``      8      writes whose old line had uncorrectable bytes
-``ERR_MERGE``         8      merges that ended with an error (uncorrectable
-                             old parity, or cut off by a channel reset)
-``ERR_CHANNEL``       8      writes ended by a channel reset
-``ERR_REBUILD``       8      rebuilds and recomputes that ended with an error
+``ERR_MERGE``         8      merges whose old parity had uncorrectable bytes
+``ERR_CHANNEL``       8      writes issued again after a channel reset
+``ERR_REBUILD``       8      gathers spoilt by an uncorrectable contribution
 ``ERR_REQUEST``       8      reserved operation codes and opcodes
 ====================  =====  ============================================
 
@@ -185,6 +216,7 @@ Counters stop at 255.
 
 The status beat holds, from bit 0: ``FAILED_SUB`` [2:0], ``FAILED_VALID``
 [3], ``IRQ_ENABLE`` [4], flush running [5], lock entries in use [11:6],
+recompute queue not empty [12],
 ``ERR_PARITY_HOME`` [23:16], ``ERR_OLD_LINE`` [31:24], ``ERR_MERGE`` [39:32],
 ``ERR_CHANNEL`` [47:40], ``ERR_REBUILD`` [55:48], ``ERR_REQUEST`` [63:56].
 Other bits are zero.
@@ -260,10 +292,11 @@ kind              flits   meaning and fields
                           through its bank
 ================  ======  =====================================================
 
-``dn_ready`` is high when the partition's core side is out of reset and its
-channel side has been released. The top starts no operation toward a
-partition whose ``dn_ready`` is low. Flits that were already on their way are
-still taken, and their operations end with an error.
+``dn_ready`` is high when the partition's core side is out of reset. The top
+starts no operation toward a partition whose ``dn_ready`` is low. A channel
+reset does not lower it: operations that need the controller wait inside the
+partition until its channel side is released (see Resets), and gathers that
+need no controller go on, so a failed subchannel held in reset stops nothing.
 
 Hold-buffer credits
 ~~~~~~~~~~~~~~~~~~~
@@ -318,7 +351,7 @@ kind            flits   meaning
 ``REBUILT``     4       rebuilt line for the read-response port. Granted only
                         with a free line of the read-response buffer booked
 ``FIX``         1       ask the top to recompute the parity of
-                        ``up_stripe``
+                        ``up_stripe``. Always granted
 ==============  ======  ======================================================
 
 ``up_flags`` carries ``ERROR`` (the data is not valid, for a contribution or a
@@ -368,9 +401,9 @@ with its lock entry on ``up_cmp_lock``.
                   subchannel is failed. A delta of the good bytes was sent
 ================  ==========================================================
 
-``up_cmp_error`` marks an operation that ended with an error (a write or
-recompute cut off by a channel reset, or a line spoilt by a contribution
-with ``ERROR``). A write is finished when its delta has been granted and the
+``up_cmp_error`` marks a write whose controller requests were issued again
+after a channel reset, or a gather whose line was spoilt by a contribution
+with ``ERROR``. A write is finished when its delta has been granted and the
 controller has taken the last beat of its write (only the grant, with
 ``WRITE_DRAM`` clear). After ``OLD_BAD`` the entry gathers its seven
 contributions, sends the delta and writes the whole line, whatever
@@ -380,6 +413,11 @@ recompute. Contributions send no completion.
 
 The sequencer clears a write's busy bit when the completion has come and,
 after ``DONE_DELTA``, the bank has written the delta's last flit.
+
+Each bank has two eviction slots, and a ``DELTA`` grant reserves one.
+The recompute queue holds one entry for every hold-buffer entry that can send
+``FIX`` (``8 x (LINE_DEPTH + 1)``), and a ``FIX`` for a stripe already in the
+queue is merged with it, so ``FIX`` never waits.
 
 ``up_mdone_valid`` pulses when a merge is finished, with its record on
 ``up_mdone_rec``, so the bank frees the record. ``up_mdone_error`` marks a
@@ -418,19 +456,21 @@ A core reset alone:
 
 A reset of channel ``N`` alone:
 
-* resets both sides of partition ``N``'s two FIFOs, and its core side holds
-  ``dn_ready`` low until the channel side is out of reset,
-* ends every operation of partition ``N`` that still needed its controller
-  with an error. A write whose delta is already in the bank, or a merge that
-  was cut off, also sends ``FIX`` for its stripe, because DRAM no longer
-  matches the parity. A contribution read sends its line with ``ERROR``. A
-  recompute that is cut off writes nothing and sends no ``FIX``, so that
-  stripe's parity stays wrong until it is written again, and the count is
-  the record. A write taken by the controller just before the reset may
-  still be reported as cut, which costs one needless recompute. They are counted in ``ERR_CHANNEL``, ``ERR_MERGE``
-  and ``ERR_REBUILD`` by kind,
-* leaves the other partitions running. Their operations on stripes that need
-  partition ``N`` wait for its ``dn_ready``.
+* resets both sides of partition ``N``'s two FIFOs, so requests and responses
+  in them are lost,
+* keeps every operation in partition ``N``'s hold buffer. When the channel
+  side is released, the partition issues again every read whose two beats
+  had not both arrived and every write that the controller was not seen to
+  take. A write of the same new bytes, or of the same merged parity, twice is
+  harmless, and the line is still locked, so nothing else wrote it between.
+  A write completes with ``up_cmp_error`` set when it had to be issued again,
+  and ``ERR_CHANNEL`` counts it,
+* leaves ``dn_ready`` high and the other partitions running. Operations that
+  need partition ``N``'s controller wait for it.
+
+Replaying, rather than ending the operations, keeps DRAM and the parity in
+step, even with another subchannel failed, where a recompute could not
+repair the stripe.
 
 No port takes a transfer while the logic behind it is in reset. A request on
 the fabric port or a controller response in the first cycle after its
