@@ -123,6 +123,7 @@ package plm_ref_pkg;
     bit         stale      [bit [29:0]];
     bit         unsettled  [bit [29:0]];
     bit         must_clear [bit [29:0]];
+    bytes_t     flagged    [bit [29:0]];
     line_t      deviation  [bit [26:0]];
     bit         touched    [bit [26:0]];
     bit         open       [bit [26:0]];
@@ -204,14 +205,36 @@ package plm_ref_pkg;
       value[addr] = data;
     endfunction
 
+    // Bytes of a data line that its controller will flag, as the writes taken
+    // before leave them. The bench flags the bytes in DRAM and here together.
+    function void flag(bit [29:0] addr, bytes_t bytes);
+      if (!flagged.exists(addr))
+        flagged[addr] = '0;
+      flagged[addr] |= bytes;
+    endfunction
+
+    function bytes_t flagged_bytes(bit [29:0] addr);
+      if (flagged.exists(addr))
+        return flagged[addr];
+      return '0;
+    endfunction
+
+    function void unflag(bit [29:0] addr, bytes_t bytes);
+      if (!flagged.exists(addr))
+        return;
+      flagged[addr] &= ~bytes;
+      if (flagged[addr] == 0)
+        flagged.delete(addr);
+    endfunction
+
     // line write, at the port's acceptance of its second beat
-    // old_poison holds the bytes of the old line that the controller will flag.
-    function void line_write(bit [29:0] addr, line_t data, bytes_t mask, bytes_t old_poison);
+    function void line_write(bit [29:0] addr, line_t data, bytes_t mask);
       bit [26:0] stripe = addr[29:3];
       bit [2:0]  sub = addr[2:0];
       line_t     old;
       line_t     merged;
       line_t     delta;
+      bytes_t    old_poison = flagged_bytes(addr);
 
       if (is_parity_home(addr)) begin
         count_now(ERR_PARITY_HOME);
@@ -233,6 +256,7 @@ package plm_ref_pkg;
 
       if (failed(home(stripe))) begin
         unknown[stripe] = 1;
+        unflag(addr, mask);
         return;
       end
 
@@ -242,8 +266,10 @@ package plm_ref_pkg;
       count_later(ERR_OLD_LINE);
       if (!failed_valid) begin
         must_clear[addr] = 1;
+        unflag(addr, '1);
         return;
       end
+      unflag(addr, mask);
 
       // another subchannel is failed: bad bytes under the mask leave the parity
       if (!deviation.exists(stripe))
@@ -348,6 +374,19 @@ package plm_ref_pkg;
       foreach (expected[tag])
         if (!expected[tag].status)
           expected[tag].may_error = 1;
+    endfunction
+
+    // a write that a reset may cut before or after the block took it
+    function void may_take(bit [29:0] addr, line_t data, bytes_t mask);
+      line_t merged = (line(addr) & ~byte_bits(mask)) | (data & byte_bits(mask));
+      if (is_parity_home(addr))
+        return;
+      if (!history.exists(addr)) begin
+        history[addr] = new();
+        history[addr].values.push_back(line(addr));
+      end
+      history[addr].values.push_back(merged);
+      unsettled[addr] = 1;
     endfunction
 
     // a line whose DRAM copy may hold any value it had since the checkpoint

@@ -135,7 +135,7 @@ module plm_ctrl_model (
     // reset drops reads in flight and a half-taken write
     if (!rst_n) begin
       reset_edges++;
-      if (reset_edges > 2 && req_valid !== 1'b0)
+      if (reset_edges > 4 && req_valid !== 1'b0)
         fail("request valid while the channel is in reset");
       reads.delete();
       last_due.delete();

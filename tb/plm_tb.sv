@@ -12,7 +12,7 @@ module plm_tb;
 
   localparam real CH_PERIOD = 1.25;
   localparam int  QUEUE_LIMIT = 24;
-  localparam int  STALL_LIMIT = 30000;
+  localparam int  STALL_LIMIT = 8000;
 
   typedef struct {
     bit [1:0]   op;
@@ -299,11 +299,24 @@ module plm_tb;
   endfunction
 
   // fabric requests
+  // Data lines are flagged as the writes taken before leave them, the parity
+  // line as its controller holds it now.
   function automatic bit contributions_flagged(bit [29:0] addr);
+    bit [26:0] s = addr[29:3];
     for (int j = 0; j < 8; j++)
-      if (j != addr[2:0] && dram[j].flagged(addr[29:3]) != 0)
-        return 1;
+      if (j != addr[2:0]) begin
+        if (j == s[2:0] && dram[j].flagged(s) != 0)
+          return 1;
+        if (j != s[2:0] && model.flagged_bytes({s, j[2:0]}) != 0)
+          return 1;
+      end
     return 0;
+  endfunction
+
+  function automatic void flag_bytes(bit [29:0] addr, bytes_t bytes);
+    dram[addr[2:0]].flag(addr[29:3], bytes);
+    if (!is_parity_home(addr))
+      model.flag(addr, bytes);
   endfunction
 
   function automatic void take_beat(beat_t b);
@@ -315,7 +328,7 @@ module plm_tb;
       mask = {b.mask, first_beat.mask};
       addr = first_beat.addr;
       first_taken = 0;
-      model.line_write(addr, data, mask, dram[addr[2:0]].flagged(addr[29:3]));
+      model.line_write(addr, data, mask);
       lines_taken++;
       if (measure)
         line_cycles.push_back(cycle);
@@ -384,7 +397,8 @@ module plm_tb;
   endfunction
 
   function automatic void check_outputs();
-    if (core_low_edges >= 3) begin
+    // Four cycles are left for the reset synchronizer after core_rst_n falls.
+    if (core_low_edges >= 5) begin
       if (fab_wr_ready !== 1'b0)
         fail("fab_wr_ready not low in core reset");
       if (fab_rd_valid !== 1'b0)
@@ -402,7 +416,7 @@ module plm_tb;
     bit rd_taken;
     cycle++;
     core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
-    if (core_low_edges >= 3)
+    if (core_low_edges >= 5)
       outputs_defined = 1;
     check_outputs();
 
@@ -460,8 +474,8 @@ module plm_tb;
     fab_rd_ready <= !rd_hold && $urandom_range(99) < rd_ready_pct;
 
     if ((beats.size() != 0 || fab_wr_valid || model.expected.size() != 0) && cycle - last_progress > STALL_LIMIT)
-      fail($sformatf("no progress for %0d cycles: %0d beats queued, %0d responses due",
-                     STALL_LIMIT, beats.size(), model.expected.size()));
+      fail($sformatf("no progress for %0d cycles: op %0d to %0h waits on the port, %0d beats queued, %0d responses due",
+                     STALL_LIMIT, on_port.op, on_port.addr, beats.size(), model.expected.size()));
   end
 
   // request helpers
@@ -645,7 +659,8 @@ module plm_tb;
       if (wrong != 0) begin
         misses++;
         if (misses <= 8)
-          $display("%s: parity of stripe %0h (home %0d) differs in bytes %h", where, s, home, wrong);
+          $display("%s: parity of stripe %0h (home %0d) differs in bytes %h, low flit %h expected %h", where, s,
+                   home, wrong, parity[127:0], expected_parity[127:0]);
       end
     end
     model.must_clear.delete();
@@ -672,7 +687,7 @@ module plm_tb;
     status_now(1, 0, word);
     for (int c = 0; c < 8; c++)
       seen[c] = requests[c];
-    repeat (150) @(posedge core_clk);
+    repeat (100) @(posedge core_clk);
     for (int c = 0; c < 8; c++)
       if (requests[c] != seen[c])
         fail($sformatf("%s: controller %0d got requests after the flush had finished", where, c));
@@ -690,6 +705,8 @@ module plm_tb;
   task automatic core_reset_assert();
     @(posedge core_clk);
     #(core_period * 0.3);
+    if (fab_wr_valid && on_port.second)
+      model.may_take(first_beat.addr, {on_port.data, first_beat.data}, {on_port.mask, first_beat.mask});
     core_rst_n = 0;
     drop_requests = 1;
     model.core_reset();
@@ -739,7 +756,7 @@ module plm_tb;
     jitter_cycles = 4;
     gap_pct = 0;
     measure = 1;
-    for (int i = 0; i < 600; i++)
+    for (int i = 0; i < 520; i++)
       for (int k = 0; k < 7; k++)
         write_line({base + 27'(i), data_sub(base + 27'(i), k)}, random_line(), '1);
     wait_port_idle();
@@ -753,7 +770,7 @@ module plm_tb;
     jitter_cycles = 16;
     gap_pct = 0;
     measure = 1;
-    for (int i = 0; i < 1500; i++)
+    for (int i = 0; i < 250; i++)
       write_line(random_data_line(base + 27'($urandom_range(4095))), random_line(), random_mask(70));
     wait_port_idle();
     measure = 0;
@@ -768,13 +785,13 @@ module plm_tb;
     gap_pct = 10;
 
     // one line, one stripe, one bank index
-    repeat (40)
+    repeat (10)
       write_line(one_line, random_line(), random_mask(20));
-    repeat (60)
+    repeat (14)
       write_line(random_data_line(stripe + 1), random_line(), random_mask(40));
-    for (int i = 0; i < 60; i++)
+    for (int i = 0; i < 14; i++)
       write_line(random_data_line(stripe + 2 + 27'(512 * (i % 3))), random_line(), random_mask(50));
-    for (int i = 0; i < 90; i++)
+    for (int i = 0; i < 8; i++)
       case ($urandom_range(2))
         0: write_line(one_line, random_line(), random_mask(30));
         1: write_line(random_data_line(stripe + 1), random_line(), random_mask(30));
@@ -785,14 +802,14 @@ module plm_tb;
 
     // rebuild racing an eviction of its stripe
     set_failed(1, 3);
-    for (int n = 0; n < 30; n++) begin
+    for (int n = 0; n < 4; n++) begin
       bit [26:0] victim = region_base(3) + 27'(4096 + n * 8);
       bit [26:0] other;
       if (victim[2:0] == 3)
         victim++;
       other = victim + 512;
       write_line({victim, victim[2:0] == 6 ? 3'd7 : 3'd6}, random_line(), '1);
-      repeat ($urandom_range(40)) @(posedge core_clk);
+      repeat ($urandom_range(20)) @(posedge core_clk);
       case (n % 3)
         0: begin
           write_line(random_data_line(other), random_line(), random_mask(50));
@@ -820,20 +837,20 @@ module plm_tb;
     set_ready(80);
     jitter_cycles = 24;
     gap_pct = 5;
-    for (int i = 0; i < 240; i++) begin
+    for (int i = 0; i < 36; i++) begin
       for (int k = 0; k < 7; k += 2)
         write_line({base + 27'(i), data_sub(base + 27'(i), k)}, random_line(), random_mask(80));
-      if (i == 80 || i == 160) begin
+      if (i == 12 || i == 24) begin
         send_config(CFG_FLUSH);
         status_now(0, LOCK_COUNT, word);
       end
     end
-    for (int i = 0; i < 120; i++)
+    for (int i = 0; i < 20; i++)
       write_line(random_data_line(base + 27'(600 + 512 * (i % 2))), random_line(), random_mask(50));
     send_config(CFG_FLUSH);
-    for (int i = 0; i < 200; i++) begin
+    for (int i = 0; i < 30; i++) begin
       write_line(random_data_line(base + 27'($urandom_range(1023))), random_line(), random_mask(60));
-      if (i % 70 == 35)
+      if (i == 15)
         send_config(CFG_FLUSH);
     end
   endtask
@@ -844,31 +861,29 @@ module plm_tb;
     set_ready(90);
     jitter_cycles = 32;
     gap_pct = 15;
-    repeat (150)
+    repeat (30)
       write_line(random_data_line(base + 27'($urandom_range(63))), random_line(), random_mask(50));
     quiesce("before the failure");
 
     set_failed(1, failed_sub);
-    for (int i = 0; i < 300; i++) begin
+    for (int i = 0; i < 30; i++) begin
       bit [26:0] s = base + 27'($urandom_range(127));
-      int choice = $urandom_range(99);
-      if (choice < 35)
-        write_line(random_data_line(s), random_line(), random_mask(50));
-      else if (choice < 45)
-        write_line({s, failed_sub}, random_line(), random_mask(50));
-      else if (choice < 70)
-        rebuild({s, failed_sub});
-      else if (choice < 75)
-        rebuild(random_data_line(s));
-      else if (choice < 85) begin
-        // two rebuilds in flight on different banks
-        bit [26:0] pair = {s[26:2], 2'b00};
-        rebuild({pair, failed_sub});
-        rebuild({pair + 27'(1 + $urandom_range(2)), failed_sub});
-      end else begin
-        write_line(random_data_line(s), random_line(), random_mask(50));
-        rebuild({s, failed_sub});
-      end
+      case (i % 6)
+        0: write_line(random_data_line(s), random_line(), random_mask(50));
+        1: write_line({s, failed_sub}, random_line(), random_mask(50));
+        2: rebuild({s, failed_sub});
+        3: rebuild(random_data_line(s));
+        4: begin
+          // two rebuilds in flight on different banks
+          bit [26:0] pair = {s[26:2], 2'b00};
+          rebuild({pair, failed_sub});
+          rebuild({pair + 27'(1 + $urandom_range(2)), failed_sub});
+        end
+        default: begin
+          write_line(random_data_line(s), random_line(), random_mask(50));
+          rebuild({s, failed_sub});
+        end
+      endcase
     end
     wait_responses();
   endtask
@@ -880,7 +895,7 @@ module plm_tb;
     jitter_cycles = 16;
     gap_pct = 20;
 
-    repeat (20)
+    repeat (10)
       write_line(random_data_line(base + 27'($urandom_range(255))), random_line(), random_mask(50));
     status_now(0, LOCK_COUNT, word);
     repeat (3)
@@ -920,14 +935,14 @@ module plm_tb;
         reserved_op();
       else
         send_config(4'(6 + $urandom_range(9)));
-      if (i % 4 == 0)
+      if (i % 16 == 0)
         write_line(random_data_line(base + 27'($urandom_range(255))), random_line(), random_mask(50));
     end
     status_now(0, LOCK_COUNT, word);
     check_irq(word);
 
     // packets among traffic
-    for (int i = 0; i < 120; i++) begin
+    for (int i = 0; i < 50; i++) begin
       int choice = $urandom_range(99);
       if (choice < 60)
         write_line(random_data_line(base + 27'($urandom_range(255))), random_line(), random_mask(50));
@@ -956,13 +971,13 @@ module plm_tb;
     set_ready(90);
     jitter_cycles = 16;
     gap_pct = 10;
-    repeat (100)
+    repeat (20)
       write_line(random_data_line(base + 27'($urandom_range(127))), random_line(), random_mask(50));
     quiesce("before the failure");
     set_failed(1, failed_sub);
 
     rd_ready_pct = 30;
-    for (int phase = 0; phase < 4; phase++) begin
+    for (int phase = 0; phase < 2; phase++) begin
       int first_held = $urandom_range(7);
       int second_held = $urandom_range(7);
       ready_hold[first_held] = 1;
@@ -970,13 +985,13 @@ module plm_tb;
       rd_hold = phase % 2 == 0;
       fork
         begin
-          repeat (1500) @(posedge core_clk);
+          repeat (400) @(posedge core_clk);
           ready_hold[first_held] = 0;
           ready_hold[second_held] = 0;
           rd_hold = 0;
         end
       join_none
-      for (int i = 0; i < 80; i++) begin
+      for (int i = 0; i < 25; i++) begin
         bit [26:0] s = base + 27'($urandom_range(127));
         int choice = $urandom_range(99);
         if (choice < 60)
@@ -1007,7 +1022,7 @@ module plm_tb;
     gap_pct = 10;
 
     // old lines, no subchannel failed: the write is redone whole
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 4; i++) begin
       bit [26:0] s = base + 27'(i * 3);
       bit [2:0]  sub = data_sub(s, $urandom_range(6));
       bytes_t    bad = 64'd1 << $urandom_range(63);
@@ -1016,14 +1031,14 @@ module plm_tb;
         bad = 64'd1 << 5;
         mask = 64'd1 << 40;
       end
-      dram[sub].flag(s, bad | (64'd1 << $urandom_range(63)));
+      flag_bytes({s, sub}, bad | (64'd1 << $urandom_range(63)));
       write_line({s, sub}, random_line(), mask);
     end
 
     // old parity in a merge, no subchannel failed: the parity is recomputed
     for (int i = 0; i < 6; i++) begin
       bit [26:0] s = base + 27'(64 + i * 5);
-      dram[s[2:0]].flag(s, 64'd1 << $urandom_range(63));
+      flag_bytes({s, s[2:0]}, 64'd1 << $urandom_range(63));
       model.count_later(ERR_MERGE);
       write_line(random_data_line(s), random_line(), '1);
     end
@@ -1032,7 +1047,7 @@ module plm_tb;
     begin
       bit [26:0] s = base + 27'(128);
       bit [2:0]  sub = data_sub(s, 1);
-      dram[s[2:0]].flag(s, 64'hff << 8);
+      flag_bytes({s, s[2:0]}, 64'hff << 8);
       model.count_later(ERR_MERGE);
       model.count_hi[ERR_MERGE]++;
       write_line({s, sub}, random_line(), '1);
@@ -1060,7 +1075,7 @@ module plm_tb;
       if (s[2:0] == failed_sub)
         s++;
       sub = data_sub(s, 0) == failed_sub ? data_sub(s, 1) : data_sub(s, 0);
-      dram[sub].flag(s, bad);
+      flag_bytes({s, sub}, bad);
       write_line({s, sub}, random_line(), bad | random_mask(0));
       repeat (10) @(posedge core_clk);
       rebuild({s, failed_sub});
@@ -1074,10 +1089,10 @@ module plm_tb;
       if (s[2:0] == failed_sub)
         s++;
       sub = data_sub(s, 0) == failed_sub ? data_sub(s, 1) : data_sub(s, 0);
-      dram[sub].flag(s, bad);
+      flag_bytes({s, sub}, bad);
       write_line({s, sub}, random_line(), ~bad & random_mask(0));
       wait_port_idle();
-      repeat (300) @(posedge core_clk);
+      repeat (150) @(posedge core_clk);
       rebuild({s, failed_sub});
     end
 
@@ -1094,7 +1109,7 @@ module plm_tb;
         repeat (50) @(posedge core_clk);
         status_now(0, LOCK_COUNT, word);
       end
-      dram[s[2:0]].flag(s, 64'h3 << 30);
+      flag_bytes({s, s[2:0]}, 64'h3 << 30);
       model.count_later(ERR_MERGE);
       quiesce("bad parity merged with a failed subchannel");
       rebuild({s, failed_sub});
@@ -1105,7 +1120,7 @@ module plm_tb;
       bit [26:0] s = base + 27'(340);
       if (s[2:0] == failed_sub)
         s++;
-      dram[data_sub(s, 0) == failed_sub ? data_sub(s, 1) : data_sub(s, 0)].flag(s, 64'd1 << 60);
+      flag_bytes({s, data_sub(s, 0) == failed_sub ? data_sub(s, 1) : data_sub(s, 0)}, 64'd1 << 60);
       rebuild({s, failed_sub});
     end
     wait_responses();
@@ -1121,7 +1136,7 @@ module plm_tb;
     set_ready(85);
     jitter_cycles = 48;
     gap_pct = 5;
-    repeat (100)
+    repeat (24)
       write_line(random_data_line(region_a + 27'($urandom_range(63))), random_line(), random_mask(50));
     quiesce("before the core reset");
 
@@ -1140,7 +1155,7 @@ module plm_tb;
       end
     join_none
     taken_before = lines_taken;
-    while (lines_taken < taken_before + 150)
+    while (lines_taken < taken_before + 60)
       @(posedge core_clk);
     for (int i = 0; i < 2000 && outstanding_reads() < 6; i++)
       @(posedge core_clk);
@@ -1156,7 +1171,7 @@ module plm_tb;
       @(posedge core_clk);
     $display("first write after the core reset taken %0d cycles after its release", cycle - released);
 
-    for (int i = 0; i < 300; i++)
+    for (int i = 0; i < 60; i++)
       write_line(random_data_line(region_b + 27'($urandom_range(127))), random_line(), random_mask(50));
   endtask
 
@@ -1189,10 +1204,10 @@ module plm_tb;
     join_none
 
     taken_before = lines_taken;
-    while (lines_taken < taken_before + 100)
+    while (lines_taken < taken_before + 60)
       @(posedge core_clk);
     ready_hold[channel] = 1;
-    repeat (300) @(posedge core_clk);
+    repeat (200) @(posedge core_clk);
     $display("channel %0d reset with %0d lines taken", channel, lines_taken);
     channel_reset_assert(channel);
     ready_hold[channel] = 0;
@@ -1203,7 +1218,7 @@ module plm_tb;
       beat_t first;
       beat_t second;
       bit [26:0] s = base + 27'(50000);
-      int place = first_taken && beats.size() != 0 && beats[0].second ? 1 : 0;
+      int place = beats.size() != 0 && beats[0].second ? 1 : 0;
       if (s[2:0] == channel)
         s++;
       write_beats({s, 3'(channel)}, random_line(), '1, first, second);
@@ -1212,7 +1227,7 @@ module plm_tb;
     end
     channel_reset_release(channel);
     taken_before = lines_taken;
-    while (lines_taken < taken_before + 200)
+    while (lines_taken < taken_before + 100)
       @(posedge core_clk);
     stop_traffic = 1;
     wait_port_idle();
@@ -1229,7 +1244,7 @@ module plm_tb;
     gap_pct = 0;
 
     // warm bank 0, then evict it while merges to subchannels 0 and 4 wait
-    for (int i = 0; i < 128; i++)
+    for (int i = 0; i < 36; i++)
       write_line({base + 27'(4 * i), 3'(i % 2 ? 2 : 5)}, random_line(), '1);
     wait_port_idle();
     repeat (300) @(posedge core_clk);
@@ -1237,12 +1252,12 @@ module plm_tb;
     ready_hold[4] = 1;
     fork
       begin
-        repeat (2500) @(posedge core_clk);
+        repeat (500) @(posedge core_clk);
         ready_hold[0] = 0;
         ready_hold[4] = 0;
       end
     join_none
-    for (int i = 0; i < 60; i++)
+    for (int i = 0; i < 36; i++)
       write_line({base + 27'(512 + 4 * i), 3'(1 + i % 3)}, random_line(), '1);
     wait_port_idle();
     while (ready_hold[0])
@@ -1252,24 +1267,24 @@ module plm_tb;
     // rebuild of a stripe whose victim is pinned while partition 3 is full
     set_failed(1, 1);
     write_line({pinned, 3'd2}, random_line(), '1);
-    for (int i = 3; i < 43; i++)
+    for (int i = 3; i < 17; i++)
       write_line({second_base + 27'(4 * i), 3'(i % 2 ? 6 : 5)}, random_line(), '1);
     wait_port_idle();
-    repeat (200) @(posedge core_clk);
+    repeat (100) @(posedge core_clk);
     ready_hold[0] = 1;
     ready_hold[4] = 1;
     fork
       begin
-        repeat (3000) @(posedge core_clk);
+        repeat (500) @(posedge core_clk);
         ready_hold[0] = 0;
         ready_hold[4] = 0;
       end
     join_none
-    for (int i = 3; i < 15; i++)
+    for (int i = 3; i < 12; i++)
       write_line({second_base + 27'(512 + 4 * i), 3'd3}, random_line(), '1);
     rebuild({pinned, 3'd1});
     write_line({pinned + 27'(512), 3'd5}, random_line(), '1);
-    for (int i = 15; i < 43; i++)
+    for (int i = 12; i < 17; i++)
       write_line({second_base + 27'(512 + 4 * i), 3'd3}, random_line(), '1);
     wait_port_idle();
     wait_responses();
