@@ -32,7 +32,7 @@ First review
        rebuild waits until no record holds its stripe, adds the cached and
        the evicted partial, pins a later victim of its stripe until it has
        passed, and is granted whatever the eviction buffer holds.
-     - message model; bench run ``collisions``
+     - planned: message model; bench run ``collisions``
    * - R2
      - A flush during streaming writes. A merge's old parity sits behind a
        write's old line in the in-order response FIFO, and that write's delta
@@ -41,14 +41,14 @@ First review
      - Every read is tagged with its hold-buffer entry and leaves the
        response FIFO into that entry on arrival. Deltas wait in their
        entries.
-     - message model; bench run ``flush``
+     - planned: message model; bench run ``flush``
    * - R3
      - A warm cache and 33 writes to bank 0's stripes. The 32 lock entries
        hold writes whose deltas wait for bank 0, whose victims wait for a
        lock entry.
      - serious
      - Evictions take no lock entry (R1's records).
-     - message model; bench runs ``lock_full`` and ``random``
+     - planned: message model; bench runs ``lock_full`` and ``random``
    * - R4
      - The merge entry counted inside a ``LINE_DEPTH`` of 6 leaves 5 data
        entries and 0.49 lines a cycle. A depth chosen only for cell count (4
@@ -85,7 +85,7 @@ First review
      - serious
      - The hub books the target's four down-link cycles, or a read-response
        line, before it grants anything that a bank passes through.
-     - message model; bench run ``degraded``
+     - planned: message model; bench run ``degraded``
    * - R8
      - A core reset alone with pointers 5 and 2 in the request FIFO. The
        channel side replays 11 requests and the response FIFO hands stale
@@ -166,7 +166,7 @@ Second review
        already allow eight lines. A partition may also change its up-link
        request before the grant, so that a contribution is not held behind a
        delta that waits for eviction room.
-     - message model; bench run ``lock_full``
+     - planned: message model; bench run ``lock_full``
    * - C2
      - An old line with an uncorrectable byte 5 and no subchannel failed. The
        write redone as a write to a failed line updates the parity and never
@@ -174,7 +174,7 @@ Second review
      - serious
      - After the rebuild the whole line (rebuilt old bytes with the new ones
        under the mask) is written to its subchannel.
-     - message model; bench run ``errors``
+     - planned: message model; bench run ``errors``
    * - C3
      - A merge with bad old parity recomputes from the data lines, which
        already hold a newer write whose delta is in the cache. That delta is
@@ -183,16 +183,16 @@ Second review
      - The partial is dropped and the partition sends a ``FIX``. The top
        recomputes under a whole-stripe lock, from the data lines and the
        partials still held.
-     - message model; bench run ``errors``
+     - planned: message model; bench run ``errors``
    * - C4
      - Subchannel 5 failed and its line is stale in DRAM. A recompute or a
        redo reads it as good data and overwrites the only copy of its newest
        bytes.
      - serious
-     - With a subchannel failed there is no recompute or redo. Merges write
-       the good bytes only and leave the bad ones marked, and writes send the
-       delta of their good bytes. A write whose masked bytes were bad leaves
-       those parity bytes wrong, and its counter is the only record.
+     - With a subchannel failed there is no recompute or redo. Merges and
+       writes write their good bytes only and leave the bad ones marked in
+       DRAM, so a later rebuild that needs them ends with an error, and the
+       write's delta leaves them out.
      - bench run ``errors``
    * - C5
      - A write counted as issued once queued, then its channel is reset
@@ -200,11 +200,11 @@ Second review
        error and DRAM no longer matches the parity.
      - serious
      - A write finishes only when its controller has taken the last beat. A
-       write cut off after its delta went up, and a merge cut off, send a
-       ``FIX`` and are counted. A recompute that is itself cut off writes
-       nothing, and that stripe's parity stays wrong with only the counter
-       as record.
-     - message model; bench run ``channel_reset``
+       channel reset keeps the partition's operations, and the partition
+       issues their controller requests again once the channel side is
+       released. Such writes are counted. A recompute would not do, because
+       it cannot repair a stripe with another subchannel failed.
+     - planned: message model; bench run ``channel_reset``
    * - C6
      - A core reset with reads outstanding, then a new read reusing tag 0
        while the controller answers out of order. The stale-response count
@@ -212,7 +212,12 @@ Second review
      - serious
      - After a core reset the channel side takes and issues nothing until
        every read forwarded before the reset has returned and been dropped.
-     - message model; bench run ``core_reset``
+     - planned: message model; bench run ``core_reset``
+
+The bench run ``errors`` fails at present, because a flush with bad old
+parity in two stripes of one bank never finishes, and it stands in the
+testbench's pending list. Until it passes, R10 and C2 to C4 are not shown
+fixed.
 
 Also checked and found sound by the first review: the 4-cycle parity update,
 the macro loop, the lock lookup-and-set, a 515 um link, the 1% and 2% IR

@@ -82,9 +82,11 @@ before a planned core reset.
 Rebuild reads
 ~~~~~~~~~~~~~
 
-With subchannel ``f`` failed, a rebuild read of a line of ``f`` first waits
-until no eviction record holds its stripe and then locks the whole stripe. The
-seven surviving partitions read their lines into their rebuild entries and
+With subchannel ``f`` failed, a rebuild read of a line of ``f`` reserves the
+whole stripe when it is taken. It starts once no other operation holds a line
+of the stripe and no eviction record holds the stripe, and it then takes the
+rebuild credits of all eight partitions in one cycle, so that two rebuilds can
+never each hold a credit that the other needs. The seven surviving partitions read their lines into their rebuild entries and
 send them up as contributions. The stripe's bank passes them through to
 partition ``f`` and adds to one of them (the parity home's) its cached partial
 of the stripe and any partial of the stripe still in its eviction buffer.
@@ -92,14 +94,19 @@ Partition ``f`` XOR-accumulates the
 seven contributions in its own rebuild entry and sends the rebuilt line up to
 the read-response buffer.
 
-A victim whose stripe is locked for a rebuild stays in its eviction buffer
-until the rebuild has passed, and contributions are granted whatever the
-eviction buffer holds. The rebuild entry exists so that a contribution never
+A victim of the stripe stays in its eviction buffer from the rebuild's start
+until its lock is released, so that no merge changes the parity line under
+it, and contributions are granted whatever the eviction buffer holds. The rebuild entry exists so that a contribution never
 waits for a data entry. Without it, six data entries whose deltas wait for
 eviction room, a victim pinned by the rebuild and the rebuild itself can wait
-on each other for ever.
+on each other for ever. For the same reason a partition may change its
+up-link request before it is granted, so that a contribution can pass a delta
+that waits for eviction room.
 
-A write to a line of ``f`` rebuilds the old line in the same way, sends the
+A write to a line of ``f``, the redo of a write whose old line came back bad,
+and a recompute gather seven contributions in the same way and follow the
+same rules (see Gathering operations in the interface specification). A write
+to a line of ``f`` rebuilds the old line in the same way, sends the
 delta up and writes nothing to ``f``. A write to a stripe whose parity home is
 ``f`` writes the data and sends no delta.
 
@@ -122,12 +129,16 @@ specification).
   held. It cannot run inside the merge, because evictions hold no lock and a
   newer write's delta would then be counted twice.
 * With another subchannel failed there is nothing to rebuild from. A write
-  sends the delta of its good bytes, and a merge writes only the good bytes
-  and leaves the bad ones marked in DRAM.
-* A channel reset ends that partition's operations with an error. A write
-  counts as finished only when its controller has taken the last beat, so a
-  write cut off after its delta went up, or a merge cut off, also sends a
-  ``FIX``.
+  and a merge write only their good bytes and leave the bad ones marked in
+  DRAM, so a later rebuild that needs them reports an error rather than wrong
+  data, and the write's delta leaves them out.
+* A channel reset loses what was in that partition's FIFOs but keeps its
+  hold buffer. Once the channel side is released, the partition issues again
+  every read that had not fully returned and every write that the controller
+  was not seen to take. A write counts as finished only when its controller
+  has taken the last beat, so nothing is lost, and DRAM and parity stay in
+  step even with another subchannel failed, where a recompute could not
+  repair the stripe.
 
 Units
 -----
