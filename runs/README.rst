@@ -9,5 +9,5 @@ says otherwise. Area is the cell area in um2.
 run                        level         stage reached    WNS     TNS    hold   overflow  DRC    area    record
 =========================  ============  ===============  ======  =====  =====  ========  =====  ======  ======================================
 plm_channel-synth-1        plm_channel   synthesis        -121    -1191  n/a    n/a       n/a    8,053   `plm_channel-synth-1 <plm_channel-synth-1.rst>`_
-plm_channel-place-1        plm_channel   placement        +23.2   0      +11.9  n/a       n/a    9,919   `plm_channel-place-1 <plm_channel-place-1.rst>`_
+plm_channel-place-1        plm_channel   placement        +16.8   0      +11.7  n/a       n/a    10,020  `plm_channel-place-1 <plm_channel-place-1.rst>`_
 =========================  ============  ===============  ======  =====  =====  ========  =====  ======  ======================================

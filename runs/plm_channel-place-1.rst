@@ -1,7 +1,7 @@
 plm_channel-place-1: the partition placed at full size
 ======================================================
 
-The netlist of plm_channel-synth-1 (depth 6) was placed on the 141.048 by
+The netlist of plm_channel-synth-1 (depth 6, 43,458 cells) was placed on the 141.048 by
 112.86 um outline (``make place-plm_channel``): channel pins on the south edge
 and link pins on the north edge on M5, ``core_clk`` at mid north and ``ch_clk``
 at mid south, M1 and M2 rails with M5 straps, taps every 25 um, 17,015 scan flops
@@ -13,34 +13,39 @@ the specification's uncertainty, and the 98 clock gates of the RTL are in place.
 Results
 -------
 
-=================================  ====================================
-figure                             value
-=================================  ====================================
-WNS, core_clk                      +23.2 ps (output ``up_data[19]``)
-WNS, core_clk, register to register  +44.3 ps (``u_ctrl.rsp_bad``)
-WNS, ch_clk                        +80.2 ps (output ``ch_req_addr[2]``)
-TNS                                0
-hold, ideal clocks                 +11.9 ps
-slew, capacitance, fan-out         no violation
-cells (taps left out)              49,114, of them 17,017 flops and 3,907 buffers
-SLVT cells                         0
-cell area                          9,919 um2
-utilization                        63.4% placed, 71.0% after 12% growth
-=================================  ====================================
+==================================  ========================================
+figure                              value
+==================================  ========================================
+WNS, core_clk                       +16.8 ps (``u_ctrl.reserve[3]``)
+WNS, core_clk, link outputs         +18.0 ps (``up_data[4]``)
+WNS, ch_clk                         +80 ps (``ch_req_addr[2]``)
+TNS                                 0
+hold, ideal clocks                  +11.7 ps
+slew, capacitance, fan-out          no violation
+cells (taps left out)               48,256, of them 17,017 flops and 3,467 buffers
+SLVT cells                          0
+cell area                           10,020 um2
+utilization                         64.0% placed, 71.7% after 12% growth
+==================================  ========================================
 
-The worst paths are the link outputs, which have 155.7 ps of the cycle inside
-the partition::
+The worst path runs from the request FIFO's synchronized read pointer through
+the Gray-to-binary decode, the fill count and the response-space reservation
+into ``u_ctrl.reserve``, 20 levels in one cycle::
 
-    u_delta.flit_q[19]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)    59.3    59.3
-    _43693_/Y (INVx1_ASAP7_75t_L)                         14.7    74.0
-    output882/Y (BUFx3_ASAP7_75t_L)                       40.0   114.1
-    up_data[19] (out)                                     18.4   132.5
-    output external delay                                -560.0   155.7
-    slack (MET)                                                   23.2
+    u_req_fifo.u_wr_rptr_sync.second_stage[1]/QN (SDFHx2)   75.4    75.4
+    _44787_/Y (XNOR2x1)                                     34.5   109.9
+    _44788_/Y (XNOR2x1)                                     33.6   143.4
+    ...                                                            ...
+    _45036_/Y (AND2x2)                                      41.5   519.2
+    ...                                                            ...
+    _67276_/Y (OA21x2)                                      30.7   670.6
+    u_ctrl.reserve[3]/D, setup 28.2, uncertainty 25.0              687.5
+    slack (MET)                                                     16.8
 
-Inside the partition the worst path runs through the control's up-link request
-logic (``u_ctrl.entry[7].cut_q`` to ``u_ctrl.up_req_bank[0]``, 17 levels),
-with 44 ps to spare before the clock tree.
+It meets with ideal clocks, but the clock tree's skew can take those 17 ps, so
+it is the first candidate for a register stage in the RTL. The link outputs have
+155.7 ps of the cycle inside the partition and use 137 ps of it (clock to
+output, an inverter and the port buffer).
 
 Scan chains
 -----------
@@ -73,6 +78,11 @@ scan path to ``scan_out[6]`` as well, with its hold check cut. The slots' bound
 now ends on the data pins of registers and on the ch_req ports only, and the
 synchronizers' bounds end on their data pins, so every scan path keeps its hold
 check in both modes.
+
+The port buffers first left ``scan_en`` out, because the tool passes over ports
+under case analysis, and its tree then hung straight on the port. The case is
+now lifted while the buffers go in, so each of the 1,024 signal ports other than
+the two clocks has a buffer.
 
 Views
 -----
