@@ -98,12 +98,12 @@ package plm_ref_pkg;
     bit        status;
     bit [29:0] addr;
     bit        error;
-    bit        may_error;
     bit        any_data;
     line_t     data;
     bit [2:0]  failed_sub;
     bit        failed_valid;
     bit        irq_enable;
+    bit        settled;
     int        lock_max;
     int        count_lo [ERR_KINDS];
     int        count_hi [ERR_KINDS];
@@ -124,7 +124,6 @@ package plm_ref_pkg;
     bit         unsettled  [bit [29:0]];
     bit         must_clear [bit [29:0]];
     bytes_t     flagged    [bit [29:0]];
-    line_t      deviation  [bit [26:0]];
     bit         touched    [bit [26:0]];
     bit         open       [bit [26:0]];
     bit         unknown    [bit [26:0]];
@@ -181,8 +180,6 @@ package plm_ref_pkg;
       for (int j = 0; j < 8; j++)
         if (j != stripe[2:0])
           sum ^= line({stripe, j[2:0]});
-      if (deviation.exists(stripe))
-        sum ^= deviation[stripe];
       return sum;
     endfunction
 
@@ -233,8 +230,8 @@ package plm_ref_pkg;
       bit [2:0]  sub = addr[2:0];
       line_t     old;
       line_t     merged;
-      line_t     delta;
       bytes_t    old_poison = flagged_bytes(addr);
+      bit        whole = 0;
 
       if (is_parity_home(addr)) begin
         count_now(ERR_PARITY_HOME);
@@ -242,39 +239,32 @@ package plm_ref_pkg;
       end
 
       writes++;
-      old = line(addr);
-      merged = (old & ~byte_bits(mask)) | (data & byte_bits(mask));
-      delta = old ^ merged;
       touched[stripe] = 1;
       open[stripe] = 1;
+
+      // With another subchannel failed, bad old bytes are neither written nor
+      // sent in the delta, so they keep their old data and stay flagged.
+      if (old_poison != 0 && !failed(sub) && !failed(home(stripe))) begin
+        count_later(ERR_OLD_LINE);
+        if (failed_valid) begin
+          mask &= ~old_poison;
+        end else begin
+          must_clear[addr] = 1;
+          whole = 1;
+        end
+      end
+
+      old = line(addr);
+      merged = (old & ~byte_bits(mask)) | (data & byte_bits(mask));
       remember(addr, merged);
 
       if (failed(sub)) begin
         stale[addr] = 1;
         return;
       end
-
-      if (failed(home(stripe))) begin
+      if (failed(home(stripe)))
         unknown[stripe] = 1;
-        unflag(addr, mask);
-        return;
-      end
-
-      if (old_poison == 0)
-        return;
-
-      count_later(ERR_OLD_LINE);
-      if (!failed_valid) begin
-        must_clear[addr] = 1;
-        unflag(addr, '1);
-        return;
-      end
-      unflag(addr, mask);
-
-      // another subchannel is failed: bad bytes under the mask leave the parity
-      if (!deviation.exists(stripe))
-        deviation[stripe] = '0;
-      deviation[stripe] ^= delta & byte_bits(old_poison);
+      unflag(addr, whole ? '1 : mask);
     endfunction
 
     // rebuild read, at acceptance
@@ -318,6 +308,7 @@ package plm_ref_pkg;
       expect_status.failed_valid = failed_valid;
       expect_status.irq_enable = irq_enable;
       expect_status.lock_max = lock_max;
+      expect_status.settled = settled;
       for (int k = 0; k < ERR_KINDS; k++) begin
         expect_status.count_lo[k] = count_lo[k] + (settled ? count_pending[k] : 0);
         expect_status.count_hi[k] = count_hi[k];
@@ -333,6 +324,10 @@ package plm_ref_pkg;
         CFG_SET_FAILED: begin
           failed_valid = packet[8];
           failed_sub = packet[6:4];
+          // victims whose parity home has failed are dropped
+          foreach (open[stripe])
+            if (failed(home(stripe)))
+              unknown[stripe] = 1;
         end
         CFG_FLUSH:
           open.delete();
@@ -365,15 +360,10 @@ package plm_ref_pkg;
       reset_registers();
     endfunction
 
-    // A channel reset ends the partition's operations with errors whose number
-    // depends on timing, and its rebuilds in flight may answer with an error.
+    // A channel reset replays the partition's requests, and the number of
+    // writes issued again depends on timing.
     function void channel_reset(int operations);
       count_hi[ERR_CHANNEL] += operations;
-      count_hi[ERR_MERGE] += operations;
-      count_hi[ERR_REBUILD] += operations;
-      foreach (expected[tag])
-        if (!expected[tag].status)
-          expected[tag].may_error = 1;
     endfunction
 
     // a write that a reset may cut before or after the block took it
@@ -436,8 +426,10 @@ package plm_ref_pkg;
       string problem = "";
       if (error)
         return $sformatf("status tag %0d has the error flag", tag);
-      if (word[255:64] != 0 || word[15:12] != 0)
+      if (word[255:64] != 0 || word[15:13] != 0)
         problem = {problem, " reserved bits not zero"};
+      if (e.settled && word[12])
+        problem = {problem, " recompute queue not empty when settled"};
       if (word[2:0] != e.failed_sub)
         problem = {problem, $sformatf(" FAILED_SUB %0d, expected %0d", word[2:0], e.failed_sub)};
       if (word[3] != e.failed_valid)
@@ -462,7 +454,7 @@ package plm_ref_pkg;
     function string check_rebuilt(plm_expect e, line_t data, bit error, bit [7:0] tag);
       string where = $sformatf("rebuild tag %0d of line %0h (stripe %0h sub %0d)", tag, e.addr,
                                e.addr[29:3], e.addr[2:0]);
-      if (e.error || (error && e.may_error)) begin
+      if (e.error) begin
         if (!error)
           return {where, ": expected an error response"};
         if (data != 0)

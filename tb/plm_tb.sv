@@ -677,9 +677,9 @@ module plm_tb;
     int        tries = 0;
     send_config(CFG_FLUSH);
     status_now(0, LOCK_COUNT, word);
-    while (word[11:6] != 0) begin
+    while (word[11:6] != 0 || word[12]) begin
       if (++tries > 40)
-        fail($sformatf("%s: lock table not empty after a flush", where));
+        fail($sformatf("%s: lock table or recompute queue not empty after a flush", where));
       repeat (200) @(posedge core_clk);
       status_now(0, LOCK_COUNT, word);
     end
@@ -696,9 +696,9 @@ module plm_tb;
   endtask
 
   // resets
-  function automatic void unsettle_lines(int channel);
+  function automatic void unsettle_lines();
     foreach (model.history[addr])
-      if ((channel < 0 || addr[2:0] == channel) && dram[addr[2:0]].read(addr[29:3]) != model.line(addr))
+      if (dram[addr[2:0]].read(addr[29:3]) != model.line(addr))
         model.unsettle(addr);
   endfunction
 
@@ -710,7 +710,7 @@ module plm_tb;
     core_rst_n = 0;
     drop_requests = 1;
     model.core_reset();
-    unsettle_lines(-1);
+    unsettle_lines();
     foreach (tag_busy[t])
       tag_busy[t] = 0;
     status_words.delete();
@@ -726,7 +726,6 @@ module plm_tb;
     @(posedge ch_clk[channel]);
     #(CH_PERIOD * 0.3);
     ch_rst_n[channel] = 0;
-    unsettle_lines(channel);
     model.channel_reset(64);
   endtask
 
@@ -1067,8 +1066,9 @@ module plm_tb;
 
     set_failed(1, failed_sub);
 
-    // old lines with a failed subchannel: bad bytes under the mask leave the parity wrong
-    for (int i = 0; i < 4; i++) begin
+    // old lines with a failed subchannel: bad bytes are not written and stay
+    // flagged, so a rebuild that needs them fails
+    for (int i = 0; i < 3; i++) begin
       bit [26:0] s = base + 27'(256 + i * 8);
       bit [2:0]  sub;
       bytes_t    bad = (64'd1 << $urandom_range(63)) | (64'd1 << $urandom_range(63));
@@ -1076,23 +1076,8 @@ module plm_tb;
         s++;
       sub = data_sub(s, 0) == failed_sub ? data_sub(s, 1) : data_sub(s, 0);
       flag_bytes({s, sub}, bad);
-      write_line({s, sub}, random_line(), bad | random_mask(0));
+      write_line({s, sub}, random_line(), i == 0 ? '1 : random_mask(0));
       repeat (10) @(posedge core_clk);
-      rebuild({s, failed_sub});
-    end
-
-    // bad bytes outside the mask stay flagged, so a rebuild of the stripe fails
-    begin
-      bit [26:0] s = base + 27'(300);
-      bit [2:0]  sub;
-      bytes_t    bad = 64'd1 << 17;
-      if (s[2:0] == failed_sub)
-        s++;
-      sub = data_sub(s, 0) == failed_sub ? data_sub(s, 1) : data_sub(s, 0);
-      flag_bytes({s, sub}, bad);
-      write_line({s, sub}, random_line(), ~bad & random_mask(0));
-      wait_port_idle();
-      repeat (150) @(posedge core_clk);
       rebuild({s, failed_sub});
     end
 
@@ -1175,8 +1160,8 @@ module plm_tb;
       write_line(random_data_line(region_b + 27'($urandom_range(127))), random_line(), random_mask(50));
   endtask
 
-  // One channel is reset while writes wait at its controller. Each line is
-  // written once, so a write cut by the reset leaves either its old or new data.
+  // One channel is reset while writes wait at its controller, which the
+  // partition must issue again when the channel comes back.
   task automatic run_channel_reset();
     bit [26:0] base = region_base(11);
     int        channel = $urandom_range(7);
@@ -1339,8 +1324,8 @@ module plm_tb;
     endcase
 
     quiesce("end of run");
-    if (test_name == "channel_reset" && last_status[55:32] == 0)
-      fail("the channel reset ended no operation with an error");
+    if (test_name == "channel_reset" && last_status[47:40] == 0)
+      fail("no write was issued again after the channel reset");
     $display("%0d line writes, %0d rebuilds, %0d packets, %0d core cycles", model.writes, model.rebuilds,
              model.configs, cycle);
     $display("FIGURE cycles %0d", cycle);
