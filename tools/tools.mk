@@ -51,6 +51,7 @@ eq = $(EQ) --config $(1)
 # stamp its inputs as target variables: STAMP_FILES and STAMP_SETTINGS.
 .PHONY: FORCE
 FORCE:
+.PRECIOUS: %.stamp
 
 %.stamp: FORCE
 	@mkdir -p $(@D)
