@@ -8,6 +8,6 @@ says otherwise. Area is the cell area in um2.
 =========================  ============  ===============  ======  =====  =====  ========  =====  ======  ======================================
 run                        level         stage reached    WNS     TNS    hold   overflow  DRC    area    record
 =========================  ============  ===============  ======  =====  =====  ========  =====  ======  ======================================
-plm_channel-synth-1        plm_channel   synthesis        -121    -1191  n/a    n/a       n/a    8,053   `plm_channel-synth-1 <plm_channel-synth-1.rst>`_
+plm_channel-synth-1        plm_channel   synthesis        -119    -4422  n/a    n/a       n/a    8,253   `plm_channel-synth-1 <plm_channel-synth-1.rst>`_
 plm_channel-place-1        plm_channel   placement        +16.8   0      +11.7  n/a       n/a    10,020  `plm_channel-place-1 <plm_channel-place-1.rst>`_
 =========================  ============  ===============  ======  =====  =====  ========  =====  ======  ======================================

@@ -1,7 +1,7 @@
 plm_channel-place-1: the partition placed at full size
 ======================================================
 
-The netlist of plm_channel-synth-1 (depth 6, 43,458 cells) was placed on the 141.048 by
+The netlist of plm_channel-synth-1 (depth 6, 43,176 cells) was placed on the 141.048 by
 112.86 um outline (``make place-plm_channel``): channel pins on the south edge
 and link pins on the north edge on M5, ``core_clk`` at mid north and ``ch_clk``
 at mid south, M1 and M2 rails with M5 straps, taps every 25 um, 17,015 scan flops

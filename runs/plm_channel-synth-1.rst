@@ -2,8 +2,7 @@ plm_channel-synth-1: first full synthesis of the partition
 ==========================================================
 
 The partition was synthesized from its full RTL (``rtl/plm_channel.f``, as of
-the commit "Load, not XOR, the first merge flit into an entry that held an
-earlier line") at SS, with LVT and RVT cells, registers kept by name and
+the commit "Qualify ch_req_write and ch_req_last with valid") at SS, with LVT and RVT cells, registers kept by name and
 polarity, and the func constraints (``make synth-plm_channel``). The line depth was then swept from 2 to
 6 on copies of the RTL with ``PLM_LINE_DEPTH`` changed (``make
 depths-plm_channel``).
@@ -21,10 +20,10 @@ depth  cells   registers  area (um2)   against 35,000
 6      43,176  17,017     8,253        +23%
 =====  ======  =========  ===========  ========================
 
-The synthesis that the layout uses (depth 6, from ``rtl/`` itself) gave 43,458
-cells and 8,053 um2. It differs from the sweep's depth 6 only in the files'
-paths, which change the order in which synthesis meets the gates, so counts
-move by about 1% and area by about 2.5% between equal texts.
+The synthesis that the layout uses (depth 6, from ``rtl/`` itself) gives the
+same netlist as the sweep's depth 6. The commit before, which differs in two
+gates on the ch_req outputs, gave 43,458 cells and 8,053 um2, so a small change
+of the text moves the count by about 1% and the area by about 2.5%.
 
 Depth 6 is the planned one. Depth 4 comes nearest the estimate, but the design
 review table (R4) expects it to fall short of 0.5 lines a cycle, so the choice
@@ -50,10 +49,10 @@ did not carry over into the count.
 Size of the outline
 -------------------
 
-Synthesis gives 8,053 um2. The scan swap adds 0.073 um2 for each of the 17,015
-plain flops, about 1,240 um2, so the netlist with scan holds about 9,300 um2, and
-about 10,400 um2 after the 12% growth to routing. At 68% that needs a core of
-about 15,300 um2. The outline keeps the width of one partition slot in the strip
+Synthesis gives 8,253 um2. The scan swap adds 0.073 um2 for each of the 17,015
+plain flops, about 1,240 um2, so the netlist with scan holds about 9,490 um2, and
+about 10,630 um2 after the 12% growth to routing. At 68% that needs a core of
+about 15,640 um2. The outline keeps the width of one partition slot in the strip
 (141.048 um) and grows to 112.86 um tall (418 rows), against 141 by 78 um in the
 plan.
 
@@ -70,7 +69,7 @@ resets of the whole core side without a register at the partition's edge. With
 the link budget of 560 ps outside, 155 ps were left for a reset tree of some
 9,000 loads. The reset now has its own budget: the top keeps 150 ps (its last
 reset pipeline register for each partition sits at that partition's north edge)
-and the partition the rest. What remains (-121 ps) sits on unbuffered wide nets,
+and the partition the rest. What remains (-119 ps) sits on unbuffered wide nets,
 whose buffers synthesis leaves to layout. Placement met timing
 (plm_channel-place-1).
 

@@ -9,8 +9,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
 
 # floorplan
 # The die is sized for the routed cell area at 68% of the core. The first full
-# synthesis gave 8,053 um2, about 9,300 um2 with scan flops and 10,400 um2 after
-# 12% growth to routing, so the core needs about 15,300 um2. The width stays that
+# synthesis gave 8,253 um2, about 9,490 um2 with scan flops and 10,630 um2 after
+# 12% growth to routing, so the core needs about 15,640 um2. The width stays that
 # of one partition's slot in the strip (eight partitions with 12 um channels),
 # and 418 rows give a core of 15,646 um2.
 set die_width  141.048
