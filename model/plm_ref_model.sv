@@ -464,7 +464,8 @@ package plm_ref_pkg;
       if (error)
         return {where, ": unexpected error response"};
       if (!e.any_data && data != e.data)
-        return $sformatf("%s: data differs in bytes %h", where, differing_bytes(data, e.data));
+        return $sformatf("%s: data differs in bytes %h, low flit %h expected %h", where,
+                         differing_bytes(data, e.data), data[127:0], e.data[127:0]);
       return "";
     endfunction
 

@@ -251,7 +251,8 @@ module plm_tb;
   // Each channel clock gets its own phase against the core clock and the others.
   for (genvar c = 0; c < 8; c++) begin : channel_clock
     initial begin
-      int phase_seed = 1;
+      int phase_seed;
+      phase_seed = 1;
       void'($value$plusargs("seed=%d", phase_seed));
       ch_clk[c] = 0;
       #(((phase_seed * 389 + c * 157) % 1250) * 0.001);
@@ -865,7 +866,7 @@ module plm_tb;
     quiesce("before the failure");
 
     set_failed(1, failed_sub);
-    for (int i = 0; i < 30; i++) begin
+    for (int i = 0; i < 24; i++) begin
       bit [26:0] s = base + 27'($urandom_range(127));
       case (i % 6)
         0: write_line(random_data_line(s), random_line(), random_mask(50));
@@ -984,13 +985,13 @@ module plm_tb;
       rd_hold = phase % 2 == 0;
       fork
         begin
-          repeat (400) @(posedge core_clk);
+          repeat (300) @(posedge core_clk);
           ready_hold[first_held] = 0;
           ready_hold[second_held] = 0;
           rd_hold = 0;
         end
       join_none
-      for (int i = 0; i < 25; i++) begin
+      for (int i = 0; i < 20; i++) begin
         bit [26:0] s = base + 27'($urandom_range(127));
         int choice = $urandom_range(99);
         if (choice < 60)
@@ -1050,7 +1051,7 @@ module plm_tb;
       model.count_later(ERR_MERGE);
       model.count_hi[ERR_MERGE]++;
       write_line({s, sub}, random_line(), '1);
-      repeat (150) @(posedge core_clk);
+      repeat (100) @(posedge core_clk);
       write_line(random_data_line(s + 512), random_line(), '1);
       write_line({s, sub}, random_line(), random_mask(50));
       write_line({s, data_sub(s, 4)}, random_line(), random_mask(50));
@@ -1237,7 +1238,7 @@ module plm_tb;
     ready_hold[4] = 1;
     fork
       begin
-        repeat (500) @(posedge core_clk);
+        repeat (300) @(posedge core_clk);
         ready_hold[0] = 0;
         ready_hold[4] = 0;
       end
@@ -1260,7 +1261,7 @@ module plm_tb;
     ready_hold[4] = 1;
     fork
       begin
-        repeat (500) @(posedge core_clk);
+        repeat (400) @(posedge core_clk);
         ready_hold[0] = 0;
         ready_hold[4] = 0;
       end

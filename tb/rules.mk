@@ -23,7 +23,7 @@ $(TB_DIR)/obj/V$(TB_TOP): $(TB_RTL) rtl/plm_defines.vh $(TB_FILES) tb/rules.mk
 		> $(TB_DIR)/build.log 2>&1 || { grep -m 20 '%Error' $(TB_DIR)/build.log; exit 1; }
 
 # A run passes when its last line of its own is BENCH PASS and nothing failed.
-tb_verdict = if grep -q -e 'BENCH FAIL' -e '%Error' -e '^Error' $(1) \
+tb_verdict = if grep -q -e 'BENCH FAIL' -e '%Error' -e '^ERROR' -e '^exit status' $(1) \
 	|| [ "$$(grep -v -e '^- ' -e '^\s*$$' $(1) | tail -1)" != "BENCH PASS" ]; then \
 	echo "FAIL $(2) ($(1))"; fail=1; else echo "pass $(2) $$(grep -h '^FIGURE' $(1) | tr '\n' ' ')"; fi
 
@@ -41,7 +41,7 @@ $(TB_DIR)/bench.f: rtl/litija_plm.f tb/rules.mk
 
 sim: $(TB_DIR)/bench.f
 	@fail=0; for run in $(TB_RUNS); do \
-		$(call sim,$(TB_DIR)/bench.f,$(TB_TOP),$(TB_SEED),+test=$$run +period_ns=$(TB_PERIOD)) \
-			> $(TB_DIR)/sim_$$run.log 2>&1; \
+		$(call sim,$(TB_DIR)/bench.f,$(TB_TOP),$(TB_SEED),+test=$$run +seed=$(TB_SEED) +period_ns=$(TB_PERIOD)) \
+			> $(TB_DIR)/sim_$$run.log 2>&1 || echo "exit status $$?" >> $(TB_DIR)/sim_$$run.log; \
 		$(call tb_verdict,$(TB_DIR)/sim_$$run.log,$$run); \
 	done; exit $$fail
