@@ -214,10 +214,11 @@ Second review
        every read forwarded before the reset has returned and been dropped.
      - planned: message model; bench run ``core_reset``
 
-The bench run ``errors`` fails at present, because a flush with bad old
-parity in two stripes of one bank never finishes, and it stands in the
-testbench's pending list. Until it passes, R10 and C2 to C4 are not shown
-fixed.
+Two bench runs fail at present and stand in the testbench's pending list.
+In ``errors`` a flush with bad old parity in two stripes of one bank never
+finishes, and in ``channel_reset`` writes that wait at the reset channel's
+controller are lost rather than issued again. Until they pass, R10 and C2 to
+C5 are not shown fixed, and R8 only for the core reset.
 
 Also checked and found sound by the first review: the 4-cycle parity update,
 the macro loop, the lock lookup-and-set, a 515 um link, the 1% and 2% IR

@@ -208,9 +208,12 @@ repeater register on the longest links in case placement needs one.
 The bank reads the data macro at E3 and writes ``(old AND hit) XOR delta`` at
 E4, a one-cycle loop through the macro. The tag macro is read and written only
 on a line's first flit and the other three flits use that result, because the
-tag macro has a single port. The same-line bypass forwards tag and data still
-in the pipeline to a following access of the same index (flush walks,
-eviction-buffer lookups, and back-to-back lines of one index).
+tag macro has a single port. The bank pipeline model found that with four
+flits a line, a flush walk that starts only on an empty pipeline, and the
+stages E2 to E4, no read of either macro meets a write of the same entry (see
+Protocol model findings). The same-line bypass, which forwards tag and data
+still in the pipeline to a following access of the same index, is therefore
+needed only if the read-modify-write loop has to be split over more stages.
 
 The lock lookup-and-set takes one core cycle from the fabric ingress register.
 The entry compare (27 bits over 32 entries), the busy test, the free-entry
