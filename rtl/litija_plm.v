@@ -790,6 +790,7 @@ module litija_plm (
     plm_fabric_port u_fabric_port (
         .clk                  (core_clk),
         .rst_n                (core_sync_rst_n),
+        .scan_en              (scan_en),
         .fab_wr_valid         (fab_wr_valid),
         .fab_wr_ready         (fab_wr_ready),
         .fab_wr_op            (fab_wr_op),
@@ -976,6 +977,7 @@ module litija_plm (
             ) u_bank (
                 .clk               (core_clk),
                 .rst_n             (core_sync_rst_n),
+                .scan_en           (scan_en),
                 .in_valid          (bank_valid[b]),
                 .in_kind           (bank_kind[b*2 +: 2]),
                 .in_flit           (bank_flit[b*2 +: 2]),
@@ -1024,6 +1026,7 @@ module litija_plm (
     wire [7:0] data_credit_ok;
     wire [7:0] rebuild_credit_ok;
     wire [7:0] partition_ready;
+    wire       command_pending;
 
     plm_xbar_down u_xbar_down (
         .clk               (core_clk),
@@ -1045,6 +1048,7 @@ module litija_plm (
         .data_credit_ok    (data_credit_ok),
         .rebuild_credit_ok (rebuild_credit_ok),
         .partition_ready   (partition_ready),
+        .command_pending   (command_pending),
         .command_load      (command_load),
         .command_rebuild   (command_rebuild),
         .command_lock      (command_lock),
@@ -1093,6 +1097,7 @@ module litija_plm (
     plm_sequencer u_sequencer (
         .clk                  (core_clk),
         .rst_n                (core_sync_rst_n),
+        .scan_en              (scan_en),
         .head_valid           (head_valid),
         .head_op              (head_op),
         .head_addr            (head_addr),
@@ -1113,6 +1118,7 @@ module litija_plm (
         .fix_push             (fix_push),
         .fix_stripe           (fix_stripe),
         .fix_room             (fix_room),
+        .command_pending      (command_pending),
         .data_credit_ok       (data_credit_ok),
         .rebuild_credit_ok    (rebuild_credit_ok),
         .partition_ready      (partition_ready),

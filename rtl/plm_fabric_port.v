@@ -9,6 +9,7 @@
 module plm_fabric_port (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     // write port
     input  wire         fab_wr_valid,
@@ -103,6 +104,9 @@ module plm_fabric_port (
         end
     end
 
+    // The ingress register stays on the free clock. Behind a clock gate it
+    // would sample the port later than the edge, and a bench that drives the
+    // port on that edge would race it.
     always @(posedge clk) begin
         if (taking) begin
             in_second <= expect_second;
@@ -186,12 +190,8 @@ module plm_fabric_port (
     reg [3:0]   entry_granted;
     reg [3:0]   entry_sending;
     reg [1:0]   entry_flit [0:3];
-    reg [2:0]   entry_part [0:3];
-    reg [26:0]  entry_stripe [0:3];
     reg [4:0]   entry_lock [0:3];
     reg [3:0]   entry_flags [0:3];
-    reg [511:0] entry_data [0:3];
-    reg [63:0]  entry_mask [0:3];
     reg [1:0]   fill_index;
     reg [1:0]   lowest_free;
     reg [2:0]   free_count;
@@ -252,21 +252,8 @@ module plm_fabric_port (
         end
     end
 
-    // A line leaves flit by flit from the bottom of its entry.
     always @(posedge clk) begin
         for (i = 0; i < 4; i = i + 1) begin
-            if (in_line && alloc_index == i[1:0]) begin
-                entry_part[i] <= in_addr[2:0];
-                entry_stripe[i] <= in_addr[29:3];
-                entry_data[i][255:0] <= in_data;
-                entry_mask[i][31:0] <= in_mask;
-            end else if (in_fill && fill_index == i[1:0]) begin
-                entry_data[i][511:256] <= in_data;
-                entry_mask[i][63:32] <= in_mask;
-            end else if (pool_start[i] || entry_sending[i]) begin
-                entry_data[i] <= {128'd0, entry_data[i][511:128]};
-                entry_mask[i] <= {16'd0, entry_mask[i][63:16]};
-            end
             if (pool_grant && pool_grant_index == i[1:0]) begin
                 entry_lock[i] <= pool_grant_lock;
                 entry_flags[i] <= pool_grant_flags;
@@ -274,17 +261,58 @@ module plm_fabric_port (
         end
     end
 
+    // Each entry holds its line in two halves, written by the two beats.
     genvar e;
     generate
         for (e = 0; e < 4; e = e + 1) begin : g_pool
+            localparam [1:0] INDEX = e;
+            wire        low_clk;
+            wire        high_clk;
+            reg [2:0]   part;
+            reg [26:0]  stripe;
+            reg [255:0] low_data;
+            reg [31:0]  low_mask;
+            reg [255:0] high_data;
+            reg [31:0]  high_mask;
+
+            plm_clock_gate u_low_gate (
+                .clk         (clk),
+                .enable      (in_line && alloc_index == INDEX),
+                .test_enable (scan_en),
+                .gated_clk   (low_clk)
+            );
+
+            plm_clock_gate u_high_gate (
+                .clk         (clk),
+                .enable      (in_fill && fill_index == INDEX),
+                .test_enable (scan_en),
+                .gated_clk   (high_clk)
+            );
+
+            always @(posedge low_clk) begin
+                part <= in_addr[2:0];
+                stripe <= in_addr[29:3];
+                low_data <= in_data;
+                low_mask <= in_mask;
+            end
+
+            always @(posedge high_clk) begin
+                high_data <= in_data;
+                high_mask <= in_mask;
+            end
+
+            wire [1:0]   flit = entry_sending[e] ? entry_flit[e] : 2'd0;
+            wire [255:0] half_data = flit[1] ? high_data : low_data;
+            wire [31:0]  half_mask = flit[1] ? high_mask : low_mask;
+
             assign pool_ready[e] = entry_used[e] && entry_full[e] && entry_granted[e] && !entry_sending[e];
-            assign pool_part[e*3 +: 3] = entry_part[e];
+            assign pool_part[e*3 +: 3] = part;
             assign pool_lock[e*5 +: 5] = entry_lock[e];
-            assign pool_stripe[e*27 +: 27] = entry_stripe[e];
+            assign pool_stripe[e*27 +: 27] = stripe;
             assign pool_flags[e*4 +: 4] = entry_flags[e];
-            assign pool_flit[e*2 +: 2] = entry_sending[e] ? entry_flit[e] : 2'd0;
-            assign pool_data[e*128 +: 128] = entry_data[e][127:0];
-            assign pool_mask[e*16 +: 16] = entry_mask[e][15:0];
+            assign pool_flit[e*2 +: 2] = flit;
+            assign pool_data[e*128 +: 128] = flit[0] ? half_data[255:128] : half_data[127:0];
+            assign pool_mask[e*16 +: 16] = flit[0] ? half_mask[31:16] : half_mask[15:0];
         end
     endgenerate
 
@@ -307,7 +335,7 @@ module plm_fabric_port (
 
     // response lines
     reg [1:0]   line_state [0:1];
-    reg [511:0] line_data [0:1];
+    wire [511:0] line_data [0:1];
     reg [7:0]   line_tag [0:1];
     reg [1:0]   line_error;
     reg         free_line;
@@ -396,6 +424,8 @@ module plm_fabric_port (
         end
     end
 
+    // The output register's load follows fab_rd_ready in the same cycle, so
+    // it stays on the free clock like the ingress register.
     always @(posedge clk) begin
         if (load) begin
             fab_rd_tag <= head_port ? port_tag : line_tag[head_id[0]];
@@ -424,9 +454,34 @@ module plm_fabric_port (
         end
     end
 
+    genvar l;
+    genvar k;
+    generate
+        for (l = 0; l < 2; l = l + 1) begin : g_line
+            for (k = 0; k < 4; k = k + 1) begin : g_flit
+                localparam       LINE = l;
+                localparam [1:0] FLIT = k;
+                wire        flit_clk;
+                reg [127:0] flit_data;
+
+                plm_clock_gate u_gate (
+                    .clk         (clk),
+                    .enable      (line_write && line_write_index == LINE && line_write_flit == FLIT),
+                    .test_enable (scan_en),
+                    .gated_clk   (flit_clk)
+                );
+
+                always @(posedge flit_clk) begin
+                    flit_data <= line_write_data;
+                end
+
+                assign line_data[l][k*128 +: 128] = flit_data;
+            end
+        end
+    endgenerate
+
     always @(posedge clk) begin
         if (line_write) begin
-            line_data[line_write_index][line_write_flit * 128 +: 128] <= line_write_data;
             if (line_write_flit == 2'd0) begin
                 line_tag[line_write_index] <= line_write_tag;
                 line_error[line_write_index] <= line_write_error;

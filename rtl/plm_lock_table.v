@@ -8,6 +8,7 @@
 module plm_lock_table (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     // lookup and set
     input  wire         look_valid,
@@ -41,7 +42,7 @@ module plm_lock_table (
     output wire         issue_ready,
 
     // state
-    output wire [31:0]  freed,
+    output wire [31:0]  released,
     output wire [31:0]  in_use,
     input  wire [4:0]   tag_lock,
     output wire [7:0]   tag_value
@@ -52,14 +53,14 @@ module plm_lock_table (
     integer i;
     integer d;
 
-    reg [26:0] stripe [0:31];
+    wire [26:0] stripe [0:31];
     reg [7:0]  busy [0:31];
     reg [31:0] whole;
     reg [31:0] op_pend;
     reg [31:0] op_active;
     reg [1:0]  op_kind [0:31];
     reg [2:0]  op_target [0:31];
-    reg [7:0]  tag [0:31];
+    wire [7:0] tag [0:31];
     reg [7:0]  redo_pend [0:31];
 
     // entries in use
@@ -123,9 +124,13 @@ module plm_lock_table (
 
     reg [7:0]  busy_next [0:31];
     reg [31:0] free_next;
+    reg [31:0] cmp_free;
 
+    // cmp_free leaves out the lookup, which never sets a bit in an entry that
+    // holds the whole stripe, so whole-stripe operations see their end early.
     always @(*) begin
         for (i = 0; i < 32; i = i + 1) begin
+            cmp_free[i] = valid[i] && (busy[i] & ~cmp_finish[i]) == 8'd0;
             busy_next[i] = busy[i] & ~cmp_finish[i];
             if (look_done && hit[i]) begin
                 busy_next[i] = busy_next[i] | (8'd1 << look_line);
@@ -134,7 +139,7 @@ module plm_lock_table (
         end
     end
 
-    assign freed = free_next;
+    assign released = cmp_free & whole;
 
     // entry state
     always @(posedge clk) begin
@@ -177,13 +182,37 @@ module plm_lock_table (
         end
     end
 
+    // stripe and tag are written only when an entry is taken
+    genvar g;
+    generate
+        for (g = 0; g < 32; g = g + 1) begin : g_entry
+            localparam [4:0] INDEX = g;
+            wire       entry_clk;
+            reg [26:0] entry_stripe;
+            reg [7:0]  entry_tag;
+
+            plm_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (allocate && free_index == INDEX),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry_stripe <= look_stripe;
+                entry_tag <= look_tag;
+            end
+
+            assign stripe[g] = entry_stripe;
+            assign tag[g] = entry_tag;
+        end
+    endgenerate
+
     always @(posedge clk) begin
         for (i = 0; i < 32; i = i + 1) begin
             if (allocate && free_index == i[4:0]) begin
-                stripe[i] <= look_stripe;
                 op_kind[i] <= look_kind;
                 op_target[i] <= look_line;
-                tag[i] <= look_tag;
             end else if (issue_commit && issue_lock == i[4:0] && !op_pend[i]) begin
                 op_kind[i] <= OP_REDO;
                 op_target[i] <= issue_target;
@@ -209,8 +238,14 @@ module plm_lock_table (
         end
     end
 
-    // round-robin pick, starting at pick_from
-    wire [63:0] ready_twice = {ready, ready};
+    // Round-robin pick, starting at pick_from, over the ready bits of the
+    // cycle before. The sequencer checks the picked entry again when it
+    // issues, so a pick that has gone stale is simply dropped.
+    reg  [31:0] ready_q;
+    reg         pick_any;
+    reg  [4:0]  pick;
+
+    wire [63:0] ready_twice = {ready_q, ready_q};
     wire [31:0] ready_rotated = ready_twice[{1'b0, pick_from} +: 32];
     reg  [4:0]  pick_offset;
 
@@ -223,8 +258,17 @@ module plm_lock_table (
         end
     end
 
-    wire [4:0] pick = pick_from + pick_offset;
-    wire       pick_any = ready != 32'd0;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ready_q <= 32'd0;
+            pick_any <= 1'b0;
+            pick <= 5'd0;
+        end else begin
+            ready_q <= ready;
+            pick_any <= ready_q != 32'd0;
+            pick <= pick_from + pick_offset;
+        end
+    end
 
     assign pick_valid = pick_any;
     assign pick_lock = pick;

@@ -11,6 +11,7 @@ module plm_parity_bank #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     // flits from the hub
     input  wire         in_valid,
@@ -88,7 +89,7 @@ module plm_parity_bank #(
     reg [1:0]   slot_state [0:1];
     reg [2:0]   slot_rec [0:1];
     reg [26:0]  slot_stripe [0:1];
-    reg [511:0] slot_data [0:1];
+    wire [511:0] slot_data [0:1];
     reg [1:0]   slot_pinned;
     reg [1:0]   reserved;
     reg         free_slot;
@@ -381,16 +382,30 @@ module plm_parity_bank #(
     // Slots are rotated a flit at a time, so the flit in use is always at the
     // bottom: a victim enters from the top, and a merge or a contribution that
     // picks up the partial reads the bottom and turns the slot once round.
-    always @(posedge clk) begin
-        for (i = 0; i < 2; i = i + 1) begin
-            if (victim_write && victim_index == i[0]) begin
-                slot_data[i] <= {old_flit, slot_data[i][511:128]};
-            end else if ((sending && send_slot == i[0]) || (merge_start && candidate == i[0])
-                         || (s3_contrib && s3_partial && s3_slot_match[i])) begin
-                slot_data[i] <= {slot_data[i][127:0], slot_data[i][511:128]};
+    genvar v;
+    generate
+        for (v = 0; v < 2; v = v + 1) begin : g_slot
+            localparam INDEX = v;
+            wire        fill = victim_write && victim_index == INDEX;
+            wire        turn = (sending && send_slot == INDEX) || (merge_start && candidate == INDEX)
+                               || (s3_contrib && s3_partial && s3_slot_match[v]);
+            wire        slot_clk;
+            reg [511:0] data;
+
+            plm_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (fill || turn),
+                .test_enable (scan_en),
+                .gated_clk   (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                data <= {fill ? old_flit : data[127:0], data[511:128]};
             end
+
+            assign slot_data[v] = data;
         end
-    end
+    endgenerate
 
     // A pin set by the sequencer is seen here one cycle late. That is safe,
     // because the sequencer checks the records in the same cycle, and a slot

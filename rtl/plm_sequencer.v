@@ -10,6 +10,7 @@
 module plm_sequencer (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     // request at the head of the fabric port
     input  wire         head_valid,
@@ -40,6 +41,7 @@ module plm_sequencer (
     output reg          fix_room,
 
     // credits and partition state
+    input  wire         command_pending,
     input  wire [7:0]   data_credit_ok,
     input  wire [7:0]   rebuild_credit_ok,
     input  wire [7:0]   partition_ready,
@@ -227,13 +229,14 @@ module plm_sequencer (
     wire [2:0]  pick_target;
     wire        issue_ready;
     wire        issue_commit;
-    wire [31:0] lock_freed;
+    wire [31:0] lock_released;
     wire [7:0]  rebuild_error;
     wire [7:0]  write_error;
 
     plm_lock_table u_lock_table (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_en           (scan_en),
         .look_valid        (look_valid),
         .look_allowed      (look_allowed),
         .look_stripe       (look_stripe),
@@ -259,7 +262,7 @@ module plm_sequencer (
         .issue_lock        (issue_lock),
         .issue_target      (issue_target),
         .issue_ready       (issue_ready),
-        .freed             (lock_freed),
+        .released          (lock_released),
         .in_use            (lock_in_use),
         .tag_lock          (tag_lock),
         .tag_value         (tag_value)
@@ -339,7 +342,9 @@ module plm_sequencer (
     wire pin_free = !pin_used[0] || !pin_used[1];
     wire pin_slot = pin_used[0];
 
-    assign issue_commit = issue_valid && issue_ready && !query_hit && pin_free
+    // The commands of one operation share their fields at the down-links, so
+    // an operation issues only when every earlier command has gone.
+    assign issue_commit = issue_valid && issue_ready && !query_hit && pin_free && !command_pending
                           && (rebuild_credit_ok & issue_need) == issue_need
                           && (partition_ready & issue_need) == issue_need;
 
@@ -347,7 +352,7 @@ module plm_sequencer (
 
     always @(*) begin
         for (i = 0; i < 2; i = i + 1) begin
-            partial_hit[i] = lock_freed[pin_lock[i]];
+            partial_hit[i] = lock_released[pin_lock[i]];
             if (!pin_until_free[i]) begin
                 if ((partial_valid[0] && partial_lock[4:0] == pin_lock[i])
                     || (partial_valid[1] && partial_lock[9:5] == pin_lock[i])

@@ -30,6 +30,7 @@ module plm_xbar_down (
     output wire [7:0]    data_credit_ok,
     output wire [7:0]    rebuild_credit_ok,
     output wire [7:0]    partition_ready,
+    output wire          command_pending,
 
     // commands of whole-stripe operations
     input  wire [7:0]    command_load,
@@ -101,11 +102,12 @@ module plm_xbar_down (
     reg [7:0]  merge_credits;
     reg [7:0]  rebuild_credits;
     reg [7:0]  command_valid;
-    reg [2:0]  command_kind_q [0:7];
-    reg [3:0]  command_flags_q [0:7];
-    reg [2:0]  command_aux_q [0:7];
-    reg [4:0]  command_lock_q [0:7];
-    reg [26:0] command_stripe_q [0:7];
+    reg [7:0]  command_is_rebuild;
+    reg [4:0]  command_lock_q;
+    reg [26:0] command_stripe_q;
+    reg [2:0]  command_target_q;
+    reg [2:0]  command_partial_q;
+    reg        command_recompute_q;
 
     // start decisions
     reg [7:0] start_merge;
@@ -185,19 +187,23 @@ module plm_xbar_down (
                 from_pool[p] <= start_entry[p];
             end
             if (command_load[p]) begin
-                command_kind_q[p] <= command_rebuild[p] ? `DN_REBUILD : `DN_READ_CONTRIB;
-                command_flags_q[p] <= 4'd0;
-                if (command_rebuild[p]) begin
-                    command_flags_q[p][`DNF_RECOMPUTE] <= command_recompute;
-                end else begin
-                    command_flags_q[p][`DNF_ADD_PARTIAL] <= command_partial == p[2:0];
-                end
-                command_aux_q[p] <= command_rebuild[p] ? 3'd0 : command_target;
-                command_lock_q[p] <= command_lock;
-                command_stripe_q[p] <= command_stripe;
+                command_is_rebuild[p] <= command_rebuild[p];
             end
         end
     end
+
+    // fields shared by the commands of one operation
+    always @(posedge clk) begin
+        if (command_load != 8'd0) begin
+            command_lock_q <= command_lock;
+            command_stripe_q <= command_stripe;
+            command_target_q <= command_target;
+            command_partial_q <= command_partial;
+            command_recompute_q <= command_recompute;
+        end
+    end
+
+    assign command_pending = command_valid != 8'd0;
 
     genvar g;
     generate
@@ -284,14 +290,19 @@ module plm_xbar_down (
                     dn_flags[p*4 +: 4] <= {3'd0, merge_on_data[p]};
                 end
             end else if (start_command[p]) begin
-                dn_kind[p*3 +: 3] <= command_kind_q[p];
+                dn_kind[p*3 +: 3] <= command_is_rebuild[p] ? `DN_REBUILD : `DN_READ_CONTRIB;
                 dn_flit[p*2 +: 2] <= 2'd0;
                 dn_data[p*128 +: 128] <= 128'd0;
                 dn_mask[p*16 +: 16] <= 16'd0;
-                dn_lock[p*5 +: 5] <= command_lock_q[p];
-                dn_stripe[p*27 +: 27] <= command_stripe_q[p];
-                dn_flags[p*4 +: 4] <= command_flags_q[p];
-                dn_aux[p*3 +: 3] <= command_aux_q[p];
+                dn_lock[p*5 +: 5] <= command_lock_q;
+                dn_stripe[p*27 +: 27] <= command_stripe_q;
+                dn_flags[p*4 +: 4] <= 4'd0;
+                if (command_is_rebuild[p]) begin
+                    dn_flags[p*4 + `DNF_RECOMPUTE] <= command_recompute_q;
+                end else begin
+                    dn_flags[p*4 + `DNF_ADD_PARTIAL] <= command_partial_q == p[2:0];
+                end
+                dn_aux[p*3 +: 3] <= command_is_rebuild[p] ? 3'd0 : command_target_q;
             end else begin
                 dn_kind[p*3 +: 3] <= `DN_WRITE;
                 dn_flit[p*2 +: 2] <= pool_flit[entry[p]*2 +: 2];

@@ -22,10 +22,12 @@ module ctrl_model #(
 );
 
     logic [511:0] mem [int unsigned];
+    logic [31:0]  bad [int unsigned];
 
     typedef struct {
         logic [2:0]   tag;
         logic [511:0] line;
+        logic [31:0]  bad;
         longint       due;
     } read_t;
 
@@ -41,6 +43,11 @@ module ctrl_model #(
             return mem[stripe];
         end
         return '0;
+    endfunction
+
+    // the next read of this stripe reports these bytes of its first half bad
+    function automatic void mark_bad(input logic [26:0] stripe, input logic [31:0] mask);
+        bad[stripe] = mask;
     endfunction
 
     // stalls now and then, and reads answered after a fixed latency
@@ -72,6 +79,11 @@ module ctrl_model #(
                     read_t entry;
                     entry.tag = req_tag;
                     entry.line = peek(req_addr);
+                    entry.bad = '0;
+                    if (bad.exists(req_addr)) begin
+                        entry.bad = bad[req_addr];
+                        bad.delete(req_addr);
+                    end
                     entry.due = cycle + LATENCY;
                     pending.push_back(entry);
                 end
@@ -89,7 +101,7 @@ module ctrl_model #(
                 rsp_valid <= 1'b1;
                 rsp_tag <= current.tag;
                 rsp_data <= current.line[255:0];
-                rsp_mask <= '0;
+                rsp_mask <= current.bad;
                 rsp_last <= 1'b0;
                 second <= 1'b1;
             end

@@ -93,7 +93,7 @@ module smoke_tb;
     always @(posedge core_clk) cycles <= cycles + 1;
 
     initial begin
-        #200000;
+        #2000000;
         $display("smoke: watchdog at cycle %0d", cycles);
         $display("BENCH FAIL");
         $finish;
@@ -128,16 +128,25 @@ module smoke_tb;
         end
     end
 
+    // Beats are driven and ready is read on the falling edge, clear of the
+    // rising edge at which the block takes them.
     task automatic beat(input logic [1:0] op, input logic [29:0] addr, input logic [255:0] data,
                         input logic [31:0] mask, input logic [7:0] tag);
-        fab_wr_valid <= 1'b1;
-        fab_wr_op <= op;
-        fab_wr_addr <= addr;
-        fab_wr_data <= data;
-        fab_wr_mask <= mask;
-        fab_wr_tag <= tag;
-        do @(posedge core_clk); while (!fab_wr_ready);
-        fab_wr_valid <= 1'b0;
+        if (core_clk) @(negedge core_clk);
+        fab_wr_valid = 1'b1;
+        fab_wr_op = op;
+        fab_wr_addr = addr;
+        fab_wr_data = data;
+        fab_wr_mask = mask;
+        fab_wr_tag = tag;
+        while (!fab_wr_ready) @(negedge core_clk);
+        @(negedge core_clk);
+        fab_wr_valid = 1'b0;
+    endtask
+
+    task automatic set_read_ready(input logic value);
+        if (core_clk) @(negedge core_clk);
+        fab_rd_ready = value;
     endtask
 
     task automatic write_line(input logic [29:0] addr, input logic [511:0] data, input logic [63:0] mask);
@@ -190,6 +199,19 @@ module smoke_tb;
         return 3'd0;
     endfunction
 
+    function automatic void mark_bad(input int sub, input logic [26:0] stripe);
+        case (sub)
+            0: u_ctrl0.mark_bad(stripe, 32'h20);
+            1: u_ctrl1.mark_bad(stripe, 32'h20);
+            2: u_ctrl2.mark_bad(stripe, 32'h20);
+            3: u_ctrl3.mark_bad(stripe, 32'h20);
+            4: u_ctrl4.mark_bad(stripe, 32'h20);
+            5: u_ctrl5.mark_bad(stripe, 32'h20);
+            6: u_ctrl6.mark_bad(stripe, 32'h20);
+            default: u_ctrl7.mark_bad(stripe, 32'h20);
+        endcase
+    endfunction
+
     function automatic logic [511:0] random_line();
         logic [511:0] line;
         for (int i = 0; i < 16; i++) line[i*32 +: 32] = $urandom;
@@ -212,7 +234,7 @@ module smoke_tb;
                 want = expected.exists(addr) ? expected[addr] : '0;
                 parity ^= want;
                 if (sub != failed && dram(sub, s) !== want) begin
-                    $display("smoke: stripe %h line %0d differs in DRAM", s, sub);
+                    $display("smoke: stripe %h line %0d differs in DRAM: %h want %h", s, sub, dram(sub, s), want);
                     errors++;
                 end
             end
@@ -235,6 +257,33 @@ module smoke_tb;
         repeat (400) @(posedge core_clk);
     endtask
 
+    // parity equal to the XOR of the seven data lines as they are in DRAM
+    task automatic check_consistent(input logic [26:0] stripes [$]);
+        foreach (stripes[k]) begin
+            logic [26:0]  s;
+            logic [511:0] parity;
+            s = stripes[k];
+            parity = '0;
+            for (int sub = 0; sub < 8; sub++) begin
+                if (sub != s[2:0]) parity ^= dram(sub, s);
+            end
+            if (dram(s[2:0], s) !== parity) begin
+                $display("smoke: stripe %h parity does not match its DRAM lines", s);
+                errors++;
+            end
+        end
+    endtask
+
+    task automatic finish_run();
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("smoke: %0d errors", errors);
+            $display("BENCH FAIL");
+        end
+        $finish;
+    endtask
+
     logic [26:0] stripes [$];
 
     initial begin
@@ -246,6 +295,169 @@ module smoke_tb;
         core_rst_n <= 1'b1;
         ch_rst_n <= 8'hff;
         repeat (20) @(posedge core_clk);
+
+        // an old line with a bad byte, and a merge whose old parity has one
+        if ($test$plusargs("errors")) begin
+            for (int k = 0; k < 8; k++) begin
+                logic [26:0] s;
+                s = 27'(k + 40);
+                stripes.push_back(s);
+                for (int sub = 0; sub < 8; sub++) begin
+                    if (sub == s[2:0]) continue;
+                    write_line({s, sub[2:0]}, random_line(), '1);
+                end
+            end
+            flush();
+            mark_bad(other_line(stripes[0], -1), stripes[0]);
+            write_line({stripes[0], other_line(stripes[0], -1)}, random_line(), 64'h0000_00ff_0000_ff00);
+            mark_bad(stripes[1][2:0], stripes[1]);
+            write_line({stripes[1], other_line(stripes[1], -1)}, random_line(), 64'h0f00_0000_0000_0000);
+            write_line({stripes[2], other_line(stripes[2], -1)}, random_line(), '1);
+            flush();
+            repeat (600) @(posedge core_clk);
+            check_stripes(stripes, -1);
+            config_packet(4'd3, '0, 8'h33);
+            wait_response(r);
+            if (r.word[31:24] !== 8'd1 || r.word[39:32] !== 8'd1 || r.word[11:6] !== 6'd0) begin
+                $display("smoke: counters after errors %h", r.word);
+                errors++;
+            end
+            if (errors == 0) begin
+                $display("BENCH PASS");
+            end else begin
+                $display("BENCH FAIL");
+            end
+            $finish;
+        end
+
+        // channel 2 reset in the middle of writes
+        if ($test$plusargs("chreset")) begin
+            for (int k = 0; k < 40; k++) begin
+                logic [26:0] s;
+                s = 27'(k + 100);
+                stripes.push_back(s);
+                for (int sub = 0; sub < 8; sub++) begin
+                    if (sub == s[2:0]) continue;
+                    write_line({s, sub[2:0]}, random_line(), '1);
+                end
+                if (k == 12) begin
+                    fork
+                        begin
+                            ch_rst_n[2] <= 1'b0;
+                            repeat (100) @(posedge core_clk);
+                            ch_rst_n[2] <= 1'b1;
+                        end
+                    join_none
+                end
+            end
+            flush();
+            repeat (2000) @(posedge core_clk);
+            check_consistent(stripes);
+            config_packet(4'd3, '0, 8'h44);
+            wait_response(r);
+            $display("smoke: status after channel reset %h", r.word);
+            if (r.word[11:6] !== 6'd0) begin
+                errors++;
+            end
+            finish_run();
+        end
+
+        // core reset in the middle of writes, then writes to other stripes
+        if ($test$plusargs("corereset")) begin
+            for (int k = 0; k < 20; k++) begin
+                logic [26:0] s;
+                s = 27'(k + 300);
+                for (int sub = 0; sub < 8; sub++) begin
+                    if (sub == s[2:0]) continue;
+                    // between two line writes, with the partitions still busy
+                    if (k == 10 && sub == 4) begin
+                        core_rst_n <= 1'b0;
+                        repeat (20) @(posedge core_clk);
+                        core_rst_n <= 1'b1;
+                        for (int wait_cycle = 1; wait_cycle <= 3; wait_cycle++) begin
+                            @(posedge core_clk);
+                            if (fab_wr_ready) begin
+                                $display("smoke: ready %0d cycles after the core reset ends", wait_cycle);
+                                errors++;
+                            end
+                        end
+                    end
+                    write_line({s, sub[2:0]}, random_line(), '1);
+                end
+            end
+            for (int k = 0; k < 16; k++) begin
+                logic [26:0] s;
+                s = 27'(k + 400);
+                stripes.push_back(s);
+                for (int sub = 0; sub < 8; sub++) begin
+                    if (sub == s[2:0]) continue;
+                    write_line({s, sub[2:0]}, random_line(), '1);
+                end
+            end
+            flush();
+            check_stripes(stripes, -1);
+            finish_run();
+        end
+
+        // two rebuilds on different banks while the response port stalls
+        if ($test$plusargs("backpressure")) begin
+            for (int k = 0; k < 8; k++) begin
+                logic [26:0] s;
+                s = 27'(k + 200);
+                stripes.push_back(s);
+                for (int sub = 0; sub < 8; sub++) begin
+                    if (sub == s[2:0]) continue;
+                    write_line({s, sub[2:0]}, random_line(), '1);
+                end
+            end
+            config_packet(4'd1, 256'h150, 8'h00);
+            set_read_ready(1'b0);
+            for (int k = 0; k < 6; k++) begin
+                if (stripes[k][2:0] == 3'd5) continue;
+                beat(2'd1, {stripes[k], 3'd5}, '0, '0, 8'(k + 1));
+            end
+            repeat (500) @(posedge core_clk);
+            set_read_ready(1'b1);
+            for (int k = 0; k < 6; k++) begin
+                if (stripes[k][2:0] == 3'd5) continue;
+                wait_response(r);
+                if (r.error || r.tag == 0 || r.line !== expected[{stripes[r.tag - 1], 3'd5}]) begin
+                    $display("smoke: rebuild with tag %h wrong: error %b got %h want %h", r.tag, r.error, r.line, expected[{stripes[r.tag - 1], 3'd5}]);
+                    errors++;
+                end
+            end
+            finish_run();
+        end
+
+        // streaming in address order over more than 512 stripes
+        if ($test$plusargs("stream")) begin
+            start = cycles;
+            lines = 0;
+            for (int k = 0; k < 600; k++) begin
+                logic [26:0] s;
+                s = 27'(k);
+                for (int sub = 0; sub < 8; sub++) begin
+                    if (sub == s[2:0]) continue;
+                    write_line({s, sub[2:0]}, random_line(), '1);
+                    lines++;
+                end
+                if (k == 99) begin
+                    start = cycles;
+                    lines = 0;
+                end
+            end
+            $display("smoke: stream of %0d lines in %0d cycles, %0d lines per 1000 cycles", lines, cycles - start,
+                     lines * 1000 / (cycles - start));
+            for (int k = 0; k < 600; k++) stripes.push_back(27'(k));
+            flush();
+            check_stripes(stripes, -1);
+            if (errors == 0) begin
+                $display("BENCH PASS");
+            end else begin
+                $display("BENCH FAIL");
+            end
+            $finish;
+        end
 
         // writes to 24 stripes, then 24 that share their cache lines
         start = cycles;
