@@ -242,8 +242,25 @@ module plm_parity_bank #(
                 .write_data (new_flit),
                 .read_data  (data_read[m])
             );
+
+            always @(posedge clk) begin
+                if (rst_n) begin
+                    assert (!(read_here && write_here));
+                end
+            end
         end
     endgenerate
+
+    // Lines reach a bank at least four cycles apart, so a line's tag and data
+    // writes at E4 come before the next line reads the same index at E2 and
+    // E3. That order is the same-line bypass, and these checks hold it: no
+    // macro is ever read and written in one cycle.
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(tag_write && tag_read_enable));
+            assert (!(s2_valid && s2_flit == 2'd0 && s3_valid && s3_flit == 2'd0));
+        end
+    end
 
     assign walk_start = !walk_line && line_valid[walk_index] && free_slot_any && free_rec_any && reserved == 2'd0;
 

@@ -19,8 +19,8 @@ module plm_sequencer (
     input  wire [7:0]   head_tag,
     input  wire [1:0]   head_pool,
     input  wire [3:0]   head_opcode,
-    output wire         head_pop,
-    output wire         block_release,
+    output reg          head_pop,
+    output reg          block_release,
 
     // write data in the fabric port's pool
     output wire         pool_grant,
@@ -110,7 +110,7 @@ module plm_sequencer (
     reg [26:0] fix_queue [0:3];
     reg [2:0]  fix_count;
     reg [2:0]  fix_reserved;
-    wire       fix_pop;
+    reg        fix_pop;
     wire [1:0] fix_slot = fix_pop ? fix_count[1:0] - 2'd1 : fix_count[1:0];
 
     always @(posedge clk) begin
@@ -201,10 +201,13 @@ module plm_sequencer (
     // A waiting recompute holds back port requests of its stripe, so the
     // stripe's entry drains and the recompute cannot starve.
     wire fix_blocks_port = fix_valid && fix_head == port_stripe;
-    wire fix_drop = use_fix && fix_valid && failed_valid;
+    wire fix_drop = use_fix && fix_valid && !fix_pop && failed_valid;
 
-    wire port_lookup = !use_fix && head_valid && needs_lock && !fix_blocks_port;
-    wire fix_lookup = use_fix && fix_valid && !failed_valid && !draining;
+    // A request leaves its queue one cycle after its lookup, so that the
+    // queues shift off the lookup's path. The head is not looked at again in
+    // that cycle, which still allows one lookup every two cycles.
+    wire port_lookup = !use_fix && head_valid && !head_pop && needs_lock && !fix_blocks_port;
+    wire fix_lookup = use_fix && fix_valid && !fix_pop && !failed_valid && !draining;
 
     wire        look_valid = port_lookup || fix_lookup;
     wire [26:0] look_stripe = use_fix ? fix_head : port_stripe;
@@ -269,7 +272,7 @@ module plm_sequencer (
     );
 
     // port requests without a lock
-    wire port_turn = !use_fix && head_valid;
+    wire port_turn = !use_fix && head_valid && !head_pop;
     wire error_response = port_turn && is_rebuild && !rebuild_ok && port_response_free;
     wire status_response = port_turn && is_config && head_opcode == CFG_STATUS && port_response_free;
     wire config_now = port_turn && is_config && (head_opcode == CFG_NOP || head_opcode == CFG_CLEAR_ERRORS
@@ -278,10 +281,18 @@ module plm_sequencer (
     wire flush_now = port_turn && is_config && head_opcode == CFG_FLUSH && drained && !flush_running;
     wire flush_end = port_turn && is_config && head_opcode == CFG_FLUSH && flush_running && drained;
 
-    assign head_pop = (port_lookup && look_done) || error_response || status_response || config_now
-                      || failed_now || flush_end;
-    assign block_release = failed_now || flush_end;
-    assign fix_pop = (fix_lookup && look_done) || fix_drop;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            head_pop <= 1'b0;
+            block_release <= 1'b0;
+            fix_pop <= 1'b0;
+        end else begin
+            head_pop <= (port_lookup && look_done) || error_response || status_response || config_now
+                        || failed_now || flush_end;
+            block_release <= failed_now || flush_end;
+            fix_pop <= (fix_lookup && look_done) || fix_drop;
+        end
+    end
 
     assign pool_grant = port_lookup && look_done && is_write;
     assign pool_grant_index = head_pool;

@@ -8,7 +8,7 @@ UNIT_TOP_FILES := tb/models/fakeram_256x128.v tb/models/fakeram7_128x64.v \
 
 $(UNIT_TOP_DIR)/obj/Vsmoke_tb: $(call list_files,rtl/litija_plm.f) rtl/plm_defines.vh $(UNIT_TOP_FILES) tests/unit/top/rules.mk
 	mkdir -p $(UNIT_TOP_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(TOOL_THREADS) --top-module smoke_tb \
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(TOOL_THREADS) --top-module smoke_tb \
 		-f rtl/litija_plm.f $(UNIT_TOP_FILES) --Mdir $(UNIT_TOP_DIR)/obj > $(UNIT_TOP_DIR)/build.log 2>&1 \
 		|| { tail -20 $(UNIT_TOP_DIR)/build.log; exit 1; }
 
