@@ -1,0 +1,59 @@
+# litija_plm layout settings
+
+set design litija_plm
+set sdc_file constraints/litija_plm.func.sdc
+set cell_vts {LVT RVT}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
+
+# the partition's views from its own flow, one corner a run
+set partition_views [file dirname $::env(FLOW_BUILD)]/plm_channel/views
+set partition_lef $partition_views/plm_channel.lef
+set view_corner [string tolower [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]]
+set partition_lib $partition_views/plm_channel_$view_corner.lib
+
+# SRAMs and partitions
+set macro_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_128x64.lef $partition_lef]
+set macro_libs [list $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram7_128x64.lib]
+if {[file exists $partition_lib]} {
+    lappend macro_libs $partition_lib
+}
+
+# floorplan
+# See the floorplan section of the specification. The die follows from the
+# partition's outline, and the bank row from the SRAMs' size.
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set end_margin 6.48
+set south_band 4.32
+set link_band 38.0
+set bank_height 84.0
+set bank_logic_width 56.0
+set bank_gap 2.0
+set centre_column 64.0
+set macro_halo 1.0
+set pin_strip 3.0
+set fabric_pin_span 120.0
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set pin_layer M5
+
+# scan
+# Chains 0 to 5 run through the partitions' core chains and are stitched there,
+# chains 6 to 11 take the top's own core_clk flops.
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains {core_clk {6 7 8 9 10 11}}
+set scan_swap {
+    {DFFHQNx1_ASAP7_75t_(.)} {SDFHx1_ASAP7_75t_\1}
+    {DFFHQNx2_ASAP7_75t_(.)} {SDFHx2_ASAP7_75t_\1}
+    {DFFHQNx3_ASAP7_75t_(.)} {SDFHx3_ASAP7_75t_\1}
+}
+
+# placement
+set place_density 0.65
+set max_fanout 24

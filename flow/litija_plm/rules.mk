@@ -1,0 +1,75 @@
+# litija_plm: synthesis with the partition as a black box, floorplan, placement, global route
+
+LITIJA_PLM := $(BUILD)/litija_plm
+LITIJA_PLM_LIST ?= rtl/litija_plm.f
+LITIJA_PLM_INCLUDE ?= rtl
+LITIJA_PLM_SDC := constraints/litija_plm.func.sdc
+LITIJA_PLM_VIEWS := $(BUILD)/plm_channel/views
+LITIJA_PLM_SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
+LITIJA_PLM_FLOW := flow/common/setup.tcl flow/litija_plm/config.tcl $(LITIJA_PLM_SDC)
+LITIJA_PLM_PARTITION := $(LITIJA_PLM_VIEWS)/plm_channel.lef $(wildcard $(LITIJA_PLM_VIEWS)/plm_channel_ss.lib)
+
+.PHONY: synth-litija_plm floorplan-litija_plm place-litija_plm route-check-litija_plm \
+	picture-litija_plm check-floorplan-litija_plm early-litija_plm
+
+synth-litija_plm: $(LITIJA_PLM)/synth/litija_plm.v
+floorplan-litija_plm: $(LITIJA_PLM)/floorplan.odb
+place-litija_plm: $(LITIJA_PLM)/place.odb
+route-check-litija_plm: $(LITIJA_PLM)/cuts.rpt
+
+# synthesis
+# The partition is read as a stub with its ports alone, marked as a black box,
+# in place of its RTL, so that the top's cells are counted alone.
+$(LITIJA_PLM)/plm_channel_stub.v: $(LITIJA_PLM_INCLUDE)/plm_channel.v
+	@mkdir -p $(@D)
+	{ echo '`include "plm_defines.vh"'; echo '(* blackbox *)'; \
+	  sed -n '/^module plm_channel/,/^);/p' $<; echo 'endmodule'; } > $@
+
+$(LITIJA_PLM)/synth_files.f: $(LITIJA_PLM_LIST) $(LITIJA_PLM)/plm_channel_stub.v
+	for file in $(filter-out %/plm_channel.v plm_channel.v,$(call list_files,$(LITIJA_PLM_LIST))); do echo $$file; done > $@
+	echo $(LITIJA_PLM)/plm_channel_stub.v >> $@
+
+$(LITIJA_PLM)/synth.stamp: STAMP_FILES = $(LITIJA_PLM_LIST) $(call list_files,$(LITIJA_PLM_LIST)) \
+	$(LITIJA_PLM_INCLUDE)/plm_defines.vh tools/synth.tcl $(LITIJA_PLM_SDC)
+$(LITIJA_PLM)/synth/litija_plm.v: $(LITIJA_PLM)/synth.stamp $(LITIJA_PLM)/synth_files.f
+	$(call synth,litija_plm,$(LITIJA_PLM)/synth_files.f,$(LITIJA_PLM_INCLUDE),$(LITIJA_PLM_SDC),$(LITIJA_PLM)/synth,$(LITIJA_PLM_SRAM_LIBS))
+	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(LITIJA_PLM)/synth/synth.log
+
+# floorplan: partitions, bank row, pins, taps, grid and scan flops
+$(LITIJA_PLM)/floorplan.stamp: STAMP_FILES = $(LITIJA_PLM)/synth/litija_plm.v $(LITIJA_PLM_PARTITION) \
+	$(LITIJA_PLM_FLOW) flow/litija_plm/floorplan.tcl flow/litija_plm/power.tcl flow/common/pins.tcl flow/common/scan.tcl
+$(LITIJA_PLM)/floorplan.stamp: $(LITIJA_PLM)/synth/litija_plm.v
+$(LITIJA_PLM)/floorplan.odb: $(LITIJA_PLM)/floorplan.stamp
+	$(call pnr,litija_plm,../litija_plm/floorplan)
+	@grep -E '^(floorplan|scan):' $(LITIJA_PLM)/floorplan.log
+
+# placement, chains and repair
+$(LITIJA_PLM)/place.stamp: STAMP_FILES = $(LITIJA_PLM)/floorplan.def $(LITIJA_PLM_FLOW) \
+	flow/litija_plm/place.tcl flow/common/scan.tcl
+$(LITIJA_PLM)/place.stamp: $(LITIJA_PLM)/floorplan.odb
+$(LITIJA_PLM)/place.odb: $(LITIJA_PLM)/place.stamp
+	$(call pnr,litija_plm,../litija_plm/place)
+	@grep -E '^(worst slack|tns|Design area)' $(LITIJA_PLM)/place.log
+
+# global route: overflow, wires at each link cut, congestion map
+$(LITIJA_PLM)/route_check.stamp: STAMP_FILES = $(LITIJA_PLM)/place.def $(LITIJA_PLM_FLOW) flow/litija_plm/route_check.tcl
+$(LITIJA_PLM)/route_check.stamp: $(LITIJA_PLM)/place.odb
+$(LITIJA_PLM)/cuts.rpt: $(LITIJA_PLM)/route_check.stamp
+	$(call pnr,litija_plm,../litija_plm/route_check)
+	python3 flow/litija_plm/congestion_png.py $(LITIJA_PLM)/congestion.csv $(LITIJA_PLM)/congestion.png
+	@cat $@
+
+# pictures of the placed top and its congestion
+picture-litija_plm: $(LITIJA_PLM)/place.odb $(LITIJA_PLM)/cuts.rpt
+	$(call openroad,flow/litija_plm/picture.tcl,$(LITIJA_PLM)/picture.log,FLOW_LEVEL=litija_plm FLOW_BUILD=$(LITIJA_PLM) FLOW_STAGE=place FLOW_IMAGE=doc/images/litija_plm_placed.png)
+	cp $(LITIJA_PLM)/congestion.png doc/images/litija_plm_congestion.png
+
+# floorplan and scan targets
+check-floorplan-litija_plm: $(LITIJA_PLM)/place.odb
+	$(call openroad_status,flow/common/check_floorplan.tcl,$(LITIJA_PLM)/check_floorplan.log,FLOW_LEVEL=litija_plm FLOW_BUILD=$(LITIJA_PLM) FLOW_DEF=$(LITIJA_PLM)/place.def FLOW_TARGETS=flow/litija_plm/targets.tcl) ; \
+	status=$$?; grep -E '^(pass|FAIL|check)' $(LITIJA_PLM)/check_floorplan.log; exit $$status
+
+# constraints and taps on the placed layout
+early-litija_plm: $(LITIJA_PLM)/place.odb
+	signoff run signoff/litija_plm.toml --early $(LITIJA_PLM)/place.def
