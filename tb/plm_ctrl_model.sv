@@ -27,6 +27,8 @@ module plm_ctrl_model (
   import plm_ref_pkg::*;
   import plm_tb_pkg::*;
 
+  localparam realtime DRIVE_SKEW = 0.1;
+
   typedef struct {
     bit [2:0]  tag;
     bit [26:0] stripe;
@@ -50,6 +52,12 @@ module plm_ctrl_model (
   bit [31:0]  write_mask;
 
   initial begin
+    cycle = 0;
+    reset_edges = 0;
+    second_beat = 0;
+    write_open = 0;
+    foreach (tag_busy[t])
+      tag_busy[t] = 0;
     req_ready = 0;
     rsp_valid = 0;
     rsp_tag = 0;
@@ -144,9 +152,9 @@ module plm_ctrl_model (
       write_open = 0;
       second_beat = 0;
       outstanding[channel] = 0;
-      req_ready <= 0;
-      rsp_valid <= 0;
-      rsp_last <= 0;
+      req_ready <= #DRIVE_SKEW 0;
+      rsp_valid <= #DRIVE_SKEW 0;
+      rsp_last <= #DRIVE_SKEW 0;
     end else begin
       reset_edges = 0;
       if ($isunknown(req_valid))
@@ -155,15 +163,15 @@ module plm_ctrl_model (
       // requests
       if (req_valid && req_ready)
         take_beat();
-      req_ready <= !ready_hold[channel] && $urandom_range(99) < ready_pct[channel];
+      req_ready <= #DRIVE_SKEW !ready_hold[channel] && $urandom_range(99) < ready_pct[channel];
 
       // responses, two beats back to back
       if (second_beat) begin
-        rsp_valid <= 1;
-        rsp_tag <= sending.tag;
-        rsp_data <= sending.data[511:256];
-        rsp_mask <= sending.flagged[63:32];
-        rsp_last <= 1;
+        rsp_valid <= #DRIVE_SKEW 1;
+        rsp_tag <= #DRIVE_SKEW sending.tag;
+        rsp_data <= #DRIVE_SKEW sending.data[511:256];
+        rsp_mask <= #DRIVE_SKEW sending.flagged[63:32];
+        rsp_last <= #DRIVE_SKEW 1;
         tag_busy[sending.tag] = 0;
         second_beat = 0;
       end else begin
@@ -171,19 +179,19 @@ module plm_ctrl_model (
         if (index >= 0) begin
           sending = reads[index];
           reads.delete(index);
-          rsp_valid <= 1;
-          rsp_tag <= sending.tag;
-          rsp_data <= sending.data[255:0];
-          rsp_mask <= sending.flagged[31:0];
-          rsp_last <= 0;
+          rsp_valid <= #DRIVE_SKEW 1;
+          rsp_tag <= #DRIVE_SKEW sending.tag;
+          rsp_data <= #DRIVE_SKEW sending.data[255:0];
+          rsp_mask <= #DRIVE_SKEW sending.flagged[31:0];
+          rsp_last <= #DRIVE_SKEW 0;
           second_beat = 1;
         end else begin
           // idle beats carry noise, which the block must ignore
-          rsp_valid <= 0;
-          rsp_tag <= $urandom;
-          rsp_data <= {8{$urandom}};
-          rsp_mask <= $urandom;
-          rsp_last <= $urandom;
+          rsp_valid <= #DRIVE_SKEW 0;
+          rsp_tag <= #DRIVE_SKEW $urandom;
+          rsp_data <= #DRIVE_SKEW {8{$urandom}};
+          rsp_mask <= #DRIVE_SKEW $urandom;
+          rsp_last <= #DRIVE_SKEW $urandom;
         end
       end
       outstanding[channel] = reads.size() + second_beat;

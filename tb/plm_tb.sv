@@ -14,6 +14,10 @@ module plm_tb;
   localparam int  QUEUE_LIMIT = 24;
   localparam int  STALL_LIMIT = 8000;
 
+  // Inputs change this long after the clock edge, so that no simulator can let
+  // a flop behind a clock gate see the new value at the same edge.
+  localparam realtime DRIVE_SKEW = 0.1;
+
   typedef struct {
     bit [1:0]   op;
     bit [29:0]  addr;
@@ -29,7 +33,6 @@ module plm_tb;
   string  test_name;
   int     seed;
   real    core_period;
-  real    watchdog_us;
 
   // clocks and resets
   logic   core_clk;
@@ -436,20 +439,20 @@ module plm_tb;
     if (taken || !fab_wr_valid) begin
       if (beats.size() != 0 && $urandom_range(99) >= gap_pct) begin
         on_port = beats.pop_front();
-        fab_wr_valid <= 1;
-        fab_wr_data <= on_port.data;
-        fab_wr_mask <= on_port.mask;
+        fab_wr_valid <= #DRIVE_SKEW 1;
+        fab_wr_data <= #DRIVE_SKEW on_port.data;
+        fab_wr_mask <= #DRIVE_SKEW on_port.mask;
         // the second beat's op, address and tag are ignored, so they carry noise
-        fab_wr_op <= on_port.second ? 2'($urandom) : on_port.op;
-        fab_wr_addr <= on_port.second ? 30'($urandom) : on_port.addr;
-        fab_wr_tag <= on_port.second ? 8'($urandom) : on_port.tag;
+        fab_wr_op <= #DRIVE_SKEW on_port.second ? 2'($urandom) : on_port.op;
+        fab_wr_addr <= #DRIVE_SKEW on_port.second ? 30'($urandom) : on_port.addr;
+        fab_wr_tag <= #DRIVE_SKEW on_port.second ? 8'($urandom) : on_port.tag;
       end else begin
-        fab_wr_valid <= 0;
-        fab_wr_op <= 2'($urandom);
-        fab_wr_addr <= 30'($urandom);
-        fab_wr_data <= {8{$urandom}};
-        fab_wr_mask <= $urandom;
-        fab_wr_tag <= 8'($urandom);
+        fab_wr_valid <= #DRIVE_SKEW 0;
+        fab_wr_op <= #DRIVE_SKEW 2'($urandom);
+        fab_wr_addr <= #DRIVE_SKEW 30'($urandom);
+        fab_wr_data <= #DRIVE_SKEW {8{$urandom}};
+        fab_wr_mask <= #DRIVE_SKEW $urandom;
+        fab_wr_tag <= #DRIVE_SKEW 8'($urandom);
       end
     end
 
@@ -472,7 +475,7 @@ module plm_tb;
       waiting_last = fab_rd_last;
       waiting_error = fab_rd_error;
     end
-    fab_rd_ready <= !rd_hold && $urandom_range(99) < rd_ready_pct;
+    fab_rd_ready <= #DRIVE_SKEW !rd_hold && $urandom_range(99) < rd_ready_pct;
 
     if ((beats.size() != 0 || fab_wr_valid || model.expected.size() != 0) && cycle - last_progress > STALL_LIMIT)
       fail($sformatf("no progress for %0d cycles: op %0d to %0h waits on the port, %0d beats queued, %0d responses due",
@@ -541,14 +544,17 @@ module plm_tb;
   endtask
 
   task automatic alloc_tag(output bit [7:0] tag);
-    int start = $urandom_range(255);
+    bit [7:0] candidate;
+    candidate = 8'($urandom);
     forever begin
-      for (int i = 0; i < 256; i++)
-        if (!tag_busy[8'(start + i)]) begin
-          tag = 8'(start + i);
+      for (int i = 0; i < 256; i++) begin
+        if (!tag_busy[candidate]) begin
+          tag = candidate;
           tag_busy[tag] = 1;
           return;
         end
+        candidate++;
+      end
       @(posedge core_clk);
     end
   endtask
@@ -770,7 +776,7 @@ module plm_tb;
     jitter_cycles = 16;
     gap_pct = 0;
     measure = 1;
-    for (int i = 0; i < 250; i++)
+    for (int i = 0; i < 500; i++)
       write_line(random_data_line(base + 27'($urandom_range(4095))), random_line(), random_mask(70));
     wait_port_idle();
     measure = 0;
@@ -791,7 +797,7 @@ module plm_tb;
       write_line(random_data_line(stripe + 1), random_line(), random_mask(40));
     for (int i = 0; i < 14; i++)
       write_line(random_data_line(stripe + 2 + 27'(512 * (i % 3))), random_line(), random_mask(50));
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < 24; i++)
       case ($urandom_range(2))
         0: write_line(one_line, random_line(), random_mask(30));
         1: write_line(random_data_line(stripe + 1), random_line(), random_mask(30));
@@ -802,7 +808,7 @@ module plm_tb;
 
     // rebuild racing an eviction of its stripe
     set_failed(1, 3);
-    for (int n = 0; n < 4; n++) begin
+    for (int n = 0; n < 9; n++) begin
       bit [26:0] victim = region_base(3) + 27'(4096 + n * 8);
       bit [26:0] other;
       if (victim[2:0] == 3)
@@ -837,10 +843,10 @@ module plm_tb;
     set_ready(80);
     jitter_cycles = 24;
     gap_pct = 5;
-    for (int i = 0; i < 36; i++) begin
+    for (int i = 0; i < 60; i++) begin
       for (int k = 0; k < 7; k += 2)
         write_line({base + 27'(i), data_sub(base + 27'(i), k)}, random_line(), random_mask(80));
-      if (i == 12 || i == 24) begin
+      if (i == 20 || i == 40) begin
         send_config(CFG_FLUSH);
         status_now(0, LOCK_COUNT, word);
       end
@@ -866,7 +872,7 @@ module plm_tb;
     quiesce("before the failure");
 
     set_failed(1, failed_sub);
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < 60; i++) begin
       bit [26:0] s = base + 27'($urandom_range(127));
       case (i % 6)
         0: write_line(random_data_line(s), random_line(), random_mask(50));
@@ -977,7 +983,7 @@ module plm_tb;
     set_failed(1, failed_sub);
 
     rd_ready_pct = 30;
-    for (int phase = 0; phase < 2; phase++) begin
+    for (int phase = 0; phase < 3; phase++) begin
       int first_held = $urandom_range(7);
       int second_held = $urandom_range(7);
       ready_hold[first_held] = 1;
@@ -991,7 +997,7 @@ module plm_tb;
           rd_hold = 0;
         end
       join_none
-      for (int i = 0; i < 20; i++) begin
+      for (int i = 0; i < 30; i++) begin
         bit [26:0] s = base + 27'($urandom_range(127));
         int choice = $urandom_range(99);
         if (choice < 60)
@@ -1157,7 +1163,7 @@ module plm_tb;
       @(posedge core_clk);
     $display("first write after the core reset taken %0d cycles after its release", cycle - released);
 
-    for (int i = 0; i < 60; i++)
+    for (int i = 0; i < 120; i++)
       write_line(random_data_line(region_b + 27'($urandom_range(127))), random_line(), random_mask(50));
   endtask
 
@@ -1282,10 +1288,24 @@ module plm_tb;
     make_drams();
     model = new();
     seed = 1;
-    watchdog_us = 400;
     rd_ready_pct = 90;
+    rd_hold = 0;
+    gap_pct = 0;
+    cycle = 0;
+    last_progress = 0;
+    core_low_edges = 0;
+    outputs_defined = 0;
+    first_taken = 0;
+    drop_requests = 0;
+    stop_traffic = 0;
+    in_response = 0;
+    rd_waiting = 0;
+    lines_taken = 0;
+    measure = 0;
+    last_status = 0;
+    foreach (tag_busy[t])
+      tag_busy[t] = 0;
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("watchdog_us=%f", watchdog_us));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     void'($urandom(seed));

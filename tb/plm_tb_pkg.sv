@@ -63,12 +63,20 @@ package plm_tb_pkg;
   longint requests [8];
   int     outstanding [8];
 
+  // Gate-level runs start every variable at random or all ones, so each knob
+  // is set here before the first clock edge.
   function automatic void make_drams();
-    for (int c = 0; c < 8; c++)
-      if (dram[c] == null) begin
+    latency_cycles = 32;
+    jitter_cycles = 16;
+    for (int c = 0; c < 8; c++) begin
+      if (dram[c] == null)
         dram[c] = new(c);
-        ready_pct[c] = 100;
-      end
+      ready_pct[c] = 100;
+      ready_hold[c] = 0;
+      write_barred[c] = 0;
+      requests[c] = 0;
+      outstanding[c] = 0;
+    end
   endfunction
 
   function automatic void bench_fail(string message);

@@ -10,16 +10,16 @@ TB_FILES  := tb/models/fakeram_256x128.v tb/models/fakeram7_128x64.v model/plm_r
              tb/plm_tb_pkg.sv tb/plm_ctrl_model.sv tb/plm_tb.sv
 TB_RTL    := $(call list_files,rtl/litija_plm.f)
 # kit cells that the RTL instantiates (the clock gate)
-TB_CELLS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+TB_CELLS  := tb/plm_cells.v
 
 .PHONY: bench bench-build sim
 
 bench-build: $(TB_DIR)/obj/V$(TB_TOP)
 
-$(TB_DIR)/obj/V$(TB_TOP): $(TB_RTL) rtl/plm_defines.vh $(TB_FILES) tb/rules.mk
+$(TB_DIR)/obj/V$(TB_TOP): $(TB_RTL) rtl/plm_defines.vh $(TB_FILES) $(TB_CELLS) tb/rules.mk
 	@mkdir -p $(TB_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Irtl \
-		--top-module $(TB_TOP) -Mdir $(TB_DIR)/obj -j $(TOOL_THREADS) $(TB_RTL) $(TB_FILES) -v $(TB_CELLS) \
+		--top-module $(TB_TOP) -Mdir $(TB_DIR)/obj -j $(TOOL_THREADS) $(TB_RTL) $(TB_FILES) $(TB_CELLS) \
 		> $(TB_DIR)/build.log 2>&1 || { grep -m 20 '%Error' $(TB_DIR)/build.log; exit 1; }
 
 # A run passes when its last line of its own is BENCH PASS and nothing failed.
@@ -35,9 +35,9 @@ bench: bench-build
 		$(call tb_verdict,$(TB_DIR)/$$run.log,$$run); \
 	done; exit $$fail
 
-$(TB_DIR)/bench.f: rtl/litija_plm.f tb/rules.mk
+$(TB_DIR)/bench.f: rtl/litija_plm.f tb/rules.mk FORCE
 	@mkdir -p $(TB_DIR)
-	{ cat rtl/litija_plm.f; for f in $(TB_FILES); do echo $$f; done; echo -v $(TB_CELLS); } > $@
+	{ cat rtl/litija_plm.f; for f in $(TB_FILES); do echo $$f; done; echo $(TB_CELLS); } > $@
 
 sim: $(TB_DIR)/bench.f
 	@fail=0; for run in $(TB_RUNS); do \
