@@ -32,7 +32,7 @@ First review
        rebuild waits until no record holds its stripe, adds the cached and
        the evicted partial, pins a later victim of its stripe until it has
        passed, and is granted whatever the eviction buffer holds.
-     - planned: message model; bench run ``collisions``
+     - message model; bench run ``collisions``
    * - R2
      - A flush during streaming writes. A merge's old parity sits behind a
        write's old line in the in-order response FIFO, and that write's delta
@@ -41,14 +41,14 @@ First review
      - Every read is tagged with its hold-buffer entry and leaves the
        response FIFO into that entry on arrival. Deltas wait in their
        entries.
-     - planned: message model; bench run ``flush``
+     - message model; bench run ``flush``
    * - R3
      - A warm cache and 33 writes to bank 0's stripes. The 32 lock entries
        hold writes whose deltas wait for bank 0, whose victims wait for a
        lock entry.
      - serious
      - Evictions take no lock entry (R1's records).
-     - planned: message model; bench runs ``lock_full`` and ``random``
+     - message model; bench runs ``lock_full`` and ``random``
    * - R4
      - The merge entry counted inside a ``LINE_DEPTH`` of 6 leaves 5 data
        entries and 0.49 lines a cycle. A depth chosen only for cell count (4
@@ -85,7 +85,7 @@ First review
      - serious
      - The hub books the target's four down-link cycles, or a read-response
        line, before it grants anything that a bank passes through.
-     - planned: message model; bench run ``degraded``
+     - message model; bench run ``degraded``
    * - R8
      - A core reset alone with pointers 5 and 2 in the request FIFO. The
        channel side replays 11 requests and the response FIFO hands stale
@@ -134,14 +134,14 @@ First review
        collides with itself.
      - minor
      - The tag is read and written on a line's first flit only.
-     - planned: bank pipeline model
+     - bank pipeline model
    * - R14
      - The cell ceilings in the limits are twice the estimates.
      - minor
      - No change. The counts are estimates and synthesis settings alone move
        them by half. The ceiling catches a runaway netlist, and each count
        stands against its estimate in the README.
-     - run ``plm_channel-synth-1``; planned: first synthesis of the top
+     - runs ``plm_channel-synth-1`` and ``litija_plm-synth-1``
 
 Second review
 -------------
@@ -166,7 +166,7 @@ Second review
        already allow eight lines. A partition may also change its up-link
        request before the grant, so that a contribution is not held behind a
        delta that waits for eviction room.
-     - planned: message model; bench run ``lock_full``
+     - message model; bench run ``lock_full``
    * - C2
      - An old line with an uncorrectable byte 5 and no subchannel failed. The
        write redone as a write to a failed line updates the parity and never
@@ -174,7 +174,7 @@ Second review
      - serious
      - After the rebuild the whole line (rebuilt old bytes with the new ones
        under the mask) is written to its subchannel.
-     - planned: message model; bench run ``errors``
+     - message model; bench run ``errors``
    * - C3
      - A merge with bad old parity recomputes from the data lines, which
        already hold a newer write whose delta is in the cache. That delta is
@@ -183,7 +183,7 @@ Second review
      - The partial is dropped and the partition sends a ``FIX``. The top
        recomputes under a whole-stripe lock, from the data lines and the
        partials still held.
-     - planned: message model; bench run ``errors``
+     - message model; bench run ``errors``
    * - C4
      - Subchannel 5 failed and its line is stale in DRAM. A recompute or a
        redo reads it as good data and overwrites the only copy of its newest
@@ -204,7 +204,7 @@ Second review
        issues their controller requests again once the channel side is
        released. Such writes are counted. A recompute would not do, because
        it cannot repair a stripe with another subchannel failed.
-     - planned: message model; bench run ``channel_reset``
+     - message model; bench run ``channel_reset``
    * - C6
      - A core reset with reads outstanding, then a new read reusing tag 0
        while the controller answers out of order. The stale-response count
@@ -212,7 +212,7 @@ Second review
      - serious
      - After a core reset the channel side takes and issues nothing until
        every read forwarded before the reset has returned and been dropped.
-     - planned: message model; bench run ``core_reset``
+     - message model; bench run ``core_reset``
 
 Two bench runs fail at present and stand in the testbench's pending list.
 In ``errors`` a flush with bad old parity in two stripes of one bank never

@@ -10,6 +10,9 @@ controller. Its documents are:
   outcome wherever requests meet.
 * *Litija-PLM channel partition micro-architecture*: how the partition's RTL
   does what the interface specifies.
+* *Litija-PLM top micro-architecture*: how the top's RTL does it.
+* *Protocol model findings*: what the two protocol models found, and the
+  decisions taken.
 * *Litija-PLM design review*: the review's failing cases, their fixes and the
   runs that cover them.
 * *Litija-PLM integration notes*: hand-off views, placement among the

@@ -106,8 +106,9 @@ What the chip must guarantee
   before it issues a read.
 * The sustained rate of one line write per two cycles is measured by the
   testbench against a controller model with a 40 ns read latency. That
-  latency belongs to the testbench and is not a property of the block. The design plan's Throughput section gives how far the rate
-  holds at longer latencies.
+  latency belongs to the testbench and is not a property of the block. A
+  slower controller lowers the rate in proportion (see the design plan,
+  section Throughput).
 * Software flushes the block before a planned core reset, because the partial
   parity of open stripes is held in flops that the core reset clears.
 * The fabric may hold ``fab_rd_ready`` low for any time. Rebuilds then stall,

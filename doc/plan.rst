@@ -94,9 +94,11 @@ Partition ``f`` XOR-accumulates the
 seven contributions in its own rebuild entry and sends the rebuilt line up to
 the read-response buffer.
 
-A victim of the stripe stays in its eviction buffer from the rebuild's start
-until its lock is released, so that no merge changes the parity line under
-it, and contributions are granted whatever the eviction buffer holds. The rebuild entry exists so that a contribution never
+A victim of the stripe stays in its eviction buffer while the rebuild's
+contributions are on their way, so that no merge changes the parity line
+under them (the exact span is in Gathering operations of the interface
+specification), and contributions are granted whatever the eviction buffer
+holds. The rebuild entry exists so that a contribution never
 waits for a data entry. Without it, six data entries whose deltas wait for
 eviction room, a victim pinned by the rebuild and the rebuild itself can wait
 on each other for ever. For the same reason a partition may change its
@@ -237,17 +239,20 @@ MHz. At 0.5 lines a cycle each of the eight controllers gets a line every 16
 core cycles, so the controllers are not the limit.
 
 The hold buffer is. With the testbench controller's read latency of 40 ns (54
-core cycles) plus about 16 cycles of crossings, link and bank pipeline, a line
-holds its data entry for about 70 cycles. By Little's law 0.5 lines a cycle
-needs about 35 lines in flight, 4.4 per partition on average. Merges come once
-per seven writes and fit in the merge entries. A ``LINE_DEPTH`` of 6 gives 48
-data entries and covers this. With 5 the design review estimated 0.49.
+core cycles) plus about 16 cycles of crossings, link and bank pipeline, we
+expected a line to hold its data entry for about 70 cycles. By Little's law
+0.5 lines a cycle then needs about 35 lines in flight, 4.4 per partition on
+average. Merges come once per seven writes and fit in the merge entries. A
+``LINE_DEPTH`` of 6 gives 48 data entries and covers this. With 5 the design
+review estimated 0.49.
 
-The rate rests on the testbench's 40 ns read latency. At the occupancy that
-the review's depth of 5 reached (35 lines in 40 entries), 48 data entries
-carry about 42 lines, which allows a hold time of about 84 cycles and a read
-latency of about 50 ns (estimate). Beyond that the rate falls in proportion to
-the latency.
+The top's block smoke test measured about 90 cycles per entry and 0.43 lines
+a cycle at ``LINE_DEPTH`` 6 (see *Litija-PLM top micro-architecture*). At 90
+cycles, 0.5 lines a cycle needs 45 lines in flight, nearly all 48 data
+entries, so the target depends on bringing the entry's lifetime down toward
+70 cycles. The workload run decides. The rate also rests on the testbench's
+40 ns read latency, and at this occupancy a slower controller lowers it in
+proportion to the latency.
 
 The lock table is far from full in this run. A stripe holds its entry from its
 first line's admission until its last line's completion, about 85 cycles, and
