@@ -86,31 +86,31 @@ With subchannel ``f`` failed, a rebuild read of a line of ``f`` reserves the
 whole stripe when it is taken. It starts once no other operation holds a line
 of the stripe and no eviction record holds the stripe, and it then takes the
 rebuild credits of all eight partitions in one cycle, so that two rebuilds can
-never each hold a credit that the other needs. The seven surviving partitions read their lines into their rebuild entries and
-send them up as contributions. The stripe's bank passes them through to
-partition ``f`` and adds to one of them (the parity home's) its cached partial
-of the stripe and any partial of the stripe still in its eviction buffer.
-Partition ``f`` XOR-accumulates the
-seven contributions in its own rebuild entry and sends the rebuilt line up to
-the read-response buffer.
+never each hold a credit that the other needs. The seven surviving partitions
+read their lines into their rebuild entries and send them up as
+contributions. The stripe's bank passes them through to partition ``f`` and
+adds to one of them (the parity home's) its cached partial of the stripe and
+any partial of the stripe still in its eviction buffer. Partition ``f``
+XOR-accumulates the seven contributions in its own rebuild entry and sends
+the rebuilt line up to the read-response buffer.
 
 A victim of the stripe stays in its eviction buffer while the rebuild's
 contributions are on their way, so that no merge changes the parity line
 under them (the exact span is in Gathering operations of the interface
 specification), and contributions are granted whatever the eviction buffer
-holds. The rebuild entry exists so that a contribution never
-waits for a data entry. Without it, six data entries whose deltas wait for
-eviction room, a victim pinned by the rebuild and the rebuild itself can wait
-on each other for ever. For the same reason a partition may change its
-up-link request before it is granted, so that a contribution can pass a delta
-that waits for eviction room.
+holds. The rebuild entry exists so that a contribution never waits for a data
+entry. Without it, six data entries whose deltas wait for eviction room, a
+victim pinned by the rebuild and the rebuild itself can wait on each other for
+ever. For the same reason a partition may change its up-link request before
+it is granted, so that a contribution can pass a delta that waits for
+eviction room.
 
 A write to a line of ``f``, the redo of a write whose old line came back bad,
 and a recompute gather seven contributions in the same way and follow the
 same rules (see Gathering operations in the interface specification). A write
-to a line of ``f`` rebuilds the old line in the same way, sends the
-delta up and writes nothing to ``f``. A write to a stripe whose parity home is
-``f`` writes the data and sends no delta.
+to a line of ``f`` rebuilds its old line, sends the delta up and writes
+nothing to ``f``. A write to a stripe whose parity home is ``f`` writes the
+data and sends no delta.
 
 Error paths
 ~~~~~~~~~~~
