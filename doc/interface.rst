@@ -132,9 +132,15 @@ one set of rules.
    rebuild credit (rebuild read, recompute) or data credit (write to the
    failed line, already held by the redo). Otherwise two gathers could each
    hold a credit that the other waits for.
-4. From its start until its lock is released, a victim of the stripe stays in
-   its eviction buffer, so that no merge changes the parity line between the
-   contribution read and the end of the operation.
+4. Exactly one of its contributions carries ``ADD_PARTIAL`` (the parity
+   home's, or for a recompute the lowest contributing subchannel's). From the
+   operation's start until the last of its contributions has passed the bank,
+   a victim of the stripe stays in its eviction buffer, so that the
+   ``ADD_PARTIAL`` contribution finds it there and the parity line does not
+   change before it is read. Holding the victim until the lock is released
+   instead can deadlock two gathering writes on stripes of one cache line. A
+   recompute's own parity write is kept ahead of a released victim's merge by
+   the merge order in the parity home (see Completions).
 5. Its target finishes only after all seven contributions have arrived, even
    when one carries ``ERROR``, so a lock entry is never reused while
    contributions for it are on their way.
@@ -414,7 +420,9 @@ recompute. Contributions send no completion.
 The sequencer clears a write's busy bit when the completion has come and,
 after ``DONE_DELTA``, the bank has written the delta's last flit.
 
-Each bank has two eviction slots, and a ``DELTA`` grant reserves one.
+Each bank has two eviction slots. A ``DELTA`` grant reserves one until the
+cycle after its first flit's tag compare, when the slot holds the victim or
+is known to be free again.
 The recompute queue holds one entry for every hold-buffer entry that can send
 ``FIX`` (``8 x (LINE_DEPTH + 1)``), and a ``FIX`` for a stripe already in the
 queue is merged with it, so ``FIX`` never waits.
