@@ -202,6 +202,38 @@ slots, credits, lock entries, queues and counters have synchronous resets.
 ``fab_wr_ready`` is a register that reset clears, so it is low in the first
 cycle after reset and rises in the second.
 
+Unit tests
+----------
+
+``make unit-top`` builds the block smoke test in ``tests/unit/top`` with the
+partition's RTL, a controller model per channel (reads answered after 30 to
+37 of its cycles, write beats stalled one cycle in eight) and the clock gate
+modelled by its function. Each run checks DRAM and the parity lines against
+its own record of the writes, and ends with BENCH PASS or BENCH FAIL. The
+runs below pass in Verilator with assertions on and in the four-state
+simulator.
+
+===============  ===========================================================
+plusarg          what it does
+===============  ===========================================================
+(none)           336 line writes over 48 stripes that evict each other,
+                 partial masks, two flushes, rebuild reads and writes with
+                 subchannel 3 failed, a rebuild read of a healthy line, the
+                 parity-home and reserved-opcode counters
+``+stream``      4,200 line writes in address order over 600 stripes, the
+                 rate over the last 3,500, flush and check
+``+errors``      an old line and an old parity line with a bad byte: the redo
+                 and the recompute, and their counters
+``+race``        rebuild reads before and after the eviction of their
+                 stripe's partial, with victims held in their slots
+``+chreset``     a reset of channel 2 during writes: completions with
+                 errors, a recompute, and parity equal to the XOR of the data
+                 lines in DRAM
+``+corereset``   a core reset during writes, ``fab_wr_ready`` low for three
+                 cycles after it, then writes to new stripes
+``+backpressure``  five rebuild reads while ``fab_rd_ready`` is low
+===============  ===========================================================
+
 Known limits
 ------------
 

@@ -77,6 +77,32 @@ module plm_config_decoder (
         end
     endfunction
 
+    // events are registered once before they are counted
+    reg       parity_home_q;
+    reg [7:0] old_line_q;
+    reg [7:0] merge_q;
+    reg [7:0] channel_q;
+    reg [8:0] rebuild_q;
+    reg [1:0] request_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            parity_home_q <= 1'b0;
+            old_line_q <= 8'd0;
+            merge_q <= 8'd0;
+            channel_q <= 8'd0;
+            rebuild_q <= 9'd0;
+            request_q <= 2'd0;
+        end else begin
+            parity_home_q <= parity_home_event;
+            old_line_q <= old_line_event;
+            merge_q <= merge_event;
+            channel_q <= channel_event;
+            rebuild_q <= rebuild_event;
+            request_q <= request_event;
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n || clear_errors) begin
             err_parity_home <= 8'd0;
@@ -86,12 +112,12 @@ module plm_config_decoder (
             err_rebuild <= 8'd0;
             err_request <= 8'd0;
         end else begin
-            err_parity_home <= bump(err_parity_home, {3'd0, parity_home_event});
-            err_old_line <= bump(err_old_line, ones({1'b0, old_line_event}));
-            err_merge <= bump(err_merge, ones({1'b0, merge_event}));
-            err_channel <= bump(err_channel, ones({1'b0, channel_event}));
-            err_rebuild <= bump(err_rebuild, ones(rebuild_event));
-            err_request <= bump(err_request, ones({7'd0, request_event}));
+            err_parity_home <= bump(err_parity_home, {3'd0, parity_home_q});
+            err_old_line <= bump(err_old_line, ones({1'b0, old_line_q}));
+            err_merge <= bump(err_merge, ones({1'b0, merge_q}));
+            err_channel <= bump(err_channel, ones({1'b0, channel_q}));
+            err_rebuild <= bump(err_rebuild, ones(rebuild_q));
+            err_request <= bump(err_request, ones({7'd0, request_q}));
         end
     end
 

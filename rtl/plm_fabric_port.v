@@ -427,10 +427,19 @@ module plm_fabric_port (
     // The output register's load follows fab_rd_ready in the same cycle, so
     // it stays on the free clock like the ingress register.
     always @(posedge clk) begin
-        if (load) begin
+        if (!rst_n) begin
+            fab_rd_tag <= 8'd0;
+            fab_rd_last <= 1'b0;
+            fab_rd_error <= 1'b0;
+        end else if (load) begin
             fab_rd_tag <= head_port ? port_tag : line_tag[head_id[0]];
             fab_rd_last <= last_beat;
             fab_rd_error <= head_error;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (load) begin
             if (head_port) begin
                 fab_rd_data <= port_status ? {192'd0, port_word} : 256'd0;
             end else begin

@@ -399,6 +399,45 @@ module smoke_tb;
             finish_run();
         end
 
+        // a rebuild read racing the eviction of its stripe's partial
+        if ($test$plusargs("race")) begin
+            config_packet(4'd1, 256'h130, 8'h00);
+            for (int k = 0; k < 12; k++) begin
+                logic [26:0] s;
+                logic [26:0] other;
+                logic [29:0] addr;
+                s = 27'(k * 4 + 600);
+                other = s + 27'd512;
+                if (s[2:0] == 3'd3) continue;
+                stripes.push_back(s);
+                stripes.push_back(other);
+                for (int sub = 0; sub < 8; sub++) begin
+                    if (sub == s[2:0] || sub == 3) continue;
+                    write_line({s, sub[2:0]}, random_line(), '1);
+                end
+                // the eviction comes before the rebuild in the first six
+                // stripes and after it in the others
+                addr = {s, 3'd3};
+                if (k < 6) begin
+                    write_line({other, other_line(other, 3)}, random_line(), '1);
+                    repeat (k * 8) @(posedge core_clk);
+                    beat(2'd1, addr, '0, '0, 8'(k + 1));
+                end else begin
+                    beat(2'd1, addr, '0, '0, 8'(k + 1));
+                    repeat ((k - 6) * 8) @(posedge core_clk);
+                    write_line({other, other_line(other, 3)}, random_line(), '1);
+                end
+                wait_response(r);
+                if (r.error || r.line !== (expected.exists(addr) ? expected[addr] : '0)) begin
+                    $display("smoke: rebuild of stripe %h, case %0d: error %b", s, k, r.error);
+                    errors++;
+                end
+            end
+            flush();
+            check_stripes(stripes, 3);
+            finish_run();
+        end
+
         // two rebuilds on different banks while the response port stalls
         if ($test$plusargs("backpressure")) begin
             for (int k = 0; k < 8; k++) begin
