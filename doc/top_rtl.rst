@@ -86,9 +86,10 @@ recompute              seven data lines    home + 1, XOR 1   home, with
 
 Completions pass six registers in the hub before they reach the lock table.
 A partition sends ``DONE_DELTA`` no earlier than the cycle in which flit 0 of
-its delta is on the up-link, and that delta's last flit is written into its
-bank six cycles later, so a busy bit never clears before the bank holds the
-delta. We chose this over tracking each line's delta write in the table,
+its delta is on the up-link. The delta's last flit is written into its bank
+at the seventh clock edge after that cycle, which is the edge at which such a
+completion clears the busy bit at the earliest, so a busy bit never clears
+before the bank holds the delta. We chose this over tracking each line's delta write in the table,
 which cost some 3,000 cells.
 
 Pins

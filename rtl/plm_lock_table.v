@@ -245,15 +245,16 @@ module plm_lock_table (
     reg         pick_any;
     reg  [4:0]  pick;
 
-    wire [63:0] ready_twice = {ready_q, ready_q};
-    wire [31:0] ready_rotated = ready_twice[{1'b0, pick_from} +: 32];
-    reg  [4:0]  pick_offset;
+    wire [31:0] from_mask = ~((32'd1 << pick_from) - 32'd1);
+    wire [31:0] ready_upper = ready_q & from_mask;
+    wire [31:0] ready_first = ready_upper != 32'd0 ? ready_upper : ready_q;
+    reg  [4:0]  first_index;
 
     always @(*) begin
-        pick_offset = 5'd0;
+        first_index = 5'd0;
         for (i = 31; i >= 0; i = i - 1) begin
-            if (ready_rotated[i]) begin
-                pick_offset = i[4:0];
+            if (ready_first[i]) begin
+                first_index = i[4:0];
             end
         end
     end
@@ -266,7 +267,7 @@ module plm_lock_table (
         end else begin
             ready_q <= ready;
             pick_any <= ready_q != 32'd0;
-            pick <= pick_from + pick_offset;
+            pick <= first_index;
         end
     end
 

@@ -183,8 +183,9 @@ module plm_xbar_up (
 
     // Completions pass six registers here. A partition sends DONE_DELTA no
     // earlier than the cycle in which flit 0 of its delta is on the up-link,
-    // and the delta's last flit is written into its bank six cycles later, so
-    // a busy bit never clears before the bank holds the delta.
+    // and the delta's last flit is written into its bank at the seventh edge
+    // after that cycle, the earliest edge at which the completion can clear
+    // the busy bit.
     reg [7:0]  cmp_valid_pipe [0:4];
     reg [39:0] cmp_lock_pipe [0:4];
     reg [15:0] cmp_code_pipe [0:4];
