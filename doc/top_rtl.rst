@@ -233,6 +233,8 @@ plusarg          what it does
 ``+corereset``   a core reset during writes, ``fab_wr_ready`` low for three
                  cycles after it, then writes to new stripes
 ``+backpressure``  five rebuild reads while ``fab_rd_ready`` is low
+``+random``      1,500 line writes to random stripes, each of which evicts,
+                 flush and check
 ===============  ===========================================================
 
 Known limits
@@ -243,8 +245,14 @@ Known limits
   the inverters behind them, because the kit's flip-flops have only a QN
   output.
 * In the block smoke test a hold-buffer entry lives about 90 cycles with a
-  40 ns controller, and address-order writes reach 0.43 lines a cycle with
-  ``LINE_DEPTH`` 6. The partition's entry lifetime sets this figure.
+  40 ns controller, and address-order writes reach 0.42 lines a cycle with
+  ``LINE_DEPTH`` 6. The partition's entry lifetime sets this figure. The
+  seven deltas of a stripe queue at one bank, one line every four cycles,
+  which adds about 12 cycles to the lifetime on average.
+* Random-stripe writes reach 0.19 lines a cycle. Every write evicts, and the
+  merges then wait for the parity home's merge entry or two of its data
+  credits, which holds their slots and stops deltas at the hub. The lock
+  table is full in about a quarter of the cycles.
 * A rebuild needs ``dn_ready`` of the failed partition too. If its controller
   keeps its reset asserted, rebuilds of that subchannel wait.
 * With ``FAILED_VALID`` set, a ``FIX`` is dropped and counted in

@@ -468,6 +468,28 @@ module smoke_tb;
             finish_run();
         end
 
+        // writes to random stripes, each of which evicts
+        if ($test$plusargs("random")) begin
+            logic [26:0] touched [logic [26:0]];
+            start = cycles;
+            lines = 0;
+            for (int k = 0; k < 1500; k++) begin
+                logic [26:0] s;
+                logic [2:0]  sub;
+                s = 27'($urandom_range(0, 4095));
+                sub = 3'(s[2:0] + 3'($urandom_range(1, 7)));
+                touched[s] = s;
+                write_line({s, sub}, random_line(), '1);
+                lines++;
+            end
+            $display("smoke: random writes, %0d lines in %0d cycles, %0d lines per 1000 cycles", lines, cycles - start,
+                     lines * 1000 / (cycles - start));
+            foreach (touched[s]) stripes.push_back(s);
+            flush();
+            check_stripes(stripes, -1);
+            finish_run();
+        end
+
         // streaming in address order over more than 512 stripes
         if ($test$plusargs("stream")) begin
             start = cycles;
