@@ -30,7 +30,7 @@ Decisions and their counterexamples
        locks stripe 0. (3) The write's delta evicts stripe 0's partial,
        which stays pinned, so the eviction buffer is full. (4) A second
        write to (1, 0) takes the data entry, and its delta waits for room.
-       (5) The rebuild's read of parity line (0, 0) finds no entry. Deadlock
+       \(5) The rebuild's read of parity line (0, 0) finds no entry. Deadlock
        (C1).
      - Contribution reads use a hold-buffer entry kept for them.
      - in the interface
@@ -69,9 +69,9 @@ Decisions and their counterexamples
        are kept until the controller takes the last beat.
      - in the interface
    * - M6
-     - (1) Partition 2 forwards the old-line read of a write to (0, 2).
-       (2) The core domain alone is reset, and one read is counted to drop.
-       (3) A write to (1, 2) reads with the same tag. (4) The controller
+     - \(1) Partition 2 forwards the old-line read of a write to (0, 2).
+       \(2) The core domain alone is reset, and one read is counted to drop.
+       \(3) A write to (1, 2) reads with the same tag. (4) The controller
        returns the new read first and the count drops it. (5) The stale
        read is taken as the old line of (1, 2) (C6).
      - The channel side issues nothing after a core reset until every read
@@ -82,7 +82,7 @@ Decisions and their counterexamples
        (0, 1) is taken. (2) A write to the failed line (1, 2) reserves
        stripe 1 and gathers its old line. (3) The delta of (0, 1) evicts
        stripe 1's partial, which is pinned while stripe 1 is locked.
-       (4) The delta of (1, 2) waits for eviction room, and the lock waits
+       \(4) The delta of (1, 2) waits for eviction room, and the lock waits
        for that delta. Deadlock.
      - A victim stays pinned only until the operation's last contribution
        has passed its bank, not until the lock is released.
@@ -105,12 +105,13 @@ Decisions and their counterexamples
        same stripe is left in the partition.
      - in the interface
    * - M10
-     - Two latent bytes, in (0, 2) and in parity line (1, 1). (1) The write
-       to (0, 2) is redone and gathers in partition 2's rebuild entry.
-       (2) A merge of stripe 1 finds the bad byte, and the recompute gathers
-       in partition 1's rebuild entry. (3) The redo needs a contribution read
-       from partition 1 and the recompute one from partition 2, and each
-       waits for the entry that the other holds. Deadlock.
+     - Latent bytes in parity line (0, 0) and in (1, 2), stripe 0's partial
+       cached. (1) A flush evicts stripe 0, the merge finds the bad byte, and
+       a recompute of stripe 0 gathers in partition 0's rebuild entry.
+       \(2) A write to (1, 2) gets a marked old line, and its redo gathers in
+       partition 2's rebuild entry. (3) The recompute waits for partition
+       2's entry to read (0, 2), and the redo for partition 0's entry to read
+       (1, 0). Deadlock.
      - A gathering operation takes every entry it needs at once (the
        interface), or gathers in a register of its own (the model).
      - in the interface
@@ -122,13 +123,6 @@ Decisions and their counterexamples
      - A delta grant reserves an eviction slot until the cycle after its
        first flit's tag compare, when the victim's slot is valid.
      - add to the interface
-   * - M12
-     - Bank pipeline. The flush walk starts as soon as the hub stops
-       granting, with the first flit of a missing delta still in E3. The
-       walk reads the tag in the cycle in which that delta writes it (R13).
-     - The walk starts only when the pipeline is empty through E4, which
-       the flush's wait for an empty lock table gives.
-     - in the interface
 
 M7 in the interface
 -------------------
@@ -164,10 +158,11 @@ These were needed to write the models and are in the interface, or should be:
   operation that locks the stripe next sees the delta in the cache.
 * A delta grant reserves both an eviction slot and an eviction record.
 * Writes to a stripe wait while a recompute of it is queued.
-* With lines of four flits, a flush walk alone in the pipeline, and the
-  stages E2 to E4, no read of the tag or data macros meets a write of the
-  same entry. The same-line bypass of the plan is not needed unless the
-  read-modify-write loop is split over more stages.
+* With lines of four flits and the stages E2 to E4, no read of the tag or
+  data macros meets a write of the same entry, even when a flush walk starts
+  right behind the last line, once its last flit has left E2. The same-line
+  bypass of the plan is not needed unless the read-modify-write loop is split
+  over more stages.
 
 Bench tests
 -----------
@@ -177,4 +172,4 @@ runs for cases C1 to C6, M7 as two writes to a failed line on stripes of one
 cache line with victims pinned in both eviction slots, M8 as the run for R7,
 M9 as a merge arriving during a recompute of its stripe, M10 as a redo and a
 recompute in flight together, M11 as deltas granted back to back while each
-evicts, and M12 as a flush right after a line that misses.
+evicts, and a flush right after a line that misses.

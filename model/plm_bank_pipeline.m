@@ -7,11 +7,8 @@ const
   FLITS: 4;
   EB_SIZE: 1;
 
-  -- Decisions, named as in the model findings. Set to false, the flush walk
-  -- starts as soon as the hub stops granting (M12), and the hub stops
-  -- counting a delta against eviction room in the cycle of its tag compare
-  -- (M11).
-  WALK_WAITS_FOR_PIPELINE: true;
+  -- Decision M11 of the model findings. Set to false, the hub stops counting
+  -- a delta against eviction room in the cycle of its tag compare.
   HUB_COUNTS_E3: true;
 
 type
@@ -81,6 +78,7 @@ var
     next: flit_t;
   end;
   flush_left: 0..1;
+  flush_wait: boolean;
 
   -- open partial of each stripe: every delta written, less every victim merged
   open: array [stripe_t] of line_flits;
@@ -379,6 +377,7 @@ startstate "empty bank"
   undefine walk.index;
   undefine walk.next;
   flush_left := 1;
+  flush_wait := false;
   for s: stripe_t do
     for j: flit_t do
       open[s][j] := 0;
@@ -387,12 +386,12 @@ startstate "empty bank"
 endstartstate;
 
 -- The hub grants a delta only with eviction room for it and every delta
--- ahead of it, and grants nothing while the flush walk runs.
+-- ahead of it, and grants nothing while a flush waits or walks.
 ruleset kind: kind_t; s: stripe_t; add: boolean; pattern: 0..1; drain: boolean do
 rule "cycle"
   (kind = NONE | kind = DELTA | kind = CONTRIB)
   & (kind = CONTRIB | !add)
-  & (kind != NONE -> (source.kind = NONE & lines_left > 0 & !walk.active))
+  & (kind != NONE -> (source.kind = NONE & lines_left > 0 & !walk.active & !flush_wait))
   & (kind = DELTA -> eb_free() > deltas_ahead())
   & (kind = NONE -> (s = 0 & !add))
   & (kind != DELTA -> pattern = 0)
@@ -403,12 +402,20 @@ rule "cycle"
 endrule;
 endruleset;
 
-rule "flush starts"
-  flush_left > 0 & !walk.active & source.kind = NONE
-  & (WALK_WAITS_FOR_PIPELINE ? pipe_empty() : forall g: stage_t do (g = E3 | g = E4 | pipe[g].kind = NONE) end)
-  & eb_free() = EB_SIZE
+-- The walk starts once the last granted flit has left E2, while earlier
+-- flits may still be in E3 and E4.
+rule "flush arrives"
+  flush_left > 0 & source.kind = NONE
 ==>
   flush_left := 0;
+  flush_wait := true;
+endrule;
+
+rule "flush walk starts"
+  flush_wait & eb_free() = EB_SIZE
+  & forall g: stage_t do (g = E3 | g = E4 | pipe[g].kind = NONE) end
+==>
+  flush_wait := false;
   walk.active := true;
   walk.index := 0;
   walk.next := 0;
@@ -433,3 +440,6 @@ cover "back-to-back lines on one index"
 
 cover "flush walk evicts a line"
   pipe[E4].kind = WALK & eb[0].valid;
+
+cover "flush walk reads a tag while the last line is still written"
+  pipe[E2].kind = WALK & pipe[E2].flit = 0 & pipe[E4].kind = DELTA;

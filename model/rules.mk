@@ -19,7 +19,6 @@ MODEL_VARIANTS := \
 	plm_messages:BOOK_DOWNLINK \
 	plm_messages:ORDER_MERGE_BEHIND_RECOMPUTE \
 	plm_messages:GATHER_ENTRY:EVENTS=2,OPS=2 \
-	plm_bank_pipeline:WALK_WAITS_FOR_PIPELINE \
 	plm_bank_pipeline:HUB_COUNTS_E3
 
 .PHONY: model model-variants
