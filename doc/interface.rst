@@ -122,8 +122,9 @@ A rebuild read, a write to the failed line, the redo of a write after
 one set of rules.
 
 1. The operation reserves its whole stripe in the lock table when it is
-   taken (the redo of a write reserves it when ``OLD_BAD`` arrives), so every
-   later request of the stripe waits behind it.
+   taken (the redo of a write when ``OLD_BAD`` arrives, a recompute when it
+   reaches the head of the recompute queue), so every later request of the
+   stripe waits behind it and it cannot be starved.
 2. It starts only when no other operation holds a line of the stripe and no
    eviction record holds the stripe. Victims evicted while it waits are merged
    as usual.
@@ -420,7 +421,8 @@ recompute. Contributions send no completion.
 The sequencer clears a write's busy bit when the completion has come and,
 after ``DONE_DELTA``, the bank has written the delta's last flit.
 
-Each bank has two eviction slots. A ``DELTA`` grant reserves one until the
+Each bank has two eviction slots, each with its eviction record. A ``DELTA``
+grant reserves a slot and its record until the
 cycle after its first flit's tag compare, when the slot holds the victim or
 is known to be free again.
 The recompute queue holds one entry for every hold-buffer entry that can send
