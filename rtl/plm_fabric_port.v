@@ -1,11 +1,10 @@
 `include "plm_defines.vh"
 
-// Fabric ports. Every beat is taken into the ingress register. A line write's
-// two beats are assembled in a pool entry that holds the line until it has
-// gone down to its partition, and each request's first beat queues for the
-// sequencer's lookup. fab_wr_ready is registered, so it only counts room that
-// no later event can take. Responses wait in lines of their own and leave in
-// the order their data is complete.
+// Fabric ports. Every beat is taken into the ingress register, a line write's
+// two beats are gathered in a pool line until it has gone down to its
+// partition, and each request's first beat queues for the lookup. Responses
+// wait in lines of their own and leave in the order they became complete.
+
 module plm_fabric_port (
     input  wire         clk,
     input  wire         rst_n,
@@ -104,9 +103,9 @@ module plm_fabric_port (
         end
     end
 
-    // The ingress register stays on the free clock. Behind a clock gate it
-    // would sample the port later than the edge, and a bench that drives the
-    // port on that edge would race it.
+    // The ingress register stays on the free clock, because its load follows
+    // fab_wr_valid in the same cycle. Behind a clock gate such a load races a
+    // testbench that drives the port on the clock edge.
     always @(posedge clk) begin
         if (taking) begin
             in_second <= expect_second;
@@ -424,8 +423,8 @@ module plm_fabric_port (
         end
     end
 
-    // The output register's load follows fab_rd_ready in the same cycle, so
-    // it stays on the free clock like the ingress register.
+    // The output register stays on the free clock too, since its load
+    // follows fab_rd_ready in the same cycle.
     always @(posedge clk) begin
         if (!rst_n) begin
             fab_rd_tag <= 8'd0;

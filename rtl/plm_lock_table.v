@@ -1,10 +1,10 @@
 `include "plm_defines.vh"
 
-// Stripe lock table. Each of the 32 entries holds one stripe with a busy bit
-// per line, or the whole stripe for an operation that rebuilds from seven
-// lines. A lookup compares, tests, picks a free entry and sets the bit in the
-// same cycle, so the next lookup sees it. Completions clear the bits, and an
-// entry is free when no bit is left.
+// Stripe lock table of 32 entries, each one stripe with a busy bit per line or
+// the whole stripe for an operation that rebuilds from seven lines. A lookup
+// compares, tests, picks a free entry and sets the bit in one cycle, so the
+// next lookup sees it, and completions clear the bits.
+
 module plm_lock_table (
     input  wire         clk,
     input  wire         rst_n,

@@ -1,11 +1,11 @@
 `include "plm_defines.vh"
 
-// One parity-cache bank. Flits from the hub go through the E2 to E4 pipeline:
-// the tag is read on a line's first flit, compared at E3 while the data macro
-// is read, and at E4 a delta is XORed into the cached partial, a contribution
-// picks up the stripe's partial on its way to its target, or a flush walk
-// empties the line. A delta that misses on a valid line moves the victim into
-// an eviction slot and opens a record, which the parity home's merge clears.
+// One parity-cache bank. Flits go through the E2 to E4 pipeline, where a
+// delta is XORed into the cached partial, a contribution picks up the stripe's
+// partial on its way to its target, or a flush walk empties the line. A delta
+// that misses on a valid line moves the victim into an eviction slot and
+// opens a record, which the parity home's merge clears.
+
 module plm_parity_bank #(
     parameter BANK = 0
 ) (
@@ -339,7 +339,7 @@ module plm_parity_bank #(
         end
     end
 
-    // merge of the oldest unpinned full slot
+    // merge of an unpinned full slot
     reg       sending;
     reg       send_slot;
     reg [1:0] send_flit;

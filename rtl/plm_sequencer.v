@@ -1,12 +1,11 @@
 `include "plm_defines.vh"
 
-// Sequencer. Requests from the fabric port and recomputes asked for by the
-// partitions take their lock in the lookup stage, one a cycle, and writes then
-// go down with their data. Operations that rebuild a line from seven others
-// wait in the lock table until their stripe has no eviction record and every
-// partition they need has a rebuild credit, and then issue all their commands
-// at once. Configuration packets that change the block wait here until it has
-// drained.
+// Sequencer. Fabric requests and recomputes take their lock in the lookup
+// stage, and line writes then go down with their data. Operations that
+// rebuild a line from seven others wait in the lock table until their stripe
+// has no eviction record and their partitions have credits, and then issue
+// all their commands at once.
+
 module plm_sequencer (
     input  wire         clk,
     input  wire         rst_n,

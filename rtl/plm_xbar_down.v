@@ -1,11 +1,10 @@
 `include "plm_defines.vh"
 
-// Down-link scheduling. Each partition has its own output register at the hub
-// that drives dn_* over the long wire. Contribution flits passed by a bank
-// arrive in cycles that the hub booked at their grant, and take the register
-// whatever else waits. Merges, commands and write lines start only where four
-// (or one) cycles are free of bookings, and only toward a partition whose
-// dn_ready is high. The hold-buffer credits of every partition are kept here.
+// Down-link scheduling, with an output register per partition that drives
+// dn_* over the long wire. Contribution flits arrive in cycles that the hub
+// booked at their grant and always take the register. Merges, commands and
+// write lines start only in free cycles and toward a partition with dn_ready.
+
 module plm_xbar_down (
     input  wire          clk,
     input  wire          rst_n,

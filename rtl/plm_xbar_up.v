@@ -1,11 +1,9 @@
 `include "plm_defines.vh"
 
-// Link hub at the centre of the strip. Every partition's up-link arrives here
-// over its long wire into the E1 register. A request is granted only when its
-// whole line can pass without waiting: a delta needs its bank's input and
-// eviction room, a contribution its bank's input and its target's four
-// down-link cycles, a rebuilt line a free response line, and a FIX room in the
-// recompute queue. Granted flits then find their bank by stripe.
+// Link hub at the centre of the strip. Every up-link arrives over its long
+// wire into the E1 register, and a request is granted only when its whole line
+// can pass without waiting. Granted flits then find their bank by stripe.
+
 module plm_xbar_up (
     input  wire          clk,
     input  wire          rst_n,
