@@ -438,8 +438,8 @@ assign req_entry      = iss_write ? iss_entry : {ENTRIES{1'b0}};
 assign req_half       = iss_beat;
 assign req_from_new   = iss_write & (iss_op == OP_WRITE);
 assign req_by_mask    = iss_full_line;
-assign req_all_bytes  = iss_write & ((iss_op == OP_REBUILD) | ((iss_op == OP_MERGE) & ~iss_degraded) | iss_full_line);
-assign req_good_bytes = iss_write & (iss_op == OP_MERGE) & iss_degraded;
+assign req_all_bytes  = iss_write & ((iss_op == OP_REBUILD) | (iss_op == OP_MERGE) | iss_full_line);
+assign req_good_bytes = iss_write & iss_degraded;
 
 // retire and completions
 wire [ENTRIES-1:0] retire_ready;

@@ -151,10 +151,11 @@ generate
     end
 endgenerate
 
+// Bytes that came back uncorrectable are left out of a degraded write or
+// merge, so they stay marked in DRAM.
 assign req_data = (beat_new & take_new_bits) | (beat_old & ~take_new_bits);
-assign req_mask = req_all_bytes  ? 32'hffff_ffff :
-                  req_good_bytes ? ~beat_bad :
-                                   beat_byte_mask;
+assign req_mask = (req_all_bytes ? 32'hffff_ffff : beat_byte_mask)
+                & ~(beat_bad & {32{req_good_bytes}});
 
 // up-link flit
 always @* begin

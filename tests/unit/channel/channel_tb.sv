@@ -599,7 +599,9 @@ task automatic test_degraded();
     check(line.data == ((old_line ^ data) & byte_bits(mask & ~bad)), "delta leaves out the bad bytes");
     wait_completion(c);
     check(c.lock == 14 && c.code == `CMP_BAD_DONE, "BAD_DONE");
-    check(memory[stripe] == ((old_line & ~byte_bits(mask)) | (data & byte_bits(mask))), "new bytes written");
+    check(memory[stripe] == ((old_line & ~byte_bits(mask & ~bad)) | (data & byte_bits(mask & ~bad))),
+          "new bytes written but the bad one");
+    check(memory_bad[stripe] == bad, "the bad byte stays marked");
 
     memory[stripe + 8] = old_line;
     memory_bad[stripe + 8] = 64'h0f00;
