@@ -186,6 +186,7 @@ plm_async_fifo #(
 
 // response FIFO, channel to core
 wire                 rsp_wr_push;
+wire                 rsp_wr_active;
 wire                 rsp_wr_peer_reset;
 wire                 rsp_rd_pop;
 wire [RSP_WIDTH-1:0] rsp_rd_data;
@@ -207,7 +208,7 @@ plm_async_fifo #(
     .wr_push       (rsp_wr_push),
     .wr_data       ({ch_rsp_tag_q, ch_rsp_last_q, ch_rsp_mask_q, ch_rsp_data_q}),
     .wr_ready      (),
-    .wr_active     (),
+    .wr_active     (rsp_wr_active),
     .wr_peer_reset (rsp_wr_peer_reset),
     .wr_wptr       (),
     .wr_rptr       (),
@@ -397,9 +398,15 @@ reg  [3:0] reads_out;
 reg        drain;
 wire       req_taken     = ch_req_valid & ch_req_ready;
 wire       read_taken    = req_taken & ~ch_req_write;
-wire       read_answered = ch_rsp_valid_q & ch_rsp_last_q;
-wire [3:0] reads_next    = reads_out + {3'd0, read_taken} - {3'd0, read_answered};
 wire       core_reset_seen = req_rd_peer_reset | rsp_wr_peer_reset;
+
+// A beat that comes while no read is outstanding cannot belong to a read of
+// ours, for example the end of a response that the controller had begun
+// before its own reset. It is dropped and not counted, so the count never
+// wraps below zero.
+wire       rsp_expected  = (reads_out != 4'd0);
+wire       read_answered = ch_rsp_valid_q & ch_rsp_last_q & rsp_expected;
+wire [3:0] reads_next    = reads_out + {3'd0, read_taken} - {3'd0, read_answered};
 
 always @(posedge ch_clk) begin
     if (ch_rst) begin
@@ -413,7 +420,7 @@ always @(posedge ch_clk) begin
     end
 end
 
-assign rsp_wr_push = ch_rsp_valid_q & ~drain;
+assign rsp_wr_push = ch_rsp_valid_q & rsp_expected & ~drain;
 
 // channel side: request port
 // A write burst cut by a core reset is closed with a last beat of its own tag
@@ -429,16 +436,20 @@ wire [26:0]  fifo_addr  = req_rd_data[315:289];
 wire         fifo_last  = req_rd_data[288];
 wire [31:0]  fifo_mask  = req_rd_data[287:256];
 
+// A request is forwarded only while the response FIFO takes beats too, so
+// that no answer is lost when the two FIFOs leave their handshakes apart.
+wire forward = ~drain & rsp_wr_active;
+
 // write and last are qualified with valid, so they are known from reset on
 // although the slots are not reset
-assign ch_req_valid = cutoff | (req_rd_valid & ~drain);
+assign ch_req_valid = cutoff | (req_rd_valid & forward);
 assign ch_req_write = cutoff | (fifo_write & req_rd_valid);
 assign ch_req_tag   = cutoff ? burst_tag : fifo_tag;
 assign ch_req_addr  = cutoff ? burst_addr : fifo_addr;
 assign ch_req_data  = req_rd_data[255:0];
 assign ch_req_mask  = cutoff ? 32'd0 : fifo_mask;
 assign ch_req_last  = cutoff | (fifo_last & req_rd_valid);
-assign req_rd_pop   = ~cutoff & ~drain & ch_req_ready;
+assign req_rd_pop   = ~cutoff & forward & ch_req_ready;
 
 always @(posedge ch_clk) begin
     if (ch_rst) begin

@@ -150,7 +150,7 @@ wire [ENTRIES*3-1:0]  entry_aux;
 wire [ENTRIES-1:0]    send_pend;
 wire [ENTRIES-1:0]    fix_pend;
 wire [ENTRIES-1:0]    oldbad_pend;
-wire [ENTRIES-1:0]    cut;
+wire [ENTRIES-1:0]    again;
 wire [ENTRIES-1:0]    err;
 wire [ENTRIES-1:0]    bad_any;
 wire [ENTRIES-1:0]    degraded;
@@ -158,6 +158,9 @@ wire [ENTRIES-1:0]    full_line;
 wire [ENTRIES-1:0]    delta_sent;
 
 wire other_failed = failed_valid & (failed_sub != channel_id);
+
+// Both FIFOs are cleared whenever either side is reset, so while either is
+// inactive nothing is issued and every request not yet seen complete is owed again.
 wire ch_down      = ~req_fifo_active | ~rsp_fifo_active;
 
 // down-link decode
@@ -248,13 +251,13 @@ wire [ENTRIES-1:0] read_cand;
 wire [ENTRIES-1:0] write_cand;
 wire [ENTRIES-1:0] issue_cand = (read_cand  & {ENTRIES{room_read & reserve_ok}})
                               | (write_cand & {ENTRIES{room_write}});
-wire [ENTRIES-1:0] issue_pick = (req_fifo_active & ~iss_second) ? rotate_pick(issue_cand, iss_last)
-                                                                : {ENTRIES{1'b0}};
+wire [ENTRIES-1:0] issue_pick = (~ch_down & ~iss_second) ? rotate_pick(issue_cand, iss_last)
+                                                         : {ENTRIES{1'b0}};
 wire               pick_read  = |(issue_pick & read_cand);
 wire               pick_write = |(issue_pick & write_cand);
 
 always @(posedge clk) begin
-    if (rst || !req_fifo_active) begin
+    if (rst || ch_down) begin
         iss_valid <= 1'b0;
         iss_beat  <= 1'b0;
     end else if (iss_second) begin
@@ -378,7 +381,7 @@ always @* begin
             grant_lock        = entry_lock[i*5 +: 5];
             grant_stripe      = entry_stripe[i*27 +: 27];
             grant_aux         = entry_aux[i*3 +: 3];
-            grant_error       = err[i] | cut[i];
+            grant_error       = err[i];
             grant_add_partial = entry_flags[i*4 + `DNF_ADD_PARTIAL];
         end
     end
@@ -468,7 +471,7 @@ always @* begin
             notify_op       = entry_op[i*2 +: 2];
             notify_lock     = entry_lock[i*5 +: 5];
             notify_aux      = entry_aux[i*3 +: 3];
-            notify_error    = err[i] | cut[i];
+            notify_error    = err[i] | (again[i] & (entry_op[i*2 +: 2] == OP_WRITE));
             notify_delta    = delta_sent[i];
             notify_degraded = degraded[i];
             notify_bad      = bad_any[i];
@@ -502,13 +505,13 @@ always @(posedge clk) begin
 
         up_mdone_valid <= (|retire) & (notify_op == OP_MERGE);
         up_mdone_rec   <= notify_aux;
-        up_mdone_error <= notify_bad | notify_error;
+        up_mdone_error <= notify_bad;
 
         up_credit_data    <= |retire[LINE_DEPTH-1:0];
         up_credit_merge   <= retire[MERGE_ENTRY];
         up_credit_rebuild <= retire[REBUILD_ENTRY];
 
-        dn_ready <= req_fifo_active & rsp_fifo_active;
+        dn_ready <= 1'b1;
     end
 end
 
@@ -529,35 +532,29 @@ generate
         reg  [ENTRIES-1:0] order_q;
         reg         send_q;
         reg         fix_q;
-        reg         fix_sent_q;
+        reg         low_q;
         reg         write_q;
+        reg         issued_q;
         reg         wait_q;
+        reg         again_q;
         reg         oldbad_q;
-        reg         cut_q;
         reg         err_q;
         reg         bad_q;
         reg         degraded_q;
         reg         full_q;
         reg         delta_q;
 
-        // what the operation needs from the controller before it reaches its
-        // final phase
-        wire will_need_ctrl =
-            (op_q == OP_WRITE)   ? (flags_q[`DNF_WRITE_DRAM] | (flags_q[`DNF_SEND_DELTA] & ~flags_q[`DNF_OLD_REBUILD])) :
-            (op_q == OP_REBUILD) ? flags_q[`DNF_RECOMPUTE] :
-                                   1'b1;
-        wire needs_ctrl = (phase_q == PH_ACT) ? (write_q | wait_q) : will_need_ctrl;
-
         wire fill_done   = (phase_q == PH_FILL) & flit_target[e] & dn_last & (dn_write | dn_merge);
-        wire beat_in     = rsp_consume & (rsp_tag == e) & busy_q & (phase_q == PH_OLD) & ~cut_q;
+        // A replayed read returns its first beat again, which must not be
+        // written twice because a merge XORs it into the partial parity.
+        wire repeat_low  = low_q & ~rsp_last;
+        wire beat_in     = rsp_consume & (rsp_tag == e) & busy_q & (phase_q == PH_OLD) & ~repeat_low;
         wire old_done    = beat_in & rsp_last;
         wire old_bad     = bad_q | rsp_bad;
         wire contrib_in  = dn_contrib & gather_match[e];
         wire gather_done = contrib_in & dn_last & (contribs_q == 3'd6);
         wire gather_err  = err_q | dn_flags[`UPF_ERROR];
-        wire stopped     = cut_q & ((phase_q == PH_READ) | (phase_q == PH_OLD));
         wire granted     = grant & up_pending[e];
-        wire requested   = up_active & up_pending[e];
         wire pushed_last = iss_valid & iss_write & iss_beat & iss_entry[e];
         wire taken       = wait_q & req_fifo_active & ((req_fifo_rptr - mark_q) < 4'd8);
         wire [3:0] quarters_written = acc_write[e*4 +: 4];
@@ -570,7 +567,7 @@ generate
         assign send_pend[e]   = send_q;
         assign fix_pend[e]    = fix_q;
         assign oldbad_pend[e] = oldbad_q;
-        assign cut[e]         = cut_q;
+        assign again[e]       = again_q;
         assign err[e]         = err_q;
         assign bad_any[e]     = bad_q;
         assign degraded[e]    = degraded_q;
@@ -581,13 +578,13 @@ generate
         assign same_stripe[e]  = busy_q & ~retire[e] & (stripe_q == dn_stripe)
                                & ((op_q == OP_MERGE) | ((op_q == OP_REBUILD) & flags_q[`DNF_RECOMPUTE]));
 
-        assign read_cand[e]  = busy_q & (phase_q == PH_READ) & ~cut_q & ~|order_q;
-        assign write_cand[e] = write_q & ~cut_q;
-        assign send_cand[e]  = send_q & ~(cut_q & (op_q == OP_WRITE));
+        assign read_cand[e]  = busy_q & (phase_q == PH_READ) & ~|order_q;
+        assign write_cand[e] = write_q & ~issued_q;
+        assign send_cand[e]  = send_q;
         assign pass_cand[e]  = send_cand[e] & ((op_q == OP_CONTRIB) | (op_q == OP_REBUILD));
 
-        assign retire_ready[e] = busy_q & (phase_q == PH_ACT) & ~send_q & ~fix_q & ~write_q & ~wait_q
-                               & ~(tx_active & tx_entry[e]) & ~(iss_valid & iss_entry[e]);
+        assign retire_ready[e] = busy_q & (phase_q == PH_ACT) & ~send_q & ~fix_q & ~write_q
+                               & ~(tx_active & tx_entry[e]);
 
         if (e < LINE_DEPTH) begin : data_only
             assign data_busy[e]        = busy_q;
@@ -608,9 +605,9 @@ generate
                 send_q     <= 1'b0;
                 fix_q      <= 1'b0;
                 write_q    <= 1'b0;
+                issued_q   <= 1'b0;
                 wait_q     <= 1'b0;
                 oldbad_q   <= 1'b0;
-                cut_q      <= 1'b0;
                 degraded_q <= 1'b0;
                 full_q     <= 1'b0;
                 order_q    <= {ENTRIES{1'b0}};
@@ -632,11 +629,12 @@ generate
                 order_q    <= dn_merge ? same_stripe : {ENTRIES{1'b0}};
                 send_q     <= 1'b0;
                 fix_q      <= 1'b0;
-                fix_sent_q <= 1'b0;
+                low_q      <= 1'b0;
                 write_q    <= 1'b0;
+                issued_q   <= 1'b0;
                 wait_q     <= 1'b0;
+                again_q    <= 1'b0;
                 oldbad_q   <= 1'b0;
-                cut_q      <= 1'b0;
                 err_q      <= 1'b0;
                 bad_q      <= 1'b0;
                 degraded_q <= 1'b0;
@@ -667,6 +665,8 @@ generate
                 // old line back
                 if (beat_in)
                     bad_q <= old_bad;
+                if (beat_in && !rsp_last)
+                    low_q <= 1'b1;
                 if (old_done) begin
                     if (old_bad && !other_failed && op_q == OP_WRITE) begin
                         // redone under the same lock from seven contributions
@@ -695,12 +695,6 @@ generate
                     end
                 end
 
-                // the controller is gone before the read came back
-                if (stopped) begin
-                    phase_q <= PH_ACT;
-                    send_q  <= (op_q == OP_CONTRIB);
-                end
-
                 // contributions
                 if (contrib_in) begin
                     err_q <= gather_err;
@@ -721,37 +715,36 @@ generate
                 if (notify_pick[e] && oldbad_q)
                     oldbad_q <= 1'b0;
 
-                // controller write
+                // controller write, owed until the read pointer passes its last beat
                 if (issue_pick[e] && phase_q == PH_ACT)
-                    write_q <= 1'b0;
+                    issued_q <= 1'b1;
                 if (pushed_last) begin
                     wait_q <= 1'b1;
                     mark_q <= req_fifo_wptr + 4'd1;
                 end
-                if (taken)
-                    wait_q <= 1'b0;
 
                 // up-link grant
                 if (granted && up_req_kind == `UP_FIX) begin
-                    fix_q      <= 1'b0;
-                    fix_sent_q <= 1'b1;
+                    fix_q <= 1'b0;
                 end else if (granted) begin
                     send_q  <= 1'b0;
                     delta_q <= 1'b1;
                 end
 
-                // channel reset
-                // A write whose delta has gone, and any merge, leave DRAM apart
-                // from the parity, so they ask for a recompute with FIX.
-                if (ch_down && needs_ctrl)
-                    cut_q <= 1'b1;
-                if (cut_q && phase_q == PH_ACT) begin
+                // channel reset: replay the read or the write
+                // A write taken just before the reset may not have shown in the
+                // read pointer yet, and is then written twice, which is harmless.
+                if (ch_down) begin
+                    if (phase_q == PH_OLD && !old_done)
+                        phase_q <= PH_READ;
+                    issued_q <= 1'b0;
+                    wait_q   <= 1'b0;
+                    if (issued_q && write_q && !taken)
+                        again_q <= 1'b1;
+                end
+                if (taken) begin
                     write_q <= 1'b0;
                     wait_q  <= 1'b0;
-                    if (op_q == OP_WRITE && !requested)
-                        send_q <= 1'b0;
-                    if (!fix_sent_q && !fix_q && ((op_q == OP_WRITE && delta_q) || op_q == OP_MERGE))
-                        fix_q <= 1'b1;
                 end
 
                 if (retire[e])

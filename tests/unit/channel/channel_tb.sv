@@ -140,6 +140,8 @@ read_t reads [$];
 int    ch_cycle = 0;
 int    reads_taken = 0;
 int    zero_mask_beats = 0;
+int    first_beats = 0;
+bit    stray_beat = 0;
 
 function automatic bit [511:0] read_memory(input int address);
     return memory.exists(address) ? memory[address] : 512'd0;
@@ -196,7 +198,15 @@ initial begin
         @(posedge ch_clk);
         #20;
         ch_rsp_valid <= 1'b0;
-        if (ch_rst_n && reads.size() != 0) begin
+        // the end of a response begun before a reset, with no read outstanding
+        if (ch_rst_n && stray_beat) begin
+            stray_beat = 0;
+            ch_rsp_valid <= 1'b1;
+            ch_rsp_tag   <= 3'd0;
+            ch_rsp_data  <= {8{32'hdead_beef}};
+            ch_rsp_mask  <= 32'd0;
+            ch_rsp_last  <= 1'b1;
+        end else if (ch_rst_n && reads.size() != 0) begin
             int due [$];
             int pick;
             read_t r;
@@ -215,6 +225,7 @@ initial begin
                     ch_rsp_mask  <= r.bad[beat*32 +: 32];
                     ch_rsp_last  <= beat;
                     if (beat == 0) begin
+                        first_beats++;
                         @(posedge ch_clk);
                         #20;
                     end
@@ -416,12 +427,21 @@ task automatic idle(input int cycles);
 endtask
 
 // seven contributions for one lock; returns their XOR
+// Nothing may finish before the seventh has arrived, even after an ERROR.
 task automatic contribute(input bit [4:0] lock, input bit [26:0] stripe, input int error_at,
                           output bit [511:0] sum);
+    int lines_before = up_lines.size();
+    int completions_before = completions.size();
+
     sum = 0;
     for (int k = 0; k < 7; k++) begin
         bit [511:0] line = random_line();
         sum ^= line;
+        if (k == 6) begin
+            idle(12);
+            check(up_lines.size() == lines_before && completions.size() == completions_before,
+                  $sformatf("lock %0d waits for its seventh contribution", lock));
+        end
         send(`DN_CONTRIB, lock, stripe, (k == error_at) ? 4'b0001 : 4'b0000, 3'd0, line, 64'd0);
         idle($urandom % 3);
     end
@@ -638,45 +658,192 @@ task automatic test_write_only();
     check(up_lines.size() == 0, "no up-link line");
 endtask
 
-// channel reset with writes in flight, then a write in the first cycle after
-task automatic test_channel_reset();
-    completion_t c;
-    up_line_t line;
-    int errors = 0;
-    int fixes = 0;
-    int delta_errors = 0;
-    int count = (`PLM_LINE_DEPTH < 4) ? `PLM_LINE_DEPTH : 4;
+// channel reset of a few cycles, with dn_ready sampled throughout
+task automatic pulse_channel_reset(output bit ready_held);
+    ready_held = 1;
+    @(posedge ch_clk) ch_rst_n <= #20 1'b0;
+    repeat (3) begin
+        @(posedge ch_clk);
+        ready_held &= dn_ready;
+    end
+    ch_rst_n <= #20 1'b1;
+endtask
 
+// channel reset in mid-traffic: reads and writes are issued again, and DRAM and
+// parity end as if there had been no reset
+task automatic test_channel_reset();
+    bit [511:0] old_line [int];
+    bit [511:0] new_line [int];
+    bit [63:0]  new_mask [int];
+    bit [511:0] parity = random_line();
+    bit [511:0] partial = random_line();
+    int parity_stripe = 27'h8a7;
+    int count = (`PLM_LINE_DEPTH < 4) ? `PLM_LINE_DEPTH : 4;
+    int taken_before = reads_taken;
+    int issued_again = 0;
+    int deltas = 0;
+    int fixes = 0;
+    bit ready_held;
+    completion_t c;
+    merge_done_t d;
+    up_line_t line;
+
+    memory[parity_stripe] = parity;
+    memory_bad[parity_stripe] = 0;
     for (int k = 0; k < count; k++) begin
         int stripe = 27'h800 + k;
-        memory[stripe] = random_line();
+        old_line[stripe] = random_line();
+        memory[stripe] = old_line[stripe];
         memory_bad[stripe] = 0;
-        send(`DN_WRITE, 5'd20 + k[4:0], stripe, NORMAL_WRITE, 3'd0, random_line(), 64'hff);
+        new_line[stripe] = random_line();
+        new_mask[stripe] = {$urandom, $urandom};
     end
-    wait (reads_taken > 0);
-    ready_percent = 0;
-    idle(200);
-    @(posedge ch_clk) ch_rst_n <= #20 1'b0;
-    repeat (3) @(posedge ch_clk);
-    @(posedge ch_clk) ch_rst_n <= #20 1'b1;
-    idle(3);
-    check(!dn_ready, "dn_ready low after a channel reset");
-    ready_percent = 70;
+
+    // The controller stops taking requests after the first read, so the reset
+    // finds reads not yet taken and a write whose delta has gone.
+    fork
+        begin
+            for (int k = 0; k < count; k++) begin
+                int stripe = 27'h800 + k;
+                send(`DN_WRITE, 5'd20 + k[4:0], stripe, NORMAL_WRITE, 3'd0, new_line[stripe], new_mask[stripe]);
+            end
+            send(`DN_MERGE, 5'd0, parity_stripe, 4'd0, 3'd4, partial, 64'd0);
+        end
+        begin
+            wait (reads_taken > taken_before);
+            ready_percent = 0;
+            idle(200);
+            pulse_channel_reset(ready_held);
+            ready_percent = 70;
+        end
+    join
+    check(ready_held, "dn_ready stays high through a channel reset");
 
     repeat (count) begin
         wait_completion(c);
-        errors += c.error;
-        delta_errors += c.error && c.code == `CMP_DONE_DELTA;
+        issued_again += c.error;
+        check(c.code == `CMP_DONE_DELTA, "a write across a channel reset completes with DONE_DELTA");
     end
-    check(errors == count, "every write in flight ends with error");
+    wait_merge_done(d);
+    check(d.record == 3'd4 && !d.error, "a merge across a channel reset ends without error");
     idle(40);
     while (up_lines.size() != 0) begin
         line = up_lines.pop_front();
         fixes += (line.kind == `UP_FIX);
+        if (line.kind == `UP_DELTA) begin
+            deltas++;
+            check(line.data == ((old_line[line.stripe] ^ new_line[line.stripe]) & byte_bits(new_mask[line.stripe])),
+                  $sformatf("delta of stripe %0h across a channel reset", line.stripe));
+        end
     end
-    check(fixes == delta_errors, $sformatf("FIX for each write whose delta was sent (%0d, %0d)", fixes, delta_errors));
-    check(`PLM_LINE_DEPTH < 4 || delta_errors > 0, "the reset caught a write whose delta had gone");
-    wait (dn_ready);
+    check(deltas == count && fixes == 0, $sformatf("one delta a write and no FIX (%0d, %0d)", deltas, fixes));
+    check(issued_again > 0, "the reset caught a write whose delta had gone");
+    foreach (old_line[stripe])
+        check(memory[stripe] == ((old_line[stripe] & ~byte_bits(new_mask[stripe])) | (new_line[stripe] & byte_bits(new_mask[stripe]))),
+              $sformatf("line %0h written under its mask across a channel reset", stripe));
+    check(memory[parity_stripe] == (parity ^ partial), "merged parity written across a channel reset");
+    check(credit_data == `PLM_LINE_DEPTH && credit_merge == 1, "credits returned after a channel reset");
+    test_writes(3);
+endtask
+
+// channel reset between the two beats of a merge's read, at several offsets;
+// the first beat must not be XORed into the partial a second time
+task automatic test_reset_between_beats();
+    bit ready_held;
+
+    for (int delay = 1; delay <= 4; delay++) begin
+        bit [511:0] parity = random_line();
+        bit [511:0] partial = random_line();
+        int stripe = 27'hb00 + delay * 8;
+        int beats_before = first_beats;
+        merge_done_t d;
+
+        memory[stripe] = parity;
+        memory_bad[stripe] = 0;
+        send(`DN_MERGE, 5'd0, stripe, 4'd0, 3'd1, partial, 64'd0);
+        wait (first_beats > beats_before);
+        repeat (delay) @(posedge ch_clk);
+        ch_rst_n <= #20 1'b0;
+        repeat (3) @(posedge ch_clk);
+        ch_rst_n <= #20 1'b1;
+        wait_merge_done(d);
+        check(d.record == 3'd1 && !d.error, "merge cut between its read beats ends without error");
+        check(memory[stripe] == (parity ^ partial), $sformatf("merge cut %0d cycles after its first beat", delay));
+    end
+    idle(10);
+    check(credit_merge == 1, "merge credit returned");
+endtask
+
+// gathers across a channel reset: contribution read issued again, recompute
+// finishing after its seventh contribution, and gathers that need no
+// controller going on while the channel is held in reset
+task automatic test_gather_reset();
+    up_line_t line;
+    completion_t c;
+    bit [511:0] sum;
+    bit ready_held;
+    int stripe = 27'hc05;
+    bit [511:0] mine = random_line();
+    bit [511:0] data = random_line();
+    bit [63:0]  mask = {$urandom, $urandom};
+
+    memory[stripe] = mine;
+    memory_bad[stripe] = 0;
+    ready_percent = 0;
+    send(`DN_READ_CONTRIB, 5'd11, stripe, 4'b0000, 3'd6, 512'd0, 64'd0);
+    idle(30);
+    pulse_channel_reset(ready_held);
+    ready_percent = 70;
+    wait_line(line);
+    check(line.kind == `UP_CONTRIB && line.lock == 11 && line.target == 6 && line.data == mine && line.flags == 2'b00,
+          "contribution read issued again after a channel reset");
+
+    // resets while the contributions arrive and while the parity write waits
+    ready_percent = 0;
+    memory_writes[stripe + 8] = 0;
+    send(`DN_REBUILD, 5'd12, stripe + 8, 4'b0010, 3'd0, 512'd0, 64'd0);
+    fork
+        contribute(5'd12, stripe + 8, -1, sum);
+        begin
+            idle(6);
+            pulse_channel_reset(ready_held);
+        end
+    join
+    idle(30);
+    pulse_channel_reset(ready_held);
+    ready_percent = 70;
+    wait_completion(c);
+    check(c.lock == 12 && c.code == `CMP_DONE && !c.error, "recompute across channel resets completes without error");
+    check(memory[stripe + 8] == sum, "recompute wrote its parity line after the reset");
+
+    // channel held in reset
+    @(posedge ch_clk) ch_rst_n <= #20 1'b0;
+    send(`DN_REBUILD, 5'd13, stripe + 16, 4'b0000, 3'd0, 512'd0, 64'd0);
+    contribute(5'd13, stripe + 16, -1, sum);
+    wait_line(line);
+    check(line.kind == `UP_REBUILT && line.lock == 13 && line.data == sum && line.flags == 2'b00,
+          "rebuild goes on with the channel in reset");
+    wait_completion(c);
+    check(c.lock == 13 && c.code == `CMP_DONE && !c.error, "rebuild completes with the channel in reset");
+    send(`DN_WRITE, 5'd14, stripe + 24, (1 << `DNF_OLD_REBUILD) | (1 << `DNF_SEND_DELTA), 3'd0, data, mask);
+    contribute(5'd14, stripe + 24, -1, sum);
+    wait_line(line);
+    check(line.kind == `UP_DELTA && line.data == ((sum ^ data) & byte_bits(mask)),
+          "failed-line write goes on with the channel in reset");
+    wait_completion(c);
+    check(c.lock == 14 && c.code == `CMP_DONE_DELTA && !c.error, "failed-line write completes with the channel in reset");
+    check(dn_ready, "dn_ready high with the channel in reset");
+    @(posedge ch_clk) ch_rst_n <= #20 1'b1;
+    idle(10);
+    check(credit_rebuild == 1 && credit_data == `PLM_LINE_DEPTH, "credits returned after the gathers");
+
+    // A beat with no read outstanding, as a controller might send right after
+    // its reset, must neither reach an entry nor upset the count of reads that
+    // the next core reset waits for.
+    idle(40);
+    stray_beat = 1;
+    wait (!stray_beat);
+    idle(20);
     test_writes(3);
 endtask
 
@@ -747,6 +914,8 @@ initial begin
     test_degraded();
     test_write_only();
     test_channel_reset();
+    test_reset_between_beats();
+    test_gather_reset();
     test_core_reset();
     test_burst_cut();
 
