@@ -11,9 +11,11 @@ lint-channel:
 	verilator --lint-only -Wall -Irtl --top-module plm_channel $(CHANNEL_RTL) $(CHANNEL_CELLS)
 
 $(CHANNEL_UNIT)/fifo/fifo_tb: rtl/plm_sync_2ff.v rtl/plm_clock_gate.v rtl/plm_async_fifo.v $(CHANNEL_CELLS) tests/unit/channel/fifo_tb.sv
+	mkdir -p $(@D)
 	$(CHANNEL_VERILATE) --top-module fifo_tb -Mdir $(@D) -o $(@F) $^ > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
 
 $(CHANNEL_UNIT)/channel/channel_tb: $(CHANNEL_RTL) rtl/plm_defines.vh $(CHANNEL_CELLS) tests/unit/channel/channel_tb.sv
+	mkdir -p $(@D)
 	$(CHANNEL_VERILATE) --top-module channel_tb -Mdir $(@D) -o $(@F) $(CHANNEL_RTL) $(CHANNEL_CELLS) tests/unit/channel/channel_tb.sv > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
 
 # $(call channel_run,BINARY,PLUSARGS) runs one test and prints its result lines
