@@ -96,7 +96,8 @@ old line bad, no subchannel failed        fill, read, old, gather, act;
                                           ``OLD_BAD`` on entering gather,
                                           the whole line written at the end
 old line bad, another subchannel failed   fill, read, old, act; the delta
-                                          leaves out the bad bytes
+                                          and the DRAM write leave out the
+                                          bad bytes
 merge                                     fill, read, old, act; ``FIX``
                                           instead of the write if the old
                                           parity is bad and no subchannel
@@ -105,9 +106,18 @@ contribution read                         read, old, act
 rebuild or recompute                      gather, act
 ========================================  ==================================
 
-A write whose contributions carry ``ERROR`` sends no delta and writes
-nothing. A recompute with such a contribution writes nothing. Both complete
-with ``up_cmp_error``. A rebuilt line is sent with ``ERROR`` in that case.
+A gathering entry counts contribution lines, not good ones, and leaves
+gather only with the seventh, whatever the ``ERROR`` flags said and whatever
+happened to the channel in between. A write whose contributions carry
+``ERROR`` sends no delta and writes nothing. A recompute with such a
+contribution writes nothing. Both complete with ``up_cmp_error``. A rebuilt
+line is sent with ``ERROR`` in that case.
+
+In a degraded write (old line with uncorrectable bytes, another subchannel
+failed) we clear the mask bits of the bad bytes in both beats of the DRAM
+write, as a degraded merge does, so those bytes keep their marking in DRAM.
+For example, a write of bytes 0 to 7 over an old line whose byte 4 came back
+bad writes bytes 0 to 3 and 5 to 7, and its delta covers the same bytes.
 
 Merges of one stripe are ordered by a wait vector taken when the merge is
 allocated. It holds every busy merge of the same stripe and every busy
@@ -169,6 +179,11 @@ reaches the other side before the request falls. Each side holds its valid
 and ready low from its own reset until the other side's answer, or request,
 has fallen again. A one-cycle reset is therefore always seen on the far side.
 
+The channel side forwards a request only while the response FIFO's write
+side is out of its handshake as well. The two FIFOs leave their handshakes a
+cycle or two apart, and without this a read forwarded in between could have
+its answer refused.
+
 The only other crossing is ``ch_rst_n`` itself, which enters the channel side
 through ``plm_reset_sync``. ``core_sync_rst_n`` arrives synchronous to
 ``core_clk`` and is used directly.
@@ -181,17 +196,19 @@ reset                  effect in the partition
 =====================  ======================================================
 core                   Clears the entries, arbiters, credits and output
                        register on the core side and starts both FIFOs'
-                       handshakes. ``dn_ready`` stays low until both FIFOs
-                       have been released. The channel side drops the
-                       answers of all reads that it forwarded before the
-                       reset and issues nothing until they have all come
+                       handshakes. ``dn_ready`` rises in the cycle after the
+                       reset ends, and new operations wait in their entries
+                       until the FIFOs are released. The channel side drops
+                       the answers of all reads that it forwarded before the
+                       reset and forwards nothing until they have all come
                        back. A write burst that had started toward the
                        controller is closed with a last beat of its own tag
                        and address and an empty mask.
 channel                Clears the channel side and starts both FIFOs'
-                       handshakes. The core side keeps its entries, but every
-                       operation that still needs the controller is cut.
-                       ``dn_ready`` stays low until the FIFOs are released.
+                       handshakes, so every request and response in them is
+                       lost. The core side keeps its entries and replays
+                       what was lost once both FIFOs are released.
+                       ``dn_ready`` stays high.
 =====================  ======================================================
 
 The channel side counts the reads that the controller has taken and the last
@@ -200,29 +217,68 @@ count. After a core reset the count tells when the last old answer has been
 dropped, because tags of reads issued after the reset could name the same
 entries.
 
-A cut operation stops asking for the controller and keeps taking the
-down-link flits and contributions that are still on their way. Then it ends.
+Replay after a channel reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-===============================  ============================================
-operation cut                    how it ends
-===============================  ============================================
-write, delta not sent            completion with error, ``DONE``
-write, delta sent                ``FIX`` for its stripe, then completion
-                                 with error, ``DONE_DELTA``
-merge                            ``FIX`` for its stripe, then
-                                 ``up_mdone_error``
-contribution read                contribution sent with ``ERROR``
-recompute                        completion with error after its
-                                 contributions, nothing written
-===============================  ============================================
+The core side sees a channel reset as either FIFO leaving its active state.
+From that cycle until both are active again it issues nothing, and each
+entry works out what it still owes the controller:
 
-A write or rebuild that never needed the controller (a write to a failed
-line, a rebuild that returns its line) is not cut. An up-link request that
-was already raised is still sent when it is granted, because a request is
-held until its grant. Note that a write whose last beat the controller took
-just before the reset can be reported as cut, because that news had not yet
-passed the synchronizer. It then sends a ``FIX`` that was not needed, which
-costs a recompute and is safe.
+* An entry in old (read issued, second beat not yet in) goes back to read
+  and issues its read again. If the first beat had already been written, the
+  entry remembers it and drops that beat when the replayed read returns it.
+  Writing it twice would be wrong for a merge, whose accumulator XORs the
+  old parity into the partial.
+* An entry that owes a DRAM write keeps it owed until the synchronized read
+  pointer has passed the write's last beat. Every write beat pushed but not
+  seen taken is pushed again, both beats and in order.
+
+Nothing else changes. Deltas, contributions, rebuilt lines and ``FIX`` go on
+as usual, and a gather goes on collecting its contributions. A channel reset
+therefore never sends ``FIX`` and never ends an operation early. Writing the
+same bytes twice is safe because nothing else can write that address in
+between. A write's line is still locked, and a later merge of the same parity
+line waits in this partition until the earlier one has retired, while a
+recompute waits at the top for the merge's eviction record.
+
+A write whose DRAM write was issued again completes with ``up_cmp_error`` set
+(``ERR_CHANNEL`` at the top). A merge or recompute whose write was issued
+again completes as usual, because *Litija-PLM interface* (Resets) counts only
+writes. A write that only had its read of the old line issued again gets no
+error, because DRAM did not see it twice.
+
+Note that a write whose last beat the controller took just before the reset
+may not have shown in the read pointer before the FIFO was cleared. It is then
+written twice, which is harmless, and it is reported with ``up_cmp_error``.
+
+For example, a write to stripe 0x800 has sent its delta and pushed both
+beats, and the controller is holding ``ch_req_ready`` low when ``ch_rst_n``
+is asserted. Once the channel comes back, the entry pushes the same two
+beats again, the controller writes the line once, and the completion is
+``DONE_DELTA`` with ``up_cmp_error`` set. The bank already has the delta, so
+DRAM and parity agree again when the controller takes the write.
+
+Responses from before a channel reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A replayed read carries the same tag as the read that was lost, so no tag
+check can tell an old answer from a new one. We rely on the controller
+instead. We assume that it is reset by the same ``chN_rst_n`` and forgets
+every request it took before the reset, so it sends no response beat for
+them once its reset has ended. Inside the partition no old beat can get
+through. The response input register is reset, the
+FIFO's write side refuses pushes until its handshake is done, and the core
+side clears its response stage while the response FIFO is inactive. No read
+is forwarded before both FIFOs are released.
+
+A controller could still finish a response that it had begun before its
+reset, for example the second beat of a read. Beats that arrive while the
+channel side has no read outstanding are therefore dropped and not counted,
+so such a beat reaches no entry and the count of reads cannot wrap below
+zero, which would stall the channel side after the next core reset. A stray
+beat that arrives after a replayed read has been forwarded would be taken for
+its answer. The assumption above rules that case out, and nothing in the
+partition could detect it.
 
 Scan
 ----
@@ -238,3 +294,28 @@ Verilator: the FIFO across unrelated clocks with random stalls and resets of
 either side, and the partition against a controller model that answers reads
 out of order. They use a behavioural model of the clock gate cell of their
 own. The block's testbench covers the partition where it stands.
+
+The partition test drives these channel reset cases. Each checks the
+controller model's memory against the line expected without a reset, and
+checks that no ``FIX`` is sent.
+
+==================================  ==========================================
+case                                what is checked
+==================================  ==========================================
+reset in mid-traffic, controller    every write's data lands under its mask,
+stalled after the first read        merged parity is right, one delta a
+                                    write, ``dn_ready`` high throughout, at
+                                    least one write reports ``up_cmp_error``
+reset 1 to 4 channel cycles after   merged parity is right, so a first beat
+a merge read's first beat           that arrived twice was written once
+contribution read, recompute and    the contribution is sent again, the
+parity write across resets          recompute finishes after its seventh
+                                    contribution and writes its line
+channel held in reset               a rebuild and a write to a failed line
+                                    finish without the controller
+stray last beat after a reset       the next core reset does not stall
+==================================  ==========================================
+
+Every gather in the test also checks that nothing finishes before its
+seventh contribution, including one with an ``ERROR`` contribution. The
+degraded write checks that the bad byte is left unwritten and still marked.
