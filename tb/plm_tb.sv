@@ -770,17 +770,35 @@ module plm_tb;
     report_rate("write_lines_per_cycle");
   endtask
 
+  // The status reads among the writes show how full the lock table runs, which
+  // tells a rate bound by lock entries from one bound by hold-buffer entries.
   task automatic run_random();
     bit [26:0] base = region_base(2);
+    bit [7:0]  tags [$];
+    string     locks = "";
     set_ready(95);
     jitter_cycles = 16;
     gap_pct = 0;
     measure = 1;
-    for (int i = 0; i < 500; i++)
+    for (int i = 0; i < 500; i++) begin
       write_line(random_data_line(base + 27'($urandom_range(4095))), random_line(), random_mask(70));
+      if (i % 50 == 49) begin
+        bit [7:0] tag;
+        alloc_tag(tag);
+        push_one(OP_CONFIG, 30'($urandom), {252'($urandom), CFG_STATUS}, tag);
+        tags.push_back(tag);
+      end
+    end
     wait_port_idle();
     measure = 0;
     report_rate("random_write_lines_per_cycle");
+    foreach (tags[i]) begin
+      while (!status_words.exists(tags[i]))
+        @(posedge core_clk);
+      locks = {locks, $sformatf(" %0d", status_words[tags[i]][11:6])};
+      status_words.delete(tags[i]);
+    end
+    $display("lock entries in use at the status reads:%s", locks);
   endtask
 
   task automatic run_collisions();
