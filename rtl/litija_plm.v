@@ -850,7 +850,11 @@ module litija_plm (
     wire [15:0]  cmp_code;
     wire [7:0]   cmp_error;
     wire [7:0]   mdone_valid;
+    // A merge's record number is {bank, slot}, and its bank is that of the
+    // parity home that returns it, so only the slot bit is used here.
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [23:0]  mdone_rec;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [7:0]   mdone_error;
     wire [7:0]   credit_data;
     wire [7:0]   credit_merge;
@@ -867,8 +871,6 @@ module litija_plm (
     wire [3:0]   bank_room;
     wire [3:0]   delta_grant;
     wire [7:0]   book;
-    wire         fix_room;
-    wire         fix_grant;
     wire         fix_push;
     wire [26:0]  fix_stripe;
     wire [7:0]   command_load;
@@ -937,8 +939,6 @@ module litija_plm (
         .line_write_data      (line_write_data),
         .line_write_error     (line_write_error),
         .line_write_lock      (line_write_lock),
-        .fix_room             (fix_room),
-        .fix_grant            (fix_grant),
         .fix_push             (fix_push),
         .fix_stripe           (fix_stripe)
     );
@@ -952,8 +952,8 @@ module litija_plm (
     wire [107:0] pass_stripe;
     wire [7:0]   pass_flags;
     wire [11:0]  pass_src;
-    wire [3:0]   partial_done;
-    wire [19:0]  partial_done_lock;
+    wire [3:0]   contrib_done;
+    wire [19:0]  contrib_done_lock;
     wire [3:0]   merge_req;
     wire [11:0]  merge_part;
     wire [107:0] merge_stripe;
@@ -997,8 +997,8 @@ module litija_plm (
                 .pass_stripe       (pass_stripe[b*27 +: 27]),
                 .pass_flags        (pass_flags[b*2 +: 2]),
                 .pass_src          (pass_src[b*3 +: 3]),
-                .partial_done      (partial_done[b]),
-                .partial_done_lock (partial_done_lock[b*5 +: 5]),
+                .contrib_done      (contrib_done[b]),
+                .contrib_done_lock (contrib_done_lock[b*5 +: 5]),
                 .merge_req         (merge_req[b]),
                 .merge_part        (merge_part[b*3 +: 3]),
                 .merge_stripe      (merge_stripe[b*27 +: 27]),
@@ -1007,9 +1007,11 @@ module litija_plm (
                 .merge_data        (merge_data[b*128 +: 128]),
                 .merge_start       (merge_start[b]),
                 .mdone_low_valid   (mdone_valid[b]),
-                .mdone_low_rec     (mdone_rec[b*3 +: 3]),
+                .mdone_low_slot    (mdone_rec[b*3]),
                 .mdone_high_valid  (mdone_valid[b + 4]),
-                .mdone_high_rec    (mdone_rec[(b + 4)*3 +: 3]),
+                .mdone_high_slot   (mdone_rec[(b + 4)*3]),
+                .failed_valid      (failed_valid),
+                .failed_sub        (failed_sub),
                 .pin_valid         (pin_valid),
                 .pin_stripe        (pin_stripe),
                 .query_stripe      (query_stripe),
@@ -1091,7 +1093,8 @@ module litija_plm (
     wire [5:0] locks_in_use;
     wire [7:0] old_line_event;
     wire [7:0] channel_event;
-    wire [8:0] rebuild_event;
+    wire [7:0] rebuild_event;
+    wire       recompute_waiting;
     wire       config_request_event;
 
     plm_sequencer u_sequencer (
@@ -1114,10 +1117,9 @@ module litija_plm (
         .port_response        (port_response),
         .port_response_status (port_response_status),
         .port_response_tag    (port_response_tag),
-        .fix_grant            (fix_grant),
         .fix_push             (fix_push),
         .fix_stripe           (fix_stripe),
-        .fix_room             (fix_room),
+        .recompute_waiting    (recompute_waiting),
         .command_pending      (command_pending),
         .data_credit_ok       (data_credit_ok),
         .rebuild_credit_ok    (rebuild_credit_ok),
@@ -1134,8 +1136,8 @@ module litija_plm (
         .cmp_lock             (cmp_lock),
         .cmp_code             (cmp_code),
         .cmp_error            (cmp_error),
-        .partial_valid        (partial_done),
-        .partial_lock         (partial_done_lock),
+        .contrib_valid        (contrib_done),
+        .contrib_lock         (contrib_done_lock),
         .query_stripe         (query_stripe),
         .query_hit            (query_hit != 4'd0),
         .pin_valid            (pin_valid),
@@ -1173,6 +1175,7 @@ module litija_plm (
         .rebuild_event     (rebuild_event),
         .request_event     ({port_request_event, config_request_event}),
         .flush_running     (flush_running),
+        .recompute_waiting (recompute_waiting),
         .locks_in_use      (locks_in_use),
         .failed_valid      (failed_valid),
         .failed_sub        (failed_sub),

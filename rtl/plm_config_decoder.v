@@ -17,11 +17,12 @@ module plm_config_decoder (
     input  wire [7:0]  old_line_event,
     input  wire [7:0]  merge_event,
     input  wire [7:0]  channel_event,
-    input  wire [8:0]  rebuild_event,
+    input  wire [7:0]  rebuild_event,
     input  wire [1:0]  request_event,
 
     // state for the status word
     input  wire        flush_running,
+    input  wire        recompute_waiting,
     input  wire [5:0]  locks_in_use,
 
     output reg         failed_valid,
@@ -77,29 +78,25 @@ module plm_config_decoder (
         end
     endfunction
 
-    // events are registered once before they are counted
-    reg       parity_home_q;
+    // Completion events are registered once before they are counted. Port
+    // events are counted at once, so a status beat right behind their request
+    // already sees them.
     reg [7:0] old_line_q;
     reg [7:0] merge_q;
     reg [7:0] channel_q;
-    reg [8:0] rebuild_q;
-    reg [1:0] request_q;
+    reg [7:0] rebuild_q;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            parity_home_q <= 1'b0;
             old_line_q <= 8'd0;
             merge_q <= 8'd0;
             channel_q <= 8'd0;
-            rebuild_q <= 9'd0;
-            request_q <= 2'd0;
+            rebuild_q <= 8'd0;
         end else begin
-            parity_home_q <= parity_home_event;
             old_line_q <= old_line_event;
             merge_q <= merge_event;
             channel_q <= channel_event;
             rebuild_q <= rebuild_event;
-            request_q <= request_event;
         end
     end
 
@@ -112,12 +109,12 @@ module plm_config_decoder (
             err_rebuild <= 8'd0;
             err_request <= 8'd0;
         end else begin
-            err_parity_home <= bump(err_parity_home, {3'd0, parity_home_q});
+            err_parity_home <= bump(err_parity_home, {3'd0, parity_home_event});
             err_old_line <= bump(err_old_line, ones({1'b0, old_line_q}));
             err_merge <= bump(err_merge, ones({1'b0, merge_q}));
             err_channel <= bump(err_channel, ones({1'b0, channel_q}));
-            err_rebuild <= bump(err_rebuild, ones(rebuild_q));
-            err_request <= bump(err_request, ones({7'd0, request_q}));
+            err_rebuild <= bump(err_rebuild, ones({1'b0, rebuild_q}));
+            err_request <= bump(err_request, ones({7'd0, request_event}));
         end
     end
 
@@ -133,6 +130,6 @@ module plm_config_decoder (
     end
 
     assign status = {err_request, err_rebuild, err_channel, err_merge, err_old_line, err_parity_home,
-                     4'd0, locks_in_use, flush_running, irq_enable, failed_valid, failed_sub};
+                     3'd0, recompute_waiting, locks_in_use, flush_running, irq_enable, failed_valid, failed_sub};
 
 endmodule

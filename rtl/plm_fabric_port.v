@@ -76,29 +76,39 @@ module plm_fabric_port (
 
     integer i;
 
-    // ingress register
+    // Requests wait for their lookup in an ingress buffer of two beats, kept
+    // as two header slots and a count of the beats they hold. A line's data
+    // goes from the ingress register into its pool line whatever its header
+    // does, so the buffer's beats are only counted, not stored twice.
     reg         in_valid;
     reg         in_second;
+    reg         in_real;
     reg [1:0]   in_op;
     reg [29:0]  in_addr;
     reg [255:0] in_data;
     reg [31:0]  in_mask;
-    reg [7:0]   in_tag;
     reg         expect_second;
+    reg         second_real;
     reg         block;
 
     wire taking = fab_wr_valid && fab_wr_ready;
     wire taking_first = taking && !expect_second;
+    wire taking_second = taking && expect_second;
+    wire port_parity_home = fab_wr_addr[2:0] == fab_wr_addr[5:3];
     wire taking_line = taking_first && fab_wr_op == 2'd0;
+    wire taking_real_line = taking_line && !port_parity_home;
+    wire taking_request = taking_first && (taking_real_line || fab_wr_op == 2'd1 || fab_wr_op == 2'd2);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             in_valid <= 1'b0;
             expect_second <= 1'b0;
+            second_real <= 1'b0;
         end else begin
             in_valid <= taking;
             if (taking) begin
                 expect_second <= taking_line;
+                second_real <= taking_real_line;
             end
         end
     end
@@ -109,79 +119,88 @@ module plm_fabric_port (
     always @(posedge clk) begin
         if (taking) begin
             in_second <= expect_second;
+            in_real <= expect_second ? second_real : taking_real_line;
             in_op <= fab_wr_op;
             in_addr <= fab_wr_addr;
             in_data <= fab_wr_data;
             in_mask <= fab_wr_mask;
-            in_tag <= fab_wr_tag;
         end
     end
 
     wire in_first = in_valid && !in_second;
-    wire in_parity_home = in_addr[2:0] == in_addr[5:3];
-    wire in_line = in_first && in_op == 2'd0 && !in_parity_home;
-    wire in_request = in_first && (in_line || in_op == 2'd1 || in_op == 2'd2);
+    wire in_line = in_first && in_real;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             parity_home_event <= 1'b0;
             request_event <= 1'b0;
         end else begin
-            parity_home_event <= in_first && in_op == 2'd0 && in_parity_home;
+            parity_home_event <= in_first && in_op == 2'd0 && !in_real;
             request_event <= in_first && in_op == 2'd3;
         end
     end
 
-    // request queue, head first
-    reg [1:0]  queue_op [0:2];
-    reg [29:0] queue_addr [0:2];
-    reg [7:0]  queue_tag [0:2];
-    reg [1:0]  queue_pool [0:2];
-    reg [3:0]  queue_opcode [0:2];
-    reg [4:0]  queue_value [0:2];
-    reg [1:0]  queue_count;
-
-    wire [1:0] queue_slot = head_pop ? queue_count - 2'd1 : queue_count;
+    // header slots
+    reg [1:0]  slot_valid;
+    reg [1:0]  slot_second;
+    reg [1:0]  slot_op [0:1];
+    reg [29:0] slot_addr [0:1];
+    reg [7:0]  slot_tag [0:1];
+    reg [1:0]  slot_pool [0:1];
+    reg [3:0]  slot_opcode [0:1];
+    reg [4:0]  slot_value [0:1];
+    reg        read_slot;
+    reg        write_slot;
+    reg        line_slot;
     wire [1:0] alloc_index;
+
+    wire second_counts = taking_second && second_real && slot_valid[line_slot]
+                         && !(head_pop && read_slot == line_slot);
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            queue_count <= 2'd0;
-        end else if (in_request && !head_pop) begin
-            queue_count <= queue_count + 2'd1;
-        end else if (!in_request && head_pop) begin
-            queue_count <= queue_count - 2'd1;
+            slot_valid <= 2'b00;
+            slot_second <= 2'b00;
+            read_slot <= 1'b0;
+            write_slot <= 1'b0;
+        end else begin
+            if (head_pop) begin
+                slot_valid[read_slot] <= 1'b0;
+                slot_second[read_slot] <= 1'b0;
+                read_slot <= !read_slot;
+            end
+            if (taking_request) begin
+                slot_valid[write_slot] <= 1'b1;
+                slot_second[write_slot] <= 1'b0;
+                write_slot <= !write_slot;
+            end
+            if (second_counts) begin
+                slot_second[line_slot] <= 1'b1;
+            end
         end
     end
 
     always @(posedge clk) begin
-        if (head_pop) begin
-            for (i = 0; i < 2; i = i + 1) begin
-                queue_op[i] <= queue_op[i + 1];
-                queue_addr[i] <= queue_addr[i + 1];
-                queue_tag[i] <= queue_tag[i + 1];
-                queue_pool[i] <= queue_pool[i + 1];
-                queue_opcode[i] <= queue_opcode[i + 1];
-                queue_value[i] <= queue_value[i + 1];
-            end
+        if (taking_request) begin
+            slot_op[write_slot] <= fab_wr_op;
+            slot_addr[write_slot] <= fab_wr_addr;
+            slot_tag[write_slot] <= fab_wr_tag;
+            slot_pool[write_slot] <= alloc_index;
+            slot_opcode[write_slot] <= fab_wr_data[3:0];
+            slot_value[write_slot] <= {fab_wr_data[8], fab_wr_data[6:4], fab_wr_data[16]};
         end
-        if (in_request) begin
-            queue_op[queue_slot] <= in_op;
-            queue_addr[queue_slot] <= in_addr;
-            queue_tag[queue_slot] <= in_tag;
-            queue_pool[queue_slot] <= alloc_index;
-            queue_opcode[queue_slot] <= in_data[3:0];
-            queue_value[queue_slot] <= {in_data[8], in_data[6:4], in_data[16]};
+        if (taking_real_line) begin
+            line_slot <= write_slot;
         end
     end
 
-    assign head_valid = queue_count != 2'd0;
-    assign head_op = queue_op[0];
-    assign head_addr = queue_addr[0];
-    assign head_tag = queue_tag[0];
-    assign head_pool = queue_pool[0];
-    assign head_opcode = queue_opcode[0];
-    assign head_value = queue_value[0];
+    assign head_valid = slot_valid[read_slot];
+    assign head_op = slot_op[read_slot];
+    assign head_addr = slot_addr[read_slot];
+    assign head_tag = slot_tag[read_slot];
+    assign head_pool = slot_pool[read_slot];
+    assign head_opcode = slot_opcode[read_slot];
+    assign head_value = slot_value[read_slot];
 
     // write line pool
     reg [3:0]   entry_used;
@@ -209,12 +228,12 @@ module plm_fabric_port (
     assign alloc_index = lowest_free;
 
     always @(posedge clk) begin
-        if (in_line) begin
+        if (taking_real_line) begin
             fill_index <= alloc_index;
         end
     end
 
-    wire in_fill = in_valid && in_second && entry_used[fill_index] && !entry_full[fill_index];
+    wire in_fill = in_valid && in_second && in_real;
 
     always @(posedge clk) begin
         for (i = 0; i < 4; i = i + 1) begin
@@ -224,7 +243,7 @@ module plm_fabric_port (
                 entry_granted[i] <= 1'b0;
                 entry_sending[i] <= 1'b0;
                 entry_flit[i] <= 2'd0;
-            end else if (in_line && alloc_index == i[1:0]) begin
+            end else if (taking_real_line && alloc_index == i[1:0]) begin
                 entry_used[i] <= 1'b1;
                 entry_full[i] <= 1'b0;
                 entry_granted[i] <= 1'b0;
@@ -276,7 +295,7 @@ module plm_fabric_port (
 
             plm_clock_gate u_low_gate (
                 .clk         (clk),
-                .enable      (in_line && alloc_index == INDEX),
+                .enable      (in_line && fill_index == INDEX),
                 .test_enable (scan_en),
                 .gated_clk   (low_clk)
             );
@@ -315,12 +334,16 @@ module plm_fabric_port (
         end
     endgenerate
 
-    // write-port ready, counted without the pops of this cycle
-    wire [2:0] queue_need = {1'b0, queue_count} + {2'd0, in_first} + {2'd0, taking_first};
-    wire [2:0] pool_need = {2'd0, in_first && in_op == 2'd0} + {2'd0, taking_line};
+    // write-port ready: room in the ingress buffer after this cycle, and a pool
+    // line for a line write's first beat
+    wire [1:0] beats = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]}
+                       + {1'b0, slot_second[0]} + {1'b0, slot_second[1]};
+    wire [1:0] beats_leaving = head_pop ? {1'b0, slot_valid[read_slot]} + {1'b0, slot_second[read_slot]} : 2'd0;
+    wire [2:0] beats_next = {1'b0, beats} - {1'b0, beats_leaving} + {2'd0, taking_request} + {2'd0, second_counts};
     wire       blocking_packet = taking_first && fab_wr_op == 2'd2 && (fab_wr_data[3:0] == 4'd1 || fab_wr_data[3:0] == 4'd2);
     wire       block_next = block ? !block_release : blocking_packet;
     wire       second_next = taking ? taking_line : expect_second;
+    wire       pool_room = free_count > {2'd0, taking_real_line};
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -328,7 +351,7 @@ module plm_fabric_port (
             fab_wr_ready <= 1'b0;
         end else begin
             block <= block_next;
-            fab_wr_ready <= second_next || (!block_next && queue_need <= 3'd2 && free_count > pool_need);
+            fab_wr_ready <= !block_next && beats_next < 3'd2 && (second_next || pool_room);
         end
     end
 

@@ -1,9 +1,9 @@
 `include "plm_defines.vh"
 
-// Stripe lock table of 32 entries, each one stripe with a busy bit per line or
-// the whole stripe for an operation that rebuilds from seven lines. A lookup
-// compares, tests, picks a free entry and sets the bit in one cycle, so the
-// next lookup sees it, and completions clear the bits.
+// Stripe lock table of 32 entries, each one stripe with a busy bit per line
+// and the reservation of the whole stripe by an operation that rebuilds from
+// seven lines. A lookup compares, tests, picks a free entry and sets the bit
+// in one cycle, so the next lookup sees it, and completions clear the bits.
 
 module plm_lock_table (
     input  wire         clk,
@@ -37,6 +37,7 @@ module plm_lock_table (
     output wire [1:0]   pick_kind,
     output wire [2:0]   pick_target,
     input  wire         issue_commit,
+    input  wire         issue_redo,
     input  wire [4:0]   issue_lock,
     input  wire [2:0]   issue_target,
     output wire         issue_ready,
@@ -53,15 +54,20 @@ module plm_lock_table (
     integer i;
     integer d;
 
+    // An entry holds line writes, at most one gathering operation (rebuild
+    // read, write to the failed line or recompute) that has reserved the
+    // whole stripe, and the redos of writes whose old line was bad.
     wire [26:0] stripe [0:31];
     reg [7:0]  busy [0:31];
     reg [31:0] whole;
-    reg [31:0] op_pend;
-    reg [31:0] op_active;
-    reg [1:0]  op_kind [0:31];
-    reg [2:0]  op_target [0:31];
+    reg [31:0] gather_pend;
+    reg [31:0] gather_active;
+    reg [1:0]  gather_kind [0:31];
+    reg [2:0]  gather_target [0:31];
     wire [7:0] tag [0:31];
     reg [7:0]  redo_pend [0:31];
+    reg [31:0] redo_active;
+    reg [2:0]  redo_line [0:31];
 
     // entries in use
     reg [31:0] valid;
@@ -87,7 +93,7 @@ module plm_lock_table (
         for (i = 0; i < 32; i = i + 1) begin
             hit[i] = valid[i] && stripe[i] == look_stripe;
             hit_index = hit_index | ({5{hit[i]}} & i[4:0]);
-            if (hit[i] && (whole[i] || busy[i][look_line] || look_whole)) begin
+            if (hit[i] && (look_whole ? gather_pend[i] || gather_active[i] : whole[i] || busy[i][look_line])) begin
                 conflict = 1'b1;
             end
         end
@@ -107,6 +113,7 @@ module plm_lock_table (
     assign look_lock = hit_any ? hit_index : free_index;
 
     wire allocate = look_done && !hit_any;
+    wire join_entry = look_done && hit_any && look_whole;
 
     // completions, one bit per entry and line
     reg [7:0] cmp_finish [0:31];
@@ -147,59 +154,82 @@ module plm_lock_table (
             if (!rst_n) begin
                 busy[i] <= 8'd0;
                 whole[i] <= 1'b0;
-                op_pend[i] <= 1'b0;
-                op_active[i] <= 1'b0;
+                gather_pend[i] <= 1'b0;
+                gather_active[i] <= 1'b0;
                 redo_pend[i] <= 8'd0;
+                redo_active[i] <= 1'b0;
             end else if (allocate && free_index == i[4:0]) begin
                 busy[i] <= 8'd1 << look_line;
                 whole[i] <= look_whole;
-                op_pend[i] <= look_whole;
-                op_active[i] <= 1'b0;
+                gather_pend[i] <= look_whole;
+                gather_active[i] <= 1'b0;
                 redo_pend[i] <= 8'd0;
+                redo_active[i] <= 1'b0;
             end else if (free_next[i]) begin
                 busy[i] <= 8'd0;
                 whole[i] <= 1'b0;
-                op_pend[i] <= 1'b0;
-                op_active[i] <= 1'b0;
+                gather_pend[i] <= 1'b0;
+                gather_active[i] <= 1'b0;
                 redo_pend[i] <= 8'd0;
+                redo_active[i] <= 1'b0;
             end else begin
                 busy[i] <= busy_next[i];
-                if (cmp_bad[i] != 8'd0) begin
+                if (cmp_bad[i] != 8'd0 || (join_entry && hit[i])) begin
                     whole[i] <= 1'b1;
                 end
-                if (issue_commit && issue_lock == i[4:0]) begin
-                    op_pend[i] <= 1'b0;
-                    op_active[i] <= 1'b1;
-                end else if ((cmp_finish[i] & (8'd1 << op_target[i])) != 8'd0) begin
-                    op_active[i] <= 1'b0;
+                if (join_entry && hit[i]) begin
+                    gather_pend[i] <= 1'b1;
+                end else if (issue_commit && !issue_redo && issue_lock == i[4:0]) begin
+                    gather_pend[i] <= 1'b0;
                 end
-                if (issue_commit && issue_lock == i[4:0] && !op_pend[i]) begin
+                if (issue_commit && !issue_redo && issue_lock == i[4:0]) begin
+                    gather_active[i] <= 1'b1;
+                end else if ((cmp_finish[i] & (8'd1 << gather_target[i])) != 8'd0) begin
+                    gather_active[i] <= 1'b0;
+                end
+                if (issue_commit && issue_redo && issue_lock == i[4:0]) begin
                     redo_pend[i] <= (redo_pend[i] | cmp_bad[i]) & ~(8'd1 << issue_target);
+                    redo_active[i] <= 1'b1;
                 end else begin
                     redo_pend[i] <= redo_pend[i] | cmp_bad[i];
+                    if ((cmp_finish[i] & (8'd1 << redo_line[i])) != 8'd0) begin
+                        redo_active[i] <= 1'b0;
+                    end
                 end
             end
         end
     end
 
-    // stripe and tag are written only when an entry is taken
+    // stripe and tag are written when an entry is taken, the tag also when a
+    // gathering operation joins an entry
     genvar g;
     generate
         for (g = 0; g < 32; g = g + 1) begin : g_entry
             localparam [4:0] INDEX = g;
-            wire       entry_clk;
+            wire       stripe_clk;
+            wire       tag_clk;
             reg [26:0] entry_stripe;
             reg [7:0]  entry_tag;
 
-            plm_clock_gate u_gate (
+            plm_clock_gate u_stripe_gate (
                 .clk         (clk),
                 .enable      (allocate && free_index == INDEX),
                 .test_enable (scan_en),
-                .gated_clk   (entry_clk)
+                .gated_clk   (stripe_clk)
             );
 
-            always @(posedge entry_clk) begin
+            plm_clock_gate u_tag_gate (
+                .clk         (clk),
+                .enable      ((allocate && free_index == INDEX) || (join_entry && hit[g])),
+                .test_enable (scan_en),
+                .gated_clk   (tag_clk)
+            );
+
+            always @(posedge stripe_clk) begin
                 entry_stripe <= look_stripe;
+            end
+
+            always @(posedge tag_clk) begin
                 entry_tag <= look_tag;
             end
 
@@ -210,29 +240,37 @@ module plm_lock_table (
 
     always @(posedge clk) begin
         for (i = 0; i < 32; i = i + 1) begin
-            if (allocate && free_index == i[4:0]) begin
-                op_kind[i] <= look_kind;
-                op_target[i] <= look_line;
-            end else if (issue_commit && issue_lock == i[4:0] && !op_pend[i]) begin
-                op_kind[i] <= OP_REDO;
-                op_target[i] <= issue_target;
+            if ((allocate && free_index == i[4:0]) || (join_entry && hit[i])) begin
+                gather_kind[i] <= look_kind;
+                gather_target[i] <= look_line;
+            end
+            if (issue_commit && issue_redo && issue_lock == i[4:0]) begin
+                redo_line[i] <= issue_target;
             end
         end
     end
 
-    // operations ready to issue: a fresh whole-stripe operation, or the redo
-    // of a write whose old line was bad once every other line has finished
+    // Operations ready to issue. A redo goes first, once every other line but
+    // a waiting gather's target has finished. A gather goes when no other line
+    // of the stripe is busy and no redo waits.
+    reg [31:0] redo_ready;
+    reg [31:0] gather_ready;
     reg [31:0] ready;
-    reg [2:0]  redo_line [0:31];
+    reg [2:0]  redo_first [0:31];
+    reg [7:0]  gather_bit [0:31];
 
     always @(*) begin
         for (i = 0; i < 32; i = i + 1) begin
-            ready[i] = valid[i] && !op_active[i]
-                       && (op_pend[i] || (redo_pend[i] != 8'd0 && (busy[i] & ~redo_pend[i]) == 8'd0));
-            redo_line[i] = 3'd0;
+            gather_bit[i] = 8'd1 << gather_target[i];
+            redo_ready[i] = valid[i] && redo_pend[i] != 8'd0 && !redo_active[i] && !gather_active[i]
+                            && (busy[i] & ~redo_pend[i] & ~(gather_pend[i] ? gather_bit[i] : 8'd0)) == 8'd0;
+            gather_ready[i] = valid[i] && gather_pend[i] && !redo_active[i] && redo_pend[i] == 8'd0
+                              && (busy[i] & ~gather_bit[i]) == 8'd0;
+            ready[i] = redo_ready[i] || gather_ready[i];
+            redo_first[i] = 3'd0;
             for (d = 7; d >= 0; d = d - 1) begin
                 if (redo_pend[i][d]) begin
-                    redo_line[i] = d[2:0];
+                    redo_first[i] = d[2:0];
                 end
             end
         end
@@ -274,12 +312,12 @@ module plm_lock_table (
     assign pick_valid = pick_any;
     assign pick_lock = pick;
     assign pick_stripe = stripe[pick];
-    assign pick_kind = op_pend[pick] ? op_kind[pick] : OP_REDO;
-    assign pick_target = op_pend[pick] ? op_target[pick] : redo_line[pick];
+    assign pick_kind = redo_ready[pick] ? OP_REDO : gather_kind[pick];
+    assign pick_target = redo_ready[pick] ? redo_first[pick] : gather_target[pick];
     assign issue_ready = ready[issue_lock];
 
-    // completion errors by the kind of operation: an error of a whole-stripe
-    // operation's target is a rebuild error, any other a write error
+    // completion errors by the kind of operation: an error of a gather's
+    // target or of a redo is a rebuild error, any other a write error
     reg [7:0] rebuild_error;
     reg [7:0] write_error;
 
@@ -287,7 +325,8 @@ module plm_lock_table (
         for (d = 0; d < 8; d = d + 1) begin
             rebuild_error[d] = 1'b0;
             for (i = 0; i < 32; i = i + 1) begin
-                if ((cmp_finish[i][d] || cmp_bad[i][d]) && op_active[i] && op_target[i] == d[2:0]) begin
+                if ((cmp_finish[i][d] || cmp_bad[i][d])
+                    && ((gather_active[i] && gather_target[i] == d[2:0]) || (redo_active[i] && redo_line[i] == d[2:0]))) begin
                     rebuild_error[d] = 1'b1;
                 end
             end

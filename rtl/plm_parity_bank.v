@@ -3,8 +3,8 @@
 // One parity-cache bank. Flits go through the E2 to E4 pipeline, where a
 // delta is XORed into the cached partial, a contribution picks up the stripe's
 // partial on its way to its target, or a flush walk empties the line. A delta
-// that misses on a valid line moves the victim into an eviction slot and
-// opens a record, which the parity home's merge clears.
+// that misses on a valid line moves the victim into an eviction slot, which
+// holds its record until the parity home's merge is done.
 
 module plm_parity_bank #(
     parameter BANK = 0
@@ -38,9 +38,9 @@ module plm_parity_bank #(
     output reg  [1:0]   pass_flags,
     output reg  [2:0]   pass_src,
 
-    // contribution that has picked up the partial
-    output reg          partial_done,
-    output reg  [4:0]   partial_done_lock,
+    // last flit of a contribution passed
+    output reg          contrib_done,
+    output reg  [4:0]   contrib_done_lock,
 
     // merges toward the parity home
     output wire         merge_req,
@@ -51,9 +51,13 @@ module plm_parity_bank #(
     output wire [127:0] merge_data,
     input  wire         merge_start,
     input  wire         mdone_low_valid,
-    input  wire [2:0]   mdone_low_rec,
+    input  wire         mdone_low_slot,
     input  wire         mdone_high_valid,
-    input  wire [2:0]   mdone_high_rec,
+    input  wire         mdone_high_slot,
+
+    // victims of a failed parity home are dropped
+    input  wire         failed_valid,
+    input  wire [2:0]   failed_sub,
 
     // stripes whose victims must stay
     input  wire [1:0]   pin_valid,
@@ -73,31 +77,27 @@ module plm_parity_bank #(
     localparam KIND_CONTRIB = 2'd1;
     localparam KIND_WALK    = 2'd2;
 
-    localparam SLOT_FREE = 2'd0;
-    localparam SLOT_FILL = 2'd1;
-    localparam SLOT_FULL = 2'd2;
-    localparam SLOT_SEND = 2'd3;
+    localparam SLOT_FREE = 3'd0;
+    localparam SLOT_FILL = 3'd1;
+    localparam SLOT_FULL = 3'd2;
+    localparam SLOT_SEND = 3'd3;
+    localparam SLOT_MERGE = 3'd4;
 
     integer i;
 
     // cache valid bits
     reg [127:0] line_valid;
 
-    // eviction records and slots
-    reg [7:0]   rec_valid;
-    reg [26:0]  rec_stripe [0:7];
-    reg [1:0]   slot_state [0:1];
-    reg [2:0]   slot_rec [0:1];
+    // eviction slots, each with its record: a slot is taken by a victim and
+    // freed when the parity home reports the merge done
+    reg [2:0]   slot_state [0:1];
     reg [26:0]  slot_stripe [0:1];
     wire [511:0] slot_data [0:1];
     reg [1:0]   slot_pinned;
     reg [1:0]   reserved;
     reg         free_slot;
     reg         free_slot_any;
-    reg [2:0]   free_rec;
-    reg         free_rec_any;
     reg [1:0]   free_slot_count;
-    reg [3:0]   free_rec_count;
 
     // flush walk
     reg         walking;
@@ -196,7 +196,7 @@ module plm_parity_bank #(
             s3_old_valid <= line_valid[s2_index];
             s3_old_tag <= tag_read[17:0];
             for (i = 0; i < 2; i = i + 1) begin
-                s3_slot_match[i] <= slot_state[i] != SLOT_FREE && slot_stripe[i] == s2_stripe;
+                s3_slot_match[i] <= (slot_state[i] == SLOT_FILL || slot_state[i] == SLOT_FULL) && slot_stripe[i] == s2_stripe;
             end
         end
     end
@@ -262,7 +262,7 @@ module plm_parity_bank #(
         end
     end
 
-    assign walk_start = !walk_line && line_valid[walk_index] && free_slot_any && free_rec_any && reserved == 2'd0;
+    assign walk_start = !walk_line && line_valid[walk_index] && free_slot_any && reserved == 2'd0;
 
     // valid bits
     always @(posedge clk) begin
@@ -275,7 +275,7 @@ module plm_parity_bank #(
         end
     end
 
-    // free slot and record picks
+    // free slot pick
     always @(*) begin
         free_slot = 1'b0;
         free_slot_any = 1'b0;
@@ -285,16 +285,6 @@ module plm_parity_bank #(
                 free_slot = i[0];
                 free_slot_any = 1'b1;
                 free_slot_count = free_slot_count + 2'd1;
-            end
-        end
-        free_rec = 3'd0;
-        free_rec_any = 1'b0;
-        free_rec_count = 4'd0;
-        for (i = 7; i >= 0; i = i - 1) begin
-            if (!rec_valid[i]) begin
-                free_rec = i[2:0];
-                free_rec_any = 1'b1;
-                free_rec_count = free_rec_count + 4'd1;
             end
         end
     end
@@ -334,19 +324,29 @@ module plm_parity_bank #(
         if (!rst_n) begin
             room <= 1'b0;
         end else begin
-            room <= {1'b0, free_slot_count} > {1'b0, reserved} + {2'd0, delta_grant}
-                    && free_rec_count > {2'd0, reserved} + {3'd0, delta_grant};
+            room <= {1'b0, free_slot_count} > {1'b0, reserved} + {2'd0, delta_grant};
         end
     end
 
-    // merge of an unpinned full slot
+    // merge of an unpinned full slot. Once a subchannel is marked failed, a
+    // victim whose parity home it is has no parity line left to merge into,
+    // so its slot is freed without a merge.
     reg       sending;
     reg       send_slot;
     reg [1:0] send_flit;
+    reg [1:0] ready_slot;
+    reg [1:0] drop_slot;
 
-    wire      candidate_valid = (slot_state[0] == SLOT_FULL && !slot_pinned[0])
-                                || (slot_state[1] == SLOT_FULL && !slot_pinned[1]);
-    wire      candidate = !(slot_state[0] == SLOT_FULL && !slot_pinned[0]);
+    always @(*) begin
+        for (i = 0; i < 2; i = i + 1) begin
+            ready_slot[i] = slot_state[i] == SLOT_FULL && !slot_pinned[i];
+            drop_slot[i] = ready_slot[i] && failed_valid && slot_stripe[i][2:0] == failed_sub;
+            ready_slot[i] = ready_slot[i] && !drop_slot[i];
+        end
+    end
+
+    wire      candidate_valid = ready_slot != 2'b00;
+    wire      candidate = !ready_slot[0];
     wire      current_slot = sending ? send_slot : candidate;
     wire [1:0] current_flit = sending ? send_flit : 2'd0;
     wire [26:0] current_stripe = slot_stripe[current_slot];
@@ -354,7 +354,7 @@ module plm_parity_bank #(
     assign merge_req = !sending && candidate_valid;
     assign merge_part = current_stripe[2:0];
     assign merge_stripe = current_stripe;
-    assign merge_rec = slot_rec[current_slot];
+    assign merge_rec = {BANK[1:0], current_slot};
     assign merge_flit = current_flit;
     assign merge_data = current_slot ? slot_data[1][127:0] : slot_data[0][127:0];
 
@@ -384,6 +384,9 @@ module plm_parity_bank #(
             end else if (merge_start && candidate == i[0]) begin
                 slot_state[i] <= SLOT_SEND;
             end else if (sending && send_slot == i[0] && send_flit == 2'd3) begin
+                slot_state[i] <= SLOT_MERGE;
+            end else if (drop_slot[i] || (mdone_low_valid && mdone_low_slot == i[0])
+                         || (mdone_high_valid && mdone_high_slot == i[0])) begin
                 slot_state[i] <= SLOT_FREE;
             end
         end
@@ -391,7 +394,6 @@ module plm_parity_bank #(
 
     always @(posedge clk) begin
         if (s3_new_victim) begin
-            slot_rec[free_slot] <= free_rec;
             slot_stripe[free_slot] <= {s3_old_tag, s3_index, BANK[1:0]};
         end
     end
@@ -434,39 +436,10 @@ module plm_parity_bank #(
         end
     end
 
-    // records
-    always @(posedge clk) begin
-        for (i = 0; i < 8; i = i + 1) begin
-            if (!rst_n) begin
-                rec_valid[i] <= 1'b0;
-            end else if (s3_new_victim && free_rec == i[2:0]) begin
-                rec_valid[i] <= 1'b1;
-            end else if ((mdone_low_valid && mdone_low_rec == i[2:0])
-                         || (mdone_high_valid && mdone_high_rec == i[2:0])) begin
-                rec_valid[i] <= 1'b0;
-            end
-        end
-    end
-
-    always @(posedge clk) begin
-        if (s3_new_victim) begin
-            rec_stripe[free_rec] <= {s3_old_tag, s3_index, BANK[1:0]};
-        end
-    end
-
-    reg query_match;
-
-    always @(*) begin
-        query_match = 1'b0;
-        for (i = 0; i < 8; i = i + 1) begin
-            if (rec_valid[i] && rec_stripe[i] == query_stripe) begin
-                query_match = 1'b1;
-            end
-        end
-    end
-
-    assign query_hit = query_match;
-    assign records_empty = rec_valid == 8'd0;
+    // record lookup
+    assign query_hit = (slot_state[0] != SLOT_FREE && slot_stripe[0] == query_stripe)
+                       || (slot_state[1] != SLOT_FREE && slot_stripe[1] == query_stripe);
+    assign records_empty = slot_state[0] == SLOT_FREE && slot_state[1] == SLOT_FREE;
 
     // contribution pass-through
     wire [127:0] match_flit = (slot_data[0][127:0] & {128{s3_slot_match[0]}})
@@ -496,17 +469,17 @@ module plm_parity_bank #(
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            partial_done <= 1'b0;
+            contrib_done <= 1'b0;
         end else begin
-            partial_done <= s3_last && s3_contrib && s3_partial;
+            contrib_done <= s3_last && s3_contrib;
         end
     end
 
     always @(posedge clk) begin
-        partial_done_lock <= s3_lock;
+        contrib_done_lock <= s3_lock;
     end
 
-    // flush walk: one line at a time, each with a slot and a record free
+    // flush walk: one line at a time, each with a slot free
 
     always @(posedge clk) begin
         if (!rst_n) begin

@@ -2,9 +2,9 @@
 
 // Sequencer. Fabric requests and recomputes take their lock in the lookup
 // stage, and line writes then go down with their data. Operations that
-// rebuild a line from seven others wait in the lock table until their stripe
-// has no eviction record and their partitions have credits, and then issue
-// all their commands at once.
+// rebuild a line from seven others reserve their stripe there, wait in the
+// lock table until the stripe's other lines and eviction records are gone and
+// their partitions have credits, and then issue all their commands at once.
 
 module plm_sequencer (
     input  wire         clk,
@@ -18,8 +18,8 @@ module plm_sequencer (
     input  wire [7:0]   head_tag,
     input  wire [1:0]   head_pool,
     input  wire [3:0]   head_opcode,
-    output reg          head_pop,
-    output reg          block_release,
+    output wire         head_pop,
+    output wire         block_release,
 
     // write data in the fabric port's pool
     output wire         pool_grant,
@@ -34,10 +34,9 @@ module plm_sequencer (
     output wire [7:0]   port_response_tag,
 
     // recompute requests from the hub
-    input  wire         fix_grant,
     input  wire         fix_push,
     input  wire [26:0]  fix_stripe,
-    output reg          fix_room,
+    output wire         recompute_waiting,
 
     // credits and partition state
     input  wire         command_pending,
@@ -60,8 +59,8 @@ module plm_sequencer (
     input  wire [39:0]  cmp_lock,
     input  wire [15:0]  cmp_code,
     input  wire [7:0]   cmp_error,
-    input  wire [3:0]   partial_valid,
-    input  wire [19:0]  partial_lock,
+    input  wire [3:0]   contrib_valid,
+    input  wire [19:0]  contrib_lock,
 
     // banks
     output wire [26:0]  query_stripe,
@@ -84,7 +83,7 @@ module plm_sequencer (
     // error events
     output wire [7:0]   old_line_event,
     output wire [7:0]   channel_event,
-    output wire [8:0]   rebuild_event,
+    output wire [7:0]   rebuild_event,
     output wire         request_event,
 
     // response tags by lock
@@ -95,6 +94,7 @@ module plm_sequencer (
     localparam OP_REBUILD_READ = 2'd0;
     localparam OP_FAILED_WRITE = 2'd1;
     localparam OP_RECOMPUTE    = 2'd2;
+    localparam OP_REDO         = 2'd3;
 
     localparam CFG_NOP          = 4'd0;
     localparam CFG_SET_FAILED   = 4'd1;
@@ -103,56 +103,81 @@ module plm_sequencer (
     localparam CFG_CLEAR_ERRORS = 4'd4;
     localparam CFG_SET_IRQ      = 4'd5;
 
+    // one entry for every hold-buffer entry that can send FIX
+    localparam FIX_DEPTH = 8 * (`PLM_LINE_DEPTH + 1);
+
     integer i;
 
-    // recompute queue
-    reg [26:0] fix_queue [0:3];
-    reg [2:0]  fix_count;
-    reg [2:0]  fix_reserved;
-    reg        fix_pop;
-    wire [1:0] fix_slot = fix_pop ? fix_count[1:0] - 2'd1 : fix_count[1:0];
+    // Recompute queue. A FIX is always taken, and one for a stripe that is
+    // already queued is merged with it, so the queue never overflows.
+    wire [26:0] fix_entry [0:FIX_DEPTH-1];
+    reg  [FIX_DEPTH-1:0] fix_used;
+    reg  [5:0]  fix_head;
+    reg  [5:0]  fix_tail;
+    reg         fix_match;
+    wire        fix_pop;
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            fix_count <= 3'd0;
-        end else if (fix_push && !fix_pop) begin
-            fix_count <= fix_count + 3'd1;
-        end else if (!fix_push && fix_pop) begin
-            fix_count <= fix_count - 3'd1;
+    always @(*) begin
+        fix_match = 1'b0;
+        for (i = 0; i < FIX_DEPTH; i = i + 1) begin
+            if (fix_used[i] && fix_entry[i] == fix_stripe) begin
+                fix_match = 1'b1;
+            end
         end
     end
 
-    always @(posedge clk) begin
-        if (fix_pop) begin
-            fix_queue[0] <= fix_queue[1];
-            fix_queue[1] <= fix_queue[2];
-            fix_queue[2] <= fix_queue[3];
-        end
-        if (fix_push) begin
-            fix_queue[fix_slot] <= fix_stripe;
-        end
-    end
+    wire fix_new = fix_push && !fix_match;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            fix_reserved <= 3'd0;
-        end else if (fix_grant && !fix_push) begin
-            fix_reserved <= fix_reserved + 3'd1;
-        end else if (!fix_grant && fix_push) begin
-            fix_reserved <= fix_reserved - 3'd1;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            fix_room <= 1'b0;
+            fix_used <= {FIX_DEPTH{1'b0}};
+            fix_head <= 6'd0;
+            fix_tail <= 6'd0;
         end else begin
-            fix_room <= {1'b0, fix_count} + {1'b0, fix_reserved} + {3'd0, fix_grant} < 4'd4;
+            if (fix_new) begin
+                fix_used[fix_tail] <= 1'b1;
+                fix_tail <= fix_tail == FIX_DEPTH - 1 ? 6'd0 : fix_tail + 6'd1;
+            end
+            if (fix_pop) begin
+                fix_used[fix_head] <= 1'b0;
+                fix_head <= fix_head == FIX_DEPTH - 1 ? 6'd0 : fix_head + 6'd1;
+            end
         end
     end
 
-    wire        fix_valid = fix_count != 3'd0;
-    wire [26:0] fix_head = fix_queue[0];
+    genvar g;
+    generate
+        for (g = 0; g < FIX_DEPTH; g = g + 1) begin : g_fix
+            localparam [5:0] INDEX = g;
+            wire       entry_clk;
+            reg [26:0] entry_stripe;
+
+            plm_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (fix_new && fix_tail == INDEX),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry_stripe <= fix_stripe;
+            end
+
+            assign fix_entry[g] = entry_stripe;
+        end
+    endgenerate
+
+    wire        fix_valid = fix_used[fix_head];
+    reg  [26:0] fix_head_stripe;
+
+    // The head's stripe is read into a register a cycle ahead, off the
+    // lookup's path, and recomputes take the lookup at most every other cycle
+    // so that the register has caught up with the queue.
+    always @(posedge clk) begin
+        fix_head_stripe <= fix_entry[fix_head];
+    end
+
+    assign recompute_waiting = fix_used != {FIX_DEPTH{1'b0}};
 
     // port request decode
     wire [26:0] port_stripe = head_addr[29:3];
@@ -183,8 +208,7 @@ module plm_sequencer (
 
     // drain for configuration that changes the block
     wire [31:0] lock_in_use;
-    wire        draining = head_valid && is_config && (head_opcode == CFG_SET_FAILED || head_opcode == CFG_FLUSH);
-    wire        drained = lock_in_use == 32'd0 && records_empty && !walk_busy;
+    wire        drained = lock_in_use == 32'd0 && records_empty && !walk_busy && !recompute_waiting;
 
     // lookup source alternates between the port and the recompute queue
     reg use_fix;
@@ -193,24 +217,18 @@ module plm_sequencer (
         if (!rst_n) begin
             use_fix <= 1'b0;
         end else begin
-            use_fix <= fix_valid && !draining && (!use_fix || !head_valid);
+            use_fix <= fix_valid && !use_fix;
         end
     end
 
-    // A waiting recompute holds back port requests of its stripe, so the
-    // stripe's entry drains and the recompute cannot starve.
-    wire fix_blocks_port = fix_valid && fix_head == port_stripe;
-    wire fix_drop = use_fix && fix_valid && !fix_pop && failed_valid;
-
-    // A request leaves its queue one cycle after its lookup, so that the
-    // queues shift off the lookup's path. The head is not looked at again in
-    // that cycle, which still allows one lookup every two cycles.
-    wire port_lookup = !use_fix && head_valid && !head_pop && needs_lock && !fix_blocks_port;
-    wire fix_lookup = use_fix && fix_valid && !fix_pop && !failed_valid && !draining;
+    // A recompute's contributions would meet a flush walk in the banks, so
+    // recomputes wait while the banks walk.
+    wire port_lookup = !use_fix && head_valid && needs_lock;
+    wire fix_lookup = use_fix && fix_valid && !walk_busy;
 
     wire        look_valid = port_lookup || fix_lookup;
-    wire [26:0] look_stripe = use_fix ? fix_head : port_stripe;
-    wire [2:0]  look_line = use_fix ? fix_head[2:0] : port_sub;
+    wire [26:0] look_stripe = use_fix ? fix_head_stripe : port_stripe;
+    wire [2:0]  look_line = use_fix ? fix_head_stripe[2:0] : port_sub;
     wire        look_whole = use_fix || sub_failed;
     wire [1:0]  look_kind = use_fix ? OP_RECOMPUTE : (is_write ? OP_FAILED_WRITE : OP_REBUILD_READ);
     wire        look_allowed = use_fix || !is_write || (data_credit_ok[port_sub] && partition_ready[port_sub]);
@@ -261,6 +279,7 @@ module plm_sequencer (
         .pick_kind         (pick_kind),
         .pick_target       (pick_target),
         .issue_commit      (issue_commit),
+        .issue_redo        (issue_kind == OP_REDO),
         .issue_lock        (issue_lock),
         .issue_target      (issue_target),
         .issue_ready       (issue_ready),
@@ -271,7 +290,7 @@ module plm_sequencer (
     );
 
     // port requests without a lock
-    wire port_turn = !use_fix && head_valid && !head_pop;
+    wire port_turn = !use_fix && head_valid;
     wire error_response = port_turn && is_rebuild && !rebuild_ok && port_response_free;
     wire status_response = port_turn && is_config && head_opcode == CFG_STATUS && port_response_free;
     wire config_now = port_turn && is_config && (head_opcode == CFG_NOP || head_opcode == CFG_CLEAR_ERRORS
@@ -280,18 +299,10 @@ module plm_sequencer (
     wire flush_now = port_turn && is_config && head_opcode == CFG_FLUSH && drained && !flush_running;
     wire flush_end = port_turn && is_config && head_opcode == CFG_FLUSH && flush_running && drained;
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            head_pop <= 1'b0;
-            block_release <= 1'b0;
-            fix_pop <= 1'b0;
-        end else begin
-            head_pop <= (port_lookup && look_done) || error_response || status_response || config_now
-                        || failed_now || flush_end;
-            block_release <= failed_now || flush_end;
-            fix_pop <= (fix_lookup && look_done) || fix_drop;
-        end
-    end
+    assign head_pop = (port_lookup && look_done) || error_response || status_response || config_now
+                      || failed_now || flush_end;
+    assign block_release = failed_now || flush_end;
+    assign fix_pop = fix_lookup && look_done;
 
     assign pool_grant = port_lookup && look_done && is_write;
     assign pool_grant_index = head_pool;
@@ -319,7 +330,7 @@ module plm_sequencer (
         end
     end
 
-    // issue of whole-stripe operations, checked one cycle after the pick
+    // issue of gathering operations, checked one cycle after the pick
     always @(posedge clk) begin
         if (!rst_n) begin
             issue_valid <= 1'b0;
@@ -342,12 +353,12 @@ module plm_sequencer (
     wire [7:0] target_bit = 8'd1 << issue_target;
     wire [7:0] issue_need = ~target_bit | (issue_rebuild ? target_bit : 8'd0);
 
-    // pins keep a stripe's victims in their bank until its operation is done
-    // with the partial parity
+    // Pins keep a stripe's victims in their slots from the start of its
+    // gather until the last of its seven contributions has passed the bank.
     reg        pin_used [0:1];
     reg [26:0] pin_stripe_q [0:1];
     reg [4:0]  pin_lock [0:1];
-    reg        pin_until_free [0:1];
+    reg [2:0]  pin_passed [0:1];
 
     wire pin_free = !pin_used[0] || !pin_used[1];
     wire pin_slot = pin_used[0];
@@ -358,19 +369,16 @@ module plm_sequencer (
                           && (rebuild_credit_ok & issue_need) == issue_need
                           && (partition_ready & issue_need) == issue_need;
 
-    reg [1:0] partial_hit;
+    reg [1:0] pin_pass;
+    reg [1:0] pin_release;
 
     always @(*) begin
         for (i = 0; i < 2; i = i + 1) begin
-            partial_hit[i] = lock_released[pin_lock[i]];
-            if (!pin_until_free[i]) begin
-                if ((partial_valid[0] && partial_lock[4:0] == pin_lock[i])
-                    || (partial_valid[1] && partial_lock[9:5] == pin_lock[i])
-                    || (partial_valid[2] && partial_lock[14:10] == pin_lock[i])
-                    || (partial_valid[3] && partial_lock[19:15] == pin_lock[i])) begin
-                    partial_hit[i] = 1'b1;
-                end
-            end
+            pin_pass[i] = (contrib_valid[0] && contrib_lock[4:0] == pin_lock[i])
+                          || (contrib_valid[1] && contrib_lock[9:5] == pin_lock[i])
+                          || (contrib_valid[2] && contrib_lock[14:10] == pin_lock[i])
+                          || (contrib_valid[3] && contrib_lock[19:15] == pin_lock[i]);
+            pin_release[i] = lock_released[pin_lock[i]] || (pin_pass[i] && pin_passed[i] == 3'd6);
         end
     end
 
@@ -380,17 +388,21 @@ module plm_sequencer (
                 pin_used[i] <= 1'b0;
             end else if (issue_commit && pin_slot == i[0]) begin
                 pin_used[i] <= 1'b1;
-            end else if (partial_hit[i]) begin
+            end else if (pin_release[i]) begin
                 pin_used[i] <= 1'b0;
             end
         end
     end
 
     always @(posedge clk) begin
-        if (issue_commit) begin
-            pin_stripe_q[pin_slot] <= issue_stripe;
-            pin_lock[pin_slot] <= issue_lock;
-            pin_until_free[pin_slot] <= issue_kind == OP_RECOMPUTE;
+        for (i = 0; i < 2; i = i + 1) begin
+            if (issue_commit && pin_slot == i[0]) begin
+                pin_stripe_q[i] <= issue_stripe;
+                pin_lock[i] <= issue_lock;
+                pin_passed[i] <= 3'd0;
+            end else if (pin_pass[i]) begin
+                pin_passed[i] <= pin_passed[i] + 3'd1;
+            end
         end
     end
 
@@ -398,13 +410,14 @@ module plm_sequencer (
     assign pin_stripe = {pin_stripe_q[1], pin_stripe_q[0]};
     assign query_stripe = issue_stripe;
 
-    // commands
+    // commands: the partial goes with the parity home's contribution, or for a
+    // recompute with the lowest contributing subchannel's
     assign command_load = issue_commit ? issue_need : 8'd0;
     assign command_rebuild = issue_rebuild ? target_bit : 8'd0;
     assign command_lock = issue_lock;
     assign command_stripe = issue_stripe;
     assign command_target = issue_target;
-    assign command_partial = issue_kind == OP_RECOMPUTE ? issue_home ^ 3'd1 : issue_home;
+    assign command_partial = issue_kind == OP_RECOMPUTE ? {2'd0, issue_home == 3'd0} : issue_home;
     assign command_recompute = issue_kind == OP_RECOMPUTE;
 
     // error events
@@ -418,7 +431,7 @@ module plm_sequencer (
 
     assign old_line_event = old_line;
     assign channel_event = write_error;
-    assign rebuild_event = {fix_drop, rebuild_error};
+    assign rebuild_event = rebuild_error;
 
     // entries in use
     reg [5:0] in_use_count;

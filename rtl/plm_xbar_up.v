@@ -2,7 +2,8 @@
 
 // Link hub at the centre of the strip. Every up-link arrives over its long
 // wire into the E1 register, and a request is granted only when its whole line
-// can pass without waiting. Granted flits then find their bank by stripe.
+// can pass without waiting. Granted flits then find their bank by stripe, and
+// FIX flits go to the recompute queue, which always has room.
 
 module plm_xbar_up (
     input  wire          clk,
@@ -74,8 +75,6 @@ module plm_xbar_up (
     output wire [4:0]    line_write_lock,
 
     // recompute requests
-    input  wire          fix_room,
-    output wire          fix_grant,
     output wire          fix_push,
     output wire [26:0]   fix_stripe
 );
@@ -258,7 +257,7 @@ module plm_xbar_up (
                                  && bank_free[req_bank[q*2 +: 2]] && contrib_hold == 2'd0;
             rebuilt_request[q] = eligible[q] && req_kind[q*2 +: 2] == `UP_REBUILT
                                  && rebuilt_hold == 2'd0 && line_free;
-            fix_request[q] = eligible[q] && req_kind[q*2 +: 2] == `UP_FIX && fix_room;
+            fix_request[q] = eligible[q] && req_kind[q*2 +: 2] == `UP_FIX;
         end
     end
 
@@ -360,7 +359,6 @@ module plm_xbar_up (
 
     assign book = contrib_any ? (8'd1 << contrib_target[contrib_index]) : 8'd0;
     assign line_reserve = rebuilt_grant != 8'd0;
-    assign fix_grant = fix_grant_one != 8'd0;
 
     // crossbar into the banks, by the stripe's bank
     reg [7:0]   bank_select [0:3];
