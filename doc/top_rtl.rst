@@ -10,9 +10,9 @@ the RTL does that, for a colleague who knows *Litija-PLM interface* and
 ========================  ===================================================
 unit                      what it holds
 ========================  ===================================================
-``plm_fabric_port``       ingress register, request queue (3), write pool
-                          (4 lines), response lines (2), port response (1)
-``plm_sequencer``         lookup stage, recompute queue (4), issue stage,
+``plm_fabric_port``       ingress register, ingress buffer (2 beats), write
+                          pool (4 lines), response lines (2), port response
+``plm_sequencer``         lookup stage, recompute queue (56), issue stage,
                           pins (2), drain and flush control
 ``plm_lock_table``        32 entries of stripe, busy bits and the state of a
                           whole-stripe operation
@@ -20,25 +20,24 @@ unit                      what it holds
                           completion delay
 ``plm_xbar_down``         per-partition output registers, calendars, credits,
                           commands
-``plm_parity_bank`` (4)   E2 to E4 pipeline, valid bits, eviction slots (2)
-                          and records (8)
+``plm_parity_bank`` (4)   E2 to E4 pipeline, valid bits, two eviction slots
+                          with their records
 ``plm_config_decoder``    configuration registers, error counters, status
 ========================  ===================================================
 
 Fabric port
 -----------
 
-Every beat is taken into the ingress register. The first beat of a request
-enters a three-deep request queue, whose head is the sequencer's lookup
-operand. The two beats of a line write are also written into one of four pool
-lines, half by half, and the line waits there until its lock is set and it has
-gone down to its partition. ``fab_wr_ready`` comes from a register, so it can
-only count room that nothing in the current cycle can take away. It is high
-when the queue and the pool keep room for the beat now at the pins and the one
-after it, and always for the second beat of a line. A request that waits at
-the head therefore stops the port after at most two more requests. After a
-``SET_FAILED`` or ``FLUSH`` packet the port takes nothing until it has
-finished.
+Every beat is taken into the ingress register, and the first beat of a
+request also into one of two header slots, which form the ingress buffer of
+*Litija-PLM interface*. The head slot is the sequencer's lookup operand. The
+two beats of a line write go into one of four pool lines, half by half, and
+the line waits there until its lock is set and it has gone down to its
+partition. ``fab_wr_ready`` comes from a register. It is high when the buffer
+will hold fewer than two beats after the current cycle, counting the head
+that leaves in it, and, for the first beat of a line, when a pool line is
+free. After a ``SET_FAILED`` or ``FLUSH`` packet the port takes nothing until
+it has finished.
 
 Rebuilt lines land in one of two response lines, booked when the hub grants
 them. Error responses to rebuild reads and status beats use a single port
@@ -48,7 +47,7 @@ output register that ``fab_rd_ready`` holds.
 Lock table and sequencer
 ------------------------
 
-The lookup register is either the head of the request queue or the head of
+The lookup operand is either the head of the ingress buffer or the head of
 the recompute queue, taking turns when both wait. In one cycle the lock table
 compares the stripe with all 32 entries, tests the line's busy bit and the
 entry's whole-stripe flag, picks the lowest free entry and sets the bit. The
@@ -56,15 +55,22 @@ next lookup sees the result. A line write needs a data credit of its
 partition and its ``dn_ready``, and on success its pool line goes down as
 ``WRITE``.
 
-Rebuild reads, writes to a failed line and recomputes hold the whole stripe.
-They take an entry only when the stripe has none, so they wait behind the
-writes of the stripe in port order. A recompute that waits also holds back
-port requests of its stripe, so it cannot starve. The entry records the
-operation's kind, its target and, for a rebuild read, the fabric tag.
+Rebuild reads, writes to a failed line and recomputes gather seven
+contributions. Such an operation reserves its stripe at its lookup, in a new
+entry or in one that holds line writes, and every later request of the stripe
+then waits behind it. The entry records the gather's kind, its target and,
+for a rebuild read, the fabric tag. It issues once the other lines of the
+stripe have finished.
 
 A write whose completion is ``OLD_BAD`` sets the whole-stripe flag of its
-entry and waits for its redo. Redos of one entry go one at a time, once every
-other busy line of the entry is itself waiting for a redo.
+entry and waits for its redo. Redos go one at a time, ahead of a gather that
+waits on the same entry, once every other line is itself waiting for a redo.
+
+The recompute queue has one entry for each hold-buffer entry that can send
+``FIX`` (56 at ``LINE_DEPTH`` 6), and a ``FIX`` for a stripe that is already
+queued is merged with it, so the hub grants ``FIX`` at once. A recompute
+reserves its stripe when it reaches the head. Its lookups alternate with the
+port's, because the head stripe is read into a register a cycle ahead.
 
 The issue stage picks a waiting operation in round-robin order and checks it
 one cycle later. It issues when the stripe has no eviction record in its bank,
@@ -76,11 +82,11 @@ credits and loads the commands of all partitions at once.
 operation              ``READ_CONTRIB``    ``ADD_PARTIAL``   ``REBUILD``
 =====================  ==================  ================  ================
 rebuild read of f      seven others        parity home       f
-write to failed f      seven others        parity home       (data went
-                                                             down as
-                                                             ``WRITE``)
+write to failed f      seven others        parity home       none, the line
+                                                             went down as
+                                                             ``WRITE``
 redo of line d         seven others        parity home       none
-recompute              seven data lines    home + 1, XOR 1   home, with
+recompute              seven data lines    lowest of them    home, with
                                                              ``RECOMPUTE``
 =====================  ==================  ================  ================
 
@@ -89,21 +95,20 @@ A partition sends ``DONE_DELTA`` no earlier than the cycle in which flit 0 of
 its delta is on the up-link. The delta's last flit is written into its bank
 at the seventh clock edge after that cycle, which is the edge at which such a
 completion clears the busy bit at the earliest, so a busy bit never clears
-before the bank holds the delta. We chose this over tracking each line's delta write in the table,
-which cost some 3,000 cells.
+before the bank holds the delta. We chose this over tracking each line's
+delta write in the table, which cost some 3,000 cells.
 
 Pins
 ~~~~
 
 An issued operation pins its stripe in one of two pin registers. A victim of a
-pinned stripe stays in its eviction slot and is not merged. The pin is
-released when the ``ADD_PARTIAL`` contribution has passed the bank, because
-the partial is not needed after that and a write's own delta may need the
-slot. A recompute keeps its pin until its parity line is written, since a
-merge before that would be overwritten. The bank sees a new pin one cycle
-late. That is safe, because the issue stage checks the records in the same
-cycle, and a slot opened after the check is full three cycles later at the
-earliest.
+pinned stripe stays in its eviction slot and is not merged, so the
+``ADD_PARTIAL`` contribution finds it there and the parity line does not
+change before it is read. The pin counts the operation's contributions as
+they pass the bank and is released after the seventh. The bank sees a new pin
+one cycle late. That is safe, because the issue stage checks the records in
+the same cycle, and a slot opened after the check is full three cycles later
+at the earliest.
 
 Link hub and booking
 --------------------
@@ -123,7 +128,7 @@ request        granted when
                in the last three cycles
 ``REBUILT``    a response line is free and no other rebuilt line was granted
                in the last three cycles
-``FIX``        the recompute queue has room after its reservations
+``FIX``        always, one a cycle
 =============  ==============================================================
 
 Contributions go one line at a time. All seven of an operation go to one
@@ -175,24 +180,26 @@ written in one cycle.
 Eviction slots and records
 --------------------------
 
-A delta that misses on a valid line takes a slot and a record, both reserved
-at its grant. The victim's four flits enter the slot from the top, so flit 0
-is at the bottom when the slot is full, and a merge or a contribution reads
-the bottom flit and turns the slot once round. A full, unpinned slot is sent
-down to its parity home as ``MERGE`` with its record number as ``dn_aux``.
-The slot is free after the fourth flit, and the record when ``up_mdone_valid``
-returns its number. A rebuild or recompute waits until no record of its bank
-holds its stripe.
+Each bank has two eviction slots, each with its record. A delta that misses
+on a valid line takes a slot, reserved at its grant. The victim's four flits
+enter the slot from the top, so flit 0 is at the bottom when the slot is
+full, and a merge or a contribution reads the bottom flit and turns the slot
+once round. A full, unpinned slot is sent down to its parity home as
+``MERGE`` with {bank, slot} as ``dn_aux``, and stays taken until
+``up_mdone_valid`` returns it. A gather waits until no slot of its bank holds
+its stripe. Once a subchannel is marked failed, a victim whose parity home it
+is has no parity line left and is dropped instead of merged.
 
 Flush
 -----
 
-``FLUSH`` waits until the lock table is empty and every record is clear. Each
-bank then walks its 128 indexes, one cycle for an invalid line. A valid line
-goes through the pipeline as a walk line, which reads the tag and the four
-flits into a slot and clears the valid bit, and only starts with a slot and a
-record free. The packet is done when every walk has ended and every record is
-clear.
+``FLUSH`` waits until the lock table, the slots and the recompute queue are
+empty. Each bank then walks its 128 indexes, one cycle for an invalid line. A
+valid line goes through the pipeline as a walk line, which reads the tag and
+the four flits into a slot and clears the valid bit, and only starts with a
+slot free. Recomputes wait while the banks walk. The packet is done when every
+walk has ended and the lock table, the slots and the recompute queue are
+empty again.
 
 Reset
 -----
@@ -227,9 +234,9 @@ plusarg          what it does
                  and the recompute, and their counters
 ``+race``        rebuild reads before and after the eviction of their
                  stripe's partial, with victims held in their slots
-``+chreset``     a reset of channel 2 during writes: completions with
-                 errors, a recompute, and parity equal to the XOR of the data
-                 lines in DRAM
+``+chreset``     a reset of channel 2 during writes: writes replayed and
+                 counted, and parity equal to the XOR of the data lines in
+                 DRAM
 ``+corereset``   a core reset during writes, ``fab_wr_ready`` low for three
                  cycles after it, then writes to new stripes
 ``+backpressure``  five rebuild reads while ``fab_rd_ready`` is low
@@ -240,20 +247,21 @@ plusarg          what it does
 Known limits
 ------------
 
-* After synthesis without scan the top has about 65,000 cells, against the
-  37,000 of the estimate. Some 18,000 are flip-flops, and most of the rest are
+* After synthesis without scan the top has about 68,000 cells, against the
+  37,000 of the estimate. Some 19,000 are flip-flops, and most of the rest are
   the inverters behind them, because the kit's flip-flops have only a QN
-  output.
+  output. The recompute queue alone holds 1,500 of the flip-flops.
 * In the block smoke test a hold-buffer entry lives about 90 cycles with a
-  40 ns controller, and address-order writes reach 0.42 lines a cycle with
-  ``LINE_DEPTH`` 6. The partition's entry lifetime sets this figure. The
-  seven deltas of a stripe queue at one bank, one line every four cycles,
+  40 ns controller, and address-order writes reach 0.40 lines a cycle with
+  ``LINE_DEPTH`` 6. The partition's entry lifetime sets most of this figure.
+  The seven deltas of a stripe queue at one bank, one line every four cycles,
   which adds about 12 cycles to the lifetime on average.
-* Random-stripe writes reach 0.19 lines a cycle. Every write evicts, and the
-  merges then wait for the parity home's merge entry or two of its data
-  credits, which holds their slots and stops deltas at the hub. The lock
-  table is full in about a quarter of the cycles.
-* A rebuild needs ``dn_ready`` of the failed partition too. If its controller
-  keeps its reset asserted, rebuilds of that subchannel wait.
-* With ``FAILED_VALID`` set, a ``FIX`` is dropped and counted in
-  ``ERR_REBUILD``, because a recompute would read the failed line.
+* Random-stripe writes reach 0.09 lines a cycle. Every write evicts, and each
+  bank's two slots stay taken for a whole merge, some 90 cycles. With eight
+  records a bank, freed slots and records apart, the same run reached 0.19.
+* The hub grants from the request it registered a cycle earlier and names
+  nothing on the grant, so a partition must not change a request before its
+  grant. The interface's ``up_gnt_kind`` and ``up_gnt_bank`` are not yet
+  ports of the partition.
+* The data credit of a write to the failed line is taken at its lookup, not
+  when its gather starts.
