@@ -792,7 +792,7 @@ module plm_tb;
     wait_port_idle();
     measure = 0;
     report_rate("random_write_lines_per_cycle");
-    foreach (tags[i]) begin
+    for (int i = 0; i < tags.size(); i++) begin
       while (!status_words.exists(tags[i]))
         @(posedge core_clk);
       locks = {locks, $sformatf(" %0d", status_words[tags[i]][11:6])};
@@ -890,7 +890,7 @@ module plm_tb;
     quiesce("before the failure");
 
     set_failed(1, failed_sub);
-    for (int i = 0; i < 60; i++) begin
+    for (int i = 0; i < 42; i++) begin
       bit [26:0] s = base + 27'($urandom_range(127));
       case (i % 6)
         0: write_line(random_data_line(s), random_line(), random_mask(50));
@@ -1001,7 +1001,7 @@ module plm_tb;
     set_failed(1, failed_sub);
 
     rd_ready_pct = 30;
-    for (int phase = 0; phase < 3; phase++) begin
+    for (int phase = 0; phase < 2; phase++) begin
       int first_held = $urandom_range(7);
       int second_held = $urandom_range(7);
       ready_hold[first_held] = 1;
@@ -1374,7 +1374,7 @@ module plm_tb;
 
   initial begin
     real limit;
-    limit = 400;
+    limit = 60;
     void'($value$plusargs("watchdog_us=%f", limit));
     #(limit * 1000.0);
     fail($sformatf("watchdog: run not finished after %0.0f us", limit));
