@@ -114,9 +114,9 @@ Link hub and booking
 --------------------
 
 Each partition's up-link arrives over its long wire into the E1 register.
-Requests are registered too, and a granted partition sits out three
-decisions, because its request stays stale until two cycles after it saw the
-grant. With a grant decided in cycle t, ``up_gnt`` is high at the partition
+Requests are registered too, and a granted partition sits out four
+decisions, because its request may still show the granted line until three
+cycles after the grant reached it. With a grant decided in cycle t, ``up_gnt`` is high at the partition
 in t+1, flit 0 is in E1 in t+4 and at the bank's E2 in t+5.
 
 =============  ==============================================================

@@ -228,10 +228,10 @@ module plm_xbar_up (
         end
     end
 
-    // The partition's request is stale until two cycles after it saw the
-    // grant, and we see it one cycle later, so a granted partition sits out
-    // three decisions.
-    reg [1:0] lockout [0:7];
+    // A partition's request may still show the granted line until three cycles
+    // after the grant reached it, and we see it one cycle later, so a granted
+    // partition sits out four decisions.
+    reg [2:0] lockout [0:7];
     reg [1:0] bank_hold [0:3];
     reg [1:0] rebuilt_hold;
     reg [1:0] contrib_hold;
@@ -252,7 +252,7 @@ module plm_xbar_up (
             bank_free[b] = bank_hold[b] == 2'd0;
         end
         for (q = 0; q < 8; q = q + 1) begin
-            eligible[q] = req[q] && lockout[q] == 2'd0;
+            eligible[q] = req[q] && lockout[q] == 3'd0;
             contrib_request[q] = eligible[q] && req_kind[q*2 +: 2] == `UP_CONTRIB
                                  && bank_free[req_bank[q*2 +: 2]] && contrib_hold == 2'd0;
             rebuilt_request[q] = eligible[q] && req_kind[q*2 +: 2] == `UP_REBUILT
@@ -302,11 +302,11 @@ module plm_xbar_up (
     always @(posedge clk) begin
         for (q = 0; q < 8; q = q + 1) begin
             if (!rst_n) begin
-                lockout[q] <= 2'd0;
+                lockout[q] <= 3'd0;
             end else if (grant[q]) begin
-                lockout[q] <= 2'd3;
-            end else if (lockout[q] != 2'd0) begin
-                lockout[q] <= lockout[q] - 2'd1;
+                lockout[q] <= 3'd4;
+            end else if (lockout[q] != 3'd0) begin
+                lockout[q] <= lockout[q] - 3'd1;
             end
         end
         for (b = 0; b < 4; b = b + 1) begin
