@@ -109,7 +109,24 @@ module plm_sequencer (
     integer i;
 
     // Recompute queue. A FIX is always taken, and one for a stripe that is
-    // already queued is merged with it, so the queue never overflows.
+    // already queued is merged with it, so the queue never overflows. The
+    // incoming FIX is registered first, because the compare with every entry
+    // is long.
+    reg         fix_in_valid;
+    reg  [26:0] fix_in_stripe;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fix_in_valid <= 1'b0;
+        end else begin
+            fix_in_valid <= fix_push;
+        end
+    end
+
+    always @(posedge clk) begin
+        fix_in_stripe <= fix_stripe;
+    end
+
     wire [26:0] fix_entry [0:FIX_DEPTH-1];
     reg  [FIX_DEPTH-1:0] fix_used;
     reg  [5:0]  fix_head;
@@ -120,13 +137,13 @@ module plm_sequencer (
     always @(*) begin
         fix_match = 1'b0;
         for (i = 0; i < FIX_DEPTH; i = i + 1) begin
-            if (fix_used[i] && fix_entry[i] == fix_stripe) begin
+            if (fix_used[i] && fix_entry[i] == fix_in_stripe) begin
                 fix_match = 1'b1;
             end
         end
     end
 
-    wire fix_new = fix_push && !fix_match;
+    wire fix_new = fix_in_valid && !fix_match;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -160,7 +177,7 @@ module plm_sequencer (
             );
 
             always @(posedge entry_clk) begin
-                entry_stripe <= fix_stripe;
+                entry_stripe <= fix_in_stripe;
             end
 
             assign fix_entry[g] = entry_stripe;
@@ -177,7 +194,7 @@ module plm_sequencer (
         fix_head_stripe <= fix_entry[fix_head];
     end
 
-    assign recompute_waiting = fix_used != {FIX_DEPTH{1'b0}};
+    assign recompute_waiting = fix_used != {FIX_DEPTH{1'b0}} || fix_in_valid;
 
     // port request decode
     wire [26:0] port_stripe = head_addr[29:3];
