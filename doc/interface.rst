@@ -83,6 +83,13 @@ Line write
 ~~~~~~~~~~
 
 The write is ordered with every other request of its line by the lock table.
+Its partition issues the read of the old line as soon as the first flit has
+arrived, and the write of the new bytes right after it, because the
+controller keeps the order of requests to one address. With another
+subchannel failed, the write waits for the old line, because its mask
+depends on the bad bytes. A channel reset between the two may leave the new
+line in DRAM before the old one is known, and the write then takes the
+``OLD_BAD`` path, which rebuilds the old line from the other seven.
 Its partition reads the old line, writes the new bytes under the mask, and
 sends ``(old XOR new) AND mask`` to the stripe's parity bank, which adds it to
 the stripe's partial parity. The write has no response on the fabric.
@@ -317,11 +324,28 @@ partition, set at reset to 6, 1 and 1. It takes a credit when it sends
 one-cycle pulse on ``up_credit_data``, ``up_credit_merge`` or
 ``up_credit_rebuild`` when it frees an entry of that class.
 
+A write may borrow the rebuild entry. When a partition has no data credit
+left, no gathering operation waits to start and the rebuild credit is free,
+the top takes the rebuild credit for the write and sends its ``WRITE`` with
+``dn_aux[0]`` set (``dn_aux`` is otherwise zero on a ``WRITE``). The partition
+returns the rebuild credit when that write frees the entry. The address-order
+workload writes seven lines of a stripe into one partition every 14 cycles
+or so and then pauses, and a seventh entry for writes is what lets the port
+keep taking one line every two cycles through such a burst.
+
+A credit may come back before its entry is free, as long as the entry is
+free by the cycle in which the first flit of a ``WRITE`` sent on that credit
+can reach the partition.
+
 The merge and rebuild entries are what keeps the block free of deadlock. A
 merge never waits for a data entry, so the eviction buffers always drain. A
 contribution never waits for a data entry either, so a rebuild passes even
 when every data entry holds a write whose delta waits for eviction room, and
-the victim that the rebuild pins is freed once it has passed.
+the victim that the rebuild pins is freed once it has passed. A write in a
+borrowed rebuild entry does not undo this. Lending stops as soon as a gather
+waits, victims are pinned only by gathers that have started with all their
+credits, and the borrowed entry's delta then waits only for slots that merges
+free.
 
 Up-link
 ~~~~~~~
@@ -421,10 +445,14 @@ recompute. Contributions send no completion.
 The sequencer clears a write's busy bit when the completion has come and,
 after ``DONE_DELTA``, the bank has written the delta's last flit.
 
-Each bank has two eviction slots, each with its eviction record. A ``DELTA``
-grant reserves a slot and its record until the
-cycle after its first flit's tag compare, when the slot holds the victim or
-is known to be free again.
+Each bank has two eviction slots, which hold a victim's partial until its
+``MERGE`` flits have gone down, and eight eviction records, which hold its
+stripe until the merge is finished. A ``DELTA`` grant reserves a slot and a
+record until the cycle after its first flit's tag compare, when the slot
+holds the victim or is known to be free again. Keeping the records apart
+from the slots lets a slot take the next victim while the merge before it is
+still at the controller.
+
 The recompute queue holds one entry for every hold-buffer entry that can send
 ``FIX`` (``8 x (LINE_DEPTH + 1)``), and a ``FIX`` for a stripe already in the
 queue is merged with it, so ``FIX`` never waits.

@@ -207,6 +207,11 @@ module litija_plm (
     wire [15:0]   up_req_kind;
     wire [15:0]   up_req_bank;
     wire [7:0]    up_gnt;
+    wire [15:0]   up_gnt_kind;
+    wire [15:0]   up_gnt_bank;
+
+    assign up_gnt_kind = 16'd0;
+    assign up_gnt_bank = 16'd0;
     wire [7:0]    up_valid;
     wire [15:0]   up_kind;
     wire [15:0]   up_flit;
@@ -260,6 +265,8 @@ module litija_plm (
         .up_req_kind       (up_req_kind[1:0]),
         .up_req_bank       (up_req_bank[1:0]),
         .up_gnt            (up_gnt[0]),
+        .up_gnt_kind       (up_gnt_kind[1:0]),
+        .up_gnt_bank       (up_gnt_bank[1:0]),
         .up_valid          (up_valid[0]),
         .up_kind           (up_kind[1:0]),
         .up_flit           (up_flit[1:0]),
@@ -324,6 +331,8 @@ module litija_plm (
         .up_req_kind       (up_req_kind[3:2]),
         .up_req_bank       (up_req_bank[3:2]),
         .up_gnt            (up_gnt[1]),
+        .up_gnt_kind       (up_gnt_kind[3:2]),
+        .up_gnt_bank       (up_gnt_bank[3:2]),
         .up_valid          (up_valid[1]),
         .up_kind           (up_kind[3:2]),
         .up_flit           (up_flit[3:2]),
@@ -388,6 +397,8 @@ module litija_plm (
         .up_req_kind       (up_req_kind[5:4]),
         .up_req_bank       (up_req_bank[5:4]),
         .up_gnt            (up_gnt[2]),
+        .up_gnt_kind       (up_gnt_kind[5:4]),
+        .up_gnt_bank       (up_gnt_bank[5:4]),
         .up_valid          (up_valid[2]),
         .up_kind           (up_kind[5:4]),
         .up_flit           (up_flit[5:4]),
@@ -452,6 +463,8 @@ module litija_plm (
         .up_req_kind       (up_req_kind[7:6]),
         .up_req_bank       (up_req_bank[7:6]),
         .up_gnt            (up_gnt[3]),
+        .up_gnt_kind       (up_gnt_kind[7:6]),
+        .up_gnt_bank       (up_gnt_bank[7:6]),
         .up_valid          (up_valid[3]),
         .up_kind           (up_kind[7:6]),
         .up_flit           (up_flit[7:6]),
@@ -516,6 +529,8 @@ module litija_plm (
         .up_req_kind       (up_req_kind[9:8]),
         .up_req_bank       (up_req_bank[9:8]),
         .up_gnt            (up_gnt[4]),
+        .up_gnt_kind       (up_gnt_kind[9:8]),
+        .up_gnt_bank       (up_gnt_bank[9:8]),
         .up_valid          (up_valid[4]),
         .up_kind           (up_kind[9:8]),
         .up_flit           (up_flit[9:8]),
@@ -580,6 +595,8 @@ module litija_plm (
         .up_req_kind       (up_req_kind[11:10]),
         .up_req_bank       (up_req_bank[11:10]),
         .up_gnt            (up_gnt[5]),
+        .up_gnt_kind       (up_gnt_kind[11:10]),
+        .up_gnt_bank       (up_gnt_bank[11:10]),
         .up_valid          (up_valid[5]),
         .up_kind           (up_kind[11:10]),
         .up_flit           (up_flit[11:10]),
@@ -644,6 +661,8 @@ module litija_plm (
         .up_req_kind       (up_req_kind[13:12]),
         .up_req_bank       (up_req_bank[13:12]),
         .up_gnt            (up_gnt[6]),
+        .up_gnt_kind       (up_gnt_kind[13:12]),
+        .up_gnt_bank       (up_gnt_bank[13:12]),
         .up_valid          (up_valid[6]),
         .up_kind           (up_kind[13:12]),
         .up_flit           (up_flit[13:12]),
@@ -708,6 +727,8 @@ module litija_plm (
         .up_req_kind       (up_req_kind[15:14]),
         .up_req_bank       (up_req_bank[15:14]),
         .up_gnt            (up_gnt[7]),
+        .up_gnt_kind       (up_gnt_kind[15:14]),
+        .up_gnt_bank       (up_gnt_bank[15:14]),
         .up_valid          (up_valid[7]),
         .up_kind           (up_kind[15:14]),
         .up_flit           (up_flit[15:14]),

@@ -34,6 +34,8 @@ module plm_channel (
     output wire [1:0]   up_req_kind,
     output wire [1:0]   up_req_bank,
     input  wire         up_gnt,
+    input  wire [1:0]   up_gnt_kind,
+    input  wire [1:0]   up_gnt_bank,
 
     // up-link flits
     output wire         up_valid,
