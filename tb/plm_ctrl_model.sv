@@ -163,7 +163,9 @@ module plm_ctrl_model (
       // requests
       if (req_valid && req_ready)
         take_beat();
-      req_ready <= #DRIVE_SKEW !ready_hold[channel] && $urandom_range(99) < ready_pct[channel];
+      // a write hold takes reads and stops at the first write beat
+      req_ready <= #DRIVE_SKEW !ready_hold[channel] && !(write_hold[channel] && req_valid && req_write)
+                   && $urandom_range(99) < ready_pct[channel];
 
       // responses, two beats back to back
       if (second_beat) begin

@@ -345,9 +345,8 @@ module plm_tb;
       end
       OP_REBUILD:
         model.rebuild_read(b.tag, b.addr, contributions_flagged(b.addr), cycle);
-      OP_CONFIG: begin
+      OP_CONFIG:
         model.config_packet(b.tag, b.data, cycle, b.lock_max, b.settled);
-      end
       default:
         model.reserved_op();
     endcase
@@ -1186,7 +1185,8 @@ module plm_tb;
   endtask
 
   // One channel is reset while writes wait at its controller, which the
-  // partition must issue again when the channel comes back.
+  // partition must issue again when the channel comes back. The controller
+  // takes reads meanwhile, so that the old lines arrive and writes queue.
   task automatic run_channel_reset();
     bit [26:0] base = region_base(11);
     int        channel = $urandom_range(7);
@@ -1216,11 +1216,11 @@ module plm_tb;
     taken_before = lines_taken;
     while (lines_taken < taken_before + 60)
       @(posedge core_clk);
-    ready_hold[channel] = 1;
+    write_hold[channel] = 1;
     repeat (200) @(posedge core_clk);
     $display("channel %0d reset with %0d lines taken", channel, lines_taken);
     channel_reset_assert(channel);
-    ready_hold[channel] = 0;
+    write_hold[channel] = 0;
     repeat (12) @(posedge ch_clk[channel]);
 
     // the first request after the reset goes to the reset channel

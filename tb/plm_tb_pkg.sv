@@ -55,6 +55,7 @@ package plm_tb_pkg;
   // controller knobs
   int     ready_pct [8];
   bit     ready_hold [8];
+  bit     write_hold [8];
   bit     write_barred [8];
   int     latency_cycles = 32;
   int     jitter_cycles = 16;
@@ -73,6 +74,7 @@ package plm_tb_pkg;
         dram[c] = new(c);
       ready_pct[c] = 100;
       ready_hold[c] = 0;
+      write_hold[c] = 0;
       write_barred[c] = 0;
       requests[c] = 0;
       outstanding[c] = 0;
