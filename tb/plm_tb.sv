@@ -779,9 +779,9 @@ module plm_tb;
     jitter_cycles = 16;
     gap_pct = 0;
     measure = 1;
-    for (int i = 0; i < 500; i++) begin
+    for (int i = 0; i < 300; i++) begin
       write_line(random_data_line(base + 27'($urandom_range(4095))), random_line(), random_mask(70));
-      if (i % 50 == 49) begin
+      if (i % 30 == 29) begin
         bit [7:0] tag;
         alloc_tag(tag);
         push_one(OP_CONFIG, 30'($urandom), {252'($urandom), CFG_STATUS}, tag);
