@@ -114,9 +114,11 @@ Link hub and booking
 --------------------
 
 Each partition's up-link arrives over its long wire into the E1 register.
-Requests are registered too, and a granted partition sits out four
-decisions, because its request may still show the granted line until three
-cycles after the grant reached it. With a grant decided in cycle t, ``up_gnt`` is high at the partition
+Requests are registered too, and the hub names the kind and bank of the
+request it granted on ``up_gnt_kind`` and ``up_gnt_bank``, so a partition may
+change its request at any time before a grant. A granted partition sits out
+four decisions, because its request may still show the granted line until
+three cycles after the grant reached it. With a grant decided in cycle t, ``up_gnt`` is high at the partition
 in t+1, flit 0 is in E1 in t+4 and at the bank's E2 in t+5.
 
 =============  ==============================================================
@@ -259,9 +261,5 @@ Known limits
 * Random-stripe writes reach 0.09 lines a cycle. Every write evicts, and each
   bank's two slots stay taken for a whole merge, some 90 cycles. With eight
   records a bank, freed slots and records apart, the same run reached 0.19.
-* The hub grants from the request it registered a cycle earlier and names
-  nothing on the grant, so a partition must not change a request before its
-  grant. The interface's ``up_gnt_kind`` and ``up_gnt_bank`` are not yet
-  ports of the partition.
 * The data credit of a write to the failed line is taken at its lookup, not
   when its gather starts.

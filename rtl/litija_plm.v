@@ -209,9 +209,6 @@ module litija_plm (
     wire [7:0]    up_gnt;
     wire [15:0]   up_gnt_kind;
     wire [15:0]   up_gnt_bank;
-
-    assign up_gnt_kind = 16'd0;
-    assign up_gnt_bank = 16'd0;
     wire [7:0]    up_valid;
     wire [15:0]   up_kind;
     wire [15:0]   up_flit;
@@ -909,6 +906,8 @@ module litija_plm (
         .up_req_kind          (up_req_kind),
         .up_req_bank          (up_req_bank),
         .up_gnt               (up_gnt),
+        .up_gnt_kind          (up_gnt_kind),
+        .up_gnt_bank          (up_gnt_bank),
         .up_valid             (up_valid),
         .up_kind              (up_kind),
         .up_flit              (up_flit),

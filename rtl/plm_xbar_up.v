@@ -14,6 +14,8 @@ module plm_xbar_up (
     input  wire [15:0]   up_req_kind,
     input  wire [15:0]   up_req_bank,
     output reg  [7:0]    up_gnt,
+    output reg  [15:0]   up_gnt_kind,
+    output reg  [15:0]   up_gnt_bank,
     input  wire [7:0]    up_valid,
     input  wire [15:0]   up_kind,
     input  wire [15:0]   up_flit,
@@ -296,6 +298,14 @@ module plm_xbar_up (
             up_gnt <= 8'd0;
         end else begin
             up_gnt <= grant;
+        end
+    end
+
+    // the grant names the kind and bank of the request it was given for
+    always @(posedge clk) begin
+        for (q = 0; q < 8; q = q + 1) begin
+            up_gnt_kind[q*2 +: 2] <= grant[q] ? req_kind[q*2 +: 2] : 2'd0;
+            up_gnt_bank[q*2 +: 2] <= grant[q] ? req_bank[q*2 +: 2] : 2'd0;
         end
     end
 

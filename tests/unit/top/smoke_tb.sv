@@ -23,6 +23,13 @@
         .rsp_valid (ch``n``_rsp_valid), .rsp_tag (ch``n``_rsp_tag), .rsp_data (ch``n``_rsp_data), \
         .rsp_mask (ch``n``_rsp_mask), .rsp_last (ch``n``_rsp_last));
 
+`define GRANT_CHECK(n) \
+    grant_check u_grant``n`` ( \
+        .clk (core_clk), .rst_n (dut.u_channel``n``.core_sync_rst_n), .gnt (dut.u_channel``n``.up_gnt), .gnt_kind (dut.u_channel``n``.up_gnt_kind), \
+        .gnt_bank (dut.u_channel``n``.up_gnt_bank), .up_valid (dut.u_channel``n``.up_valid), \
+        .up_kind (dut.u_channel``n``.up_kind), .up_flit (dut.u_channel``n``.up_flit), \
+        .up_bank (dut.u_channel``n``.up_stripe[1:0]));
+
 `define PORTS(n) \
     .ch``n``_clk (ch_clk[n]), .ch``n``_rst_n (ch_rst_n[n]), \
     .ch``n``_req_valid (ch``n``_req_valid), .ch``n``_req_ready (ch``n``_req_ready), \
@@ -84,6 +91,20 @@ module smoke_tb;
         `PORTS(0), `PORTS(1), `PORTS(2), `PORTS(3), `PORTS(4), `PORTS(5), `PORTS(6), `PORTS(7),
         .scan_en (scan_en), .scan_in (scan_in), .scan_out (scan_out)
     );
+
+    `GRANT_CHECK(0)
+    `GRANT_CHECK(1)
+    `GRANT_CHECK(2)
+    `GRANT_CHECK(3)
+    `GRANT_CHECK(4)
+    `GRANT_CHECK(5)
+    `GRANT_CHECK(6)
+    `GRANT_CHECK(7)
+
+    function automatic int grant_failures();
+        return u_grant0.failures + u_grant1.failures + u_grant2.failures + u_grant3.failures
+               + u_grant4.failures + u_grant5.failures + u_grant6.failures + u_grant7.failures;
+    endfunction
 
     // expected contents of every line written
     logic [511:0] expected [int unsigned];
@@ -275,6 +296,7 @@ module smoke_tb;
     endtask
 
     task automatic finish_run();
+        errors += grant_failures();
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -322,12 +344,7 @@ module smoke_tb;
                 $display("smoke: counters after errors %h", r.word);
                 errors++;
             end
-            if (errors == 0) begin
-                $display("BENCH PASS");
-            end else begin
-                $display("BENCH FAIL");
-            end
-            $finish;
+            finish_run();
         end
 
         // channel 2 reset in the middle of writes
@@ -512,12 +529,7 @@ module smoke_tb;
             for (int k = 0; k < 600; k++) stripes.push_back(27'(k));
             flush();
             check_stripes(stripes, -1);
-            if (errors == 0) begin
-                $display("BENCH PASS");
-            end else begin
-                $display("BENCH FAIL");
-            end
-            $finish;
+            finish_run();
         end
 
         // writes to 24 stripes, then 24 that share their cache lines
@@ -613,13 +625,7 @@ module smoke_tb;
             errors++;
         end
 
-        if (errors == 0) begin
-            $display("BENCH PASS");
-        end else begin
-            $display("smoke: %0d errors", errors);
-            $display("BENCH FAIL");
-        end
-        $finish;
+        finish_run();
     end
 
 endmodule
