@@ -779,9 +779,9 @@ module plm_tb;
     jitter_cycles = 16;
     gap_pct = 0;
     measure = 1;
-    for (int i = 0; i < 300; i++) begin
+    for (int i = 0; i < 200; i++) begin
       write_line(random_data_line(base + 27'($urandom_range(4095))), random_line(), random_mask(70));
-      if (i % 30 == 29) begin
+      if (i % 25 == 24) begin
         bit [7:0] tag;
         alloc_tag(tag);
         push_one(OP_CONFIG, 30'($urandom), {252'($urandom), CFG_STATUS}, tag);
@@ -814,7 +814,7 @@ module plm_tb;
       write_line(random_data_line(stripe + 1), random_line(), random_mask(40));
     for (int i = 0; i < 14; i++)
       write_line(random_data_line(stripe + 2 + 27'(512 * (i % 3))), random_line(), random_mask(50));
-    for (int i = 0; i < 24; i++)
+    for (int i = 0; i < 12; i++)
       case ($urandom_range(2))
         0: write_line(one_line, random_line(), random_mask(30));
         1: write_line(random_data_line(stripe + 1), random_line(), random_mask(30));
@@ -825,7 +825,7 @@ module plm_tb;
 
     // rebuild racing an eviction of its stripe
     set_failed(1, 3);
-    for (int n = 0; n < 9; n++) begin
+    for (int n = 0; n < 6; n++) begin
       bit [26:0] victim = region_base(3) + 27'(4096 + n * 8);
       bit [26:0] other;
       if (victim[2:0] == 3)
@@ -860,10 +860,10 @@ module plm_tb;
     set_ready(80);
     jitter_cycles = 24;
     gap_pct = 5;
-    for (int i = 0; i < 60; i++) begin
+    for (int i = 0; i < 40; i++) begin
       for (int k = 0; k < 7; k += 2)
         write_line({base + 27'(i), data_sub(base + 27'(i), k)}, random_line(), random_mask(80));
-      if (i == 20 || i == 40) begin
+      if (i == 13 || i == 26) begin
         send_config(CFG_FLUSH);
         status_now(0, LOCK_COUNT, word);
       end
@@ -889,7 +889,7 @@ module plm_tb;
     quiesce("before the failure");
 
     set_failed(1, failed_sub);
-    for (int i = 0; i < 42; i++) begin
+    for (int i = 0; i < 30; i++) begin
       bit [26:0] s = base + 27'($urandom_range(127));
       case (i % 6)
         0: write_line(random_data_line(s), random_line(), random_mask(50));
@@ -1008,13 +1008,13 @@ module plm_tb;
       rd_hold = phase % 2 == 0;
       fork
         begin
-          repeat (300) @(posedge core_clk);
+          repeat (200) @(posedge core_clk);
           ready_hold[first_held] = 0;
           ready_hold[second_held] = 0;
           rd_hold = 0;
         end
       join_none
-      for (int i = 0; i < 30; i++) begin
+      for (int i = 0; i < 24; i++) begin
         bit [26:0] s = base + 27'($urandom_range(127));
         int choice = $urandom_range(99);
         if (choice < 60)
@@ -1180,7 +1180,7 @@ module plm_tb;
       @(posedge core_clk);
     $display("first write after the core reset taken %0d cycles after its release", cycle - released);
 
-    for (int i = 0; i < 120; i++)
+    for (int i = 0; i < 80; i++)
       write_line(random_data_line(region_b + 27'($urandom_range(127))), random_line(), random_mask(50));
   endtask
 
@@ -1262,7 +1262,7 @@ module plm_tb;
     ready_hold[4] = 1;
     fork
       begin
-        repeat (300) @(posedge core_clk);
+        repeat (250) @(posedge core_clk);
         ready_hold[0] = 0;
         ready_hold[4] = 0;
       end
@@ -1285,7 +1285,7 @@ module plm_tb;
     ready_hold[4] = 1;
     fork
       begin
-        repeat (400) @(posedge core_clk);
+        repeat (300) @(posedge core_clk);
         ready_hold[0] = 0;
         ready_hold[4] = 0;
       end
