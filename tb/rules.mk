@@ -29,9 +29,9 @@ tb_verdict = if grep -q -e 'BENCH FAIL' -e '%Error' -e '^ERROR' -e '^exit status
 
 bench: bench-build
 	@fail=0; for run in $(TB_RUNS); do \
-		start=$$(date +%s.%N); \
+		start=$$(date +%s%N); \
 		./$(TB_DIR)/obj/V$(TB_TOP) +test=$$run +seed=$(TB_SEED) +period_ns=$(TB_PERIOD) > $(TB_DIR)/$$run.log 2>&1; \
-		printf '%6.1f s  ' $$(echo "$$(date +%s.%N) - $$start" | bc); \
+		awk "BEGIN { printf \"%6.1f s  \", ($$(date +%s%N) - $$start) / 1e9 }"; \
 		$(call tb_verdict,$(TB_DIR)/$$run.log,$$run); \
 	done; exit $$fail
 
