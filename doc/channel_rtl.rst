@@ -32,9 +32,11 @@ Hold buffer
 
 There are ``LINE_DEPTH`` data entries, then the merge entry, then the rebuild
 entry, and the entry number is the read's ``ch_req_tag``. Each entry has an
-accumulator line. Data entries also keep a write's new line and byte mask,
-and every entry but the rebuild entry keeps the uncorrectable bytes of its
-last read. The accumulator is loaded or XORed a quarter line at a time, so
+accumulator line and keeps the uncorrectable bytes of its last read. The data
+entries and the rebuild entry also keep a write's new line and byte mask,
+because the top may lend the rebuild entry to a write. The merge entry is
+never lent, since a write in it could wait for eviction room that only its
+own merge frees. The accumulator is loaded or XORed a quarter line at a time, so
 it holds the old line of a write, the partial parity and then the merged line
 of a merge, or the XOR of the contributions for a rebuild. We never compute
 the delta into the entry. It is formed per flit on its way to the up-link
@@ -45,16 +47,17 @@ each quarter of a line, half of a mask or FIFO slot. Their test enable is
 ``scan_en``. The data registers have no reset, because a valid bit in the
 control always says whether they are meaningful.
 
-======================  ========================================  ==========
-down-link kind          entry                                     credit
-======================  ========================================  ==========
-``WRITE``               lowest free data entry                    data
-``MERGE``               merge entry, or a data entry with         merge or
-                        ``DATA_ENTRY``                            data
-``READ_CONTRIB``        rebuild entry                             rebuild
-``REBUILD``             rebuild entry                             rebuild
-``CONTRIB``             the entry gathering for ``dn_lock``       none
-======================  ========================================  ==========
+============================  ===================================  ==========
+down-link kind                entry                                credit
+============================  ===================================  ==========
+``WRITE``                     lowest free data entry               data
+``WRITE`` with ``dn_aux[0]``  rebuild entry                        rebuild
+``MERGE``                     merge entry, or a data entry with    merge or
+                              ``DATA_ENTRY``                       data
+``READ_CONTRIB``              rebuild entry                        rebuild
+``REBUILD``                   rebuild entry                        rebuild
+``CONTRIB``                   the entry gathering for ``dn_lock``  none
+============================  ===================================  ==========
 
 A ``CONTRIB`` flit that no gathering entry matches is dropped. Bit 0 of
 ``dn_flags`` on a ``CONTRIB`` flit is the contribution's ``ERROR`` flag as it
@@ -319,3 +322,10 @@ stray last beat after a reset       the next core reset does not stall
 Every gather in the test also checks that nothing finishes before its
 seventh contribution, including one with an ``ERROR`` contribution. The
 degraded write checks that the bad byte is left unwritten and still marked.
+
+A write on the lent rebuild entry runs three times: beside six busy data
+entries, degraded, and redone after ``OLD_BAD``. The test checks that its read
+carried the rebuild entry's tag, that its delta and DRAM write are right, and
+that the rebuild credit came back. An assertion in ``plm_channel_ctrl`` fails
+whenever a line's first flit finds its entry busy, which is what a credit
+returned too early would cause.

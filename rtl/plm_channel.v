@@ -244,11 +244,11 @@ end
 // core-side control
 localparam ENTRIES = `PLM_LINE_DEPTH + 2;
 
-wire [`PLM_LINE_DEPTH*4-1:0]     new_write;
+wire [(`PLM_LINE_DEPTH+1)*4-1:0] new_write;
 wire [ENTRIES*4-1:0]             acc_write;
 wire [ENTRIES*4-1:0]             acc_keep;
 wire                             acc_from_flit;
-wire [(`PLM_LINE_DEPTH+1)*2-1:0] bad_write;
+wire [ENTRIES*2-1:0]             bad_write;
 wire [ENTRIES-1:0]               req_entry;
 wire                             req_half;
 wire                             req_from_new;
@@ -477,6 +477,7 @@ assign scan_out = {`PLM_CH_SCAN{1'b0}};
 
 /* verilator lint_off UNUSEDSIGNAL */
 wire [`PLM_CH_SCAN-1:0] scan_in_unused = scan_in;
+wire [3:0]              up_gnt_name_unused = {up_gnt_kind, up_gnt_bank};
 /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -29,11 +29,11 @@ module plm_channel_ctrl #(
     output reg                          dn_ready,
 
     // hold buffer writes
-    output wire [LINE_DEPTH*4-1:0]      new_write,
+    output wire [(LINE_DEPTH+1)*4-1:0]  new_write,
     output wire [(LINE_DEPTH+2)*4-1:0]  acc_write,
     output wire [(LINE_DEPTH+2)*4-1:0]  acc_keep,
     output wire                         acc_from_flit,
-    output wire [(LINE_DEPTH+1)*2-1:0]  bad_write,
+    output wire [(LINE_DEPTH+2)*2-1:0]  bad_write,
 
     // response FIFO, read side
     input  wire                         rsp_fifo_active,
@@ -142,6 +142,7 @@ endfunction
 
 // entry state, flattened
 wire [LINE_DEPTH-1:0] data_busy;
+wire [ENTRIES-1:0]    entry_busy;
 wire [ENTRIES*2-1:0]  entry_op;
 wire [ENTRIES*4-1:0]  entry_flags;
 wire [ENTRIES*5-1:0]  entry_lock;
@@ -180,8 +181,9 @@ wire [ENTRIES-1:0]    data_target    = {2'b00, free_data};
 wire [ENTRIES-1:0]    merge_onehot   = {{(ENTRIES-1){1'b0}}, 1'b1} << MERGE_ENTRY;
 wire [ENTRIES-1:0]    rebuild_onehot = {{(ENTRIES-1){1'b0}}, 1'b1} << REBUILD_ENTRY;
 
+// A write with dn_aux[0] set borrows the rebuild entry and its credit.
 wire [ENTRIES-1:0] alloc_target =
-    dn_write                        ? data_target :
+    dn_write                        ? (dn_aux[0] ? rebuild_onehot : data_target) :
     dn_merge                        ? (dn_flags[`DNF_DATA_ENTRY] ? data_target : merge_onehot) :
     (dn_contrib_read | dn_rebuild)  ? rebuild_onehot :
                                       {ENTRIES{1'b0}};
@@ -196,6 +198,12 @@ always @(posedge clk) begin
         fill_entry <= alloc_target;
 
     free_data <= free_now & (~free_now + 1'b1);
+end
+
+// The top sends a line only on a credit, so its entry must be free.
+always @(posedge clk) begin
+    if (!rst && dn_valid && dn_first && !dn_contrib)
+        assert ((|alloc_target) && !(|(alloc_target & entry_busy)));
 end
 
 // entries gathering contributions for this flit's lock
@@ -559,6 +567,7 @@ generate
         wire taken       = wait_q & req_fifo_active & ((req_fifo_rptr - mark_q) < 4'd8);
         wire [3:0] quarters_written = acc_write[e*4 +: 4];
 
+        assign entry_busy[e]             = busy_q;
         assign entry_op[e*2 +: 2]        = op_q;
         assign entry_flags[e*4 +: 4]     = flags_q;
         assign entry_lock[e*5 +: 5]      = lock_q;
@@ -591,9 +600,11 @@ generate
             assign new_write[e*4 +: 4] = (dn_write & flit_target[e]) ? dn_quarter : 4'b0000;
         end
 
-        if (e <= MERGE_ENTRY) begin : bad_mask_write
-            assign bad_write[e*2 +: 2] = beat_in ? {rsp_last, ~rsp_last} : 2'b00;
+        if (e == REBUILD_ENTRY) begin : lent_only
+            assign new_write[LINE_DEPTH*4 +: 4] = (dn_write & flit_target[e]) ? dn_quarter : 4'b0000;
         end
+
+        assign bad_write[e*2 +: 2] = beat_in ? {rsp_last, ~rsp_last} : 2'b00;
 
         assign acc_write[e*4 +: 4] = ((((dn_merge & flit_target[e]) | contrib_in) ? dn_quarter : 4'b0000)
                                    | (beat_in ? rsp_quarters : 4'b0000));

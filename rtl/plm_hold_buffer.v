@@ -1,10 +1,10 @@
 `include "plm_defines.vh"
 
-// Line storage of the hold buffer. Data entries keep a write's new line and
-// byte mask, every entry keeps an accumulator (old line, partial parity or the
-// XOR of contributions), and all but the rebuild entry keep the uncorrectable
-// bytes of their last read. Two read ports select by one-hot entry: a half line
-// for the controller and a quarter line for the up-link.
+// Line storage of the hold buffer. Data entries and the rebuild entry keep a
+// write's new line and byte mask, and every entry keeps an accumulator (old
+// line, partial parity or the XOR of contributions) and the uncorrectable bytes
+// of its last read. Two read ports select by one-hot entry: a half line for the
+// controller and a quarter line for the up-link.
 
 module plm_hold_buffer #(
     parameter LINE_DEPTH = `PLM_LINE_DEPTH
@@ -18,10 +18,10 @@ module plm_hold_buffer #(
     input  wire [255:0]                 beat_data,
     input  wire [31:0]                  beat_mask,
     input  wire                         acc_from_flit,
-    input  wire [LINE_DEPTH*4-1:0]      new_write,
+    input  wire [(LINE_DEPTH+1)*4-1:0]  new_write,
     input  wire [(LINE_DEPTH+2)*4-1:0]  acc_write,
     input  wire [(LINE_DEPTH+2)*4-1:0]  acc_keep,
-    input  wire [(LINE_DEPTH+1)*2-1:0]  bad_write,
+    input  wire [(LINE_DEPTH+2)*2-1:0]  bad_write,
 
     // controller beat
     input  wire [LINE_DEPTH+1:0]        req_entry,
@@ -42,8 +42,8 @@ module plm_hold_buffer #(
     output reg  [15:0]                  up_bad
 );
 
-localparam ENTRIES     = LINE_DEPTH + 2;
-localparam BAD_ENTRIES = LINE_DEPTH + 1;
+localparam ENTRIES       = LINE_DEPTH + 2;
+localparam WRITE_ENTRIES = LINE_DEPTH + 1;
 
 // accumulator input
 // A flit is repeated over the four quarters and a beat over both halves, so
@@ -51,15 +51,17 @@ localparam BAD_ENTRIES = LINE_DEPTH + 1;
 wire [511:0] acc_in = acc_from_flit ? {4{flit_data}} : {2{beat_data}};
 
 // storage
-wire [511:0] new_line [0:LINE_DEPTH-1];
-wire [63:0]  new_mask [0:LINE_DEPTH-1];
+// The new-line stores are numbered as the data entries, and the last one
+// belongs to the rebuild entry, which a write may borrow.
+wire [511:0] new_line [0:WRITE_ENTRIES-1];
+wire [63:0]  new_mask [0:WRITE_ENTRIES-1];
 wire [511:0] old_line [0:ENTRIES-1];
-wire [63:0]  bad_mask [0:BAD_ENTRIES-1];
+wire [63:0]  bad_mask [0:ENTRIES-1];
 
 genvar e;
 genvar q;
 generate
-    for (e = 0; e < LINE_DEPTH; e = e + 1) begin : data_entry
+    for (e = 0; e < WRITE_ENTRIES; e = e + 1) begin : write_entry
         for (q = 0; q < 4; q = q + 1) begin : quarter
             wire        quarter_clk;
             reg [127:0] line_q;
@@ -93,7 +95,7 @@ generate
         );
     end
 
-    for (e = 0; e < BAD_ENTRIES; e = e + 1) begin : bad_entry
+    for (e = 0; e < ENTRIES; e = e + 1) begin : bad_entry
         for (q = 0; q < 2; q = q + 1) begin : half
             wire       half_clk;
             reg [31:0] bad_q;
@@ -113,6 +115,10 @@ generate
     end
 endgenerate
 
+// one-hot selects of the new-line stores
+wire [WRITE_ENTRIES-1:0] req_write_entry = {req_entry[ENTRIES-1], req_entry[LINE_DEPTH-1:0]};
+wire [WRITE_ENTRIES-1:0] up_write_entry  = {up_entry[ENTRIES-1], up_entry[LINE_DEPTH-1:0]};
+
 // controller beat
 reg [255:0] beat_new;
 reg [255:0] beat_old;
@@ -125,16 +131,16 @@ always @* begin
     beat_old       = 256'd0;
     beat_byte_mask = 32'd0;
     beat_bad       = 32'd0;
-    for (i = 0; i < LINE_DEPTH; i = i + 1) begin
-        beat_new       = beat_new | ({256{req_entry[i] & ~req_half}} & new_line[i][255:0])
-                                  | ({256{req_entry[i] &  req_half}} & new_line[i][511:256]);
-        beat_byte_mask = beat_byte_mask | ({32{req_entry[i] & ~req_half}} & new_mask[i][31:0])
-                                        | ({32{req_entry[i] &  req_half}} & new_mask[i][63:32]);
+    for (i = 0; i < WRITE_ENTRIES; i = i + 1) begin
+        beat_new       = beat_new | ({256{req_write_entry[i] & ~req_half}} & new_line[i][255:0])
+                                  | ({256{req_write_entry[i] &  req_half}} & new_line[i][511:256]);
+        beat_byte_mask = beat_byte_mask | ({32{req_write_entry[i] & ~req_half}} & new_mask[i][31:0])
+                                        | ({32{req_write_entry[i] &  req_half}} & new_mask[i][63:32]);
     end
     for (i = 0; i < ENTRIES; i = i + 1)
         beat_old = beat_old | ({256{req_entry[i] & ~req_half}} & old_line[i][255:0])
                             | ({256{req_entry[i] &  req_half}} & old_line[i][511:256]);
-    for (i = 0; i < BAD_ENTRIES; i = i + 1)
+    for (i = 0; i < ENTRIES; i = i + 1)
         beat_bad = beat_bad | ({32{req_entry[i] & ~req_half}} & bad_mask[i][31:0])
                             | ({32{req_entry[i] &  req_half}} & bad_mask[i][63:32]);
 end
@@ -169,17 +175,17 @@ always @* begin
                         | ({128{up_entry[i] & up_quarter[2]}} & old_line[i][383:256])
                         | ({128{up_entry[i] & up_quarter[3]}} & old_line[i][511:384]);
     end
-    for (i = 0; i < LINE_DEPTH; i = i + 1) begin
-        up_new  = up_new  | ({128{up_entry[i] & up_quarter[0]}} & new_line[i][127:0])
-                          | ({128{up_entry[i] & up_quarter[1]}} & new_line[i][255:128])
-                          | ({128{up_entry[i] & up_quarter[2]}} & new_line[i][383:256])
-                          | ({128{up_entry[i] & up_quarter[3]}} & new_line[i][511:384]);
-        up_mask = up_mask | ({16{up_entry[i] & up_quarter[0]}} & new_mask[i][15:0])
-                          | ({16{up_entry[i] & up_quarter[1]}} & new_mask[i][31:16])
-                          | ({16{up_entry[i] & up_quarter[2]}} & new_mask[i][47:32])
-                          | ({16{up_entry[i] & up_quarter[3]}} & new_mask[i][63:48]);
+    for (i = 0; i < WRITE_ENTRIES; i = i + 1) begin
+        up_new  = up_new  | ({128{up_write_entry[i] & up_quarter[0]}} & new_line[i][127:0])
+                          | ({128{up_write_entry[i] & up_quarter[1]}} & new_line[i][255:128])
+                          | ({128{up_write_entry[i] & up_quarter[2]}} & new_line[i][383:256])
+                          | ({128{up_write_entry[i] & up_quarter[3]}} & new_line[i][511:384]);
+        up_mask = up_mask | ({16{up_write_entry[i] & up_quarter[0]}} & new_mask[i][15:0])
+                          | ({16{up_write_entry[i] & up_quarter[1]}} & new_mask[i][31:16])
+                          | ({16{up_write_entry[i] & up_quarter[2]}} & new_mask[i][47:32])
+                          | ({16{up_write_entry[i] & up_quarter[3]}} & new_mask[i][63:48]);
     end
-    for (i = 0; i < BAD_ENTRIES; i = i + 1) begin
+    for (i = 0; i < ENTRIES; i = i + 1) begin
         up_bad = up_bad | ({16{up_entry[i] & up_quarter[0]}} & bad_mask[i][15:0])
                         | ({16{up_entry[i] & up_quarter[1]}} & bad_mask[i][31:16])
                         | ({16{up_entry[i] & up_quarter[2]}} & bad_mask[i][47:32])

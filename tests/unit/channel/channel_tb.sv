@@ -139,6 +139,7 @@ typedef struct {
 read_t reads [$];
 int    ch_cycle = 0;
 int    reads_taken = 0;
+int    reads_by_tag [8];
 int    zero_mask_beats = 0;
 int    first_beats = 0;
 bit    stray_beat = 0;
@@ -187,6 +188,7 @@ always @(posedge ch_clk) begin
             r.due  = ch_cycle + 20 + $urandom % 30;
             reads.push_back(r);
             reads_taken++;
+            reads_by_tag[ch_req_tag]++;
         end
     end
     ch_req_ready <= #20 ($urandom % 100) < ready_percent;
@@ -346,8 +348,12 @@ task automatic send(input bit [2:0] kind, input bit [4:0] lock, input bit [26:0]
         @(posedge core_clk);
         if (kind == `DN_CONTRIB)
             break;
-        if (dn_ready && kind == `DN_WRITE && credit_data > 0) begin
+        if (dn_ready && kind == `DN_WRITE && !aux[0] && credit_data > 0) begin
             credit_data--;
+            break;
+        end
+        if (dn_ready && kind == `DN_WRITE && aux[0] && credit_rebuild > 0) begin
+            credit_rebuild--;
             break;
         end
         if (dn_ready && kind == `DN_MERGE && flags[`DNF_DATA_ENTRY] && credit_data > 0) begin
@@ -644,6 +650,99 @@ task automatic test_degraded();
     check(memory_writes[stripe + 16] == 0, "partial dropped, nothing written");
 endtask
 
+// A write with dn_aux[0] borrows the rebuild entry and returns the rebuild
+// credit: a normal write beside six busy data entries, a degraded one and one
+// that is redone after OLD_BAD.
+task automatic test_lent_write();
+    bit [511:0] old_line [int];
+    bit [511:0] new_line [int];
+    bit [63:0]  new_mask [int];
+    bit [511:0] sum;
+    bit [63:0]  bad = 64'h0100_0000_0000_0010;
+    int lent_stripe = 27'he07;
+    int lent_reads = reads_by_tag[`PLM_LINE_DEPTH + 1];
+    int deltas = 0;
+    int done = 0;
+    completion_t c;
+    up_line_t line;
+
+    for (int k = 0; k <= `PLM_LINE_DEPTH; k++) begin
+        int stripe = 27'he00 + k;
+        old_line[stripe] = random_line();
+        memory[stripe] = old_line[stripe];
+        memory_bad[stripe] = 0;
+        new_line[stripe] = random_line();
+        new_mask[stripe] = {$urandom, $urandom};
+    end
+
+    // every data entry busy, then the lent one
+    fork
+        begin
+            for (int k = 0; k <= `PLM_LINE_DEPTH; k++) begin
+                int stripe = 27'he00 + k;
+                send(`DN_WRITE, 5'd16 + k[4:0], stripe, NORMAL_WRITE, (k == `PLM_LINE_DEPTH) ? 3'd1 : 3'd0,
+                     new_line[stripe], new_mask[stripe]);
+            end
+        end
+        begin
+            while (deltas <= `PLM_LINE_DEPTH) begin
+                up_line_t seen;
+                wait_line(seen);
+                deltas++;
+                check(seen.kind == `UP_DELTA && seen.data == ((old_line[seen.stripe] ^ new_line[seen.stripe]) & byte_bits(new_mask[seen.stripe])),
+                      $sformatf("delta of stripe %0h beside a lent entry", seen.stripe));
+            end
+        end
+        begin
+            while (done <= `PLM_LINE_DEPTH) begin
+                completion_t finished;
+                wait_completion(finished);
+                done++;
+                check(finished.code == `CMP_DONE_DELTA && !finished.error, "a write beside a lent entry completes");
+            end
+        end
+    join
+    idle(60);
+    check(reads_by_tag[`PLM_LINE_DEPTH + 1] == lent_reads + 1, "the lent write read through the rebuild entry");
+    foreach (old_line[stripe])
+        check(memory[stripe] == ((old_line[stripe] & ~byte_bits(new_mask[stripe])) | (new_line[stripe] & byte_bits(new_mask[stripe]))),
+              $sformatf("line %0h written under its mask beside a lent entry", stripe));
+    check(credit_data == `PLM_LINE_DEPTH && credit_rebuild == 1, "a lent write returns the rebuild credit");
+
+    // degraded: the bad bytes stay out of the delta and the DRAM write
+    cfg_failed_valid = 1;
+    cfg_failed_sub = 3'd5;
+    idle(4);
+    memory[lent_stripe + 8] = old_line[lent_stripe];
+    memory_bad[lent_stripe + 8] = bad;
+    send(`DN_WRITE, 5'd24, lent_stripe + 8, NORMAL_WRITE, 3'd1, new_line[lent_stripe], 64'hffff_ffff_ffff_ffff);
+    wait_line(line);
+    check(line.data == ((old_line[lent_stripe] ^ new_line[lent_stripe]) & byte_bits(~bad)), "lent degraded write leaves out the bad bytes");
+    wait_completion(c);
+    check(c.lock == 24 && c.code == `CMP_BAD_DONE, "lent degraded write completes with BAD_DONE");
+    check(memory[lent_stripe + 8] == ((old_line[lent_stripe] & byte_bits(bad)) | (new_line[lent_stripe] & byte_bits(~bad)))
+          && memory_bad[lent_stripe + 8] == bad, "lent degraded write keeps the bad bytes marked");
+    cfg_failed_valid = 0;
+    idle(4);
+
+    // old line bad with no subchannel failed: redone from seven contributions
+    memory[lent_stripe + 16] = old_line[lent_stripe];
+    memory_bad[lent_stripe + 16] = bad;
+    send(`DN_WRITE, 5'd25, lent_stripe + 16, NORMAL_WRITE, 3'd1, new_line[lent_stripe], new_mask[lent_stripe]);
+    wait_completion(c);
+    check(c.lock == 25 && c.code == `CMP_OLD_BAD, "lent write with a bad old line: OLD_BAD");
+    contribute(5'd25, lent_stripe + 16, -1, sum);
+    wait_line(line);
+    check(line.kind == `UP_DELTA && line.data == ((sum ^ new_line[lent_stripe]) & byte_bits(new_mask[lent_stripe])),
+          "lent redo sends the delta from the rebuilt line");
+    wait_completion(c);
+    check(c.lock == 25 && c.code == `CMP_DONE_DELTA, "lent redo completes");
+    idle(20);
+    check(memory[lent_stripe + 16] == ((sum & ~byte_bits(new_mask[lent_stripe])) | (new_line[lent_stripe] & byte_bits(new_mask[lent_stripe])))
+          && memory_bad[lent_stripe + 16] == 0, "lent redo writes the whole line");
+    check(credit_data == `PLM_LINE_DEPTH && credit_rebuild == 1, "credits back after the lent writes");
+endtask
+
 // parity home failed: the new bytes are written and no delta is sent
 task automatic test_write_only();
     completion_t c;
@@ -913,6 +1012,7 @@ initial begin
     test_old_bad();
     test_degraded();
     test_write_only();
+    test_lent_write();
     test_channel_reset();
     test_reset_between_beats();
     test_gather_reset();

@@ -3,7 +3,9 @@
 CHANNEL_UNIT     := $(BUILD)/rtl_channel
 CHANNEL_RTL      := $(call list_files,rtl/plm_channel.f)
 CHANNEL_CELLS    := tests/unit/channel/ICGx1_ASAP7_75t_R.v
-CHANNEL_VERILATE := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -Irtl
+# Verilator splits the partition test's long initial block and then loses the
+# join of a fork in it, so each function is kept whole.
+CHANNEL_VERILATE := verilator --binary --timing --output-split-cfuncs 0 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -Irtl
 
 .PHONY: unit-channel lint-channel
 
