@@ -290,6 +290,7 @@ module plm_tb;
   bit         waiting_last;
   bit         waiting_error;
   bit [63:0]  status_words [bit [7:0]];
+  bit         awaited [bit [7:0]];
   bit [63:0]  last_status;
   bit         tag_busy [256];
 
@@ -386,9 +387,14 @@ module plm_tb;
       problem = model.check_status(e, fab_rd_data, fab_rd_error, fab_rd_tag);
       if (problem != "")
         fail(problem);
-      status_words[fab_rd_tag] = fab_rd_data[63:0];
       last_status = fab_rd_data[63:0];
-      end_response(fab_rd_tag);
+      // an awaited word keeps its tag until the run has read it
+      if (awaited.exists(fab_rd_tag)) begin
+        status_words[fab_rd_tag] = fab_rd_data[63:0];
+        model.expected.delete(fab_rd_tag);
+      end else begin
+        end_response(fab_rd_tag);
+      end
       return;
     end
     if (fab_rd_last)
@@ -581,14 +587,25 @@ module plm_tb;
     push_one(OP_RESERVED, 30'($urandom), {8{$urandom}}, 8'($urandom));
   endtask
 
-  task automatic status_now(bit settled, int lock_max, output bit [63:0] word);
-    bit [7:0] tag;
+  task automatic status_request(bit settled, int lock_max, output bit [7:0] tag);
     alloc_tag(tag);
+    awaited[tag] = 1;
     push_one(OP_CONFIG, 30'($urandom), {252'($urandom), CFG_STATUS}, tag, settled, lock_max);
+  endtask
+
+  task automatic status_word(bit [7:0] tag, output bit [63:0] word);
     while (!status_words.exists(tag))
       @(posedge core_clk);
     word = status_words[tag];
     status_words.delete(tag);
+    awaited.delete(tag);
+    tag_busy[tag] = 0;
+  endtask
+
+  task automatic status_now(bit settled, int lock_max, output bit [63:0] word);
+    bit [7:0] tag;
+    status_request(settled, lock_max, tag);
+    status_word(tag, word);
   endtask
 
   task automatic wait_port_idle();
@@ -720,6 +737,7 @@ module plm_tb;
     foreach (tag_busy[t])
       tag_busy[t] = 0;
     status_words.delete();
+    awaited.delete();
   endtask
 
   task automatic core_reset_release();
@@ -783,8 +801,7 @@ module plm_tb;
       write_line(random_data_line(base + 27'($urandom_range(4095))), random_line(), random_mask(70));
       if (i % 25 == 24) begin
         bit [7:0] tag;
-        alloc_tag(tag);
-        push_one(OP_CONFIG, 30'($urandom), {252'($urandom), CFG_STATUS}, tag);
+        status_request(0, LOCK_COUNT, tag);
         tags.push_back(tag);
       end
     end
@@ -792,10 +809,9 @@ module plm_tb;
     measure = 0;
     report_rate("random_write_lines_per_cycle");
     for (int i = 0; i < tags.size(); i++) begin
-      while (!status_words.exists(tags[i]))
-        @(posedge core_clk);
-      locks = {locks, $sformatf(" %0d", status_words[tags[i]][11:6])};
-      status_words.delete(tags[i]);
+      bit [63:0] word;
+      status_word(tags[i], word);
+      locks = {locks, $sformatf(" %0d", word[11:6])};
     end
     $display("lock entries in use at the status reads:%s", locks);
   endtask
