@@ -21,12 +21,17 @@ synth = mkdir -p $(5) && \
 	|| { tail -20 $(5)/synth.log; exit 1; }
 
 # place and route, one stage a run
-# $(call pnr,LEVEL,STAGE[,VARS]) runs flow/common/STAGE.tcl on build/LEVEL
+# $(call pnr,LEVEL,STAGE[,VARS[,LOG]]) runs flow/common/STAGE.tcl on build/LEVEL
+# and logs to build/LEVEL/LOG.log (default STAGE.log)
 pnr = mkdir -p $(BUILD)/$(1) && \
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) $(3) \
-	$(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(BUILD)/$(1)/$(2).log \
+	$(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(BUILD)/$(1)/$(or $(4),$(2)).log \
 	flow/common/$(2).tcl > /dev/null 2>&1 \
-	|| { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
+	|| { tail -30 $(BUILD)/$(1)/$(or $(4),$(2)).log; exit 1; }
+
+# a script of the project's own in the layout tool, such as the flow gate
+# $(call pnr_status,SCRIPT,LOG[,VARS]) only returns its status
+pnr_status = $(3) $(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(2) $(1) > /dev/null 2>&1
 
 # plain OpenROAD, for what reads a DEF (pictures, checks)
 # $(call openroad,SCRIPT,LOG[,VARS]) stops the recipe on a failure;
@@ -39,9 +44,11 @@ openroad = $(openroad_status) || { tail -30 $(2); exit 1; }
 # $(call sim,FILE_LIST,TOP,SEED[,PLUSARGS])
 sim = $(SIM) sim -f $(1) --top $(2) --seed $(3) $(4)
 
-# equivalence
-# $(call eq,JOB_FILE)
-eq = $(EQ) --config $(1)
+# equivalence of a level's last netlist with its RTL, scan held off
+# $(call equivalence,TOP,FILE_LIST,INCLUDE_DIR,NETLIST,HINTS,WORK_DIR,LIBRARIES)
+# The checker runs in the real folder of WORK_DIR, with its inputs one folder
+# below (tools/eq/run.sh).
+equivalence = EQ=$(EQ) sh tools/eq/run.sh $(1) $(2) $(3) $(4) $(5) $(6) $(7)
 
 # content stamps
 # A stage depends on its stamp, which holds the sha256 of the contents of the
