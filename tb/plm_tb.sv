@@ -968,6 +968,17 @@ module plm_tb;
     status_now(0, LOCK_COUNT, word);
     check_irq(word);
 
+    // a status read right behind an error must count it
+    gap_pct = 0;
+    reserved_op();
+    status_now(0, LOCK_COUNT, word);
+    begin
+      bit [26:0] s = base + 27'($urandom_range(255));
+      write_line({s, s[2:0]}, random_line(), '1);
+    end
+    status_now(0, LOCK_COUNT, word);
+    gap_pct = 20;
+
     // counters stop at 255
     for (int i = 0; i < 300; i++) begin
       if (i % 2)
