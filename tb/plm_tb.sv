@@ -968,7 +968,8 @@ module plm_tb;
     status_now(0, LOCK_COUNT, word);
     check_irq(word);
 
-    // a status read right behind an error must count it
+    // a status read right behind an error must count it, and a clear must not
+    // drop an error taken right behind it
     gap_pct = 0;
     reserved_op();
     status_now(0, LOCK_COUNT, word);
@@ -976,6 +977,9 @@ module plm_tb;
       bit [26:0] s = base + 27'($urandom_range(255));
       write_line({s, s[2:0]}, random_line(), '1);
     end
+    status_now(0, LOCK_COUNT, word);
+    send_config(CFG_CLEAR_ERRORS);
+    reserved_op();
     status_now(0, LOCK_COUNT, word);
     gap_pct = 20;
 
