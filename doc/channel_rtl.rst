@@ -82,22 +82,35 @@ act       its up-link grant, its controller write to be taken, its
           ``FIX`` to be sent, then the retire arbiter
 ========  ==========================================================
 
-For example, a normal write (``SEND_DELTA`` and ``WRITE_DRAM``) goes fill,
-read, old, act. In act it asks for the up-link with a ``DELTA`` line and
-queues its two write beats, and these go on independently. It retires once
-the delta has been granted and the controller has taken its last write beat,
-and only then does ``up_cmp_valid`` pulse with ``DONE_DELTA`` and
-``up_credit_data`` return its entry.
+For example, a normal write (``SEND_DELTA`` and ``WRITE_DRAM``) issues the
+read of its old line while it is still in fill, because the stripe is in the
+header of the first flit. When the last flit is in, the entry moves to old
+and queues its two write beats right behind the read. The controller keeps
+the order of requests to one address, so the read still returns the old
+line, and the new bytes usually reach DRAM long before it comes back. With
+the old line in, the entry moves to act and asks for the up-link with a
+``DELTA`` line. It retires once the delta has been granted and the
+controller has taken its last write beat, and only then does
+``up_cmp_valid`` pulse with ``DONE_DELTA`` and ``up_credit_data`` return its
+entry.
+
+The DRAM write goes early only when it depends on nothing in the old line. A
+write with ``FULL_LINE`` needs the old bytes, and a write while another
+subchannel is failed needs the bad bytes, so both queue their write in act as
+before.
 
 ========================================  ==================================
 case                                      path
 ========================================  ==================================
-normal write                              fill, read, old, act
+normal write                              fill, old, act; read from the
+                                          first flit, DRAM write queued at
+                                          the end of fill
 write to a failed line (``OLD_REBUILD``)  fill, gather, act
 write with no delta (parity home failed)  fill, act
-old line bad, no subchannel failed        fill, read, old, gather, act;
+old line bad, no subchannel failed        fill, old, gather, act;
                                           ``OLD_BAD`` on entering gather,
-                                          the whole line written at the end
+                                          the whole line written after the
+                                          early write has been taken
 old line bad, another subchannel failed   fill, read, old, act; the delta
                                           and the DRAM write leave out the
                                           bad bytes
@@ -114,7 +127,12 @@ gather only with the seventh, whatever the ``ERROR`` flags said and whatever
 happened to the channel in between. A write whose contributions carry
 ``ERROR`` sends no delta and writes nothing. A recompute with such a
 contribution writes nothing. Both complete with ``up_cmp_error``. A rebuilt
-line is sent with ``ERROR`` in that case.
+line is sent with ``ERROR`` in that case. Note that a redone write has
+usually put its new bytes into DRAM already, with its early write, and
+those cannot be taken back. If one of its contributions then carries
+``ERROR``, the stripe's parity misses the write's delta. This needs a second
+fault in the stripe (the old line and a contribution both bad), and the
+completion carries ``up_cmp_error``.
 
 In a degraded write (old line with uncorrectable bytes, another subchannel
 failed) we clear the mask bits of the bad bytes in both beats of the DRAM
@@ -236,9 +254,19 @@ entry works out what it still owes the controller:
   pointer has passed the write's last beat. Every write beat pushed but not
   seen taken is pushed again, both beats and in order.
 
+* A write whose early DRAM write was issued before its old line was complete
+  cannot trust a replayed read, because the controller may have written the
+  new bytes before the reset. The entry drops its read and its DRAM write,
+  raises ``OLD_BAD`` and gathers the old line from the other seven, as after
+  an uncorrectable old line. The whole line is written at the end and the
+  write completes with ``up_cmp_error``. We count the write as issued from
+  the cycle it is picked, since the read pointer cannot tell in time whether
+  the controller took it.
+
 Nothing else changes. Deltas, contributions, rebuilt lines and ``FIX`` go on
 as usual, and a gather goes on collecting its contributions. A channel reset
-therefore never sends ``FIX`` and never ends an operation early. Writing the
+therefore never sends ``FIX`` and never ends an operation early, although it
+may turn a write into a redo. Writing the
 same bytes twice is safe because nothing else can write that address in
 between. A write's line is still locked, and a later merge of the same parity
 line waits in this partition until the earlier one has retired, while a
@@ -309,6 +337,10 @@ reset in mid-traffic, controller    every write's data lands under its mask,
 stalled after the first read        merged parity is right, one delta a
                                     write, ``dn_ready`` high throughout, at
                                     least one write reports ``up_cmp_error``
+                                    and at least one is redone
+reset after an early write was      ``OLD_BAD``, the delta comes from the
+taken, old line still out           rebuilt line, the whole line is written
+                                    again, ``up_cmp_error`` at the end
 reset 1 to 4 channel cycles after   merged parity is right, so a first beat
 a merge read's first beat           that arrived twice was written once
 contribution read, recompute and    the contribution is sent again, the
@@ -322,6 +354,10 @@ stray last beat after a reset       the next core reset does not stall
 Every gather in the test also checks that nothing finishes before its
 seventh contribution, including one with an ``ERROR`` contribution. The
 degraded write checks that the bad byte is left unwritten and still marked.
+
+The controller model counts write beats that arrive while the read of the
+same entry is still unanswered. Normal writes must show such beats, and a
+degraded write and a write with ``FULL_LINE`` must not.
 
 A write on the lent rebuild entry runs three times: beside six busy data
 entries, degraded, and redone after ``OLD_BAD``. The test checks that its read

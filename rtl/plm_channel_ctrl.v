@@ -551,6 +551,11 @@ generate
         reg         degraded_q;
         reg         full_q;
         reg         delta_q;
+        reg         read_sent_q;
+        reg         early_q;
+        reg         write_sent_q;
+        reg         redo_q;
+        reg         rewrite_q;
 
         wire fill_done   = (phase_q == PH_FILL) & flit_target[e] & dn_last & (dn_write | dn_merge);
         // A replayed read returns its first beat again, which must not be
@@ -566,6 +571,14 @@ generate
         wire pushed_last = iss_valid & iss_write & iss_beat & iss_entry[e];
         wire taken       = wait_q & req_fifo_active & ((req_fifo_rptr - mark_q) < 4'd8);
         wire [3:0] quarters_written = acc_write[e*4 +: 4];
+
+        // A write reads its old line from the first flit on, and queues its
+        // DRAM write behind that read once the line is in, because the
+        // controller keeps the order of one address. With another subchannel
+        // failed the write needs the bad bytes first, so it waits.
+        wire early_read  = (op_q == OP_WRITE) & flags_q[`DNF_SEND_DELTA] & ~flags_q[`DNF_OLD_REBUILD];
+        wire early_write = early_read & flags_q[`DNF_WRITE_DRAM] & ~flags_q[`DNF_FULL_LINE] & ~other_failed;
+        wire read_out    = read_sent_q | issue_pick[e];
 
         assign entry_busy[e]             = busy_q;
         assign entry_op[e*2 +: 2]        = op_q;
@@ -587,12 +600,13 @@ generate
         assign same_stripe[e]  = busy_q & ~retire[e] & (stripe_q == dn_stripe)
                                & ((op_q == OP_MERGE) | ((op_q == OP_REBUILD) & flags_q[`DNF_RECOMPUTE]));
 
-        assign read_cand[e]  = busy_q & (phase_q == PH_READ) & ~|order_q;
-        assign write_cand[e] = write_q & ~issued_q;
+        assign read_cand[e]  = busy_q & ~|order_q
+                             & ((phase_q == PH_READ) | ((phase_q == PH_FILL) & early_read & ~read_sent_q));
+        assign write_cand[e] = write_q & ~issued_q & (phase_q != PH_FILL) & (phase_q != PH_READ);
         assign send_cand[e]  = send_q;
         assign pass_cand[e]  = send_cand[e] & ((op_q == OP_CONTRIB) | (op_q == OP_REBUILD));
 
-        assign retire_ready[e] = busy_q & (phase_q == PH_ACT) & ~send_q & ~fix_q & ~write_q
+        assign retire_ready[e] = busy_q & (phase_q == PH_ACT) & ~send_q & ~fix_q & ~write_q & ~rewrite_q
                                & ~(tx_active & tx_entry[e]);
 
         if (e < LINE_DEPTH) begin : data_only
@@ -651,6 +665,11 @@ generate
                 degraded_q <= 1'b0;
                 full_q     <= dn_write & dn_flags[`DNF_FULL_LINE];
                 delta_q    <= 1'b0;
+                read_sent_q  <= 1'b0;
+                early_q      <= 1'b0;
+                write_sent_q <= 1'b0;
+                redo_q       <= 1'b0;
+                rewrite_q    <= 1'b0;
             end else if (busy_q) begin
                 loaded_q <= loaded_q | quarters_written;
                 order_q  <= order_q & ~retire;
@@ -661,9 +680,13 @@ generate
                         phase_q <= PH_READ;
                     else if (flags_q[`DNF_OLD_REBUILD])
                         phase_q <= PH_GATHER;
-                    else if (flags_q[`DNF_SEND_DELTA])
-                        phase_q <= PH_READ;
-                    else begin
+                    else if (flags_q[`DNF_SEND_DELTA]) begin
+                        phase_q <= read_out ? PH_OLD : PH_READ;
+                        if (early_write) begin
+                            write_q <= 1'b1;
+                            early_q <= 1'b1;
+                        end
+                    end else begin
                         phase_q <= PH_ACT;
                         write_q <= flags_q[`DNF_WRITE_DRAM];
                     end
@@ -672,6 +695,8 @@ generate
                 // read issued
                 if (issue_pick[e] && phase_q == PH_READ)
                     phase_q <= PH_OLD;
+                if (issue_pick[e] && phase_q == PH_FILL)
+                    read_sent_q <= 1'b1;
 
                 // old line back
                 if (beat_in)
@@ -683,7 +708,7 @@ generate
                         // redone under the same lock from seven contributions
                         phase_q    <= PH_GATHER;
                         oldbad_q   <= 1'b1;
-                        full_q     <= 1'b1;
+                        redo_q     <= 1'b1;
                         loaded_q   <= 4'b0000;
                         contribs_q <= 3'd0;
                     end else begin
@@ -692,7 +717,7 @@ generate
                         case (op_q)
                             OP_WRITE: begin
                                 send_q  <= 1'b1;
-                                write_q <= flags_q[`DNF_WRITE_DRAM];
+                                write_q <= write_q | (flags_q[`DNF_WRITE_DRAM] & ~early_q);
                             end
                             OP_MERGE: begin
                                 write_q <= ~old_bad | other_failed;
@@ -719,16 +744,26 @@ generate
                     end else if (op_q == OP_REBUILD) begin
                         write_q <= ~gather_err;
                     end else begin
-                        send_q  <= ~gather_err & flags_q[`DNF_SEND_DELTA];
-                        write_q <= ~gather_err & flags_q[`DNF_WRITE_DRAM];
+                        // The whole line of a redo goes after the early
+                        // write, which may still be on its way.
+                        send_q    <= ~gather_err & flags_q[`DNF_SEND_DELTA];
+                        rewrite_q <= ~gather_err & flags_q[`DNF_WRITE_DRAM];
                     end
+                end
+                if (rewrite_q && !write_q) begin
+                    rewrite_q <= 1'b0;
+                    write_q   <= 1'b1;
+                    issued_q  <= 1'b0;
+                    full_q    <= full_q | redo_q;
                 end
                 if (notify_pick[e] && oldbad_q)
                     oldbad_q <= 1'b0;
 
                 // controller write, owed until the read pointer passes its last beat
-                if (issue_pick[e] && phase_q == PH_ACT)
-                    issued_q <= 1'b1;
+                if (issue_pick[e] && write_cand[e]) begin
+                    issued_q     <= 1'b1;
+                    write_sent_q <= 1'b1;
+                end
                 if (pushed_last) begin
                     wait_q <= 1'b1;
                     mark_q <= req_fifo_wptr + 4'd1;
@@ -746,12 +781,27 @@ generate
                 // A write taken just before the reset may not have shown in the
                 // read pointer yet, and is then written twice, which is harmless.
                 if (ch_down) begin
-                    if (phase_q == PH_OLD && !old_done)
+                    if ((phase_q == PH_OLD && !old_done) || (fill_done && read_sent_q))
                         phase_q <= PH_READ;
-                    issued_q <= 1'b0;
-                    wait_q   <= 1'b0;
+                    read_sent_q <= 1'b0;
+                    issued_q    <= 1'b0;
+                    wait_q      <= 1'b0;
                     if (issued_q && write_q && !taken)
                         again_q <= 1'b1;
+
+                    // An early write may already be in DRAM, so a replayed
+                    // read could return the new bytes. The old line is rebuilt
+                    // from the other seven instead, as after OLD_BAD.
+                    if (phase_q == PH_OLD && !old_done && write_sent_q) begin
+                        phase_q    <= PH_GATHER;
+                        oldbad_q   <= 1'b1;
+                        redo_q     <= 1'b1;
+                        again_q    <= 1'b1;
+                        write_q    <= 1'b0;
+                        low_q      <= 1'b0;
+                        loaded_q   <= 4'b0000;
+                        contribs_q <= 3'd0;
+                    end
                 end
                 if (taken) begin
                     write_q <= 1'b0;
@@ -761,6 +811,12 @@ generate
                 if (retire[e])
                     busy_q <= 1'b0;
             end
+        end
+
+        // An early read cannot be answered before the last flit of its line.
+        always @(posedge clk) begin
+            if (!rst)
+                assert (!(rsp_consume && rsp_tag == e && busy_q && phase_q == PH_FILL));
         end
     end
 endgenerate

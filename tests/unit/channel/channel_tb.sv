@@ -131,6 +131,7 @@ bit [26:0]  burst_addr;
 
 typedef struct {
     bit [2:0]   tag;
+    int         address;
     bit [511:0] line;
     bit [63:0]  bad;
     int         due;
@@ -141,6 +142,7 @@ int    ch_cycle = 0;
 int    reads_taken = 0;
 int    reads_by_tag [8];
 int    zero_mask_beats = 0;
+int    early_write_beats = 0;
 int    first_beats = 0;
 bit    stray_beat = 0;
 
@@ -169,6 +171,9 @@ always @(posedge ch_clk) begin
             memory[address] = line;
             memory_bad[address] = bad;
             memory_writes[address] = memory_writes.exists(address) ? memory_writes[address] + 1 : 1;
+            foreach (reads[k])
+                if (reads[k].address == address && reads[k].tag == ch_req_tag)
+                    early_write_beats++;
             if (ch_req_mask == 0)
                 zero_mask_beats++;
             check(ch_req_last == write_half, "write beats in order");
@@ -183,6 +188,7 @@ always @(posedge ch_clk) begin
             read_t r;
             check(ch_req_last && ch_req_data == 0 && ch_req_mask == 0, "read beat has last and no data");
             r.tag  = ch_req_tag;
+            r.address = ch_req_addr;
             r.line = read_memory(ch_req_addr);
             r.bad  = memory_bad.exists(ch_req_addr) ? memory_bad[ch_req_addr] : 64'd0;
             r.due  = ch_cycle + 20 + $urandom % 30;
@@ -453,6 +459,17 @@ task automatic contribute(input bit [4:0] lock, input bit [26:0] stripe, input i
     end
 endtask
 
+// seven contributions whose XOR is the given line, with no timing checks
+task automatic contribute_line(input bit [4:0] lock, input bit [26:0] stripe, input bit [511:0] target);
+    bit [511:0] rest = target;
+
+    for (int k = 0; k < 7; k++) begin
+        bit [511:0] line = (k == 6) ? rest : random_line();
+        rest ^= (k == 6) ? 512'd0 : line;
+        send(`DN_CONTRIB, lock, stripe, 4'b0000, 3'd0, line, 64'd0);
+    end
+endtask
+
 localparam [3:0] NORMAL_WRITE = (1 << `DNF_SEND_DELTA) | (1 << `DNF_WRITE_DRAM);
 
 // normal writes, several in flight
@@ -463,6 +480,7 @@ task automatic test_writes(input int count);
     bit [511:0] delta_seen [int];
     int done = 0;
     int deltas = 0;
+    int early_before = early_write_beats;
 
     for (int k = 0; k < count; k++) begin
         int stripe = 27'h100 + k * 9;
@@ -499,6 +517,7 @@ task automatic test_writes(input int count);
         check(memory[stripe] == ((old_line[stripe] & ~byte_bits(new_mask[stripe])) | (new_line[stripe] & byte_bits(new_mask[stripe]))),
               $sformatf("line %0h written under its mask", stripe));
     check(credit_data == `PLM_LINE_DEPTH, "every data credit returned");
+    check(early_write_beats > early_before, "writes reach the controller before their old lines return");
 endtask
 
 // two merges of one parity line, one in the merge entry and one in a data entry
@@ -614,12 +633,14 @@ task automatic test_degraded();
     bit [63:0]  mask = {$urandom, $urandom} | 64'h30;
     bit [63:0]  bad = 64'h10;
     int stripe = 27'h6f3;
+    int early_before;
 
     cfg_failed_valid = 1;
     cfg_failed_sub = 3'd5;
     idle(4);
     memory[stripe] = old_line;
     memory_bad[stripe] = bad;
+    early_before = early_write_beats;
     send(`DN_WRITE, 5'd14, stripe, NORMAL_WRITE, 3'd0, data, mask);
     wait_line(line);
     check(line.data == ((old_line ^ data) & byte_bits(mask & ~bad)), "delta leaves out the bad bytes");
@@ -628,6 +649,7 @@ task automatic test_degraded();
     check(memory[stripe] == ((old_line & ~byte_bits(mask & ~bad)) | (data & byte_bits(mask & ~bad))),
           "new bytes written but the bad one");
     check(memory_bad[stripe] == bad, "the bad byte stays marked");
+    check(early_write_beats == early_before, "with another subchannel failed the write waits for the old line");
 
     memory[stripe + 8] = old_line;
     memory_bad[stripe + 8] = 64'h0f00;
@@ -743,6 +765,54 @@ task automatic test_lent_write();
     check(credit_data == `PLM_LINE_DEPTH && credit_rebuild == 1, "credits back after the lent writes");
 endtask
 
+// A channel reset after the early DRAM write was taken and before the old line
+// came back: the replayed read would return the new bytes, so the write must
+// be redone from seven contributions. A FULL_LINE write never goes early.
+task automatic test_early_write_reset();
+    up_line_t line;
+    completion_t c;
+    bit ready_held;
+    bit [511:0] old_line = random_line();
+    bit [511:0] data = random_line();
+    bit [63:0]  mask = {$urandom, $urandom};
+    int stripe = 27'hd07;
+    int early_before;
+
+    memory[stripe] = old_line;
+    memory_bad[stripe] = 0;
+    memory_writes[stripe] = 0;
+    ready_percent = 100;
+    send(`DN_WRITE, 5'd26, stripe, NORMAL_WRITE, 3'd0, data, mask);
+    wait (memory_writes[stripe] == 2);
+    check(reads.size() != 0, "the new line is in DRAM before its old line has come back");
+    pulse_channel_reset(ready_held);
+    ready_percent = 70;
+    wait_completion(c);
+    check(c.lock == 26 && c.code == `CMP_OLD_BAD && !c.error, "a reset after an early write asks for the old line");
+    contribute_line(5'd26, stripe, old_line);
+    wait_line(line);
+    check(line.kind == `UP_DELTA && line.data == ((old_line ^ data) & byte_bits(mask)),
+          "delta from the rebuilt old line after a reset");
+    wait_completion(c);
+    check(c.lock == 26 && c.code == `CMP_DONE_DELTA && c.error, "the redone write completes with an error");
+    idle(40);
+    check(memory[stripe] == ((old_line & ~byte_bits(mask)) | (data & byte_bits(mask))) && memory_writes[stripe] == 4,
+          "the whole line is written again after the reset");
+
+    memory[stripe + 8] = old_line;
+    memory_bad[stripe + 8] = 0;
+    early_before = early_write_beats;
+    send(`DN_WRITE, 5'd27, stripe + 8, NORMAL_WRITE | (1 << `DNF_FULL_LINE), 3'd0, data, mask);
+    wait_line(line);
+    check(line.data == ((old_line ^ data) & byte_bits(mask)), "delta of a FULL_LINE write");
+    wait_completion(c);
+    check(c.lock == 27 && c.code == `CMP_DONE_DELTA && !c.error, "a FULL_LINE write completes");
+    idle(40);
+    check(memory[stripe + 8] == ((old_line & ~byte_bits(mask)) | (data & byte_bits(mask))), "a FULL_LINE write lands");
+    check(early_write_beats == early_before, "a FULL_LINE write waits for its old line");
+    check(credit_data == `PLM_LINE_DEPTH, "data credits back after the early write resets");
+endtask
+
 // parity home failed: the new bytes are written and no delta is sent
 task automatic test_write_only();
     completion_t c;
@@ -780,6 +850,8 @@ task automatic test_channel_reset();
     int count = (`PLM_LINE_DEPTH < 4) ? `PLM_LINE_DEPTH : 4;
     int taken_before = reads_taken;
     int issued_again = 0;
+    int finished = 0;
+    int redone = 0;
     int deltas = 0;
     int fixes = 0;
     bit ready_held;
@@ -818,10 +890,20 @@ task automatic test_channel_reset();
     join
     check(ready_held, "dn_ready stays high through a channel reset");
 
-    repeat (count) begin
+    // A write whose early DRAM write had gone before its old line came back
+    // is redone from seven contributions, which here rebuild the old line.
+    while (finished < count) begin
         wait_completion(c);
-        issued_again += c.error;
-        check(c.code == `CMP_DONE_DELTA, "a write across a channel reset completes with DONE_DELTA");
+        if (c.code == `CMP_OLD_BAD) begin
+            int stripe = 27'h800 + c.lock - 20;
+            redone++;
+            check(!c.error && old_line.exists(stripe), "OLD_BAD of a write cut by a channel reset");
+            contribute_line(c.lock, stripe, old_line[stripe]);
+        end else begin
+            finished++;
+            issued_again += c.error;
+            check(c.code == `CMP_DONE_DELTA, "a write across a channel reset completes with DONE_DELTA");
+        end
     end
     wait_merge_done(d);
     check(d.record == 3'd4 && !d.error, "a merge across a channel reset ends without error");
@@ -837,6 +919,7 @@ task automatic test_channel_reset();
     end
     check(deltas == count && fixes == 0, $sformatf("one delta a write and no FIX (%0d, %0d)", deltas, fixes));
     check(issued_again > 0, "the reset caught a write whose delta had gone");
+    check(redone > 0, "the reset caught a write whose old line was still out");
     foreach (old_line[stripe])
         check(memory[stripe] == ((old_line[stripe] & ~byte_bits(new_mask[stripe])) | (new_line[stripe] & byte_bits(new_mask[stripe]))),
               $sformatf("line %0h written under its mask across a channel reset", stripe));
@@ -1014,6 +1097,7 @@ initial begin
     test_write_only();
     test_lent_write();
     test_channel_reset();
+    test_early_write_reset();
     test_reset_between_beats();
     test_gather_reset();
     test_core_reset();
