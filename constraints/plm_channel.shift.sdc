@@ -67,11 +67,12 @@ set_false_path -hold -to $handshake_syncs
 # FIFO slots are written on the writing clock and read through the read side's
 # multiplexer. A slot holds still from its write until the read pointer has
 # passed the pointer synchronizer, at least two reading cycles later, so its paths
-# into the reading domain's registers (and the request FIFO's to the ch_req
-# ports) are bounded to one core_clk period and have no hold check. Slots are
-# read by no register of their own clock, and the scan paths out of them end on
-# scan inputs or scan_out, which keep their checks.
+# into the reading domain's registers are bounded to one core_clk period and
+# have no hold check. Slots are read by no register of their own clock, and the
+# scan paths out of them end on scan inputs or scan_out, which keep their checks.
+# The request FIFO's paths to the ch_req ports keep the ports' own budget here,
+# since a bound of one core_clk period would sit under their output delay.
 set fifo_slots [get_cells {u_req_fifo.slot_write*value* u_rsp_fifo.slot_write*value*}]
-set slot_readers [concat [get_pins -of_objects [all_registers] -filter "lib_pin_name == D"] [get_ports -filter "direction == output" ch_req_*]]
+set slot_readers [get_pins -of_objects [all_registers] -filter "lib_pin_name == D"]
 set_max_delay 740.7 -ignore_clock_latency -from $fifo_slots -to $slot_readers
 set_false_path -hold -from $fifo_slots -to $slot_readers

@@ -3,7 +3,8 @@ design = "designs/plm_channel.json"
 
 [files]
 synth = "build/plm_channel/synth/plm_channel.v"
-def = "build/plm_channel/place.def"
+def = "build/plm_channel/final/plm_channel.def"
+gds = "build/plm_channel/final/plm_channel.gds"
 
 [[mode]]
 name = "func"

@@ -2,19 +2,25 @@
 
 set design plm_channel
 set sdc_file constraints/plm_channel.func.sdc
-set cell_vts {LVT RVT}
+set cell_vts {LVT RVT SLVT}
 set macro_lefs {}
 set macro_libs {}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
 
 # floorplan
-# The die is sized for the routed cell area at 68% of the core. The first full
-# synthesis gave 8,253 um2, about 9,490 um2 with scan flops and 10,630 um2 after
-# 12% growth to routing, so the core needs about 15,640 um2. The width stays that
-# of one partition's slot in the strip (eight partitions with 12 um channels),
-# and 418 rows give a core of 15,646 um2.
-set die_width  141.048
-set die_height 112.86
+# The die is sized for the routed cell area at 68% of the core, and shaped so
+# that the whole block comes out as a strip of 6 to 1. The first placement
+# (43,176 cells, 10,020 um2 placed) sat on a die of 141.048 by 112.86 um, about
+# 15,920 um2, which we keep. Across the strip the die is 8 w + 7 x 12 + 2 x 6.48
+# wide and 4.32 + h + 122 tall (south band, partition, top region). Setting
+# width = 6 x height with w x h = 15,920 gives w = 158.1 and h = 100.7 um. The
+# width is rounded to 0.432 um (sites of 0.054, M5 tracks of 0.048) and the
+# height to 2.16 um (row pairs of 0.54, M4 tracks of 0.048), which gives a die
+# of 158.112 by 101.52 um, a core of 15,772 um2 and a block of 1,361.9 by
+# 227.84 um (5.98 to 1). The placed cells fill 63.5% of that core, and the
+# clock trees, hold buffers and repair after placement take it to about 68%.
+set die_width  158.112
+set die_height 101.52
 set core_margin 0.54
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -54,5 +60,37 @@ set scan_swap {
 }
 
 # placement
+# The bands hold the link and channel port registers, about 370 at the north
+# edge and 300 at the south, some 140 um2 each, in 16 rows.
 set place_density 0.70
+set edge_band 4.32
+set north_band_ports {dn_* up_*}
+set south_band_ports {ch_rsp_* ch_req_*}
+set input_port_buffer BUFx4f_ASAP7_75t_L
 set max_fanout 24
+
+# clock trees
+# SLVT buffers keep the insertion short: the partition's core_clk tree takes
+# part of the 640 ps that both levels share, and every 10 ps of insertion costs
+# a path 1 ps to the 5% derates.
+set cts_root_buffer BUFx24_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_max_skew 30
+
+# repair after the tree
+set setup_margin 5
+set hold_margin 5
+set hold_buffer_percent 15
+
+# fill
+# A gap takes fill of its neighbours' threshold voltage, so each one in use has
+# its own set.
+set fill_cells {}
+foreach vt $cell_vts {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_[string range $vt 0 end-2]
+    }
+}
+
+# cells without logic, left out of the hand-off netlist
+set physical_cells {TAPCELL_* FILLER* DECAP*}

@@ -1,0 +1,211 @@
+# flow gate: a level's routed layout and its timing in one mode
+#
+# Run by the layout tool or openroad as: -exit flow_gate.tcl, with FLOW_LEVEL (or FLOW_CONFIG), FLOW_NAME,
+# FLOW_DEF, FLOW_SDC, FLOW_MODE, FLOW_CORNER, FLOW_DRC, FLOW_PENDING and
+# FLOW_SPEF in the environment. Exits 1 on any miss.
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set config [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/$::env(FLOW_LEVEL)/config.tcl"}]
+source $config
+set name $::env(FLOW_NAME)
+set mode $::env(FLOW_MODE)
+set corner $::env(FLOW_CORNER)
+set passed 0
+set failed 0
+
+proc verdict {ok item detail} {
+    global passed failed
+    if {$ok} {
+        puts "pass $item: $detail"
+        incr passed
+    } else {
+        puts "FAIL $item: $detail"
+        incr failed
+    }
+}
+
+# one corner a session, as sign-off times them
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $cell_vts {
+    read_lef $platform/lef/asap7sc7p5t_28_[string range $vt 0 end-2]_1x_220121a.lef
+}
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+foreach vt $cell_vts {
+    foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+foreach lib $macro_libs {
+    read_liberty $lib
+}
+read_def $::env(FLOW_DEF)
+set block [ord::get_db_block]
+
+# macros: placed, inside the die, on the grid and apart
+set die [$block getDieArea]
+set grid [expr {[[ord::get_db_tech] hasManufacturingGrid] ? [[ord::get_db_tech] getManufacturingGrid] : 1}]
+set macros {}
+set bad_macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    lappend macros $inst
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+        lappend bad_macros "[$inst getName] unplaced"
+    } elseif {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        lappend bad_macros "[$inst getName] outside the die"
+    } elseif {$x % $grid != 0 || $y % $grid != 0} {
+        lappend bad_macros "[$inst getName] off the grid"
+    }
+}
+foreach first $macros {
+    foreach second $macros {
+        if {[$first getId] >= [$second getId]} {
+            continue
+        }
+        set a [$first getBBox]
+        set b [$second getBBox]
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+            lappend bad_macros "[$first getName] over [$second getName]"
+        }
+    }
+}
+verdict [expr {[llength $bad_macros] == 0}] macros "[llength $macros] macros, [llength $bad_macros] illegal [lrange $bad_macros 0 3]"
+
+# supplies: every supply pin on a supply net of its kind, every supply net with
+# wires and a block pin
+set loose {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+verdict [expr {[llength $loose] == 0}] supply_pins "[llength $loose] supply pins off their net [lrange $loose 0 3]"
+set supplies 0
+set bare {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    incr supplies
+    if {[llength [$net getSWires]] == 0 || [llength [$net getBTerms]] == 0} {
+        lappend bare [$net getName]
+    }
+}
+verdict [expr {$supplies > 0 && [llength $bare] == 0}] supply_nets "$supplies supply nets, [llength $bare] without wires or pins $bare"
+
+# signal routing: every net with two pins or more has wires
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+verdict [expr {[llength $unrouted] == 0}] routed "[llength $unrouted] nets without wires [lrange $unrouted 0 3]"
+
+# the router's own check
+if {![file exists $::env(FLOW_DRC)]} {
+    verdict 0 router_drc "no report $::env(FLOW_DRC)"
+} else {
+    set stream [open $::env(FLOW_DRC)]
+    set text [read $stream]
+    close $stream
+    set count [regexp -all -line {^\s*violation type:} $text]
+    if {$count == 0 && [string trim $text] ne ""} {
+        verdict 0 router_drc "[file tail $::env(FLOW_DRC)] holds lines that are no violation report"
+    } else {
+        verdict [expr {$count == 0}] router_drc "$count violations in [file tail $::env(FLOW_DRC)]"
+    }
+}
+
+# constraints: each object query of the SDC must match something
+namespace eval gate {
+    variable unmatched {}
+}
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename ::$command ::gate::$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+        set found [uplevel 1 [list ::gate::COMMAND {*}$args]]
+        if {[llength $found] == 0 && "-quiet" ni $args} {
+            lappend ::gate::unmatched "COMMAND [lindex $args end]"
+        }
+        return $found
+    }]
+}
+if {[info exists ::env(FLOW_SPEF)]} {
+    read_spef $::env(FLOW_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# OpenSTA passes no clock edge through a clock gate whose test enable is held
+# at 1, which would leave the registers behind it untimed in shift. There the
+# scan flops' own enables are held instead of the port's whole tree.
+if {$mode eq "shift"} {
+    set enable [get_ports $scan_enable]
+    unset_case_analysis $enable
+    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+}
+verdict [expr {[llength $::gate::unmatched] == 0}] constraints_matched \
+    "[llength $::gate::unmatched] queries match nothing [lrange $::gate::unmatched 0 3]"
+
+# every endpoint constrained and clocked
+with_output_to_variable setup_text {check_setup -verbose -unconstrained_endpoints -no_clock -loops}
+set findings [lsearch -all -inline -not -regexp [split $setup_text "\n"] {^\s*$}]
+verdict [expr {[llength $findings] == 0}] constrained "[llength $findings] lines from check_setup [lrange $findings 0 3]"
+
+# slack, unless signoff/pending lists the miss
+set rows {}
+if {[file exists $::env(FLOW_PENDING)]} {
+    set stream [open $::env(FLOW_PENDING)]
+    foreach line [split [read $stream] "\n"] {
+        set key [lindex [split [string trim $line]] 0]
+        if {$key ne "" && ![string match "#*" $key]} {
+            lappend rows $key
+        }
+    }
+    close $stream
+}
+proc listed {item} {
+    global rows name
+    foreach key $rows {
+        lassign [split $key :] row_name row_check row_item
+        if {[string match $row_name $name] && $row_check eq "slack" && ($row_item eq "" || [string match $row_item $item])} {
+            return 1
+        }
+    }
+    return 0
+}
+foreach {kind side} {setup max hold min} {
+    set slack [sta::worst_slack -$side]
+    set item $kind/$mode/$corner
+    set note [expr {[listed $item] ? ", listed as pending" : ""}]
+    verdict [expr {$slack >= 0 || $note ne ""}] slack/$item [format "%.1f ps%s" $slack $note]
+    if {$slack < 0} {
+        report_checks -path_delay $side -format end -group_path_count 10
+        report_checks -path_delay $side -digits 1
+    }
+}
+
+puts "gate: $passed passed, $failed failed"
+exit [expr {$failed > 0}]
