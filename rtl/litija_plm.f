@@ -17,4 +17,5 @@ rtl/plm_fabric_port.v
 rtl/plm_xbar_up.v
 rtl/plm_xbar_down.v
 rtl/plm_parity_bank.v
+rtl/plm_link_stage.v
 rtl/litija_plm.v

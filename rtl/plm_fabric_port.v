@@ -2,8 +2,9 @@
 
 // Fabric ports. Every beat is taken into the ingress register, a line write's
 // two beats are gathered in a pool line until it has gone down to its
-// partition, and each request's first beat queues for the lookup. Responses
-// wait in lines of their own and leave in the order they became complete.
+// partition, and each request's first beat queues for the lookup, with the
+// head of the queue held in registers of its own. Responses wait in lines of
+// their own and leave in the order they became complete.
 
 module plm_fabric_port (
     input  wire         clk,
@@ -28,13 +29,14 @@ module plm_fabric_port (
     output reg          fab_rd_error,
 
     // requests to the sequencer
-    output wire         head_valid,
-    output wire [1:0]   head_op,
-    output wire [29:0]  head_addr,
-    output wire [7:0]   head_tag,
-    output wire [1:0]   head_pool,
-    output wire [3:0]   head_opcode,
-    output wire [4:0]   head_value,
+    output reg          head_valid,
+    output reg  [1:0]   head_op,
+    output reg  [29:0]  head_addr,
+    output wire [29:0]  head_next_addr,
+    output reg  [7:0]   head_tag,
+    output reg  [1:0]   head_pool,
+    output reg  [3:0]   head_opcode,
+    output reg  [4:0]   head_value,
     input  wire         head_pop,
     input  wire         block_release,
     output reg          parity_home_event,
@@ -45,20 +47,23 @@ module plm_fabric_port (
     input  wire [1:0]   pool_grant_index,
     input  wire [4:0]   pool_grant_lock,
     input  wire [3:0]   pool_grant_flags,
+    input  wire         pool_grant_lend,
     output wire [3:0]   pool_ready,
     output wire [11:0]  pool_part,
     output wire [19:0]  pool_lock,
     output wire [107:0] pool_stripe,
     output wire [15:0]  pool_flags,
+    output wire [3:0]   pool_lend,
     output wire [7:0]   pool_flit,
     output wire [511:0] pool_data,
     output wire [63:0]  pool_mask,
     input  wire [3:0]   pool_start,
 
     // rebuilt lines from the hub
-    output wire         line_free,
-    output wire         line_free_index,
+    output reg          line_free,
+    output reg          line_free_index,
     input  wire         line_reserve,
+    input  wire         line_reserve_index,
     input  wire         line_write,
     input  wire         line_write_index,
     input  wire [1:0]   line_write_flit,
@@ -76,10 +81,7 @@ module plm_fabric_port (
 
     integer i;
 
-    // Requests wait for their lookup in an ingress buffer of two beats, kept
-    // as two header slots and a count of the beats they hold. A line's data
-    // goes from the ingress register into its pool line whatever its header
-    // does, so the buffer's beats are only counted, not stored twice.
+    // ingress register
     reg         in_valid;
     reg         in_second;
     reg         in_real;
@@ -93,7 +95,6 @@ module plm_fabric_port (
 
     wire taking = fab_wr_valid && fab_wr_ready;
     wire taking_first = taking && !expect_second;
-    wire taking_second = taking && expect_second;
     wire port_parity_home = fab_wr_addr[2:0] == fab_wr_addr[5:3];
     wire taking_line = taking_first && fab_wr_op == 2'd0;
     wire taking_real_line = taking_line && !port_parity_home;
@@ -113,18 +114,15 @@ module plm_fabric_port (
         end
     end
 
-    // The ingress register stays on the free clock, because its load follows
-    // fab_wr_valid in the same cycle. Behind a clock gate such a load races a
-    // testbench that drives the port on the clock edge.
+    // The ingress register takes the port in every cycle and in_valid says
+    // whether it holds a beat, which keeps fab_wr_valid off its 320 enables.
     always @(posedge clk) begin
-        if (taking) begin
-            in_second <= expect_second;
-            in_real <= expect_second ? second_real : taking_real_line;
-            in_op <= fab_wr_op;
-            in_addr <= fab_wr_addr;
-            in_data <= fab_wr_data;
-            in_mask <= fab_wr_mask;
-        end
+        in_second <= expect_second;
+        in_real <= expect_second ? second_real : taking_real_line;
+        in_op <= fab_wr_op;
+        in_addr <= fab_wr_addr;
+        in_data <= fab_wr_data;
+        in_mask <= fab_wr_mask;
     end
 
     wire in_first = in_valid && !in_second;
@@ -140,67 +138,74 @@ module plm_fabric_port (
         end
     end
 
-    // header slots
-    reg [1:0]  slot_valid;
-    reg [1:0]  slot_second;
-    reg [1:0]  slot_op [0:1];
-    reg [29:0] slot_addr [0:1];
-    reg [7:0]  slot_tag [0:1];
-    reg [1:0]  slot_pool [0:1];
-    reg [3:0]  slot_opcode [0:1];
-    reg [4:0]  slot_value [0:1];
-    reg        read_slot;
-    reg        write_slot;
-    reg        line_slot;
+    // Header queue. Every request's first beat is written into the queue, and
+    // the head is copied into the head registers, which are the sequencer's
+    // lookup operand. When the head leaves, the copy is loaded from the entry
+    // behind it, or straight from the port if the queue holds no other, so a
+    // request can be looked up in the cycle after it arrived and headers
+    // queued behind a stall go to the lookup back to back.
+    localparam QUEUE_DEPTH = 4;
+
+    reg [1:0]  queue_op [0:QUEUE_DEPTH-1];
+    reg [29:0] queue_addr [0:QUEUE_DEPTH-1];
+    reg [7:0]  queue_tag [0:QUEUE_DEPTH-1];
+    reg [1:0]  queue_pool [0:QUEUE_DEPTH-1];
+    reg [3:0]  queue_opcode [0:QUEUE_DEPTH-1];
+    reg [4:0]  queue_value [0:QUEUE_DEPTH-1];
+    reg [1:0]  queue_read;
+    reg [1:0]  queue_write;
+    reg [2:0]  queue_count;
     wire [1:0] alloc_index;
 
-    wire second_counts = taking_second && second_real && slot_valid[line_slot]
-                         && !(head_pop && read_slot == line_slot);
+    wire [1:0] behind = queue_read + 2'd1;
+    wire [2:0] queue_next = queue_count + {2'd0, taking_request} - {2'd0, head_pop};
+    wire       from_queue = head_pop && queue_count >= 3'd2;
+    wire       from_port = taking_request && (head_pop ? queue_count == 3'd1 : queue_count == 3'd0);
+    wire [4:0] port_value = {fab_wr_data[8], fab_wr_data[6:4], fab_wr_data[16]};
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            slot_valid <= 2'b00;
-            slot_second <= 2'b00;
-            read_slot <= 1'b0;
-            write_slot <= 1'b0;
+            queue_read <= 2'd0;
+            queue_write <= 2'd0;
+            queue_count <= 3'd0;
+            head_valid <= 1'b0;
         end else begin
-            if (head_pop) begin
-                slot_valid[read_slot] <= 1'b0;
-                slot_second[read_slot] <= 1'b0;
-                read_slot <= !read_slot;
-            end
+            queue_count <= queue_next;
+            head_valid <= queue_next != 3'd0;
             if (taking_request) begin
-                slot_valid[write_slot] <= 1'b1;
-                slot_second[write_slot] <= 1'b0;
-                write_slot <= !write_slot;
+                queue_write <= queue_write + 2'd1;
             end
-            if (second_counts) begin
-                slot_second[line_slot] <= 1'b1;
+            if (head_pop) begin
+                queue_read <= behind;
             end
         end
     end
+
+    // The free entry at the write pointer takes the port in every cycle, so
+    // that only the pointer waits for a request.
+    always @(posedge clk) begin
+        if (queue_count != QUEUE_DEPTH) begin
+            queue_op[queue_write] <= fab_wr_op;
+            queue_addr[queue_write] <= fab_wr_addr;
+            queue_tag[queue_write] <= fab_wr_tag;
+            queue_pool[queue_write] <= alloc_index;
+            queue_opcode[queue_write] <= fab_wr_data[3:0];
+            queue_value[queue_write] <= port_value;
+        end
+    end
+
+    assign head_next_addr = from_queue ? queue_addr[behind] : (from_port ? fab_wr_addr : head_addr);
 
     always @(posedge clk) begin
-        if (taking_request) begin
-            slot_op[write_slot] <= fab_wr_op;
-            slot_addr[write_slot] <= fab_wr_addr;
-            slot_tag[write_slot] <= fab_wr_tag;
-            slot_pool[write_slot] <= alloc_index;
-            slot_opcode[write_slot] <= fab_wr_data[3:0];
-            slot_value[write_slot] <= {fab_wr_data[8], fab_wr_data[6:4], fab_wr_data[16]};
-        end
-        if (taking_real_line) begin
-            line_slot <= write_slot;
+        if (from_queue || from_port) begin
+            head_op <= from_queue ? queue_op[behind] : fab_wr_op;
+            head_addr <= from_queue ? queue_addr[behind] : fab_wr_addr;
+            head_tag <= from_queue ? queue_tag[behind] : fab_wr_tag;
+            head_pool <= from_queue ? queue_pool[behind] : alloc_index;
+            head_opcode <= from_queue ? queue_opcode[behind] : fab_wr_data[3:0];
+            head_value <= from_queue ? queue_value[behind] : port_value;
         end
     end
-
-    assign head_valid = slot_valid[read_slot];
-    assign head_op = slot_op[read_slot];
-    assign head_addr = slot_addr[read_slot];
-    assign head_tag = slot_tag[read_slot];
-    assign head_pool = slot_pool[read_slot];
-    assign head_opcode = slot_opcode[read_slot];
-    assign head_value = slot_value[read_slot];
 
     // write line pool
     reg [3:0]   entry_used;
@@ -210,6 +215,7 @@ module plm_fabric_port (
     reg [1:0]   entry_flit [0:3];
     reg [4:0]   entry_lock [0:3];
     reg [3:0]   entry_flags [0:3];
+    reg [3:0]   entry_lend;
     reg [1:0]   fill_index;
     reg [1:0]   lowest_free;
     reg [2:0]   free_count;
@@ -275,6 +281,7 @@ module plm_fabric_port (
             if (pool_grant && pool_grant_index == i[1:0]) begin
                 entry_lock[i] <= pool_grant_lock;
                 entry_flags[i] <= pool_grant_flags;
+                entry_lend[i] <= pool_grant_lend;
             end
         end
     end
@@ -328,22 +335,19 @@ module plm_fabric_port (
             assign pool_lock[e*5 +: 5] = entry_lock[e];
             assign pool_stripe[e*27 +: 27] = stripe;
             assign pool_flags[e*4 +: 4] = entry_flags[e];
+            assign pool_lend[e] = entry_lend[e];
             assign pool_flit[e*2 +: 2] = flit;
             assign pool_data[e*128 +: 128] = flit[0] ? half_data[255:128] : half_data[127:0];
             assign pool_mask[e*16 +: 16] = flit[0] ? half_mask[31:16] : half_mask[15:0];
         end
     endgenerate
 
-    // write-port ready: room in the ingress buffer after this cycle, and a pool
+    // write-port ready: room in the header queue after this cycle, and a pool
     // line for a line write's first beat
-    wire [1:0] beats = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]}
-                       + {1'b0, slot_second[0]} + {1'b0, slot_second[1]};
-    wire [1:0] beats_leaving = head_pop ? {1'b0, slot_valid[read_slot]} + {1'b0, slot_second[read_slot]} : 2'd0;
-    wire [2:0] beats_next = {1'b0, beats} - {1'b0, beats_leaving} + {2'd0, taking_request} + {2'd0, second_counts};
-    wire       blocking_packet = taking_first && fab_wr_op == 2'd2 && (fab_wr_data[3:0] == 4'd1 || fab_wr_data[3:0] == 4'd2);
-    wire       block_next = block ? !block_release : blocking_packet;
-    wire       second_next = taking ? taking_line : expect_second;
-    wire       pool_room = free_count > {2'd0, taking_real_line};
+    wire blocking_packet = taking_first && fab_wr_op == 2'd2 && (fab_wr_data[3:0] == 4'd1 || fab_wr_data[3:0] == 4'd2);
+    wire block_next = block ? !block_release : blocking_packet;
+    wire second_next = taking ? taking_line : expect_second;
+    wire pool_room = free_count > {2'd0, taking_real_line};
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -351,7 +355,7 @@ module plm_fabric_port (
             fab_wr_ready <= 1'b0;
         end else begin
             block <= block_next;
-            fab_wr_ready <= !block_next && beats_next < 3'd2 && (second_next || pool_room);
+            fab_wr_ready <= !block_next && (second_next || (queue_next < QUEUE_DEPTH && pool_room));
         end
     end
 
@@ -360,26 +364,23 @@ module plm_fabric_port (
     wire [511:0] line_data [0:1];
     reg [7:0]   line_tag [0:1];
     reg [1:0]   line_error;
-    reg         free_line;
-    reg         free_line_any;
 
     localparam LINE_FREE     = 2'd0;
     localparam LINE_RESERVED = 2'd1;
     localparam LINE_FULL     = 2'd2;
 
-    always @(*) begin
-        free_line = 1'b0;
-        free_line_any = 1'b0;
-        for (i = 1; i >= 0; i = i - 1) begin
-            if (line_state[i] == LINE_FREE) begin
-                free_line = i[0];
-                free_line_any = 1'b1;
-            end
+    // The free line is read from registers. It shows a reserved line as free
+    // for two cycles after the grant, which is safe because the hub grants no
+    // other rebuilt line in the three cycles after one.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            line_free <= 1'b0;
+            line_free_index <= 1'b0;
+        end else begin
+            line_free <= line_state[0] == LINE_FREE || line_state[1] == LINE_FREE;
+            line_free_index <= line_state[0] != LINE_FREE;
         end
     end
-
-    assign line_free = free_line_any;
-    assign line_free_index = free_line;
 
     wire line_complete = line_write && line_write_flit == 2'd3;
 
@@ -446,8 +447,6 @@ module plm_fabric_port (
         end
     end
 
-    // The output register stays on the free clock too, since its load
-    // follows fab_rd_ready in the same cycle.
     always @(posedge clk) begin
         if (!rst_n) begin
             fab_rd_tag <= 8'd0;
@@ -460,13 +459,22 @@ module plm_fabric_port (
         end
     end
 
-    always @(posedge clk) begin
-        if (load) begin
-            if (head_port) begin
-                fab_rd_data <= port_status ? {192'd0, port_word} : 256'd0;
-            end else begin
-                fab_rd_data <= head_error ? 256'd0 : head_half;
-            end
+    // The data half is loaded through a clock gate, so that fab_rd_ready,
+    // which arrives late in the cycle, drives one gate instead of 256 enables.
+    wire out_clk;
+
+    plm_clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (out_clk)
+    );
+
+    always @(posedge out_clk) begin
+        if (head_port) begin
+            fab_rd_data <= port_status ? {192'd0, port_word} : 256'd0;
+        end else begin
+            fab_rd_data <= head_error ? 256'd0 : head_half;
         end
     end
 
@@ -475,7 +483,7 @@ module plm_fabric_port (
         for (i = 0; i < 2; i = i + 1) begin
             if (!rst_n) begin
                 line_state[i] <= LINE_FREE;
-            end else if (line_reserve && free_line == i[0]) begin
+            end else if (line_reserve && line_reserve_index == i[0]) begin
                 line_state[i] <= LINE_RESERVED;
             end else if (line_complete && line_write_index == i[0]) begin
                 line_state[i] <= LINE_FULL;

@@ -13,13 +13,14 @@ module plm_lock_table (
     // lookup and set
     input  wire         look_valid,
     input  wire         look_allowed,
-    input  wire [26:0]  look_stripe,
-    input  wire [2:0]   look_line,
+    input  wire [107:0] look_stripes,
+    input  wire [11:0]  look_lines,
     input  wire         look_whole,
     input  wire [1:0]   look_kind,
     input  wire [7:0]   look_tag,
     output wire         look_done,
     output wire [4:0]   look_lock,
+    output reg          waiting,
 
     // partition completions
     input  wire [7:0]   cmp_valid,
@@ -40,7 +41,8 @@ module plm_lock_table (
     input  wire         issue_redo,
     input  wire [4:0]   issue_lock,
     input  wire [2:0]   issue_target,
-    output wire         issue_ready,
+    input  wire [4:0]   check_lock,
+    output reg          issue_ready,
 
     // state
     output wire [31:0]  released,
@@ -80,6 +82,10 @@ module plm_lock_table (
 
     assign in_use = valid;
 
+    // The operand comes in one copy for every eight entries.
+    wire [26:0] look_stripe = look_stripes[26:0];
+    wire [2:0]  look_line = look_lines[2:0];
+
     // lookup: compare, busy test and free pick in parallel
     reg [31:0] hit;
     reg        conflict;
@@ -91,9 +97,9 @@ module plm_lock_table (
         conflict = 1'b0;
         hit_index = 5'd0;
         for (i = 0; i < 32; i = i + 1) begin
-            hit[i] = valid[i] && stripe[i] == look_stripe;
+            hit[i] = valid[i] && stripe[i] == look_stripes[(i / 8)*27 +: 27];
             hit_index = hit_index | ({5{hit[i]}} & i[4:0]);
-            if (hit[i] && (look_whole ? gather_pend[i] || gather_active[i] : whole[i] || busy[i][look_line])) begin
+            if (hit[i] && (look_whole ? gather_pend[i] || gather_active[i] : whole[i] || busy[i][look_lines[(i / 8)*3 +: 3]])) begin
                 conflict = 1'b1;
             end
         end
@@ -140,7 +146,7 @@ module plm_lock_table (
             cmp_free[i] = valid[i] && (busy[i] & ~cmp_finish[i]) == 8'd0;
             busy_next[i] = busy[i] & ~cmp_finish[i];
             if (look_done && hit[i]) begin
-                busy_next[i] = busy_next[i] | (8'd1 << look_line);
+                busy_next[i] = busy_next[i] | (8'd1 << look_lines[(i / 8)*3 +: 3]);
             end
             free_next[i] = valid[i] && busy_next[i] == 8'd0;
         end
@@ -314,7 +320,45 @@ module plm_lock_table (
     assign pick_stripe = stripe[pick];
     assign pick_kind = redo_ready[pick] ? OP_REDO : gather_kind[pick];
     assign pick_target = redo_ready[pick] ? redo_first[pick] : gather_target[pick];
-    assign issue_ready = ready[issue_lock];
+
+    // The staged entry's ready bit is registered for the issue stage, leaving
+    // out an entry that issues in this cycle. Nothing else turns a ready bit
+    // off before its own issue, which the assertion below holds.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            issue_ready <= 1'b0;
+        end else begin
+            issue_ready <= ready[check_lock] && !(issue_commit && issue_lock == check_lock);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && issue_commit) begin
+            assert (ready[issue_lock]);
+            assert ((issue_redo && redo_ready[issue_lock]) || (!issue_redo && gather_ready[issue_lock]));
+        end
+    end
+
+    // Some gathering operation waits to start, or may have since the cycle
+    // before. Writes borrow no rebuild entry while this is set.
+    reg pending_any;
+
+    always @(*) begin
+        pending_any = gather_pend != 32'd0;
+        for (i = 0; i < 32; i = i + 1) begin
+            if (redo_pend[i] != 8'd0 || cmp_bad[i] != 8'd0) begin
+                pending_any = 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            waiting <= 1'b0;
+        end else begin
+            waiting <= pending_any || (look_done && look_whole);
+        end
+    end
 
     // completion errors by the kind of operation: an error of a gather's
     // target or of a redo is a rebuild error, any other a write error

@@ -3,8 +3,9 @@
 // One parity-cache bank. Flits go through the E2 to E4 pipeline, where a
 // delta is XORed into the cached partial, a contribution picks up the stripe's
 // partial on its way to its target, or a flush walk empties the line. A delta
-// that misses on a valid line moves the victim into an eviction slot, which
-// holds its record until the parity home's merge is done.
+// that misses on a valid line moves the victim into one of two eviction slots
+// until its MERGE flits have gone down, and into one of eight records, which
+// hold its stripe until the parity home reports the merge done.
 
 module plm_parity_bank #(
     parameter BANK = 0
@@ -51,9 +52,9 @@ module plm_parity_bank #(
     output wire [127:0] merge_data,
     input  wire         merge_start,
     input  wire         mdone_low_valid,
-    input  wire         mdone_low_slot,
+    input  wire [2:0]   mdone_low_rec,
     input  wire         mdone_high_valid,
-    input  wire         mdone_high_slot,
+    input  wire [2:0]   mdone_high_rec,
 
     // victims of a failed parity home are dropped
     input  wire         failed_valid,
@@ -65,7 +66,7 @@ module plm_parity_bank #(
 
     // record lookup for rebuilds and recomputes
     input  wire [26:0]  query_stripe,
-    output wire         query_hit,
+    output reg          query_hit,
 
     // flush
     input  wire         flush_start,
@@ -77,27 +78,31 @@ module plm_parity_bank #(
     localparam KIND_CONTRIB = 2'd1;
     localparam KIND_WALK    = 2'd2;
 
-    localparam SLOT_FREE = 3'd0;
-    localparam SLOT_FILL = 3'd1;
-    localparam SLOT_FULL = 3'd2;
-    localparam SLOT_SEND = 3'd3;
-    localparam SLOT_MERGE = 3'd4;
+    localparam SLOT_FREE = 2'd0;
+    localparam SLOT_FILL = 2'd1;
+    localparam SLOT_FULL = 2'd2;
+    localparam SLOT_SEND = 2'd3;
 
     integer i;
 
     // cache valid bits
     reg [127:0] line_valid;
 
-    // eviction slots, each with its record: a slot is taken by a victim and
-    // freed when the parity home reports the merge done
-    reg [2:0]   slot_state [0:1];
+    // eviction slots and records
+    reg [1:0]   slot_state [0:1];
     reg [26:0]  slot_stripe [0:1];
+    reg [2:0]   slot_rec [0:1];
     wire [511:0] slot_data [0:1];
     reg [1:0]   slot_pinned;
+    reg [7:0]   rec_valid;
+    reg [26:0]  rec_stripe [0:7];
     reg [1:0]   reserved;
     reg         free_slot;
     reg         free_slot_any;
     reg [1:0]   free_slot_count;
+    reg [2:0]   free_rec;
+    reg         free_rec_any;
+    reg [3:0]   free_rec_count;
 
     // flush walk
     reg         walking;
@@ -190,9 +195,11 @@ module plm_parity_bank #(
     end
 
     // line results, taken on the first flit and kept for the other three
+    wire hit_now = line_valid[s2_index] && tag_read[17:0] == s2_stripe[26:9];
+
     always @(posedge clk) begin
         if (s2_valid && s2_flit == 2'd0) begin
-            s3_hit <= line_valid[s2_index] && tag_read[17:0] == s2_stripe[26:9];
+            s3_hit <= hit_now;
             s3_old_valid <= line_valid[s2_index];
             s3_old_tag <= tag_read[17:0];
             for (i = 0; i < 2; i = i + 1) begin
@@ -223,16 +230,59 @@ module plm_parity_bank #(
         .read_data  (tag_read)
     );
 
-    // data macros: flit k sits in macro k[0] at {index, k[1]}
+    // Data macros: flit k sits in macro k[0] at {index, k[1]}, so a macro is
+    // written with the flit it read the cycle before and its write data needs
+    // no flit select. The hit and the flit select are kept in a copy for every
+    // 32 bits of each macro and of the shared read path, so that no register
+    // drives more than a few dozen pins in this loop.
     wire [127:0] data_read [0:1];
-    wire [127:0] old_flit = s3_flit[0] ? data_read[1] : data_read[0];
-    wire [127:0] new_flit = (old_flit & {128{s3_hit}}) ^ s3_data;
+    reg  [3:0]   flit_select;
+    reg  [3:0]   partial_hit;
+
+    always @(posedge clk) begin
+        flit_select <= {4{s2_flit[0]}};
+        if (s2_valid && s2_flit == 2'd0) begin
+            partial_hit <= {4{hit_now}};
+        end
+    end
+
+    reg [127:0] old_flit;
+
+    always @(*) begin
+        for (i = 0; i < 4; i = i + 1) begin
+            old_flit[i*32 +: 32] = flit_select[i] ? data_read[1][i*32 +: 32] : data_read[0][i*32 +: 32];
+        end
+    end
 
     genvar m;
     generate
         for (m = 0; m < 2; m = m + 1) begin : g_data
+            reg         write_here;
+            reg [3:0]   write_hit;
+            reg [127:0] new_flit;
+            integer     k;
+
             wire read_here = s2_valid && s2_reads && s2_flit[0] == m;
-            wire write_here = s3_delta && s3_flit[0] == m;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    write_here <= 1'b0;
+                end else begin
+                    write_here <= s2_valid && s2_kind == KIND_DELTA && s2_flit[0] == m;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (s2_valid && s2_flit == 2'd0) begin
+                    write_hit <= {4{hit_now}};
+                end
+            end
+
+            always @(*) begin
+                for (k = 0; k < 4; k = k + 1) begin
+                    new_flit[k*32 +: 32] = (data_read[m][k*32 +: 32] & {32{write_hit[k]}}) ^ s3_data[k*32 +: 32];
+                end
+            end
 
             plm_sram_256x128 u_data (
                 .clk        (clk),
@@ -262,7 +312,7 @@ module plm_parity_bank #(
         end
     end
 
-    assign walk_start = !walk_line && line_valid[walk_index] && free_slot_any && reserved == 2'd0;
+    assign walk_start = !walk_line && line_valid[walk_index] && free_slot_any && free_rec_any && reserved == 2'd0;
 
     // valid bits
     always @(posedge clk) begin
@@ -275,7 +325,7 @@ module plm_parity_bank #(
         end
     end
 
-    // free slot pick
+    // free slot and record picks
     always @(*) begin
         free_slot = 1'b0;
         free_slot_any = 1'b0;
@@ -285,6 +335,16 @@ module plm_parity_bank #(
                 free_slot = i[0];
                 free_slot_any = 1'b1;
                 free_slot_count = free_slot_count + 2'd1;
+            end
+        end
+        free_rec = 3'd0;
+        free_rec_any = 1'b0;
+        free_rec_count = 4'd0;
+        for (i = 7; i >= 0; i = i - 1) begin
+            if (!rec_valid[i]) begin
+                free_rec = i[2:0];
+                free_rec_any = 1'b1;
+                free_rec_count = free_rec_count + 4'd1;
             end
         end
     end
@@ -307,7 +367,10 @@ module plm_parity_bank #(
     wire       victim_write = s3_new_victim || (victim_active && s3_valid && !s3_first);
     wire       victim_index = s3_new_victim ? free_slot : victim_slot;
 
-    // reservations: one per granted delta until its first flit reaches E4
+    // Reservations: a slot and a record for each granted delta until its
+    // first flit reaches E4. The grant comes a cycle after the hub's decision,
+    // and the hub grants nothing else into this bank for three cycles, so room
+    // counts it from here on.
     wire reserve_release = s3_first && s3_delta;
 
     always @(posedge clk) begin
@@ -324,7 +387,8 @@ module plm_parity_bank #(
         if (!rst_n) begin
             room <= 1'b0;
         end else begin
-            room <= {1'b0, free_slot_count} > {1'b0, reserved} + {2'd0, delta_grant};
+            room <= {1'b0, free_slot_count} > {1'b0, reserved} + {2'd0, delta_grant}
+                    && free_rec_count > {2'd0, reserved} + {3'd0, delta_grant};
         end
     end
 
@@ -345,16 +409,33 @@ module plm_parity_bank #(
         end
     end
 
-    wire      candidate_valid = ready_slot != 2'b00;
-    wire      candidate = !ready_slot[0];
+    // The slot offered for a merge is registered, off the path to the
+    // down-links, and leaves out a slot whose merge starts in this cycle. A
+    // pin reaches the offer a cycle later than the slot, which the pin's own
+    // margin covers: a slot opened after its gather's record check is full no
+    // earlier than the cycle after the bank sees the pin.
+    reg offer_valid;
+    reg candidate;
+
     wire      current_slot = sending ? send_slot : candidate;
     wire [1:0] current_flit = sending ? send_flit : 2'd0;
     wire [26:0] current_stripe = slot_stripe[current_slot];
+    wire [1:0] offer_next = ready_slot & ~(merge_start ? 2'b01 << candidate : 2'b00);
 
-    assign merge_req = !sending && candidate_valid;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            offer_valid <= 1'b0;
+            candidate <= 1'b0;
+        end else begin
+            offer_valid <= !merge_start && !(sending && send_flit != 2'd3) && offer_next != 2'b00;
+            candidate <= !offer_next[0];
+        end
+    end
+
+    assign merge_req = !sending && offer_valid;
     assign merge_part = current_stripe[2:0];
     assign merge_stripe = current_stripe;
-    assign merge_rec = {BANK[1:0], current_slot};
+    assign merge_rec = slot_rec[current_slot];
     assign merge_flit = current_flit;
     assign merge_data = current_slot ? slot_data[1][127:0] : slot_data[0][127:0];
 
@@ -372,7 +453,8 @@ module plm_parity_bank #(
         end
     end
 
-    // slots
+    // A slot is free again once its MERGE flits have gone down, or at once
+    // when its victim is dropped.
     always @(posedge clk) begin
         for (i = 0; i < 2; i = i + 1) begin
             if (!rst_n) begin
@@ -383,18 +465,33 @@ module plm_parity_bank #(
                 slot_state[i] <= SLOT_FILL;
             end else if (merge_start && candidate == i[0]) begin
                 slot_state[i] <= SLOT_SEND;
-            end else if (sending && send_slot == i[0] && send_flit == 2'd3) begin
-                slot_state[i] <= SLOT_MERGE;
-            end else if (drop_slot[i] || (mdone_low_valid && mdone_low_slot == i[0])
-                         || (mdone_high_valid && mdone_high_slot == i[0])) begin
+            end else if ((sending && send_slot == i[0] && send_flit == 2'd3) || drop_slot[i]) begin
                 slot_state[i] <= SLOT_FREE;
             end
         end
     end
 
+    wire [26:0] victim_stripe = {s3_old_tag, s3_index, BANK[1:0]};
+
     always @(posedge clk) begin
         if (s3_new_victim) begin
-            slot_stripe[free_slot] <= {s3_old_tag, s3_index, BANK[1:0]};
+            slot_stripe[free_slot] <= victim_stripe;
+            slot_rec[free_slot] <= free_rec;
+            rec_stripe[free_rec] <= victim_stripe;
+        end
+    end
+
+    // a record is freed by its merge done, or with its dropped victim
+    always @(posedge clk) begin
+        for (i = 0; i < 8; i = i + 1) begin
+            if (!rst_n) begin
+                rec_valid[i] <= 1'b0;
+            end else if (s3_new_victim && free_rec == i[2:0]) begin
+                rec_valid[i] <= 1'b1;
+            end else if ((mdone_low_valid && mdone_low_rec == i[2:0]) || (mdone_high_valid && mdone_high_rec == i[2:0])
+                         || (drop_slot[0] && slot_rec[0] == i[2:0]) || (drop_slot[1] && slot_rec[1] == i[2:0])) begin
+                rec_valid[i] <= 1'b0;
+            end
         end
     end
 
@@ -436,15 +533,39 @@ module plm_parity_bank #(
         end
     end
 
-    // record lookup
-    assign query_hit = (slot_state[0] != SLOT_FREE && slot_stripe[0] == query_stripe)
-                       || (slot_state[1] != SLOT_FREE && slot_stripe[1] == query_stripe);
-    assign records_empty = slot_state[0] == SLOT_FREE && slot_state[1] == SLOT_FREE;
+    // record lookup for the sequencer's issue stage, answered a cycle later
+    reg query_match;
+
+    always @(*) begin
+        query_match = 1'b0;
+        for (i = 0; i < 8; i = i + 1) begin
+            if (rec_valid[i] && rec_stripe[i] == query_stripe) begin
+                query_match = 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            query_hit <= 1'b0;
+        end else begin
+            query_hit <= query_match;
+        end
+    end
+
+    assign records_empty = rec_valid == 8'd0;
 
     // contribution pass-through
-    wire [127:0] match_flit = (slot_data[0][127:0] & {128{s3_slot_match[0]}})
-                              | (slot_data[1][127:0] & {128{s3_slot_match[1]}});
-    wire [127:0] partial_flit = (old_flit & {128{s3_hit}}) ^ match_flit;
+    reg [127:0] partial_flit;
+
+    always @(*) begin
+        for (i = 0; i < 4; i = i + 1) begin
+            partial_flit[i*32 +: 32] = (old_flit[i*32 +: 32] & {32{partial_hit[i]}})
+                                       ^ (slot_data[0][i*32 +: 32] & {32{s3_slot_match[0]}})
+                                       ^ (slot_data[1][i*32 +: 32] & {32{s3_slot_match[1]}});
+        end
+    end
+
     wire [127:0] pass_value = s3_partial ? s3_data ^ partial_flit : s3_data;
 
     always @(posedge clk) begin

@@ -16,16 +16,18 @@ module plm_sequencer (
     input  wire [1:0]   head_op,
     input  wire [29:0]  head_addr,
     input  wire [7:0]   head_tag,
+    input  wire [29:0]  head_next_addr,
     input  wire [1:0]   head_pool,
     input  wire [3:0]   head_opcode,
     output wire         head_pop,
     output wire         block_release,
 
     // write data in the fabric port's pool
-    output wire         pool_grant,
-    output wire [1:0]   pool_grant_index,
-    output wire [4:0]   pool_grant_lock,
-    output wire [3:0]   pool_grant_flags,
+    output reg          pool_grant,
+    output reg  [1:0]   pool_grant_index,
+    output reg  [4:0]   pool_grant_lock,
+    output reg  [3:0]   pool_grant_flags,
+    output reg          pool_grant_lend,
 
     // port responses
     input  wire         port_response_free,
@@ -43,7 +45,8 @@ module plm_sequencer (
     input  wire [7:0]   data_credit_ok,
     input  wire [7:0]   rebuild_credit_ok,
     input  wire [7:0]   partition_ready,
-    output wire [7:0]   take_data_credit,
+    output reg  [7:0]   take_data_credit,
+    output reg  [7:0]   take_rebuild_credit,
 
     // commands to the partitions
     output wire [7:0]   command_load,
@@ -78,7 +81,7 @@ module plm_sequencer (
     output wire         set_irq,
     output wire         clear_errors,
     output reg          flush_running,
-    output wire [5:0]   locks_in_use,
+    output reg  [5:0]   locks_in_use,
 
     // error events
     output wire [7:0]   old_line_event,
@@ -185,14 +188,6 @@ module plm_sequencer (
     endgenerate
 
     wire        fix_valid = fix_used[fix_head];
-    reg  [26:0] fix_head_stripe;
-
-    // The head's stripe is read into a register a cycle ahead, off the
-    // lookup's path, and recomputes take the lookup at most every other cycle
-    // so that the register has caught up with the queue.
-    always @(posedge clk) begin
-        fix_head_stripe <= fix_entry[fix_head];
-    end
 
     assign recompute_waiting = fix_used != {FIX_DEPTH{1'b0}} || fix_in_valid;
 
@@ -228,13 +223,38 @@ module plm_sequencer (
     wire        drained = lock_in_use == 32'd0 && records_empty && !walk_busy && !recompute_waiting;
 
     // lookup source alternates between the port and the recompute queue
-    reg use_fix;
+    reg  use_fix;
+    wire use_fix_next = fix_valid && !use_fix;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             use_fix <= 1'b0;
         end else begin
-            use_fix <= fix_valid && !use_fix;
+            use_fix <= use_fix_next;
+        end
+    end
+
+    // The stripe and line of the next lookup are loaded a cycle ahead, from
+    // the port's next head or the recompute queue's head, in one copy for
+    // every eight lock entries. A recompute takes the lookup at most every
+    // other cycle, so the queue's head does not move between the load and
+    // the lookup.
+    reg [26:0] look_stripe_copy [0:3];
+    reg [2:0]  look_line_copy [0:3];
+    reg [107:0] look_stripes;
+    reg [11:0]  look_lines;
+
+    always @(posedge clk) begin
+        for (i = 0; i < 4; i = i + 1) begin
+            look_stripe_copy[i] <= use_fix_next ? fix_entry[fix_head] : head_next_addr[29:3];
+            look_line_copy[i] <= use_fix_next ? fix_entry[fix_head][2:0] : head_next_addr[2:0];
+        end
+    end
+
+    always @(*) begin
+        for (i = 0; i < 4; i = i + 1) begin
+            look_stripes[i*27 +: 27] = look_stripe_copy[i];
+            look_lines[i*3 +: 3] = look_line_copy[i];
         end
     end
 
@@ -243,16 +263,28 @@ module plm_sequencer (
     wire port_lookup = !use_fix && head_valid && needs_lock;
     wire fix_lookup = use_fix && fix_valid && !walk_busy;
 
+    // A write whose partition has no data credit left borrows the rebuild
+    // entry, as long as no gathering operation waits to start.
+    wire        gather_waiting;
+    wire        lend_ok = !gather_waiting && !fix_valid;
+    wire        port_data_ok = data_credit_ok[port_sub];
+    wire        port_lend = !port_data_ok && lend_ok && rebuild_credit_ok[port_sub];
+
     wire        look_valid = port_lookup || fix_lookup;
-    wire [26:0] look_stripe = use_fix ? fix_head_stripe : port_stripe;
-    wire [2:0]  look_line = use_fix ? fix_head_stripe[2:0] : port_sub;
+    wire [26:0] look_stripe = look_stripe_copy[0];
+    wire [2:0]  look_line = look_line_copy[0];
     wire        look_whole = use_fix || sub_failed;
     wire [1:0]  look_kind = use_fix ? OP_RECOMPUTE : (is_write ? OP_FAILED_WRITE : OP_REBUILD_READ);
-    wire        look_allowed = use_fix || !is_write || (data_credit_ok[port_sub] && partition_ready[port_sub]);
+    wire        look_allowed = use_fix || !is_write || (partition_ready[port_sub] && (port_data_ok || port_lend));
     wire        look_done;
     wire [4:0]  look_lock;
 
-    // issue register
+    // staged and issue registers
+    reg         staged_valid;
+    reg [4:0]   staged_lock;
+    reg [26:0]  staged_stripe;
+    reg [1:0]   staged_kind;
+    reg [2:0]   staged_target;
     reg         issue_valid;
     reg [4:0]   issue_lock;
     reg [26:0]  issue_stripe;
@@ -276,13 +308,14 @@ module plm_sequencer (
         .scan_en           (scan_en),
         .look_valid        (look_valid),
         .look_allowed      (look_allowed),
-        .look_stripe       (look_stripe),
-        .look_line         (look_line),
+        .look_stripes      (look_stripes),
+        .look_lines        (look_lines),
         .look_whole        (look_whole),
         .look_kind         (look_kind),
         .look_tag          (head_tag),
         .look_done         (look_done),
         .look_lock         (look_lock),
+        .waiting           (gather_waiting),
         .cmp_valid         (cmp_valid),
         .cmp_lock          (cmp_lock),
         .cmp_code          (cmp_code),
@@ -299,12 +332,20 @@ module plm_sequencer (
         .issue_redo        (issue_kind == OP_REDO),
         .issue_lock        (issue_lock),
         .issue_target      (issue_target),
+        .check_lock        (staged_lock),
         .issue_ready       (issue_ready),
         .released          (lock_released),
         .in_use            (lock_in_use),
         .tag_lock          (tag_lock),
         .tag_value         (tag_value)
     );
+
+    always @(posedge clk) begin
+        if (rst_n && look_valid) begin
+            assert (look_stripe == (use_fix ? fix_entry[fix_head] : port_stripe));
+            assert (look_line == (use_fix ? fix_entry[fix_head][2:0] : port_sub));
+        end
+    end
 
     // port requests without a lock
     wire port_turn = !use_fix && head_valid;
@@ -321,11 +362,28 @@ module plm_sequencer (
     assign block_release = failed_now || flush_end;
     assign fix_pop = fix_lookup && look_done;
 
-    assign pool_grant = port_lookup && look_done && is_write;
-    assign pool_grant_index = head_pool;
-    assign pool_grant_lock = look_lock;
-    assign pool_grant_flags = write_flags;
-    assign take_data_credit = pool_grant ? (8'd1 << port_sub) : 8'd0;
+    // A write's pool line and credit are granted a cycle after its lookup,
+    // off the lookup's path. The credits still free leave out that take.
+    wire write_done = port_lookup && look_done && is_write;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            pool_grant <= 1'b0;
+            take_data_credit <= 8'd0;
+            take_rebuild_credit <= 8'd0;
+        end else begin
+            pool_grant <= write_done;
+            take_data_credit <= write_done && !port_lend ? 8'd1 << port_sub : 8'd0;
+            take_rebuild_credit <= write_done && port_lend ? 8'd1 << port_sub : 8'd0;
+        end
+    end
+
+    always @(posedge clk) begin
+        pool_grant_index <= head_pool;
+        pool_grant_lock <= look_lock;
+        pool_grant_flags <= write_flags;
+        pool_grant_lend <= port_lend;
+    end
 
     assign port_response = error_response || status_response;
     assign port_response_status = is_config;
@@ -347,22 +405,30 @@ module plm_sequencer (
         end
     end
 
-    // issue of gathering operations, checked one cycle after the pick
+    // Issue of gathering operations, two cycles after the pick: the staged
+    // operation's stripe goes to the banks' record lookup and its ready bit is
+    // registered, and both answers meet it in the issue register.
     always @(posedge clk) begin
         if (!rst_n) begin
+            staged_valid <= 1'b0;
             issue_valid <= 1'b0;
             pick_from <= 5'd0;
         end else begin
-            issue_valid <= pick_valid;
+            staged_valid <= pick_valid;
+            issue_valid <= staged_valid;
             pick_from <= pick_lock + 5'd1;
         end
     end
 
     always @(posedge clk) begin
-        issue_lock <= pick_lock;
-        issue_stripe <= pick_stripe;
-        issue_kind <= pick_kind;
-        issue_target <= pick_target;
+        staged_lock <= pick_lock;
+        staged_stripe <= pick_stripe;
+        staged_kind <= pick_kind;
+        staged_target <= pick_target;
+        issue_lock <= staged_lock;
+        issue_stripe <= staged_stripe;
+        issue_kind <= staged_kind;
+        issue_target <= staged_target;
     end
 
     wire [2:0] issue_home = issue_stripe[2:0];
@@ -380,8 +446,12 @@ module plm_sequencer (
     wire pin_free = !pin_used[0] || !pin_used[1];
     wire pin_slot = pin_used[0];
 
-    // The commands of one operation share their fields at the down-links, so
-    // an operation issues only when every earlier command has gone.
+    // The banks check their records for the staged stripe and answer in the
+    // issue cycle, from records a cycle old. A victim opened since then is
+    // caught by the pin, which the bank sees two cycles after the issue, while
+    // its slot fills for four. The commands of one operation share their
+    // fields at the down-links, so an operation issues only when every
+    // earlier command has gone.
     assign issue_commit = issue_valid && issue_ready && !query_hit && pin_free && !command_pending
                           && (rebuild_credit_ok & issue_need) == issue_need
                           && (partition_ready & issue_need) == issue_need;
@@ -425,7 +495,7 @@ module plm_sequencer (
 
     assign pin_valid = {pin_used[1], pin_used[0]};
     assign pin_stripe = {pin_stripe_q[1], pin_stripe_q[0]};
-    assign query_stripe = issue_stripe;
+    assign query_stripe = staged_stripe;
 
     // commands: the partial goes with the parity home's contribution, or for a
     // recompute with the lowest contributing subchannel's
@@ -450,7 +520,7 @@ module plm_sequencer (
     assign channel_event = write_error;
     assign rebuild_event = rebuild_error;
 
-    // entries in use
+    // entries in use, counted a cycle late for the status word
     reg [5:0] in_use_count;
 
     always @(*) begin
@@ -460,6 +530,12 @@ module plm_sequencer (
         end
     end
 
-    assign locks_in_use = in_use_count;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            locks_in_use <= 6'd0;
+        end else begin
+            locks_in_use <= in_use_count;
+        end
+    end
 
 endmodule

@@ -26,6 +26,7 @@ module plm_xbar_down (
     input  wire [7:0]    credit_merge,
     input  wire [7:0]    credit_rebuild,
     input  wire [7:0]    take_data_credit,
+    input  wire [7:0]    take_rebuild_credit,
     output wire [7:0]    data_credit_ok,
     output wire [7:0]    rebuild_credit_ok,
     output wire [7:0]    partition_ready,
@@ -68,6 +69,7 @@ module plm_xbar_down (
     input  wire [19:0]   pool_lock,
     input  wire [107:0]  pool_stripe,
     input  wire [15:0]   pool_flags,
+    input  wire [3:0]    pool_lend,
     input  wire [7:0]    pool_flit,
     input  wire [511:0]  pool_data,
     input  wire [63:0]   pool_mask,
@@ -93,7 +95,7 @@ module plm_xbar_down (
     assign partition_ready = ready;
 
     // per-partition state
-    reg [9:0]  calendar [0:7];
+    reg [10:0] calendar [0:7];
     reg [1:0]  left [0:7];
     reg        from_merge [0:7];
     reg [1:0]  from_pool [0:7];
@@ -126,7 +128,7 @@ module plm_xbar_down (
             idle[p] = left[p] == 2'd0;
             start_merge[p] = ready[p] && idle[p] && calendar[p][3:0] == 4'd0
                              && merge_req[home_bank] && merge_part[home_bank*3 +: 3] == p[2:0]
-                             && (merge_credits[p] || data_credits[p] > 3'd1);
+                             && (merge_credits[p] || data_credits[p] > {2'd0, take_data_credit[p]} + 3'd1);
             merge_on_data[p] = !merge_credits[p];
             start_command[p] = ready[p] && idle[p] && !calendar[p][0] && command_valid[p] && !start_merge[p];
             for (e = 0; e < 4; e = e + 1) begin
@@ -153,14 +155,14 @@ module plm_xbar_down (
     always @(posedge clk) begin
         for (p = 0; p < 8; p = p + 1) begin
             if (!rst_n) begin
-                calendar[p] <= 10'd0;
+                calendar[p] <= 11'd0;
                 left[p] <= 2'd0;
                 data_credits[p] <= DATA_CREDITS;
                 merge_credits[p] <= 1'b1;
                 rebuild_credits[p] <= 1'b1;
                 command_valid[p] <= 1'b0;
             end else begin
-                calendar[p] <= {1'b0, calendar[p][9:1]} | (book[p] ? 10'b11_1100_0000 : 10'd0);
+                calendar[p] <= {1'b0, calendar[p][10:1]} | (book[p] ? 11'b111_1000_0000 : 11'd0);
                 if (start_merge[p] || start_pool[p]) begin
                     left[p] <= 2'd3;
                 end else if (left[p] != 2'd0) begin
@@ -169,7 +171,7 @@ module plm_xbar_down (
                 data_credits[p] <= data_credits[p] + {2'd0, credit_data[p]} - {2'd0, take_data_credit[p]}
                                    - {2'd0, start_merge[p] && merge_on_data[p]};
                 merge_credits[p] <= (merge_credits[p] || credit_merge[p]) && !(start_merge[p] && !merge_on_data[p]);
-                rebuild_credits[p] <= (rebuild_credits[p] || credit_rebuild[p]) && !command_load[p];
+                rebuild_credits[p] <= (rebuild_credits[p] || credit_rebuild[p]) && !command_load[p] && !take_rebuild_credit[p];
                 if (command_load[p]) begin
                     command_valid[p] <= 1'b1;
                 end else if (start_command[p]) begin
@@ -204,11 +206,24 @@ module plm_xbar_down (
 
     assign command_pending = command_valid != 8'd0;
 
+    // a credit is never taken twice or when it is not there
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert ((take_rebuild_credit & command_load) == 8'd0);
+            assert ((take_rebuild_credit & ~rebuild_credits) == 8'd0);
+            for (p = 0; p < 8; p = p + 1) begin
+                assert (!take_data_credit[p] || data_credits[p] != 3'd0);
+            end
+        end
+    end
+
+    // The sequencer takes a lookup's credit a cycle after the lookup, so the
+    // credits it may still use leave out a take that is on its way.
     genvar g;
     generate
         for (g = 0; g < 8; g = g + 1) begin : g_credit
-            assign data_credit_ok[g] = data_credits[g] != 3'd0;
-            assign rebuild_credit_ok[g] = rebuild_credits[g];
+            assign data_credit_ok[g] = data_credits[g] > {2'd0, take_data_credit[g]};
+            assign rebuild_credit_ok[g] = rebuild_credits[g] && !take_rebuild_credit[g];
         end
     endgenerate
 
@@ -310,7 +325,7 @@ module plm_xbar_down (
                 dn_lock[p*5 +: 5] <= pool_lock[entry[p]*5 +: 5];
                 dn_stripe[p*27 +: 27] <= pool_stripe[entry[p]*27 +: 27];
                 dn_flags[p*4 +: 4] <= pool_flags[entry[p]*4 +: 4];
-                dn_aux[p*3 +: 3] <= 3'd0;
+                dn_aux[p*3 +: 3] <= {2'd0, pool_lend[entry[p]]};
             end
         end
     end

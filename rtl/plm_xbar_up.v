@@ -69,6 +69,7 @@ module plm_xbar_up (
     input  wire          line_free,
     input  wire          line_free_index,
     output wire          line_reserve,
+    output wire          line_reserve_index,
     output wire          line_write,
     output wire          line_write_index,
     output wire [1:0]    line_write_flit,
@@ -85,45 +86,60 @@ module plm_xbar_up (
     integer b;
     integer s_index;
 
-    // round-robin pick, first request at or after start
-    function [7:0] round_robin;
+    // lowest set bit
+    function [7:0] lowest;
         input [7:0] request;
-        input [2:0] start;
-        reg   [15:0] twice;
-        reg   [7:0]  rotated;
-        reg   [7:0]  first;
         begin
-            twice = {request, request} >> start;
-            rotated = twice[7:0];
-            first = rotated & (~rotated + 8'd1);
-            twice = {first, first} << start;
-            round_robin = twice[15:8];
+            lowest = request & (~request + 8'd1);
         end
     endfunction
 
-    function [2:0] encode;
-        input [7:0] one_hot;
-        integer k;
+    // round-robin pick: the lowest request above the last grant, else the lowest
+    function [7:0] round_robin;
+        input [7:0] request;
+        input [7:0] above;
         begin
-            encode = 3'd0;
-            for (k = 0; k < 8; k = k + 1) begin
-                if (one_hot[k]) begin
-                    encode = encode | k[2:0];
+            round_robin = (request & above) != 8'd0 ? lowest(request & above) : lowest(request);
+        end
+    endfunction
+
+    // requests bits above a one-hot grant
+    function [7:0] above_grant;
+        input [7:0] one_hot;
+        begin
+            above_grant = ~((one_hot << 1) - 8'd1);
+        end
+    endfunction
+
+    // Requests are registered as they arrive, already decoded by kind and
+    // bank, so the grant starts from plain request vectors.
+    reg [15:0] req_kind;
+    reg [15:0] req_bank;
+    reg [7:0]  req_delta [0:3];
+    reg [7:0]  req_contrib [0:3];
+    reg [7:0]  req_rebuilt;
+    reg [7:0]  req_fix;
+
+    always @(posedge clk) begin
+        for (b = 0; b < 4; b = b + 1) begin
+            for (q = 0; q < 8; q = q + 1) begin
+                if (!rst_n) begin
+                    req_delta[b][q] <= 1'b0;
+                    req_contrib[b][q] <= 1'b0;
+                end else begin
+                    req_delta[b][q] <= up_req[q] && up_req_kind[q*2 +: 2] == `UP_DELTA && up_req_bank[q*2 +: 2] == b[1:0];
+                    req_contrib[b][q] <= up_req[q] && up_req_kind[q*2 +: 2] == `UP_CONTRIB && up_req_bank[q*2 +: 2] == b[1:0];
                 end
             end
         end
-    endfunction
-
-    // request registers
-    reg [7:0]  req;
-    reg [15:0] req_kind;
-    reg [15:0] req_bank;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            req <= 8'd0;
-        end else begin
-            req <= up_req;
+        for (q = 0; q < 8; q = q + 1) begin
+            if (!rst_n) begin
+                req_rebuilt[q] <= 1'b0;
+                req_fix[q] <= 1'b0;
+            end else begin
+                req_rebuilt[q] <= up_req[q] && up_req_kind[q*2 +: 2] == `UP_REBUILT;
+                req_fix[q] <= up_req[q] && up_req_kind[q*2 +: 2] == `UP_FIX;
+            end
         end
     end
 
@@ -180,11 +196,11 @@ module plm_xbar_up (
         mdone_error <= up_mdone_error;
     end
 
-    // Completions pass six registers here. A partition sends DONE_DELTA no
-    // earlier than the cycle in which flit 0 of its delta is on the up-link,
-    // and the delta's last flit is written into its bank at the seventh edge
-    // after that cycle, the earliest edge at which the completion can clear
-    // the busy bit.
+    // Completions pass six registers here, after the link stage. A partition
+    // sends DONE_DELTA no earlier than the cycle in which flit 0 of its delta
+    // is on the up-link, and the delta's last flit is written into its bank at
+    // the eighth edge after that cycle, the earliest edge at which the
+    // completion can clear the busy bit.
     reg [7:0]  cmp_valid_pipe [0:4];
     reg [39:0] cmp_lock_pipe [0:4];
     reg [15:0] cmp_code_pipe [0:4];
@@ -219,79 +235,77 @@ module plm_xbar_up (
         cmp_error <= cmp_error_pipe[4];
     end
 
-    // target of each partition's outstanding contribution
-    reg [2:0] contrib_target [0:7];
+    // target of each partition's outstanding contribution, one-hot
+    reg [7:0] contrib_target [0:7];
 
     always @(posedge clk) begin
         for (q = 0; q < 8; q = q + 1) begin
             if (contrib_set[q]) begin
-                contrib_target[q] <= contrib_target_value;
+                contrib_target[q] <= 8'd1 << contrib_target_value;
             end
         end
     end
 
     // A partition's request may still show the granted line until three cycles
-    // after the grant reached it, and we see it one cycle later, so a granted
-    // partition sits out four decisions.
+    // after the grant reached it, and that request reaches us two cycles later
+    // through the link stage and our register, so a granted partition sits
+    // out six decisions.
     reg [2:0] lockout [0:7];
+    reg [7:0] idle;
     reg [1:0] bank_hold [0:3];
+    reg [3:0] bank_free;
     reg [1:0] rebuilt_hold;
     reg [1:0] contrib_hold;
-    reg [2:0] delta_start [0:3];
-    reg [2:0] contrib_start;
-    reg [2:0] rebuilt_start;
-    reg [2:0] fix_start;
+    reg [7:0] delta_above [0:3];
+    reg [7:0] contrib_above;
+    reg [7:0] rebuilt_above;
+    reg [7:0] fix_above;
 
-    reg [7:0] eligible;
+    // Deltas to a bank give way to any contribution that could be granted into
+    // it this cycle, which keeps the two picks side by side.
     reg [7:0] contrib_request;
-    reg [7:0] rebuilt_request;
-    reg [7:0] fix_request;
+    reg [3:0] delta_ok;
     reg [7:0] delta_request [0:3];
-    reg [3:0] bank_free;
+    reg [7:0] delta_grant_bank [0:3];
+    reg [7:0] delta_grant_all;
+
+    wire contrib_open = contrib_hold == 2'd0;
 
     always @(*) begin
+        contrib_request = 8'd0;
+        delta_grant_all = 8'd0;
         for (b = 0; b < 4; b = b + 1) begin
-            bank_free[b] = bank_hold[b] == 2'd0;
+            contrib_request = contrib_request | (req_contrib[b] & idle & {8{bank_free[b] && contrib_open}});
         end
-        for (q = 0; q < 8; q = q + 1) begin
-            eligible[q] = req[q] && lockout[q] == 3'd0;
-            contrib_request[q] = eligible[q] && req_kind[q*2 +: 2] == `UP_CONTRIB
-                                 && bank_free[req_bank[q*2 +: 2]] && contrib_hold == 2'd0;
-            rebuilt_request[q] = eligible[q] && req_kind[q*2 +: 2] == `UP_REBUILT
-                                 && rebuilt_hold == 2'd0 && line_free;
-            fix_request[q] = eligible[q] && req_kind[q*2 +: 2] == `UP_FIX;
+        for (b = 0; b < 4; b = b + 1) begin
+            delta_ok[b] = bank_free[b] && bank_room[b] && !(contrib_open && (req_contrib[b] & idle) != 8'd0);
+            delta_request[b] = req_delta[b] & idle & {8{delta_ok[b]}};
+            delta_grant_bank[b] = round_robin(delta_request[b], delta_above[b]);
+            delta_grant_all = delta_grant_all | delta_grant_bank[b];
         end
     end
 
     // One contribution line at a time: an operation's seven all go to one
     // target, whose down-link takes a line every four cycles anyway, and it
     // leaves every booking clear of the others.
-    wire [7:0] contrib_grant = round_robin(contrib_request, contrib_start);
-    wire [2:0] contrib_index = encode(contrib_grant);
-    wire [1:0] contrib_bank = req_bank[contrib_index*2 +: 2];
+    wire [7:0] contrib_grant = round_robin(contrib_request, contrib_above);
     wire       contrib_any = contrib_grant != 8'd0;
+    wire [7:0] rebuilt_grant = round_robin(req_rebuilt & idle & {8{rebuilt_hold == 2'd0 && line_free}}, rebuilt_above);
+    wire [7:0] fix_grant = round_robin(req_fix & idle, fix_above);
+    wire [7:0] grant = delta_grant_all | contrib_grant | rebuilt_grant | fix_grant;
 
-    reg [7:0] delta_grant_bank [0:3];
-    reg [7:0] delta_grant_all;
+    reg [3:0] contrib_bank;
+    reg [7:0] book_next;
 
     always @(*) begin
-        delta_grant_all = 8'd0;
+        book_next = 8'd0;
+        for (q = 0; q < 8; q = q + 1) begin
+            book_next = book_next | (contrib_target[q] & {8{contrib_grant[q]}});
+        end
         for (b = 0; b < 4; b = b + 1) begin
-            for (q = 0; q < 8; q = q + 1) begin
-                delta_request[b][q] = eligible[q] && req_kind[q*2 +: 2] == `UP_DELTA
-                                      && req_bank[q*2 +: 2] == b[1:0];
-            end
-            if (!bank_free[b] || !bank_room[b] || (contrib_any && contrib_bank == b[1:0])) begin
-                delta_request[b] = 8'd0;
-            end
-            delta_grant_bank[b] = round_robin(delta_request[b], delta_start[b]);
-            delta_grant_all = delta_grant_all | delta_grant_bank[b];
+            contrib_bank[b] = (contrib_grant & req_contrib[b]) != 8'd0;
         end
     end
-
-    wire [7:0] rebuilt_grant = round_robin(rebuilt_request, rebuilt_start);
-    wire [7:0] fix_grant_one = round_robin(fix_request, fix_start);
-    wire [7:0] grant = delta_grant_all | contrib_grant | rebuilt_grant | fix_grant_one;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -313,23 +327,35 @@ module plm_xbar_up (
         for (q = 0; q < 8; q = q + 1) begin
             if (!rst_n) begin
                 lockout[q] <= 3'd0;
+                idle[q] <= 1'b1;
             end else if (grant[q]) begin
-                lockout[q] <= 3'd4;
-            end else if (lockout[q] != 3'd0) begin
-                lockout[q] <= lockout[q] - 3'd1;
+                lockout[q] <= 3'd6;
+                idle[q] <= 1'b0;
+            end else begin
+                if (lockout[q] != 3'd0) begin
+                    lockout[q] <= lockout[q] - 3'd1;
+                end
+                idle[q] <= lockout[q] <= 3'd1;
             end
         end
         for (b = 0; b < 4; b = b + 1) begin
             if (!rst_n) begin
                 bank_hold[b] <= 2'd0;
-                delta_start[b] <= 3'd0;
-            end else if (delta_grant_bank[b] != 8'd0 || (contrib_any && contrib_bank == b[1:0])) begin
-                bank_hold[b] <= 2'd3;
-            end else if (bank_hold[b] != 2'd0) begin
-                bank_hold[b] <= bank_hold[b] - 2'd1;
-            end
-            if (rst_n && delta_grant_bank[b] != 8'd0) begin
-                delta_start[b] <= encode(delta_grant_bank[b]) + 3'd1;
+                bank_free[b] <= 1'b1;
+                delta_above[b] <= 8'hff;
+            end else begin
+                if (delta_grant_bank[b] != 8'd0 || contrib_bank[b]) begin
+                    bank_hold[b] <= 2'd3;
+                    bank_free[b] <= 1'b0;
+                end else begin
+                    if (bank_hold[b] != 2'd0) begin
+                        bank_hold[b] <= bank_hold[b] - 2'd1;
+                    end
+                    bank_free[b] <= bank_hold[b] <= 2'd1;
+                end
+                if (delta_grant_bank[b] != 8'd0) begin
+                    delta_above[b] <= above_grant(delta_grant_bank[b]);
+                end
             end
         end
     end
@@ -338,37 +364,59 @@ module plm_xbar_up (
         if (!rst_n) begin
             rebuilt_hold <= 2'd0;
             contrib_hold <= 2'd0;
-            contrib_start <= 3'd0;
-            rebuilt_start <= 3'd0;
-            fix_start <= 3'd0;
+            contrib_above <= 8'hff;
+            rebuilt_above <= 8'hff;
+            fix_above <= 8'hff;
         end else begin
             if (rebuilt_grant != 8'd0) begin
                 rebuilt_hold <= 2'd3;
-                rebuilt_start <= encode(rebuilt_grant) + 3'd1;
+                rebuilt_above <= above_grant(rebuilt_grant);
             end else if (rebuilt_hold != 2'd0) begin
                 rebuilt_hold <= rebuilt_hold - 2'd1;
             end
             if (contrib_any) begin
                 contrib_hold <= 2'd3;
-                contrib_start <= contrib_index + 3'd1;
+                contrib_above <= above_grant(contrib_grant);
             end else if (contrib_hold != 2'd0) begin
                 contrib_hold <= contrib_hold - 2'd1;
             end
-            if (fix_grant_one != 8'd0) begin
-                fix_start <= encode(fix_grant_one) + 3'd1;
+            if (fix_grant != 8'd0) begin
+                fix_above <= above_grant(fix_grant);
             end
         end
     end
 
-    genvar g;
-    generate
-        for (g = 0; g < 4; g = g + 1) begin : g_delta
-            assign delta_grant[g] = delta_grant_bank[g] != 8'd0;
-        end
-    endgenerate
+    // Delta grants, bookings and response line reservations leave here a
+    // cycle after the grant. Each is followed by at least three cycles in
+    // which its bank, target or response line cannot be granted again, so the
+    // late view that the bank, the calendar and the port get of it is safe.
+    reg [3:0] delta_grant_q;
+    reg [7:0] book_q;
+    reg       line_reserve_q;
+    reg       line_reserve_index_q;
 
-    assign book = contrib_any ? (8'd1 << contrib_target[contrib_index]) : 8'd0;
-    assign line_reserve = rebuilt_grant != 8'd0;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            delta_grant_q <= 4'd0;
+            book_q <= 8'd0;
+            line_reserve_q <= 1'b0;
+        end else begin
+            for (b = 0; b < 4; b = b + 1) begin
+                delta_grant_q[b] <= delta_grant_bank[b] != 8'd0;
+            end
+            book_q <= book_next;
+            line_reserve_q <= rebuilt_grant != 8'd0;
+        end
+    end
+
+    always @(posedge clk) begin
+        line_reserve_index_q <= line_free_index;
+    end
+
+    assign delta_grant = delta_grant_q;
+    assign book = book_q;
+    assign line_reserve = line_reserve_q;
+    assign line_reserve_index = line_reserve_index_q;
 
     // crossbar into the banks, by the stripe's bank
     reg [7:0]   bank_select [0:3];
@@ -421,13 +469,17 @@ module plm_xbar_up (
     assign bank_src = bank_src_r;
     assign bank_target = bank_target_r;
 
-    // rebuilt lines into the response line booked at the grant
-    reg rebuilt_line;
+    // Rebuilt lines go into the response line booked at their grant. A
+    // partition is granted again only after its line has arrived, so the line
+    // booked for it is still in place when flit 0 comes.
+    reg rebuilt_index [0:7];
     reg rebuilt_line_now;
 
     always @(posedge clk) begin
-        if (line_reserve) begin
-            rebuilt_line <= line_free_index;
+        for (q = 0; q < 8; q = q + 1) begin
+            if (rebuilt_grant[q]) begin
+                rebuilt_index[q] <= line_free_index;
+            end
         end
     end
 
@@ -436,6 +488,7 @@ module plm_xbar_up (
     reg [127:0] rebuilt_data;
     reg         rebuilt_error;
     reg [4:0]   rebuilt_lock;
+    reg         rebuilt_first_line;
     reg         fix_valid;
     reg [26:0]  fix_value;
 
@@ -445,6 +498,7 @@ module plm_xbar_up (
         rebuilt_data = 128'd0;
         rebuilt_error = 1'b0;
         rebuilt_lock = 5'd0;
+        rebuilt_first_line = 1'b0;
         fix_valid = 1'b0;
         fix_value = 27'd0;
         for (q = 0; q < 8; q = q + 1) begin
@@ -454,6 +508,7 @@ module plm_xbar_up (
                 rebuilt_data = rebuilt_data | e1_data[q*128 +: 128];
                 rebuilt_error = rebuilt_error | e1_flags[q*2 + `UPF_ERROR];
                 rebuilt_lock = rebuilt_lock | e1_lock[q*5 +: 5];
+                rebuilt_first_line = rebuilt_first_line | rebuilt_index[q];
             end
             if (e1_valid[q] && e1_kind[q*2 +: 2] == `UP_FIX) begin
                 fix_valid = 1'b1;
@@ -462,18 +517,44 @@ module plm_xbar_up (
         end
     end
 
+    wire rebuilt_line = rebuilt_flit == 2'd0 ? rebuilt_first_line : rebuilt_line_now;
+
     always @(posedge clk) begin
         if (rebuilt_valid && rebuilt_flit == 2'd0) begin
-            rebuilt_line_now <= rebuilt_line;
+            rebuilt_line_now <= rebuilt_first_line;
         end
     end
 
-    assign line_write = rebuilt_valid;
-    assign line_write_index = rebuilt_flit == 2'd0 ? rebuilt_line : rebuilt_line_now;
-    assign line_write_flit = rebuilt_flit;
-    assign line_write_data = rebuilt_data;
-    assign line_write_error = rebuilt_error;
-    assign line_write_lock = rebuilt_lock;
+    // one register between the hub and the response lines
+    reg         line_write_q;
+    reg         line_write_index_q;
+    reg [1:0]   line_write_flit_q;
+    reg [127:0] line_write_data_q;
+    reg         line_write_error_q;
+    reg [4:0]   line_write_lock_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            line_write_q <= 1'b0;
+        end else begin
+            line_write_q <= rebuilt_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        line_write_index_q <= rebuilt_line;
+        line_write_flit_q <= rebuilt_flit;
+        line_write_data_q <= rebuilt_data;
+        line_write_error_q <= rebuilt_error;
+        line_write_lock_q <= rebuilt_lock;
+    end
+
+    assign line_write = line_write_q;
+    assign line_write_index = line_write_index_q;
+    assign line_write_flit = line_write_flit_q;
+    assign line_write_data = line_write_data_q;
+    assign line_write_error = line_write_error_q;
+    assign line_write_lock = line_write_lock_q;
 
     assign fix_push = fix_valid;
     assign fix_stripe = fix_value;

@@ -106,6 +106,41 @@ module smoke_tb;
                + u_grant4.failures + u_grant5.failures + u_grant6.failures + u_grant7.failures;
     endfunction
 
+    // Lends, back-to-back lookups and records in use, seen from inside. A
+    // write may borrow the rebuild entry only while no gather waits.
+    int lends = 0;
+    int lookups = 0;
+    int back_to_back = 0;
+    int most_records = 0;
+    logic looked_before = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (dut.core_sync_rst_n) begin
+            if (dut.u_sequencer.look_done) begin
+                lookups++;
+                if (looked_before) back_to_back++;
+            end
+            looked_before <= dut.u_sequencer.look_done;
+            if (dut.u_sequencer.write_done && dut.u_sequencer.port_lend) begin
+                lends++;
+                if (dut.u_sequencer.u_lock_table.gather_pend != 32'd0) begin
+                    $display("smoke: a write borrowed a rebuild entry while a gather waited");
+                    errors++;
+                end
+                for (int i = 0; i < 32; i++) begin
+                    if (dut.u_sequencer.u_lock_table.redo_pend[i] != 8'd0) begin
+                        $display("smoke: a write borrowed a rebuild entry while a redo waited");
+                        errors++;
+                    end
+                end
+            end
+            if ($countones(dut.g_bank[0].u_bank.rec_valid) > most_records) most_records = $countones(dut.g_bank[0].u_bank.rec_valid);
+            if ($countones(dut.g_bank[1].u_bank.rec_valid) > most_records) most_records = $countones(dut.g_bank[1].u_bank.rec_valid);
+            if ($countones(dut.g_bank[2].u_bank.rec_valid) > most_records) most_records = $countones(dut.g_bank[2].u_bank.rec_valid);
+            if ($countones(dut.g_bank[3].u_bank.rec_valid) > most_records) most_records = $countones(dut.g_bank[3].u_bank.rec_valid);
+        end
+    end
+
     // expected contents of every line written
     logic [511:0] expected [int unsigned];
     int errors = 0;
@@ -297,6 +332,8 @@ module smoke_tb;
 
     task automatic finish_run();
         errors += grant_failures();
+        $display("smoke: %0d lookups, %0d right behind another, %0d lends, at most %0d records in one bank",
+                 lookups, back_to_back, lends, most_records);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -342,6 +379,49 @@ module smoke_tb;
             wait_response(r);
             if (r.word[31:24] !== 8'd1 || r.word[39:32] !== 8'd1 || r.word[11:6] !== 6'd0) begin
                 $display("smoke: counters after errors %h", r.word);
+                errors++;
+            end
+            finish_run();
+        end
+
+        // Writes that borrow rebuild entries among rebuild reads, with
+        // subchannel 5 failed: bursts of line writes to partition 2 run its
+        // data credits out, and every fourth request is a rebuild read.
+        if ($test$plusargs("lend")) begin
+            int reads;
+            for (int k = 0; k < 8; k++) begin
+                logic [26:0] s;
+                s = 27'(k + 700);
+                stripes.push_back(s);
+                for (int sub = 0; sub < 8; sub++) begin
+                    if (sub == s[2:0]) continue;
+                    write_line({s, sub[2:0]}, random_line(), '1);
+                end
+            end
+            config_packet(4'd1, 256'h150, 8'h00);
+            reads = 0;
+            for (int k = 0; k < 48; k++) begin
+                logic [26:0] s;
+                s = 27'(k + 800);
+                if (s[2:0] == 3'd2) continue;
+                stripes.push_back(s);
+                write_line({s, 3'd2}, random_line(), '1);
+                if (k % 4 == 3 && stripes[k / 4][2:0] != 3'd5) begin
+                    beat(2'd1, {stripes[k / 4], 3'd5}, '0, '0, 8'(k / 4 + 1));
+                    reads++;
+                end
+            end
+            for (int k = 0; k < reads; k++) begin
+                wait_response(r);
+                if (r.error || r.tag == 0 || r.line !== expected[{stripes[r.tag - 1], 3'd5}]) begin
+                    $display("smoke: rebuild with tag %h among lends: error %b", r.tag, r.error);
+                    errors++;
+                end
+            end
+            flush();
+            check_stripes(stripes, 5);
+            if (lends == 0) begin
+                $display("smoke: no write borrowed a rebuild entry");
                 errors++;
             end
             finish_run();
@@ -504,6 +584,10 @@ module smoke_tb;
             foreach (touched[s]) stripes.push_back(s);
             flush();
             check_stripes(stripes, -1);
+            if (most_records <= 2) begin
+                $display("smoke: no bank held more records than slots");
+                errors++;
+            end
             finish_run();
         end
 
@@ -529,6 +613,10 @@ module smoke_tb;
             for (int k = 0; k < 600; k++) stripes.push_back(27'(k));
             flush();
             check_stripes(stripes, -1);
+            if (lends == 0 || back_to_back == 0) begin
+                $display("smoke: the stream saw no lend or no back-to-back lookup");
+                errors++;
+            end
             finish_run();
         end
 
