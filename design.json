@@ -19,6 +19,7 @@
     "rtl/plm_xbar_up.v",
     "rtl/plm_xbar_down.v",
     "rtl/plm_parity_bank.v",
+    "rtl/plm_link_stage.v",
     "rtl/litija_plm.v"
   ],
   "inc": [
