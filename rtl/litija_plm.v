@@ -1094,8 +1094,7 @@ module litija_plm (
     );
 
     // parity banks
-    wire [3:0]   pass_valid;
-    wire [11:0]  pass_target;
+    wire [31:0]  pass_target;
     wire [7:0]   pass_flit;
     wire [511:0] pass_data;
     wire [19:0]  pass_lock;
@@ -1139,8 +1138,7 @@ module litija_plm (
                 .in_target         (bank_target[b*3 +: 3]),
                 .delta_grant       (delta_grant[b]),
                 .room              (bank_room[b]),
-                .pass_valid        (pass_valid[b]),
-                .pass_target       (pass_target[b*3 +: 3]),
+                .pass_target       (pass_target[b*8 +: 8]),
                 .pass_flit         (pass_flit[b*2 +: 2]),
                 .pass_data         (pass_data[b*128 +: 128]),
                 .pass_lock         (pass_lock[b*5 +: 5]),
@@ -1211,7 +1209,6 @@ module litija_plm (
         .command_partial   (command_partial),
         .command_recompute (command_recompute),
         .book              (book),
-        .pass_valid        (pass_valid),
         .pass_target       (pass_target),
         .pass_flit         (pass_flit),
         .pass_data         (pass_data),

@@ -159,8 +159,11 @@ module plm_fabric_port (
 
     wire [1:0] behind = queue_read + 2'd1;
     wire [2:0] queue_next = queue_count + {2'd0, taking_request} - {2'd0, head_pop};
-    wire       from_queue = head_pop && queue_count >= 3'd2;
-    wire       from_port = taking_request && (head_pop ? queue_count == 3'd1 : queue_count == 3'd0);
+    // The head's source depends on registers alone, and only its load waits
+    // for the lookup. A first beat that is no request may load an empty head,
+    // which head_valid then leaves unused.
+    wire       behind_queued = queue_count >= 3'd2;
+    wire       head_load = head_pop ? behind_queued || taking_first : queue_count == 3'd0 && taking_first;
     wire [4:0] port_value = {fab_wr_data[8], fab_wr_data[6:4], fab_wr_data[16]};
 
     always @(posedge clk) begin
@@ -194,16 +197,18 @@ module plm_fabric_port (
         end
     end
 
-    assign head_next_addr = from_queue ? queue_addr[behind] : (from_port ? fab_wr_addr : head_addr);
+    wire [29:0] load_addr = behind_queued ? queue_addr[behind] : fab_wr_addr;
+
+    assign head_next_addr = head_load ? load_addr : head_addr;
 
     always @(posedge clk) begin
-        if (from_queue || from_port) begin
-            head_op <= from_queue ? queue_op[behind] : fab_wr_op;
-            head_addr <= from_queue ? queue_addr[behind] : fab_wr_addr;
-            head_tag <= from_queue ? queue_tag[behind] : fab_wr_tag;
-            head_pool <= from_queue ? queue_pool[behind] : alloc_index;
-            head_opcode <= from_queue ? queue_opcode[behind] : fab_wr_data[3:0];
-            head_value <= from_queue ? queue_value[behind] : port_value;
+        if (head_load) begin
+            head_op <= behind_queued ? queue_op[behind] : fab_wr_op;
+            head_addr <= load_addr;
+            head_tag <= behind_queued ? queue_tag[behind] : fab_wr_tag;
+            head_pool <= behind_queued ? queue_pool[behind] : alloc_index;
+            head_opcode <= behind_queued ? queue_opcode[behind] : fab_wr_data[3:0];
+            head_value <= behind_queued ? queue_value[behind] : port_value;
         end
     end
 

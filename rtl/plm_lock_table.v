@@ -14,7 +14,8 @@ module plm_lock_table (
     input  wire         look_valid,
     input  wire         look_allowed,
     input  wire [107:0] look_stripes,
-    input  wire [11:0]  look_lines,
+    input  wire [2:0]   look_line,
+    input  wire [31:0]  look_bits,
     input  wire         look_whole,
     input  wire [1:0]   look_kind,
     input  wire [7:0]   look_tag,
@@ -82,9 +83,9 @@ module plm_lock_table (
 
     assign in_use = valid;
 
-    // The operand comes in one copy for every eight entries.
+    // The operand's stripe and one-hot line come in one copy for every eight
+    // entries.
     wire [26:0] look_stripe = look_stripes[26:0];
-    wire [2:0]  look_line = look_lines[2:0];
 
     // lookup: compare, busy test and free pick in parallel
     reg [31:0] hit;
@@ -99,7 +100,8 @@ module plm_lock_table (
         for (i = 0; i < 32; i = i + 1) begin
             hit[i] = valid[i] && stripe[i] == look_stripes[(i / 8)*27 +: 27];
             hit_index = hit_index | ({5{hit[i]}} & i[4:0]);
-            if (hit[i] && (look_whole ? gather_pend[i] || gather_active[i] : whole[i] || busy[i][look_lines[(i / 8)*3 +: 3]])) begin
+            if (hit[i] && (look_whole ? gather_pend[i] || gather_active[i]
+                                      : whole[i] || (busy[i] & look_bits[(i / 8)*8 +: 8]) != 8'd0)) begin
                 conflict = 1'b1;
             end
         end
@@ -146,9 +148,9 @@ module plm_lock_table (
             cmp_free[i] = valid[i] && (busy[i] & ~cmp_finish[i]) == 8'd0;
             busy_next[i] = busy[i] & ~cmp_finish[i];
             if (look_done && hit[i]) begin
-                busy_next[i] = busy_next[i] | (8'd1 << look_lines[(i / 8)*3 +: 3]);
+                busy_next[i] = busy_next[i] | look_bits[(i / 8)*8 +: 8];
             end
-            free_next[i] = valid[i] && busy_next[i] == 8'd0;
+            free_next[i] = cmp_free[i] && !(look_done && hit[i]);
         end
     end
 
@@ -165,7 +167,7 @@ module plm_lock_table (
                 redo_pend[i] <= 8'd0;
                 redo_active[i] <= 1'b0;
             end else if (allocate && free_index == i[4:0]) begin
-                busy[i] <= 8'd1 << look_line;
+                busy[i] <= look_bits[(i / 8)*8 +: 8];
                 whole[i] <= look_whole;
                 gather_pend[i] <= look_whole;
                 gather_active[i] <= 1'b0;

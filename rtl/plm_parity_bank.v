@@ -30,8 +30,7 @@ module plm_parity_bank #(
     output reg          room,
 
     // contribution flits toward their target, zero while not valid
-    output reg          pass_valid,
-    output reg  [2:0]   pass_target,
+    output reg  [7:0]   pass_target,
     output reg  [1:0]   pass_flit,
     output reg  [127:0] pass_data,
     output reg  [4:0]   pass_lock,
@@ -568,18 +567,18 @@ module plm_parity_bank #(
 
     wire [127:0] pass_value = s3_partial ? s3_data ^ partial_flit : s3_data;
 
+    // The pass registers of the four banks are ORed on their way down, so
+    // they hold zero while not valid, and the target is one-hot, so that it
+    // selects its down-link without a compare.
     always @(posedge clk) begin
         if (!rst_n) begin
-            pass_valid <= 1'b0;
+            pass_target <= 8'd0;
         end else begin
-            pass_valid <= s3_contrib;
+            pass_target <= s3_contrib ? 8'd1 << s3_target : 8'd0;
         end
     end
 
-    // The pass registers of the four banks are ORed on their way down, so
-    // they hold zero while not valid.
     always @(posedge clk) begin
-        pass_target <= s3_target & {3{s3_contrib}};
         pass_flit <= s3_flit & {2{s3_contrib}};
         pass_data <= pass_value & {128{s3_contrib}};
         pass_lock <= s3_lock & {5{s3_contrib}};

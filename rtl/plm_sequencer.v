@@ -136,11 +136,12 @@ module plm_sequencer (
     reg  [5:0]  fix_tail;
     reg         fix_match;
     wire        fix_pop;
+    reg         fix_pop_q;
 
     always @(*) begin
         fix_match = 1'b0;
         for (i = 0; i < FIX_DEPTH; i = i + 1) begin
-            if (fix_used[i] && fix_entry[i] == fix_in_stripe) begin
+            if (fix_used[i] && !(fix_pop_q && fix_head == i[5:0]) && fix_entry[i] == fix_in_stripe) begin
                 fix_match = 1'b1;
             end
         end
@@ -158,7 +159,7 @@ module plm_sequencer (
                 fix_used[fix_tail] <= 1'b1;
                 fix_tail <= fix_tail == FIX_DEPTH - 1 ? 6'd0 : fix_tail + 6'd1;
             end
-            if (fix_pop) begin
+            if (fix_pop_q) begin
                 fix_used[fix_head] <= 1'b0;
                 fix_head <= fix_head == FIX_DEPTH - 1 ? 6'd0 : fix_head + 6'd1;
             end
@@ -187,7 +188,17 @@ module plm_sequencer (
         end
     endgenerate
 
-    wire        fix_valid = fix_used[fix_head];
+    // A recompute's lookup pops the queue a cycle later, off the lookup's
+    // path, and the next recompute waits a cycle more for it.
+    wire        fix_valid = fix_used[fix_head] && !fix_pop_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fix_pop_q <= 1'b0;
+        end else begin
+            fix_pop_q <= fix_pop;
+        end
+    end
 
     assign recompute_waiting = fix_used != {FIX_DEPTH{1'b0}} || fix_in_valid;
 
@@ -240,21 +251,25 @@ module plm_sequencer (
     // other cycle, so the queue's head does not move between the load and
     // the lookup.
     reg [26:0] look_stripe_copy [0:3];
-    reg [2:0]  look_line_copy [0:3];
+    reg [7:0]  look_bit_copy [0:3];
+    reg [2:0]  look_line;
     reg [107:0] look_stripes;
-    reg [11:0]  look_lines;
+    reg [31:0]  look_bits;
+
+    wire [2:0] line_next = use_fix_next ? fix_entry[fix_head][2:0] : head_next_addr[2:0];
 
     always @(posedge clk) begin
+        look_line <= line_next;
         for (i = 0; i < 4; i = i + 1) begin
             look_stripe_copy[i] <= use_fix_next ? fix_entry[fix_head] : head_next_addr[29:3];
-            look_line_copy[i] <= use_fix_next ? fix_entry[fix_head][2:0] : head_next_addr[2:0];
+            look_bit_copy[i] <= 8'd1 << line_next;
         end
     end
 
     always @(*) begin
         for (i = 0; i < 4; i = i + 1) begin
             look_stripes[i*27 +: 27] = look_stripe_copy[i];
-            look_lines[i*3 +: 3] = look_line_copy[i];
+            look_bits[i*8 +: 8] = look_bit_copy[i];
         end
     end
 
@@ -272,7 +287,6 @@ module plm_sequencer (
 
     wire        look_valid = port_lookup || fix_lookup;
     wire [26:0] look_stripe = look_stripe_copy[0];
-    wire [2:0]  look_line = look_line_copy[0];
     wire        look_whole = use_fix || sub_failed;
     wire [1:0]  look_kind = use_fix ? OP_RECOMPUTE : (is_write ? OP_FAILED_WRITE : OP_REBUILD_READ);
     wire        look_allowed = use_fix || !is_write || (partition_ready[port_sub] && (port_data_ok || port_lend));
@@ -309,7 +323,8 @@ module plm_sequencer (
         .look_valid        (look_valid),
         .look_allowed      (look_allowed),
         .look_stripes      (look_stripes),
-        .look_lines        (look_lines),
+        .look_line         (look_line),
+        .look_bits         (look_bits),
         .look_whole        (look_whole),
         .look_kind         (look_kind),
         .look_tag          (head_tag),

@@ -45,8 +45,7 @@ module plm_xbar_down (
     input  wire [7:0]    book,
 
     // contributions from the banks, zero while not valid
-    input  wire [3:0]    pass_valid,
-    input  wire [11:0]   pass_target,
+    input  wire [31:0]   pass_target,
     input  wire [7:0]    pass_flit,
     input  wire [511:0]  pass_data,
     input  wire [19:0]   pass_lock,
@@ -229,8 +228,7 @@ module plm_xbar_down (
 
     // The hub grants one contribution line at a time, so at most one bank
     // passes a flit in any cycle and their registers can simply be ORed.
-    reg         pass_any;
-    reg [2:0]   pass_bus_target;
+    reg [7:0]   pass_bus_target;
     reg [1:0]   pass_bus_flit;
     reg [127:0] pass_bus_data;
     reg [4:0]   pass_bus_lock;
@@ -239,8 +237,7 @@ module plm_xbar_down (
     reg [2:0]   pass_bus_src;
 
     always @(*) begin
-        pass_any = pass_valid != 4'd0;
-        pass_bus_target = 3'd0;
+        pass_bus_target = 8'd0;
         pass_bus_flit = 2'd0;
         pass_bus_data = 128'd0;
         pass_bus_lock = 5'd0;
@@ -248,7 +245,7 @@ module plm_xbar_down (
         pass_bus_flags = 2'd0;
         pass_bus_src = 3'd0;
         for (b = 0; b < 4; b = b + 1) begin
-            pass_bus_target = pass_bus_target | pass_target[b*3 +: 3];
+            pass_bus_target = pass_bus_target | pass_target[b*8 +: 8];
             pass_bus_flit = pass_bus_flit | pass_flit[b*2 +: 2];
             pass_bus_data = pass_bus_data | pass_data[b*128 +: 128];
             pass_bus_lock = pass_bus_lock | pass_lock[b*5 +: 5];
@@ -266,7 +263,7 @@ module plm_xbar_down (
 
     always @(*) begin
         for (p = 0; p < 8; p = p + 1) begin
-            pass_here[p] = pass_any && pass_bus_target == p[2:0];
+            pass_here[p] = pass_bus_target[p];
             merge_here[p] = start_merge[p] || (!idle[p] && from_merge[p]);
             entry[p] = start_pool[p] ? start_entry[p] : from_pool[p];
             pool_here[p] = start_pool[p] || (!idle[p] && !from_merge[p]);
