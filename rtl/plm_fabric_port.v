@@ -85,7 +85,6 @@ module plm_fabric_port (
     reg         in_valid;
     reg         in_second;
     reg         in_real;
-    reg [1:0]   in_op;
     reg [29:0]  in_addr;
     reg [255:0] in_data;
     reg [31:0]  in_mask;
@@ -119,7 +118,6 @@ module plm_fabric_port (
     always @(posedge clk) begin
         in_second <= expect_second;
         in_real <= expect_second ? second_real : taking_real_line;
-        in_op <= fab_wr_op;
         in_addr <= fab_wr_addr;
         in_data <= fab_wr_data;
         in_mask <= fab_wr_mask;
@@ -133,8 +131,8 @@ module plm_fabric_port (
             parity_home_event <= 1'b0;
             request_event <= 1'b0;
         end else begin
-            parity_home_event <= in_first && in_op == 2'd0 && !in_real;
-            request_event <= in_first && in_op == 2'd3;
+            parity_home_event <= taking_line && port_parity_home;
+            request_event <= taking_first && fab_wr_op == 2'd3;
         end
     end
 

@@ -713,6 +713,15 @@ module smoke_tb;
             errors++;
         end
 
+        // a status read right behind a reserved operation code counts it
+        beat(2'd3, '0, '0, '0, 8'h00);
+        config_packet(4'd3, '0, 8'h23);
+        wait_response(r);
+        if (r.word[63:56] !== 8'd2) begin
+            $display("smoke: status right behind a reserved operation code %h", r.word);
+            errors++;
+        end
+
         finish_run();
     end
 
