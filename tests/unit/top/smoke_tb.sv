@@ -106,6 +106,13 @@ module smoke_tb;
                + u_grant4.failures + u_grant5.failures + u_grant6.failures + u_grant7.failures;
     endfunction
 
+    // expected contents of every line written
+    logic [511:0] expected [int unsigned];
+    int errors = 0;
+    longint cycles = 0;
+
+    always @(posedge core_clk) cycles <= cycles + 1;
+
     // Lends, back-to-back lookups and records in use, seen from inside. A
     // write may borrow the rebuild entry only while no gather waits.
     int lends = 0;
@@ -140,13 +147,6 @@ module smoke_tb;
             if ($countones(dut.g_bank[3].u_bank.rec_valid) > most_records) most_records = $countones(dut.g_bank[3].u_bank.rec_valid);
         end
     end
-
-    // expected contents of every line written
-    logic [511:0] expected [int unsigned];
-    int errors = 0;
-    longint cycles = 0;
-
-    always @(posedge core_clk) cycles <= cycles + 1;
 
     initial begin
         #2000000;
@@ -406,8 +406,8 @@ module smoke_tb;
                 if (s[2:0] == 3'd2) continue;
                 stripes.push_back(s);
                 write_line({s, 3'd2}, random_line(), '1);
-                if (k % 4 == 3 && stripes[k / 4][2:0] != 3'd5) begin
-                    beat(2'd1, {stripes[k / 4], 3'd5}, '0, '0, 8'(k / 4 + 1));
+                if (k % 4 == 3 && stripes[(k / 4) % 8][2:0] != 3'd5) begin
+                    beat(2'd1, {stripes[(k / 4) % 8], 3'd5}, '0, '0, 8'((k / 4) % 8 + 1));
                     reads++;
                 end
             end
