@@ -179,6 +179,40 @@ and ``FIX`` last, round robin within a class. The retire arbiter takes the
 lowest ready entry, one a cycle, so each credit output pulses once for each
 freed entry.
 
+Early data credits
+~~~~~~~~~~~~~~~~~~
+
+A data credit may go back before its entry is free. We do this only for a
+write whose DRAM write has already been taken when its delta is granted,
+because such an entry then retires at a fixed time. Its flits 1 to 3 leave in
+the three cycles after the grant, and in the next cycle the retire arbiter
+takes it ahead of every other entry.
+
+=====  ===================================================================
+cycle  event
+=====  ===================================================================
+G      grant in the edge register, flit 0 formed
+G+1    ``up_credit_data`` pulse
+G+4    retire
+G+5    entry free, ``up_cmp_valid``
+=====  ===================================================================
+
+The pulse must not come sooner than the quickest use that the top makes of
+it. That is a ``MERGE`` on a data entry, not a ``WRITE``. The pulse passes the
+repeater register, the hub register and the credit counter, the merge starts,
+and after the down-link output register and the repeater its first flit is
+at our pin five cycles after the pulse (G+6). The free-entry pick then sees
+the entry free, with a cycle to spare. A ``WRITE`` takes a cycle longer,
+through the lookup and the write pool. The lead of four cycles is
+``CREDIT_LEAD`` in ``plm_channel_ctrl``, and it is the most this scheme gives,
+because the grant is not known before G. Without the top's repeater
+registers the lead would have to be three.
+
+No other data entry retires in the cycle the early pulse is sent, so
+``up_credit_data`` still pulses once for each entry. A write whose DRAM write
+is still on its way at the grant, a lent write, a merge and every other
+operation return their credit when they retire.
+
 Crossings
 ---------
 
@@ -358,6 +392,15 @@ degraded write checks that the bad byte is left unwritten and still marked.
 The controller model counts write beats that arrive while the read of the
 same entry is still unanswered. Normal writes must show such beats, and a
 degraded write and a write with ``FULL_LINE`` must not.
+
+A stream of writes with merges on data entries among them takes each data
+credit as early as the top could. The test delays each credit pulse by the
+top's path (plus argument ``link_stages`` for repeater registers), so a
+credit that comes back too soon trips the allocation assertion. The stream
+also checks that some credits did come back before their completions. In
+another run the controller model holds every write at its port, so a delta
+is granted while its DRAM write waits, and no credit may come back until the
+write is taken.
 
 A write on the lent rebuild entry runs three times: beside six busy data
 entries, degraded, and redone after ``OLD_BAD``. The test checks that its read

@@ -157,6 +157,8 @@ wire [ENTRIES-1:0]    bad_any;
 wire [ENTRIES-1:0]    degraded;
 wire [ENTRIES-1:0]    full_line;
 wire [ENTRIES-1:0]    delta_sent;
+wire [ENTRIES-1:0]    credit_early;
+wire [ENTRIES-1:0]    credit_back;
 
 wire other_failed = failed_valid & (failed_sub != channel_id);
 
@@ -452,11 +454,43 @@ assign req_by_mask    = iss_full_line;
 assign req_all_bytes  = iss_write & ((iss_op == OP_REBUILD) | (iss_op == OP_MERGE) | iss_full_line);
 assign req_good_bytes = iss_write & iss_degraded;
 
+// early data credit
+// A write whose DRAM write has been taken when its delta is granted retires
+// four cycles later, so its credit can go back before it is free. The top's
+// quickest use of a data credit is a MERGE on a data entry (repeater, hub
+// register, credit counter, down-link output register, repeater), whose first
+// flit is at our pin five cycles after the pulse. The pulse can therefore come
+// the cycle after the grant, CREDIT_LEAD = 4 cycles before the entry is free,
+// which is the most this scheme gives. Without the repeaters it must be 3.
+localparam CREDIT_LEAD = 4;
+
+wire early_credit = |credit_early;
+wire credit_due;
+
+generate
+    if (CREDIT_LEAD == 4) begin : credit_at_grant
+        assign credit_due = early_credit;
+    end else begin : credit_after_grant
+        reg credit_wait_q;
+
+        always @(posedge clk)
+            credit_wait_q <= ~rst & early_credit;
+
+        assign credit_due = credit_wait_q;
+    end
+endgenerate
+
 // retire and completions
+// An entry whose credit went back early retires first, so it is free in time.
+// No other data entry retires while an early credit is sent, because each
+// credit output pulses once a cycle.
 wire [ENTRIES-1:0] retire_ready;
-wire [ENTRIES-1:0] notify_pick = lowest(retire_ready | oldbad_pend);
-wire [ENTRIES-1:0] retire      = notify_pick & retire_ready;
-wire               notify_old  = |(notify_pick & oldbad_pend);
+wire [ENTRIES-1:0] data_entries = {2'b00, {LINE_DEPTH{1'b1}}};
+wire [ENTRIES-1:0] early_ready  = retire_ready & credit_back;
+wire [ENTRIES-1:0] retire_open  = retire_ready & ~(data_entries & {ENTRIES{credit_due}});
+wire [ENTRIES-1:0] notify_pick  = (|early_ready) ? lowest(early_ready) : lowest(retire_open | oldbad_pend);
+wire [ENTRIES-1:0] retire       = notify_pick & retire_ready;
+wire               notify_old   = |(notify_pick & oldbad_pend);
 
 reg [1:0] notify_op;
 reg [4:0] notify_lock;
@@ -515,7 +549,7 @@ always @(posedge clk) begin
         up_mdone_rec   <= notify_aux;
         up_mdone_error <= notify_bad;
 
-        up_credit_data    <= |retire[LINE_DEPTH-1:0];
+        up_credit_data    <= credit_due | (|(retire[LINE_DEPTH-1:0] & ~credit_back[LINE_DEPTH-1:0]));
         up_credit_merge   <= retire[MERGE_ENTRY];
         up_credit_rebuild <= retire[REBUILD_ENTRY];
 
@@ -556,6 +590,7 @@ generate
         reg         write_sent_q;
         reg         redo_q;
         reg         rewrite_q;
+        reg         credit_q;
 
         wire fill_done   = (phase_q == PH_FILL) & flit_target[e] & dn_last & (dn_write | dn_merge);
         // A replayed read returns its first beat again, which must not be
@@ -595,6 +630,9 @@ generate
         assign degraded[e]    = degraded_q;
         assign full_line[e]   = full_q;
         assign delta_sent[e]  = delta_q;
+        assign credit_back[e] = credit_q;
+        assign credit_early[e] = (e < LINE_DEPTH) & grant & up_pending[e] & (up_req_kind == `UP_DELTA)
+                               & ~write_q & ~rewrite_q;
 
         assign gather_match[e] = busy_q & (phase_q == PH_GATHER) & (lock_q == dn_lock);
         assign same_stripe[e]  = busy_q & ~retire[e] & (stripe_q == dn_stripe)
@@ -635,6 +673,8 @@ generate
                 oldbad_q   <= 1'b0;
                 degraded_q <= 1'b0;
                 full_q     <= 1'b0;
+                rewrite_q  <= 1'b0;
+                credit_q   <= 1'b0;
                 order_q    <= {ENTRIES{1'b0}};
             end else if (alloc[e]) begin
                 busy_q     <= 1'b1;
@@ -670,6 +710,7 @@ generate
                 write_sent_q <= 1'b0;
                 redo_q       <= 1'b0;
                 rewrite_q    <= 1'b0;
+                credit_q     <= 1'b0;
             end else if (busy_q) begin
                 loaded_q <= loaded_q | quarters_written;
                 order_q  <= order_q & ~retire;
@@ -770,6 +811,8 @@ generate
                 end
 
                 // up-link grant
+                if (credit_early[e])
+                    credit_q <= 1'b1;
                 if (granted && up_req_kind == `UP_FIX) begin
                     fix_q <= 1'b0;
                 end else if (granted) begin

@@ -126,6 +126,9 @@ int         memory_writes [int];
 int         ready_percent = 70;
 bit         write_half = 0;
 bit         stall_after_first_beat = 0;
+// Hold every write at the head of the request port. Ready also drops for a
+// cycle after each request taken, so that a write never slips through.
+bit         hold_writes = 0;
 bit [2:0]   burst_tag;
 bit [26:0]  burst_addr;
 
@@ -197,7 +200,8 @@ always @(posedge ch_clk) begin
             reads_by_tag[ch_req_tag]++;
         end
     end
-    ch_req_ready <= #20 ($urandom % 100) < ready_percent;
+    ch_req_ready <= #20 ($urandom % 100) < ready_percent
+                    && !(hold_writes && ch_req_valid && (ch_req_write || ch_req_ready));
 end
 
 // responses, two beats each, never interleaved
@@ -245,6 +249,15 @@ end
 
 // top model: credits, grants and the up-link monitor
 int credit_data = `PLM_LINE_DEPTH;
+// A data credit reaches the top's counter some cycles after its pulse, and a
+// MERGE on a data entry is sent on it sooner than a WRITE. The delays place a
+// line's first flit at our pin 1 + delay cycles after the pulse, as the top
+// does with link_stages repeater registers on each link direction.
+int link_stages = 1;
+int merge_delay;
+int write_delay;
+int data_pulses [$];
+int early_credits = 0;
 int credit_merge = 1;
 int credit_rebuild = 1;
 int core_cycle = 0;
@@ -285,6 +298,7 @@ always @(posedge core_clk) begin
     core_cycle++;
     if (!core_sync_rst_n) begin
         credit_data = `PLM_LINE_DEPTH;
+        data_pulses.delete();
         credit_merge = 1;
         credit_rebuild = 1;
         request_seen = 0;
@@ -292,6 +306,12 @@ always @(posedge core_clk) begin
         up_gnt <= #20 1'b0;
     end else begin
         credit_data    += up_credit_data;
+        if (up_credit_data)
+            data_pulses.push_back(core_cycle);
+        while (data_pulses.size() != 0 && data_pulses[0] + write_delay < core_cycle)
+            void'(data_pulses.pop_front());
+        if (up_credit_data && !up_cmp_valid && !up_mdone_valid)
+            early_credits++;
         credit_merge   += up_credit_merge;
         credit_rebuild += up_credit_rebuild;
 
@@ -342,6 +362,15 @@ always @(posedge core_clk) begin
     end
 end
 
+// data credits whose pulses have come far enough through the top
+function automatic int data_credits_usable(input int delay);
+    int young = 0;
+    foreach (data_pulses[k])
+        if (data_pulses[k] + delay > core_cycle)
+            young++;
+    return credit_data - young;
+endfunction
+
 // down-link driver
 task automatic send(input bit [2:0] kind, input bit [4:0] lock, input bit [26:0] stripe,
                     input bit [3:0] flags, input bit [2:0] aux,
@@ -352,9 +381,10 @@ task automatic send(input bit [2:0] kind, input bit [4:0] lock, input bit [26:0]
     // the top takes a credit before it starts an operation
     forever begin
         @(posedge core_clk);
+        #1;
         if (kind == `DN_CONTRIB)
             break;
-        if (dn_ready && kind == `DN_WRITE && !aux[0] && credit_data > 0) begin
+        if (dn_ready && kind == `DN_WRITE && !aux[0] && data_credits_usable(write_delay) > 0) begin
             credit_data--;
             break;
         end
@@ -362,7 +392,7 @@ task automatic send(input bit [2:0] kind, input bit [4:0] lock, input bit [26:0]
             credit_rebuild--;
             break;
         end
-        if (dn_ready && kind == `DN_MERGE && flags[`DNF_DATA_ENTRY] && credit_data > 0) begin
+        if (dn_ready && kind == `DN_MERGE && flags[`DNF_DATA_ENTRY] && data_credits_usable(merge_delay) > 0) begin
             credit_data--;
             break;
         end
@@ -381,7 +411,7 @@ task automatic send(input bit [2:0] kind, input bit [4:0] lock, input bit [26:0]
     end
 
     // inputs change a little after the clock edge, as from a register
-    #20;
+    #19;
     for (int flit = 0; flit < flits; flit++) begin
         dn_valid  <= 1'b1;
         dn_kind   <= kind;
@@ -813,6 +843,128 @@ task automatic test_early_write_reset();
     check(credit_data == `PLM_LINE_DEPTH, "data credits back after the early write resets");
 endtask
 
+// A stream of writes with merges on data entries among them, each sent on a
+// data credit as soon as the top could use it. Credits come back before their
+// entries are free, and the partition's assertion checks that every line still
+// finds its entry free.
+task automatic test_early_credit();
+    bit [511:0] old_line [int];
+    bit [511:0] new_line [int];
+    bit [63:0]  new_mask [int];
+    bit [511:0] parity [int];
+    bit [511:0] partial [int];
+    int writes = 4 * `PLM_LINE_DEPTH;
+    int merges = 0;
+    int deltas = 0;
+    int done = 0;
+    int merged = 0;
+    int early_before = early_credits;
+
+    for (int k = 0; k < writes; k++) begin
+        int stripe = 27'hf00 + k;
+        old_line[stripe] = random_line();
+        memory[stripe] = old_line[stripe];
+        memory_bad[stripe] = 0;
+        new_line[stripe] = random_line();
+        new_mask[stripe] = {$urandom, $urandom};
+        if (k % 4 == 3) begin
+            parity[stripe + 128] = random_line();
+            partial[stripe + 128] = random_line();
+            memory[stripe + 128] = parity[stripe + 128];
+            memory_bad[stripe + 128] = 0;
+            merges++;
+        end
+    end
+
+    fork
+        begin
+            for (int k = 0; k < writes; k++) begin
+                int stripe = 27'hf00 + k;
+                send(`DN_WRITE, k[4:0], stripe, NORMAL_WRITE, 3'd0, new_line[stripe], new_mask[stripe]);
+                if (k % 4 == 3)
+                    send(`DN_MERGE, 5'd0, stripe + 128, 4'b0001, k[2:0], partial[stripe + 128], 64'd0);
+            end
+        end
+        begin
+            while (deltas < writes) begin
+                up_line_t seen;
+                wait_line(seen);
+                deltas++;
+                check(seen.kind == `UP_DELTA && seen.data == ((old_line[seen.stripe] ^ new_line[seen.stripe]) & byte_bits(new_mask[seen.stripe])),
+                      $sformatf("delta of stripe %0h on early credits", seen.stripe));
+            end
+        end
+        begin
+            while (done < writes) begin
+                completion_t finished;
+                wait_completion(finished);
+                done++;
+                check(finished.code == `CMP_DONE_DELTA && !finished.error, "a write on early credits completes");
+            end
+        end
+        begin
+            while (merged < merges) begin
+                merge_done_t record;
+                wait_merge_done(record);
+                merged++;
+                check(!record.error, "a merge on a data entry ends without error");
+            end
+        end
+    join
+    idle(60);
+    foreach (old_line[stripe])
+        check(memory[stripe] == ((old_line[stripe] & ~byte_bits(new_mask[stripe])) | (new_line[stripe] & byte_bits(new_mask[stripe]))),
+              $sformatf("line %0h written on early credits", stripe));
+    foreach (parity[stripe])
+        check(memory[stripe] == (parity[stripe] ^ partial[stripe]), $sformatf("parity %0h merged on a data entry", stripe));
+    check(early_credits > early_before, "data credits come back before their entries are free");
+    check(credit_data == `PLM_LINE_DEPTH, "every data credit back after the stream");
+endtask
+
+// A delta granted while its DRAM write is still held must not return its
+// credit early, because the entry cannot retire until the write is taken.
+task automatic test_credit_write_held();
+    bit [511:0] old_line [int];
+    bit [511:0] new_line [int];
+    int count = `PLM_LINE_DEPTH + 1;
+    int done = 0;
+    up_line_t line;
+    completion_t c;
+
+    for (int k = 0; k < count; k++) begin
+        int stripe = 27'h1c0 + k;
+        old_line[stripe] = random_line();
+        memory[stripe] = old_line[stripe];
+        memory_bad[stripe] = 0;
+        new_line[stripe] = random_line();
+    end
+
+    hold_writes = 1;
+    fork
+        for (int k = 0; k < count; k++) begin
+            int stripe = 27'h1c0 + k;
+            send(`DN_WRITE, k[4:0], stripe, NORMAL_WRITE, 3'd0, new_line[stripe], 64'hffff_ffff_ffff_ffff);
+        end
+        begin
+            wait_line(line);
+            check(line.kind == `UP_DELTA, "a delta goes while its DRAM write is held");
+            idle(100);
+            check(completions.size() == 0 && credit_data == 0, "no credit back while the DRAM write is held");
+            hold_writes = 0;
+        end
+    join
+    while (done < count) begin
+        wait_completion(c);
+        done++;
+        check(c.code == `CMP_DONE_DELTA && !c.error, "a write held at the controller completes");
+    end
+    idle(60);
+    foreach (old_line[stripe])
+        check(memory[stripe] == new_line[stripe], $sformatf("line %0h written after the hold", stripe));
+    up_lines.delete();
+    check(credit_data == `PLM_LINE_DEPTH, "data credits back after the hold");
+endtask
+
 // parity home failed: the new bytes are written and no delta is sent
 task automatic test_write_only();
     completion_t c;
@@ -1080,6 +1232,9 @@ endtask
 
 initial begin
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("link_stages=%d", link_stages));
+    merge_delay = 2 + 2 * link_stages;
+    write_delay = 3 + 2 * link_stages;
     void'($urandom(seed));
 
     repeat (5) @(posedge ch_clk);
@@ -1096,6 +1251,8 @@ initial begin
     test_degraded();
     test_write_only();
     test_lent_write();
+    test_early_credit();
+    test_credit_write_held();
     test_channel_reset();
     test_early_write_reset();
     test_reset_between_beats();
