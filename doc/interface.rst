@@ -61,12 +61,14 @@ operation code of 3 is taken, dropped and counted in ``ERR_REQUEST``.
 
 ``fab_wr_ready`` depends on registered state only, because the port's input
 and output budgets leave no time for a path from ``fab_wr_addr`` to it. The
-port has an ingress buffer of two beats, and ready is high whenever the buffer
-has room for a beat. It is low while the core domain is in reset and in the
+port keeps taken requests in a queue of four, and ready is high whenever the
+queue has room for a request. It is low while the core domain is in reset and in the
 cycle after it leaves reset, so a request offered in the first cycle after
 reset is taken in the second.
 
-A request in the ingress buffer waits there, and so fills the buffer, while:
+The lock table looks up one request a cycle, so a queue that filled during a
+short stall drains faster than the port fills it, and the port loses no
+cycle. A request at the head of the queue waits there while:
 
 * its line is busy (an earlier write of the same line, or an operation that
   holds or has reserved the whole stripe, has not finished),
@@ -74,7 +76,7 @@ A request in the ingress buffer waits there, and so fills the buffer, while:
 * the partition of the line has no free hold-buffer entry for a write,
 * a flush is running or a configuration packet waits for the block to drain.
 
-Requests leave the buffer in the order they were taken.
+Requests leave the queue in the order they were taken.
 
 A line write to a parity home (``addr[2:0] == addr[5:3]``) is taken on both
 beats, dropped and counted in ``ERR_PARITY_HOME``. It gives no response.
@@ -300,7 +302,7 @@ kind              flits   meaning and fields
                           Flag ``RECOMPUTE`` clear: send the result up as a
                           rebuilt line. Set: write it as the parity line
 ``MERGE``         4       evicted partial parity of stripe ``dn_stripe`` from
-                          eviction record ``dn_aux`` (bank, slot). Flag
+                          eviction record ``dn_aux`` (0 to 7 in its bank). Flag
                           ``DATA_ENTRY``: it holds a data entry
 ``CONTRIB``       4       a contribution for lock ``dn_lock``, passed
                           through its bank
@@ -400,14 +402,17 @@ rebuilds its old line sends no delta and writes nothing. Each completes with
 ``up_cmp_error``. "Another subchannel is failed" means that ``FAILED_VALID``
 is set and ``FAILED_SUB`` is not the partition's own ``cfg_channel_id``.
 
-The parity update runs over these register edges. A delta's last flit is
-written into its bank four cycles after it leaves the partition, against the
-limit of six.
+The parity update runs over these register edges. Each flit of a delta is
+written into its bank five cycles after it leaves the partition, against the
+limit of six. The link stage is a repeater register at the top's side of
+every link signal, in both directions, because the end partitions' links are
+too long for one cycle.
 
 =====  =====================================================================
 edge   register
 =====  =====================================================================
 E0     partition's up-link output register
+L      link stage near the partition
 E1     hub register at the centre of the strip
 E2     bank input register, tag read on a line's first flit
 E3     tag compare registered, data macro read
