@@ -3,15 +3,18 @@ Protocol model findings
 
 The stripe locking and ordering protocol was model-checked before the
 sequencer and bank RTL, with a message model and a cycle model of the parity
-bank (see Protocol models). Each decision below was needed to make a model
-pass. With the decision turned off, the model gives the counterexample
-described, and ``make model-variants`` checks that it still does. Every
-counterexample is also a bench test.
+bank (see Protocol models), and checked again after the interface lent the
+rebuild entry to writes, issued a write's DRAM write behind its old-line read,
+kept the eviction records apart from the slots and let a partition change
+its up-link request. Each decision below was needed to make a model pass.
+With the decision turned off, the model gives the counterexample described,
+and ``make model-variants`` checks that it still does. Every counterexample
+is also a bench test.
 
 The scenarios use the models' small sizes. Subchannels 0, 1 and 2 hold
 stripes 0 and 1, whose parity homes are subchannels 0 and 1, and both
 stripes share one cache line of one bank. ``(s, l)`` is line ``l`` of stripe
-``s``. The eviction buffer holds one victim.
+``s``. The eviction buffer holds one victim, and there are two records.
 
 Decisions and their counterexamples
 -----------------------------------
@@ -33,14 +36,14 @@ Decisions and their counterexamples
        \(5) The rebuild's read of parity line (0, 0) finds no entry. Deadlock
        (C1).
      - Contribution reads use a hold-buffer entry kept for them.
-     - in the interface
+     - in the interface, not shown now (see below)
    * - M2
      - No subchannel failed, (0, 2) has an uncorrectable byte. A write to
        (0, 2) gets the marked old line, is redone from the gathered old
        line and sends its delta, but writes nothing. DRAM keeps the old
        good byte and the parity has the new one (C2).
      - The redo writes the whole line, old bytes merged with the new.
-     - in the interface
+     - in the interface, not shown now (see below)
    * - M3
      - No subchannel failed, parity line (0, 0) has an uncorrectable byte and
        stripe 0's partial is cached. (1) A write to (0, 1) adds its delta to
@@ -80,13 +83,13 @@ Decisions and their counterexamples
    * - M7
      - Subchannel 2 failed, stripe 1's partial cached. (1) A write to
        (0, 1) is taken. (2) A write to the failed line (1, 2) reserves
-       stripe 1 and gathers its old line. (3) The delta of (0, 1) evicts
-       stripe 1's partial, which is pinned while stripe 1 is locked.
+       stripe 1, starts and gathers its old line. (3) The delta of (0, 1)
+       evicts stripe 1's partial, which is pinned while stripe 1 is locked.
        \(4) The delta of (1, 2) waits for eviction room, and the lock waits
        for that delta. Deadlock.
      - A victim stays pinned only until the operation's last contribution
        has passed its bank, not until the lock is released.
-     - open, see below
+     - in the interface
    * - M8
      - Subchannel 0 failed. A write to the failed line (1, 0) sends its
        data down to partition 0, and a contribution for it passes the bank
@@ -105,47 +108,135 @@ Decisions and their counterexamples
        same stripe is left in the partition.
      - in the interface
    * - M10
-     - Latent bytes in parity line (0, 0) and in (1, 2), stripe 0's partial
-       cached. (1) A flush evicts stripe 0, the merge finds the bad byte, and
-       a recompute of stripe 0 gathers in partition 0's rebuild entry.
-       \(2) A write to (1, 2) gets a marked old line, and its redo gathers in
-       partition 2's rebuild entry. (3) The recompute waits for partition
-       2's entry to read (0, 2), and the redo for partition 0's entry to read
-       (1, 0). Deadlock.
-     - A gathering operation takes every entry it needs at once (the
-       interface), or gathers in a register of its own (the model).
+     - Latent bytes in both parity lines. Both merges fail and queue
+       recomputes. The recompute of stripe 0 takes partition 0's rebuild
+       entry and waits for partition 1's, which the recompute of stripe 1
+       has taken while it waits for partition 0's. Deadlock. This is
+       reasoning, because the variant (two events) now stops earlier, at
+       M16.
+     - A gathering operation takes every credit it needs in one cycle.
      - in the interface
    * - M11
      - Bank pipeline. A delta that evicts stripe 0 has its first flit at the
        tag compare (E3) when the hub grants a delta of stripe 1. The
        eviction slot is still shown free, so the second victim finds the
        eviction buffer full.
-     - A delta grant reserves an eviction slot until the cycle after its
-       first flit's tag compare, when the victim's slot is valid.
-     - add to the interface
+     - A delta grant reserves an eviction slot and a record until the cycle
+       after its first flit's tag compare.
+     - in the interface
+   * - M12
+     - None found. See Lending the rebuild entry.
+     - Lending stops while a gathering operation waits to start.
+     - in the interface, a progress rule
+   * - M13
+     - No subchannel failed, stripe 0's partial cached. (1) A write to
+       (0, 1) reaches partition 1, which issues the old-line read and the
+       DRAM write behind it. (2) The controller takes both. (3) Channel 1
+       is reset before the read returns, and its response is lost. (4) The
+       read is issued again and returns the new line, so the delta would
+       be zero and the parity would miss the write.
+     - A channel reset after the early write was taken and before the old
+       line came back sends the write down the ``OLD_BAD`` path.
+     - in the interface
+   * - M14
+     - Subchannel 2 failed, stripe 0's partial cached. (1) A write to
+       (1, 0) is taken. (2) A rebuild read of (0, 2) reserves stripe 0 and
+       starts. (3) The delta of (1, 0) evicts stripe 0's partial, which
+       the rebuild pins, and the write finishes. (4) A second write to
+       (1, 0) is taken, and partition 0 requests the up-link for its delta,
+       which waits for eviction room. (5) Partition 0's contribution (the
+       parity line) is read but stays behind that request. Deadlock.
+     - A partition may change its up-link request before the grant, and
+       the grant names kind and bank.
+     - in the interface
+   * - M15
+     - No subchannel failed, stripe 0's partial cached. Three writes on
+       alternate stripes each evict the other stripe. Two victims have left
+       their slot and their merges are still at the controller, so the
+       third victim finds a slot but no record.
+     - A delta grant reserves a record as well as a slot.
+     - in the interface
+   * - M16
+     - No subchannel failed, (1, 0) has an uncorrectable byte. (1) Writes
+       to (1, 0) and (1, 2) are taken. (2) Both partitions issue their read
+       and early write, and the controllers take them. (3) (1, 0) gets its
+       marked old line, answers ``OLD_BAD`` and reserves stripe 1. (4)
+       Channel 2 is reset before the old line of (1, 2) returns, so (1, 2)
+       takes the ``OLD_BAD`` path too and waits for the reservation. (5)
+       The redo of (1, 0) waits for line (1, 2) to be released. Deadlock.
+     - Needed, see Two old lines of one stripe.
+     - open
 
-M7 in the interface
--------------------
+Lending the rebuild entry
+-------------------------
 
-The interface's gathering rules keep a victim of the stripe in its eviction
-buffer from the operation's start until its lock is released. A write to the
-failed line and the redo of a write both hold their lock until their own delta
-is in the bank, and a delta is granted only with eviction room. With two
-eviction slots per bank the deadlock needs two such writes on stripes of one
-cache line. For example, stripe V's partial is cached and a gathering write
-of V starts. A write of stripe Y evicts V, which is pinned. A gathering write
-of Y starts after Y's delta is written, and a write of stripe Z evicts Y,
-which is pinned too. Both gathering writes now wait for a slot that neither
-will free. (The model shows the one-slot form, and was not run at two slots.)
+With lending allowed while a gather waits, the model finds no deadlock and no
+wrong data. A gather that waits has pinned nothing yet, because victims are
+pinned only from the start. A write in a lent entry therefore waits only for
+merges and its controller, and gives the entry back. What the rule prevents
+is starvation. Every time a lent entry comes back, another write can take it
+before the gather has all its credits in the same cycle, and a stream of
+writes to other stripes can keep that going. The model bounds the number of
+requests, so it cannot show an unbounded wait, and the variant passes
+(8,954,264 states, no error). That is the main run's count, so at model size
+a loan made while a gather waits leads to no state that a loan made just
+before the gather was reserved could not. ``make model-variants`` lists it
+among the variants that must pass. The rule should also be checked by a bench
+assertion that bounds how long a reserved gather waits.
 
-The pin is needed only while contributions are still to pass the bank,
-because the one carrying ``ADD_PARTIAL`` must find the victim in the buffer,
-and the parity line must not change before its own contribution is read. A
-recompute also writes the parity line at its end, and the merge order of M9
-keeps a released victim's merge behind that write. We recommend that rule 4
-of the gathering operations reads: a victim of the stripe stays in its
-eviction buffer from the operation's start until the last of its
-contributions has passed the bank.
+The model reaches a gather waiting for an entry that is lent and the delta of
+a lent entry waiting behind a pinned victim, so both halves of the argument
+in the interface are exercised.
+
+Early DRAM write
+----------------
+
+The ``OLD_BAD`` path after a channel reset is needed exactly when the early
+write was taken and the old line had not yet come back (M13). When the
+controller had not taken the write, the partition issues both again, and the
+read still returns the old line. The model uses that narrower rule.
+
+The early write changes two older findings. M2 is no longer reachable with
+the model's full byte masks, because the early write has already replaced
+every byte before the redo. With a partial mask the unmasked bytes stay
+marked, so the whole-line write of the redo is still needed. M1 is not
+reachable either, because a gather now takes all its credits in one cycle
+and pins only after that. Contribution reads in data entries would then slow
+gathers behind writes but not hang them. We keep both decisions, and their
+variants are left out of ``make model-variants`` until the model has partial
+masks.
+
+A second weakness is found by reasoning and was not run. When a redo's
+gather is spoilt by a contribution with ``ERROR``, the interface says the
+write "writes nothing", but the early write has already put the new bytes in
+DRAM while the parity still holds the old line. The line then reads back new
+data that the parity does not cover, with no error recorded for it.
+
+Two old lines of one stripe
+---------------------------
+
+M16 needs two events (a latent byte and a channel reset, or resets of two
+channels at once), so the main run with one event does not reach it. The
+``ALL_CREDITS_AT_ONCE`` variant runs with two events and stops there. Before
+the early write, the second event had to be another latent byte in a line
+being written, so this case was rare. Now any channel reset during a write
+burst can add the second ``OLD_BAD``.
+
+Two old lines of one stripe cannot both be rebuilt from one parity line, so
+no ordering of the two redos repairs it. The same deadlock follows when a
+recompute has reserved the stripe and a write that it waits for gets
+``OLD_BAD``, because the redo cannot reserve the stripe. A decision is
+needed. We suggest that a write which gets ``OLD_BAD`` while its stripe is
+already reserved, or while another write of the stripe has ``OLD_BAD``,
+writes its whole new line, sends no delta and sends ``FIX``, and that the
+first redo then does the same. The recompute that follows rebuilds the
+parity from the data lines as written. ``ERR_OLD_LINE`` counts both writes.
+
+Writes in two lent entries whose redos each need the other's rebuild entry
+also deadlock, because a redo holds its lent entry while it waits for its
+credits. The model cannot reach it (only subchannel 2 can fill its data entry
+with a write at model size). Limiting the block to one lent entry at a time,
+or letting a redo in a lent entry wait without holding it, removes it.
 
 Other decisions
 ---------------
@@ -156,8 +247,9 @@ These were needed to write the models and are in the interface, or should be:
   (the model puts it on the lowest contributing subchannel).
 * A write's busy bit clears only after the bank has written its delta, so an
   operation that locks the stripe next sees the delta in the cache.
-* A delta grant reserves both an eviction slot and an eviction record.
 * Writes to a stripe wait while a recompute of it is queued.
+* A write to the failed line never borrows the rebuild entry, because it is
+  itself a gather that waits.
 * With lines of four flits and the stages E2 to E4, no read of the tag or
   data macros meets a write of the same entry, even when a flush walk starts
   right behind the last line, once its last flit has left E2. The same-line
@@ -172,4 +264,8 @@ runs for cases C1 to C6, M7 as two writes to a failed line on stripes of one
 cache line with victims pinned in both eviction slots, M8 as the run for R7,
 M9 as a merge arriving during a recompute of its stripe, M10 as a redo and a
 recompute in flight together, M11 as deltas granted back to back while each
-evicts, and a flush right after a line that misses.
+evicts, and a flush right after a line that misses. The new ones are M13 as a
+channel reset between a write's early DRAM write and its old line, M14 as a
+rebuild whose contribution sits behind a waiting delta, M15 as three
+evictions with both merges held at the controller, and M16 as a latent byte
+and a channel reset on two writes of one stripe.

@@ -6,6 +6,7 @@ const
   INDICES: 2;
   FLITS: 4;
   EB_SIZE: 1;
+  RECORDS: 2;
 
   -- Decision M11 of the model findings. Set to false, the hub stops counting
   -- a delta against eviction room in the cycle of its tag compare.
@@ -61,6 +62,10 @@ var
   line_hit: boolean;
   line_victim: boolean;
   line_eb: eb_t;
+
+  -- eviction records in use, one per victim from its capture until its
+  -- merge is finished at the controller, which may be after its slot drained
+  records_used: 0..RECORDS;
 
   -- eviction buffer
   eb: array [eb_t] of record
@@ -118,6 +123,12 @@ begin
   return n;
 end;
 
+-- records held by victims whose slot has already drained
+function merges_out(): 0..RECORDS;
+begin
+  return records_used - (EB_SIZE - eb_free());
+end;
+
 -- Deltas granted whose victim has no eviction buffer entry yet. A first flit
 -- in E3 still counts, because its entry is only valid after this cycle.
 function deltas_ahead(): 0..LINES;
@@ -155,7 +166,8 @@ end;
 -- starts to drain its head. A delta carries one of two patterns (flits 0 and
 -- 1, or flits 0 and 2) so that a flit landing in the wrong macro or half
 -- shows, and a contribution carries zero.
-procedure cycle(in_kind: kind_t; in_stripe: stripe_t; in_add: boolean; in_pattern: 0..1; drain: boolean);
+procedure cycle(in_kind: kind_t; in_stripe: stripe_t; in_add: boolean; in_pattern: 0..1; drain: boolean;
+                merge_done: boolean);
 var
   tag_read: boolean;
   tag_write: boolean;
@@ -233,6 +245,8 @@ begin
           end;
         end;
         assert k != EB_SIZE "victim finds the eviction buffer full";
+        assert records_used < RECORDS "victim finds no free eviction record";
+        records_used := records_used + 1;
         line_eb := k;
         eb[k].valid := true;
         eb[k].stripe := tag[f.index];
@@ -260,6 +274,11 @@ begin
   assert !(tag_read & tag_write) "tag macro read and written in one cycle";
   for m: macro_t do
     assert !(reads[m] & writes[m]) "data macro read and written in one cycle";
+  end;
+
+  -- a merge finishes at the controller and frees its record
+  if merge_done then
+    records_used := records_used - 1;
   end;
 
   -- eviction buffer drains its head down the link, one flit a cycle
@@ -328,7 +347,7 @@ begin
   end;
 
   if walk.active & walk.index < INDICES
-     & (walk.next != 0 | !valid[walk.index] | eb_free() > 0) then
+     & (walk.next != 0 | !valid[walk.index] | (eb_free() > 0 & records_used < RECORDS)) then
     assert pipe[E2].kind = NONE "flush walk meets a granted flit";
     pipe[E2].kind := WALK;
     pipe[E2].index := walk.index;
@@ -376,6 +395,7 @@ startstate "empty bank"
   walk.active := false;
   undefine walk.index;
   undefine walk.next;
+  records_used := 0;
   flush_left := 1;
   flush_wait := false;
   for s: stripe_t do
@@ -385,20 +405,21 @@ startstate "empty bank"
   end;
 endstartstate;
 
--- The hub grants a delta only with eviction room for it and every delta
--- ahead of it, and grants nothing while a flush waits or walks.
-ruleset kind: kind_t; s: stripe_t; add: boolean; pattern: 0..1; drain: boolean do
+-- The hub grants a delta only with a free slot and a free record for it and
+-- every delta ahead of it, and grants nothing while a flush waits or walks.
+ruleset kind: kind_t; s: stripe_t; add: boolean; pattern: 0..1; drain: boolean; merge_done: boolean do
 rule "cycle"
   (kind = NONE | kind = DELTA | kind = CONTRIB)
   & (kind = CONTRIB | !add)
   & (kind != NONE -> (source.kind = NONE & lines_left > 0 & !walk.active & !flush_wait))
-  & (kind = DELTA -> eb_free() > deltas_ahead())
+  & (kind = DELTA -> (eb_free() > deltas_ahead() & RECORDS - records_used > deltas_ahead()))
+  & (merge_done -> merges_out() > 0)
   & (kind = NONE -> (s = 0 & !add))
   & (kind != DELTA -> pattern = 0)
   & (drain -> exists x: eb_t do
        eb[x].valid & eb[x].filled = FLITS & eb[x].draining = 0 & !pinned(eb[x].stripe) end)
 ==>
-  cycle(kind, s, add, pattern, drain);
+  cycle(kind, s, add, pattern, drain, merge_done);
 endrule;
 endruleset;
 
@@ -412,7 +433,7 @@ rule "flush arrives"
 endrule;
 
 rule "flush walk starts"
-  flush_wait & eb_free() = EB_SIZE
+  flush_wait & eb_free() = EB_SIZE & records_used = 0
   & forall g: stage_t do (g = E3 | g = E4 | pipe[g].kind = NONE) end
 ==>
   flush_wait := false;
@@ -443,3 +464,6 @@ cover "flush walk evicts a line"
 
 cover "flush walk reads a tag while the last line is still written"
   pipe[E2].kind = WALK & pipe[E2].flit = 0 & pipe[E4].kind = DELTA;
+
+cover "victim captured while an earlier victim's merge holds a record"
+  pipe[E4].kind = DELTA & pipe[E4].flit = 0 & line_victim & records_used = RECORDS;

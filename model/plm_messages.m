@@ -19,10 +19,10 @@ const
   NONE: SUBS;
   MERGE_SLOT: LINE_DEPTH;
   SOURCE_SLOT: LINE_DEPTH + 1;
-  GATHER_TAG: LINE_DEPTH + 2;
+  NO_SLOT: LINE_DEPTH + 2;
 
   -- Decisions, named as in the model findings. Each one set to false gives
-  -- its counterexample.
+  -- its counterexample, except where the findings say otherwise.
   REBUILD_ENTRY: true;  -- M1
   FULL_LINE_REDO: true;  -- M2
   RECOMPUTE_UNDER_LOCK: true;  -- M3
@@ -31,8 +31,12 @@ const
   DRAIN_STALE_READS: true;  -- M6
   PIN_UNTIL_PASSED: true;  -- M7
   BOOK_DOWNLINK: true;  -- M8
-  GATHER_ENTRY: true;  -- M10
   ORDER_MERGE_BEHIND_RECOMPUTE: true;  -- M9
+  ALL_CREDITS_AT_ONCE: true;  -- M10
+  LEND_STOPS_FOR_GATHER: true;  -- M12
+  OLD_BAD_AFTER_EARLY_WRITE: true;  -- M13
+  REQUEST_MAY_CHANGE: true;  -- M14
+  RESERVE_RECORD: true;  -- M15
 
 type
   sub_t: 0..SUBS - 1;
@@ -40,7 +44,7 @@ type
   stripe_t: 0..STRIPES - 1;
   line_t: 0..FULL;
   slot_t: 0..LINE_DEPTH + 1;
-  tag_t: 0..LINE_DEPTH + 2;
+  slot_or_none: 0..LINE_DEPTH + 2;
   lock_t: 0..LOCKS - 1;
   rec_t: 0..RECORDS - 1;
   eb_t: 0..EB_SIZE - 1;
@@ -50,13 +54,15 @@ type
   fab_kind: enum { F_NONE, F_WRITE, F_REBUILD, F_FLUSH };
   resp_state: enum { R_FREE, R_BOOKED, R_FULL };
   sop_kind: enum { S_NONE, S_REBUILD, S_FWRITE, S_REDO, S_RECOMPUTE };
-  slot_kind: enum { K_FREE, K_WRITE, K_MERGE, K_SOURCE };
-  -- P_ISSUE read waits for the channel, P_READ read outstanding, P_OLD write
-  -- waits for its gathered old line, P_ORDER merge waits behind another,
-  -- P_SEND contribution waits for a grant, P_TAIL delta and write in flight
-  phase_t: enum { P_ISSUE, P_READ, P_OLD, P_ORDER, P_SEND, P_TAIL };
+  -- K_GATHER is the target entry of a rebuild read or recompute
+  slot_kind: enum { K_FREE, K_WRITE, K_MERGE, K_SOURCE, K_GATHER };
+  -- P_BOOKED entry taken by a gather's credit, P_ISSUE read waits for the
+  -- channel, P_READ read outstanding, P_OLD write waits for its gathered old
+  -- line, P_GATHER target waits for contributions, P_ORDER merge waits
+  -- behind another, P_SEND line waits for a grant, P_TAIL delta and write in
+  -- flight
+  phase_t: enum { P_BOOKED, P_ISSUE, P_READ, P_OLD, P_GATHER, P_ORDER, P_SEND, P_TAIL };
   delta_t: enum { DL_NONE, DL_WAIT, DL_SENT, DL_DONE };
-  gather_state: enum { G_FREE, G_WAIT, G_SEND, G_DONE, G_WRITE };
   dn_kind: enum { D_NONE, D_BOOKED, D_WRITE, D_READ, D_MERGE, D_CONTRIB };
   up_kind: enum { U_DELTA, U_CONTRIB, U_REBUILT };
 
@@ -69,10 +75,13 @@ type
 
   stripe_op: record
     kind: sop_kind;
+    started: boolean;
     target: sub_t;
     send: array [sub_t] of boolean;
     need: count_t;
     passed: count_t;
+    data: line_t;
+    mask: line_t;
   end;
 
   slot_rec: record
@@ -88,21 +97,15 @@ type
     fwrite: boolean;
     redo: boolean;
     nodelta: boolean;
+    early: boolean;
     delta: delta_t;
     delta_value: line_t;
-    write_wait: boolean;
+    writes: 0..2;
     wdata: line_t;
     wmask: line_t;
     cut: boolean;
-  end;
-
-  gather_rec: record
-    state: gather_state;
-    stripe: stripe_t;
     left: count_t;
-    value: line_t;
-    err: boolean;
-    write_wait: boolean;
+    gathered: line_t;
   end;
 
   dn_rec: record
@@ -112,6 +115,7 @@ type
     mask: line_t;
     fwrite: boolean;
     nodelta: boolean;
+    borrow: boolean;
     target: sub_t;
     add: boolean;
     rec: rec_t;
@@ -120,14 +124,14 @@ type
 
   req_rec: record
     write: boolean;
-    tag: tag_t;
+    tag: slot_t;
     stripe: stripe_t;
     data: line_t;
     mask: line_t;
   end;
 
   read_rec: record
-    tag: tag_t;
+    tag: slot_t;
     stripe: stripe_t;
     data: line_t;
     bad: line_t;
@@ -159,6 +163,7 @@ var
   epoch: event_t;
   core_reset_seen: boolean;
   cut_write_seen: boolean;
+  reset_old_bad_seen: boolean;
 
   -- fabric
   fab: record
@@ -182,10 +187,11 @@ var
   sop: array [stripe_t] of stripe_op;
   recompute_due: array [stripe_t] of boolean;
 
-  -- partitions
+  -- partitions, and the up-link request each one holds when it may not
+  -- change it
   slots: array [sub_t] of array [slot_t] of slot_rec;
-  gather: array [sub_t] of gather_rec;
   dn: array [sub_t] of dn_rec;
+  held: array [sub_t] of slot_or_none;
 
   -- request FIFOs and controllers
   req: array [sub_t] of record
@@ -225,6 +231,11 @@ end;
 function bnot(a: line_t): line_t;
 begin
   return a ^ FULL;
+end;
+
+function bor(a: line_t; b: line_t): line_t;
+begin
+  return a ^ b ^ band(a, b);
 end;
 
 function merge_line(old: line_t; new: line_t; mask: line_t): line_t;
@@ -299,54 +310,117 @@ begin
   return exists r: rec_t do records[r].valid & records[r].stripe = s end;
 end;
 
-function redo_waiting(s: stripe_t): boolean;
+-- a write that got OLD_BAD while another operation holds its stripe's
+-- reservation
+function redo_pending(s: stripe_t): boolean;
 begin
   return exists i: sub_t do exists j: slot_t do
-    slots[i][j].kind = K_WRITE & slots[i][j].stripe = s & slots[i][j].phase = P_OLD & slots[i][j].redo
+    slots[i][j].kind = K_WRITE & slots[i][j].stripe = s & slots[i][j].phase = P_OLD
+    & slots[i][j].redo & !(sop[s].kind = S_REDO & sop[s].target = i)
   end end;
 end;
 
 function stripe_blocked(s: stripe_t): boolean;
 begin
-  return sop[s].kind != S_NONE | recompute_due[s] | redo_waiting(s);
+  return sop[s].kind != S_NONE | recompute_due[s] | redo_pending(s);
+end;
+
+function gather_waits(): boolean;
+begin
+  return exists s: stripe_t do
+    (sop[s].kind != S_NONE & !sop[s].started) | recompute_due[s] | redo_pending(s)
+  end;
 end;
 
 -- Partition queries
 
-function free_data_slot(i: sub_t): 0..LINE_DEPTH;
+function free_data_slot(i: sub_t): slot_or_none;
 begin
   for j: 0..LINE_DEPTH - 1 do
     if slots[i][j].kind = K_FREE then
       return j;
     end;
   end;
-  return LINE_DEPTH;
+  return NO_SLOT;
 end;
 
-function source_free(i: sub_t): boolean;
+-- A write or merge on the down-link has its entry already counted.
+function data_credit(i: sub_t): slot_or_none;
+begin
+  if dn[i].kind = D_WRITE | dn[i].kind = D_MERGE then
+    return NO_SLOT;
+  end;
+  return free_data_slot(i);
+end;
+
+function rebuild_credit(i: sub_t): boolean;
+begin
+  return slots[i][SOURCE_SLOT].kind = K_FREE & !(dn[i].kind = D_WRITE & dn[i].borrow);
+end;
+
+function contrib_entry(i: sub_t): slot_or_none;
 begin
   if REBUILD_ENTRY then
-    return slots[i][SOURCE_SLOT].kind = K_FREE
-           & (GATHER_ENTRY | gather[i].state = G_FREE);
-  else
-    return free_data_slot(i) != LINE_DEPTH;
+    return rebuild_credit(i) ? SOURCE_SLOT : NO_SLOT;
   end;
+  return data_credit(i);
 end;
 
-function gather_free(i: sub_t): boolean;
+function may_borrow(i: sub_t): boolean;
 begin
-  return gather[i].state = G_FREE
-         & (GATHER_ENTRY | (slots[i][SOURCE_SLOT].kind = K_FREE & dn[i].kind != D_READ));
+  return free_data_slot(i) = NO_SLOT & rebuild_credit(i)
+         & (!LEND_STOPS_FOR_GATHER | !gather_waits());
+end;
+
+-- Credits that a gathering operation takes when it starts. The target of a
+-- write to the failed line takes a data entry, a redo already holds its own.
+function credits_free(s: stripe_t): boolean;
+var t: sub_t;
+begin
+  t := sop[s].target;
+  switch sop[s].kind
+  case S_REBUILD, S_RECOMPUTE:
+    if !rebuild_credit(t) then
+      return false;
+    end;
+  case S_FWRITE:
+    if data_credit(t) = NO_SLOT | dn[t].kind != D_NONE then
+      return false;
+    end;
+  end;
+  if ALL_CREDITS_AT_ONCE then
+    return forall i: sub_t do !sop[s].send[i] | contrib_entry(i) != NO_SLOT end;
+  end;
+  return true;
+end;
+
+function own_line(s: stripe_t): sub_or_none;
+begin
+  if sop[s].kind = S_FWRITE | sop[s].kind = S_REDO then
+    return sop[s].target;
+  end;
+  return NONE;
 end;
 
 function merge_room(i: sub_t): boolean;
 begin
-  return slots[i][MERGE_SLOT].kind = K_FREE | free_data_slot(i) != LINE_DEPTH;
+  return slots[i][MERGE_SLOT].kind = K_FREE | free_data_slot(i) != NO_SLOT;
 end;
 
 function can_enqueue(i: sub_t): boolean;
 begin
   return !DRAIN_STALE_READS | drop[i] = 0;
+end;
+
+function recompute_in(i: sub_t; s: stripe_t): boolean;
+begin
+  return ORDER_MERGE_BEHIND_RECOMPUTE
+         & slots[i][SOURCE_SLOT].kind = K_GATHER & slots[i][SOURCE_SLOT].stripe = s;
+end;
+
+function may_grant(i: sub_t; j: slot_t): boolean;
+begin
+  return REQUEST_MAY_CHANGE | held[i] = j;
 end;
 
 -- Bank queries
@@ -389,25 +463,22 @@ end;
 
 function eviction_room(): boolean;
 begin
-  return EB_SIZE - eb_count() > deltas_queued() & free_records() > deltas_queued();
+  return EB_SIZE - eb_count() > deltas_queued()
+         & (!RESERVE_RECORD | free_records() > deltas_queued());
 end;
 
--- A victim of a stripe under a whole-stripe operation stays in the eviction
--- buffer until every contribution of that operation has passed the bank.
+-- A victim of a stripe under a started gathering operation stays in the
+-- eviction buffer until every contribution of that operation has passed the
+-- bank.
 function pinned(s: stripe_t): boolean;
 begin
-  if sop[s].kind = S_NONE then
+  if sop[s].kind = S_NONE | !sop[s].started then
     return false;
   end;
   if PIN_UNTIL_PASSED then
     return sop[s].passed < sop[s].need;
   end;
   return true;
-end;
-
-function bor(a: line_t; b: line_t): line_t;
-begin
-  return a ^ b ^ band(a, b);
 end;
 
 -- parity XOR partial XOR every data line, zero when the stripe is consistent
@@ -448,7 +519,7 @@ begin
     & (forall e: lock_t do !locks[e].valid end)
     & (forall s: stripe_t do sop[s].kind = S_NONE & !recompute_due[s] end)
     & (forall i: sub_t do
-         gather[i].state = G_FREE & dn[i].kind = D_NONE & req[i].count = 0 & ctrl[i].count = 0
+         dn[i].kind = D_NONE & req[i].count = 0 & ctrl[i].count = 0
          & (forall j: slot_t do slots[i][j].kind = K_FREE end)
        end)
     & bq.count = 0 & eb_count() = 0 & free_records() = RECORDS;
@@ -460,12 +531,6 @@ procedure clear_slot(i: sub_t; j: slot_t);
 begin
   undefine slots[i][j];
   slots[i][j].kind := K_FREE;
-end;
-
-procedure clear_gather(i: sub_t);
-begin
-  undefine gather[i];
-  gather[i].state := G_FREE;
 end;
 
 procedure clear_dn(i: sub_t);
@@ -538,10 +603,12 @@ end;
 
 -- Stripe operations
 
-procedure start_op(s: stripe_t; kind: sop_kind; target: sub_t);
-var n: count_t; first: boolean;
+procedure reserve_op(s: stripe_t; kind: sop_kind; target: sub_t);
+var n: count_t;
 begin
+  take_line(s, NONE, true);
   sop[s].kind := kind;
+  sop[s].started := false;
   sop[s].target := target;
   sop[s].passed := 0;
   n := 0;
@@ -553,12 +620,59 @@ begin
     end;
   end;
   sop[s].need := n;
-  gather[target].state := G_WAIT;
-  gather[target].stripe := s;
-  gather[target].left := n;
-  gather[target].value := 0;
-  gather[target].err := false;
-  gather[target].write_wait := false;
+end;
+
+procedure book_entry(i: sub_t; j: slot_t; s: stripe_t);
+begin
+  assert slots[i][j].kind = K_FREE "credit taken for an entry in use";
+  slots[i][j].kind := K_SOURCE;
+  slots[i][j].phase := P_BOOKED;
+  slots[i][j].stripe := s;
+  slots[i][j].writes := 0;
+end;
+
+procedure start_gather(i: sub_t; j: slot_t; n: count_t);
+begin
+  slots[i][j].left := n;
+  slots[i][j].gathered := 0;
+  slots[i][j].err := false;
+end;
+
+procedure begin_op(s: stripe_t);
+var t: sub_t; j: slot_or_none;
+begin
+  t := sop[s].target;
+  sop[s].started := true;
+  switch sop[s].kind
+  case S_REBUILD, S_RECOMPUTE:
+    slots[t][SOURCE_SLOT].kind := K_GATHER;
+    slots[t][SOURCE_SLOT].phase := P_GATHER;
+    slots[t][SOURCE_SLOT].stripe := s;
+    slots[t][SOURCE_SLOT].writes := 0;
+    start_gather(t, SOURCE_SLOT, sop[s].need);
+  case S_FWRITE:
+    dn[t].kind := D_WRITE;
+    dn[t].stripe := s;
+    dn[t].data := sop[s].data;
+    dn[t].mask := sop[s].mask;
+    dn[t].fwrite := true;
+    dn[t].nodelta := false;
+    dn[t].borrow := false;
+  case S_REDO:
+    for k: 0..LINE_DEPTH + 1 do
+      if slots[t][k].kind = K_WRITE & slots[t][k].stripe = s & slots[t][k].redo then
+        start_gather(t, k, sop[s].need);
+      end;
+    end;
+  end;
+  if ALL_CREDITS_AT_ONCE then
+    for i: sub_t do
+      if sop[s].send[i] then
+        j := contrib_entry(i);
+        book_entry(i, j, s);
+      end;
+    end;
+  end;
 end;
 
 procedure finish_op(s: stripe_t);
@@ -569,7 +683,7 @@ end;
 
 -- Request FIFO and controller
 
-procedure push_req(i: sub_t; write: boolean; tag: tag_t; s: stripe_t; data: line_t; mask: line_t);
+procedure push_req(i: sub_t; write: boolean; tag: slot_t; s: stripe_t; data: line_t; mask: line_t);
 begin
   assert req[i].count < REQ_DEPTH "request FIFO bound of the model exceeded";
   req[i].q[req[i].count].write := write;
@@ -590,17 +704,35 @@ procedure push_write(i: sub_t; j: slot_t; data: line_t; mask: line_t);
 begin
   slots[i][j].wdata := data;
   slots[i][j].wmask := mask;
-  slots[i][j].write_wait := true;
+  slots[i][j].writes := slots[i][j].writes + 1;
   push_req(i, true, j, slots[i][j].stripe, data, mask);
 end;
 
+-- A write's old-line read goes first and, with no subchannel failed, its
+-- DRAM write of the new bytes right behind it.
 procedure issue_read(i: sub_t; j: slot_t);
 begin
   if can_enqueue(i) then
     push_req(i, false, j, slots[i][j].stripe, 0, 0);
     slots[i][j].phase := P_READ;
+    if slots[i][j].kind = K_WRITE & slots[i][j].early then
+      push_write(i, j, slots[i][j].data, slots[i][j].mask);
+    end;
   else
     slots[i][j].phase := P_ISSUE;
+  end;
+end;
+
+-- OLD_BAD: the write gathers its old line under a whole-stripe reservation,
+-- taken now or once the stripe's current operation has finished
+procedure old_bad(i: sub_t; j: slot_t);
+var s: stripe_t;
+begin
+  s := slots[i][j].stripe;
+  slots[i][j].redo := true;
+  slots[i][j].phase := P_OLD;
+  if sop[s].kind = S_NONE then
+    reserve_op(s, S_REDO, i);
   end;
 end;
 
@@ -614,18 +746,18 @@ begin
   m := slots[i][j].mask;
   good := bnot(bad);
   if !core_reset_seen then
-    assert band(old ^ n ^ m, good) = 0 "old line misses an earlier write of the line";
+    assert band(old ^ n ^ m, good) = 0 "old line is not the line before this write";
   end;
 
   if bad = 0 then
     slots[i][j].delta_value := band(old ^ n, m);
     slots[i][j].delta := DL_WAIT;
-    push_write(i, j, merge_line(old, n, m), m);
+    if !slots[i][j].early then
+      push_write(i, j, merge_line(old, n, m), m);
+    end;
     slots[i][j].phase := P_TAIL;
   elsif failed = NONE then
-    -- redone as a write to a failed line under a whole-stripe lock
-    slots[i][j].redo := true;
-    slots[i][j].phase := P_OLD;
+    old_bad(i, j);
   else
     -- another subchannel is failed, so the old line cannot be rebuilt
     slots[i][j].delta_value := band(old ^ n, band(m, good));
@@ -634,8 +766,6 @@ begin
       truth[s][i] := n ^ band(m, bad);
       if band(m, good) != 0 then
         push_write(i, j, merge_line(old, n, band(m, good)), band(m, good));
-      else
-        slots[i][j].write_wait := false;
       end;
     else
       push_write(i, j, merge_line(old, n, m), m);
@@ -655,8 +785,6 @@ begin
     -- only the good bytes are merged, the bad ones stay marked
     if bnot(bad) != 0 then
       push_write(i, j, merge_line(old, old ^ slots[i][j].data, bnot(bad)), bnot(bad));
-    else
-      slots[i][j].write_wait := false;
     end;
     slots[i][j].phase := P_TAIL;
   elsif RECOMPUTE_UNDER_LOCK then
@@ -679,9 +807,8 @@ begin
   end;
 end;
 
-procedure respond(i: sub_t; tag: tag_t; data: line_t; bad: line_t; from_epoch: event_t);
+procedure respond(i: sub_t; tag: slot_t; data: line_t; bad: line_t; from_epoch: event_t);
 begin
-  assert tag < GATHER_TAG "response for the gather entry";
   assert slots[i][tag].kind != K_FREE & slots[i][tag].phase = P_READ "response for an entry that waits for none";
   assert from_epoch = epoch "response of a read from before a core reset taken as new";
   switch slots[i][tag].kind
@@ -698,34 +825,32 @@ end;
 
 -- Partition: a gather has all its contributions
 
-procedure gathered(i: sub_t);
-var s: stripe_t; j: 0..LINE_DEPTH; n: line_t; m: line_t; old: line_t;
+procedure gathered(i: sub_t; j: slot_t);
+var s: stripe_t; n: line_t; m: line_t; old: line_t;
 begin
-  s := gather[i].stripe;
+  s := slots[i][j].stripe;
   switch sop[s].kind
   case S_REBUILD:
-    if !gather[i].err & !core_reset_seen then
-      assert gather[i].value = truth[s][i] "rebuild returns a wrong line without an error";
+    if !slots[i][j].err & !core_reset_seen then
+      assert slots[i][j].gathered = truth[s][i] "rebuild returns a wrong line without an error";
     end;
-    gather[i].state := G_SEND;
+    slots[i][j].phase := P_SEND;
   case S_RECOMPUTE:
-    gather[i].state := G_DONE;
-  case S_FWRITE, S_REDO:
-    j := LINE_DEPTH;
-    for k: 0..LINE_DEPTH - 1 do
-      if slots[i][k].kind = K_WRITE & slots[i][k].stripe = s & slots[i][k].phase = P_OLD then
-        j := k;
-      end;
+    if slots[i][j].err then
+      clear_slot(i, j);
+      finish_op(s);
+    else
+      push_write(i, j, slots[i][j].gathered, FULL);
+      slots[i][j].phase := P_TAIL;
     end;
-    assert j != LINE_DEPTH "gathered old line has no write waiting for it";
+  case S_FWRITE, S_REDO:
     n := slots[i][j].data;
     m := slots[i][j].mask;
-    old := gather[i].value;
-    if gather[i].err then
+    old := slots[i][j].gathered;
+    if slots[i][j].err then
       -- the write fails and leaves the line as it was
       truth[s][i] := n ^ m;
       slots[i][j].delta := DL_NONE;
-      slots[i][j].write_wait := false;
     else
       if !core_reset_seen then
         assert old = (n ^ m) "gathered old line misses an earlier write";
@@ -734,12 +859,9 @@ begin
       slots[i][j].delta := DL_WAIT;
       if slots[i][j].redo & FULL_LINE_REDO then
         push_write(i, j, merge_line(old, n, m), FULL);
-      else
-        slots[i][j].write_wait := false;
       end;
     end;
     slots[i][j].phase := P_TAIL;
-    clear_gather(i);
   else
     error "contributions gathered with no stripe operation";
   end;
@@ -780,7 +902,8 @@ begin
       k := x;
     end;
   end;
-  assert r != RECORDS & k != EB_SIZE "eviction without room in the eviction buffer";
+  assert k != EB_SIZE "victim finds no free eviction slot";
+  assert r != RECORDS "victim finds no free eviction record";
   records[r].valid := true;
   records[r].stripe := cache.stripe;
   eb[k].valid := true;
@@ -811,22 +934,31 @@ begin
   drop[i] := 0;
 
   if REPLAY_AFTER_CHANNEL_RESET then
-    -- every request that the controller had not finished is issued again
+    -- A write whose early DRAM write was taken before its old line came back
+    -- may already have overwritten that line, so it takes the OLD_BAD path.
+    for j: slot_t do
+      if OLD_BAD_AFTER_EARLY_WRITE & slots[i][j].kind = K_WRITE & slots[i][j].phase = P_READ
+         & slots[i][j].early & slots[i][j].writes = 0 then
+        reset_old_bad_seen := true;
+        old_bad(i, j);
+      end;
+    end;
+
+    -- every other request that the controller had not finished is issued
+    -- again, reads first
     for j: slot_t do
       if slots[i][j].kind != K_FREE & slots[i][j].phase = P_READ then
         push_req(i, false, j, slots[i][j].stripe, 0, 0);
       end;
     end;
     for j: slot_t do
-      if slots[i][j].kind != K_FREE & slots[i][j].phase = P_TAIL & slots[i][j].write_wait then
+      if slots[i][j].kind != K_FREE & slots[i][j].writes > 0 then
         if slots[i][j].kind = K_WRITE & slots[i][j].delta = DL_DONE then
           cut_write_seen := true;
         end;
-        push_req(i, true, j, slots[i][j].stripe, slots[i][j].wdata, slots[i][j].wmask);
+        slots[i][j].writes := 0;
+        push_write(i, j, slots[i][j].wdata, slots[i][j].wmask);
       end;
-    end;
-    if gather[i].state = G_WRITE then
-      push_req(i, true, GATHER_TAG, gather[i].stripe, gather[i].value, FULL);
     end;
   else
     -- operations that still needed the controller end with an error
@@ -840,9 +972,9 @@ begin
           truth[s][i] := slots[i][j].data ^ slots[i][j].mask;
           release(s, i, false);
           clear_slot(i, j);
-        elsif slots[i][j].phase = P_TAIL & slots[i][j].write_wait then
+        elsif slots[i][j].phase = P_TAIL & slots[i][j].writes > 0 then
           truth[s][i] := slots[i][j].data ^ slots[i][j].mask;
-          slots[i][j].write_wait := false;
+          slots[i][j].writes := 0;
           slots[i][j].cut := true;
           if slots[i][j].delta = DL_WAIT then
             slots[i][j].delta := DL_NONE;
@@ -852,7 +984,7 @@ begin
           end;
         end;
       case K_MERGE:
-        if slots[i][j].phase != P_TAIL | slots[i][j].write_wait then
+        if slots[i][j].phase != P_TAIL | slots[i][j].writes > 0 then
           records[slots[i][j].rec].valid := false;
           undefine records[slots[i][j].rec].stripe;
           recompute_due[s] := true;
@@ -864,13 +996,13 @@ begin
           slots[i][j].err := true;
           slots[i][j].phase := P_SEND;
         end;
+      case K_GATHER:
+        if slots[i][j].phase = P_TAIL then
+          recompute_due[s] := true;
+          clear_slot(i, j);
+          finish_op(s);
+        end;
       end;
-    end;
-    if gather[i].state = G_WRITE | gather[i].state = G_DONE then
-      s := gather[i].stripe;
-      recompute_due[s] := true;
-      clear_gather(i);
-      finish_op(s);
     end;
   end;
 end;
@@ -892,9 +1024,9 @@ begin
     for j: slot_t do
       clear_slot(i, j);
     end;
-    clear_gather(i);
     clear_dn(i);
     clear_req(i);
+    held[i] := NO_SLOT;
     -- reads already forwarded are counted and dropped when they return
     drop[i] := ctrl[i].count;
   end;
@@ -927,6 +1059,7 @@ startstate "start"
   epoch := 0;
   core_reset_seen := false;
   cut_write_seen := false;
+  reset_old_bad_seen := false;
   clear_fab();
   resp := R_FREE;
   for s: stripe_t do
@@ -945,8 +1078,8 @@ startstate "start"
     for j: slot_t do
       clear_slot(i, j);
     end;
-    clear_gather(i);
     clear_dn(i);
+    held[i] := NO_SLOT;
     clear_req(i);
     undefine ctrl[i].r;
     ctrl[i].count := 0;
@@ -1024,15 +1157,14 @@ endrule;
 
 -- Sequencer admission
 
+-- With no data entry free, the write borrows the rebuild entry.
 rule "sequencer admits a line write"
-  fab.kind = F_WRITE
+  fab.kind = F_WRITE & fab.sub != failed
   & !stripe_blocked(fab.stripe)
   & lock_available(fab.stripe)
   & !line_busy(fab.stripe, fab.sub)
   & dn[fab.sub].kind = D_NONE
-  & free_data_slot(fab.sub) != LINE_DEPTH
-  & (fab.sub != failed
-     | (!busy_except(fab.stripe, NONE) & !record_holds(fab.stripe) & gather_free(fab.sub)))
+  & (free_data_slot(fab.sub) != NO_SLOT | may_borrow(fab.sub))
 ==>
 var s: stripe_t; l: sub_t; n: line_t;
 begin
@@ -1043,34 +1175,46 @@ begin
   dn[l].stripe := s;
   dn[l].data := n;
   dn[l].mask := fab.mask;
-  dn[l].fwrite := l = failed;
+  dn[l].fwrite := false;
   dn[l].nodelta := home(s) = failed;
+  dn[l].borrow := free_data_slot(l) = NO_SLOT;
   truth[s][l] := n;
-  if l = failed then
-    take_line(s, l, true);
-    start_op(s, S_FWRITE, l);
-  else
-    take_line(s, l, false);
-  end;
+  take_line(s, l, false);
   clear_fab();
 endrule;
 
-rule "sequencer admits a rebuild read"
+rule "sequencer reserves a stripe for a write to the failed line"
+  fab.kind = F_WRITE & fab.sub = failed
+  & !stripe_blocked(fab.stripe)
+  & lock_available(fab.stripe)
+  & !line_busy(fab.stripe, fab.sub)
+==>
+var s: stripe_t; l: sub_t; n: line_t;
+begin
+  s := fab.stripe;
+  l := fab.sub;
+  n := truth[s][l] ^ fab.mask;
+  truth[s][l] := n;
+  take_line(s, l, false);
+  reserve_op(s, S_FWRITE, l);
+  sop[s].data := n;
+  sop[s].mask := fab.mask;
+  clear_fab();
+endrule;
+
+rule "sequencer reserves a stripe for a rebuild read"
   fab.kind = F_REBUILD
   & !stripe_blocked(fab.stripe)
   & lock_available(fab.stripe)
-  & !busy_except(fab.stripe, NONE)
-  & !record_holds(fab.stripe)
-  & gather_free(fab.sub)
 ==>
-  take_line(fab.stripe, NONE, true);
-  start_op(fab.stripe, S_REBUILD, fab.sub);
+  reserve_op(fab.stripe, S_REBUILD, fab.sub);
   clear_fab();
 endrule;
 
 rule "sequencer starts a flush"
   fab.kind = F_FLUSH & !fab.walking
   & (forall e: lock_t do !locks[e].valid end)
+  & (forall s: stripe_t do !recompute_due[s] end)
   & free_records() = RECORDS
 ==>
   fab.walking := true;
@@ -1083,39 +1227,44 @@ rule "flush finishes"
   clear_fab();
 endrule;
 
-ruleset s: stripe_t; l: sub_t; j: 0..LINE_DEPTH - 1 do
-rule "sequencer locks a stripe to redo a write"
+ruleset s: stripe_t; l: sub_t; j: 0..LINE_DEPTH + 1 do
+rule "sequencer reserves a stripe to redo a write"
   sop[s].kind = S_NONE
   & slots[l][j].kind = K_WRITE & slots[l][j].stripe = s
   & slots[l][j].phase = P_OLD & slots[l][j].redo
-  & !busy_except(s, l)
-  & !record_holds(s)
-  & gather_free(l)
 ==>
-  take_line(s, NONE, true);
-  start_op(s, S_REDO, l);
+  reserve_op(s, S_REDO, l);
 endrule;
 endruleset;
 
 ruleset s: stripe_t do
-rule "sequencer locks a stripe to recompute its parity"
-  recompute_due[s] & sop[s].kind = S_NONE
+rule "sequencer reserves a stripe to recompute its parity"
+  recompute_due[s] & sop[s].kind = S_NONE & !redo_pending(s)
   & lock_available(s)
-  & !busy_except(s, NONE)
-  & !record_holds(s)
-  & gather_free(home(s))
 ==>
   recompute_due[s] := false;
-  take_line(s, NONE, true);
-  start_op(s, S_RECOMPUTE, home(s));
+  reserve_op(s, S_RECOMPUTE, home(s));
+endrule;
+
+rule "sequencer starts a gathering operation"
+  sop[s].kind != S_NONE & !sop[s].started
+  & !busy_except(s, own_line(s))
+  & !record_holds(s)
+  & credits_free(s)
+==>
+  begin_op(s);
 endrule;
 endruleset;
 
 ruleset s: stripe_t; i: sub_t do
 rule "sequencer sends a contribution read"
-  sop[s].kind != S_NONE & sop[s].send[i]
-  & dn[i].kind = D_NONE & source_free(i)
+  sop[s].kind != S_NONE & sop[s].started & sop[s].send[i]
+  & dn[i].kind = D_NONE
+  & (ALL_CREDITS_AT_ONCE | contrib_entry(i) != NO_SLOT)
 ==>
+  if !ALL_CREDITS_AT_ONCE then
+    book_entry(i, contrib_entry(i), s);
+  end;
   dn[i].kind := D_READ;
   dn[i].stripe := s;
   dn[i].target := sop[s].target;
@@ -1131,13 +1280,18 @@ ruleset i: sub_t do
 rule "partition takes a down-link line"
   dn[i].kind = D_WRITE | dn[i].kind = D_READ | dn[i].kind = D_MERGE | dn[i].kind = D_CONTRIB
 ==>
-var j: 0..LINE_DEPTH + 2; s: stripe_t;
+var j: slot_or_none; s: stripe_t;
 begin
   s := dn[i].stripe;
   switch dn[i].kind
   case D_WRITE:
-    j := free_data_slot(i);
-    assert j != LINE_DEPTH "write sent without a data credit";
+    if dn[i].borrow then
+      j := SOURCE_SLOT;
+      assert slots[i][j].kind = K_FREE "write sent on a lent rebuild credit finds the entry in use";
+    else
+      j := free_data_slot(i);
+      assert j != NO_SLOT "write sent without a data credit";
+    end;
     slots[i][j].kind := K_WRITE;
     slots[i][j].stripe := s;
     slots[i][j].data := dn[i].data;
@@ -1145,11 +1299,13 @@ begin
     slots[i][j].fwrite := dn[i].fwrite;
     slots[i][j].redo := false;
     slots[i][j].nodelta := dn[i].nodelta;
+    slots[i][j].early := failed = NONE;
     slots[i][j].delta := DL_NONE;
-    slots[i][j].write_wait := false;
+    slots[i][j].writes := 0;
     slots[i][j].cut := false;
     if dn[i].fwrite then
       slots[i][j].phase := P_OLD;
+      start_gather(i, j, sop[s].need);
     elsif dn[i].nodelta then
       push_write(i, j, dn[i].data, dn[i].mask);
       slots[i][j].phase := P_TAIL;
@@ -1158,18 +1314,17 @@ begin
     end;
 
   case D_READ:
-    if REBUILD_ENTRY then
-      j := SOURCE_SLOT;
-      assert slots[i][j].kind = K_FREE "contribution read sent without a rebuild credit";
-    else
-      j := free_data_slot(i);
-      assert j != LINE_DEPTH "contribution read sent without a data credit";
+    j := NO_SLOT;
+    for k: 0..LINE_DEPTH + 1 do
+      if slots[i][k].kind = K_SOURCE & slots[i][k].phase = P_BOOKED & slots[i][k].stripe = s then
+        j := k;
+      end;
     end;
-    slots[i][j].kind := K_SOURCE;
-    slots[i][j].stripe := s;
+    assert j != NO_SLOT "contribution read sent without a credit";
     slots[i][j].target := dn[i].target;
     slots[i][j].add := dn[i].add;
     slots[i][j].err := false;
+    slots[i][j].writes := 0;
     issue_read(i, j);
 
   case D_MERGE:
@@ -1177,27 +1332,35 @@ begin
       j := MERGE_SLOT;
     else
       j := free_data_slot(i);
-      assert j != LINE_DEPTH "merge sent without a merge or data credit";
+      assert j != NO_SLOT "merge sent without a merge or data credit";
     end;
     slots[i][j].kind := K_MERGE;
     slots[i][j].stripe := s;
     slots[i][j].data := dn[i].data;
     slots[i][j].rec := dn[i].rec;
-    slots[i][j].write_wait := false;
+    slots[i][j].writes := 0;
     if (exists k: slot_t do k != j & slots[i][k].kind = K_MERGE & slots[i][k].stripe = s end)
-       | (ORDER_MERGE_BEHIND_RECOMPUTE & gather[i].state != G_FREE & gather[i].stripe = s) then
+       | recompute_in(i, s) then
       slots[i][j].phase := P_ORDER;
     else
       issue_read(i, j);
     end;
 
   case D_CONTRIB:
-    assert gather[i].state = G_WAIT & gather[i].stripe = s "contribution for a partition that gathers none";
-    gather[i].value := gather[i].value ^ dn[i].data;
-    gather[i].err := gather[i].err | dn[i].err;
-    gather[i].left := gather[i].left - 1;
-    if gather[i].left = 0 then
-      gathered(i);
+    j := NO_SLOT;
+    for k: 0..LINE_DEPTH + 1 do
+      if ((slots[i][k].kind = K_GATHER & slots[i][k].phase = P_GATHER)
+          | (slots[i][k].kind = K_WRITE & slots[i][k].phase = P_OLD))
+         & slots[i][k].stripe = s & sop[s].started & sop[s].target = i then
+        j := k;
+      end;
+    end;
+    assert j != NO_SLOT "contribution for a partition that gathers none";
+    slots[i][j].gathered := slots[i][j].gathered ^ dn[i].data;
+    slots[i][j].err := slots[i][j].err | dn[i].err;
+    slots[i][j].left := slots[i][j].left - 1;
+    if slots[i][j].left = 0 then
+      gathered(i, j);
     end;
   end;
   clear_dn(i);
@@ -1210,22 +1373,21 @@ ruleset i: sub_t; j: slot_t do
 rule "partition issues a held read"
   slots[i][j].kind != K_FREE & slots[i][j].phase = P_ISSUE & can_enqueue(i)
 ==>
-  push_req(i, false, j, slots[i][j].stripe, 0, 0);
-  slots[i][j].phase := P_READ;
+  issue_read(i, j);
 endrule;
 
 rule "partition starts a merge held behind another"
   slots[i][j].kind = K_MERGE & slots[i][j].phase = P_ORDER
   & !(exists k: slot_t do k != j & slots[i][k].kind = K_MERGE & slots[i][k].stripe = slots[i][j].stripe
         & slots[i][k].phase != P_ORDER end)
-  & !(ORDER_MERGE_BEHIND_RECOMPUTE & gather[i].state != G_FREE & gather[i].stripe = slots[i][j].stripe)
+  & !recompute_in(i, slots[i][j].stripe)
 ==>
   issue_read(i, j);
 endrule;
 
 rule "partition finishes a write"
   slots[i][j].kind = K_WRITE & slots[i][j].phase = P_TAIL
-  & !slots[i][j].write_wait & (slots[i][j].delta = DL_NONE | slots[i][j].delta = DL_DONE)
+  & slots[i][j].writes = 0 & (slots[i][j].delta = DL_NONE | slots[i][j].delta = DL_DONE)
 ==>
 var s: stripe_t;
 begin
@@ -1235,47 +1397,39 @@ begin
   end;
   release(s, i, false);
   if slots[i][j].fwrite | slots[i][j].redo then
-    assert sop[s].kind != S_NONE "rebuilt write finishes without its stripe operation";
+    assert sop[s].kind != S_NONE & sop[s].started "rebuilt write finishes without its stripe operation";
     finish_op(s);
   end;
   clear_slot(i, j);
 endrule;
 
 rule "partition finishes a merge"
-  slots[i][j].kind = K_MERGE & slots[i][j].phase = P_TAIL & !slots[i][j].write_wait
+  slots[i][j].kind = K_MERGE & slots[i][j].phase = P_TAIL & slots[i][j].writes = 0
 ==>
   assert records[slots[i][j].rec].valid "merge done for a free eviction record";
   records[slots[i][j].rec].valid := false;
   undefine records[slots[i][j].rec].stripe;
   clear_slot(i, j);
 endrule;
-endruleset;
-
-ruleset i: sub_t do
-rule "partition writes a recomputed parity line"
-  gather[i].state = G_DONE
-==>
-var s: stripe_t;
-begin
-  if gather[i].err then
-    s := gather[i].stripe;
-    clear_gather(i);
-    finish_op(s);
-  else
-    gather[i].state := G_WRITE;
-    gather[i].write_wait := true;
-    push_req(i, true, GATHER_TAG, gather[i].stripe, gather[i].value, FULL);
-  end;
-endrule;
 
 rule "recompute finishes"
-  gather[i].state = G_WRITE & !gather[i].write_wait
+  slots[i][j].kind = K_GATHER & slots[i][j].phase = P_TAIL & slots[i][j].writes = 0
 ==>
 var s: stripe_t;
 begin
-  s := gather[i].stripe;
-  clear_gather(i);
+  s := slots[i][j].stripe;
+  clear_slot(i, j);
   finish_op(s);
+endrule;
+
+-- Without the change of request, a partition presents one waiting line and
+-- keeps it until the grant.
+rule "partition presents an up-link request"
+  !REQUEST_MAY_CHANGE & held[i] = NO_SLOT
+  & ((slots[i][j].kind = K_WRITE & slots[i][j].delta = DL_WAIT)
+     | ((slots[i][j].kind = K_SOURCE | slots[i][j].kind = K_GATHER) & slots[i][j].phase = P_SEND))
+==>
+  held[i] := j;
 endrule;
 endruleset;
 
@@ -1283,7 +1437,7 @@ endruleset;
 
 ruleset i: sub_t; j: slot_t do
 rule "hub grants a delta"
-  slots[i][j].kind = K_WRITE & slots[i][j].delta = DL_WAIT
+  slots[i][j].kind = K_WRITE & slots[i][j].delta = DL_WAIT & may_grant(i, j)
   & bq.count < BANK_QUEUE & eviction_room()
 ==>
 var m: up_rec;
@@ -1298,10 +1452,13 @@ begin
   m.src_slot := j;
   bq_push(m);
   slots[i][j].delta := DL_SENT;
+  if !REQUEST_MAY_CHANGE then
+    held[i] := NO_SLOT;
+  end;
 endrule;
 
 rule "hub grants a contribution"
-  slots[i][j].kind = K_SOURCE & slots[i][j].phase = P_SEND
+  slots[i][j].kind = K_SOURCE & slots[i][j].phase = P_SEND & may_grant(i, j)
   & bq.count < BANK_QUEUE
   & (!BOOK_DOWNLINK | dn[slots[i][j].target].kind = D_NONE)
 ==>
@@ -1320,31 +1477,35 @@ begin
   m.src_slot := j;
   bq_push(m);
   clear_slot(i, j);
+  if !REQUEST_MAY_CHANGE then
+    held[i] := NO_SLOT;
+  end;
 endrule;
-endruleset;
 
-ruleset i: sub_t do
 rule "hub grants a rebuilt line"
-  gather[i].state = G_SEND & bq.count < BANK_QUEUE & resp = R_FREE
+  slots[i][j].kind = K_GATHER & slots[i][j].phase = P_SEND & may_grant(i, j)
+  & bq.count < BANK_QUEUE & resp = R_FREE
 ==>
 var m: up_rec; s: stripe_t;
 begin
   resp := R_BOOKED;
-  s := gather[i].stripe;
+  s := slots[i][j].stripe;
   m.kind := U_REBUILT;
   m.stripe := s;
-  m.data := gather[i].value;
-  m.err := gather[i].err;
+  m.data := slots[i][j].gathered;
+  m.err := slots[i][j].err;
   undefine m.target;
   m.add := false;
   m.src := i;
-  undefine m.src_slot;
+  m.src_slot := j;
   bq_push(m);
-  clear_gather(i);
+  clear_slot(i, j);
   finish_op(s);
+  if !REQUEST_MAY_CHANGE then
+    held[i] := NO_SLOT;
+  end;
 endrule;
 endruleset;
-
 -- Parity bank
 
 rule "bank takes a line"
@@ -1426,10 +1587,7 @@ endrule;
 
 -- Controllers
 
-ruleset i: sub_t do
-rule "controller takes a request"
-  req[i].count > 0
-==>
+procedure take_request(i: sub_t);
 var r: req_rec; s: stripe_t;
 begin
   r := req[i].q[0];
@@ -1444,13 +1602,8 @@ begin
   if r.write then
     dram[s][i].data := merge_line(dram[s][i].data, r.data, r.mask);
     dram[s][i].bad := band(dram[s][i].bad, bnot(r.mask));
-    if r.tag = GATHER_TAG then
-      assert gather[i].state = G_WRITE & gather[i].write_wait "controller took a parity write that nobody waits for";
-      gather[i].write_wait := false;
-    else
-      assert slots[i][r.tag].kind != K_FREE & slots[i][r.tag].write_wait "controller took a write that nobody waits for";
-      slots[i][r.tag].write_wait := false;
-    end;
+    assert slots[i][r.tag].kind != K_FREE & slots[i][r.tag].writes > 0 "controller took a write that nobody waits for";
+    slots[i][r.tag].writes := slots[i][r.tag].writes - 1;
   else
     assert ctrl[i].count < CTRL_READS "controller read bound of the model exceeded";
     ctrl[i].r[ctrl[i].count].tag := r.tag;
@@ -1459,6 +1612,25 @@ begin
     ctrl[i].r[ctrl[i].count].bad := dram[s][i].bad;
     ctrl[i].r[ctrl[i].count].epoch := epoch;
     ctrl[i].count := ctrl[i].count + 1;
+  end;
+end;
+
+-- An old-line read and the early write behind it are taken in one step.
+-- Nothing else reaches that line between them, and a channel reset between
+-- them only replays both, so the split adds states and no behaviour.
+ruleset i: sub_t do
+rule "controller takes a request"
+  req[i].count > 0
+==>
+var pair: boolean;
+begin
+  pair := !req[i].q[0].write & req[i].count > 1;
+  if pair then
+    pair := req[i].q[1].write & req[i].q[1].tag = req[i].q[0].tag;
+  end;
+  take_request(i);
+  if pair then
+    take_request(i);
   end;
 endrule;
 endruleset;
@@ -1520,10 +1692,14 @@ invariant "a whole-stripe lock belongs to exactly one stripe operation"
     (sop[s].kind != S_NONE) = whole_locked(s)
   end;
 
-invariant "a stripe operation shares its stripe only with its own write"
+invariant "a started stripe operation shares its stripe only with its own write"
   forall s: stripe_t do
-    sop[s].kind != S_NONE ->
-      !busy_except(s, (sop[s].kind = S_FWRITE | sop[s].kind = S_REDO) ? sop[s].target : NONE)
+    (sop[s].kind != S_NONE & sop[s].started) -> !busy_except(s, own_line(s))
+  end;
+
+invariant "a lent rebuild entry holds only a write"
+  forall i: sub_t do
+    slots[i][SOURCE_SLOT].kind = K_WRITE -> !slots[i][SOURCE_SLOT].fwrite
   end;
 
 invariant "every write in flight owns its busy line"
@@ -1541,7 +1717,7 @@ invariant "a parity line has one read-modify-write at a time"
     (slots[i][a].kind = K_MERGE & slots[i][a].phase != P_ORDER) ->
       (!(exists b: slot_t do b != a & slots[i][b].kind = K_MERGE & slots[i][b].stripe = slots[i][a].stripe
            & slots[i][b].phase != P_ORDER end)
-       & !(gather[i].state != G_FREE & gather[i].stripe = slots[i][a].stripe))
+       & !(slots[i][SOURCE_SLOT].kind = K_GATHER & slots[i][SOURCE_SLOT].stripe = slots[i][a].stripe))
   end end;
 
 -- Data after quiescence, on every byte that no line of the stripe has marked
@@ -1570,9 +1746,9 @@ endrule;
 
 -- Scenarios that must be reached
 
-cover "R1 victim of a rebuild-locked stripe pinned while its contributions pass"
+cover "R1 victim of a started rebuild pinned while its contributions pass"
   exists s: stripe_t do
-    sop[s].kind = S_REBUILD & sop[s].passed < sop[s].need & eb[0].valid & eb[0].stripe = s
+    sop[s].kind = S_REBUILD & sop[s].started & sop[s].passed < sop[s].need & eb[0].valid & eb[0].stripe = s
   end;
 
 cover "R2 merge reads old parity while a delta waits and the eviction buffer is full"
@@ -1599,7 +1775,7 @@ cover "C1 contribution read while the data entry waits for eviction room behind 
 
 cover "C2 redone write writes the whole line"
   exists i: sub_t do exists j: slot_t do
-    slots[i][j].kind = K_WRITE & slots[i][j].redo & slots[i][j].write_wait
+    slots[i][j].kind = K_WRITE & slots[i][j].redo & slots[i][j].phase = P_TAIL & slots[i][j].writes > 0
   end end;
 
 cover "C3 recompute while a newer delta of the stripe is cached"
@@ -1607,7 +1783,7 @@ cover "C3 recompute while a newer delta of the stripe is cached"
 
 cover "C4 merge of good bytes only with a subchannel failed"
   failed != NONE & exists i: sub_t do exists j: slot_t do
-    slots[i][j].kind = K_MERGE & slots[i][j].phase = P_TAIL & slots[i][j].write_wait & slots[i][j].wmask != FULL
+    slots[i][j].kind = K_MERGE & slots[i][j].phase = P_TAIL & slots[i][j].writes > 0 & slots[i][j].wmask != FULL
   end end;
 
 cover "C5 channel reset cuts off a write whose delta is in the bank"
@@ -1621,4 +1797,36 @@ cover "C6 stale reads still return after a core reset while a new read waits"
 cover "victim of a rebuilt write leaves before the write finishes"
   exists s: stripe_t do
     sop[s].kind = S_FWRITE & record_holds(s) & !(eb[0].valid & eb[0].stripe = s)
+  end;
+
+cover "write in a lent rebuild entry while the data entry holds a write"
+  exists i: sub_t do
+    slots[i][SOURCE_SLOT].kind = K_WRITE & slots[i][0].kind = K_WRITE
+  end;
+
+cover "gather waits to start for a rebuild entry lent to a write"
+  exists s: stripe_t do exists i: sub_t do
+    sop[s].kind != S_NONE & !sop[s].started & sop[s].send[i] & slots[i][SOURCE_SLOT].kind = K_WRITE
+  end end;
+
+cover "delta of a lent entry waits for eviction room behind a pinned victim"
+  eb[0].valid & pinned(eb[0].stripe) & exists i: sub_t do
+    slots[i][SOURCE_SLOT].kind = K_WRITE & slots[i][SOURCE_SLOT].delta = DL_WAIT
+  end;
+
+cover "early DRAM write taken before the old line returns"
+  exists i: sub_t do exists j: slot_t do
+    slots[i][j].kind = K_WRITE & slots[i][j].early & slots[i][j].phase = P_READ & slots[i][j].writes = 0
+  end end;
+
+cover "channel reset sends a write down the OLD_BAD path"
+  reset_old_bad_seen;
+
+cover "victim in its slot while an earlier victim's merge still holds a record"
+  eb[0].valid & free_records() = 0;
+
+cover "contribution granted ahead of a delta of its partition"
+  exists i: sub_t do
+    bq.count > 0 & bq.q[bq.count - 1].kind = U_CONTRIB & bq.q[bq.count - 1].src = i
+    & exists j: slot_t do slots[i][j].kind = K_WRITE & slots[i][j].delta = DL_WAIT end
   end;

@@ -1,6 +1,6 @@
 # Protocol models, run outside CI
 
-MODEL_BUILD := $(BUILD)/model
+MODEL_BUILD := $(BUILD)/model2
 MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
 MODEL_NAMES := plm_messages plm_bank_pipeline
@@ -9,8 +9,6 @@ RUMUR_FLAGS := --deadlock-detection stuck --pack-state off --threads $(MODEL_THR
 # Each decision switched off must give a counterexample. Further arguments
 # set model constants along with it.
 MODEL_VARIANTS := \
-	plm_messages:REBUILD_ENTRY \
-	plm_messages:FULL_LINE_REDO \
 	plm_messages:RECOMPUTE_UNDER_LOCK \
 	plm_messages:KEEP_BAD_BYTES \
 	plm_messages:REPLAY_AFTER_CHANNEL_RESET \
@@ -18,8 +16,15 @@ MODEL_VARIANTS := \
 	plm_messages:PIN_UNTIL_PASSED \
 	plm_messages:BOOK_DOWNLINK \
 	plm_messages:ORDER_MERGE_BEHIND_RECOMPUTE \
-	plm_messages:GATHER_ENTRY:EVENTS=2,OPS=2 \
+	plm_messages:ALL_CREDITS_AT_ONCE:EVENTS=2,OPS=2 \
+	plm_messages:OLD_BAD_AFTER_EARLY_WRITE \
+	plm_messages:REQUEST_MAY_CHANGE \
+	plm_messages:RESERVE_RECORD \
 	plm_bank_pipeline:HUB_COUNTS_E3
+
+# Decisions that guard progress only. Switched off, the model must still pass.
+MODEL_CLEAN_VARIANTS := \
+	plm_messages:LEND_STOPS_FOR_GATHER
 
 .PHONY: model model-variants
 
@@ -45,7 +50,8 @@ $(MODEL_BUILD)/%: model/%.m
 model-variants:
 	@mkdir -p $(MODEL_BUILD)/variants
 	@status=0; \
-	for variant in $(MODEL_VARIANTS); do \
+	for variant in $(MODEL_VARIANTS:%=fail/%) $(MODEL_CLEAN_VARIANTS:%=pass/%); do \
+	  expect=$${variant%%/*}; variant=$${variant#*/}; \
 	  name=$${variant%%:*}; rest=$${variant#*:}; switch=$${rest%%:*}; extra=; \
 	  case $$rest in *:*) extra=$${rest#*:};; esac; \
 	  base=$(MODEL_BUILD)/variants/$$name.$$switch; \
@@ -56,7 +62,13 @@ model-variants:
 	  rumur --quiet $(RUMUR_FLAGS) --output $$base.c $$base.m && cc -O2 -mcx16 -o $$base $$base.c -lpthread || exit 1; \
 	  timeout $(MODEL_TIMEOUT) $$base > $$base.log 2>&1; rc=$$?; \
 	  found=$$(grep -v 'states explored' $$base.log | grep -m1 -E 'Assertion failed|invariant .* failed|deadlock' | sed 's/^\s*//'); \
-	  if [ $$rc -eq 1 ] && [ -n "$$found" ]; then \
+	  if [ $$expect = pass ]; then \
+	    if [ $$rc -eq 0 ] && grep -q 'No error found' $$base.log; then \
+	      echo "$$name $$switch off: no counterexample, as expected"; \
+	    else \
+	      echo "$$name $$switch off: FAIL, expected no error (exit $$rc)"; status=1; \
+	    fi; \
+	  elif [ $$rc -eq 1 ] && [ -n "$$found" ]; then \
 	    echo "$$name $$switch off: $$found"; \
 	  else \
 	    echo "$$name $$switch off: FAIL, no counterexample (exit $$rc)"; status=1; \
