@@ -86,12 +86,10 @@ Line write
 
 The write is ordered with every other request of its line by the lock table.
 Its partition issues the read of the old line as soon as the first flit has
-arrived, and the write of the new bytes right after it, because the
-controller keeps the order of requests to one address. With another
-subchannel failed, the write waits for the old line, because its mask
-depends on the bad bytes. A channel reset between the two may leave the new
-line in DRAM before the old one is known, and the write then takes the
-``OLD_BAD`` path, which rebuilds the old line from the other seven.
+arrived. The write of the new bytes waits for the old line, so that DRAM
+never holds the new line while the old one is unknown. (An earlier write
+could leave two lines of one stripe unknown after a channel reset, which no
+parity can rebuild.)
 Its partition reads the old line, writes the new bytes under the mask, and
 sends ``(old XOR new) AND mask`` to the stripe's parity bank, which adds it to
 the stripe's partial parity. The write has no response on the fabric.
@@ -136,7 +134,11 @@ one set of rules.
    stripe waits behind it and it cannot be starved.
 2. It starts only when no other operation holds a line of the stripe and no
    eviction record holds the stripe. Victims evicted while it waits are merged
-   as usual.
+   as usual. A redo does not wait for another write of the stripe that has
+   reported ``OLD_BAD`` itself. That write has written nothing and sent no
+   delta, so the redo gathers its old line, finds the bad bytes and ends
+   spoilt, and then the other redo runs the same way. Both are counted, and
+   two bad lines in one stripe never deadlock.
 3. It starts by taking, in one cycle, every credit it needs: the rebuild
    credit of each of the seven contributing partitions, and the target's
    rebuild credit (rebuild read, recompute) or data credit (write to the
@@ -330,7 +332,11 @@ A write may borrow the rebuild entry. When a partition has no data credit
 left, no gathering operation waits to start and the rebuild credit is free,
 the top takes the rebuild credit for the write and sends its ``WRITE`` with
 ``dn_aux[0]`` set (``dn_aux`` is otherwise zero on a ``WRITE``). The partition
-returns the rebuild credit when that write frees the entry. The address-order
+returns the rebuild credit when that write frees the entry. A write in a
+borrowed entry whose old line has uncorrectable bytes is finished like a
+write with another subchannel failed (``BAD_DONE``) and never redone, because
+two redos in borrowed entries of two partitions would each hold the rebuild
+entry that the other needs. The address-order
 workload writes seven lines of a stripe into one partition every 14 cycles
 or so and then pauses, and a seventh entry for writes is what lets the port
 keep taking one line every two cycles through such a burst.
@@ -434,7 +440,8 @@ with its lock entry on ``up_cmp_lock``.
                   is failed. No delta was sent, and the entry now waits for
                   seven contributions under the same lock entry
 ``BAD_DONE``      finished, the old line had uncorrectable bytes and another
-                  subchannel is failed. A delta of the good bytes was sent
+                  subchannel is failed, or the write was in a borrowed
+                  rebuild entry. A delta of the good bytes was sent
 ================  ==========================================================
 
 ``up_cmp_error`` marks a write whose controller requests were issued again
