@@ -5,8 +5,12 @@ set sdc_file constraints/litija_plm.func.sdc
 set cell_vts {LVT RVT}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
 
-# the partition's views from its own flow, one corner a run
-set partition_views [file dirname $::env(FLOW_BUILD)]/plm_channel/views
+# the partition's views from its routed layout, one corner a file
+if {[info exists ::env(FLOW_PARTITION_VIEWS)]} {
+    set partition_views $::env(FLOW_PARTITION_VIEWS)
+} else {
+    set partition_views [file dirname $::env(FLOW_BUILD)]/plm_channel/final
+}
 set partition_lef $partition_views/plm_channel.lef
 set view_corner [string tolower [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]]
 set partition_lib $partition_views/plm_channel_$view_corner.lib
@@ -14,7 +18,7 @@ set partition_lib $partition_views/plm_channel_$view_corner.lib
 # SRAMs and partitions
 set macro_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_128x64.lef $partition_lef]
 set macro_libs [list $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram7_128x64.lib]
-if {[file exists $partition_lib]} {
+if {![info exists ::env(FLOW_CORNERS)] && [file exists $partition_lib]} {
     lappend macro_libs $partition_lib
 }
 
@@ -30,7 +34,7 @@ set link_band 38.0
 set bank_height 84.0
 set bank_logic_width 56.0
 set bank_gap 2.0
-set centre_column 64.0
+set centre_column 136.0
 set macro_halo 1.0
 set pin_strip 3.0
 set fabric_pin_span 120.0
@@ -57,3 +61,31 @@ set scan_swap {
 # placement
 set place_density 0.65
 set max_fanout 24
+
+# link repeaters
+# A partition further than this from the middle of the strip gets its repeater
+# stage midway, in a box of this size. Nearer ones keep it over their own edge.
+set repeater_midway_um 300
+set repeater_width 60
+set repeater_height 10
+
+# clock tree
+# The trunk to the end partitions is about 800 um, so it takes the strongest
+# LVT buffers. Leaves of up to 24 registers within 40 um keep the clock slew
+# at the pins well under the 60 ps that sign-off allows.
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+
+# The builder would spend skew on the top's own paths, which the skew of
+# 120 ps across the levels does not leave room for.
+set cts_max_skew 80
+
+# repair after the tree
+set setup_margin 5
+set hold_margin 2
+set hold_buffer_percent 6
+
+# fill
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

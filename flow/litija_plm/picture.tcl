@@ -13,9 +13,10 @@ foreach lef $macro_lefs {
 }
 read_def $::env(FLOW_BUILD)/$::env(FLOW_STAGE).def
 
-# cells and macros without wiring; cells need 0.25 um a pixel or less to show
+# cells and macros without wiring; cells need 0.25 um a pixel or less to
+# show, and the picture is shrunk four times afterwards
 file mkdir [file dirname $::env(FLOW_IMAGE)]
-save_image -resolution 0.25 \
+save_image -resolution 0.2125 \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} -display_option {Misc/Instances/Names false} \
     $::env(FLOW_IMAGE)

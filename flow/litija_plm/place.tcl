@@ -2,10 +2,63 @@
 
 source flow/common/setup.tcl
 source flow/common/scan.tcl
+source flow/litija_plm/links.tcl
 load_design floorplan
 load_constraints
 run_hook
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set die_width [expr {[[$block getDieArea] xMax] / $units}]
+set middle [expr {$die_width / 2}]
+
+# link registers
+# Each partition's link registers are found from its pins. A repeater stage,
+# where the RTL has one, stands over its partition, or midway to the hub where
+# the partition is far out. A partition's own last reset register stands over
+# its reset pin. The hub's registers are left to the placer: held under the
+# inner bank of their half, or in the fabric column, they drew the crossbar's
+# wires across the hub's cuts (run litija_plm-place-2).
+set partitions [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+    [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "plm_channel" ? $inst : [continue]}}]]
+set band_low [expr {[[[lindex $partitions 0] getBBox] yMax] / $units + $macro_halo}]
+foreach partition $partitions {
+    set name [$partition getName]
+    set registers [partition_link_registers $partition]
+    set box [$partition getBBox]
+    set west [expr {[$box xMin] / $units}]
+    set east [expr {[$box xMax] / $units}]
+    set centre [expr {($west + $east) / 2}]
+
+    set repeaters {}
+    foreach {stage step} {capture next_register launch previous_register} {
+        set registers_here [dict get $registers $stage]
+        if {[repeater_stage $registers_here $step] ne ""} {
+            lappend repeaters {*}$registers_here
+        }
+    }
+    puts "links: $name, [llength [dict get $registers capture]] up and [llength [dict get $registers launch]]\
+        down registers, [llength $repeaters] of them repeaters"
+    if {[llength $repeaters] > 0} {
+        if {abs($middle - $centre) > $repeater_midway_um} {
+            set x [expr {($centre + $middle) / 2}]
+            set span [list [expr {$x - $repeater_width / 2}] [expr {$x + $repeater_width / 2}]]
+        } else {
+            set span [list $west $east]
+        }
+        guide_cells ${name}_repeaters $repeaters [list [lindex $span 0] $band_low [lindex $span 1] [expr {$band_low + $repeater_height}]]
+    }
+
+    set reset [dict get $registers reset]
+    if {[llength $reset] == 1} {
+        set reset_out [[output_iterm [$block findInst [lindex $reset 0]]] getNet]
+        if {[llength [loads_beyond_repeaters $reset_out]] == 1} {
+            lassign [pin_centre_um [$partition findITerm core_sync_rst_n]] x
+            guide_cells ${name}_reset $reset [list [expr {$x - 2}] $band_low [expr {$x + 2}] [expr {$band_low + 2}]]
+        }
+    }
+}
 
 # chains by a first placement
 global_placement -density $place_density
@@ -20,6 +73,10 @@ set_case_analysis 0 [get_ports $scan_enable]
 
 # timing-driven placement with the chains
 global_placement -density $place_density -timing_driven
+
+# The legalizer treats a region as a fence and cannot fit the repair's buffers
+# around the guided registers, so the guides end with global placement.
+drop_guides
 
 # repair
 # The fan-out bound gives the scan enable and the other wide nets a buffer tree.

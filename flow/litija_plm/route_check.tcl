@@ -88,28 +88,44 @@ for {set k 0} {$k < [llength $partitions] - 1} {incr k} {
     set west [expr {[[[lindex $partitions [expr {$k + 1}]] getBBox] xMin] / $units}]
     lappend cuts "channel $k-[expr {$k + 1}]" [expr {($east + $west) / 2}]
 }
+# The bank row's cuts lie half a micron inside its outermost and innermost
+# macros, where M4 is blocked.
+set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $units}]
 set sram_x {}
+set column_west 0
+set column_east [expr {[$die xMax] / $units}]
 foreach inst [$block getInsts] {
     if {[string match fakeram* [[$inst getMaster] getName]]} {
-        lappend sram_x [expr {[[$inst getBBox] xMin] / $units}] [expr {[[$inst getBBox] xMax] / $units}]
+        set x0 [expr {[[$inst getBBox] xMin] / $units}]
+        set x1 [expr {[[$inst getBBox] xMax] / $units}]
+        lappend sram_x $x0 $x1
+        if {$x1 < $middle} {
+            set column_west [expr {max($column_west, $x1)}]
+        } else {
+            set column_east [expr {min($column_east, $x0)}]
+        }
     }
 }
 if {[llength $sram_x] > 0} {
     lappend cuts "bank row west" [expr {[tcl::mathfunc::min {*}$sram_x] + 0.5}]
     lappend cuts "bank row east" [expr {[tcl::mathfunc::max {*}$sram_x] - 0.5}]
+    lappend cuts "beside hub west" [expr {$column_west - 0.5}]
+    lappend cuts "beside hub east" [expr {$column_east + 0.5}]
 }
-set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $units}]
-lappend cuts "beside hub west" [expr {$middle - $centre_column / 2}]
-lappend cuts "beside hub east" [expr {$middle + $centre_column / 2}]
+# M6 over the partitions is counted apart, since the links take it only
+# where the top region runs short, with repeaters in the channels.
 set top_region [expr {[[[lindex $partitions 0] getBBox] yMax] / $units}]
+set partition_south [expr {[[[lindex $partitions 0] getBBox] yMin] / $units}]
 set report [open $build/cuts.rpt w]
-puts $report [format "%-16s %9s %6s %6s %7s %6s" cut x_um nets M4 M6 use]
+puts $report [format "%-16s %9s %6s %6s %7s %7s %6s %6s" cut x_um nets M4 M6 M6_low use use_all]
 foreach {name x} $cuts {
     set nets [crossing_nets $x]
     set m4 [free_tracks M4 $x $top_region]
     set m6 [free_tracks M6 $x $top_region]
+    set m6_low [expr {[free_tracks M6 $x $partition_south] - $m6}]
     set use [expr {100.0 * $nets / ($m4 + $m6)}]
-    set line [format "%-16s %9.1f %6d %6d %7d %5.1f%%" $name $x $nets $m4 $m6 $use]
+    set use_all [expr {100.0 * $nets / ($m4 + $m6 + $m6_low)}]
+    set line [format "%-16s %9.1f %6d %6d %7d %7d %5.1f%% %5.1f%%" $name $x $nets $m4 $m6 $m6_low $use $use_all]
     puts $report $line
     puts "cut: $line"
 }

@@ -4,19 +4,24 @@ LITIJA_PLM := $(BUILD)/litija_plm
 LITIJA_PLM_LIST ?= rtl/litija_plm.f
 LITIJA_PLM_INCLUDE ?= rtl
 LITIJA_PLM_SDC := constraints/litija_plm.func.sdc
-LITIJA_PLM_VIEWS := $(BUILD)/plm_channel/views
+# the partition's abstract and timing views from its routed layout
+LITIJA_PLM_VIEWS ?= $(BUILD)/plm_channel/final
 LITIJA_PLM_SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
 LITIJA_PLM_FLOW := flow/common/setup.tcl flow/litija_plm/config.tcl $(LITIJA_PLM_SDC)
 LITIJA_PLM_PARTITION := $(LITIJA_PLM_VIEWS)/plm_channel.lef $(wildcard $(LITIJA_PLM_VIEWS)/plm_channel_ss.lib)
 
 .PHONY: synth-litija_plm floorplan-litija_plm place-litija_plm route-check-litija_plm \
-	picture-litija_plm check-floorplan-litija_plm early-litija_plm
+	cts-litija_plm grt-litija_plm route-litija_plm picture-litija_plm picture-cts-litija_plm check-floorplan-litija_plm \
+	early-litija_plm timing-litija_plm
 
 synth-litija_plm: $(LITIJA_PLM)/synth/litija_plm.v
 floorplan-litija_plm: $(LITIJA_PLM)/floorplan.odb
 place-litija_plm: $(LITIJA_PLM)/place.odb
 route-check-litija_plm: $(LITIJA_PLM)/cuts.rpt
+cts-litija_plm: $(LITIJA_PLM)/cts.odb
+grt-litija_plm: $(LITIJA_PLM)/grt.odb
+route-litija_plm: $(LITIJA_PLM)/route.odb
 
 # synthesis
 # The partition is read as a stub with its ports alone, marked as a black box,
@@ -41,7 +46,7 @@ $(LITIJA_PLM)/floorplan.stamp: STAMP_FILES = $(LITIJA_PLM)/synth/litija_plm.v $(
 	$(LITIJA_PLM_FLOW) flow/litija_plm/floorplan.tcl flow/litija_plm/power.tcl flow/common/pins.tcl flow/common/scan.tcl
 $(LITIJA_PLM)/floorplan.stamp: $(LITIJA_PLM)/synth/litija_plm.v
 $(LITIJA_PLM)/floorplan.odb: $(LITIJA_PLM)/floorplan.stamp
-	$(call pnr,litija_plm,../litija_plm/floorplan)
+	$(call pnr,litija_plm,../litija_plm/floorplan,FLOW_PARTITION_VIEWS=$(LITIJA_PLM_VIEWS))
 	@grep -E '^(floorplan|scan):' $(LITIJA_PLM)/floorplan.log
 
 # placement, chains and repair
@@ -49,21 +54,54 @@ $(LITIJA_PLM)/place.stamp: STAMP_FILES = $(LITIJA_PLM)/floorplan.def $(LITIJA_PL
 	flow/litija_plm/place.tcl flow/common/scan.tcl
 $(LITIJA_PLM)/place.stamp: $(LITIJA_PLM)/floorplan.odb
 $(LITIJA_PLM)/place.odb: $(LITIJA_PLM)/place.stamp
-	$(call pnr,litija_plm,../litija_plm/place)
+	$(call pnr,litija_plm,../litija_plm/place,FLOW_PARTITION_VIEWS=$(LITIJA_PLM_VIEWS))
 	@grep -E '^(worst slack|tns|Design area)' $(LITIJA_PLM)/place.log
 
 # global route: overflow, wires at each link cut, congestion map
 $(LITIJA_PLM)/route_check.stamp: STAMP_FILES = $(LITIJA_PLM)/place.def $(LITIJA_PLM_FLOW) flow/litija_plm/route_check.tcl
 $(LITIJA_PLM)/route_check.stamp: $(LITIJA_PLM)/place.odb
 $(LITIJA_PLM)/cuts.rpt: $(LITIJA_PLM)/route_check.stamp
-	$(call pnr,litija_plm,../litija_plm/route_check)
+	$(call pnr,litija_plm,../litija_plm/route_check,FLOW_PARTITION_VIEWS=$(LITIJA_PLM_VIEWS))
 	python3 flow/litija_plm/congestion_png.py $(LITIJA_PLM)/congestion.csv $(LITIJA_PLM)/congestion.png
 	@cat $@
 
-# pictures of the placed top and its congestion
+# clock tree and repair, with the partition's SS and FF views in one session
+LITIJA_PLM_CORNERS := FLOW_CORNERS="SS FF" FLOW_PARTITION_VIEWS=$(LITIJA_PLM_VIEWS)
+$(LITIJA_PLM)/cts.stamp: STAMP_FILES = $(LITIJA_PLM)/place.def $(LITIJA_PLM_FLOW) $(wildcard $(LITIJA_PLM_VIEWS)/plm_channel_*.lib) \
+	flow/litija_plm/cts.tcl flow/litija_plm/clocks.tcl flow/common/report.tcl
+$(LITIJA_PLM)/cts.stamp: $(LITIJA_PLM)/place.odb
+$(LITIJA_PLM)/cts.odb: $(LITIJA_PLM)/cts.stamp
+	$(call pnr,litija_plm,../litija_plm/cts,$(LITIJA_PLM_CORNERS))
+	@grep -E '^figure ' $(LITIJA_PLM)/cts.log
+
+# global route and repair after the tree
+$(LITIJA_PLM)/grt.stamp: STAMP_FILES = $(LITIJA_PLM)/cts.def $(LITIJA_PLM_FLOW) flow/litija_plm/grt.tcl
+$(LITIJA_PLM)/grt.stamp: $(LITIJA_PLM)/cts.odb
+$(LITIJA_PLM)/grt.odb: $(LITIJA_PLM)/grt.stamp
+	$(call pnr,litija_plm,../litija_plm/grt,$(LITIJA_PLM_CORNERS))
+	@grep -E '^figure ' $(LITIJA_PLM)/grt.log
+
+# detailed route
+$(LITIJA_PLM)/route.stamp: STAMP_FILES = $(LITIJA_PLM)/grt.def $(LITIJA_PLM_FLOW) flow/litija_plm/route.tcl
+$(LITIJA_PLM)/route.stamp: $(LITIJA_PLM)/grt.odb
+$(LITIJA_PLM)/route.odb: $(LITIJA_PLM)/route.stamp
+	$(call pnr,litija_plm,../litija_plm/route,$(LITIJA_PLM_CORNERS))
+	@grep -E '^figure ' $(LITIJA_PLM)/route.log
+
+# sign-off's timing, electrical and clock checks on the routed layout
+timing-litija_plm: $(LITIJA_PLM)/route.odb
+	signoff run signoff/litija_plm.toml --only slack,electrical,clocks --out $(BUILD)/signoff/litija_plm-timing
+
+# pictures of the placed top, its congestion and its clock tree, shrunk to
+# about 1,600 pixels across
 picture-litija_plm: $(LITIJA_PLM)/place.odb $(LITIJA_PLM)/cuts.rpt
-	$(call openroad,flow/litija_plm/picture.tcl,$(LITIJA_PLM)/picture.log,FLOW_LEVEL=litija_plm FLOW_BUILD=$(LITIJA_PLM) FLOW_STAGE=place FLOW_IMAGE=doc/images/litija_plm_placed.png)
+	$(call openroad,flow/litija_plm/picture.tcl,$(LITIJA_PLM)/picture.log,FLOW_LEVEL=litija_plm FLOW_BUILD=$(LITIJA_PLM) FLOW_STAGE=place FLOW_IMAGE=$(LITIJA_PLM)/place.png FLOW_PARTITION_VIEWS=$(LITIJA_PLM_VIEWS))
+	python3 flow/litija_plm/shrink_png.py $(LITIJA_PLM)/place.png doc/images/litija_plm_placed.png 4
 	cp $(LITIJA_PLM)/congestion.png doc/images/litija_plm_congestion.png
+
+picture-cts-litija_plm: $(LITIJA_PLM)/cts.odb
+	$(call openroad,flow/litija_plm/picture.tcl,$(LITIJA_PLM)/picture_cts.log,FLOW_LEVEL=litija_plm FLOW_BUILD=$(LITIJA_PLM) FLOW_STAGE=cts FLOW_IMAGE=$(LITIJA_PLM)/cts.png FLOW_PARTITION_VIEWS=$(LITIJA_PLM_VIEWS))
+	python3 flow/litija_plm/shrink_png.py $(LITIJA_PLM)/cts.png doc/images/litija_plm_cts.png 4
 
 # floorplan and scan targets
 check-floorplan-litija_plm: $(LITIJA_PLM)/place.odb
