@@ -148,8 +148,8 @@ retired.
 Pipeline
 --------
 
-Every link input is registered at the partition's edge (``dn_*``, ``up_gnt``
-and ``cfg_*``), and the control works from those registers. Every link output
+Every link input is registered at the partition's edge (``dn_*``,
+``up_gnt*`` and ``cfg_*``), and the control works from those registers. Every link output
 leaves from a register. The main timing steps on the core side are these.
 
 =============================  ============================================
@@ -166,7 +166,7 @@ request beat pushed            i+1 (a write's second beat at i+2)
 up-link grant at the pin       g
 grant in the edge register     g+1, flit 0 selected and formed
 flit 0 on ``up_data``          g+2, flits 1 to 3 in the next three cycles
-next up-link request           g+3 at the earliest
+granted line out of request    g+3
 =============================  ============================================
 
 A read is issued only with room for one beat in the request FIFO and both
@@ -174,8 +174,25 @@ response beats reserved in a counter that starts at 16, loses two for each
 read issued and gains one for each beat popped. A write needs room for both
 its beats, which are pushed in consecutive cycles.
 
-The up-link arbiter takes rebuilt lines and contributions first, deltas next
-and ``FIX`` last, round robin within a class. The retire arbiter takes the
+The up-link request shows one waiting line at a time. Rebuilt lines and
+contributions come first, deltas next and ``FIX`` last, and within that class
+the request moves on to the next waiting line every cycle. A delta that
+waits for eviction room therefore never holds back a contribution, and a
+delta for a full bank does not hold back one for another bank. The grant
+names a kind and a bank (``up_gnt_kind``, ``up_gnt_bank``), and we send the
+lowest entry with a line of that kind and bank. That pick is made a cycle
+ahead for each bank from registered state, so it stays off the flit path. It
+still holds the granted line, because a line leaves only with its own grant
+and grants come at least four cycles apart. The granted entry drops out of
+the request that is computed in g+2 and shown in g+3.
+
+For example, entry 2 holds a delta for bank 1, whose eviction slots are full,
+and the rebuild entry then reads a contribution. From the cycle the
+contribution is ready the request shows it alone, because contributions come
+first. The top grants it with ``CONTRIB`` and bank 1, and entry 2 keeps its
+delta until bank 1 has room.
+
+The retire arbiter takes the
 lowest ready entry, one a cycle, so each credit output pulses once for each
 freed entry.
 
@@ -392,6 +409,12 @@ degraded write checks that the bad byte is left unwritten and still marked.
 The controller model counts write beats that arrive while the read of the
 same entry is still unanswered. Normal writes must show such beats, and a
 degraded write and a write with ``FULL_LINE`` must not.
+
+The top model in the partition test grants a request of the previous cycle
+and names its kind and bank. A contribution must pass a delta with no room,
+and a delta for a bank with room must pass one for a full bank. Every line
+must have the kind and bank that its grant named, and an assertion in
+``plm_channel_ctrl`` fails when a grant names no waiting line.
 
 A stream of writes with merges on data entries among them takes each data
 credit as early as the top could. The test delays each credit pulse by the

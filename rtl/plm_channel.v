@@ -107,6 +107,8 @@ reg [26:0]  dn_stripe_q;
 reg [3:0]   dn_flags_q;
 reg [2:0]   dn_aux_q;
 reg         up_gnt_q;
+reg [1:0]   up_gnt_kind_q;
+reg [1:0]   up_gnt_bank_q;
 reg [2:0]   channel_id_q;
 reg         failed_valid_q;
 reg [2:0]   failed_sub_q;
@@ -133,11 +135,15 @@ end
 
 always @(posedge core_clk) begin
     if (core_rst) begin
-        dn_valid_q <= 1'b0;
-        up_gnt_q   <= 1'b0;
+        dn_valid_q    <= 1'b0;
+        up_gnt_q      <= 1'b0;
+        up_gnt_kind_q <= 2'd0;
+        up_gnt_bank_q <= 2'd0;
     end else begin
-        dn_valid_q <= dn_valid;
-        up_gnt_q   <= up_gnt;
+        dn_valid_q    <= dn_valid;
+        up_gnt_q      <= up_gnt;
+        up_gnt_kind_q <= up_gnt_kind;
+        up_gnt_bank_q <= up_gnt_bank;
     end
 
     channel_id_q   <= cfg_channel_id;
@@ -304,6 +310,8 @@ plm_channel_ctrl u_ctrl (
     .up_req_kind       (up_req_kind),
     .up_req_bank       (up_req_bank),
     .up_gnt            (up_gnt_q),
+    .up_gnt_kind       (up_gnt_kind_q),
+    .up_gnt_bank       (up_gnt_bank_q),
     .up_valid          (up_valid),
     .up_kind           (up_kind),
     .up_flit           (up_flit),
@@ -477,7 +485,6 @@ assign scan_out = {`PLM_CH_SCAN{1'b0}};
 
 /* verilator lint_off UNUSEDSIGNAL */
 wire [`PLM_CH_SCAN-1:0] scan_in_unused = scan_in;
-wire [3:0]              up_gnt_name_unused = {up_gnt_kind, up_gnt_bank};
 /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

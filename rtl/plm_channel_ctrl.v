@@ -66,6 +66,8 @@ module plm_channel_ctrl #(
     output reg  [1:0]                   up_req_kind,
     output reg  [1:0]                   up_req_bank,
     input  wire                         up_gnt,
+    input  wire [1:0]                   up_gnt_kind,
+    input  wire [1:0]                   up_gnt_bank,
 
     // up-link flit header and the flit data select
     output reg                          up_valid,
@@ -159,6 +161,7 @@ wire [ENTRIES-1:0]    full_line;
 wire [ENTRIES-1:0]    delta_sent;
 wire [ENTRIES-1:0]    credit_early;
 wire [ENTRIES-1:0]    credit_back;
+wire [4*ENTRIES-1:0]  entry_bank;
 
 wire other_failed = failed_valid & (failed_sub != channel_id);
 
@@ -291,8 +294,11 @@ always @(posedge clk) begin
 end
 
 // up-link request and transmit
-reg                up_active;
-reg  [ENTRIES-1:0] up_pending;
+// The request shows a different waiting line each cycle, round robin within
+// the first class that has one, so a delta that waits for eviction room holds
+// back neither a contribution nor a delta for another bank. The grant names a
+// kind and bank, and we send a line of that kind and bank.
+reg                up_shown;
 reg                tx_active;
 reg  [ENTRIES-1:0] tx_entry;
 reg  [1:0]         tx_kind;
@@ -306,8 +312,8 @@ wire [ENTRIES-1:0] delta_cand = send_cand & ~pass_cand;
 wire [ENTRIES-1:0] class_cand = (|pass_cand)  ? pass_cand :
                                 (|delta_cand) ? delta_cand :
                                                 fix_cand;
-wire [ENTRIES-1:0] up_pick = up_active ? {ENTRIES{1'b0}} : rotate_pick(class_cand, up_last);
-wire               grant   = up_gnt & up_active;
+wire [ENTRIES-1:0] up_pick = rotate_pick(class_cand, up_last);
+wire               grant   = up_gnt;
 
 reg [1:0]  pick_kind;
 reg [1:0]  pick_bank;
@@ -333,26 +339,58 @@ end
 
 always @(posedge clk) begin
     if (rst) begin
-        up_active   <= 1'b0;
+        up_shown    <= 1'b0;
         up_req_kind <= 2'd0;
         up_req_bank <= 2'd0;
         up_last     <= {ENTRIES{1'b0}};
-    end else if (grant) begin
-        up_active <= 1'b0;
-    end else if (|up_pick) begin
-        up_active   <= 1'b1;
-        up_pending  <= up_pick;
-        up_req_kind <= pick_kind;
-        up_req_bank <= pick_bank;
-        up_last     <= up_pick;
+    end else begin
+        up_shown <= |class_cand;
+        if (|up_pick) begin
+            up_req_kind <= pick_kind;
+            up_req_bank <= pick_bank;
+            up_last     <= up_pick;
+        end
     end
+end
 
+assign up_req = up_shown;
+
+// lines that a grant may name, by bank
+// They are picked a cycle ahead to keep the pick off the flit path. Grants
+// come at least four cycles apart and a line leaves only by its grant, so the
+// pick still holds the line that the top saw.
+reg [ENTRIES-1:0] delta_ready [0:3];
+reg [ENTRIES-1:0] fix_ready [0:3];
+reg [ENTRIES-1:0] grant_pick;
+integer b;
+
+always @(posedge clk) begin
+    for (b = 0; b < 4; b = b + 1) begin
+        delta_ready[b] <= lowest(delta_cand & entry_bank[b*ENTRIES +: ENTRIES]);
+        fix_ready[b]   <= lowest(fix_cand & entry_bank[b*ENTRIES +: ENTRIES]);
+    end
+end
+
+always @* begin
+    case (up_gnt_kind)
+        `UP_DELTA: grant_pick = delta_ready[up_gnt_bank];
+        `UP_FIX:   grant_pick = fix_ready[up_gnt_bank];
+        default:   grant_pick = rebuild_onehot;
+    endcase
+end
+
+always @(posedge clk) begin
+    if (!rst && grant)
+        assert (|(grant_pick & (send_pend | fix_pend)));
+end
+
+always @(posedge clk) begin
     if (rst) begin
         tx_active <= 1'b0;
     end else if (grant) begin
-        tx_active <= (up_req_kind != `UP_FIX);
-        tx_entry  <= up_pending;
-        tx_kind   <= up_req_kind;
+        tx_active <= (up_gnt_kind != `UP_FIX);
+        tx_entry  <= grant_pick;
+        tx_kind   <= up_gnt_kind;
         tx_next   <= 2'd1;
     end else if (tx_active) begin
         tx_next <= tx_next + 2'd1;
@@ -361,11 +399,9 @@ always @(posedge clk) begin
     end
 end
 
-assign up_req = up_active;
-
 // flit select for the up-link data register
-wire [ENTRIES-1:0] load_entry = grant ? up_pending : tx_entry;
-wire [1:0]         load_kind  = grant ? up_req_kind : tx_kind;
+wire [ENTRIES-1:0] load_entry = grant ? grant_pick : tx_entry;
+wire [1:0]         load_kind  = grant ? up_gnt_kind : tx_kind;
 
 assign up_entry   = load_entry;
 assign up_quarter = grant ? 4'b0001 : (4'b0001 << tx_next);
@@ -387,7 +423,7 @@ always @* begin
     grant_error       = 1'b0;
     grant_add_partial = 1'b0;
     for (i = 0; i < ENTRIES; i = i + 1) begin
-        if (up_pending[i]) begin
+        if (grant_pick[i]) begin
             grant_lock        = entry_lock[i*5 +: 5];
             grant_stripe      = entry_stripe[i*27 +: 27];
             grant_aux         = entry_aux[i*3 +: 3];
@@ -408,13 +444,13 @@ always @(posedge clk) begin
         up_target <= 3'd0;
     end else if (grant) begin
         up_valid  <= 1'b1;
-        up_kind   <= up_req_kind;
+        up_kind   <= up_gnt_kind;
         up_flit   <= 2'd0;
         up_lock   <= grant_lock;
         up_stripe <= grant_stripe;
-        up_flags[`UPF_ERROR]       <= grant_error & ((up_req_kind == `UP_CONTRIB) | (up_req_kind == `UP_REBUILT));
-        up_flags[`UPF_ADD_PARTIAL] <= grant_add_partial & (up_req_kind == `UP_CONTRIB);
-        up_target <= (up_req_kind == `UP_CONTRIB) ? grant_aux : 3'd0;
+        up_flags[`UPF_ERROR]       <= grant_error & ((up_gnt_kind == `UP_CONTRIB) | (up_gnt_kind == `UP_REBUILT));
+        up_flags[`UPF_ADD_PARTIAL] <= grant_add_partial & (up_gnt_kind == `UP_CONTRIB);
+        up_target <= (up_gnt_kind == `UP_CONTRIB) ? grant_aux : 3'd0;
     end else begin
         up_valid <= tx_active;
         up_flit  <= tx_next;
@@ -602,7 +638,7 @@ generate
         wire contrib_in  = dn_contrib & gather_match[e];
         wire gather_done = contrib_in & dn_last & (contribs_q == 3'd6);
         wire gather_err  = err_q | dn_flags[`UPF_ERROR];
-        wire granted     = grant & up_pending[e];
+        wire granted     = grant & grant_pick[e];
         wire pushed_last = iss_valid & iss_write & iss_beat & iss_entry[e];
         wire taken       = wait_q & req_fifo_active & ((req_fifo_rptr - mark_q) < 4'd8);
         wire [3:0] quarters_written = acc_write[e*4 +: 4];
@@ -631,7 +667,11 @@ generate
         assign full_line[e]   = full_q;
         assign delta_sent[e]  = delta_q;
         assign credit_back[e] = credit_q;
-        assign credit_early[e] = (e < LINE_DEPTH) & grant & up_pending[e] & (up_req_kind == `UP_DELTA)
+        assign entry_bank[e]             = (stripe_q[1:0] == 2'd0);
+        assign entry_bank[ENTRIES + e]   = (stripe_q[1:0] == 2'd1);
+        assign entry_bank[2*ENTRIES + e] = (stripe_q[1:0] == 2'd2);
+        assign entry_bank[3*ENTRIES + e] = (stripe_q[1:0] == 2'd3);
+        assign credit_early[e] = (e < LINE_DEPTH) & granted & (up_gnt_kind == `UP_DELTA)
                                & ~write_q & ~rewrite_q;
 
         assign gather_match[e] = busy_q & (phase_q == PH_GATHER) & (lock_q == dn_lock);
@@ -813,7 +853,7 @@ generate
                 // up-link grant
                 if (credit_early[e])
                     credit_q <= 1'b1;
-                if (granted && up_req_kind == `UP_FIX) begin
+                if (granted && up_gnt_kind == `UP_FIX) begin
                     fix_q <= 1'b0;
                 end else if (granted) begin
                     send_q  <= 1'b0;

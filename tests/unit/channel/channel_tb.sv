@@ -40,6 +40,8 @@ wire         up_req;
 wire [1:0]   up_req_kind;
 wire [1:0]   up_req_bank;
 reg          up_gnt = 0;
+reg  [1:0]   up_gnt_kind = 0;
+reg  [1:0]   up_gnt_bank = 0;
 wire         up_valid;
 wire [1:0]   up_kind;
 wire [1:0]   up_flit;
@@ -78,6 +80,7 @@ plm_channel dut (
     .dn_lock (dn_lock), .dn_stripe (dn_stripe), .dn_flags (dn_flags), .dn_aux (dn_aux), .dn_ready (dn_ready),
     .up_credit_data (up_credit_data), .up_credit_merge (up_credit_merge), .up_credit_rebuild (up_credit_rebuild),
     .up_req (up_req), .up_req_kind (up_req_kind), .up_req_bank (up_req_bank), .up_gnt (up_gnt),
+    .up_gnt_kind (up_gnt_kind), .up_gnt_bank (up_gnt_bank),
     .up_valid (up_valid), .up_kind (up_kind), .up_flit (up_flit), .up_data (up_data), .up_lock (up_lock),
     .up_stripe (up_stripe), .up_flags (up_flags), .up_target (up_target),
     .up_cmp_valid (up_cmp_valid), .up_cmp_lock (up_cmp_lock), .up_cmp_code (up_cmp_code), .up_cmp_error (up_cmp_error),
@@ -288,11 +291,16 @@ completion_t completions [$];
 merge_done_t merge_dones [$];
 
 int       grant_sample = -100;
-int       line_flits = 0;
 up_line_t line_in;
-bit [1:0] request_kind;
-bit [1:0] request_bank;
-bit       request_seen = 0;
+typedef struct {
+    int       cycle;
+    bit [1:0] kind;
+    bit [1:0] bank;
+} grant_t;
+
+grant_t   grants [$];
+// banks with room for a delta's victim
+bit [3:0] delta_room = 4'hf;
 
 always @(posedge core_clk) begin
     core_cycle++;
@@ -301,8 +309,8 @@ always @(posedge core_clk) begin
         data_pulses.delete();
         credit_merge = 1;
         credit_rebuild = 1;
-        request_seen = 0;
         grant_sample = -100;
+        grants.delete();
         up_gnt <= #20 1'b0;
     end else begin
         credit_data    += up_credit_data;
@@ -320,45 +328,45 @@ always @(posedge core_clk) begin
         if (up_mdone_valid)
             merge_dones.push_back('{up_mdone_rec, up_mdone_error});
 
-        // request held, and unchanged, until the grant
-        if (request_seen && core_cycle < grant_sample + 3)
-            check(up_req_kind == request_kind && up_req_bank == request_bank, "request held until the grant");
-        if (up_req && !request_seen) begin
-            request_seen = 1;
-            request_kind = up_req_kind;
-            request_bank = up_req_bank;
-        end
-
-        // flit 0 two cycles after the grant at the pin, the rest back to back
+        // flit 0 two cycles after the grant at the pin, the rest back to back,
+        // of the kind and bank that the grant named; a line may still be going
+        // out when the next grant comes
         if (up_gnt) begin
             grant_sample = core_cycle;
-            line_flits = (request_kind == `UP_FIX) ? 1 : 4;
+            grants.push_back('{core_cycle, up_gnt_kind, up_gnt_bank});
         end
-        if (core_cycle == grant_sample + 1)
-            check(!up_valid, "no flit in the cycle after the grant");
-        if (core_cycle >= grant_sample + 2 && core_cycle < grant_sample + 2 + line_flits) begin
+        if (grants.size() != 0 && core_cycle >= grants[0].cycle + 2) begin
             int flit;
-            flit = core_cycle - grant_sample - 2;
-            check(up_valid && up_flit == flit && up_kind == request_kind, $sformatf("flit %0d of a granted line", flit));
+            int flits;
+            flit = core_cycle - grants[0].cycle - 2;
+            flits = (grants[0].kind == `UP_FIX) ? 1 : 4;
+            check(up_valid && up_flit == flit && up_kind == grants[0].kind, $sformatf("flit %0d of a granted line", flit));
             if (flit == 0) begin
                 line_in.kind   = up_kind;
                 line_in.lock   = up_lock;
                 line_in.stripe = up_stripe;
                 line_in.flags  = up_flags;
                 line_in.target = up_target;
-                check(up_stripe[1:0] == request_bank, "bank of the request");
+                check(up_stripe[1:0] == grants[0].bank, "bank of the grant");
             end else
                 check(up_lock == line_in.lock && up_stripe == line_in.stripe, "header equal on every flit");
             line_in.data[flit*128 +: 128] = up_data;
-            if (flit == line_flits - 1) begin
+            if (flit == flits - 1) begin
                 up_lines.push_back(line_in);
-                request_seen = 0;
+                void'(grants.pop_front());
             end
-        end else if (core_cycle > grant_sample + 2 + line_flits)
+        end else
             check(!up_valid, "no flit outside a granted line");
 
-        up_gnt <= #20 up_req && request_seen && !up_gnt && core_cycle >= grant_sample + 6
-                  && ($urandom % 100) < grant_percent;
+        // The next cycle's grant names this cycle's request, which must be at
+        // least three cycles after the last grant. A request that still showed
+        // a granted line would be granted twice, which the partition's
+        // assertion catches.
+        up_gnt      <= #20 up_req && !up_gnt && core_cycle >= grant_sample + 3
+                       && (up_req_kind != `UP_DELTA || delta_room[up_req_bank])
+                       && ($urandom % 100) < grant_percent;
+        up_gnt_kind <= #20 up_req_kind;
+        up_gnt_bank <= #20 up_req_bank;
     end
 end
 
@@ -965,6 +973,49 @@ task automatic test_credit_write_held();
     check(credit_data == `PLM_LINE_DEPTH, "data credits back after the hold");
 endtask
 
+// The request changes before a grant: a contribution passes a delta that has
+// no eviction room, and a delta for a bank with room passes one for a full bank.
+task automatic test_request_change();
+    up_line_t line;
+    completion_t c;
+    bit [511:0] old_line = random_line();
+    bit [511:0] data = random_line();
+    bit [511:0] mine = random_line();
+    bit [63:0]  mask = {$urandom, $urandom};
+    int stripe = 27'h1a5;
+
+    memory[stripe] = old_line;
+    memory_bad[stripe] = 0;
+    memory[stripe + 8] = mine;
+    memory_bad[stripe + 8] = 0;
+    memory[stripe + 1] = old_line;
+    memory_bad[stripe + 1] = 0;
+
+    delta_room = 4'h0;
+    send(`DN_WRITE, 5'd28, stripe, NORMAL_WRITE, 3'd0, data, mask);
+    wait (up_req && up_req_kind == `UP_DELTA);
+    send(`DN_READ_CONTRIB, 5'd29, stripe + 8, 4'b0000, 3'd4, 512'd0, 64'd0);
+    wait_line(line);
+    check(line.kind == `UP_CONTRIB && line.lock == 29 && line.data == mine, "a contribution passes a delta with no room");
+    send(`DN_WRITE, 5'd30, stripe + 1, NORMAL_WRITE, 3'd0, data, mask);
+    idle(100);
+    check(up_lines.size() == 0, "no delta without room");
+    delta_room = 4'b0100;
+    wait_line(line);
+    check(line.kind == `UP_DELTA && line.lock == 30, "a delta for a bank with room passes one for a full bank");
+    delta_room = 4'hf;
+    wait_line(line);
+    check(line.kind == `UP_DELTA && line.lock == 28 && line.data == ((old_line ^ data) & byte_bits(mask)),
+          "the waiting delta goes once its bank has room");
+    repeat (2) begin
+        wait_completion(c);
+        check(c.code == `CMP_DONE_DELTA && !c.error, "writes that waited for room complete");
+    end
+    idle(40);
+    check(!up_req, "no request once every line has gone");
+    check(credit_data == `PLM_LINE_DEPTH && credit_rebuild == 1, "credits back after the changed requests");
+endtask
+
 // parity home failed: the new bytes are written and no delta is sent
 task automatic test_write_only();
     completion_t c;
@@ -1253,6 +1304,7 @@ initial begin
     test_lent_write();
     test_early_credit();
     test_credit_write_held();
+    test_request_change();
     test_channel_reset();
     test_early_write_reset();
     test_reset_between_beats();
