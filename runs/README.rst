@@ -5,14 +5,16 @@ One row for each run that decided something. Times are in ps, at SS with 5% OCV
 and the specification's uncertainty, and before the clock tree unless the stage
 says otherwise. Area is the cell area in um2.
 
-=========================  ============  ===============  ======  ========  =====  ========  =====  ======  ================================================
-run                        level         stage reached    WNS     TNS       hold   overflow  DRC    area    record
-=========================  ============  ===============  ======  ========  =====  ========  =====  ======  ================================================
-plm_channel-synth-1        plm_channel   synthesis        -119    -4422     n/a    n/a       n/a    8,253   `plm_channel-synth-1 <plm_channel-synth-1.rst>`_
-plm_channel-place-1        plm_channel   placement        +16.8   0         +11.7  n/a       n/a    10,020  `plm_channel-place-1 <plm_channel-place-1.rst>`_
-litija_plm-synth-1         litija_plm    synthesis        -735    -1996074  n/a    n/a       n/a    10,960  `litija_plm-synth-1 <litija_plm-synth-1.rst>`_
-litija_plm-place-1         litija_plm    placement        -457.7  -1416890  n/a    0         n/a    16,894  `litija_plm-place-1 <litija_plm-place-1.rst>`_
-litija_plm-place-2         litija_plm    placement        -397.4  -1088336  n/a    0         n/a    16,692  `litija_plm-place-2 <litija_plm-place-2.rst>`_
-litija_plm-synth-2         litija_plm    synthesis        -419    -289160   n/a    n/a       n/a    12,189  `litija_plm-place-3 <litija_plm-place-3.rst>`_
-litija_plm-place-3         litija_plm    placement        -237.2  -346930   n/a    0         n/a    18,420  `litija_plm-place-3 <litija_plm-place-3.rst>`_
-=========================  ============  ===============  ======  ========  =====  ========  =====  ======  ================================================
+=========================  ============  ===============  ======  ========  ======  ========  =====  ======  ================================================
+run                        level         stage reached    WNS     TNS       hold    overflow  DRC    area    record
+=========================  ============  ===============  ======  ========  ======  ========  =====  ======  ================================================
+plm_channel-synth-1        plm_channel   synthesis        -119    -4422     n/a     n/a       n/a    8,253   `plm_channel-synth-1 <plm_channel-synth-1.rst>`_
+plm_channel-place-1        plm_channel   placement        +16.8   0         +11.7   n/a       n/a    10,020  `plm_channel-place-1 <plm_channel-place-1.rst>`_
+litija_plm-synth-1         litija_plm    synthesis        -735    -1996074  n/a     n/a       n/a    10,960  `litija_plm-synth-1 <litija_plm-synth-1.rst>`_
+litija_plm-place-1         litija_plm    placement        -457.7  -1416890  n/a     0         n/a    16,894  `litija_plm-place-1 <litija_plm-place-1.rst>`_
+litija_plm-place-2         litija_plm    placement        -397.4  -1088336  n/a     0         n/a    16,692  `litija_plm-place-2 <litija_plm-place-2.rst>`_
+litija_plm-synth-2         litija_plm    synthesis        -419    -289160   n/a     n/a       n/a    12,189  `litija_plm-place-3 <litija_plm-place-3.rst>`_
+litija_plm-place-3         litija_plm    placement        -237.2  -346930   n/a     0         n/a    18,420  `litija_plm-place-3 <litija_plm-place-3.rst>`_
+litija_plm-cts-1           litija_plm    clock tree       -123.3  -228334   -111.5  n/a       n/a    18,577  `litija_plm-cts-1 <litija_plm-cts-1.rst>`_
+litija_plm-grt-1           litija_plm    global route     -635.8  -932324   -138.9  4         n/a    23,061  `litija_plm-grt-1 <litija_plm-grt-1.rst>`_
+=========================  ============  ===============  ======  ========  ======  ========  =====  ======  ================================================

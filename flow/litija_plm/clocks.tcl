@@ -1,0 +1,162 @@
+# litija_plm clock helpers: partition views by corner, SRAM leaves, clock reports
+
+# With several corners in one session, each corner gets the partition's own
+# view of it. config.tcl leaves the view out of macro_libs in that case, since
+# setup.tcl would read the same file into every corner.
+proc read_partition_corners {} {
+    global corners partition_views
+    if {[llength $corners] < 2 || [info exists ::partition_corners_read]} {
+        return
+    }
+    foreach lib_corner $corners {
+        set name [string tolower $lib_corner]
+        read_liberty -corner $name $partition_views/plm_channel_$name.lib
+    }
+    set ::partition_corners_read 1
+}
+
+proc pin_centre {iterm} {
+    set box [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+# The leaf buffer of the tree that stands nearest a point, among the buffers
+# behind the given root that drive register clock pins. Gated branches are
+# passed over, so an SRAM never lands behind a clock gate.
+proc nearest_leaf_buffer {root xy} {
+    lassign $xy x y
+    set best ""
+    set best_distance 1e30
+    set nets [list $root]
+    set seen {}
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV)} $master]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend nets [$out getNet]
+                    }
+                }
+            } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                incr registers
+            }
+        }
+        if {$registers == 0} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set driver [$iterm getInst]
+            if {![regexp {^BUF} [[$driver getMaster] getName]]} {
+                continue
+            }
+            lassign [pin_centre $iterm] dx dy
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$distance < $best_distance} {
+                set best $driver
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "clock: no leaf buffer behind [$root getName]"
+    }
+    return $best
+}
+
+# Hang a macro's clock pin on the tree: a copy of the nearest leaf buffer,
+# placed at the pin and fed from the same net, gives the macro about the
+# arrival of that leaf's registers.
+proc hang_on_tree {root inst pin_name} {
+    set block [ord::get_db_block]
+    set pin [$inst findITerm $pin_name]
+    set xy [pin_centre $pin]
+    set leaf [nearest_leaf_buffer $root $xy]
+    set feed ""
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set feed [$iterm getNet]
+        }
+    }
+    set name "clkmacro_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
+    set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $feed
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
+    $pin connect $net
+    lassign $xy x y
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    puts "clock: [$inst getName] behind $name, a copy of [$leaf getName]"
+}
+
+# Insertion and skew of core_clk over both levels: the partitions' pins count
+# with the tree inside them, as their timing view gives it.
+proc report_core_clock {label} {
+    puts "clock report: $label"
+    set scene {}
+    if {[llength $::corners] > 1} {
+        set scene [list -scene [string tolower $::corner]]
+    }
+    foreach pin [get_pins u_channel*/core_clk] {
+        puts "arrival at [get_full_name $pin]"
+        report_arrival {*}$scene $pin
+    }
+    report_clock_latency -clock core_clk -include_internal_latency -digits 1 {*}$scene
+    report_clock_latency -clock core_clk -digits 1 {*}$scene
+    report_clock_skew -clock core_clk -include_internal_latency -digits 1 {*}$scene
+    report_clock_skew -hold -clock core_clk -include_internal_latency -digits 1 {*}$scene
+}
+
+# The hold buffers' share of the top's own cell area: partitions, SRAMs, taps
+# and fill are left out, since the common figures count the macros in.
+proc report_hold_share {stage} {
+    set block [ord::get_db_block]
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    set area 0.0
+    set hold_area 0.0
+    set hold_count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            continue
+        }
+        set cell_area [expr {[$master getWidth] * [$master getHeight] / $units / $units}]
+        set area [expr {$area + $cell_area}]
+        if {[string match hold* [$inst getName]]} {
+            set hold_area [expr {$hold_area + $cell_area}]
+            incr hold_count
+        }
+    }
+    set stream [open $::build/$stage.figures a]
+    foreach line [list [format "top_cell_area %.1f" $area] "top_hold_buffers $hold_count" \
+            [format "top_hold_buffer_area_pct %.2f" [expr {100.0 * $hold_area / $area}]]] {
+        puts "figure $line"
+        puts $stream $line
+    }
+    close $stream
+}

@@ -1,0 +1,43 @@
+# litija_plm global route after the clock tree, then repair on the routes' parasitics
+
+source flow/common/setup.tcl
+source flow/common/report.tcl
+source flow/litija_plm/clocks.tcl
+load_design cts
+read_partition_corners
+set ::clock_tree_built 1
+load_constraints
+free_scan_enable
+set_propagated_clock [all_clocks]
+run_hook
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# routes
+global_route -congestion_report_file $build/grt_congestion.rpt -verbose -allow_congestion
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 20 -format end
+report_checks -path_delay max -digits 1
+report_checks -path_delay min -group_path_count 20 -format end
+report_checks -path_delay min -digits 1
+
+# repair, with the routes of changed nets redone
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/grt_congestion.rpt
+check_placement -verbose
+
+# reports
+estimate_parasitics -global_routing
+report_core_clock grt
+report_checks -path_delay max -group_path_count 20 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 10 -format end
+report_figures grt
+report_hold_share grt
+save_stage grt
