@@ -830,6 +830,10 @@ module plm_tb;
       write_line(random_data_line(stripe + 1), random_line(), random_mask(40));
     for (int i = 0; i < 14; i++)
       write_line(random_data_line(stripe + 2 + 27'(512 * (i % 3))), random_line(), random_mask(50));
+    // many lines written twice, so that every lock entry meets a busy line
+    for (int round = 0; round < 2; round++)
+      for (int k = 0; k < 40; k++)
+        write_line({stripe + 27'(8 + k), data_sub(stripe + 27'(8 + k), k % 7)}, random_line(), random_mask(30));
     for (int i = 0; i < 12; i++)
       case ($urandom_range(2))
         0: write_line(one_line, random_line(), random_mask(30));
@@ -1069,18 +1073,21 @@ module plm_tb;
   // Controllers flag uncorrectable bytes in old lines and old parity.
   task automatic run_errors();
     bit [26:0] base = region_base(8);
-    bit [2:0]  failed_sub = 4;
+    bit [2:0]  failed_sub = 0;
     bit [63:0] word;
     set_ready(90);
     jitter_cycles = 16;
     gap_pct = 10;
 
-    // old lines, no subchannel failed: the write is redone whole
-    for (int i = 0; i < 4; i++) begin
+    // old lines, no subchannel failed: the write is redone whole, once on
+    // every subchannel
+    for (int i = 0; i < 8; i++) begin
       bit [26:0] s = base + 27'(i * 3);
-      bit [2:0]  sub = data_sub(s, $urandom_range(6));
+      bit [2:0]  sub = 3'(i);
       bytes_t    bad = 64'd1 << $urandom_range(63);
       bytes_t    mask = random_mask(0);
+      if (s[2:0] == sub)
+        s++;
       if (i == 0) begin
         bad = 64'd1 << 5;
         mask = 64'd1 << 40;
@@ -1123,13 +1130,10 @@ module plm_tb;
 
     // old lines with a failed subchannel: bad bytes are not written and stay
     // flagged, so a rebuild that needs them fails
-    for (int i = 0; i < 3; i++) begin
-      bit [26:0] s = base + 27'(256 + i * 8);
-      bit [2:0]  sub;
+    for (int i = 0; i < 6; i++) begin
+      bit [2:0]  sub = 3'(1 + i);
+      bit [26:0] s = base + 27'(256 + i * 8 + 1 + sub % 7);
       bytes_t    bad = (64'd1 << $urandom_range(63)) | (64'd1 << $urandom_range(63));
-      if (s[2:0] == failed_sub)
-        s++;
-      sub = data_sub(s, 0) == failed_sub ? data_sub(s, 1) : data_sub(s, 0);
       flag_bytes({s, sub}, bad);
       write_line({s, sub}, random_line(), i == 0 ? '1 : random_mask(0));
       repeat (10) @(posedge core_clk);
