@@ -84,36 +84,31 @@ act       its up-link grant, its controller write to be taken, its
 
 For example, a normal write (``SEND_DELTA`` and ``WRITE_DRAM``) issues the
 read of its old line while it is still in fill, because the stripe is in the
-header of the first flit. When the last flit is in, the entry moves to old
-and queues its two write beats right behind the read. The controller keeps
-the order of requests to one address, so the read still returns the old
-line, and the new bytes usually reach DRAM long before it comes back. With
-the old line in, the entry moves to act and asks for the up-link with a
-``DELTA`` line. It retires once the delta has been granted and the
-controller has taken its last write beat, and only then does
-``up_cmp_valid`` pulse with ``DONE_DELTA`` and ``up_credit_data`` return its
-entry.
+header of the first flit, and moves to old when the last flit is in. With the
+old line in, the entry moves to act, asks for the up-link with a ``DELTA``
+line and queues its two write beats, and these go on independently. It
+retires once the delta has been granted and the controller has taken its
+last write beat, and only then does ``up_cmp_valid`` pulse with
+``DONE_DELTA`` and ``up_credit_data`` return its entry.
 
-The DRAM write goes early only when it depends on nothing in the old line. A
-write with ``FULL_LINE`` needs the old bytes, and a write while another
-subchannel is failed needs the bad bytes, so both queue their write in act as
-before.
+The DRAM write always waits for the old line. Written earlier, it could leave
+DRAM with the new line while the old one is unknown, for example after a
+channel reset, and a second such line in the stripe could then never be
+rebuilt.
 
 ========================================  ==================================
 case                                      path
 ========================================  ==================================
 normal write                              fill, old, act; read from the
-                                          first flit, DRAM write queued at
-                                          the end of fill
+                                          first flit
 write to a failed line (``OLD_REBUILD``)  fill, gather, act
 write with no delta (parity home failed)  fill, act
 old line bad, no subchannel failed        fill, old, gather, act;
                                           ``OLD_BAD`` on entering gather,
-                                          the whole line written after the
-                                          early write has been taken
-old line bad, another subchannel failed   fill, read, old, act; the delta
-                                          and the DRAM write leave out the
-                                          bad bytes
+                                          the whole line written at the end
+old line bad, another subchannel failed   fill, old, act; the delta and the
+or the write in the lent rebuild entry    DRAM write leave out the bad
+                                          bytes, ``BAD_DONE``
 merge                                     fill, read, old, act; ``FIX``
                                           instead of the write if the old
                                           parity is bad and no subchannel
@@ -127,15 +122,14 @@ gather only with the seventh, whatever the ``ERROR`` flags said and whatever
 happened to the channel in between. A write whose contributions carry
 ``ERROR`` sends no delta and writes nothing. A recompute with such a
 contribution writes nothing. Both complete with ``up_cmp_error``. A rebuilt
-line is sent with ``ERROR`` in that case. Note that a redone write has
-usually put its new bytes into DRAM already, with its early write, and
-those cannot be taken back. If one of its contributions then carries
-``ERROR``, the stripe's parity misses the write's delta. This needs a second
-fault in the stripe (the old line and a contribution both bad), and the
-completion carries ``up_cmp_error``.
+line is sent with ``ERROR`` in that case.
+
+A write in the lent rebuild entry is never redone, because two redos in lent
+entries of two partitions would each hold the rebuild entry that the other
+needs for its contribution. It is finished as a degraded write instead.
 
 In a degraded write (old line with uncorrectable bytes, another subchannel
-failed) we clear the mask bits of the bad bytes in both beats of the DRAM
+failed or the lent entry) we clear the mask bits of the bad bytes in both beats of the DRAM
 write, as a degraded merge does, so those bytes keep their marking in DRAM.
 For example, a write of bytes 0 to 7 over an old line whose byte 4 came back
 bad writes bytes 0 to 3 and 5 to 7, and its delta covers the same bytes.
@@ -203,7 +197,9 @@ A data credit may go back before its entry is free. We do this only for a
 write whose DRAM write has already been taken when its delta is granted,
 because such an entry then retires at a fixed time. Its flits 1 to 3 leave in
 the three cycles after the grant, and in the next cycle the retire arbiter
-takes it ahead of every other entry.
+takes it ahead of every other entry. Since the DRAM write waits for the old
+line and needs a few cycles to be seen taken, this holds mainly for a delta
+that has waited for its grant, for example for eviction room.
 
 =====  ===================================================================
 cycle  event
@@ -305,19 +301,13 @@ entry works out what it still owes the controller:
   pointer has passed the write's last beat. Every write beat pushed but not
   seen taken is pushed again, both beats and in order.
 
-* A write whose early DRAM write was issued before its old line was complete
-  cannot trust a replayed read, because the controller may have written the
-  new bytes before the reset. The entry drops its read and its DRAM write,
-  raises ``OLD_BAD`` and gathers the old line from the other seven, as after
-  an uncorrectable old line. The whole line is written at the end and the
-  write completes with ``up_cmp_error``. We count the write as issued from
-  the cycle it is picked, since the read pointer cannot tell in time whether
-  the controller took it.
+* A write whose read went out during fill issues it again, in fill or
+  afterwards. Its DRAM write cannot have gone yet, because it waits for the
+  old line, so the replayed read still returns the old line.
 
 Nothing else changes. Deltas, contributions, rebuilt lines and ``FIX`` go on
 as usual, and a gather goes on collecting its contributions. A channel reset
-therefore never sends ``FIX`` and never ends an operation early, although it
-may turn a write into a redo. Writing the
+therefore never sends ``FIX`` and never ends an operation early. Writing the
 same bytes twice is safe because nothing else can write that address in
 between. A write's line is still locked, and a later merge of the same parity
 line waits in this partition until the earlier one has retired, while a
@@ -387,11 +377,11 @@ case                                what is checked
 reset in mid-traffic, controller    every write's data lands under its mask,
 stalled after the first read        merged parity is right, one delta a
                                     write, ``dn_ready`` high throughout, at
-                                    least one write reports ``up_cmp_error``
-                                    and at least one is redone
-reset after an early write was      ``OLD_BAD``, the delta comes from the
-taken, old line still out           rebuilt line, the whole line is written
-                                    again, ``up_cmp_error`` at the end
+                                    least one write reports ``up_cmp_error``,
+                                    no write is redone
+reset after a write's read was      the read is issued again, the delta is
+taken, old line still out           right, the line is written once, no
+                                    ``up_cmp_error``
 reset 1 to 4 channel cycles after   merged parity is right, so a first beat
 a merge read's first beat           that arrived twice was written once
 contribution read, recompute and    the contribution is sent again, the
@@ -407,8 +397,8 @@ seventh contribution, including one with an ``ERROR`` contribution. The
 degraded write checks that the bad byte is left unwritten and still marked.
 
 The controller model counts write beats that arrive while the read of the
-same entry is still unanswered. Normal writes must show such beats, and a
-degraded write and a write with ``FULL_LINE`` must not.
+same entry is still unanswered. There must be none, for normal, degraded and
+``FULL_LINE`` writes alike.
 
 The top model in the partition test grants a request of the previous cycle
 and names its kind and bank. A contribution must pass a delta with no room,
@@ -417,7 +407,8 @@ must have the kind and bank that its grant named, and an assertion in
 ``plm_channel_ctrl`` fails when a grant names no waiting line.
 
 A stream of writes with merges on data entries among them takes each data
-credit as early as the top could. The test delays each credit pulse by the
+credit as early as the top could, while the banks' eviction room comes and
+goes so that some deltas are granted after their DRAM write was taken. The test delays each credit pulse by the
 top's path (plus argument ``link_stages`` for repeater registers), so a
 credit that comes back too soon trips the allocation assertion. The stream
 also checks that some credits did come back before their completions. In
@@ -426,7 +417,8 @@ is granted while its DRAM write waits, and no credit may come back until the
 write is taken.
 
 A write on the lent rebuild entry runs three times: beside six busy data
-entries, degraded, and redone after ``OLD_BAD``. The test checks that its read
+entries, degraded, and with a bad old line and no subchannel failed, which
+it must finish with ``BAD_DONE``. The test checks that its read
 carried the rebuild entry's tag, that its delta and DRAM write are right, and
 that the rebuild credit came back. An assertion in ``plm_channel_ctrl`` fails
 whenever a line's first flit finds its entry busy, which is what a credit

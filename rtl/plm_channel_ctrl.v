@@ -622,10 +622,6 @@ generate
         reg         full_q;
         reg         delta_q;
         reg         read_sent_q;
-        reg         early_q;
-        reg         write_sent_q;
-        reg         redo_q;
-        reg         rewrite_q;
         reg         credit_q;
 
         wire fill_done   = (phase_q == PH_FILL) & flit_target[e] & dn_last & (dn_write | dn_merge);
@@ -643,13 +639,13 @@ generate
         wire taken       = wait_q & req_fifo_active & ((req_fifo_rptr - mark_q) < 4'd8);
         wire [3:0] quarters_written = acc_write[e*4 +: 4];
 
-        // A write reads its old line from the first flit on, and queues its
-        // DRAM write behind that read once the line is in, because the
-        // controller keeps the order of one address. With another subchannel
-        // failed the write needs the bad bytes first, so it waits.
+        // A write reads its old line from the first flit on, because the
+        // stripe is in the header. A write in the lent rebuild entry is never
+        // redone, since two such redos in two partitions would each hold the
+        // entry that the other needs, so its bad bytes are left out instead.
         wire early_read  = (op_q == OP_WRITE) & flags_q[`DNF_SEND_DELTA] & ~flags_q[`DNF_OLD_REBUILD];
-        wire early_write = early_read & flags_q[`DNF_WRITE_DRAM] & ~flags_q[`DNF_FULL_LINE] & ~other_failed;
         wire read_out    = read_sent_q | issue_pick[e];
+        wire keep_bad    = other_failed | ((e == REBUILD_ENTRY) & (op_q == OP_WRITE));
 
         assign entry_busy[e]             = busy_q;
         assign entry_op[e*2 +: 2]        = op_q;
@@ -671,8 +667,7 @@ generate
         assign entry_bank[ENTRIES + e]   = (stripe_q[1:0] == 2'd1);
         assign entry_bank[2*ENTRIES + e] = (stripe_q[1:0] == 2'd2);
         assign entry_bank[3*ENTRIES + e] = (stripe_q[1:0] == 2'd3);
-        assign credit_early[e] = (e < LINE_DEPTH) & granted & (up_gnt_kind == `UP_DELTA)
-                               & ~write_q & ~rewrite_q;
+        assign credit_early[e] = (e < LINE_DEPTH) & granted & (up_gnt_kind == `UP_DELTA) & ~write_q;
 
         assign gather_match[e] = busy_q & (phase_q == PH_GATHER) & (lock_q == dn_lock);
         assign same_stripe[e]  = busy_q & ~retire[e] & (stripe_q == dn_stripe)
@@ -680,11 +675,11 @@ generate
 
         assign read_cand[e]  = busy_q & ~|order_q
                              & ((phase_q == PH_READ) | ((phase_q == PH_FILL) & early_read & ~read_sent_q));
-        assign write_cand[e] = write_q & ~issued_q & (phase_q != PH_FILL) & (phase_q != PH_READ);
+        assign write_cand[e] = write_q & ~issued_q;
         assign send_cand[e]  = send_q;
         assign pass_cand[e]  = send_cand[e] & ((op_q == OP_CONTRIB) | (op_q == OP_REBUILD));
 
-        assign retire_ready[e] = busy_q & (phase_q == PH_ACT) & ~send_q & ~fix_q & ~write_q & ~rewrite_q
+        assign retire_ready[e] = busy_q & (phase_q == PH_ACT) & ~send_q & ~fix_q & ~write_q
                                & ~(tx_active & tx_entry[e]);
 
         if (e < LINE_DEPTH) begin : data_only
@@ -713,7 +708,6 @@ generate
                 oldbad_q   <= 1'b0;
                 degraded_q <= 1'b0;
                 full_q     <= 1'b0;
-                rewrite_q  <= 1'b0;
                 credit_q   <= 1'b0;
                 order_q    <= {ENTRIES{1'b0}};
             end else if (alloc[e]) begin
@@ -745,12 +739,8 @@ generate
                 degraded_q <= 1'b0;
                 full_q     <= dn_write & dn_flags[`DNF_FULL_LINE];
                 delta_q    <= 1'b0;
-                read_sent_q  <= 1'b0;
-                early_q      <= 1'b0;
-                write_sent_q <= 1'b0;
-                redo_q       <= 1'b0;
-                rewrite_q    <= 1'b0;
-                credit_q     <= 1'b0;
+                read_sent_q <= 1'b0;
+                credit_q    <= 1'b0;
             end else if (busy_q) begin
                 loaded_q <= loaded_q | quarters_written;
                 order_q  <= order_q & ~retire;
@@ -761,13 +751,9 @@ generate
                         phase_q <= PH_READ;
                     else if (flags_q[`DNF_OLD_REBUILD])
                         phase_q <= PH_GATHER;
-                    else if (flags_q[`DNF_SEND_DELTA]) begin
+                    else if (flags_q[`DNF_SEND_DELTA])
                         phase_q <= read_out ? PH_OLD : PH_READ;
-                        if (early_write) begin
-                            write_q <= 1'b1;
-                            early_q <= 1'b1;
-                        end
-                    end else begin
+                    else begin
                         phase_q <= PH_ACT;
                         write_q <= flags_q[`DNF_WRITE_DRAM];
                     end
@@ -785,20 +771,20 @@ generate
                 if (beat_in && !rsp_last)
                     low_q <= 1'b1;
                 if (old_done) begin
-                    if (old_bad && !other_failed && op_q == OP_WRITE) begin
+                    if (old_bad && !keep_bad && op_q == OP_WRITE) begin
                         // redone under the same lock from seven contributions
                         phase_q    <= PH_GATHER;
                         oldbad_q   <= 1'b1;
-                        redo_q     <= 1'b1;
+                        full_q     <= 1'b1;
                         loaded_q   <= 4'b0000;
                         contribs_q <= 3'd0;
                     end else begin
                         phase_q    <= PH_ACT;
-                        degraded_q <= old_bad & other_failed;
+                        degraded_q <= old_bad & keep_bad;
                         case (op_q)
                             OP_WRITE: begin
                                 send_q  <= 1'b1;
-                                write_q <= write_q | (flags_q[`DNF_WRITE_DRAM] & ~early_q);
+                                write_q <= flags_q[`DNF_WRITE_DRAM];
                             end
                             OP_MERGE: begin
                                 write_q <= ~old_bad | other_failed;
@@ -825,26 +811,16 @@ generate
                     end else if (op_q == OP_REBUILD) begin
                         write_q <= ~gather_err;
                     end else begin
-                        // The whole line of a redo goes after the early
-                        // write, which may still be on its way.
-                        send_q    <= ~gather_err & flags_q[`DNF_SEND_DELTA];
-                        rewrite_q <= ~gather_err & flags_q[`DNF_WRITE_DRAM];
+                        send_q  <= ~gather_err & flags_q[`DNF_SEND_DELTA];
+                        write_q <= ~gather_err & flags_q[`DNF_WRITE_DRAM];
                     end
-                end
-                if (rewrite_q && !write_q) begin
-                    rewrite_q <= 1'b0;
-                    write_q   <= 1'b1;
-                    issued_q  <= 1'b0;
-                    full_q    <= full_q | redo_q;
                 end
                 if (notify_pick[e] && oldbad_q)
                     oldbad_q <= 1'b0;
 
                 // controller write, owed until the read pointer passes its last beat
-                if (issue_pick[e] && write_cand[e]) begin
-                    issued_q     <= 1'b1;
-                    write_sent_q <= 1'b1;
-                end
+                if (issue_pick[e] && write_cand[e])
+                    issued_q <= 1'b1;
                 if (pushed_last) begin
                     wait_q <= 1'b1;
                     mark_q <= req_fifo_wptr + 4'd1;
@@ -871,20 +847,6 @@ generate
                     wait_q      <= 1'b0;
                     if (issued_q && write_q && !taken)
                         again_q <= 1'b1;
-
-                    // An early write may already be in DRAM, so a replayed
-                    // read could return the new bytes. The old line is rebuilt
-                    // from the other seven instead, as after OLD_BAD.
-                    if (phase_q == PH_OLD && !old_done && write_sent_q) begin
-                        phase_q    <= PH_GATHER;
-                        oldbad_q   <= 1'b1;
-                        redo_q     <= 1'b1;
-                        again_q    <= 1'b1;
-                        write_q    <= 1'b0;
-                        low_q      <= 1'b0;
-                        loaded_q   <= 4'b0000;
-                        contribs_q <= 3'd0;
-                    end
                 end
                 if (taken) begin
                     write_q <= 1'b0;

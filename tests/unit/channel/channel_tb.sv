@@ -555,7 +555,7 @@ task automatic test_writes(input int count);
         check(memory[stripe] == ((old_line[stripe] & ~byte_bits(new_mask[stripe])) | (new_line[stripe] & byte_bits(new_mask[stripe]))),
               $sformatf("line %0h written under its mask", stripe));
     check(credit_data == `PLM_LINE_DEPTH, "every data credit returned");
-    check(early_write_beats > early_before, "writes reach the controller before their old lines return");
+    check(early_write_beats == early_before, "no DRAM write reaches the controller before its old line is back");
 endtask
 
 // two merges of one parity line, one in the merge entry and one in a data entry
@@ -711,8 +711,8 @@ task automatic test_degraded();
 endtask
 
 // A write with dn_aux[0] borrows the rebuild entry and returns the rebuild
-// credit: a normal write beside six busy data entries, a degraded one and one
-// that is redone after OLD_BAD.
+// credit: a normal write beside six busy data entries, a degraded one, and one
+// whose old line is bad with no subchannel failed, which is never redone.
 task automatic test_lent_write();
     bit [511:0] old_line [int];
     bit [511:0] new_line [int];
@@ -785,28 +785,26 @@ task automatic test_lent_write();
     cfg_failed_valid = 0;
     idle(4);
 
-    // old line bad with no subchannel failed: redone from seven contributions
+    // old line bad with no subchannel failed: finished as BAD_DONE, never redone
     memory[lent_stripe + 16] = old_line[lent_stripe];
     memory_bad[lent_stripe + 16] = bad;
     send(`DN_WRITE, 5'd25, lent_stripe + 16, NORMAL_WRITE, 3'd1, new_line[lent_stripe], new_mask[lent_stripe]);
-    wait_completion(c);
-    check(c.lock == 25 && c.code == `CMP_OLD_BAD, "lent write with a bad old line: OLD_BAD");
-    contribute(5'd25, lent_stripe + 16, -1, sum);
     wait_line(line);
-    check(line.kind == `UP_DELTA && line.data == ((sum ^ new_line[lent_stripe]) & byte_bits(new_mask[lent_stripe])),
-          "lent redo sends the delta from the rebuilt line");
+    check(line.kind == `UP_DELTA && line.data == ((old_line[lent_stripe] ^ new_line[lent_stripe]) & byte_bits(new_mask[lent_stripe] & ~bad)),
+          "lent write with a bad old line leaves the bad bytes out of its delta");
     wait_completion(c);
-    check(c.lock == 25 && c.code == `CMP_DONE_DELTA, "lent redo completes");
+    check(c.lock == 25 && c.code == `CMP_BAD_DONE && !c.error, "lent write with a bad old line completes with BAD_DONE");
     idle(20);
-    check(memory[lent_stripe + 16] == ((sum & ~byte_bits(new_mask[lent_stripe])) | (new_line[lent_stripe] & byte_bits(new_mask[lent_stripe])))
-          && memory_bad[lent_stripe + 16] == 0, "lent redo writes the whole line");
+    check(memory[lent_stripe + 16] == ((old_line[lent_stripe] & ~byte_bits(new_mask[lent_stripe] & ~bad))
+                                       | (new_line[lent_stripe] & byte_bits(new_mask[lent_stripe] & ~bad)))
+          && memory_bad[lent_stripe + 16] == bad, "lent write with a bad old line keeps the bad bytes marked");
     check(credit_data == `PLM_LINE_DEPTH && credit_rebuild == 1, "credits back after the lent writes");
 endtask
 
-// A channel reset after the early DRAM write was taken and before the old line
-// came back: the replayed read would return the new bytes, so the write must
-// be redone from seven contributions. A FULL_LINE write never goes early.
-task automatic test_early_write_reset();
+// A channel reset after a write's early read was taken and before its old
+// line came back: the read is issued again, and the DRAM write, which waits for
+// the old line, is issued once. A FULL_LINE write waits for its old line too.
+task automatic test_read_reset();
     up_line_t line;
     completion_t c;
     bit ready_held;
@@ -814,28 +812,27 @@ task automatic test_early_write_reset();
     bit [511:0] data = random_line();
     bit [63:0]  mask = {$urandom, $urandom};
     int stripe = 27'hd07;
-    int early_before;
+    int taken_before = reads_taken;
+    int early_before = early_write_beats;
 
     memory[stripe] = old_line;
     memory_bad[stripe] = 0;
     memory_writes[stripe] = 0;
     ready_percent = 100;
     send(`DN_WRITE, 5'd26, stripe, NORMAL_WRITE, 3'd0, data, mask);
-    wait (memory_writes[stripe] == 2);
-    check(reads.size() != 0, "the new line is in DRAM before its old line has come back");
+    wait (reads_taken > taken_before);
+    idle(4);
+    check(reads.size() != 0 && memory_writes[stripe] == 0, "the old line is still out and nothing is written");
     pulse_channel_reset(ready_held);
     ready_percent = 70;
-    wait_completion(c);
-    check(c.lock == 26 && c.code == `CMP_OLD_BAD && !c.error, "a reset after an early write asks for the old line");
-    contribute_line(5'd26, stripe, old_line);
     wait_line(line);
-    check(line.kind == `UP_DELTA && line.data == ((old_line ^ data) & byte_bits(mask)),
-          "delta from the rebuilt old line after a reset");
+    check(line.kind == `UP_DELTA && line.data == ((old_line ^ data) & byte_bits(mask)), "delta from the replayed read");
     wait_completion(c);
-    check(c.lock == 26 && c.code == `CMP_DONE_DELTA && c.error, "the redone write completes with an error");
+    check(c.lock == 26 && c.code == `CMP_DONE_DELTA && !c.error, "a write whose read was replayed completes without error");
     idle(40);
-    check(memory[stripe] == ((old_line & ~byte_bits(mask)) | (data & byte_bits(mask))) && memory_writes[stripe] == 4,
-          "the whole line is written again after the reset");
+    check(memory[stripe] == ((old_line & ~byte_bits(mask)) | (data & byte_bits(mask))) && memory_writes[stripe] == 2,
+          "the write lands once after its read was replayed");
+    check(reads_taken >= taken_before + 2, "the read was issued again");
 
     memory[stripe + 8] = old_line;
     memory_bad[stripe + 8] = 0;
@@ -848,13 +845,13 @@ task automatic test_early_write_reset();
     idle(40);
     check(memory[stripe + 8] == ((old_line & ~byte_bits(mask)) | (data & byte_bits(mask))), "a FULL_LINE write lands");
     check(early_write_beats == early_before, "a FULL_LINE write waits for its old line");
-    check(credit_data == `PLM_LINE_DEPTH, "data credits back after the early write resets");
+    check(credit_data == `PLM_LINE_DEPTH, "data credits back after the replayed read");
 endtask
 
 // A stream of writes with merges on data entries among them, each sent on a
-// data credit as soon as the top could use it. Credits come back before their
-// entries are free, and the partition's assertion checks that every line still
-// finds its entry free.
+// data credit as soon as the top could use it, while the banks' eviction room
+// comes and goes. Credits come back before their entries are free, and the
+// partition's assertion checks that every line still finds its entry free.
 task automatic test_early_credit();
     bit [511:0] old_line [int];
     bit [511:0] new_line [int];
@@ -916,6 +913,16 @@ task automatic test_early_credit();
                 wait_merge_done(record);
                 merged++;
                 check(!record.error, "a merge on a data entry ends without error");
+            end
+        end
+        // Deltas that wait for eviction room let their DRAM writes be taken
+        // before the grant, which is when a credit can go back early.
+        begin
+            while (deltas < writes) begin
+                delta_room = 4'h0;
+                idle(40);
+                delta_room = 4'hf;
+                idle(20);
             end
         end
     join
@@ -1122,7 +1129,7 @@ task automatic test_channel_reset();
     end
     check(deltas == count && fixes == 0, $sformatf("one delta a write and no FIX (%0d, %0d)", deltas, fixes));
     check(issued_again > 0, "the reset caught a write whose delta had gone");
-    check(redone > 0, "the reset caught a write whose old line was still out");
+    check(redone == 0, "a channel reset turns no write into a redo");
     foreach (old_line[stripe])
         check(memory[stripe] == ((old_line[stripe] & ~byte_bits(new_mask[stripe])) | (new_line[stripe] & byte_bits(new_mask[stripe]))),
               $sformatf("line %0h written under its mask across a channel reset", stripe));
@@ -1306,7 +1313,7 @@ initial begin
     test_credit_write_held();
     test_request_change();
     test_channel_reset();
-    test_early_write_reset();
+    test_read_reset();
     test_reset_between_beats();
     test_gather_reset();
     test_core_reset();
