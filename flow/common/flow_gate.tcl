@@ -170,14 +170,35 @@ verdict [expr {[llength $::gate::unmatched] == 0}] constraints_matched \
     "[llength $::gate::unmatched] queries match nothing [lrange $::gate::unmatched 0 3]"
 
 # every endpoint constrained and clocked
+# An input port that drives nothing is listed among the unconstrained
+# endpoints, though no path ends there. Such ports are named, not counted.
 with_output_to_variable setup_text {check_setup -verbose -unconstrained_endpoints -no_clock -loops}
-set findings [lsearch -all -inline -not -regexp [split $setup_text "\n"] {^\s*$}]
-verdict [expr {[llength $findings] == 0}] constrained "[llength $findings] lines from check_setup [lrange $findings 0 3]"
+set findings {}
+set unused {}
+foreach line [split $setup_text "\n"] {
+    set item [string trim $line]
+    if {$item eq "" || [string match "Warning: There are * unconstrained endpoints." $item]} {
+        continue
+    }
+    set bterm [$block findBTerm $item]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+        lappend unused $item
+    } else {
+        lappend findings $item
+    }
+}
+verdict [expr {[llength $findings] == 0}] constrained \
+    "[llength $findings] findings of check_setup [lrange $findings 0 3], unused inputs: [lsort $unused]"
 
-# slack, unless signoff/pending lists the miss
+# slack, unless the list of open items holds the miss
+# The project keeps one list of open items, in tb/pending or signoff/pending,
+# so FLOW_PENDING may name both.
 set rows {}
-if {[file exists $::env(FLOW_PENDING)]} {
-    set stream [open $::env(FLOW_PENDING)]
+foreach path $::env(FLOW_PENDING) {
+    if {![file exists $path]} {
+        continue
+    }
+    set stream [open $path]
     foreach line [split [read $stream] "\n"] {
         set key [lindex [split [string trim $line]] 0]
         if {$key ne "" && ![string match "#*" $key]} {

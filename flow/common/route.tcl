@@ -14,6 +14,20 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 detailed_route -output_drc $build/route_drc.rpt \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 
+# setup and hold on the extracted wires
+# Fixed on global routes, a few scan and port paths still missed hold at FF by
+# up to 5 ps once the wires were extracted, so we repair them here and route
+# the changed nets again. The margin is smaller than before routing, because
+# the link inputs pay for each ps of hold at FF with about two of setup at SS.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/route_drc.rpt \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+
 # antennas
 # The kit's technology LEF has no antenna rules, so this finds nothing; it
 # runs to show that.
@@ -25,7 +39,7 @@ global_connect
 check_placement -verbose
 
 # reports
-estimate_parasitics -global_routing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 report_figures route

@@ -9,18 +9,16 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
 
 # floorplan
 # The die is sized for the routed cell area at 68% of the core, and shaped so
-# that the whole block comes out as a strip of 6 to 1. The first placement
-# (43,176 cells, 10,020 um2 placed) sat on a die of 141.048 by 112.86 um, about
-# 15,920 um2, which we keep. Across the strip the die is 8 w + 7 x 12 + 2 x 6.48
-# wide and 4.32 + h + 122 tall (south band, partition, top region). Setting
-# width = 6 x height with w x h = 15,920 gives w = 158.1 and h = 100.7 um. The
-# width is rounded to 0.432 um (sites of 0.054, M5 tracks of 0.048) and the
-# height to 2.16 um (row pairs of 0.54, M4 tracks of 0.048), which gives a die
-# of 158.112 by 101.52 um, a core of 15,772 um2 and a block of 1,361.9 by
-# 227.84 um (5.98 to 1). The placed cells fill 63.5% of that core, and the
-# clock trees, hold buffers and repair after placement take it to about 68%.
-set die_width  158.112
-set die_height 101.52
+# that the whole block comes out as a strip of 6 to 1. Across the strip the die
+# is 8 w + 7 x 12 + 2 x 6.48 wide and 4.32 + h + 122 tall (south band,
+# partition, top region). The netlist with the lent rebuild entry (45,121
+# cells) routed at 11,198 um2 of cells and taps, so the core needs 16,468 um2, and width = 6 x height then
+# gives w = 161 and h = 103 um. The width is rounded to 0.432 um (sites of
+# 0.054, M5 tracks of 0.048) and the height to 2.16 um (row pairs of 0.54, M4
+# tracks of 0.048): a die of 161.136 by 103.68 um, a core of 16,422 um2 (68.2%)
+# and a block of 1,386.0 by 230.0 um (6.03 to 1).
+set die_width  161.136
+set die_height 103.68
 set core_margin 0.54
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -80,6 +78,10 @@ set cts_max_skew 30
 # repair after the tree
 set setup_margin 5
 set hold_margin 5
+set routed_hold_margin 2
+
+# Hold buffers are capped by count here. Most of them sit on the shift paths,
+# and their area (under 7% of the cells') is reported at each stage.
 set hold_buffer_percent 15
 
 # fill

@@ -144,9 +144,9 @@ test-check-floorplan:
 
 # flow gate on the routed partition, in each mode at SS and FF, one corner a
 # session: macros, supplies, routes, the router's check, constraints, and slack
-# against signoff/pending
+# against the list of open items
 PLM_CHANNEL_GATE = FLOW_LEVEL=plm_channel FLOW_NAME=plm_channel FLOW_DEF=$(PLM_CHANNEL_FINAL)/plm_channel.def \
-	FLOW_DRC=$(PLM_CHANNEL)/route_drc.rpt FLOW_PENDING=signoff/pending
+	FLOW_DRC=$(PLM_CHANNEL)/route_drc.rpt FLOW_PENDING='tb/pending signoff/pending'
 PLM_CHANNEL_GATE_RUNS := func/SS func/FF shift/SS shift/FF
 gate-plm_channel: $(PLM_CHANNEL_FINAL)/plm_channel.def $(PLM_CHANNEL_FINAL)/plm_channel_ff.lib
 	@fail=0; for run in $(PLM_CHANNEL_GATE_RUNS); do \

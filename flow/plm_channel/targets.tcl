@@ -2,9 +2,10 @@
 
 # utilization
 # The die is sized so that the routed cells fill 68% of the core. Placement sees
-# the cells before the clock tree, repair and hold buffers, which add about 12%.
+# the cells before the clock trees, repair and hold buffers, which added 8.7%
+# from the placed to the routed partition.
 set target_utilization_pct 68
-set target_growth_pct 12
+set target_growth_pct 9
 set target_utilization_tolerance_pct 4
 
 # keep-outs
