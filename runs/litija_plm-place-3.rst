@@ -46,6 +46,9 @@ WNS, core_clk, after placement              -237.2 ps (target no worse than -37)
 TNS                                         -346.9 ns
 WNS after global route (layer estimates)    -365.7 ps
 global-route overflow                       0
+early sign-off on the placed DEF            PARTIAL: placement, exceptions,
+                                            constrained and sdc pass
+floorplan and scan targets                  59 of 59 pass
 ==========================================  =====================================
 
 Long paths

@@ -23,12 +23,13 @@ name = "fakeram_256x128"
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.v"]
 
-# The partition's abstract and timing views come from its own placed layout
-# until it is routed.
+# The partition's abstract, timing views and layout come from its routed
+# hand-off, which the top is placed with.
 [[macro]]
 name = "plm_channel"
-lef = "build/plm_channel/views/plm_channel.lef"
-lib = { slow = "build/plm_channel/views/plm_channel_ss.lib", typical = "build/plm_channel/views/plm_channel_tt.lib", fast = "build/plm_channel/views/plm_channel_ff.lib" }
+lef = "build/plm_channel/final/plm_channel.lef"
+gds = "build/plm_channel/final/plm_channel.gds"
+lib = { slow = "build/plm_channel/final/plm_channel_ss.lib", typical = "build/plm_channel/final/plm_channel_tt.lib", fast = "build/plm_channel/final/plm_channel_ff.lib" }
 
 [[crossing]]
 scheme = "reset"
