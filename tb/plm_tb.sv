@@ -1034,6 +1034,10 @@ module plm_tb;
     quiesce("before the failure");
     set_failed(1, failed_sub);
 
+    // writes to the failed line, enough to take every data entry of its partition
+    for (int i = 0; i < 8; i++)
+      write_line({base + 27'(200 + 8 * i + (failed_sub == 7 ? 1 : 7)), failed_sub}, random_line(), random_mask(50));
+
     rd_ready_pct = 30;
     for (int phase = 0; phase < 2; phase++) begin
       int first_held = $urandom_range(7);
@@ -1079,10 +1083,10 @@ module plm_tb;
     jitter_cycles = 16;
     gap_pct = 10;
 
-    // old lines, no subchannel failed: the write is redone whole, once on
-    // every subchannel
-    for (int i = 0; i < 8; i++) begin
-      bit [26:0] s = base + 27'(i * 3);
+    // old lines, no subchannel failed: the write is redone whole, six at once
+    // on every subchannel, so that the redo meets every entry
+    for (int i = 0; i < 48; i++) begin
+      bit [26:0] s = base + 27'(1024 + i * 3);
       bit [2:0]  sub = 3'(i);
       bytes_t    bad = 64'd1 << $urandom_range(63);
       bytes_t    mask = random_mask(0);
