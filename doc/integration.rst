@@ -2,31 +2,44 @@ Litija-PLM integration notes
 ============================
 
 Litija-PLM is placed once for each four-channel DDR5 controller, three times
-in the processor. It is a strip of about 1,225 by 239 um (planned) between the
-controller to its south and the fabric home agents to its north. Inside it,
-eight copies of the hardened channel partition ``plm_channel`` sit in a row
-along the south edge, one in front of each subchannel's controller port, and
-the top's logic and parity banks fill the northern part. The design itself is
-described in the design plan, and what is seen at the ports in *Litija-PLM
-interface*.
+in the processor. It is a strip of 1,383.696 by 230.04 um (6.02 to 1) between
+the controller to its south and the fabric home agents to its north. Inside
+it, eight copies of the hardened channel partition ``plm_channel`` sit in a
+row along the south edge, one in front of each subchannel's controller port,
+and the top's logic and parity banks fill the northern part. The design
+itself is described in the design plan, and what is seen at the ports in
+*Litija-PLM interface*.
 
 Hand-off
 --------
 
-None of the views below has been built yet. The Makefile builds each of them
-from a clean checkout.
+The partition is routed, and its flow writes its views into its final
+folder (``make handoff-plm_channel``). The top is placed and has its first
+clock tree, but it is not routed, so none of its views exists yet.
 
-===================================  ============  =========================
-view                                 level         corners or modes
-===================================  ============  =========================
-abstract (LEF)                       partition     
-timing model (Liberty)               partition     SS, TT and FF
-GDS, with the partitions merged      top           
-netlist                              both          
-parasitics (SPEF)                    both          SS and FF
-constraints (SDC)                    both          ``func`` and ``shift``
-clock offset record                  both          
-===================================  ============  =========================
+===================================  ============  =========================  ====================
+view                                 level         corners or modes           status
+===================================  ============  =========================  ====================
+abstract (LEF)                       partition                                built
+timing model (Liberty)               partition     SS, TT and FF              built
+GDS                                  partition                                built
+netlist                              partition                                built
+parasitics (SPEF)                    partition     SS, TT and FF              built
+constraints (SDC)                    partition     ``func`` and ``shift``     built
+GDS, with the partitions merged      top                                      not yet
+netlist                              top                                      not yet
+parasitics (SPEF)                    top           SS and FF                  not yet
+constraints (SDC)                    top           ``func`` and ``shift``     written, not yet
+                                                                              handed off
+clock offset record                  both                                     no offsets yet
+===================================  ============  =========================  ====================
+
+Each timing model is written in a session of its own for its corner, from
+the routed layout with its extracted wires and propagated clocks, and from
+the ``func`` constraints without their driving cells, so that the level above
+gives each input its real driver. The kit has one set of extraction rules, so
+the three parasitics files hold the same wires. The top is already placed
+with the partition's routed abstract and timing models.
 
 Placement and pins
 ------------------
@@ -44,10 +57,11 @@ north, middle   ``fab_`` ports, ``core_clk``, ``core_rst_n``
 north           ``scan_en`` and scan chains 0 to 11
 ==============  ========================================================
 
-Each controller should sit directly south of its partition so that its port
-wires stay short, because the 440 ps channel port budget assumes it. The
-fabric's port registers should sit near mid north for the same reason. The
-block routes up to M7, and the chip may route over it from M8 up.
+Partition N spans x = 6.48 + 172.8 N to x = 167.616 + 172.8 N. Each
+controller should sit directly south of its partition so that its port wires
+stay short, because the 440 ps channel port budget assumes it. The fabric's
+port registers should sit near mid north for the same reason. The block
+routes up to M7, and the chip may route over it from M8 up.
 
 Clocks and resets
 -----------------
@@ -71,7 +85,9 @@ Port delays are budgeted against the mean clock arrival at the block: 300 ps
 of the cycle for the fabric ports and 440 ps for the controller ports, in mode
 ``func``. Each reset can be asserted alone, and the block then keeps the ports
 behind it from taking transfers (see the Resets section of the interface
-specification).
+specification). A failed subchannel's controller may be held in reset, or its
+clock stopped. Rebuild reads and writes to its lines need no controller and
+go on.
 
 Scan
 ----
@@ -93,17 +109,22 @@ drop inside the block is held to 3% per rail, of which 1% is spent in the
 partitions and 2% in the top. The chip's own drop down to the block's straps
 comes on top of that. The twelve macros are counted at 38 mW together, and
 the logic's power will be given from the workload run's activity once the
-block is placed.
+block is routed.
 
 What the chip must guarantee
 ----------------------------
 
+* Controller N is reset by the same ``chN_rst_n`` as partition N's channel
+  side, and once its reset has ended it sends no response for any request
+  that it took before the reset. After a channel reset the partition issues
+  its lost reads again with the same tags, so it cannot tell a late answer
+  from a new one.
 * Each controller keeps the order of requests to one address. It may return
-  reads of different addresses in any order, but never interleaves the beats
-  of two reads.
+  reads of different addresses in any order, but returns the two beats of a
+  read in order and never interleaves the beats of two reads.
 * A controller answers only the reads that the block issued, with their tag.
-  Its responses cannot be stalled, and the block reserves room for them
-  before it issues a read.
+  Its responses are never stalled, and the block reserves room for both
+  beats before it issues a read.
 * The sustained rate of one line write per two cycles is measured by the
   testbench against a controller model with a 40 ns read latency. That
   latency belongs to the testbench and is not a property of the block. A
@@ -117,8 +138,22 @@ What the chip must guarantee
 Open items
 ----------
 
-* Every view in the hand-off table is still to be built.
-* The die and partition outlines, the core clock insertion, the link timing
-  and the scan chain lengths are estimates until the first placement.
+* The top is not routed, so the block's GDS, netlist, parasitics and timing
+  are still to come. Its cell count is over the specification's ceiling
+  (design plan, section Cells).
+* The partition has one listed sign-off miss, setup at SS into the clock
+  gate of its down-link registers (-56 ps), whose enable comes straight from
+  the ``dn_valid`` port.
+* The partition's timing model asks about 140 ps of hold at its ``ch_rsp``
+  inputs against ``chN_clk`` at the block's port, which the controller's
+  budget does not give. The partition has to meet hold there against the
+  clock at its own pin.
+* At the top's placement the ``chN_req`` outputs miss their budget by
+  79.5 ps, inside the partition.
+* On the top's global routes the ``core_clk`` insertion at the partitions'
+  registers is about 760 ps, against 640 ps, so the figure that the chip
+  balances against is not final.
 * No clock offsets exist yet, and the offset record is empty.
 * IR drop and power have not been measured.
+* The sustained workload gives 0.478 to 0.494 lines a cycle, below the
+  target of 0.5 (design plan, section Throughput).
