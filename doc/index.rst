@@ -13,8 +13,8 @@ controller. Its documents are:
 * *Litija-PLM top micro-architecture*: how the top's RTL does it.
 * *Protocol model findings*: what the two protocol models found, and the
   decisions taken.
-* *Litija-PLM design review*: the review's failing cases, their fixes and the
-  runs that cover them.
+* *Litija-PLM design review*: the failing cases of the reviews and the
+  protocol models, their fixes and the tests or runs that cover them.
 * *Litija-PLM integration notes*: hand-off views, placement among the
   neighbours, clocks, scan, power and what the chip must guarantee.
 * *Litija-PLM clock offset record*: every intentional clock offset.
