@@ -295,16 +295,17 @@ a new stripe starts every 14 cycles, so about 6 of the 32 entries are busy.
 ``LINE_DEPTH`` was to be the depth, among those from 2 to 6 whose workload
 still reaches 0.5, whose partition cell count comes nearest 35,000. Depth 4
 comes nearest (35,149 cells in run ``plm_channel-synth-1``), but depth 6 is
-already below 0.5, and the rate falls roughly in proportion to the depth
-below 6. Only depth 6 comes near the target, so we keep it at 43,176 cells,
+already below 0.5, and the requirements expect the rate to fall roughly in
+proportion below 6. Only depth 6 comes near the target, so we keep it at 43,176 cells,
 23% over the estimate. The workload has not been run at depths 4 and 5.
 
 A second run writes random stripes and reports
 ``random_write_lines_per_cycle`` with the cause of its limit. Here every write
 evicts, so a line takes a data entry at its own partition and a merge entry at
 the victim's parity home for about 70 cycles each. The eight partitions have
-56 entries for writes and merges (the rebuild entries serve neither), which
-bounds the run near 56 / 140 = 0.4 lines a cycle. With one record for each
+56 entries for writes and merges, and 64 when every rebuild entry is lent,
+which bounds the run near 0.4 to 0.46 lines a cycle (56 or 64 entries over
+140 cycles). With one record for each
 eviction slot, both slots of a bank stayed taken for a whole merge at the
 controller, and the top's unit run ``random`` reached 0.09 lines a cycle.
 With eight records a bank it reaches about 0.19. The random run stays below
