@@ -34,7 +34,7 @@ constraints (SDC)                    top           ``func`` and ``shift``     wr
 clock offset record                  both                                     no offsets yet
 ===================================  ============  =========================  ====================
 
-Each timing model is written in a session of its own for its corner, from
+Each timing model is written in a run of its own for its corner, from
 the routed layout with its extracted wires and propagated clocks, and from
 the ``func`` constraints without their driving cells, so that the level above
 gives each input its real driver. The kit has one set of extraction rules, so
