@@ -15,8 +15,9 @@ ci-function:
 
 CI_FUNCTION_CHECKS ?= lock,design,bench
 
-# the flow at full size, as far as it goes today
-ci-flow: place-plm_channel views-plm_channel place-litija_plm
+# the flow at full size, as far as it goes today: the partition through routing,
+# its hand-off views, flow gate and equivalence
+ci-flow: place-plm_channel views-plm_channel ci-flow-plm_channel place-litija_plm
 
 # constraints and taps of each placed level
 ci-early: ci-flow
