@@ -845,8 +845,9 @@ module plm_tb;
 
     // rebuild racing an eviction of its stripe
     set_failed(1, 3);
-    for (int n = 0; n < 6; n++) begin
-      bit [26:0] victim = region_base(3) + 27'(4096 + n * 8);
+    // victims 9 stripes apart, so that the races fall on every bank
+    for (int n = 0; n < 8; n++) begin
+      bit [26:0] victim = region_base(3) + 27'(4096 + n * 9);
       bit [26:0] other;
       if (victim[2:0] == 3)
         victim++;
