@@ -315,11 +315,24 @@ module plm_xbar_up (
         end
     end
 
-    // the grant names the kind and bank of the request it was given for
+    // The grant names the kind and bank of the request it was given for. They
+    // are copied from the request registers in every cycle, without the grant
+    // in front, because a partition reads them only with up_gnt.
+    always @(posedge clk) begin
+        up_gnt_kind <= req_kind;
+        up_gnt_bank <= req_bank;
+    end
+
+    // route of each partition's granted line
+    reg [1:0] route_kind [0:7];
+    reg [1:0] route_bank [0:7];
+
     always @(posedge clk) begin
         for (q = 0; q < 8; q = q + 1) begin
-            up_gnt_kind[q*2 +: 2] <= grant[q] ? req_kind[q*2 +: 2] : 2'd0;
-            up_gnt_bank[q*2 +: 2] <= grant[q] ? req_bank[q*2 +: 2] : 2'd0;
+            if (grant[q]) begin
+                route_kind[q] <= req_kind[q*2 +: 2];
+                route_bank[q] <= req_bank[q*2 +: 2];
+            end
         end
     end
 
@@ -418,8 +431,57 @@ module plm_xbar_up (
     assign line_reserve = line_reserve_q;
     assign line_reserve_index = line_reserve_index_q;
 
-    // crossbar into the banks, by the stripe's bank
-    reg [7:0]   bank_select [0:3];
+    // Line selects at E1. A line granted in cycle t is in E1 from t+6 to t+9,
+    // and its partition's lockout reads 2 in t+5, so the selects are loaded
+    // from the route then and held for four cycles. The wide muxes below see
+    // only these registers, one copy per bank, and e1_valid only gates the
+    // bank's valid bit.
+    reg [7:0] bank_select [0:3];
+    reg [7:0] rebuilt_select;
+    reg [1:0] arrival_left [0:7];
+
+    always @(posedge clk) begin
+        for (q = 0; q < 8; q = q + 1) begin
+            if (!rst_n) begin
+                arrival_left[q] <= 2'd0;
+                rebuilt_select[q] <= 1'b0;
+                for (b = 0; b < 4; b = b + 1) begin
+                    bank_select[b][q] <= 1'b0;
+                end
+            end else if (lockout[q] == 3'd2) begin
+                arrival_left[q] <= 2'd3;
+                rebuilt_select[q] <= route_kind[q] == `UP_REBUILT;
+                for (b = 0; b < 4; b = b + 1) begin
+                    bank_select[b][q] <= (route_kind[q] == `UP_DELTA || route_kind[q] == `UP_CONTRIB)
+                                         && route_bank[q] == b[1:0];
+                end
+            end else if (arrival_left[q] != 2'd0) begin
+                arrival_left[q] <= arrival_left[q] - 2'd1;
+            end else begin
+                rebuilt_select[q] <= 1'b0;
+                for (b = 0; b < 4; b = b + 1) begin
+                    bank_select[b][q] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // A partition sends exactly the line it was granted, at a fixed distance.
+    always @(posedge clk) begin
+        if (rst_n) begin
+            for (q = 0; q < 8; q = q + 1) begin
+                if (e1_valid[q]) begin
+                    assert (rebuilt_select[q] == (e1_kind[q*2 +: 2] == `UP_REBUILT));
+                    for (b = 0; b < 4; b = b + 1) begin
+                        assert (bank_select[b][q] == ((e1_kind[q*2 +: 2] == `UP_DELTA || e1_kind[q*2 +: 2] == `UP_CONTRIB)
+                                                      && e1_stripe[q*27 +: 2] == b[1:0]));
+                    end
+                end
+            end
+        end
+    end
+
+    // crossbar into the banks
     reg [3:0]   bank_valid_r;
     reg [7:0]   bank_kind_r;
     reg [7:0]   bank_flit_r;
@@ -441,9 +503,6 @@ module plm_xbar_up (
         bank_target_r = 12'd0;
         for (b = 0; b < 4; b = b + 1) begin
             for (q = 0; q < 8; q = q + 1) begin
-                bank_select[b][q] = e1_valid[q]
-                                    && (e1_kind[q*2 +: 2] == `UP_DELTA || e1_kind[q*2 +: 2] == `UP_CONTRIB)
-                                    && e1_stripe[q*27 +: 2] == b[1:0];
                 if (bank_select[b][q]) begin
                     bank_kind_r[b*2 +: 2] = bank_kind_r[b*2 +: 2] | e1_kind[q*2 +: 2];
                     bank_flit_r[b*2 +: 2] = bank_flit_r[b*2 +: 2] | e1_flit[q*2 +: 2];
@@ -455,7 +514,7 @@ module plm_xbar_up (
                     bank_target_r[b*3 +: 3] = bank_target_r[b*3 +: 3] | e1_target[q*3 +: 3];
                 end
             end
-            bank_valid_r[b] = bank_select[b] != 8'd0;
+            bank_valid_r[b] = (bank_select[b] & e1_valid) != 8'd0;
         end
     end
 
@@ -502,8 +561,10 @@ module plm_xbar_up (
         fix_valid = 1'b0;
         fix_value = 27'd0;
         for (q = 0; q < 8; q = q + 1) begin
-            if (e1_valid[q] && e1_kind[q*2 +: 2] == `UP_REBUILT) begin
+            if (e1_valid[q] && rebuilt_select[q]) begin
                 rebuilt_valid = 1'b1;
+            end
+            if (rebuilt_select[q]) begin
                 rebuilt_flit = rebuilt_flit | e1_flit[q*2 +: 2];
                 rebuilt_data = rebuilt_data | e1_data[q*128 +: 128];
                 rebuilt_error = rebuilt_error | e1_flags[q*2 + `UPF_ERROR];
