@@ -161,7 +161,6 @@ module plm_fabric_port (
     // for the lookup. A first beat that is no request may load an empty head,
     // which head_valid then leaves unused.
     wire       behind_queued = queue_count >= 3'd2;
-    wire       head_load = head_pop ? behind_queued || taking_first : queue_count == 3'd0 && taking_first;
     wire [4:0] port_value = {fab_wr_data[8], fab_wr_data[6:4], fab_wr_data[16]};
 
     always @(posedge clk) begin
@@ -195,18 +194,34 @@ module plm_fabric_port (
         end
     end
 
-    wire [29:0] load_addr = behind_queued ? queue_addr[behind] : fab_wr_addr;
+    // Both candidates for the next head are formed before head_pop arrives,
+    // so the pop, which ends the lookup's compare, drives only the last mux.
+    wire        hold_load = queue_count == 3'd0 && taking_first;
+    wire [29:0] pop_addr = behind_queued ? queue_addr[behind] : fab_wr_addr;
+    wire [29:0] hold_addr = hold_load ? fab_wr_addr : head_addr;
 
-    assign head_next_addr = head_load ? load_addr : head_addr;
+    assign head_next_addr = head_pop ? pop_addr : hold_addr;
+
+    wire [1:0] load_op = behind_queued ? queue_op[behind] : fab_wr_op;
+    wire [7:0] load_tag = behind_queued ? queue_tag[behind] : fab_wr_tag;
+    wire [1:0] load_pool = behind_queued ? queue_pool[behind] : alloc_index;
+    wire [3:0] load_opcode = behind_queued ? queue_opcode[behind] : fab_wr_data[3:0];
+    wire [4:0] load_value = behind_queued ? queue_value[behind] : port_value;
 
     always @(posedge clk) begin
-        if (head_load) begin
-            head_op <= behind_queued ? queue_op[behind] : fab_wr_op;
-            head_addr <= load_addr;
-            head_tag <= behind_queued ? queue_tag[behind] : fab_wr_tag;
-            head_pool <= behind_queued ? queue_pool[behind] : alloc_index;
-            head_opcode <= behind_queued ? queue_opcode[behind] : fab_wr_data[3:0];
-            head_value <= behind_queued ? queue_value[behind] : port_value;
+        head_addr <= head_next_addr;
+        if (head_pop) begin
+            head_op <= load_op;
+            head_tag <= load_tag;
+            head_pool <= load_pool;
+            head_opcode <= load_opcode;
+            head_value <= load_value;
+        end else if (hold_load) begin
+            head_op <= fab_wr_op;
+            head_tag <= fab_wr_tag;
+            head_pool <= alloc_index;
+            head_opcode <= fab_wr_data[3:0];
+            head_value <= port_value;
         end
     end
 
