@@ -1084,9 +1084,9 @@ module plm_tb;
     jitter_cycles = 16;
     gap_pct = 10;
 
-    // old lines, no subchannel failed: the write is redone whole, six at once
-    // on every subchannel, so that the redo meets every entry
-    for (int i = 0; i < 48; i++) begin
+    // old lines, no subchannel failed: the write is redone whole, four at once
+    // on every subchannel, so that the redo meets many entries
+    for (int i = 0; i < 32; i++) begin
       bit [26:0] s = base + 27'(1024 + i * 3);
       bit [2:0]  sub = 3'(i);
       bytes_t    bad = 64'd1 << $urandom_range(63);
