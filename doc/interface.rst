@@ -491,7 +491,13 @@ Resets
 ``core_rst_n`` and each ``chN_rst_n`` are asynchronous, asserted low. Each
 domain has its own reset synchronizer. The core reset is synchronized once at
 the top and reaches every partition through two pipeline registers, so the
-whole core domain leaves reset in one cycle.
+whole core domain leaves reset in one cycle. The core domain is in reset from
+the third ``core_clk`` edge after ``core_rst_n`` falls (the synchronizer's
+output and the two pipeline registers), and ``fab_wr_ready`` and
+``fab_rd_valid`` are low from then on. A beat taken in the two cycles before
+is lost with the rest of the domain's state. The channel domain's reset works
+the same way with its own synchronizer, behind which the partition's channel
+side is in reset from the second ``ch_clk`` edge.
 
 A core reset alone:
 
