@@ -495,9 +495,8 @@ whole core domain leaves reset in one cycle. The core domain is in reset from
 the third ``core_clk`` edge after ``core_rst_n`` falls (the synchronizer's
 output and the two pipeline registers), and ``fab_wr_ready`` and
 ``fab_rd_valid`` are low from then on. A beat taken in the two cycles before
-is lost with the rest of the domain's state. The channel domain's reset works
-the same way with its own synchronizer, behind which the partition's channel
-side is in reset from the second ``ch_clk`` edge.
+is lost with the rest of the domain's state. A channel reset enters its
+partition's channel side through that partition's own synchronizer.
 
 A core reset alone:
 
