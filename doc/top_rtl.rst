@@ -45,6 +45,9 @@ stall are looked up in consecutive cycles until the queue has caught up. For
 example, when the first line of a burst waits three cycles for a data credit,
 the two lines behind it fill the queue, all three are looked up in the three
 cycles after the credit returns, and the port has not stopped.
+Both candidates for the next head, the entry behind it and the current one,
+are formed before the lookup's result arrives, so the pop drives only the
+last mux into the head registers and the next lookup operand.
 
 ``fab_wr_ready`` comes from a register. It is high when the queue will have a
 free entry after the current cycle and, for the first beat of a line, a pool
@@ -215,6 +218,17 @@ are booked in the target's calendar. A line of the down-link scheduler starts
 only when none of its four cycles is booked, and a command only when its one
 cycle is free.
 
+The crossbar behind E1 does not decode the flits' own kind and stripe. We
+keep the kind and bank of every grant for its partition, and when the
+partition's lockout reads 2, in t+5, we load them into one select register
+per bank and one for the response lines. The select holds for the four
+cycles in which the line is in E1, so each bank's mux is driven from its own
+flops, and ``e1_valid`` only gates the bank's valid bit. An assertion in the
+hub checks that every flit in E1 matches the select it meets. For the same
+reason ``up_gnt_kind`` and ``up_gnt_bank`` are copies of the request
+registers in every cycle, and the partition reads them only with
+``up_gnt``.
+
 Rebuilt lines pass one more register on their way from E1 to the response
 lines. The line booked at the grant is kept for each partition, because a
 partition is granted again only after its line has arrived.
@@ -357,7 +371,7 @@ plusarg          what it does
 Known limits
 ------------
 
-* After synthesis without scan the top has about 80,700 cells, against the
+* After synthesis without scan the top has about 81,100 cells, against the
   37,000 of the estimate and the specification's ceiling of 74,000. Some
   23,900 are flip-flops, and most of the rest are the inverters behind them,
   because the kit's flip-flops have only a QN output. The link stages hold
