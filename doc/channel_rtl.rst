@@ -45,7 +45,8 @@ register, which keeps 512 XOR gates per entry out of the design.
 Wide registers are written through clock gates (``plm_clock_gate``), one for
 each quarter of a line, half of a mask or FIFO slot. Their test enable is
 ``scan_en``. The data registers have no reset, because a valid bit in the
-control always says whether they are meaningful.
+control always says whether they are meaningful. The down-link edge registers
+are the exception to the gating (see Pipeline).
 
 ============================  ===================================  ==========
 down-link kind                entry                                credit
@@ -144,7 +145,12 @@ Pipeline
 
 Every link input is registered at the partition's edge (``dn_*``,
 ``up_gnt*`` and ``cfg_*``), and the control works from those registers. Every link output
-leaves from a register. The main timing steps on the core side are these.
+leaves from a register. The edge registers load every cycle, with no clock
+gate and no enable, and only the control's use of ``dn_valid`` decides
+whether a flit counts. A gate enabled by ``dn_valid`` would have to meet
+setup at its own clock pin, which the tree reaches about 110 ps before the
+registers, and the link budget leaves no room for that. The main timing
+steps on the core side are these.
 
 =============================  ============================================
 step                           cycle
@@ -366,6 +372,10 @@ Verilator: the FIFO across unrelated clocks with random stalls and resets of
 either side, and the partition against a controller model that answers reads
 out of order. They use a behavioural model of the clock gate cell of their
 own. The block's testbench covers the partition where it stands.
+
+Between operations the partition test drives random values on every
+``dn_*`` field while ``dn_valid`` is low, so a use of an edge register that
+the valid bit does not qualify corrupts a line and fails the run.
 
 The partition test drives these channel reset cases. Each checks the
 controller model's memory against the line expected without a reset, and

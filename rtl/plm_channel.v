@@ -113,26 +113,9 @@ reg [2:0]   channel_id_q;
 reg         failed_valid_q;
 reg [2:0]   failed_sub_q;
 
-wire dn_clk;
-
-plm_clock_gate u_dn_gate (
-    .clk         (core_clk),
-    .enable      (dn_valid),
-    .test_enable (scan_en),
-    .gated_clk   (dn_clk)
-);
-
-always @(posedge dn_clk) begin
-    dn_kind_q   <= dn_kind;
-    dn_flit_q   <= dn_flit;
-    dn_data_q   <= dn_data;
-    dn_mask_q   <= dn_mask;
-    dn_lock_q   <= dn_lock;
-    dn_stripe_q <= dn_stripe;
-    dn_flags_q  <= dn_flags;
-    dn_aux_q    <= dn_aux;
-end
-
+// The down-link registers load every cycle, with no gate and no enable. A
+// gate enabled from dn_valid would take its setup at its own clock pin, ahead
+// of the registers, and the link budget leaves no room for that.
 always @(posedge core_clk) begin
     if (core_rst) begin
         dn_valid_q    <= 1'b0;
@@ -145,6 +128,15 @@ always @(posedge core_clk) begin
         up_gnt_kind_q <= up_gnt_kind;
         up_gnt_bank_q <= up_gnt_bank;
     end
+
+    dn_kind_q   <= dn_kind;
+    dn_flit_q   <= dn_flit;
+    dn_data_q   <= dn_data;
+    dn_mask_q   <= dn_mask;
+    dn_lock_q   <= dn_lock;
+    dn_stripe_q <= dn_stripe;
+    dn_flags_q  <= dn_flags;
+    dn_aux_q    <= dn_aux;
 
     channel_id_q   <= cfg_channel_id;
     failed_valid_q <= cfg_failed_valid;

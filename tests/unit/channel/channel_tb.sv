@@ -437,6 +437,17 @@ task automatic send(input bit [2:0] kind, input bit [4:0] lock, input bit [26:0]
     end
     @(posedge core_clk);
     dn_valid <= #20 1'b0;
+
+    // The fields carry junk while dn_valid is low, because the partition's
+    // edge registers take them every cycle and must not act on them.
+    dn_kind   <= #20 3'($urandom);
+    dn_flit   <= #20 2'($urandom);
+    dn_data   <= #20 {$urandom, $urandom, $urandom, $urandom};
+    dn_mask   <= #20 16'($urandom);
+    dn_lock   <= #20 5'($urandom);
+    dn_stripe <= #20 27'($urandom);
+    dn_flags  <= #20 4'($urandom);
+    dn_aux    <= #20 3'($urandom);
 endtask
 
 task automatic wait_line(output up_line_t line);
