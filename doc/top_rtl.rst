@@ -95,7 +95,10 @@ stripe have finished.
 
 A write whose completion is ``OLD_BAD`` sets the whole-stripe flag of its
 entry and waits for its redo. Redos go one at a time, ahead of a gather that
-waits on the same entry, once every other line is itself waiting for a redo.
+waits on the same entry, once every other line has finished or is itself
+waiting for a redo. A redo that waited for the other bad write too would
+hang both. With two bad old lines in one stripe, each redo gathers the other
+line, which is still flagged, so both end spoilt.
 
 The recompute queue has one entry for each hold-buffer entry that can send
 ``FIX`` (56 at ``LINE_DEPTH`` 6), and a ``FIX`` for a stripe that is already
@@ -162,16 +165,16 @@ The wide fields of a flit are clocked only with their valid bit. The
 partition registers its link inputs again at its edge, so a flit from the
 top's output register reaches the partition's logic three edges later.
 
-=====================================  ====================  ==============
-path                                   edges, before         edges, now
-=====================================  ====================  ==============
-hub grant decision to ``up_gnt`` pin   1                     2
-partition request to grant decision    1                     2
-flit leaving a partition to bank write 4                     5 (limit 6)
-``DONE_DELTA`` to busy bit clear       7                     8
-credit pulse to the top's counter      2                     3
-down-link output register to pin       0                     1
-=====================================  ====================  ==============
+======================================  ====================  ==============
+path                                    edges, before         edges, now
+======================================  ====================  ==============
+hub grant decision to ``up_gnt`` pin    1                     2
+partition request to grant decision     1                     2
+flit leaving a partition to bank write  4                     5 (limit 6)
+``DONE_DELTA`` to busy bit clear        7                     8
+credit pulse to the top's counter       2                     3
+down-link output register to pin        0                     1
+======================================  ====================  ==============
 
 Link hub and booking
 --------------------
@@ -331,9 +334,10 @@ Unit tests
 ``make unit-top`` builds the block smoke test in ``tests/unit/top`` with the
 partition's RTL, a controller model per channel (reads answered after 30 to
 37 of its cycles, write beats stalled one cycle in eight) and the clock gate
-modelled by its function. Each run checks DRAM and the parity lines against
-its own record of the writes, and ends with BENCH PASS or BENCH FAIL. In
-every run the test also checks at each partition's pins that the line sent
+modelled by its function. The controller model can flag bytes of a line as
+uncorrectable for its next read only, or for every read until the line is
+written. Each run checks DRAM and the parity lines against its own record
+of the writes, and ends with BENCH PASS or BENCH FAIL. In every run the test also checks at each partition's pins that the line sent
 after a grant has the kind and bank that the grant named, and that no write
 borrows a rebuild entry while a gather or a redo waits, and it counts
 lookups, back-to-back lookups, lends and the records in use. ``make
@@ -341,32 +345,36 @@ unit-top`` lints the top first and runs every run in Verilator with
 assertions on, and ``make unit-top-sim`` runs them in the four-state
 simulator.
 
-===============  ===========================================================
-plusarg          what it does
-===============  ===========================================================
-(none)           336 line writes over 48 stripes that evict each other,
-                 partial masks, two flushes, rebuild reads and writes with
-                 subchannel 3 failed, a rebuild read of a healthy line, the
-                 parity-home and reserved-opcode counters, and a status read
-                 right behind a reserved operation code
-``+stream``      4,200 line writes in address order over 600 stripes, the
-                 rate over the last 3,500, flush and check
-``+errors``      an old line and an old parity line with a bad byte: the redo
-                 and the recompute, and their counters
-``+race``        rebuild reads before and after the eviction of their
-                 stripe's partial, with victims held in their slots
-``+chreset``     a reset of channel 2 during writes: writes replayed and
-                 counted, and parity equal to the XOR of the data lines in
-                 DRAM
-``+corereset``   a core reset during writes, ``fab_wr_ready`` low for three
-                 cycles after it, then writes to new stripes
+=================  ===========================================================
+plusarg            what it does
+=================  ===========================================================
+(none)             336 line writes over 48 stripes that evict each other,
+                   partial masks, two flushes, rebuild reads and writes with
+                   subchannel 3 failed, a rebuild read of a healthy line, the
+                   parity-home and reserved-opcode counters, and a status read
+                   right behind a reserved operation code
+``+stream``        4,200 line writes in address order over 600 stripes, the
+                   rate over the last 3,500, flush and check
+``+errors``        an old line and an old parity line with a bad byte: the redo
+                   and the recompute, and their counters
+``+twobad``        two writes to one stripe whose old lines stay bad: both
+                   redos finish within 20,000 cycles, spoilt, with DRAM and
+                   parity unchanged and ``ERR_OLD_LINE`` and ``ERR_REBUILD``
+                   at two each
+``+race``          rebuild reads before and after the eviction of their
+                   stripe's partial, with victims held in their slots
+``+chreset``       a reset of channel 2 during writes: writes replayed and
+                   counted, and parity equal to the XOR of the data lines in
+                   DRAM
+``+corereset``     a core reset during writes, ``fab_wr_ready`` low for three
+                   cycles after it, then writes to new stripes
 ``+backpressure``  five rebuild reads while ``fab_rd_ready`` is low
-``+random``      1,500 line writes to random stripes, each of which evicts,
-                 flush and check, and more records than slots in use in a
-                 bank at some time
-``+lend``        bursts of writes to partition 2 that borrow its rebuild
-                 entry, among rebuild reads with subchannel 5 failed
-===============  ===========================================================
+``+random``        1,500 line writes to random stripes, each of which evicts,
+                   flush and check, and more records than slots in use in a
+                   bank at some time
+``+lend``          bursts of writes to partition 2 that borrow its rebuild
+                   entry, among rebuild reads with subchannel 5 failed
+=================  ===========================================================
 
 Known limits
 ------------

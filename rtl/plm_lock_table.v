@@ -258,9 +258,11 @@ module plm_lock_table (
         end
     end
 
-    // Operations ready to issue. A redo goes first, once every other line but
-    // a waiting gather's target has finished. A gather goes when no other line
-    // of the stripe is busy and no redo waits.
+    // Operations ready to issue. A redo goes first, once every other line has
+    // finished or waits for its own redo, apart from a waiting gather's target.
+    // Waiting for another OLD_BAD write would deadlock two of them in one
+    // stripe. A gather goes when no other line of the stripe is busy and no
+    // redo waits.
     reg [31:0] redo_ready;
     reg [31:0] gather_ready;
     reg [31:0] ready;

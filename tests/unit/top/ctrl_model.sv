@@ -23,6 +23,7 @@ module ctrl_model #(
 
     logic [511:0] mem [int unsigned];
     logic [31:0]  bad [int unsigned];
+    logic [31:0]  kept_bad [int unsigned];
 
     typedef struct {
         logic [2:0]   tag;
@@ -50,6 +51,12 @@ module ctrl_model #(
         bad[stripe] = mask;
     endfunction
 
+    // every read of this stripe reports these bytes of its first half bad,
+    // until the line is written
+    function automatic void keep_bad(input logic [26:0] stripe, input logic [31:0] mask);
+        kept_bad[stripe] = mask;
+    endfunction
+
     // stalls now and then, and reads answered after a fixed latency
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -74,6 +81,7 @@ module ctrl_model #(
                         end
                     end
                     mem[req_addr] = line;
+                    kept_bad.delete(req_addr);
                     write_second <= !req_last;
                 end else begin
                     read_t entry;
@@ -83,6 +91,9 @@ module ctrl_model #(
                     if (bad.exists(req_addr)) begin
                         entry.bad = bad[req_addr];
                         bad.delete(req_addr);
+                    end
+                    if (kept_bad.exists(req_addr)) begin
+                        entry.bad = entry.bad | kept_bad[req_addr];
                     end
                     entry.due = cycle + LATENCY;
                     pending.push_back(entry);

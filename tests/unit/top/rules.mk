@@ -4,7 +4,7 @@ UNIT_TOP_DIR := $(BUILD)/rtl_top/unit
 UNIT_TOP_FILES := tb/models/fakeram_256x128.v tb/models/fakeram7_128x64.v \
 	tests/unit/top/icg_model.sv tests/unit/top/ctrl_model.sv tests/unit/top/grant_check.sv \
 	tests/unit/top/smoke_tb.sv
-UNIT_TOP_RUNS := smoke stream errors race chreset corereset backpressure random lend
+UNIT_TOP_RUNS := smoke stream errors twobad race chreset corereset backpressure random lend
 
 .PHONY: unit-top unit-top-sim lint-top
 

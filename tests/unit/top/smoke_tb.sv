@@ -119,6 +119,7 @@ module smoke_tb;
     int lookups = 0;
     int back_to_back = 0;
     int most_records = 0;
+    int most_redos = 0;
     logic looked_before = 1'b0;
 
     always @(posedge core_clk) begin
@@ -139,6 +140,11 @@ module smoke_tb;
                         $display("smoke: a write borrowed a rebuild entry while a redo waited");
                         errors++;
                     end
+                end
+            end
+            for (int i = 0; i < 32; i++) begin
+                if ($countones(dut.u_sequencer.u_lock_table.redo_pend[i]) > most_redos) begin
+                    most_redos = $countones(dut.u_sequencer.u_lock_table.redo_pend[i]);
                 end
             end
             if ($countones(dut.g_bank[0].u_bank.rec_valid) > most_records) most_records = $countones(dut.g_bank[0].u_bank.rec_valid);
@@ -268,6 +274,19 @@ module smoke_tb;
         endcase
     endfunction
 
+    function automatic void keep_bad(input int sub, input logic [26:0] stripe);
+        case (sub)
+            0: u_ctrl0.keep_bad(stripe, 32'h20);
+            1: u_ctrl1.keep_bad(stripe, 32'h20);
+            2: u_ctrl2.keep_bad(stripe, 32'h20);
+            3: u_ctrl3.keep_bad(stripe, 32'h20);
+            4: u_ctrl4.keep_bad(stripe, 32'h20);
+            5: u_ctrl5.keep_bad(stripe, 32'h20);
+            6: u_ctrl6.keep_bad(stripe, 32'h20);
+            default: u_ctrl7.keep_bad(stripe, 32'h20);
+        endcase
+    endfunction
+
     function automatic logic [511:0] random_line();
         logic [511:0] line;
         for (int i = 0; i < 16; i++) line[i*32 +: 32] = $urandom;
@@ -380,6 +399,64 @@ module smoke_tb;
             if (r.word[31:24] !== 8'd1 || r.word[39:32] !== 8'd1 || r.word[11:6] !== 6'd0) begin
                 $display("smoke: counters after errors %h", r.word);
                 errors++;
+            end
+            finish_run();
+        end
+
+        // Two writes to one stripe whose old lines both stay bad, with no
+        // subchannel failed. Each redo gathers the other's old line and ends
+        // spoilt, neither write lands, and ERR_OLD_LINE and ERR_REBUILD count
+        // two each.
+        if ($test$plusargs("twobad")) begin
+            logic [26:0]  s;
+            logic [2:0]   first;
+            logic [2:0]   second;
+            logic [511:0] kept_first;
+            logic [511:0] kept_second;
+            int           waited;
+            s = 27'd900;
+            stripes.push_back(s);
+            for (int sub = 0; sub < 8; sub++) begin
+                if (sub == s[2:0]) continue;
+                write_line({s, sub[2:0]}, random_line(), '1);
+            end
+            flush();
+
+            first = other_line(s, -1);
+            second = other_line(s, first);
+            kept_first = expected[{s, first}];
+            kept_second = expected[{s, second}];
+            keep_bad(first, s);
+            keep_bad(second, s);
+            write_line({s, first}, random_line(), 64'h0000_00ff_0000_ff00);
+            write_line({s, second}, random_line(), 64'h00ff_0000_0000_00ff);
+            expected[{s, first}] = kept_first;
+            expected[{s, second}] = kept_second;
+
+            // The redos take some 300 cycles. A stripe still locked after
+            // 20,000 is taken for a deadlock, which ends the run early.
+            waited = 0;
+            while (dut.u_sequencer.lock_in_use != 32'd0 && waited < 20000) begin
+                @(posedge core_clk);
+                waited++;
+            end
+            if (dut.u_sequencer.lock_in_use != 32'd0) begin
+                $display("smoke: the two bad writes of stripe %h still hold their lock after %0d cycles", s, waited);
+                errors++;
+            end else begin
+                $display("smoke: the two bad writes finished %0d cycles after the second was sent", waited);
+                if (most_redos < 2) begin
+                    $display("smoke: the two redos never waited together");
+                    errors++;
+                end
+                flush();
+                check_stripes(stripes, -1);
+                config_packet(4'd3, '0, 8'h66);
+                wait_response(r);
+                if (r.word[31:24] !== 8'd2 || r.word[55:48] !== 8'd2 || r.word[11:6] !== 6'd0) begin
+                    $display("smoke: counters after two bad writes %h", r.word);
+                    errors++;
+                end
             end
             finish_run();
         end
