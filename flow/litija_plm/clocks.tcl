@@ -160,3 +160,49 @@ proc report_hold_share {stage} {
     }
     close $stream
 }
+
+# Clock nets behind a root that drive no register or SRAM and span at least
+# min_span um (half the perimeter of their pins' box): the long wires between
+# the root and the leaves, and the nets into the partitions.
+proc clock_trunk_nets {root min_span} {
+    set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set trunk {}
+    set nets [list $root]
+    set seen {}
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set leaf 0
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [pin_centre $iterm] x y
+            lappend xs $x
+            lappend ys $y
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|ICG)} $master]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend nets [$out getNet]
+                    }
+                }
+            } elseif {$master ne "plm_channel"} {
+                set leaf 1
+            }
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $units}]
+        if {!$leaf && $span >= $min_span} {
+            lappend trunk $net
+        }
+    }
+    return $trunk
+}

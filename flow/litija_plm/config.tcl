@@ -82,9 +82,17 @@ set cts_cluster_diameter 40
 # 120 ps across the levels does not leave room for.
 set cts_max_skew 80
 
+# The trunk goes on M6 and M7 and is estimated on M6. On M5 its estimate
+# came out about 100 ps short of the global routes. Nets under 80 um stay on
+# the lower layers, because a gate's 50 um net held to M6 and M7 beside the
+# hub came out with an 845 ps slew on the global routes.
+set clock_trunk_layers M6-M7
+set clock_trunk_estimate_layer M6
+set clock_trunk_min_span 80
+
 # repair after the tree
 set setup_margin 5
-set hold_margin 2
+set hold_margin 0
 set hold_buffer_percent 6
 
 # fill

@@ -9,6 +9,7 @@ load_constraints
 free_scan_enable
 run_hook
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_wire_rc -clock -layer $clock_trunk_estimate_layer
 
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
@@ -43,18 +44,33 @@ foreach name [dict keys $sram_pins] {
 detailed_placement
 global_connect
 
+# The trunk, every long clock net that feeds no register or SRAM, is kept on
+# the thick layers, whose resistance is about 60% of M4 and M5.
+set trunk [clock_trunk_nets $root $clock_trunk_min_span]
+puts "clock: [llength $trunk] trunk nets on $clock_trunk_layers"
+if {[llength [info commands keep_nets_on_layers]]} {
+    keep_nets_on_layers [lmap net $trunk {$net getName}] $clock_trunk_layers
+}
+
 # port budgets against the mean arrival of the built tree
 set ::clock_tree_built 1
 load_constraints
 free_scan_enable
 set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_trunk_estimate_layer
 estimate_parasitics -placement
 report_core_clock cts_built
 
 # repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+# The partitions' channel inputs come straight from the top's ports. The hold
+# that the partition's view asks there is met inside the partition, so hold
+# repair passes over these pins, and the reports count them again.
+set channel_inputs [get_pins {u_channel*/ch_rsp* u_channel*/ch_req_ready}]
+set_false_path -hold -to $channel_inputs
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+unset_path_exceptions -hold -to $channel_inputs
 detailed_placement
 check_placement -verbose
 

@@ -11,6 +11,14 @@ free_scan_enable
 set_propagated_clock [all_clocks]
 run_hook
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_wire_rc -clock -layer $clock_trunk_estimate_layer
+
+# clock trunk on the thick layers
+set block [ord::get_db_block]
+set trunk [clock_trunk_nets [[$block findBTerm core_clk] getNet] $clock_trunk_min_span]
+if {[llength [info commands keep_nets_on_layers]]} {
+    keep_nets_on_layers [lmap net $trunk {$net getName}] $clock_trunk_layers
+}
 
 # routes
 global_route -congestion_report_file $build/grt_congestion.rpt -verbose -allow_congestion
@@ -22,12 +30,23 @@ report_checks -path_delay max -group_path_count 20 -format end
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -group_path_count 20 -format end
 report_checks -path_delay min -digits 1
+report_core_clock grt_routed
 
 # repair, with the routes of changed nets redone
+# The tree is evened out on its routes first, within the builder's skew bound.
 global_route -start_incremental
+if {[llength [info commands even_clock_tree]]} {
+    even_clock_tree $cts_max_skew
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+# The partitions' channel inputs come straight from the top's ports. The hold
+# that the partition's view asks there is met inside the partition, so hold
+# repair passes over these pins, and the reports count them again.
+set channel_inputs [get_pins {u_channel*/ch_rsp* u_channel*/ch_req_ready}]
+set_false_path -hold -to $channel_inputs
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+unset_path_exceptions -hold -to $channel_inputs
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion.rpt
 check_placement -verbose

@@ -8,8 +8,11 @@ LITIJA_PLM_SDC := constraints/litija_plm.func.sdc
 LITIJA_PLM_VIEWS ?= $(BUILD)/plm_channel/final
 LITIJA_PLM_SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
-LITIJA_PLM_FLOW := flow/common/setup.tcl flow/litija_plm/config.tcl $(LITIJA_PLM_SDC)
+# the layout tool's own settings for the top, read by every stage
+LITIJA_PLM_HOOK := tools/hooks/litija_plm.tcl
+LITIJA_PLM_FLOW := flow/common/setup.tcl flow/litija_plm/config.tcl $(LITIJA_PLM_SDC) $(LITIJA_PLM_HOOK)
 LITIJA_PLM_PARTITION := $(LITIJA_PLM_VIEWS)/plm_channel.lef $(wildcard $(LITIJA_PLM_VIEWS)/plm_channel_ss.lib)
+LITIJA_PLM_STAGE := FLOW_PARTITION_VIEWS=$(LITIJA_PLM_VIEWS) FLOW_HOOK=$(LITIJA_PLM_HOOK)
 
 .PHONY: synth-litija_plm floorplan-litija_plm place-litija_plm route-check-litija_plm \
 	cts-litija_plm grt-litija_plm route-litija_plm picture-litija_plm picture-cts-litija_plm check-floorplan-litija_plm \
@@ -46,7 +49,7 @@ $(LITIJA_PLM)/floorplan.stamp: STAMP_FILES = $(LITIJA_PLM)/synth/litija_plm.v $(
 	$(LITIJA_PLM_FLOW) flow/litija_plm/floorplan.tcl flow/litija_plm/power.tcl flow/common/pins.tcl flow/common/scan.tcl
 $(LITIJA_PLM)/floorplan.stamp: $(LITIJA_PLM)/synth/litija_plm.v
 $(LITIJA_PLM)/floorplan.odb: $(LITIJA_PLM)/floorplan.stamp
-	$(call pnr,litija_plm,../litija_plm/floorplan,FLOW_PARTITION_VIEWS=$(LITIJA_PLM_VIEWS))
+	$(call pnr,litija_plm,../litija_plm/floorplan,$(LITIJA_PLM_STAGE))
 	@grep -E '^(floorplan|scan):' $(LITIJA_PLM)/floorplan.log
 
 # placement, chains and repair
@@ -54,19 +57,19 @@ $(LITIJA_PLM)/place.stamp: STAMP_FILES = $(LITIJA_PLM)/floorplan.def $(LITIJA_PL
 	flow/litija_plm/place.tcl flow/common/scan.tcl
 $(LITIJA_PLM)/place.stamp: $(LITIJA_PLM)/floorplan.odb
 $(LITIJA_PLM)/place.odb: $(LITIJA_PLM)/place.stamp
-	$(call pnr,litija_plm,../litija_plm/place,FLOW_PARTITION_VIEWS=$(LITIJA_PLM_VIEWS))
+	$(call pnr,litija_plm,../litija_plm/place,$(LITIJA_PLM_STAGE))
 	@grep -E '^(worst slack|tns|Design area)' $(LITIJA_PLM)/place.log
 
 # global route: overflow, wires at each link cut, congestion map
 $(LITIJA_PLM)/route_check.stamp: STAMP_FILES = $(LITIJA_PLM)/place.def $(LITIJA_PLM_FLOW) flow/litija_plm/route_check.tcl
 $(LITIJA_PLM)/route_check.stamp: $(LITIJA_PLM)/place.odb
 $(LITIJA_PLM)/cuts.rpt: $(LITIJA_PLM)/route_check.stamp
-	$(call pnr,litija_plm,../litija_plm/route_check,FLOW_PARTITION_VIEWS=$(LITIJA_PLM_VIEWS))
+	$(call pnr,litija_plm,../litija_plm/route_check,$(LITIJA_PLM_STAGE))
 	python3 flow/litija_plm/congestion_png.py $(LITIJA_PLM)/congestion.csv $(LITIJA_PLM)/congestion.png
 	@cat $@
 
 # clock tree and repair, with the partition's SS and FF views in one session
-LITIJA_PLM_CORNERS := FLOW_CORNERS="SS FF" FLOW_PARTITION_VIEWS=$(LITIJA_PLM_VIEWS)
+LITIJA_PLM_CORNERS := FLOW_CORNERS="SS FF" $(LITIJA_PLM_STAGE)
 $(LITIJA_PLM)/cts.stamp: STAMP_FILES = $(LITIJA_PLM)/place.def $(LITIJA_PLM_FLOW) $(wildcard $(LITIJA_PLM_VIEWS)/plm_channel_*.lib) \
 	flow/litija_plm/cts.tcl flow/litija_plm/clocks.tcl flow/common/report.tcl
 $(LITIJA_PLM)/cts.stamp: $(LITIJA_PLM)/place.odb
@@ -75,7 +78,7 @@ $(LITIJA_PLM)/cts.odb: $(LITIJA_PLM)/cts.stamp
 	@grep -E '^figure ' $(LITIJA_PLM)/cts.log
 
 # global route and repair after the tree
-$(LITIJA_PLM)/grt.stamp: STAMP_FILES = $(LITIJA_PLM)/cts.def $(LITIJA_PLM_FLOW) flow/litija_plm/grt.tcl
+$(LITIJA_PLM)/grt.stamp: STAMP_FILES = $(LITIJA_PLM)/cts.def $(LITIJA_PLM_FLOW) flow/litija_plm/grt.tcl flow/litija_plm/clocks.tcl
 $(LITIJA_PLM)/grt.stamp: $(LITIJA_PLM)/cts.odb
 $(LITIJA_PLM)/grt.odb: $(LITIJA_PLM)/grt.stamp
 	$(call pnr,litija_plm,../litija_plm/grt,$(LITIJA_PLM_CORNERS))
