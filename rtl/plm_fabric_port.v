@@ -156,11 +156,12 @@ module plm_fabric_port (
     wire [1:0] alloc_index;
 
     wire [1:0] behind = queue_read + 2'd1;
-    wire [2:0] queue_next = queue_count + {2'd0, taking_request} - {2'd0, head_pop};
     // The head's source depends on registers alone, and only its load waits
     // for the lookup. A first beat that is no request may load an empty head,
     // which head_valid then leaves unused.
     wire       behind_queued = queue_count >= 3'd2;
+    wire [2:0] count_up = queue_count + 3'd1;
+    wire [2:0] count_down = queue_count - 3'd1;
     wire [4:0] port_value = {fab_wr_data[8], fab_wr_data[6:4], fab_wr_data[16]};
 
     always @(posedge clk) begin
@@ -170,8 +171,12 @@ module plm_fabric_port (
             queue_count <= 3'd0;
             head_valid <= 1'b0;
         end else begin
-            queue_count <= queue_next;
-            head_valid <= queue_next != 3'd0;
+            if (head_pop) begin
+                queue_count <= taking_request ? queue_count : count_down;
+            end else begin
+                queue_count <= taking_request ? count_up : queue_count;
+            end
+            head_valid <= taking_request || queue_count >= 3'd2 || (queue_count == 3'd1 && !head_pop);
             if (taking_request) begin
                 queue_write <= queue_write + 2'd1;
             end
@@ -259,6 +264,8 @@ module plm_fabric_port (
 
     wire in_fill = in_valid && in_second && in_real;
 
+    // An entry's state is cleared as its last flit leaves, so a take only
+    // sets entry_used and the parity-home compare drives no other bit.
     always @(posedge clk) begin
         for (i = 0; i < 4; i = i + 1) begin
             if (!rst_n) begin
@@ -267,13 +274,10 @@ module plm_fabric_port (
                 entry_granted[i] <= 1'b0;
                 entry_sending[i] <= 1'b0;
                 entry_flit[i] <= 2'd0;
-            end else if (taking_real_line && alloc_index == i[1:0]) begin
-                entry_used[i] <= 1'b1;
-                entry_full[i] <= 1'b0;
-                entry_granted[i] <= 1'b0;
-                entry_sending[i] <= 1'b0;
-                entry_flit[i] <= 2'd0;
             end else begin
+                if (taking_real_line && alloc_index == i[1:0]) begin
+                    entry_used[i] <= 1'b1;
+                end
                 if (in_fill && fill_index == i[1:0]) begin
                     entry_full[i] <= 1'b1;
                 end
@@ -287,6 +291,8 @@ module plm_fabric_port (
                     entry_flit[i] <= entry_flit[i] + 2'd1;
                     if (entry_flit[i] == 2'd3) begin
                         entry_used[i] <= 1'b0;
+                        entry_full[i] <= 1'b0;
+                        entry_granted[i] <= 1'b0;
                         entry_sending[i] <= 1'b0;
                     end
                 end
@@ -365,7 +371,20 @@ module plm_fabric_port (
     wire blocking_packet = taking_first && fab_wr_op == 2'd2 && (fab_wr_data[3:0] == 4'd1 || fab_wr_data[3:0] == 4'd2);
     wire block_next = block ? !block_release : blocking_packet;
     wire second_next = taking ? taking_line : expect_second;
-    wire pool_room = free_count > {2'd0, taking_real_line};
+
+    // Ready counts every first beat but a reserved one as a request, which
+    // keeps the parity-home compare on fab_wr_addr off its path. A parity-home
+    // write's first beat is always followed by its second, for which ready is
+    // high anyway, so ready equals the one from the exact count, as the
+    // assertion below checks. The pool's room is read before the take alike.
+    wire taking_slot = taking_first && fab_wr_op != 2'd3;
+    wire pool_room = free_count != 3'd0;
+    wire room_pop = !taking_slot || queue_count != QUEUE_DEPTH;
+    wire room_hold = taking_slot ? queue_count < 3'd3 : queue_count != QUEUE_DEPTH;
+
+    // The pop ends the lookup, so it only picks between two finished values.
+    wire ready_pop = !block_next && (second_next || (room_pop && pool_room));
+    wire ready_hold = !block_next && (second_next || (room_hold && pool_room));
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -373,7 +392,16 @@ module plm_fabric_port (
             fab_wr_ready <= 1'b0;
         end else begin
             block <= block_next;
-            fab_wr_ready <= !block_next && (second_next || (queue_next < QUEUE_DEPTH && pool_room));
+            fab_wr_ready <= head_pop ? ready_pop : ready_hold;
+        end
+    end
+
+    wire [2:0] queue_next = queue_count + {2'd0, taking_request} - {2'd0, head_pop};
+    wire       exact_ready = !block_next && (second_next || (queue_next < QUEUE_DEPTH && free_count > {2'd0, taking_real_line}));
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert ((head_pop ? ready_pop : ready_hold) == exact_ready);
         end
     end
 
