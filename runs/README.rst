@@ -17,4 +17,8 @@ litija_plm-synth-2         litija_plm    synthesis        -419    -289160   n/a 
 litija_plm-place-3         litija_plm    placement        -237.2  -346930   n/a     0         n/a    18,420  `litija_plm-place-3 <litija_plm-place-3.rst>`_
 litija_plm-cts-1           litija_plm    clock tree       -123.3  -228334   -111.5  n/a       n/a    18,577  `litija_plm-cts-1 <litija_plm-cts-1.rst>`_
 litija_plm-grt-1           litija_plm    global route     -635.8  -932324   -138.9  4         n/a    23,061  `litija_plm-grt-1 <litija_plm-grt-1.rst>`_
+litija_plm-grt-2           litija_plm    global route     -843.1  -514938   -123.0  5         n/a    18,974  `litija_plm-grt-2 <litija_plm-grt-2.rst>`_
+litija_plm-place-4         litija_plm    placement        -248.9  -202010   n/a     0         n/a    16,512  `litija_plm-place-4 <litija_plm-place-4.rst>`_
+litija_plm-cts-2           litija_plm    clock tree       -110.6  -193289   -138.4  n/a       n/a    17,090  `litija_plm-cts-2 <litija_plm-cts-2.rst>`_
+litija_plm-grt-3           litija_plm    global route     -131.9  -230659   -138.8  0         n/a    18,214  `litija_plm-grt-3 <litija_plm-grt-3.rst>`_
 =========================  ============  ===============  ======  ========  ======  ========  =====  ======  ================================================
