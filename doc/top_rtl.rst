@@ -340,7 +340,9 @@ written. Each run checks DRAM and the parity lines against its own record
 of the writes, and ends with BENCH PASS or BENCH FAIL. In every run the test also checks at each partition's pins that the line sent
 after a grant has the kind and bank that the grant named, and that no write
 borrows a rebuild entry while a gather or a redo waits, and it counts
-lookups, back-to-back lookups, lends and the records in use. ``make
+lookups, back-to-back lookups, lends and the records in use. Note that
+back-to-back lookups come only from a queue that filled behind a stall,
+because two-beat writes offer one request every two cycles. ``make
 unit-top`` lints the top first and runs every run in Verilator with
 assertions on, and ``make unit-top-sim`` runs them in the four-state
 simulator.
@@ -354,7 +356,7 @@ plusarg            what it does
                    parity-home and reserved-opcode counters, and a status read
                    right behind a reserved operation code
 ``+stream``        4,200 line writes in address order over 600 stripes, the
-                   rate over the last 3,500, flush and check
+                   rate over the last 3,500, at least one lend, flush and check
 ``+errors``        an old line and an old parity line with a bad byte: the redo
                    and the recompute, and their counters
 ``+twobad``        two writes to one stripe whose old lines stay bad: both
@@ -370,8 +372,8 @@ plusarg            what it does
                    cycles after it, then writes to new stripes
 ``+backpressure``  five rebuild reads while ``fab_rd_ready`` is low
 ``+random``        1,500 line writes to random stripes, each of which evicts,
-                   flush and check, and more records than slots in use in a
-                   bank at some time
+                   flush and check, more records than slots in use in a bank
+                   at some time, and at least one lookup right behind another
 ``+lend``          bursts of writes to partition 2 that borrow its rebuild
                    entry, among rebuild reads with subchannel 5 failed
 =================  ===========================================================

@@ -665,6 +665,12 @@ module smoke_tb;
                 $display("smoke: no bank held more records than slots");
                 errors++;
             end
+            // The evictions stall the port, and the queue that fills behind
+            // a stall must drain at one lookup a cycle.
+            if (back_to_back == 0) begin
+                $display("smoke: the random writes saw no back-to-back lookup");
+                errors++;
+            end
             finish_run();
         end
 
@@ -690,8 +696,10 @@ module smoke_tb;
             for (int k = 0; k < 600; k++) stripes.push_back(27'(k));
             flush();
             check_stripes(stripes, -1);
-            if (lends == 0 || back_to_back == 0) begin
-                $display("smoke: the stream saw no lend or no back-to-back lookup");
+            // Two-beat writes offer one request every two cycles, so a stream
+            // that never stalls has no back-to-back lookup to show.
+            if (lends == 0) begin
+                $display("smoke: the stream saw no lend");
                 errors++;
             end
             finish_run();
