@@ -157,8 +157,8 @@ module plm_fabric_port (
 
     wire [1:0] behind = queue_read + 2'd1;
     // The head's source depends on registers alone, and only its load waits
-    // for the lookup. A first beat that is no request may load an empty head,
-    // which head_valid then leaves unused.
+    // for the lookup. An empty head takes the port in every cycle, whether a
+    // beat is taken or not, and head_valid leaves what is no request unused.
     wire       behind_queued = queue_count >= 3'd2;
     wire [2:0] count_up = queue_count + 3'd1;
     wire [2:0] count_down = queue_count - 3'd1;
@@ -201,7 +201,7 @@ module plm_fabric_port (
 
     // Both candidates for the next head are formed before head_pop arrives,
     // so the pop, which ends the lookup's compare, drives only the last mux.
-    wire        hold_load = queue_count == 3'd0 && taking_first;
+    wire        hold_load = queue_count == 3'd0;
     wire [29:0] pop_addr = behind_queued ? queue_addr[behind] : fab_wr_addr;
     wire [29:0] hold_addr = hold_load ? fab_wr_addr : head_addr;
 
