@@ -71,7 +71,9 @@ The lookup operand is either the port's head registers or the head of the
 recompute queue, taking turns when both wait. In one cycle the lock table
 compares the stripe with all 32 entries, tests the line's busy bit and the
 entry's whole-stripe flag, picks the lowest free entry and sets the bit. The
-next lookup sees the result. Everything else that follows a lookup happens a
+next lookup sees the result. The state that every entry would take without a
+lookup is formed first, so the lookup's result only selects the last mux
+into the entry registers. Everything else that follows a lookup happens a
 cycle later: the pool line is granted its lock and flags, and the credit is
 taken. The credits that a lookup may still use leave out a take that is on
 its way, so two lookups for one partition in consecutive cycles cannot both

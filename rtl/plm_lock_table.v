@@ -121,7 +121,6 @@ module plm_lock_table (
     assign look_lock = hit_any ? hit_index : free_index;
 
     wire allocate = look_done && !hit_any;
-    wire join_entry = look_done && hit_any && look_whole;
 
     // completions, one bit per entry and line
     reg [7:0] cmp_finish [0:31];
@@ -137,20 +136,44 @@ module plm_lock_table (
         end
     end
 
-    reg [7:0]  busy_next [0:31];
-    reg [31:0] free_next;
+    // Each entry's state without a lookup is formed first, and the lookup,
+    // which settles last in the cycle, only picks between finished values.
+    // An entry that is taken was free and one that is looked up is valid.
+    reg [31:0] taken;
+    reg [31:0] looked;
     reg [31:0] cmp_free;
+    reg [7:0]  busy_kept [0:31];
+    reg [31:0] whole_kept;
+    reg [31:0] gather_pend_kept;
+    reg [31:0] gather_active_kept;
+    reg [7:0]  redo_pend_kept [0:31];
+    reg [31:0] redo_active_kept;
 
     // cmp_free leaves out the lookup, which never sets a bit in an entry that
     // holds the whole stripe, so whole-stripe operations see their end early.
     always @(*) begin
         for (i = 0; i < 32; i = i + 1) begin
+            taken[i] = allocate && free_index == i[4:0];
+            looked[i] = look_done && hit[i];
             cmp_free[i] = valid[i] && (busy[i] & ~cmp_finish[i]) == 8'd0;
-            busy_next[i] = busy[i] & ~cmp_finish[i];
-            if (look_done && hit[i]) begin
-                busy_next[i] = busy_next[i] | look_bits[(i / 8)*8 +: 8];
+            busy_kept[i] = busy[i] & ~cmp_finish[i];
+            whole_kept[i] = whole[i] || cmp_bad[i] != 8'd0;
+            gather_pend_kept[i] = gather_pend[i];
+            gather_active_kept[i] = gather_active[i];
+            redo_pend_kept[i] = redo_pend[i] | cmp_bad[i];
+            redo_active_kept[i] = redo_active[i];
+            if (issue_commit && !issue_redo && issue_lock == i[4:0]) begin
+                gather_pend_kept[i] = 1'b0;
+                gather_active_kept[i] = 1'b1;
+            end else if ((cmp_finish[i] & (8'd1 << gather_target[i])) != 8'd0) begin
+                gather_active_kept[i] = 1'b0;
             end
-            free_next[i] = cmp_free[i] && !(look_done && hit[i]);
+            if (issue_commit && issue_redo && issue_lock == i[4:0]) begin
+                redo_pend_kept[i] = redo_pend_kept[i] & ~(8'd1 << issue_target);
+                redo_active_kept[i] = 1'b1;
+            end else if ((cmp_finish[i] & (8'd1 << redo_line[i])) != 8'd0) begin
+                redo_active_kept[i] = 1'b0;
+            end
         end
     end
 
@@ -166,14 +189,21 @@ module plm_lock_table (
                 gather_active[i] <= 1'b0;
                 redo_pend[i] <= 8'd0;
                 redo_active[i] <= 1'b0;
-            end else if (allocate && free_index == i[4:0]) begin
+            end else if (taken[i]) begin
                 busy[i] <= look_bits[(i / 8)*8 +: 8];
                 whole[i] <= look_whole;
                 gather_pend[i] <= look_whole;
                 gather_active[i] <= 1'b0;
                 redo_pend[i] <= 8'd0;
                 redo_active[i] <= 1'b0;
-            end else if (free_next[i]) begin
+            end else if (looked[i]) begin
+                busy[i] <= busy_kept[i] | look_bits[(i / 8)*8 +: 8];
+                whole[i] <= whole_kept[i] || look_whole;
+                gather_pend[i] <= gather_pend_kept[i] || look_whole;
+                gather_active[i] <= gather_active_kept[i];
+                redo_pend[i] <= redo_pend_kept[i];
+                redo_active[i] <= redo_active_kept[i];
+            end else if (cmp_free[i]) begin
                 busy[i] <= 8'd0;
                 whole[i] <= 1'b0;
                 gather_pend[i] <= 1'b0;
@@ -181,29 +211,12 @@ module plm_lock_table (
                 redo_pend[i] <= 8'd0;
                 redo_active[i] <= 1'b0;
             end else begin
-                busy[i] <= busy_next[i];
-                if (cmp_bad[i] != 8'd0 || (join_entry && hit[i])) begin
-                    whole[i] <= 1'b1;
-                end
-                if (join_entry && hit[i]) begin
-                    gather_pend[i] <= 1'b1;
-                end else if (issue_commit && !issue_redo && issue_lock == i[4:0]) begin
-                    gather_pend[i] <= 1'b0;
-                end
-                if (issue_commit && !issue_redo && issue_lock == i[4:0]) begin
-                    gather_active[i] <= 1'b1;
-                end else if ((cmp_finish[i] & (8'd1 << gather_target[i])) != 8'd0) begin
-                    gather_active[i] <= 1'b0;
-                end
-                if (issue_commit && issue_redo && issue_lock == i[4:0]) begin
-                    redo_pend[i] <= (redo_pend[i] | cmp_bad[i]) & ~(8'd1 << issue_target);
-                    redo_active[i] <= 1'b1;
-                end else begin
-                    redo_pend[i] <= redo_pend[i] | cmp_bad[i];
-                    if ((cmp_finish[i] & (8'd1 << redo_line[i])) != 8'd0) begin
-                        redo_active[i] <= 1'b0;
-                    end
-                end
+                busy[i] <= busy_kept[i];
+                whole[i] <= whole_kept[i];
+                gather_pend[i] <= gather_pend_kept[i];
+                gather_active[i] <= gather_active_kept[i];
+                redo_pend[i] <= redo_pend_kept[i];
+                redo_active[i] <= redo_active_kept[i];
             end
         end
     end
@@ -213,7 +226,6 @@ module plm_lock_table (
     genvar g;
     generate
         for (g = 0; g < 32; g = g + 1) begin : g_entry
-            localparam [4:0] INDEX = g;
             wire       stripe_clk;
             wire       tag_clk;
             reg [26:0] entry_stripe;
@@ -221,14 +233,14 @@ module plm_lock_table (
 
             plm_clock_gate u_stripe_gate (
                 .clk         (clk),
-                .enable      (allocate && free_index == INDEX),
+                .enable      (taken[g]),
                 .test_enable (scan_en),
                 .gated_clk   (stripe_clk)
             );
 
             plm_clock_gate u_tag_gate (
                 .clk         (clk),
-                .enable      ((allocate && free_index == INDEX) || (join_entry && hit[g])),
+                .enable      (taken[g] || (looked[g] && look_whole)),
                 .test_enable (scan_en),
                 .gated_clk   (tag_clk)
             );
@@ -248,7 +260,7 @@ module plm_lock_table (
 
     always @(posedge clk) begin
         for (i = 0; i < 32; i = i + 1) begin
-            if ((allocate && free_index == i[4:0]) || (join_entry && hit[i])) begin
+            if (taken[i] || (looked[i] && look_whole)) begin
                 gather_kind[i] <= look_kind;
                 gather_target[i] <= look_line;
             end

@@ -250,26 +250,17 @@ module plm_sequencer (
     // every eight lock entries. A recompute takes the lookup at most every
     // other cycle, so the queue's head does not move between the load and
     // the lookup.
-    reg [26:0] look_stripe_copy [0:3];
-    reg [7:0]  look_bit_copy [0:3];
-    reg [2:0]  look_line;
-    reg [107:0] look_stripes;
-    reg [31:0]  look_bits;
+    reg [107:0] look_stripe_copy;
+    reg [31:0]  look_bit_copy;
+    reg [2:0]   look_line;
 
     wire [2:0] line_next = use_fix_next ? fix_entry[fix_head][2:0] : head_next_addr[2:0];
 
     always @(posedge clk) begin
         look_line <= line_next;
         for (i = 0; i < 4; i = i + 1) begin
-            look_stripe_copy[i] <= use_fix_next ? fix_entry[fix_head] : head_next_addr[29:3];
-            look_bit_copy[i] <= 8'd1 << line_next;
-        end
-    end
-
-    always @(*) begin
-        for (i = 0; i < 4; i = i + 1) begin
-            look_stripes[i*27 +: 27] = look_stripe_copy[i];
-            look_bits[i*8 +: 8] = look_bit_copy[i];
+            look_stripe_copy[i*27 +: 27] <= use_fix_next ? fix_entry[fix_head] : head_next_addr[29:3];
+            look_bit_copy[i*8 +: 8] <= 8'd1 << line_next;
         end
     end
 
@@ -286,7 +277,7 @@ module plm_sequencer (
     wire        port_lend = !port_data_ok && lend_ok && rebuild_credit_ok[port_sub];
 
     wire        look_valid = port_lookup || fix_lookup;
-    wire [26:0] look_stripe = look_stripe_copy[0];
+    wire [26:0] look_stripe = look_stripe_copy[26:0];
     wire        look_whole = use_fix || sub_failed;
     wire [1:0]  look_kind = use_fix ? OP_RECOMPUTE : (is_write ? OP_FAILED_WRITE : OP_REBUILD_READ);
     wire        look_allowed = use_fix || !is_write || (partition_ready[port_sub] && (port_data_ok || port_lend));
@@ -322,9 +313,9 @@ module plm_sequencer (
         .scan_en           (scan_en),
         .look_valid        (look_valid),
         .look_allowed      (look_allowed),
-        .look_stripes      (look_stripes),
+        .look_stripes      (look_stripe_copy),
         .look_line         (look_line),
-        .look_bits         (look_bits),
+        .look_bits         (look_bit_copy),
         .look_whole        (look_whole),
         .look_kind         (look_kind),
         .look_tag          (head_tag),
