@@ -51,7 +51,12 @@ last mux into the head registers and the next lookup operand.
 
 ``fab_wr_ready`` comes from a register. It is high when the queue will have a
 free entry after the current cycle and, for the first beat of a line, a pool
-line is free. After a ``SET_FAILED`` or ``FLUSH`` packet the port takes
+line is free. To keep the parity-home compare on ``fab_wr_addr`` off the
+ready register and the queue count, we count the first beat of a parity-home
+write as a request and give its slot back in the next cycle, while the port
+takes the second beat. Ready is then the same as with the exact count (an
+assertion compares the two). An empty head is loaded from the port in every
+cycle, so ``fab_wr_valid`` drives no head register. After a ``SET_FAILED`` or ``FLUSH`` packet the port takes
 nothing until it has finished. Note that this holds up to four waiting
 requests, where *Litija-PLM interface* describes an ingress buffer of two
 beats.

@@ -98,6 +98,7 @@ module plm_fabric_port (
     wire taking_line = taking_first && fab_wr_op == 2'd0;
     wire taking_real_line = taking_line && !port_parity_home;
     wire taking_request = taking_first && (taking_real_line || fab_wr_op == 2'd1 || fab_wr_op == 2'd2);
+    wire taking_slot = taking_first && fab_wr_op != 2'd3;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -152,10 +153,17 @@ module plm_fabric_port (
     reg [4:0]  queue_value [0:QUEUE_DEPTH-1];
     reg [1:0]  queue_read;
     reg [1:0]  queue_write;
-    reg [2:0]  queue_count;
+    reg [2:0]  queue_slots;
     wire [1:0] alloc_index;
 
     wire [1:0] behind = queue_read + 2'd1;
+
+    // A parity-home write's first beat takes a slot for one cycle, and
+    // parity_home_event gives it back in the next. This keeps the
+    // parity-home compare on fab_wr_addr off the slot count, and
+    // queue_count is the exact number of queued requests.
+    wire [2:0] queue_count = queue_slots - {2'd0, parity_home_event};
+
     // The head's source depends on registers alone, and only its load waits
     // for the lookup. An empty head takes the port in every cycle, whether a
     // beat is taken or not, and head_valid leaves what is no request unused.
@@ -168,13 +176,13 @@ module plm_fabric_port (
         if (!rst_n) begin
             queue_read <= 2'd0;
             queue_write <= 2'd0;
-            queue_count <= 3'd0;
+            queue_slots <= 3'd0;
             head_valid <= 1'b0;
         end else begin
             if (head_pop) begin
-                queue_count <= taking_request ? queue_count : count_down;
+                queue_slots <= taking_slot ? queue_count : count_down;
             end else begin
-                queue_count <= taking_request ? count_up : queue_count;
+                queue_slots <= taking_slot ? count_up : queue_count;
             end
             head_valid <= taking_request || queue_count >= 3'd2 || (queue_count == 3'd1 && !head_pop);
             if (taking_request) begin
@@ -377,7 +385,6 @@ module plm_fabric_port (
     // write's first beat is always followed by its second, for which ready is
     // high anyway, so ready equals the one from the exact count, as the
     // assertion below checks. The pool's room is read before the take alike.
-    wire taking_slot = taking_first && fab_wr_op != 2'd3;
     wire pool_room = free_count != 3'd0;
     wire room_pop = !taking_slot || queue_count != QUEUE_DEPTH;
     wire room_hold = taking_slot ? queue_count < 3'd3 : queue_count != QUEUE_DEPTH;
