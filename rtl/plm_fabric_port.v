@@ -449,26 +449,46 @@ module plm_fabric_port (
     reg [1:0] order [0:2];
     reg [1:0] order_count;
     wire      order_pop;
-    wire [1:0] order_base = order_pop ? order_count - 2'd1 : order_count;
+
+    // Both next orders, with and without the pop, are formed first, because
+    // the pop comes from fab_rd_ready late in the cycle.
+    wire [1:0] count_kept = order_count + {1'b0, line_complete} + {1'b0, port_response};
+    wire [1:0] count_popped = count_kept - 2'd1;
+    wire [1:0] line_at = order_count;
+    wire [1:0] port_at = order_count + {1'b0, line_complete};
+    reg  [1:0] order_kept [0:2];
+    reg  [1:0] order_popped [0:2];
+
+    always @(*) begin
+        for (i = 0; i < 3; i = i + 1) begin
+            order_kept[i] = order[i];
+            order_popped[i] = i < 2 ? order[i + 1] : order[2];
+            if (line_complete && line_at == i[1:0]) begin
+                order_kept[i] = {1'b0, line_write_index};
+            end
+            if (line_complete && line_at == i[1:0] + 2'd1) begin
+                order_popped[i] = {1'b0, line_write_index};
+            end
+            if (port_response && port_at == i[1:0]) begin
+                order_kept[i] = 2'd2;
+            end
+            if (port_response && port_at == i[1:0] + 2'd1) begin
+                order_popped[i] = 2'd2;
+            end
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
             order_count <= 2'd0;
         end else begin
-            order_count <= order_count + {1'b0, line_complete} + {1'b0, port_response} - {1'b0, order_pop};
+            order_count <= order_pop ? count_popped : count_kept;
         end
     end
 
     always @(posedge clk) begin
-        if (order_pop) begin
-            order[0] <= order[1];
-            order[1] <= order[2];
-        end
-        if (line_complete) begin
-            order[order_base] <= {1'b0, line_write_index};
-        end
-        if (port_response) begin
-            order[order_base + {1'b0, line_complete}] <= 2'd2;
+        for (i = 0; i < 3; i = i + 1) begin
+            order[i] <= order_pop ? order_popped[i] : order_kept[i];
         end
     end
 
