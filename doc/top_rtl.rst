@@ -388,9 +388,9 @@ plusarg            what it does
 Known limits
 ------------
 
-* After synthesis without scan the top has about 81,100 cells, against the
+* After synthesis without scan the top has about 81,400 cells, against the
   37,000 of the estimate and the specification's ceiling of 74,000. Some
-  23,900 are flip-flops, and most of the rest are the inverters behind them,
+  24,000 are flip-flops, and most of the rest are the inverters behind them,
   because the kit's flip-flops have only a QN output. The link stages hold
   about 3,300 of the flip-flops, the recompute queue 1,500.
 * In the block smoke test, address-order writes reach 0.49 lines a cycle
@@ -402,5 +402,10 @@ Known limits
 * The checks of the timing are synthesis and a plain timing run of its
   netlist without wires. The link stages and the cut paths have not been
   placed yet.
+* In that timing run the lookup loop still misses by up to about 50 ps: from
+  the operand copies through the compare and the pop into the next operand,
+  the head registers and the port's queue. The figure moves by some 30 ps
+  from one synthesis run to the next, and the paths from the fabric ports
+  pass or miss by less than 15 ps.
 * The data credit of a write to the failed line is taken at its lookup, not
   when its gather starts.
