@@ -225,7 +225,9 @@ package plm_ref_pkg;
     endfunction
 
     // line write, at the port's acceptance of its second beat
-    function void line_write(bit [29:0] addr, line_t data, bytes_t mask);
+    // others_flagged is set when another line that a redo would gather has
+    // flagged bytes.
+    function void line_write(bit [29:0] addr, line_t data, bytes_t mask, bit others_flagged = 0);
       bit [26:0] stripe = addr[29:3];
       bit [2:0]  sub = addr[2:0];
       line_t     old;
@@ -248,6 +250,11 @@ package plm_ref_pkg;
         count_later(ERR_OLD_LINE);
         if (failed_valid) begin
           mask &= ~old_poison;
+        end else if (others_flagged) begin
+          // The redo is spoilt by a flagged contribution, so nothing is
+          // written and the line keeps its value and its flags.
+          count_later(ERR_REBUILD);
+          return;
         end else begin
           must_clear[addr] = 1;
           whole = 1;

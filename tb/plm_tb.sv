@@ -13,6 +13,9 @@ module plm_tb;
   localparam real CH_PERIOD = 1.25;
   localparam int  QUEUE_LIMIT = 24;
   localparam int  STALL_LIMIT = 8000;
+  // The target is one line every two cycles. The floor sits under the rate
+  // that the design reaches, so that a slower design fails here.
+  localparam real WORKLOAD_FLOOR = 0.45;
 
   // Inputs change this long after the clock edge, so that no simulator can let
   // a flop behind a clock gate see the new value at the same edge.
@@ -333,7 +336,7 @@ module plm_tb;
       mask = {b.mask, first_beat.mask};
       addr = first_beat.addr;
       first_taken = 0;
-      model.line_write(addr, data, mask);
+      model.line_write(addr, data, mask, contributions_flagged(addr));
       lines_taken++;
       if (measure)
         line_cycles.push_back(cycle);
@@ -759,7 +762,7 @@ module plm_tb;
     ch_rst_n[channel] = 1;
   endtask
 
-  function automatic void report_rate(string figure);
+  function automatic real report_rate(string figure);
     int    first = line_cycles.size() / 8;
     int    last = line_cycles.size() * 7 / 8;
     real   rate;
@@ -767,6 +770,7 @@ module plm_tb;
       fail($sformatf("too few lines to measure %s", figure));
     rate = real'(last - first) / real'(line_cycles[last] - line_cycles[first]);
     $display("FIGURE %s %0.3f", figure, rate);
+    return rate;
   endfunction
 
   // runs
@@ -784,7 +788,8 @@ module plm_tb;
         write_line({base + 27'(i), data_sub(base + 27'(i), k)}, random_line(), '1);
     wait_port_idle();
     measure = 0;
-    report_rate("write_lines_per_cycle");
+    if (report_rate("write_lines_per_cycle") < WORKLOAD_FLOOR)
+      fail($sformatf("address-order writes below %0.2f lines a cycle", WORKLOAD_FLOOR));
   endtask
 
   // The status reads among the writes show how full the lock table runs, which
@@ -807,7 +812,7 @@ module plm_tb;
     end
     wait_port_idle();
     measure = 0;
-    report_rate("random_write_lines_per_cycle");
+    void'(report_rate("random_write_lines_per_cycle"));
     for (int i = 0; i < tags.size(); i++) begin
       bit [63:0] word;
       status_word(tags[i], word);
@@ -842,6 +847,39 @@ module plm_tb;
                             random_mask(30));
       endcase
     quiesce("collisions");
+
+    // The lock covers a line, not its stripe. With 31 stripes locked by writes
+    // whose DRAM writes are held, a write to another line of each stripe must
+    // still go through, whichever lock entry the stripe holds.
+    begin
+      bit [2:0] open_sub = 6;
+      longint   first_beats = requests[open_sub];
+      longint   started = cycle;
+      for (int c = 0; c < 8; c++)
+        write_hold[c] = c != open_sub;
+      for (int i = 0; i < 31; i++) begin
+        bit [2:0]  sub = 3'(i % 7 < open_sub ? i % 7 : i % 7 + 1);
+        bit [2:0]  home = sub + 1 == open_sub ? sub + 2 : sub + 1;
+        bit [26:0] s = region_base(3) + 27'(8192 + 8 * i + home);
+        write_line({s, sub}, random_line(), random_mask(50));
+      end
+      for (int i = 0; i < 31; i++) begin
+        bit [2:0]  sub = 3'(i % 7 < open_sub ? i % 7 : i % 7 + 1);
+        bit [2:0]  home = sub + 1 == open_sub ? sub + 2 : sub + 1;
+        bit [26:0] s = region_base(3) + 27'(8192 + 8 * i + home);
+        write_line({s, open_sub}, random_line(), random_mask(50));
+      end
+      // a read and two write beats for each line
+      while (requests[open_sub] < first_beats + 93) begin
+        if (cycle - started > 4000)
+          fail($sformatf("%0d of 93 request beats at controller %0d while other lines of the stripes were held",
+                         requests[open_sub] - first_beats, open_sub));
+        @(posedge core_clk);
+      end
+      for (int c = 0; c < 8; c++)
+        write_hold[c] = 0;
+    end
+    quiesce("lines of locked stripes");
 
     // rebuild racing an eviction of its stripe
     set_failed(1, 3);
@@ -891,6 +929,16 @@ module plm_tb;
     end
     for (int i = 0; i < 20; i++)
       write_line(random_data_line(base + 27'(600 + 512 * (i % 2))), random_line(), random_mask(50));
+
+    // Four stripes of one parity home take turns on a bank line, each write to
+    // a new line, so that several merges of one stripe meet at its home. Two
+    // homes on two banks go side by side.
+    for (int round = 0; round < 7; round++)
+      for (int j = 0; j < 4; j++)
+        for (int home = 0; home < 6; home += 5) begin
+          bit [26:0] s = base + 27'(704 + home + 512 * j);
+          write_line({s, data_sub(s, round)}, random_line(), '1);
+        end
     send_config(CFG_FLUSH);
     for (int i = 0; i < 30; i++) begin
       write_line(random_data_line(base + 27'($urandom_range(1023))), random_line(), random_mask(60));
@@ -1081,16 +1129,22 @@ module plm_tb;
     bit [2:0]  failed_sub = 0;
     bit [63:0] word;
     set_ready(90);
-    jitter_cycles = 16;
+    // Gathers run one at a time here, and each waits for its slowest read.
+    jitter_cycles = 4;
     gap_pct = 10;
 
     // old lines, no subchannel failed: the write is redone whole, four at once
-    // on every subchannel, so that the redo meets many entries
+    // on every subchannel, so that the redo meets many entries. Half of the
+    // stripes get a second flagged line right behind the first. Each of their
+    // redos then gathers the other bad line and ends spoilt, so both writes
+    // are counted twice and write nothing.
     for (int i = 0; i < 32; i++) begin
       bit [26:0] s = base + 27'(1024 + i * 3);
       bit [2:0]  sub = 3'(i);
+      bit [2:0]  partner = 3'(i + 3 + 2 * (i / 8));
       bytes_t    bad = 64'd1 << $urandom_range(63);
       bytes_t    mask = random_mask(0);
+      bit        paired = i % 4 == 1 || i % 4 == 2;
       if (s[2:0] == sub)
         s++;
       if (i == 0) begin
@@ -1098,7 +1152,11 @@ module plm_tb;
         mask = 64'd1 << 40;
       end
       flag_bytes({s, sub}, bad | (64'd1 << $urandom_range(63)));
+      if (paired)
+        flag_bytes({s, partner}, 64'd1 << $urandom_range(63));
       write_line({s, sub}, random_line(), mask);
+      if (paired)
+        write_line({s, partner}, random_line(), random_mask(50));
     end
 
     // old parity in a merge, no subchannel failed: the parity is recomputed
@@ -1132,6 +1190,15 @@ module plm_tb;
     quiesce("errors, no subchannel failed");
 
     set_failed(1, failed_sub);
+
+    // old lines with a failed subchannel, six at once on every other
+    // subchannel: the bad bytes are left out of the write and the delta
+    for (int n = 0; n < 6; n++)
+      for (int sub = 1; sub < 8; sub++) begin
+        bit [26:0] s = base + 27'(2048 + 64 * n + 8 * sub + 1 + sub % 7);
+        flag_bytes({s, 3'(sub)}, (64'd1 << $urandom_range(63)) | (64'd1 << $urandom_range(63)));
+        write_line({s, 3'(sub)}, random_line(), '1);
+      end
 
     // old lines with a failed subchannel: bad bytes are not written and stay
     // flagged, so a rebuild that needs them fails
