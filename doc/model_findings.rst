@@ -4,12 +4,15 @@ Protocol model findings
 The stripe locking and ordering protocol was model-checked before the
 sequencer and bank RTL, with a message model and a cycle model of the parity
 bank (see Protocol models), and checked again after the interface lent the
-rebuild entry to writes, issued a write's DRAM write behind its old-line read,
-kept the eviction records apart from the slots and let a partition change
-its up-link request. Each decision below was needed to make a model pass.
-With the decision turned off, the model gives the counterexample described,
-and ``make model-variants`` checks that it still does. Every counterexample
-is also a bench test.
+rebuild entry to writes, issued a write's DRAM write behind its old-line
+read, kept the eviction records apart from the slots and let a partition
+change its up-link request. They were checked a third time once a write's
+DRAM write waited for its old line again, a redo passed another ``OLD_BAD``
+write of its stripe and a write in a lent rebuild entry was no longer redone.
+Each decision below was needed to make a model pass. With the decision turned
+off, the model gives the counterexample described, and
+``make model-variants`` checks that it still does. Every counterexample is
+also a bench test.
 
 The scenarios use the models' small sizes. Subchannels 0, 1 and 2 hold
 stripes 0 and 1, whose parity homes are subchannels 0 and 1, and both
@@ -43,7 +46,7 @@ Decisions and their counterexamples
        line and sends its delta, but writes nothing. DRAM keeps the old
        good byte and the parity has the new one (C2).
      - The redo writes the whole line, old bytes merged with the new.
-     - in the interface, not shown now (see below)
+     - in the interface
    * - M3
      - No subchannel failed, parity line (0, 0) has an uncorrectable byte and
        stripe 0's partial is cached. (1) A write to (0, 1) adds its delta to
@@ -111,9 +114,8 @@ Decisions and their counterexamples
      - Latent bytes in both parity lines. Both merges fail and queue
        recomputes. The recompute of stripe 0 takes partition 0's rebuild
        entry and waits for partition 1's, which the recompute of stripe 1
-       has taken while it waits for partition 0's. Deadlock. This is
-       reasoning, because the variant (two events) now stops earlier, at
-       M16.
+       has taken while it waits for partition 0's. Deadlock. The variant
+       needs two events and two requests.
      - A gathering operation takes every credit it needs in one cycle.
      - in the interface
    * - M11
@@ -137,7 +139,8 @@ Decisions and their counterexamples
        be zero and the parity would miss the write.
      - A channel reset after the early write was taken and before the old
        line came back sends the write down the ``OLD_BAD`` path.
-     - in the interface
+     - superseded, the write now waits for its old line (see Early DRAM
+       write)
    * - M14
      - Subchannel 2 failed, stripe 0's partial cached. (1) A write to
        (1, 0) is taken. (2) A rebuild read of (0, 2) reserves stripe 0 and
@@ -157,13 +160,33 @@ Decisions and their counterexamples
      - A delta grant reserves a record as well as a slot.
      - in the interface
    * - M16
-     - No subchannel failed, (1, 0) has an uncorrectable byte. (1) Writes
-       to (1, 0) and (1, 2) are taken. (2) Both partitions issue their read
-       and early write, and the controllers take them. (3) (1, 0) gets its
-       marked old line, answers ``OLD_BAD`` and reserves stripe 1. (4)
-       Channel 2 is reset before the old line of (1, 2) returns, so (1, 2)
-       takes the ``OLD_BAD`` path too and waits for the reservation. (5)
-       The redo of (1, 0) waits for line (1, 2) to be released. Deadlock.
+     - No subchannel failed, (0, 1) and (0, 2) have uncorrectable bytes.
+       \(1) Writes to (0, 1) and (0, 2) are taken. (2) Both old lines come
+       back marked. (3) (0, 1) answers ``OLD_BAD`` and reserves stripe 0.
+       \(4) (0, 2) answers ``OLD_BAD`` too and waits for the reservation.
+       \(5) The redo of (0, 1) waits for line (0, 2) to be released.
+       Deadlock. (It was first found with an early write and a channel
+       reset making the second ``OLD_BAD``.)
+     - A redo does not wait for another write of its stripe that has
+       reported ``OLD_BAD``. It gathers that write's marked line and ends
+       spoilt, and the other redo then does the same.
+     - in the interface
+   * - M17
+     - Writes in the lent rebuild entries of two partitions both get
+       ``OLD_BAD``. Each redo holds its lent entry and waits for the other
+       partition's rebuild credit. Deadlock. This is reasoning, because at
+       model size only partition 2 can fill its data entry and borrow.
+     - A write in a lent rebuild entry whose old line is bad finishes as
+       ``BAD_DONE`` and is never redone.
+     - in the interface, not shown
+   * - M18
+     - No subchannel failed, stripe 0's partial cached, (0, 2) and parity
+       line (0, 0) have uncorrectable bytes. (1) A write to (0, 2) is
+       taken. (2) A write to (1, 0) evicts stripe 0's partial, whose merge
+       finds the bad parity byte and queues a recompute. (3) The recompute
+       reserves stripe 0 and waits for line (0, 2). (4) The old line of
+       (0, 2) comes back marked and the write answers ``OLD_BAD``, but its
+       redo cannot reserve the stripe. Deadlock.
      - Needed, see Two old lines of one stripe.
      - open
 
@@ -177,8 +200,8 @@ merges and its controller, and gives the entry back. What the rule prevents
 is starvation. Every time a lent entry comes back, another write can take it
 before the gather has all its credits in the same cycle, and a stream of
 writes to other stripes can keep that going. The model bounds the number of
-requests, so it cannot show an unbounded wait, and the variant passes
-(8,954,264 states, no error). That is the main run's count, so at model size
+requests, so it cannot show an unbounded wait, and the variant passes with
+exactly the main run's state count (see Runs). At model size
 a loan made while a gather waits leads to no state that a loan made just
 before the gather was reserved could not. ``make model-variants`` lists it
 among the variants that must pass. The rule should also be checked by a bench
@@ -191,52 +214,54 @@ in the interface are exercised.
 Early DRAM write
 ----------------
 
-The ``OLD_BAD`` path after a channel reset is needed exactly when the early
-write was taken and the old line had not yet come back (M13). When the
-controller had not taken the write, the partition issues both again, and the
-read still returns the old line. The model uses that narrower rule.
+For a while the interface let a write issue its DRAM write right behind its
+old-line read. A channel reset between the two could then leave the new line
+in DRAM before the old one was known, which needed the ``OLD_BAD`` path after
+a reset (M13) and, together with a latent byte, gave two ``OLD_BAD`` writes in
+one stripe (M16). The interface now holds the DRAM write until the old line
+is back. A channel reset then only replays the read, so the M13 path and its
+variant are gone, and the model no longer has an early write at all.
 
-The early write changes two older findings. M2 is no longer reachable with
-the model's full byte masks, because the early write has already replaced
-every byte before the redo. With a partial mask the unmasked bytes stay
-marked, so the whole-line write of the redo is still needed. M1 is not
-reachable either, because a gather now takes all its credits in one cycle
-and pins only after that. Contribution reads in data entries would then slow
-gathers behind writes but not hang them. We keep both decisions, and their
-variants are left out of ``make model-variants`` until the model has partial
-masks.
+The same rule supersedes what the early write had changed in older findings.
+M2 is reachable again with full byte masks, because the redo is now the only
+write of the line, and its variant is back in ``make model-variants``. The
+weakness found by reasoning, where a redo spoilt by a contribution with
+``ERROR`` left early-written bytes in DRAM that the parity did not cover, no
+longer arises, because a spoilt redo has written nothing.
 
-A second weakness is found by reasoning and was not run. When a redo's
-gather is spoilt by a contribution with ``ERROR``, the interface says the
-write "writes nothing", but the early write has already put the new bytes in
-DRAM while the parity still holds the old line. The line then reads back new
-data that the parity does not cover, with no error recorded for it.
+M1 stays out of reach. A gather takes all its credits in one cycle and pins
+only after that, so contribution reads in data entries would slow gathers
+behind writes but not hang them. We keep the decision, and its variant is
+left out of ``make model-variants`` until the model has partial masks.
 
 Two old lines of one stripe
 ---------------------------
 
-M16 needs two events (a latent byte and a channel reset, or resets of two
-channels at once), so the main run with one event does not reach it. The
-``ALL_CREDITS_AT_ONCE`` variant runs with two events and stops there. Before
-the early write, the second event had to be another latent byte in a line
-being written, so this case was rare. Now any channel reset during a write
-burst can add the second ``OLD_BAD``.
+Two bad lines in one stripe cannot both be rebuilt from one parity line, so
+the best the block can do is to finish both writes with an error and count
+them. With the rule of M16 the redo of the first write passes the second,
+gathers its marked line and ends spoilt. The second write then reserves the
+stripe and its redo is spoilt the same way. The main run has one event and
+cannot reach this, so ``make model-variants`` runs the model with two events
+and two requests, where the second latent byte may sit in another data line
+of the same stripe or in the other stripe's parity line. That run passes and
+reaches a redo starting beside the other ``OLD_BAD`` write. With the rule
+turned off it deadlocks as in M16.
 
-Two old lines of one stripe cannot both be rebuilt from one parity line, so
-no ordering of the two redos repairs it. The same deadlock follows when a
-recompute has reserved the stripe and a write that it waits for gets
-``OLD_BAD``, because the redo cannot reserve the stripe. A decision is
-needed. We suggest that a write which gets ``OLD_BAD`` while its stripe is
-already reserved, or while another write of the stripe has ``OLD_BAD``,
-writes its whole new line, sends no delta and sends ``FIX``, and that the
-first redo then does the same. The recompute that follows rebuilds the
-parity from the data lines as written. ``ERR_OLD_LINE`` counts both writes.
+A recompute has no such exception, and M18 shows that the interface still
+deadlocks when a recompute has reserved the stripe and a write it waits for
+then gets ``OLD_BAD``. The run that allows the second latent byte in the
+stripe's own parity line finds it, and it is kept in the list as a known
+miss. We suggest that a recompute, like a redo, does not wait for a write of
+its stripe that has reported ``OLD_BAD``. It would gather the marked line,
+end spoilt and write nothing, and the redo that follows would be spoilt by
+the bad parity line, with both counted. This has not been modelled yet.
 
-Writes in two lent entries whose redos each need the other's rebuild entry
-also deadlock, because a redo holds its lent entry while it waits for its
-credits. The model cannot reach it (only subchannel 2 can fill its data entry
-with a write at model size). Limiting the block to one lent entry at a time,
-or letting a redo in a lent entry wait without holding it, removes it.
+A write in a lent rebuild entry with a bad old line is finished as
+``BAD_DONE`` (M17). The main run reaches it with no subchannel failed, and the
+write keeps its bad byte marked while the rest of the stripe stays
+consistent. Its counterexample needs lent entries in two partitions, which
+the model cannot build, so the decision is not in ``make model-variants``.
 
 Other decisions
 ---------------
@@ -256,6 +281,61 @@ These were needed to write the models and are in the interface, or should be:
   bypass of the plan is not needed unless the read-modify-write loop is split
   over more stages.
 
+Runs
+----
+
+All runs use 4 threads on a shared machine, whose load average was between
+26 and 31 on 15 cores at the time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 10 24
+
+   * - run
+     - states
+     - time
+     - result
+   * - message model, ``make model``
+     - 9,471,798
+     - 232 s
+     - no error, all covers hit
+   * - bank pipeline model, ``make model``
+     - 2,999,310
+     - 41 s
+     - no error, all covers hit
+   * - message model, two events and two requests
+     - 1,713,299
+     - 37 s
+     - no error, all covers hit
+   * - the same with M16 turned off
+     - 199,026
+     - 4 s
+     - deadlock (M16)
+   * - the same with ``SECOND_PLACES`` 3
+     - 986,032
+     - 19 s
+     - deadlock (M18), a known miss
+   * - message model with M12 turned off
+     - 9,471,798
+     - 239 s
+     - no error
+
+The message model had 8,954,264 states with the early write. Holding the
+DRAM write until the old line is back adds a step to every write, and the
+first run after the change reached 10,204,540 states in 283 s. A second run
+of the same model timed out at about 9.8 million states. We then recorded the
+cut-off write of case C5 with a cover inside the channel reset instead of a
+flag in the state, which removed about 730,000 states and gave the run in the
+table. The margin to the five-minute limit is still thin, and a busier
+machine can make the run fail by time-out. The same holds for the slowest
+variants, which take 2 to 4 minutes before they find their counterexample
+(M9 needed 8,704,017 states and 234 s).
+
+In the last ``make model-variants`` run, which took about 27 minutes, every
+decision in the list gave its counterexample and the runs that must pass
+passed, except the run with ``SECOND_PLACES`` 3. It deadlocks as M18, so the
+target fails until that case is settled.
+
 Bench tests
 -----------
 
@@ -264,8 +344,10 @@ runs for cases C1 to C6, M7 as two writes to a failed line on stripes of one
 cache line with victims pinned in both eviction slots, M8 as the run for R7,
 M9 as a merge arriving during a recompute of its stripe, M10 as a redo and a
 recompute in flight together, M11 as deltas granted back to back while each
-evicts, and a flush right after a line that misses. The new ones are M13 as a
-channel reset between a write's early DRAM write and its old line, M14 as a
-rebuild whose contribution sits behind a waiting delta, M15 as three
-evictions with both merges held at the controller, and M16 as a latent byte
-and a channel reset on two writes of one stripe.
+evicts, and a flush right after a line that misses. M14 is a rebuild whose
+contribution sits behind a waiting delta, M15 three evictions with both
+merges held at the controller, M16 two writes of one stripe whose old lines
+both have a latent byte, and M17 a write in a lent entry whose old line has a
+latent byte. M13 now becomes a channel reset between a write's old-line read
+and its return, which must show no DRAM write before the old line. M18 waits
+for a decision.

@@ -13,6 +13,11 @@ const
   REQ_DEPTH: 6;
   CTRL_READS: 4;
 
+  -- With two events, a second latent byte may sit in the other stripe's
+  -- parity line (1), also in another data line of its own stripe (2), or
+  -- also in its own stripe's parity line (3).
+  SECOND_PLACES: 2;
+
   -- two bytes of one bit each
   FULL: 3;
 
@@ -34,9 +39,10 @@ const
   ORDER_MERGE_BEHIND_RECOMPUTE: true;  -- M9
   ALL_CREDITS_AT_ONCE: true;  -- M10
   LEND_STOPS_FOR_GATHER: true;  -- M12
-  OLD_BAD_AFTER_EARLY_WRITE: true;  -- M13
   REQUEST_MAY_CHANGE: true;  -- M14
   RESERVE_RECORD: true;  -- M15
+  REDO_PASSES_OLD_BAD: true;  -- M16
+  LENT_ENTRY_NEVER_REDOES: true;  -- M17
 
 type
   sub_t: 0..SUBS - 1;
@@ -97,7 +103,6 @@ type
     fwrite: boolean;
     redo: boolean;
     nodelta: boolean;
-    early: boolean;
     delta: delta_t;
     delta_value: line_t;
     writes: 0..2;
@@ -162,8 +167,6 @@ var
   events: event_t;
   epoch: event_t;
   core_reset_seen: boolean;
-  cut_write_seen: boolean;
-  reset_old_bad_seen: boolean;
 
   -- fabric
   fab: record
@@ -295,14 +298,12 @@ begin
   return locks[e].whole;
 end;
 
-function busy_except(s: stripe_t; l: sub_or_none): boolean;
-var e: 0..LOCKS;
+-- line l of stripe s holds a write that has reported OLD_BAD
+function old_bad_write(s: stripe_t; l: sub_t): boolean;
 begin
-  e := lock_of(s);
-  if e = LOCKS then
-    return false;
+  return exists j: slot_t do
+    slots[l][j].kind = K_WRITE & slots[l][j].stripe = s & slots[l][j].redo
   end;
-  return exists i: sub_t do i != l & locks[e].busy[i] end;
 end;
 
 function record_holds(s: stripe_t): boolean;
@@ -400,6 +401,22 @@ begin
     return sop[s].target;
   end;
   return NONE;
+end;
+
+-- A redo passes another write of its stripe that has reported OLD_BAD. That
+-- write has written nothing, so the redo gathers its marked line and ends
+-- spoilt, and the other redo follows.
+function lines_held_against(s: stripe_t): boolean;
+var e: 0..LOCKS;
+begin
+  e := lock_of(s);
+  if e = LOCKS then
+    return false;
+  end;
+  return exists i: sub_t do
+    i != own_line(s) & locks[e].busy[i]
+    & !(REDO_PASSES_OLD_BAD & sop[s].kind = S_REDO & old_bad_write(s, i))
+  end;
 end;
 
 function merge_room(i: sub_t): boolean;
@@ -708,16 +725,11 @@ begin
   push_req(i, true, j, slots[i][j].stripe, data, mask);
 end;
 
--- A write's old-line read goes first and, with no subchannel failed, its
--- DRAM write of the new bytes right behind it.
 procedure issue_read(i: sub_t; j: slot_t);
 begin
   if can_enqueue(i) then
     push_req(i, false, j, slots[i][j].stripe, 0, 0);
     slots[i][j].phase := P_READ;
-    if slots[i][j].kind = K_WRITE & slots[i][j].early then
-      push_write(i, j, slots[i][j].data, slots[i][j].mask);
-    end;
   else
     slots[i][j].phase := P_ISSUE;
   end;
@@ -752,14 +764,13 @@ begin
   if bad = 0 then
     slots[i][j].delta_value := band(old ^ n, m);
     slots[i][j].delta := DL_WAIT;
-    if !slots[i][j].early then
-      push_write(i, j, merge_line(old, n, m), m);
-    end;
+    push_write(i, j, merge_line(old, n, m), m);
     slots[i][j].phase := P_TAIL;
-  elsif failed = NONE then
+  elsif failed = NONE & !(LENT_ENTRY_NEVER_REDOES & j = SOURCE_SLOT) then
     old_bad(i, j);
   else
-    -- another subchannel is failed, so the old line cannot be rebuilt
+    -- BAD_DONE: another subchannel is failed, or the write is in a lent
+    -- rebuild entry, whose redo could hold the entry that another one needs
     slots[i][j].delta_value := band(old ^ n, band(m, good));
     slots[i][j].delta := DL_WAIT;
     if KEEP_BAD_BYTES then
@@ -926,26 +937,17 @@ begin
 end;
 
 procedure channel_reset(i: sub_t);
-var s: stripe_t;
+var s: stripe_t; cut_done: boolean;
 begin
+  cut_done := false;
   clear_req(i);
   undefine ctrl[i].r;
   ctrl[i].count := 0;
   drop[i] := 0;
 
   if REPLAY_AFTER_CHANNEL_RESET then
-    -- A write whose early DRAM write was taken before its old line came back
-    -- may already have overwritten that line, so it takes the OLD_BAD path.
-    for j: slot_t do
-      if OLD_BAD_AFTER_EARLY_WRITE & slots[i][j].kind = K_WRITE & slots[i][j].phase = P_READ
-         & slots[i][j].early & slots[i][j].writes = 0 then
-        reset_old_bad_seen := true;
-        old_bad(i, j);
-      end;
-    end;
-
-    -- every other request that the controller had not finished is issued
-    -- again, reads first
+    -- every request that the controller had not finished is issued again,
+    -- reads first
     for j: slot_t do
       if slots[i][j].kind != K_FREE & slots[i][j].phase = P_READ then
         push_req(i, false, j, slots[i][j].stripe, 0, 0);
@@ -954,7 +956,7 @@ begin
     for j: slot_t do
       if slots[i][j].kind != K_FREE & slots[i][j].writes > 0 then
         if slots[i][j].kind = K_WRITE & slots[i][j].delta = DL_DONE then
-          cut_write_seen := true;
+          cut_done := true;
         end;
         slots[i][j].writes := 0;
         push_write(i, j, slots[i][j].wdata, slots[i][j].wmask);
@@ -980,7 +982,7 @@ begin
             slots[i][j].delta := DL_NONE;
           end;
           if slots[i][j].delta = DL_DONE then
-            cut_write_seen := true;
+            cut_done := true;
           end;
         end;
       case K_MERGE:
@@ -1005,6 +1007,8 @@ begin
       end;
     end;
   end;
+
+  cover "C5 channel reset cuts off a write whose delta is in the bank" cut_done;
 end;
 
 procedure core_reset();
@@ -1048,18 +1052,16 @@ end;
 -- Start: DRAM all zero, with an optional open partial that the parity line
 -- already reflects, an optional failed subchannel (a parity home or a data
 -- line of both stripes), and an optional latent uncorrectable byte 1 that
--- uses one event. With EVENTS of 2, a second latent byte can sit in the
--- parity line of the other stripe.
+-- uses one event. With EVENTS of 2, a second latent byte can sit in one of
+-- the places that SECOND_PLACES allows.
 
-ruleset f: 0..2; open: 0..STRIPES; bad_stripe: stripe_t; bad_line: sub_or_none; second: boolean do
+ruleset f: 0..2; open: 0..STRIPES; bad_stripe: stripe_t; bad_line: sub_or_none; second: 0..3 do
 startstate "start"
   failed := (f = 0) ? NONE : ((f = 1) ? 0 : SUBS - 1);
   ops_left := OPS;
   events := 0;
   epoch := 0;
   core_reset_seen := false;
-  cut_write_seen := false;
-  reset_old_bad_seen := false;
   clear_fab();
   resp := R_FREE;
   for s: stripe_t do
@@ -1108,9 +1110,20 @@ startstate "start"
   if bad_line != NONE & bad_line != failed then
     dram[bad_stripe][bad_line].bad := 2;
     events := 1;
-    if second & EVENTS > 1 then
-      dram[1 - bad_stripe][home(1 - bad_stripe)].bad := 2;
+    if EVENTS > 1 & second > 0 & second <= SECOND_PLACES then
       events := 2;
+      switch second
+      case 1:
+        dram[1 - bad_stripe][home(1 - bad_stripe)].bad := 2;
+      case 2:
+        for k: sub_t do
+          if bad_line != home(bad_stripe) & k != home(bad_stripe) & k != bad_line then
+            dram[bad_stripe][k].bad := 2;
+          end;
+        end;
+      case 3:
+        dram[bad_stripe][home(bad_stripe)].bad := 2;
+      end;
     end;
   end;
 endstartstate;
@@ -1248,7 +1261,7 @@ endrule;
 
 rule "sequencer starts a gathering operation"
   sop[s].kind != S_NONE & !sop[s].started
-  & !busy_except(s, own_line(s))
+  & !lines_held_against(s)
   & !record_holds(s)
   & credits_free(s)
 ==>
@@ -1299,7 +1312,6 @@ begin
     slots[i][j].fwrite := dn[i].fwrite;
     slots[i][j].redo := false;
     slots[i][j].nodelta := dn[i].nodelta;
-    slots[i][j].early := failed = NONE;
     slots[i][j].delta := DL_NONE;
     slots[i][j].writes := 0;
     slots[i][j].cut := false;
@@ -1615,23 +1627,11 @@ begin
   end;
 end;
 
--- An old-line read and the early write behind it are taken in one step.
--- Nothing else reaches that line between them, and a channel reset between
--- them only replays both, so the split adds states and no behaviour.
 ruleset i: sub_t do
 rule "controller takes a request"
   req[i].count > 0
 ==>
-var pair: boolean;
-begin
-  pair := !req[i].q[0].write & req[i].count > 1;
-  if pair then
-    pair := req[i].q[1].write & req[i].q[1].tag = req[i].q[0].tag;
-  end;
   take_request(i);
-  if pair then
-    take_request(i);
-  end;
 endrule;
 endruleset;
 
@@ -1694,7 +1694,7 @@ invariant "a whole-stripe lock belongs to exactly one stripe operation"
 
 invariant "a started stripe operation shares its stripe only with its own write"
   forall s: stripe_t do
-    (sop[s].kind != S_NONE & sop[s].started) -> !busy_except(s, own_line(s))
+    (sop[s].kind != S_NONE & sop[s].started) -> !lines_held_against(s)
   end;
 
 invariant "a lent rebuild entry holds only a write"
@@ -1746,13 +1746,16 @@ endrule;
 
 -- Scenarios that must be reached
 
+-- Covers that need three requests, or two events, are taken as hit in runs
+-- that allow fewer.
+
 cover "R1 victim of a started rebuild pinned while its contributions pass"
   exists s: stripe_t do
     sop[s].kind = S_REBUILD & sop[s].started & sop[s].passed < sop[s].need & eb[0].valid & eb[0].stripe = s
   end;
 
 cover "R2 merge reads old parity while a delta waits and the eviction buffer is full"
-  eb_count() = EB_SIZE & exists i: sub_t do
+  OPS < 3 | eb_count() = EB_SIZE & exists i: sub_t do
     slots[i][MERGE_SLOT].kind = K_MERGE & slots[i][MERGE_SLOT].phase = P_READ
     & exists j: 0..LINE_DEPTH - 1 do slots[i][j].kind = K_WRITE & slots[i][j].delta = DL_WAIT end
   end;
@@ -1768,7 +1771,7 @@ cover "R7 contribution held at its grant by a line on the target's down-link"
   end end;
 
 cover "C1 contribution read while the data entry waits for eviction room behind a pinned victim"
-  eb[0].valid & pinned(eb[0].stripe) & exists i: sub_t do
+  OPS < 3 | eb[0].valid & pinned(eb[0].stripe) & exists i: sub_t do
     slots[i][SOURCE_SLOT].kind = K_SOURCE
     & exists j: 0..LINE_DEPTH - 1 do slots[i][j].kind = K_WRITE & slots[i][j].delta = DL_WAIT end
   end;
@@ -1785,9 +1788,6 @@ cover "C4 merge of good bytes only with a subchannel failed"
   failed != NONE & exists i: sub_t do exists j: slot_t do
     slots[i][j].kind = K_MERGE & slots[i][j].phase = P_TAIL & slots[i][j].writes > 0 & slots[i][j].wmask != FULL
   end end;
-
-cover "C5 channel reset cuts off a write whose delta is in the bank"
-  cut_write_seen;
 
 cover "C6 stale reads still return after a core reset while a new read waits"
   exists i: sub_t do
@@ -1810,17 +1810,21 @@ cover "gather waits to start for a rebuild entry lent to a write"
   end end;
 
 cover "delta of a lent entry waits for eviction room behind a pinned victim"
-  eb[0].valid & pinned(eb[0].stripe) & exists i: sub_t do
+  OPS < 3 | eb[0].valid & pinned(eb[0].stripe) & exists i: sub_t do
     slots[i][SOURCE_SLOT].kind = K_WRITE & slots[i][SOURCE_SLOT].delta = DL_WAIT
   end;
 
-cover "early DRAM write taken before the old line returns"
-  exists i: sub_t do exists j: slot_t do
-    slots[i][j].kind = K_WRITE & slots[i][j].early & slots[i][j].phase = P_READ & slots[i][j].writes = 0
-  end end;
+cover "write in a lent rebuild entry keeps its bad byte marked with no subchannel failed"
+  failed = NONE & exists i: sub_t do
+    slots[i][SOURCE_SLOT].kind = K_WRITE & slots[i][SOURCE_SLOT].phase = P_TAIL
+    & dram[slots[i][SOURCE_SLOT].stripe][i].bad != 0
+  end;
 
-cover "channel reset sends a write down the OLD_BAD path"
-  reset_old_bad_seen;
+cover "redo starts beside another write of its stripe that has reported OLD_BAD"
+  EVENTS < 2 | exists s: stripe_t do
+    sop[s].kind = S_REDO & sop[s].started
+    & exists i: sub_t do i != sop[s].target & old_bad_write(s, i) end
+  end;
 
 cover "victim in its slot while an earlier victim's merge still holds a record"
   eb[0].valid & free_records() = 0;

@@ -1,14 +1,16 @@
 # Protocol models, run outside CI
 
-MODEL_BUILD := $(BUILD)/model2
+MODEL_BUILD := $(BUILD)/model3
 MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
 MODEL_NAMES := plm_messages plm_bank_pipeline
 RUMUR_FLAGS := --deadlock-detection stuck --pack-state off --threads $(MODEL_THREADS)
 
 # Each decision switched off must give a counterexample. Further arguments
-# set model constants along with it.
+# set model constants along with it, and an empty decision runs the model
+# with those constants alone.
 MODEL_VARIANTS := \
+	plm_messages:FULL_LINE_REDO \
 	plm_messages:RECOMPUTE_UNDER_LOCK \
 	plm_messages:KEEP_BAD_BYTES \
 	plm_messages:REPLAY_AFTER_CHANNEL_RESET \
@@ -17,14 +19,18 @@ MODEL_VARIANTS := \
 	plm_messages:BOOK_DOWNLINK \
 	plm_messages:ORDER_MERGE_BEHIND_RECOMPUTE \
 	plm_messages:ALL_CREDITS_AT_ONCE:EVENTS=2,OPS=2 \
-	plm_messages:OLD_BAD_AFTER_EARLY_WRITE \
 	plm_messages:REQUEST_MAY_CHANGE \
 	plm_messages:RESERVE_RECORD \
+	plm_messages:REDO_PASSES_OLD_BAD:EVENTS=2,OPS=2 \
 	plm_bank_pipeline:HUB_COUNTS_E3
 
-# Decisions that guard progress only. Switched off, the model must still pass.
+# Decisions that guard progress only, and wider runs. These must pass. The
+# run with a second latent byte in the stripe's own parity line deadlocks
+# (M18 in the model findings) and stays listed until that case is settled.
 MODEL_CLEAN_VARIANTS := \
-	plm_messages:LEND_STOPS_FOR_GATHER
+	plm_messages:LEND_STOPS_FOR_GATHER \
+	plm_messages::EVENTS=2,OPS=2 \
+	plm_messages::EVENTS=2,OPS=2,SECOND_PLACES=3
 
 .PHONY: model model-variants
 
@@ -54,7 +60,9 @@ model-variants:
 	  expect=$${variant%%/*}; variant=$${variant#*/}; \
 	  name=$${variant%%:*}; rest=$${variant#*:}; switch=$${rest%%:*}; extra=; \
 	  case $$rest in *:*) extra=$${rest#*:};; esac; \
-	  base=$(MODEL_BUILD)/variants/$$name.$$switch; \
+	  label="$$name $$switch off"; [ -n "$$switch" ] || label="$$name"; \
+	  [ -z "$$extra" ] || label="$$label with $$extra"; \
+	  base=$(MODEL_BUILD)/variants/$$name.$${switch:-plain}$$(echo $$extra | tr ',=' '._' | sed 's/^./.&/'); \
 	  sed -e "s/^  $$switch: true;/  $$switch: false;/" model/$$name.m > $$base.m; \
 	  for constant in $$(echo $$extra | tr , ' '); do \
 	    sed -i "s/^  $${constant%%=*}: [0-9]*;/  $${constant%%=*}: $${constant#*=};/" $$base.m; \
@@ -64,14 +72,14 @@ model-variants:
 	  found=$$(grep -v 'states explored' $$base.log | grep -m1 -E 'Assertion failed|invariant .* failed|deadlock' | sed 's/^\s*//'); \
 	  if [ $$expect = pass ]; then \
 	    if [ $$rc -eq 0 ] && grep -q 'No error found' $$base.log; then \
-	      echo "$$name $$switch off: no counterexample, as expected"; \
+	      echo "$$label: no counterexample, as expected"; \
 	    else \
-	      echo "$$name $$switch off: FAIL, expected no error (exit $$rc)"; status=1; \
+	      echo "$$label: FAIL, expected no error (exit $$rc)$${found:+, $$found}"; status=1; \
 	    fi; \
 	  elif [ $$rc -eq 1 ] && [ -n "$$found" ]; then \
-	    echo "$$name $$switch off: $$found"; \
+	    echo "$$label: $$found"; \
 	  else \
-	    echo "$$name $$switch off: FAIL, no counterexample (exit $$rc)"; status=1; \
+	    echo "$$label: FAIL, no counterexample (exit $$rc)"; status=1; \
 	  fi; \
 	done; \
 	exit $$status
