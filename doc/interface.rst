@@ -138,7 +138,9 @@ one set of rules.
    reported ``OLD_BAD`` itself. That write has written nothing and sent no
    delta, so the redo gathers its old line, finds the bad bytes and ends
    spoilt, and then the other redo runs the same way. Both are counted, and
-   two bad lines in one stripe never deadlock.
+   two bad lines in one stripe never deadlock. A redo also goes ahead of a
+   gather that has reserved the stripe but not started (a recompute waiting
+   for that very write, for example), which then waits for the redo.
 3. It starts by taking, in one cycle, every credit it needs: the rebuild
    credit of each of the seven contributing partitions, and the target's
    rebuild credit (rebuild read, recompute) or data credit (write to the
