@@ -79,6 +79,8 @@ module plm_ctrl_model (
       fail("read beat with data or mask");
     if (tag_busy[req_tag])
       fail($sformatf("read tag %0d reused while its read is outstanding", req_tag));
+    if (barred[channel])
+      fail($sformatf("read of stripe %0h at a failed subchannel", req_addr));
 
     // Data is taken now, which keeps the order of requests to one line.
     stored = dram[channel].read(req_addr);
@@ -113,7 +115,7 @@ module plm_ctrl_model (
 
     if (!req_write || !req_last || req_tag != write_tag || req_addr != write_stripe)
       fail("second beat of a write does not match its first");
-    if (write_barred[channel])
+    if (barred[channel])
       fail($sformatf("write to stripe %0h of a failed subchannel", req_addr));
     dram[channel].write_half(write_stripe, 0, write_data, write_mask);
     dram[channel].write_half(write_stripe, 1, req_data, req_mask);

@@ -504,6 +504,14 @@ module plm_tb;
     return {$urandom, $urandom};
   endfunction
 
+  // a parity home that is neither of two subchannels
+  function automatic bit [2:0] other_home(bit [2:0] sub, bit [2:0] failed_sub);
+    bit [2:0] home = sub + 1;
+    if (home == failed_sub)
+      home++;
+    return home;
+  endfunction
+
   // k-th data line of a stripe, k from 0 to 6
   function automatic bit [2:0] data_sub(bit [26:0] stripe, int k);
     return 3'(stripe[2:0] + 1 + k);
@@ -626,7 +634,7 @@ module plm_tb;
     send_config(CFG_SET_FAILED, {247'd0, valid, 1'b0, sub, 4'd0});
     status_now(0, LOCK_COUNT, word);
     for (int c = 0; c < 8; c++)
-      write_barred[c] = valid && c == sub;
+      barred[c] = valid && c == sub;
   endtask
 
   // The level follows the status word's counters and IRQ_ENABLE.
@@ -1074,7 +1082,7 @@ module plm_tb;
   // The read-response port and the controllers hold ready low for long stretches.
   task automatic run_backpressure();
     bit [26:0] base = region_base(7);
-    bit [2:0]  failed_sub = 6;
+    bit [2:0]  failed_sub = 0;
     set_ready(90);
     jitter_cycles = 16;
     gap_pct = 10;
@@ -1126,7 +1134,7 @@ module plm_tb;
   // Controllers flag uncorrectable bytes in old lines and old parity.
   task automatic run_errors();
     bit [26:0] base = region_base(8);
-    bit [2:0]  failed_sub = 0;
+    bit [2:0]  failed_sub = 4;
     bit [63:0] word;
     set_ready(90);
     // Gathers run one at a time here, and each waits for its slowest read.
@@ -1194,17 +1202,18 @@ module plm_tb;
     // old lines with a failed subchannel, six at once on every other
     // subchannel: the bad bytes are left out of the write and the delta
     for (int n = 0; n < 6; n++)
-      for (int sub = 1; sub < 8; sub++) begin
-        bit [26:0] s = base + 27'(2048 + 64 * n + 8 * sub + 1 + sub % 7);
-        flag_bytes({s, 3'(sub)}, (64'd1 << $urandom_range(63)) | (64'd1 << $urandom_range(63)));
-        write_line({s, 3'(sub)}, random_line(), '1);
+      for (int k = 1; k < 8; k++) begin
+        bit [2:0]  sub = failed_sub + 3'(k);
+        bit [26:0] s = base + 27'(2048 + 64 * n + 8 * k) + 27'(other_home(sub, failed_sub));
+        flag_bytes({s, sub}, (64'd1 << $urandom_range(63)) | (64'd1 << $urandom_range(63)));
+        write_line({s, sub}, random_line(), '1);
       end
 
     // old lines with a failed subchannel: bad bytes are not written and stay
     // flagged, so a rebuild that needs them fails
     for (int i = 0; i < 6; i++) begin
-      bit [2:0]  sub = 3'(1 + i);
-      bit [26:0] s = base + 27'(256 + i * 8 + 1 + sub % 7);
+      bit [2:0]  sub = failed_sub + 3'(1 + i);
+      bit [26:0] s = base + 27'(256 + i * 8) + 27'(other_home(sub, failed_sub));
       bytes_t    bad = (64'd1 << $urandom_range(63)) | (64'd1 << $urandom_range(63));
       flag_bytes({s, sub}, bad);
       write_line({s, sub}, random_line(), i == 0 ? '1 : random_mask(0));
@@ -1296,7 +1305,8 @@ module plm_tb;
   // takes reads meanwhile, so that the old lines arrive and writes queue.
   task automatic run_channel_reset();
     bit [26:0] base = region_base(11);
-    int        channel = $urandom_range(7);
+    // channel 0, whose partition the partition-level sign-off checks in place
+    int        channel = 0;
     int        next_stripe = 0;
     int        taken_before;
     bit [63:0] word;
@@ -1380,6 +1390,32 @@ module plm_tb;
     while (ready_hold[0])
       @(posedge core_clk);
     quiesce("full lock table");
+
+    // Partition 0's data entries all hold writes whose deltas need room in
+    // bank 0, while victims homed at 0 fill that bank's eviction slots. The
+    // victims must go down on the merge credit, or nothing drains.
+    begin
+      bit [26:0] third_base = region_base(14);
+      for (int j = 0; j < 6; j++)
+        write_line({third_base + 27'(8 * j), 3'd3}, random_line(), '1);
+      wait_port_idle();
+      repeat (300) @(posedge core_clk);
+      ready_hold[0] = 1;
+      fork
+        begin
+          repeat (400) @(posedge core_clk);
+          ready_hold[0] = 0;
+        end
+      join_none
+      for (int m = 0; m < 6; m++)
+        write_line({third_base + 27'(4096 + 8 * m + 4), 3'd0}, random_line(), '1);
+      for (int j = 0; j < 6; j++)
+        write_line({third_base + 27'(512 + 8 * j), 3'd2}, random_line(), '1);
+      wait_port_idle();
+      while (ready_hold[0])
+        @(posedge core_clk);
+    end
+    quiesce("merges behind full data entries");
 
     // rebuild of a stripe whose victim is pinned while partition 3 is full
     set_failed(1, 1);

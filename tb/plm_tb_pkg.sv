@@ -56,7 +56,7 @@ package plm_tb_pkg;
   int     ready_pct [8];
   bit     ready_hold [8];
   bit     write_hold [8];
-  bit     write_barred [8];
+  bit     barred [8];        // failed subchannel, which must see no request
   int     latency_cycles = 32;
   int     jitter_cycles = 16;
 
@@ -75,7 +75,7 @@ package plm_tb_pkg;
       ready_pct[c] = 100;
       ready_hold[c] = 0;
       write_hold[c] = 0;
-      write_barred[c] = 0;
+      barred[c] = 0;
       requests[c] = 0;
       outstanding[c] = 0;
     end
