@@ -2,7 +2,7 @@
 
 set design litija_plm
 set sdc_file constraints/litija_plm.func.sdc
-set cell_vts {LVT RVT}
+set cell_vts {LVT RVT SLVT}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
 
 # the partition's views from its routed layout, one corner a file
@@ -71,10 +71,11 @@ set repeater_height 10
 
 # clock tree
 # The trunk to the end partitions is about 800 um, so it takes the strongest
-# LVT buffers. Leaves of up to 24 registers within 40 um keep the clock slew
-# at the pins well under the 60 ps that sign-off allows.
-set cts_root_buffer BUFx24_ASAP7_75t_L
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# buffers, and SLVT ones, because the insertion of 640 ps is shared with the
+# partition's own tree. Leaves of up to 24 registers within 40 um keep the
+# clock slew at the pins well under the 60 ps that sign-off allows.
+set cts_root_buffer BUFx24_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_cluster_size 24
 set cts_cluster_diameter 40
 

@@ -49,6 +49,15 @@ repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_perc
 unset_path_exceptions -hold -to $channel_inputs
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion.rpt
+
+# The nets that the repair changed can come back from the router with long
+# detours, so setup is repaired once more on the new routes. On one placement
+# this took the worst end from -624 to -449 ps.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/grt_congestion.rpt
 check_placement -verbose
 
 # reports

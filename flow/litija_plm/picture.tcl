@@ -6,7 +6,7 @@ source flow/$level/config.tcl
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $cell_vts {
-    read_lef $platform/lef/asap7sc7p5t_28_[string index $vt 0]_1x_220121a.lef
+    read_lef $platform/lef/asap7sc7p5t_28_[string range $vt 0 end-2]_1x_220121a.lef
 }
 foreach lef $macro_lefs {
     read_lef $lef
