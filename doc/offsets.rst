@@ -10,9 +10,10 @@ its own level's tree, measured in mode ``func`` at the SS corner. Each offset
 must be within 100 ps, and the record must match the routed databases of both
 levels.
 
-No offsets exist yet, because the clock trees have not been built. The design
-plan expects them, if anywhere, on the lock-table flops and the SRAM clock
-pins.
+The channel partition's two trees are built with no intentional offset. Their
+builder is bounded to 30 ps of skew, so that it spends none on data paths. The
+top's trees are not built yet, and the design plan expects offsets, if
+anywhere, on the lock-table flops and the SRAM clock pins.
 
 ============================  ===================  =====================  ==========================
 pin group                     target offset (ps)   achieved offset (ps)   path it pays for
