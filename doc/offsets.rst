@@ -12,8 +12,8 @@ levels.
 
 The channel partition's two trees are built with no intentional offset. Their
 builder is bounded to 30 ps of skew, so that it spends none on data paths. The
-top's trees are not built yet, and the design plan expects offsets, if
-anywhere, on the lock-table flops and the SRAM clock pins.
+design plan expects offsets, if anywhere, on the top's lock-table flops and
+SRAM clock pins.
 
 ============================  ===================  =====================  ==========================
 pin group                     target offset (ps)   achieved offset (ps)   path it pays for
