@@ -15,6 +15,10 @@ builder is bounded to 30 ps of skew, so that it spends none on data paths. The
 design plan expects offsets, if anywhere, on the top's lock-table flops and
 SRAM clock pins.
 
+The top's ``core_clk`` tree has no intentional offset either. Its builder is
+bounded to 80 ps of skew, and each SRAM takes its clock from a copy of the
+leaf buffer nearest its pin.
+
 ============================  ===================  =====================  ==========================
 pin group                     target offset (ps)   achieved offset (ps)   path it pays for
 ============================  ===================  =====================  ==========================
