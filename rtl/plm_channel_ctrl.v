@@ -96,6 +96,15 @@ module plm_channel_ctrl #(
     output reg                          up_credit_rebuild
 );
 
+// Assertions wait for the first reset, because a random start state is
+// not a state of the design. The register drives nothing else.
+reg assertions_armed;
+initial assertions_armed = 1'b0;
+always @(posedge clk) begin
+    if (rst)
+        assertions_armed <= 1'b1;
+end
+
 localparam ENTRIES       = LINE_DEPTH + 2;
 localparam MERGE_ENTRY   = LINE_DEPTH;
 localparam REBUILD_ENTRY = LINE_DEPTH + 1;
@@ -207,7 +216,7 @@ end
 
 // The top sends a line only on a credit, so its entry must be free.
 always @(posedge clk) begin
-    if (!rst && dn_valid && dn_first && !dn_contrib)
+    if (!rst && assertions_armed && dn_valid && dn_first && !dn_contrib)
         assert ((|alloc_target) && !(|(alloc_target & entry_busy)));
 end
 
@@ -380,7 +389,7 @@ always @* begin
 end
 
 always @(posedge clk) begin
-    if (!rst && grant)
+    if (!rst && assertions_armed && grant)
         assert (|(grant_pick & (send_pend | fix_pend)));
 end
 
@@ -860,7 +869,7 @@ generate
 
         // An early read cannot be answered before the last flit of its line.
         always @(posedge clk) begin
-            if (!rst)
+            if (!rst && assertions_armed)
                 assert (!(rsp_consume && rsp_tag == e && busy_q && phase_q == PH_FILL));
         end
     end

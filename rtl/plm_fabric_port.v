@@ -79,6 +79,15 @@ module plm_fabric_port (
     input  wire [63:0]  status
 );
 
+    // Assertions wait for the first reset, because a random start state is
+    // not a state of the design. The register drives nothing else.
+    reg assertions_armed;
+    initial assertions_armed = 1'b0;
+    always @(posedge clk) begin
+        if (!rst_n)
+            assertions_armed <= 1'b1;
+    end
+
     integer i;
 
     // ingress register
@@ -407,7 +416,7 @@ module plm_fabric_port (
     wire       exact_ready = !block_next && (second_next || (queue_next < QUEUE_DEPTH && free_count > {2'd0, taking_real_line}));
 
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && assertions_armed) begin
             assert ((head_pop ? ready_pop : ready_hold) == exact_ready);
         end
     end

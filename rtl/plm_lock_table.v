@@ -52,6 +52,15 @@ module plm_lock_table (
     output wire [7:0]   tag_value
 );
 
+    // Assertions wait for the first reset, because a random start state is
+    // not a state of the design. The register drives nothing else.
+    reg assertions_armed;
+    initial assertions_armed = 1'b0;
+    always @(posedge clk) begin
+        if (!rst_n)
+            assertions_armed <= 1'b1;
+    end
+
     localparam OP_REDO = 2'd3;
 
     integer i;
@@ -349,7 +358,7 @@ module plm_lock_table (
     end
 
     always @(posedge clk) begin
-        if (rst_n && issue_commit) begin
+        if (rst_n && assertions_armed && issue_commit) begin
             assert (ready[issue_lock]);
             assert ((issue_redo && redo_ready[issue_lock]) || (!issue_redo && gather_ready[issue_lock]));
         end

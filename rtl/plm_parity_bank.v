@@ -73,6 +73,15 @@ module plm_parity_bank #(
     output wire         records_empty
 );
 
+    // Assertions wait for the first reset, because a random start state is
+    // not a state of the design. The register drives nothing else.
+    reg assertions_armed;
+    initial assertions_armed = 1'b0;
+    always @(posedge clk) begin
+        if (!rst_n)
+            assertions_armed <= 1'b1;
+    end
+
     localparam KIND_DELTA   = 2'd0;
     localparam KIND_CONTRIB = 2'd1;
     localparam KIND_WALK    = 2'd2;
@@ -293,7 +302,7 @@ module plm_parity_bank #(
             );
 
             always @(posedge clk) begin
-                if (rst_n) begin
+                if (rst_n && assertions_armed) begin
                     assert (!(read_here && write_here));
                 end
             end
@@ -305,7 +314,7 @@ module plm_parity_bank #(
     // E3. That order is the same-line bypass, and these checks hold it: no
     // macro is ever read and written in one cycle.
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && assertions_armed) begin
             assert (!(tag_write && tag_read_enable));
             assert (!(s2_valid && s2_flit == 2'd0 && s3_valid && s3_flit == 2'd0));
         end

@@ -94,6 +94,15 @@ module plm_sequencer (
     output wire [7:0]   tag_value
 );
 
+    // Assertions wait for the first reset, because a random start state is
+    // not a state of the design. The register drives nothing else.
+    reg assertions_armed;
+    initial assertions_armed = 1'b0;
+    always @(posedge clk) begin
+        if (!rst_n)
+            assertions_armed <= 1'b1;
+    end
+
     localparam OP_REBUILD_READ = 2'd0;
     localparam OP_FAILED_WRITE = 2'd1;
     localparam OP_RECOMPUTE    = 2'd2;
@@ -347,7 +356,7 @@ module plm_sequencer (
     );
 
     always @(posedge clk) begin
-        if (rst_n && look_valid) begin
+        if (rst_n && assertions_armed && look_valid) begin
             assert (look_stripe == (use_fix ? fix_entry[fix_head] : port_stripe));
             assert (look_line == (use_fix ? fix_entry[fix_head][2:0] : port_sub));
         end

@@ -75,6 +75,15 @@ module plm_xbar_down (
     output reg  [3:0]    pool_start
 );
 
+    // Assertions wait for the first reset, because a random start state is
+    // not a state of the design. The register drives nothing else.
+    reg assertions_armed;
+    initial assertions_armed = 1'b0;
+    always @(posedge clk) begin
+        if (!rst_n)
+            assertions_armed <= 1'b1;
+    end
+
     integer p;
     integer b;
     integer e;
@@ -207,7 +216,7 @@ module plm_xbar_down (
 
     // a credit is never taken twice or when it is not there
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && assertions_armed) begin
             assert ((take_rebuild_credit & command_load) == 8'd0);
             assert ((take_rebuild_credit & ~rebuild_credits) == 8'd0);
             for (p = 0; p < 8; p = p + 1) begin

@@ -82,6 +82,15 @@ module plm_xbar_up (
     output wire [26:0]   fix_stripe
 );
 
+    // Assertions wait for the first reset, because a random start state is
+    // not a state of the design. The register drives nothing else.
+    reg assertions_armed;
+    initial assertions_armed = 1'b0;
+    always @(posedge clk) begin
+        if (!rst_n)
+            assertions_armed <= 1'b1;
+    end
+
     integer q;
     integer b;
     integer s_index;
@@ -468,7 +477,7 @@ module plm_xbar_up (
 
     // A partition sends exactly the line it was granted, at a fixed distance.
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && assertions_armed) begin
             for (q = 0; q < 8; q = q + 1) begin
                 if (e1_valid[q]) begin
                     assert (rebuilt_select[q] == (e1_kind[q*2 +: 2] == `UP_REBUILT));
