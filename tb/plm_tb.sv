@@ -966,6 +966,7 @@ module plm_tb;
     quiesce("before the failure");
 
     set_failed(1, failed_sub);
+    degraded_bad_writes(base + 27'(1024), failed_sub);
     for (int i = 0; i < 30; i++) begin
       bit [26:0] s = base + 27'($urandom_range(127));
       case (i % 6)
@@ -1131,14 +1132,25 @@ module plm_tb;
     wait_responses();
   endtask
 
+  // Old lines with a failed subchannel, six at once on every other
+  // subchannel. The bad bytes are left out of the write and the delta.
+  task automatic degraded_bad_writes(bit [26:0] base, bit [2:0] failed_sub);
+    for (int n = 0; n < 6; n++)
+      for (int k = 1; k < 8; k++) begin
+        bit [2:0]  sub = failed_sub + 3'(k);
+        bit [26:0] s = base + 27'(64 * n + 8 * k) + 27'(other_home(sub, failed_sub));
+        flag_bytes({s, sub}, (64'd1 << $urandom_range(63)) | (64'd1 << $urandom_range(63)));
+        write_line({s, sub}, random_line(), '1);
+      end
+  endtask
+
   // Controllers flag uncorrectable bytes in old lines and old parity.
   task automatic run_errors();
     bit [26:0] base = region_base(8);
-    bit [2:0]  failed_sub = 4;
+    bit [2:0]  failed_sub = 0;
     bit [63:0] word;
     set_ready(90);
-    // Gathers run one at a time here, and each waits for its slowest read.
-    jitter_cycles = 4;
+    jitter_cycles = 16;
     gap_pct = 10;
 
     // old lines, no subchannel failed: the write is redone whole, four at once
@@ -1199,15 +1211,7 @@ module plm_tb;
 
     set_failed(1, failed_sub);
 
-    // old lines with a failed subchannel, six at once on every other
-    // subchannel: the bad bytes are left out of the write and the delta
-    for (int n = 0; n < 6; n++)
-      for (int k = 1; k < 8; k++) begin
-        bit [2:0]  sub = failed_sub + 3'(k);
-        bit [26:0] s = base + 27'(2048 + 64 * n + 8 * k) + 27'(other_home(sub, failed_sub));
-        flag_bytes({s, sub}, (64'd1 << $urandom_range(63)) | (64'd1 << $urandom_range(63)));
-        write_line({s, sub}, random_line(), '1);
-      end
+    degraded_bad_writes(base + 27'(2048), failed_sub);
 
     // old lines with a failed subchannel: bad bytes are not written and stay
     // flagged, so a rebuild that needs them fails
