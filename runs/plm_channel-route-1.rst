@@ -122,6 +122,32 @@ routed utilization                            67.8%                69.0%
 hold buffers (area)                           2.64%                4.49%
 ============================================  ===================  =====================
 
+On the RTL without the down-link clock gate
+--------------------------------------------
+
+While the sign-off ran, the commit "Load the partition's down-link edge
+registers every cycle, without the clock gate that dn_valid enabled" landed
+(44,857 cells), and the same flow was run on it. The gate's miss is gone, but
+the layout got worse elsewhere, and we stopped there:
+
+============================================  ===================  =====================
+figure (flow gate, one corner a session)      this run             without the gate
+============================================  ===================  =====================
+setup SS, func (ps)                           -56.0 (clock gate)   -45.3 (u_delta.flit_q)
+hold FF, func / shift (ps)                    +4.6 / +4.5          -5.6 / -5.6
+routed utilization                            69.0%                70.3%
+hold buffers (area)                           4.49%                6.03%
+============================================  ===================  =====================
+
+On the free-running clock the link input registers arrive about 24 ps after
+the mean at FF, so they ask some 40 ps of hold padding, which their 155.7 ps
+of setup at SS cannot pay for, and the repair spent its count of hold buffers
+before the shift paths into ``u_rsp_fifo.slot_write[12]`` were done. The
+setup misses moved to the up-link flit registers, which the flow's last repair
+(SS and FF in one session) read at -3.5 ps and the one-corner gate at -45.3 ps.
+Both misses stand in tb/pending with these figures. Neither was run through
+sign-off.
+
 Stage times
 -----------
 
