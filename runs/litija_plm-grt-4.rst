@@ -86,6 +86,12 @@ It was taken out of the flow. The second setup repair on the routes took the
 worst end of the previous RTL's run from -623.7 to -449.4 ps, so it stays,
 but on this RTL the result is still -604.8 ps.
 
+A third try let the clock use M2 and M3 as well, on the same tree. The gate's
+net then routed without the slew warning, and setup before repair came to
+-451.2 ps, but after repair the lookup copies still missed by 561 ps and a
+scan input of the lock table missed hold by 355 ps. The clock keeps to M4 and
+up.
+
 The same branches were late in litija_plm-grt-1 and litija_plm-grt-2, so the
 cause is the placement of the recompute queue's 56 gates and their registers
 around the crowded west side of the hub, more than the tree's cells. The
