@@ -1,6 +1,7 @@
 # hand-off views of a routed level, one corner a session
 
 source flow/common/setup.tcl
+source flow/common/parasitics.tcl
 load_design route
 set final $build/final
 set view [string tolower $corner]
@@ -15,7 +16,7 @@ set_propagated_clock [all_clocks]
 # The kit has one set of extraction rules, so the corners' files differ only
 # by the timing that each session's libraries give the same wires.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final/${design}_$view.spef
+time_extracted $final/${design}_$view.spef
 
 # timing view
 write_timing_model -library_name ${design}_$view $final/${design}_$view.lib

@@ -62,7 +62,8 @@ $(PLM_CHANNEL)/grt.odb: $(PLM_CHANNEL)/grt.stamp
 	@grep -E '^figure (setup_wns_SS|hold_wns_FF|hold_buffer_area_pct|utilization_pct)' $(PLM_CHANNEL)/grt.log
 
 # detailed route and fill
-$(PLM_CHANNEL)/route.stamp: STAMP_FILES = $(PLM_CHANNEL)/grt.def $(PLM_CHANNEL_FLOW) flow/common/route.tcl flow/common/report.tcl
+$(PLM_CHANNEL)/route.stamp: STAMP_FILES = $(PLM_CHANNEL)/grt.def $(PLM_CHANNEL_FLOW) flow/common/route.tcl flow/common/parasitics.tcl \
+	flow/common/report.tcl
 $(PLM_CHANNEL)/route.stamp: $(PLM_CHANNEL)/grt.odb
 $(PLM_CHANNEL)/route.odb: $(PLM_CHANNEL)/route.stamp
 	$(call pnr,plm_channel,route,$(PLM_CHANNEL_REPAIR))
@@ -77,7 +78,7 @@ route-plm_channel: $(PLM_CHANNEL)/route.odb
 PLM_CHANNEL_FINAL := $(PLM_CHANNEL)/final
 PLM_CHANNEL_HANDOFF := $(addprefix $(PLM_CHANNEL_FINAL)/plm_channel,.lef .v .def .gds _ss.lib _tt.lib _ff.lib)
 
-$(PLM_CHANNEL)/final.stamp: STAMP_FILES = $(PLM_CHANNEL)/route.def $(PLM_CHANNEL_FLOW) flow/common/final.tcl
+$(PLM_CHANNEL)/final.stamp: STAMP_FILES = $(PLM_CHANNEL)/route.def $(PLM_CHANNEL_FLOW) flow/common/final.tcl flow/common/parasitics.tcl
 $(PLM_CHANNEL)/final.stamp: $(PLM_CHANNEL)/route.odb
 $(PLM_CHANNEL_FINAL)/plm_channel.lef: $(PLM_CHANNEL)/final.stamp
 	$(call pnr,plm_channel,final,FLOW_CORNER=SS FLOW_VIEW_LEF=1,final_ss)
