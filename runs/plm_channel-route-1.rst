@@ -75,7 +75,7 @@ The gate takes ``dn_valid`` straight from its port as its enable. Its setup of
 65 ps is judged at its own clock pin, which the tree reaches 109 ps before the
 register at the mean arrival, and the 560 ps link budget leaves 155.7 ps
 inside the partition. No layout change gives the gate 56 ps more. The RTL has to register the valid
-before the gate, or the link budget has to change. It stands in tb/pending.
+before the gate, or the link budget has to change. It stands in signoff/pending.
 
 Cause and fix on the way
 ------------------------
@@ -145,7 +145,7 @@ of setup at SS cannot pay for, and the repair spent its count of hold buffers
 before the shift paths into ``u_rsp_fifo.slot_write[12]`` were done. The
 setup misses moved to the up-link flit registers, which the flow's last repair
 (SS and FF in one session) read at -3.5 ps and the one-corner gate at -45.3 ps.
-Both misses stand in tb/pending with these figures. Neither was run through
+Both misses stand in signoff/pending with these figures. Neither was run through
 sign-off.
 
 Stage times

@@ -100,7 +100,7 @@ Not checked
 No sign-off was run on this layout. In plm_channel-signoff-1 sign-off's
 extraction read the link input registers about 15 ps slower than the flow's,
 so the setup slack at SS in func is expected to miss by some 10 ps at
-sign-off, on those registers. That stays listed in tb/pending. The hold row at
+sign-off, on those registers. That stays listed in signoff/pending. The hold row at
 FF was removed, because the gate now passes by 2.8 ps in func and 4.0 ps in
 shift, and on the last layout sign-off read hold at FF 0.9 ps (func) and 2.1
 ps (shift) below the gate. IR drop, power, DRC and LVS

@@ -68,7 +68,7 @@ flow's, which is worth keeping in mind when the flow's figures are judged.
 Misses
 ------
 
-Each miss is listed in tb/pending, the project's one list of open items.
+Each miss is listed in signoff/pending, the project's one list of open items.
 
 ``slack`` comes from the clock gate of the down-link registers, whose enable
 is the ``dn_valid`` port itself. It needs the RTL change or the budget change
