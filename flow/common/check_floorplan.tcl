@@ -193,7 +193,7 @@ proc is_flop {inst} {
     return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
 }
 proc is_repeater {inst} {
-    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+    return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
