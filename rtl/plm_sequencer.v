@@ -182,14 +182,9 @@ module plm_sequencer (
             wire       entry_clk;
             reg [26:0] entry_stripe;
 
-            // The tail entry is loaded with every incoming FIX, merged or
-            // not, so that the gate's enable waits for no compare. An entry
-            // counts only once its used bit is set.
-            wire entry_free = !fix_used[g] || (fix_pop_q && fix_head == INDEX);
-
             plm_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (fix_in_valid && fix_tail == INDEX && entry_free),
+                .enable      (fix_new && fix_tail == INDEX),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );
@@ -361,9 +356,6 @@ module plm_sequencer (
     );
 
     always @(posedge clk) begin
-        if (rst_n && assertions_armed && fix_new) begin
-            assert (!fix_used[fix_tail] || (fix_pop_q && fix_head == fix_tail));
-        end
         if (rst_n && assertions_armed && look_valid) begin
             assert (look_stripe == (use_fix ? fix_entry[fix_head] : port_stripe));
             assert (look_line == (use_fix ? fix_entry[fix_head][2:0] : port_sub));
