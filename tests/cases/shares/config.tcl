@@ -1,0 +1,3 @@
+# flow settings of the bad case
+set cell_vts {RVT SLVT}
+set macro_lefs {}
