@@ -72,3 +72,8 @@ FORCE:
 # $(call list_files,FILE_LIST)
 list_files = $(shell sed -e 's://.*$$::' -e 's:\#.*$$::' -e '/^[[:space:]]*[-+]/d' $(1) 2>/dev/null | \
 	while read -r f; do [ -z "$$f" ] || { [ -e "$$f" ] && echo "$$f" || echo "$(dir $(1))$$f"; }; done)
+
+# gate-level simulation, four-state, with the cells' timing off
+# $(call gate_sim,FILE_LIST,TOP,SEED[,PLUSARGS])
+gate_sim = $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) \
+	-f $(1) --top $(2) --seed $(3) $(4)
