@@ -15,6 +15,7 @@ include tools/tools.mk
 -include signoff/rules.mk
 -include tests/unit/channel/rules.mk
 -include tests/unit/top/rules.mk
+-include tests/gate/rules.mk
 
 clean:
 	rm -rf $(BUILD)/*
