@@ -1,0 +1,48 @@
+# flat timing and clocks across both levels
+
+XLEVEL := $(BUILD)/xlevel
+XLEVEL_TOP ?= $(BUILD)/litija_plm/final
+XLEVEL_PARTITION ?= $(BUILD)/plm_channel/final
+
+.PHONY: flat-timing test-flat-timing
+
+# Both final netlists with their extracted wires, in each mode at SS and FF,
+# one corner a session. The functional sessions also measure the clocks, and
+# the one at SS checks the offset record.
+XLEVEL_RUNS := func/SS func/FF shift/SS shift/FF
+XLEVEL_INPUTS := FLOW_TARGETS=flow/xlevel/targets.tcl FLOW_OFFSETS=doc/offsets.rst \
+	FLOW_TOP_NETLIST=$(XLEVEL_TOP)/litija_plm.v FLOW_PARTITION_NETLIST=$(XLEVEL_PARTITION)/plm_channel.v
+flat-timing:
+	@mkdir -p $(XLEVEL)
+	@fail=0; for run in $(XLEVEL_RUNS); do \
+		mode=$${run%/*}; corner=$${run#*/}; lower=$$(echo $$corner | tr A-Z a-z); \
+		log=$(XLEVEL)/flat_$${mode}_$$corner.log; \
+		$(call pnr_status,flow/xlevel/flat.tcl,$$log,$(XLEVEL_INPUTS) FLOW_MODE=$$mode FLOW_CORNER=$$corner \
+			FLOW_TOP_SPEF=$(XLEVEL_TOP)/litija_plm_$$lower.spef FLOW_PARTITION_SPEF=$(XLEVEL_PARTITION)/plm_channel_$$lower.spef \
+			FLOW_SDC=constraints/litija_plm.$$mode.sdc FLOW_PARTITION_SDC=constraints/plm_channel.$$mode.sdc \
+			FLOW_REPORTS=$(XLEVEL)/$${mode}_$$corner) || fail=1; \
+		grep -E '(pass|FAIL)$$|^check:' $$log | sed "s|^|$$run: |"; \
+		grep -q '^check:' $$log || { fail=1; tail -5 $$log; }; \
+	done; exit $$fail
+
+# The check must fail on its bad case, on exactly the expected items, and on
+# a missing input.
+XLEVEL_CASE := tests/cases/xlevel
+XLEVEL_CASE_INPUTS := FLOW_MODE=func FLOW_CORNER=SS \
+	FLOW_TARGETS=$(XLEVEL_CASE)/targets.tcl FLOW_OFFSETS=$(XLEVEL_CASE)/offsets.rst \
+	FLOW_TOP_NETLIST=$(XLEVEL_CASE)/top.v FLOW_TOP_SPEF=$(XLEVEL_CASE)/top.spef FLOW_PARTITION_NETLIST=$(XLEVEL_CASE)/part.v \
+	FLOW_SDC=$(XLEVEL_CASE)/top.sdc FLOW_PARTITION_SDC=$(XLEVEL_CASE)/part.sdc
+test-flat-timing:
+	@mkdir -p $(XLEVEL)/tests
+	@$(call pnr_status,flow/xlevel/flat.tcl,$(XLEVEL)/tests/flat_timing.log,$(XLEVEL_CASE_INPUTS) \
+		FLOW_PARTITION_SPEF=$(XLEVEL_CASE)/part.spef FLOW_REPORTS=$(XLEVEL)/tests/flat_timing) \
+		&& { echo "flat timing passed its bad case"; exit 1; } || true
+	@grep -q '^check:' $(XLEVEL)/tests/flat_timing.log || { tail -5 $(XLEVEL)/tests/flat_timing.log; exit 1; }
+	@awk '$$NF == "FAIL" {print $$1}' $(XLEVEL)/tests/flat_timing.log | sort > $(XLEVEL)/tests/flat_timing.found
+	@sort $(XLEVEL_CASE)/expected.txt | diff - $(XLEVEL)/tests/flat_timing.found \
+		|| { echo "0 passed, 2 failed"; exit 1; }
+	@$(call pnr_status,flow/xlevel/flat.tcl,$(XLEVEL)/tests/flat_missing.log,$(XLEVEL_CASE_INPUTS) \
+		FLOW_PARTITION_SPEF=$(XLEVEL_CASE)/absent.spef FLOW_REPORTS=$(XLEVEL)/tests/flat_missing) \
+		&& { echo "flat timing passed without the partition's wires"; exit 1; } || true
+	@awk '$$NF == "FAIL" {print $$1}' $(XLEVEL)/tests/flat_missing.log | grep -qx input/partition_spef \
+		&& echo "2 passed, 0 failed" || { echo "1 passed, 1 failed"; exit 1; }

@@ -1,0 +1,37 @@
+# cross-level timing and clock targets of litija_plm
+
+# design
+set top litija_plm
+set partition plm_channel
+set cell_vts {LVT RVT SLVT}
+
+# The partition's SDC ends with its crossing exceptions, from this heading on.
+# The flat session reads that part inside every copy of the partition.
+set partition_exceptions_heading "# Gray-pointer FIFOs between core_clk and ch_clk"
+
+# paths across the partition's edge, by the partition's pins
+set crossing_groups {
+    ch_req {ch_req_*}
+    ch_rsp {ch_rsp_*}
+    link   {dn_* up_* cfg_* core_sync_rst_n}
+}
+
+# clock insertion, from each clock port to the latest sink
+set target_insertion_ps {
+    core_clk 640
+    ch*_clk  380
+}
+
+# skew within one copy of the partition, for every clock
+set target_partition_skew_ps 60
+
+# skew over both levels, for the clocks that the top distributes
+set target_level_skew_ps {core_clk 120}
+
+# intentional offsets
+# An offset is measured in this mode and corner, and the record's achieved
+# value must agree with the measured one within the tolerance.
+set target_offset_ps 100
+set offset_mode func
+set offset_corner SS
+set offset_tolerance_ps 5
