@@ -24,7 +24,7 @@ module scan_shift #(
     logic shifted [CHAINS][CYCLES];
     logic seen [CHAINS][CYCLES];
 
-    // lag and polarity at which a chain's output repeats its input over the whole run
+    // whether a chain's output repeats its input at this lag and polarity over the whole run
     function automatic int repeats(int chain, int lag, bit invert);
         for (int t = lag; t < CYCLES; t++) begin
             if (seen[chain][t] !== (shifted[chain][t - lag] ^ invert)) begin
