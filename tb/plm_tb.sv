@@ -917,6 +917,29 @@ module plm_tb;
       endcase
     end
     wait_responses();
+
+    // Four victims of each bank leave in a burst and fill both eviction slots,
+    // because their merges queue at one parity home (bank + 4). Their rebuilds
+    // wait for the merges, and a freed slot still holds its old stripe and
+    // partial, which the rebuild must not add a second time.
+    for (int bank = 0; bank < 4; bank++)
+      for (int i = 0; i < 4; i++) begin
+        bit [26:0] s = region_base(3) + 27'(6144 + 4 + bank + 8 * i);
+        bit [2:0]  sub = data_sub(s, i) == 3 ? data_sub(s, i + 3) : data_sub(s, i);
+        write_line({s, sub}, random_line(), '1);
+      end
+    wait_port_idle();
+    repeat (300) @(posedge core_clk);
+    for (int bank = 0; bank < 4; bank++)
+      for (int i = 0; i < 4; i++) begin
+        bit [26:0] s = region_base(3) + 27'(6144 + 512 + 4 + bank + 8 * i);
+        bit [2:0]  sub = data_sub(s, 3 - i) == 3 ? data_sub(s, 6 - i) : data_sub(s, 3 - i);
+        write_line({s, sub}, random_line(), '1);
+      end
+    for (int bank = 0; bank < 4; bank++)
+      for (int i = 0; i < 4; i++)
+        rebuild({region_base(3) + 27'(6144 + 4 + bank + 8 * i), 3'd3});
+    wait_responses();
   endtask
 
   // Flushes arrive among streaming writes, and two stripes take turns on one
