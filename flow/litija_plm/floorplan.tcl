@@ -67,6 +67,9 @@ foreach bank {0 1 2 3} {
     set bank_west($bank) [snap $west 0.054]
 }
 
+# The SRAMs are snapped so that their M4 pins lie on M4 tracks, which moves
+# them 24 nm down from the north edge. Placed exactly there, no pin had an
+# access point for the router.
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master ni {fakeram_256x128 fakeram7_128x64}} continue
@@ -77,12 +80,12 @@ foreach inst [$block getInsts] {
     set west $bank_west($bank)
     if {$master eq "fakeram7_128x64"} {
         set x [snap [expr {$west + $data_width + ($bank_logic_width - $tag_width) / 2}] 0.054]
-        place_macro -macro_name $name -location [list $x [expr {$die_height - $tag_height}]] -orientation R0 -exact
+        place_macro -macro_name $name -location [list $x [expr {$die_height - $tag_height}]] -orientation R0
     } elseif {[regexp {data\D{0,3}0} $name]} {
-        place_macro -macro_name $name -location [list $west $bank_y] -orientation MY -exact
+        place_macro -macro_name $name -location [list $west $bank_y] -orientation MY
     } else {
         set x [expr {$west + $data_width + $bank_logic_width}]
-        place_macro -macro_name $name -location [list $x $bank_y] -orientation R0 -exact
+        place_macro -macro_name $name -location [list $x $bank_y] -orientation R0
     }
 }
 
