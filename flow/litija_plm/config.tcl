@@ -59,7 +59,10 @@ set scan_swap {
 }
 
 # placement
-set place_density 0.65
+# At 0.65 the hub packed under the fabric pins, where global routing asked
+# for up to 136% of the tracks and sent two-pin nets of 30 um on 400 um
+# detours. At 0.45 the hub spreads into the link band.
+set place_density 0.45
 set max_fanout 24
 
 # link repeaters
@@ -96,5 +99,6 @@ set setup_margin 5
 set hold_margin 0
 set hold_buffer_percent 6
 
-# fill
+# fill, and the cells that the netlist leaves out
+set physical_cells {TAPCELL_* FILLER* DECAP*}
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
