@@ -91,7 +91,10 @@ set_false_path -hold -from [get_ports core_rst_n]
 
 # Each chN_rst_n goes straight to its partition, which synchronizes it.
 # Bound the wire to one channel period and drop hold for the same reason.
+# The controller launches it on chN_clk, and without that clock the
+# partition's check at its pin would be left untimed.
 foreach n $channels {
-    set_max_delay 1250 -ignore_clock_latency -to [get_pins u_channel${n}/ch_rst_n]
-    set_false_path -hold -to [get_pins u_channel${n}/ch_rst_n]
+    set_input_delay -clock ch${n}_clk 0 [get_ports ch${n}_rst_n]
+    set_max_delay 1250 -ignore_clock_latency -from [get_ports ch${n}_rst_n]
+    set_false_path -hold -from [get_ports ch${n}_rst_n]
 }

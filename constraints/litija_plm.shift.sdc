@@ -42,8 +42,10 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # Each chN_rst_n goes straight to its partition, which synchronizes it.
-# Bound the wire to one scan period and drop hold for the same reason.
+# Bound the wire to one scan period and drop hold for the same reason. The
+# tester launches it on scan_clk, which keeps the partition's check timed.
 foreach n $channels {
-    set_max_delay 10000 -ignore_clock_latency -to [get_pins u_channel${n}/ch_rst_n]
-    set_false_path -hold -to [get_pins u_channel${n}/ch_rst_n]
+    set_input_delay -clock scan_clk 0 [get_ports ch${n}_rst_n]
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports ch${n}_rst_n]
+    set_false_path -hold -from [get_ports ch${n}_rst_n]
 }
