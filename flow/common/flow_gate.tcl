@@ -165,6 +165,13 @@ if {$mode eq "shift"} {
     set enable [get_ports $scan_enable]
     unset_case_analysis $enable
     set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+
+    # The clock gates' test enables still hang on the freed port, which the
+    # mode's constraints leave without a delay, so it gets one on the mode's
+    # clocks here to keep their gating checks timed.
+    foreach clock [all_clocks] {
+        set_input_delay 0 -clock $clock -add_delay $enable
+    }
 }
 verdict [expr {[llength $::gate::unmatched] == 0}] constraints_matched \
     "[llength $::gate::unmatched] queries match nothing [lrange $::gate::unmatched 0 3]"
