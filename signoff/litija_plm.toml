@@ -1,12 +1,17 @@
 include = "signoff/litija_plm.limits.toml"
 design = "$design_json"
 
+# The top reads eight partitions and 120,000 cells of its own, so every tool gets
+# three times its usual time.
+patience = 3
+
 [vars]
 design_json = "design.json"
 
 [files]
 synth = "build/litija_plm/synth/litija_plm.v"
-def = "build/litija_plm/place.def"
+def = "build/litija_plm/final/litija_plm.def"
+gds = "build/litija_plm/final/litija_plm.gds"
 
 [[mode]]
 name = "func"

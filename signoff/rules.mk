@@ -39,3 +39,24 @@ ci:
 	$(MAKE) --no-print-directory ci-function
 	$(MAKE) --no-print-directory ci-early
 	$(MAKE) --no-print-directory ci-floorplan
+
+# hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+handoff: handoff-plm_channel handoff-litija_plm
+
+# Every level from the RTL to its GDS, the sign-off command on each, partition
+# first, since the top's check of its levels reads the partition's run, and
+# then the project's own checks of what the command does not measure. Every
+# step runs, and the target fails if any of them failed.
+SIGNOFF_CORES ?= 6
+SIGNOFF_OWN_CHECKS ?= check-floorplan-plm_channel check-floorplan-litija_plm gate-plm_channel gate-litija_plm \
+	eq-plm_channel
+signoff: handoff
+	@mkdir -p $(SIGNOFF_OUT)
+	@fail=0; for level in $(LEVELS); do \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$$level \
+			> $(SIGNOFF_OUT)/$$level.log 2>&1 || fail=1; tail -1 $(SIGNOFF_OUT)/$$level.log; \
+	done; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/own-$$check.log 2>&1 \
+			&& echo "pass $$check" || { echo "FAIL $$check ($(SIGNOFF_OUT)/own-$$check.log)"; fail=1; }; \
+	done; exit $$fail

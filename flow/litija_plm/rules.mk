@@ -91,6 +91,51 @@ $(LITIJA_PLM)/route.odb: $(LITIJA_PLM)/route.stamp
 	$(call pnr,litija_plm,../litija_plm/route,$(LITIJA_PLM_CORNERS))
 	@grep -E '^figure ' $(LITIJA_PLM)/route.log
 
+# hand-off from the routed top, one corner a session: extracted parasitics,
+# with the netlist and DEF from the slow corner's session, then the GDS with
+# the partitions merged
+LITIJA_PLM_FINAL := $(LITIJA_PLM)/final
+LITIJA_PLM_HANDOFF := $(addprefix $(LITIJA_PLM_FINAL)/litija_plm,.v .def .gds _ss.spef _tt.spef _ff.spef)
+.PHONY: final-litija_plm handoff-litija_plm
+
+$(LITIJA_PLM)/final.stamp: STAMP_FILES = $(LITIJA_PLM)/route.def $(LITIJA_PLM_FLOW) $(wildcard $(LITIJA_PLM_VIEWS)/plm_channel_*.lib) \
+	flow/litija_plm/final.tcl flow/common/parasitics.tcl
+$(LITIJA_PLM)/final.stamp: $(LITIJA_PLM)/route.odb
+$(LITIJA_PLM_FINAL)/litija_plm.v: $(LITIJA_PLM)/final.stamp
+	$(call pnr,litija_plm,../litija_plm/final,FLOW_CORNER=SS FLOW_WRITE_LAYOUT=1 $(LITIJA_PLM_STAGE),final_ss)
+$(LITIJA_PLM_FINAL)/litija_plm.def $(LITIJA_PLM_FINAL)/litija_plm_ss.spef: $(LITIJA_PLM_FINAL)/litija_plm.v
+	@test -f $@
+$(LITIJA_PLM_FINAL)/litija_plm_tt.spef: $(LITIJA_PLM)/final.stamp
+	$(call pnr,litija_plm,../litija_plm/final,FLOW_CORNER=TT $(LITIJA_PLM_STAGE),final_tt)
+$(LITIJA_PLM_FINAL)/litija_plm_ff.spef: $(LITIJA_PLM)/final.stamp
+	$(call pnr,litija_plm,../litija_plm/final,FLOW_CORNER=FF $(LITIJA_PLM_STAGE),final_ff)
+
+# The kit's SRAMs have no layout, so they stay empty cells (black boxes).
+$(LITIJA_PLM_FINAL)/litija_plm.gds: $(LITIJA_PLM_FINAL)/litija_plm.def $(LITIJA_PLM_VIEWS)/plm_channel.gds
+	FLOW_VTS='L R SL' FLOW_MACRO_GDS=$(LITIJA_PLM_VIEWS)/plm_channel.gds FLOW_GDS_EMPTY='fakeram*' \
+	FLOW_MACRO_LEFS='$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(abspath $(LITIJA_PLM_VIEWS)/plm_channel.lef)' \
+	python3 flow/common/gds.py $< $@ > $(LITIJA_PLM)/gds.log 2>&1 || { tail -5 $(LITIJA_PLM)/gds.log; exit 1; }
+	@grep '^gds:' $(LITIJA_PLM)/gds.log
+
+final-litija_plm: $(LITIJA_PLM_FINAL)/litija_plm.v
+handoff-litija_plm: $(LITIJA_PLM_HANDOFF)
+	cp $(LITIJA_PLM_SDC) constraints/litija_plm.shift.sdc $(LITIJA_PLM_FINAL)/
+	@ls $(LITIJA_PLM_FINAL)
+
+# flow gate on the routed top, in each mode at SS and FF, one corner a session,
+# with the partition's timing view of that corner
+LITIJA_PLM_GATE = FLOW_LEVEL=litija_plm FLOW_NAME=litija_plm FLOW_DEF=$(LITIJA_PLM_FINAL)/litija_plm.def \
+	FLOW_DRC=$(LITIJA_PLM)/route_drc.rpt FLOW_PENDING='tb/pending signoff/pending' FLOW_PARTITION_VIEWS=$(LITIJA_PLM_VIEWS)
+LITIJA_PLM_GATE_RUNS := func/SS func/FF shift/SS shift/FF
+.PHONY: gate-litija_plm
+gate-litija_plm: $(LITIJA_PLM_FINAL)/litija_plm.def $(LITIJA_PLM_FINAL)/litija_plm_ff.spef
+	@fail=0; for run in $(LITIJA_PLM_GATE_RUNS); do \
+		mode=$${run%/*}; corner=$${run#*/}; log=$(LITIJA_PLM)/gate_$${mode}_$$corner.log; \
+		spef=$(LITIJA_PLM_FINAL)/litija_plm_$$(echo $$corner | tr A-Z a-z).spef; \
+		$(call pnr_status,flow/common/flow_gate.tcl,$$log,$(LITIJA_PLM_GATE) FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_SDC=constraints/litija_plm.$$mode.sdc FLOW_SPEF=$$spef) \
+			|| fail=1; grep -E '^(pass|FAIL|gate)' $$log | sed "s|^|$$run: |"; \
+	done; exit $$fail
+
 # sign-off's timing, electrical and clock checks on the routed layout
 timing-litija_plm: $(LITIJA_PLM)/route.odb
 	signoff run signoff/litija_plm.toml --only slack,electrical,clocks --out $(BUILD)/signoff/litija_plm-timing
