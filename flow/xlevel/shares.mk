@@ -17,7 +17,7 @@ shares-plm_channel: $(SHARES_PARTITION_DEF)
 
 shares-litija_plm: $(SHARES_TOP_DEF)
 	@mkdir -p $(SHARES_OUT)
-	@$(call openroad_status,flow/xlevel/shares.tcl,$(SHARES_OUT)/litija_plm.log,FLOW_LEVEL=litija_plm FLOW_DEF=$< FLOW_BUILD=$(BUILD)/litija_plm FLOW_PARTITION_VIEWS=$(SHARES_PARTITION_VIEWS)); \
+	@$(call openroad_status,flow/xlevel/shares.tcl,$(SHARES_OUT)/litija_plm.log,FLOW_LEVEL=litija_plm FLOW_DEF=$< FLOW_PARTITION_VIEWS=$(SHARES_PARTITION_VIEWS)); \
 	status=$$?; grep -E ' (pass|FAIL)$$|^shares:' $(SHARES_OUT)/litija_plm.log; exit $$status
 
 # static IR drop of both levels added, from each level's sign-off run
