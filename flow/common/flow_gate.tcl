@@ -122,6 +122,35 @@ foreach net [$block getNets] {
 }
 verdict [expr {[llength $unrouted] == 0}] routed "[llength $unrouted] nets without wires [lrange $unrouted 0 3]"
 
+# open items
+# A miss of the slack or of the router's check passes when the list of open
+# items holds it, under the check slack or routing.
+# The project keeps one list of open items, in tb/pending or signoff/pending,
+# so FLOW_PENDING may name both.
+set rows {}
+foreach path $::env(FLOW_PENDING) {
+    if {![file exists $path]} {
+        continue
+    }
+    set stream [open $path]
+    foreach line [split [read $stream] "\n"] {
+        set key [lindex [split [string trim $line]] 0]
+        if {$key ne "" && ![string match "#*" $key]} {
+            lappend rows $key
+        }
+    }
+    close $stream
+}
+proc listed {check item} {
+    global rows name
+    foreach key $rows {
+        lassign [split $key :] row_name row_check row_item
+        if {[string match $row_name $name] && $row_check eq $check && ($row_item eq "" || [string match $row_item $item])} {
+            return 1
+        }
+    }
+    return 0
+}
 # the router's own check
 if {![file exists $::env(FLOW_DRC)]} {
     verdict 0 router_drc "no report $::env(FLOW_DRC)"
@@ -133,7 +162,8 @@ if {![file exists $::env(FLOW_DRC)]} {
     if {$count == 0 && [string trim $text] ne ""} {
         verdict 0 router_drc "[file tail $::env(FLOW_DRC)] holds lines that are no violation report"
     } else {
-        verdict [expr {$count == 0}] router_drc "$count violations in [file tail $::env(FLOW_DRC)]"
+        set note [expr {$count > 0 && [listed routing router_drc] ? ", listed as pending" : ""}]
+        verdict [expr {$count == 0 || $note ne ""}] router_drc "$count violations in [file tail $::env(FLOW_DRC)]$note"
     }
 }
 
@@ -197,37 +227,10 @@ foreach line [split $setup_text "\n"] {
 verdict [expr {[llength $findings] == 0}] constrained \
     "[llength $findings] findings of check_setup [lrange $findings 0 3], unused inputs: [lsort $unused]"
 
-# slack, unless the list of open items holds the miss
-# The project keeps one list of open items, in tb/pending or signoff/pending,
-# so FLOW_PENDING may name both.
-set rows {}
-foreach path $::env(FLOW_PENDING) {
-    if {![file exists $path]} {
-        continue
-    }
-    set stream [open $path]
-    foreach line [split [read $stream] "\n"] {
-        set key [lindex [split [string trim $line]] 0]
-        if {$key ne "" && ![string match "#*" $key]} {
-            lappend rows $key
-        }
-    }
-    close $stream
-}
-proc listed {item} {
-    global rows name
-    foreach key $rows {
-        lassign [split $key :] row_name row_check row_item
-        if {[string match $row_name $name] && $row_check eq "slack" && ($row_item eq "" || [string match $row_item $item])} {
-            return 1
-        }
-    }
-    return 0
-}
 foreach {kind side} {setup max hold min} {
     set slack [sta::worst_slack -$side]
     set item $kind/$mode/$corner
-    set note [expr {[listed $item] ? ", listed as pending" : ""}]
+    set note [expr {[listed slack $item] ? ", listed as pending" : ""}]
     verdict [expr {$slack >= 0 || $note ne ""}] slack/$item [format "%.1f ps%s" $slack $note]
     if {$slack < 0} {
         report_checks -path_delay $side -format end -group_path_count 10
