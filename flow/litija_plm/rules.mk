@@ -91,6 +91,15 @@ $(LITIJA_PLM)/route.odb: $(LITIJA_PLM)/route.stamp
 	$(call pnr,litija_plm,../litija_plm/route,$(LITIJA_PLM_CORNERS))
 	@grep -E '^figure ' $(LITIJA_PLM)/route.log
 
+# ECO on the routed top: Vt recovery, with no change to the wires
+$(LITIJA_PLM)/eco.stamp: STAMP_FILES = $(LITIJA_PLM)/route.def $(LITIJA_PLM_FLOW) flow/litija_plm/eco.tcl flow/common/parasitics.tcl
+$(LITIJA_PLM)/eco.stamp: $(LITIJA_PLM)/route.odb
+$(LITIJA_PLM)/eco.odb: $(LITIJA_PLM)/eco.stamp
+	$(call pnr,litija_plm,../litija_plm/eco,$(LITIJA_PLM_CORNERS))
+	@grep -E '^(eco:|figure (setup_wns|hold_wns|slvt))' $(LITIJA_PLM)/eco.log
+.PHONY: eco-litija_plm
+eco-litija_plm: $(LITIJA_PLM)/eco.odb
+
 # hand-off from the routed top, one corner a session: extracted parasitics,
 # with the netlist and DEF from the slow corner's session, then the GDS with
 # the partitions merged
@@ -98,9 +107,9 @@ LITIJA_PLM_FINAL := $(LITIJA_PLM)/final
 LITIJA_PLM_HANDOFF := $(addprefix $(LITIJA_PLM_FINAL)/litija_plm,.v .def .gds _ss.spef _tt.spef _ff.spef)
 .PHONY: final-litija_plm handoff-litija_plm
 
-$(LITIJA_PLM)/final.stamp: STAMP_FILES = $(LITIJA_PLM)/route.def $(LITIJA_PLM_FLOW) $(wildcard $(LITIJA_PLM_VIEWS)/plm_channel_*.lib) \
+$(LITIJA_PLM)/final.stamp: STAMP_FILES = $(LITIJA_PLM)/eco.def $(LITIJA_PLM_FLOW) $(wildcard $(LITIJA_PLM_VIEWS)/plm_channel_*.lib) \
 	flow/litija_plm/final.tcl flow/common/parasitics.tcl
-$(LITIJA_PLM)/final.stamp: $(LITIJA_PLM)/route.odb
+$(LITIJA_PLM)/final.stamp: $(LITIJA_PLM)/eco.odb
 $(LITIJA_PLM_FINAL)/litija_plm.v: $(LITIJA_PLM)/final.stamp
 	$(call pnr,litija_plm,../litija_plm/final,FLOW_CORNER=SS FLOW_WRITE_LAYOUT=1 $(LITIJA_PLM_STAGE),final_ss)
 $(LITIJA_PLM_FINAL)/litija_plm.def $(LITIJA_PLM_FINAL)/litija_plm_ss.spef: $(LITIJA_PLM_FINAL)/litija_plm.v
