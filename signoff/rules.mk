@@ -15,15 +15,18 @@ ci-function:
 
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
-# mutants repeat the bench many times, so they get most of the machine
-CI_CORES ?= 12
+# mutants repeat the bench many times, so they get most of the machine, and
+# the layout flow beside them takes four threads
+CI_CORES ?= 10
 
-# the flow at full size, as far as it goes today: the partition through routing,
-# its hand-off views, flow gate and equivalence, and the top through global route
-ci-flow: place-plm_channel views-plm_channel ci-flow-plm_channel place-litija_plm grt-litija_plm
+# the flow at full size at both levels through detailed routing: each level's
+# hand-off views, its flow gate in both modes at SS and FF, and the partition's
+# equivalence with its RTL
+ci-flow: place-plm_channel views-plm_channel ci-flow-plm_channel place-litija_plm handoff-litija_plm
+	$(MAKE) --no-print-directory gate-litija_plm
 
 # constraints and taps of each placed level
-ci-early: ci-flow
+ci-early: place-plm_channel place-litija_plm
 	@fail=0; for level in $(LEVELS); do \
 		signoff run signoff/$$level.toml --early $(BUILD)/$$level/place.def --out $(SIGNOFF_OUT)/ci-$$level-early \
 			> $(SIGNOFF_OUT)-ci-$$level-early.log 2>&1; status=$$?; \
@@ -31,14 +34,22 @@ ci-early: ci-flow
 	done; exit $$fail
 
 # floorplan and scan targets, and the check's own bad case
-ci-floorplan: ci-flow
+ci-floorplan: place-plm_channel place-litija_plm
 	$(MAKE) --no-print-directory check-floorplan-plm_channel check-floorplan-litija_plm test-check-floorplan
 
+# The testbench checks and the layout flow run side by side, and the checks
+# of the placed levels follow. Each part runs even when another failed, and
+# the target fails if any did.
 ci:
 	@mkdir -p $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory ci-function
-	$(MAKE) --no-print-directory ci-early
-	$(MAKE) --no-print-directory ci-floorplan
+	@fail=""; \
+	$(MAKE) --no-print-directory ci-function > $(SIGNOFF_OUT)-ci-function.log 2>&1 & function=$$!; \
+	echo "== ci-flow"; $(MAKE) --no-print-directory ci-flow || fail="$$fail ci-flow"; \
+	wait $$function || fail="$$fail ci-function"; echo "== ci-function"; cat $(SIGNOFF_OUT)-ci-function.log; \
+	for part in ci-early ci-floorplan; do \
+		echo "== $$part"; $(MAKE) --no-print-directory $$part || fail="$$fail $$part"; \
+	done; \
+	if [ -n "$$fail" ]; then echo "ci: failed:$$fail"; exit 1; fi; echo "ci: every part passed"
 
 # hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
 handoff: handoff-plm_channel handoff-litija_plm
