@@ -101,4 +101,11 @@ set hold_buffer_percent 6
 
 # fill, and the cells that the netlist leaves out
 set physical_cells {TAPCELL_* FILLER* DECAP*}
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# A gap takes fill of its neighbours' threshold voltage, so each one in use has
+# its own set.
+set fill_cells {}
+foreach vt $cell_vts {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_[string range $vt 0 end-2]
+    }
+}
