@@ -27,4 +27,5 @@ plm_channel-signoff-1      plm_channel   sign-off         -54.4   -189      +2.4
 plm_channel-route-2        plm_channel   detailed route   +4.2    0         +2.8    0         0      11,521  `plm_channel-route-2 <plm_channel-route-2.rst>`_
 plm_channel-signoff-2      plm_channel   sign-off         +4.2    0         +2.0    0         0      11,521  `plm_channel-signoff-2 <plm_channel-signoff-2.rst>`_
 plm_channel-signoff-3      plm_channel   sign-off         +4.2    0         +2.0    0         0      11,521  `plm_channel-signoff-3 <plm_channel-signoff-3.rst>`_
+plm_channel-signoff-4      plm_channel   sign-off         +4.2    0         +2.0    0         0      11,521  `plm_channel-signoff-4 <plm_channel-signoff-4.rst>`_
 =========================  ============  ===============  ======  ========  ======  ========  =====  ======  ================================================
