@@ -5,7 +5,8 @@ The first flat timing of the whole block (``make flat-timing``), on the
 partition's hand-off netlist with its extracted wires and the top as it stood
 after global route. The top has no routed database yet, so its netlist was the
 global-route stage's and its wires were the router's estimates from the same
-database, written as SPEF and read for both corners. Every figure that
+database, written as SPEF and read for both corners. The script that wrote them is not
+kept, because the check fails on estimated wires in any case. Every figure that
 involves the top is therefore an estimate. The partition's figures rest on its
 extracted wires.
 
