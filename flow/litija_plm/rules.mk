@@ -15,7 +15,7 @@ LITIJA_PLM_PARTITION := $(LITIJA_PLM_VIEWS)/plm_channel.lef $(wildcard $(LITIJA_
 LITIJA_PLM_STAGE := FLOW_PARTITION_VIEWS=$(LITIJA_PLM_VIEWS) FLOW_HOOK=$(LITIJA_PLM_HOOK)
 
 .PHONY: synth-litija_plm floorplan-litija_plm place-litija_plm route-check-litija_plm \
-	cts-litija_plm grt-litija_plm route-litija_plm picture-litija_plm picture-cts-litija_plm check-floorplan-litija_plm \
+	cts-litija_plm grt-litija_plm route-litija_plm picture-litija_plm picture-cts-litija_plm picture-routed-litija_plm check-floorplan-litija_plm \
 	early-litija_plm timing-litija_plm
 
 synth-litija_plm: $(LITIJA_PLM)/synth/litija_plm.v
@@ -159,6 +159,10 @@ picture-litija_plm: $(LITIJA_PLM)/place.odb $(LITIJA_PLM)/cuts.rpt
 picture-cts-litija_plm: $(LITIJA_PLM)/cts.odb
 	$(call openroad,flow/litija_plm/picture.tcl,$(LITIJA_PLM)/picture_cts.log,FLOW_LEVEL=litija_plm FLOW_BUILD=$(LITIJA_PLM) FLOW_STAGE=cts FLOW_IMAGE=$(LITIJA_PLM)/cts.png FLOW_PARTITION_VIEWS=$(LITIJA_PLM_VIEWS))
 	python3 flow/litija_plm/shrink_png.py $(LITIJA_PLM)/cts.png doc/images/litija_plm_cts.png 4
+
+picture-routed-litija_plm: $(LITIJA_PLM_FINAL)/litija_plm.def
+	$(call openroad,flow/litija_plm/picture.tcl,$(LITIJA_PLM)/picture_routed.log,FLOW_LEVEL=litija_plm FLOW_BUILD=$(LITIJA_PLM_FINAL) FLOW_STAGE=litija_plm FLOW_IMAGE=$(LITIJA_PLM)/routed.png FLOW_PARTITION_VIEWS=$(LITIJA_PLM_VIEWS))
+	python3 flow/litija_plm/shrink_png.py $(LITIJA_PLM)/routed.png doc/images/litija_plm_routed.png 4
 
 # floorplan and scan targets
 check-floorplan-litija_plm: $(LITIJA_PLM)/place.odb
