@@ -12,6 +12,9 @@ include tools/tools.mk
 -include model/rules.mk
 -include flow/plm_channel/rules.mk
 -include flow/litija_plm/rules.mk
+-include flow/litija_plm/eq.mk
+-include flow/xlevel/rules.mk
+-include flow/xlevel/shares.mk
 -include signoff/rules.mk
 -include tests/unit/channel/rules.mk
 -include tests/unit/top/rules.mk

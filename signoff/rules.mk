@@ -20,10 +20,16 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 CI_CORES ?= 10
 
 # the flow at full size at both levels through detailed routing: each level's
-# hand-off views, its flow gate in both modes at SS and FF, and the partition's
-# equivalence with its RTL
+# hand-off views, flow gate in both modes at SS and FF and equivalence with its
+# RTL, and the project's own checks across the levels
 ci-flow: place-plm_channel views-plm_channel ci-flow-plm_channel place-litija_plm handoff-litija_plm
-	$(MAKE) --no-print-directory gate-litija_plm
+	@fail=0; for check in $(CI_FLOW_CHECKS); do \
+		echo "-- $$check"; $(MAKE) --no-print-directory $$check || fail=1; \
+	done; exit $$fail
+
+# the checks of the routed levels that CI runs, each with its bad case
+CI_FLOW_CHECKS ?= gate-litija_plm eq-litija_plm test-eq-litija_plm shares-plm_channel shares-litija_plm test-shares \
+	test-shares-ir gate-sim test-scan-shift test-x-check flat-timing test-flat-timing
 
 # constraints and taps of each placed level
 ci-early: place-plm_channel place-litija_plm
@@ -60,7 +66,9 @@ handoff: handoff-plm_channel handoff-litija_plm
 # step runs, and the target fails if any of them failed.
 SIGNOFF_CORES ?= 6
 SIGNOFF_OWN_CHECKS ?= check-floorplan-plm_channel check-floorplan-litija_plm gate-plm_channel gate-litija_plm \
-	eq-plm_channel
+	eq-plm_channel eq-litija_plm flat-timing shares-plm_channel shares-litija_plm shares-ir gate-sim \
+	test-check-floorplan test-flow-gate test-eq-litija_plm test-flat-timing test-shares test-shares-ir \
+	test-scan-shift test-x-check
 signoff: handoff
 	@mkdir -p $(SIGNOFF_OUT)
 	@fail=0; for level in $(LEVELS); do \
