@@ -2,8 +2,8 @@ litija_plm-flat-2
 =================
 
 Flat timing of the whole block (``make flat-timing``) on both levels' hand-off
-netlists and extracted wires: the partition of plm_channel-signoff-4 and the
-top's first routed layout, which still has 6,586 router violations. Every
+netlists and extracted wires: the partition's hand-off views and the
+top's first routed layout (litija_plm-route-1), with its router violations. Every
 driver with a load has parasitics in all four sessions, so these are the first
 flat figures that rest on extracted wires throughout.
 
