@@ -3,8 +3,8 @@ litija_plm-route-1: the top routed for the first time, with violations left
 
 The top was taken from its synthesis through detailed routing, the ECO and the
 hand-off with ``make handoff-litija_plm`` at commit 7a744cb (RTL of commit
-3582704, the partition's views of plm_channel-signoff-4). Issue 3 asks for a
-first full pass however dirty, so detailed routing was started although setup
+9d54d13, the partition's views of plm_channel-signoff-4). The first full pass
+is taken however dirty it is, so detailed routing was started although setup
 at global route still missed by about 210 ps.
 
 Four things had to change on the way, each found by a run that stopped:
