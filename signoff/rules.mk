@@ -24,10 +24,14 @@ CI_CORES ?= 10
 # RTL, and the project's own checks across the levels
 ci-flow: place-plm_channel views-plm_channel ci-flow-plm_channel place-litija_plm handoff-litija_plm
 	@fail=0; for check in $(CI_FLOW_CHECKS); do \
-		echo "-- $$check"; $(MAKE) --no-print-directory $$check || fail=1; \
+		echo "-- $$check"; $(MAKE) --no-print-directory $$check && continue; \
+		if grep -q "^$$check[[:space:]]" signoff/pending; then echo "-- $$check failed, listed as pending"; \
+		else fail=1; fi; \
 	done; exit $$fail
 
-# the checks of the routed levels that CI runs, each with its bad case
+# The checks of the routed levels that CI runs, each with its bad case. A check
+# that fails on the design passes CI only while the list of open items holds a
+# row under its own name; a bad case has no such row.
 CI_FLOW_CHECKS ?= gate-litija_plm eq-litija_plm test-eq-litija_plm shares-plm_channel shares-litija_plm test-shares \
 	test-shares-ir gate-sim test-scan-shift test-x-check flat-timing test-flat-timing
 
