@@ -54,6 +54,27 @@ violations. The command also names the grid's M6 to M7 via arrays for V6: the
 top's grid sets no cut pitch for them, which the partition's grid does not
 need, since it ends at M5.
 
+Timing sessions that had written their reports
+-----------------------------------------------
+
+The sessions in mode ``func`` at SS and TT had written their reports, though
+not yet their verdicts, and give these figures (``timing/func/SS/setup.rpt``
+and ``hold.rpt``):
+
+==========================================  ==============  ==============
+figure                                      SS              TT
+==========================================  ==============  ==============
+setup, worst (``ch6_req_mask`` outputs)     -205.5 ps       -70.6 ps
+setup, worst of the top's own registers     -175.7 ps       n/a
+hold, worst (``chN_rsp`` inputs)            -138.3 ps       n/a
+hold, worst of the top's own registers      -10.8 ps        n/a
+pins over the slew limit of 320 ps          2 (523 ps)      n/a
+==========================================  ==============  ==============
+
+The port figures are those that the open items list as the command's timing of
+the partition's view, and the top's own worst ends are the fabric port's
+``queue_write`` and ``entry_used`` registers, as in the flow.
+
 Not checked
 -----------
 
