@@ -12,7 +12,7 @@ after it started. The functional timing sessions at SS and TT had run for over
 50 minutes each, one thread apiece, and the one at FF had not started. The
 shift sessions had ended in about six minutes each. So the checks that follow
 timing (slack, clocks, electrical, sdc, constrained, exceptions, corners,
-parasitics, power, ir, lvs, routing, levels, goals and record) have given no
+parasitics, ir, lvs, routing, levels, goals and record) have given no
 verdict, and the run gives no verdict for the top.
 
 Verdicts printed so far::
@@ -31,6 +31,8 @@ Verdicts printed so far::
     PASS  rtl          7 of 7 items passed, 773 s
     PASS  mutants      2 of 2 items passed, 855 s
     FAIL  drc          3 of 10 items passed, 4172 s
+    PASS  crossings    5 of 5 items passed, 8479 s
+    PASS  power        11 of 11 items passed, 8773 s
 
 The equivalence of the top's netlist with its RTL rests on random simulation
 for 5 of its 80,303 compare points (``u_sequencer.locks_in_use``), as the
@@ -78,7 +80,7 @@ the partition's view, and the top's own worst ends are the fabric port's
 Not checked
 -----------
 
-Sign-off timing, clocks, power, IR drop, LVS and the routing trace of the top
+Sign-off timing, clocks, IR drop, LVS and the routing trace of the top
 have no result from this run. Timing of the top stands on the flow's own
 sessions on the extracted wires (litija_plm-route-1) and on flat timing of
 both levels (litija_plm-flat-2), and the summed IR drop of both levels could
