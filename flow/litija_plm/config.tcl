@@ -30,7 +30,12 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set end_margin 6.48
 set south_band 4.32
-set link_band 38.0
+# The link band was 38 um tall on the first pass, where detailed routing stopped
+# with 6,486 violations in the hub and link band (run litija_plm-route-1), and
+# global routing with a quarter of each layer held back overflowed 30,900
+# tracks. At 64 um it overflowed 3,800 and at 80 um 290 (runs
+# litija_plm-place-5).
+set link_band 80.0
 set bank_height 84.0
 set bank_logic_width 56.0
 set bank_gap 2.0
@@ -44,6 +49,11 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 set pin_layer M5
+# Global routing holds back a quarter of each layer's tracks, as the kit's own
+# flow does, so that its guides leave the detailed router room for vias and
+# end-of-line rules. With none held back it reported no overflow where the
+# detailed router later stopped with 6,486 violations.
+set grt_layer_adjustment 0.25
 
 # scan
 # Chains 0 to 5 run through the partitions' core chains and are stitched there,

@@ -24,8 +24,8 @@ proc snap {value step} {
 # the top's M4 and M5 tracks and the rows' sites. The step leaves channels just
 # under 12 um. With the partition at 161.136 by 103.68 um the step is 172.8 (a
 # channel of 11.664), the width 7 x 172.8 + 161.136 + 2 x 6.48 = 1,383.696 and
-# the height 4.32 + 103.68 + 38 + 84 = 230.0, rounded up to 230.04 for whole
-# rows. That is a strip of 6.02 to 1.
+# the height 4.32 + 103.68 + 80 + 84 = 272.0, rounded up to 272.16 for whole
+# rows. That is a strip of 5.08 to 1.
 lassign [master_size plm_channel] partition_width partition_height
 set partition_pitch [expr {floor(($partition_width + 12.0) / 0.432 + 1e-6) * 0.432}]
 set die_width [expr {7 * $partition_pitch + $partition_width + 2 * $end_margin}]

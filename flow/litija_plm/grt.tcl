@@ -11,6 +11,7 @@ free_scan_enable
 set_propagated_clock [all_clocks]
 run_hook
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $grt_layer_adjustment
 set_wire_rc -clock -layer $clock_trunk_estimate_layer
 
 # clock trunk on the thick layers

@@ -5,6 +5,7 @@ load_design place
 load_constraints
 run_hook
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $grt_layer_adjustment
 
 global_route -congestion_report_file $build/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing

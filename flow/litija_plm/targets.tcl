@@ -4,10 +4,11 @@
 # The top has no utilization target of its own, because its die follows from
 # the partitions' row and the bank row, so we hold it to the plan instead.
 # 133,652 um2 of partitions, 12,681 um2 of SRAMs and about 18,400 um2 of the
-# top's own placed cells and taps fill 52% of the 318,305 um2 core, and the
-# check applies its 12% of growth to the whole figure, which gives 58%. The
-# macros dominate, so this mostly guards the outline and what stands in it.
-set target_utilization_pct 58
+# top's own placed cells and taps fill 44% of the 376,598 um2 core (1,383.696
+# by 272.16 um, with the 80 um link band), and the check applies its 12% of
+# growth to the whole figure, which gives 49%. The macros dominate, so this
+# mostly guards the outline and what stands in it.
+set target_utilization_pct 49
 set target_growth_pct 12
 set target_utilization_tolerance_pct 5
 
