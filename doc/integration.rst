@@ -2,7 +2,7 @@ Litija-PLM integration notes
 ============================
 
 Litija-PLM is placed once for each four-channel DDR5 controller, three times
-in the processor. It is a strip of 1,383.696 by 230.04 um (6.02 to 1) between
+in the processor. It is a strip of 1,383.696 by 272.16 um (5.08 to 1) between
 the controller to its south and the fabric home agents to its north. Inside
 it, eight copies of the hardened channel partition ``plm_channel`` sit in a
 row along the south edge, one in front of each subchannel's controller port,

@@ -380,16 +380,16 @@ of the top's placement on it (run ``litija_plm-place-3``).
 =====================  ===========================================  ============================
 region                 outline (um)                                 contents
 =====================  ===========================================  ============================
-die                    1,383.696 by 230.04                          
+die                    1,383.696 by 272.16                          
 partitions             161.136 by 103.68 each, from y = 4.32 to     ``u_channel0`` to
                        108.0, west edges at x = 6.48 + 172.8 N      ``u_channel7``, west to east
 channels               11.664 wide between partitions               repeaters only
-top region             y = 108.0 to 230.04                          top logic, banks, links
+top region             y = 108.0 to 272.16                          top logic, banks, links
 bank row               84 tall under the north edge                 four banks and the fabric
                                                                     column
 fabric column          136 wide, between banks 1 and 2              fabric port, decoder,
                                                                     sequencer, ``core_clk`` entry
-link band              38 tall under the bank row                   hub, link stages,
+link band              80 tall under the bank row                   hub, link stages,
                                                                     ``core_clk`` trunk
 =====================  ===========================================  ============================
 
@@ -548,7 +548,16 @@ the lent rebuild entry, and the top is placed with its views (run
 * tall: 4.32 + 103.68 + 38 + 84 = 230.0 um, rounded up to 230.04 um for
   whole rows,
 
-a strip of 6.02 to 1 and about 318,300 um2. The wider strip moves the end
+a strip of 6.02 to 1 and about 318,300 um2. This was the outline of the
+first routed top (run ``litija_plm-route-1``), whose detailed routing stopped
+with 6,486 violations beside the hub. The link band is now 80 um tall
+(run ``litija_plm-place-5``), so the die is 4.32 + 103.68 + 80 + 84 = 272.0 um
+tall, rounded up to 272.16 um, and 1,383.696 by 272.16 um in all: 376,598 um2
+and a strip of 5.08 to 1, short of the requirement's 6 to 1. The band of 64 um
+(5.4 to 1) and a band of 56 um with wider bank and fabric columns (5.6 to 1)
+still overflowed global routing by 3,841 and 2,553 tracks, and a wider strip
+would need either channels over 12 um or a new partition outline, whose row
+would cost more area than the taller band. The wider strip moves the end
 partitions' links out to about 605 um and lengthens the clock trunk, which
 the link stage and the trunk's layers have to pay for. The routed partition
 has no run record yet, so its cell count, routed utilization and timing are

@@ -35,6 +35,24 @@ between the hub and the west or east half crosses there on M6 or under the
 SRAMs in the band. The same placement after its clock tree overflowed 41,508
 tracks. The wings outside the bank row stayed empty at every height.
 
+Two more placements kept the plan's height closer by widening instead: the
+bank logic columns from 56 to 80 um and the fabric column from 136 to 200 um,
+which the empty wings of the top region leave room for.
+
+======================================  ==================  ==================
+figure                                  band 38 um, wider   band 56 um, wider
+======================================  ==================  ==================
+die height                              230.04 um           248.04 um
+WNS after placement (estimated)         -198.6 ps           -199.4 ps
+overflow, M2                            1,299               186
+overflow, M4                            1,756               470
+overflow, M6                            12,760              1,893
+overflow, all layers                    16,524              2,553
+======================================  ==================  ==================
+
+Widening halves the overflow at the plan's height, but the walls of SRAMs
+beside the hub stay, and only the band's height adds M4 tracks across them.
+
 Decision
 --------
 
@@ -42,7 +60,8 @@ The link band is now 80 um tall (config.tcl), which makes the die 1,383.696
 by 272.16 um (376,598 um2, a strip of 5.08 to 1), and global routing in the
 flow holds back a quarter of each layer's tracks (``grt_layer_adjustment``),
 so that its guides are ones that the detailed router can build. The band of
-64 um still overflowed 3,841 tracks and was not taken. The project's own
+64 um still overflowed 3,841 tracks and was not taken. The strip is now 5.08
+to 1, short of the requirement's 6 to 1. The project's own
 floorplan check now holds the top to 49% utilization (44% placed, with its
 12% of growth), in place of 58% for the old outline.
 
