@@ -112,6 +112,10 @@ foreach inst [$block getInsts] {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# power grid
+# It goes in ahead of the pins, which keep clear of its straps.
+source flow/litija_plm/power.tcl
+
 # pins
 # core_clk enters at the middle of the north edge, with the fabric ports, the
 # reset, scan enable and the top's own chains around it. Each controller's
@@ -122,13 +126,23 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 source flow/common/pins.tcl
 set clock_pins {core_clk north}
 place_clock_pins
+
+# Each pin's region is kept, for the moves off the straps below.
+set pin_regions {}
+proc constrain_pins {names edge west east} {
+    global pin_regions
+    set_io_pin_constraint -pin_names $names -region $edge:$west-$east
+    foreach name $names {
+        dict set pin_regions $name [list $west $east]
+    }
+}
 set fabric_west [expr {$die_width / 2 - $fabric_pin_span / 2}]
 set fabric_east [expr {$die_width / 2 + $fabric_pin_span / 2}]
 set north [port_names {fab_* core_rst_n scan_en}]
 for {set bit 6} {$bit < 12} {incr bit} {
     lappend north "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
-set_io_pin_constraint -pin_names $north -region top:$fabric_west-$fabric_east
+constrain_pins $north top $fabric_west $fabric_east
 set chain_in {}
 set chain_out {}
 for {set bit 0} {$bit < 6} {incr bit} {
@@ -136,8 +150,8 @@ for {set bit 0} {$bit < 6} {incr bit} {
     lappend chain_out "scan_out\[$bit\]"
 }
 set last_west [expr {$end_margin + 7 * $partition_pitch}]
-set_io_pin_constraint -pin_names $chain_in -region top:$end_margin-[expr {$end_margin + $partition_width}]
-set_io_pin_constraint -pin_names $chain_out -region top:$last_west-[expr {$last_west + $partition_width}]
+constrain_pins $chain_in top $end_margin [expr {$end_margin + $partition_width}]
+constrain_pins $chain_out top $last_west [expr {$last_west + $partition_width}]
 for {set n 0} {$n < 8} {incr n} {
     set west [expr {$end_margin + $n * $partition_pitch}]
     set east [expr {$west + $partition_width}]
@@ -145,12 +159,96 @@ for {set n 0} {$n < 8} {incr n} {
     set high [expr {$low + 1}]
     set south [port_names ch${n}_*]
     lappend south "scan_in\[$low\]" "scan_in\[$high\]" "scan_out\[$low\]" "scan_out\[$high\]"
-    set_io_pin_constraint -pin_names $south -region bottom:$west-$east
+    constrain_pins $south bottom $west $east
 }
 place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks
 
-# power grid
-source flow/litija_plm/power.tcl
+# pins clear of the straps
+# The top's core is its die, so the grid's straps on the pin layer reach the
+# south and north edges. A pin beside a strap, or beside the via stack where
+# the strap meets the rail at the edge, broke the spacing rules 854 times
+# after detailed routing (run litija_plm-route-2). The pin placer takes no
+# keep-out inside a pin's region, so each pin within 0.2 um of a strap moves
+# to the nearest free track of its region, two tracks from any other pin.
+set pin_keepout 0.2
+set pin_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer]]
+lassign [$pin_grid getGridPatternX 0] track_origin track_count track_step
+set track_origin [expr {double($track_origin) / $units}]
+set track_step [expr {double($track_step) / $units}]
+proc edge_of {box} {
+    global units die_height
+    if {[$box yMin] / double($units) < 1.0} { return bottom }
+    if {[$box yMax] / double($units) > $die_height - 1.0} { return top }
+    return ""
+}
+proc track_of {x} {
+    global track_origin track_step
+    expr {int(round(($x - $track_origin) / $track_step))}
+}
+array set blocked {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne $pin_layer} continue
+            set edge [edge_of $wire]
+            if {$edge eq ""} continue
+            set k0 [track_of [expr {[$wire xMin] / double($units) - $pin_keepout}]]
+            set k1 [track_of [expr {[$wire xMax] / double($units) + $pin_keepout}]]
+            for {set k [expr {$k0 - 1}]} {$k <= $k1 + 1} {incr k} { set blocked($edge,$k) 1 }
+        }
+    }
+}
+array set taken {}
+set edge_pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne $pin_layer} continue
+            set edge [edge_of $box]
+            if {$edge eq ""} continue
+            set k [track_of [expr {([$box xMin] + [$box xMax]) / 2.0 / double($units)}]]
+            set taken($edge,$k) 1
+            lappend edge_pins [list [$bterm getName] $edge $k \
+                [expr {([$box yMin] + [$box yMax]) / 2.0 / double($units)}] \
+                [expr {[$box getDX] / double($units)}] [expr {[$box getDY] / double($units)}]]
+        }
+    }
+}
+proc free_track {edge k} {
+    global blocked taken
+    foreach j [list [expr {$k - 1}] $k [expr {$k + 1}]] {
+        if {[info exists blocked($edge,$j)] || [info exists taken($edge,$j)]} { return 0 }
+    }
+    return 1
+}
+set moved 0
+foreach pin $edge_pins {
+    lassign $pin name edge k y width depth
+    if {![info exists blocked($edge,$k)]} continue
+    set region [dict get $pin_regions $name]
+    set found ""
+    for {set d 1} {$d < 2000 && $found eq ""} {incr d} {
+        foreach j [list [expr {$k - $d}] [expr {$k + $d}]] {
+            set x [expr {$track_origin + $j * $track_step}]
+            if {$x < [lindex $region 0] || $x > [lindex $region 1]} continue
+            unset taken($edge,$k)
+            if {[free_track $edge $j]} {
+                set found $j
+                break
+            }
+            set taken($edge,$k) 1
+        }
+    }
+    if {$found eq ""} {
+        error "floorplan: no free track for pin $name on the $edge edge"
+    }
+    set taken($edge,$found) 1
+    place_pin -pin_name $name -layer $pin_layer -pin_size [list $width $depth] \
+        -location [list [expr {$track_origin + $found * $track_step}] $y] -force_to_die_boundary
+    incr moved
+}
+puts "floorplan: $moved pins moved off the straps"
 
 # scan flops
 swap_scan_flops
