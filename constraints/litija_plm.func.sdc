@@ -33,24 +33,32 @@ set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# mean clock arrivals
+# Each clock's reference register is found once, before any port delay is
+# set: every search times the whole layout, and a delay set in between makes
+# the next search time it afresh. Port delays do not move clock arrivals, so
+# the references are those that a search beside each port group would find.
+set core_outside [at_mean_arrival core_clk]
+foreach n $channels {
+    set channel_outside($n) [at_mean_arrival ch${n}_clk]
+}
+
 # fabric ports
 set fabric_inputs [get_ports {fab_wr_valid fab_wr_op[*] fab_wr_addr[*] fab_wr_data[*] fab_wr_mask[*] fab_wr_tag[*] fab_rd_ready}]
 set fabric_outputs [get_ports {fab_wr_ready fab_rd_valid fab_rd_data[*] fab_rd_tag[*] fab_rd_last fab_rd_error fab_error_irq}]
-set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 300 $fabric_inputs
-set_input_delay {*}$outside -min 0 $fabric_inputs
-set_output_delay {*}$outside -max 300 $fabric_outputs
-set_output_delay {*}$outside -min 0 $fabric_outputs
+set_input_delay {*}$core_outside -max 300 $fabric_inputs
+set_input_delay {*}$core_outside -min 0 $fabric_inputs
+set_output_delay {*}$core_outside -max 300 $fabric_outputs
+set_output_delay {*}$core_outside -min 0 $fabric_outputs
 
 # controller ports
 foreach n $channels {
     set inputs [get_ports "ch${n}_req_ready ch${n}_rsp_*"]
     set outputs [get_ports "ch${n}_req_valid ch${n}_req_write ch${n}_req_tag[*] ch${n}_req_addr[*] ch${n}_req_data[*] ch${n}_req_mask[*] ch${n}_req_last"]
-    set outside [at_mean_arrival ch${n}_clk]
-    set_input_delay {*}$outside -max 440 $inputs
-    set_input_delay {*}$outside -min 0 $inputs
-    set_output_delay {*}$outside -max 440 $outputs
-    set_output_delay {*}$outside -min 0 $outputs
+    set_input_delay {*}$channel_outside($n) -max 440 $inputs
+    set_input_delay {*}$channel_outside($n) -min 0 $inputs
+    set_output_delay {*}$channel_outside($n) -max 440 $outputs
+    set_output_delay {*}$channel_outside($n) -min 0 $outputs
 }
 
 # Inside each partition the request FIFO's slots are written on core_clk and
@@ -66,20 +74,18 @@ set_false_path -hold -from [get_clocks core_clk] -to $request_ports
 # Chains 0 to 11 are clocked by core_clk, and chains 12 + 2N and 13 + 2N by chN_clk.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
-set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 300 $core_scan_in
-set_input_delay {*}$outside -min 0 $core_scan_in
-set_output_delay {*}$outside -max 300 $core_scan_out
-set_output_delay {*}$outside -min 0 $core_scan_out
+set_input_delay {*}$core_outside -max 300 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 300 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
 
 foreach n $channels {
     set low [expr {12 + 2 * $n}]
     set high [expr {$low + 1}]
-    set outside [at_mean_arrival ch${n}_clk]
-    set_input_delay {*}$outside -max 440 [get_ports "scan_in\[$low\] scan_in\[$high\]"]
-    set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$low\] scan_in\[$high\]"]
-    set_output_delay {*}$outside -max 440 [get_ports "scan_out\[$low\] scan_out\[$high\]"]
-    set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$low\] scan_out\[$high\]"]
+    set_input_delay {*}$channel_outside($n) -max 440 [get_ports "scan_in\[$low\] scan_in\[$high\]"]
+    set_input_delay {*}$channel_outside($n) -min 0 [get_ports "scan_in\[$low\] scan_in\[$high\]"]
+    set_output_delay {*}$channel_outside($n) -max 440 [get_ports "scan_out\[$low\] scan_out\[$high\]"]
+    set_output_delay {*}$channel_outside($n) -min 0 [get_ports "scan_out\[$low\] scan_out\[$high\]"]
 }
 
 # resets
