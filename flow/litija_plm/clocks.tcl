@@ -82,11 +82,28 @@ proc nearest_leaf_buffer {root xy} {
     return $best
 }
 
+# A clock buffer placed at a point, fed from a net, and the net it drives.
+proc clock_buffer {master name net_name feed x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $feed
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
 # Hang a macro's clock pin on the tree: a copy of the nearest leaf buffer,
 # placed at the pin and fed from the same net, gives the macro about the
 # arrival of that leaf's registers.
 proc hang_on_tree {root inst pin_name} {
-    set block [ord::get_db_block]
     set pin [$inst findITerm $pin_name]
     set xy [pin_centre $pin]
     set leaf [nearest_leaf_buffer $root $xy]
@@ -97,20 +114,7 @@ proc hang_on_tree {root inst pin_name} {
         }
     }
     set name "clkmacro_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
-    set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
-    set net [odb::dbNet_create $block ${name}_clk]
-    $net setSigType CLOCK
-    foreach iterm [$buffer getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm connect $feed
-        } elseif {[$iterm isOutputSignal]} {
-            $iterm connect $net
-        }
-    }
-    $pin connect $net
-    lassign $xy x y
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
+    $pin connect [clock_buffer [$leaf getMaster] $name ${name}_clk $feed {*}$xy]
     puts "clock: [$inst getName] behind $name, a copy of [$leaf getName]"
 }
 
@@ -205,4 +209,115 @@ proc clock_trunk_nets {root min_span} {
         }
     }
     return $trunk
+}
+
+# Late arrivals at the top's own registers. Clock gates are left out, and
+# macros are filtered as in the port budgets, which keeps the SRAMs in here.
+proc top_register_arrivals {clock} {
+    set times {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[get_property $cell is_macro]} {
+            continue
+        }
+        set gate 0
+        foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+            if {[sta::is_clock $out]} {
+                set gate 1
+            }
+        }
+        if {!$gate} {
+            lappend times [get_property $pin arrival_max_rise]
+        }
+    }
+    if {![llength $times]} {
+        error "clock: no register of $clock at the top"
+    }
+    return $times
+}
+
+# Earliest and latest insertion inside the partition, from the
+# min_clock_tree_path and max_clock_tree_path tables of its timing view, read
+# at a clock slew of 20 ps.
+proc partition_insertion {lib_file pin_name} {
+    set stream [open $lib_file]
+    set text [read $stream]
+    close $stream
+    set start [string first "pin(\"$pin_name\")" $text]
+    if {$start < 0} {
+        error "clock: no pin $pin_name in $lib_file"
+    }
+    set found {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set at [string first "timing_type : $kind;" $text $start]
+        if {$at < 0 || ![regexp -start $at {cell_rise\(([^)]*)\) \{\s*values\("([^"]+)"} $text -> template values]} {
+            error "clock: no $kind table for $pin_name in $lib_file"
+        }
+        set index [string first "lu_table_template($template)" $text]
+        if {$index < 0 || ![regexp -start $index {index_1\("([^"]+)"} $text -> slews]} {
+            error "clock: no template $template in $lib_file"
+        }
+        set slews [split $slews ,]
+        set values [split $values ,]
+        set column [expr {[llength $slews] - 1}]
+        for {set i 0} {$i < [llength $slews]} {incr i} {
+            if {[lindex $slews $i] >= 20} {
+                set column $i
+                break
+            }
+        }
+        lappend found [lindex $values $column]
+    }
+    return $found
+}
+
+# One buffer of the partitions' trunk at a point, fed from a net. It returns
+# the net that the buffer drives.
+proc trunk_buffer {master feed x y} {
+    set index [incr ::clock_trunk_count]
+    set net [clock_buffer [[ord::get_db] findMaster $master] clktrunk_$index clktrunk_${index}_out $feed $x $y]
+    lappend ::clock_trunk_buffers [[ord::get_db_block] findInst clktrunk_$index]
+    return $net
+}
+
+# A run of the trunk from one point to another, first down and then along the
+# band, with a buffer at least every span and one at the far end. It returns
+# the net at the far end.
+proc trunk_run {master feed from to span} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set drop [expr {abs($y1 - $y0)}]
+    set length [expr {$drop + abs($x1 - $x0)}]
+    set stages [expr {max(1, int(ceil($length / double($span))))}]
+    set net $feed
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set way [expr {$length * $stage / double($stages)}]
+        if {$way <= $drop} {
+            set x $x0
+            set y [expr {$y0 + ($y1 > $y0 ? $way : -$way)}]
+        } else {
+            set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($way - $drop)}]
+            set y $y1
+        }
+        set net [trunk_buffer $master $net $x $y]
+    }
+    return $net
+}
+
+# A binary trunk along the band. Each node stands midway between the outermost
+# taps that it serves, so that every tap is reached over the same length of
+# wire and through the same number of buffers. Taps are {iterm x y}, points
+# and span in database units.
+proc trunk_node {master feed from taps band_y span} {
+    if {[llength $taps] == 1} {
+        lassign [lindex $taps 0] iterm x y
+        $iterm connect [trunk_run $master $feed $from [list $x $y] $span]
+        return
+    }
+    set taps [lsort -real -index 1 $taps]
+    set node [list [expr {([lindex $taps 0 1] + [lindex $taps end 1]) / 2.0}] $band_y]
+    set net [trunk_run $master $feed $from $node $span]
+    set half [expr {[llength $taps] / 2}]
+    trunk_node $master $net $node [lrange $taps 0 $half-1] $band_y $span
+    trunk_node $master $net $node [lrange $taps $half end] $band_y $span
 }
