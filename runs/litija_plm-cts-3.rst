@@ -15,17 +15,18 @@ We now build the tree for the top's registers alone, with the partitions'
 partitions get a trunk of placed buffers from the port at mid north, down the
 fabric column and along the middle of the link band. It is a binary tree along
 the band, each node midway between the outermost pins that it serves, so every
-pin is reached over the same length of wire and through the same 8 buffers.
-Buffers then go in front of the top's tree until the middle of the top
-registers' arrivals meets the middle of the partitions' registers, which
-keeps the skew across the levels smallest. The trunk and these buffers are
+pin is reached over the same length of wire and through the same eight buffers.
+Buffers then go in front of the top's tree (seven BUFx4 in this run) until
+the middle of the top registers' arrivals meets the middle of the
+partitions' registers, which keeps the skew across the levels smallest. The trunk and these buffers are
 marked dont_touch. Everything is found by query (pins, die, band), so the
 script follows the floorplan when the link band grows.
 
-The run folder is ``build/clock/cts-3`` (``cts.log``, ``grt.log``), from a copy
-of the placement of litija_plm-route-1. The figures on global routes come from
-a measuring session, not kept, that routes the saved database globally and
-reads the late arrival at every clock pin. The partitions' registers are
+The run folder is ``build/clock/cts-3`` (``cts.log``, ``grt.log``,
+``route.log``, ``xlevel/flat_func_SS.log``), from a copy of the placement of
+litija_plm-route-1. The figures on global routes come from a measuring
+session, not kept, that routes the saved database globally and reads the late
+arrival at every clock pin. The partitions' registers are
 counted as the pin's arrival plus the view's insertion.
 
 Trunk
@@ -104,14 +105,51 @@ In a run with the builder bounded to 40 ps, the grt stage's repair left one of
 these enables at -373 ps with a 456 ps slew on its input, so these ends are
 sensitive to how that repair goes.
 
+Routed and flat
+---------------
+
+The same folder was then taken through detailed routing, the ECO and the SS
+hand-off with the flow's own scripts, and timed flat with the partition's
+routed netlist and wires (``flow/xlevel/flat.tcl``, func at SS). The router
+stopped by itself with 833 violations left. Insertion and skew across both
+levels now meet their limits::
+
+    core_clk_insertion                            613.3    <=640.0  pass
+    core_clk_skew                                 102.7    <=120.0  pass
+
+========================================  ==================  ==================
+figure, func at SS                        litija_plm-flat-2   this run
+========================================  ==================  ==================
+``core_clk`` insertion, both levels       727.7 ps            613.3 ps
+``core_clk`` skew, both levels            100.6 ps            102.7 ps
+``core_clk`` skew in each copy            35.3 ps             35.3 ps
+setup WNS, TNS                            -148.6 ps, -78 ns   -180.1 ps, -114 ns
+hold WNS                                  -23.3 ps            -7.0 ps
+setup / hold at the link pins             +54.4 / +17.4 ps    +33.5 / +30.8 ps
+setup / hold at the ``chN_req`` pins      +15.5 / +90.8 ps    +16.0 / +90.8 ps
+top's setup WNS at hand-off, SS           -205.2 ps           -201.8 ps
+========================================  ==================  ==================
+
+The worst flat end is ``u_fabric_port.fab_wr_ready`` from the input
+``fab_wr_valid``. Flat, the port's delay counts from the mean arrival of both
+levels' registers (566.3 ps), and this register is clocked at 473.6 ps
+(early), so the port budget still loses some 70 ps at this register::
+
+    566.3  566.3   clock network delay (propagated)
+    300.0  866.3 ^ input external delay
+    ...
+    473.6 1214.3   clock network delay (propagated)
+   -180.1   slack (VIOLATED)
+
+The next ends are the lock table's clock gate enables (-151.5 ps), whose gates
+the builder clocks ahead of their registers. The hold miss is on two scan
+inputs in the sequencer (-7.0 ps).
+
 Not checked
 -----------
 
-Detailed routing, extraction and flat timing were not run on this tree, so
-its insertion of 605 ps rests on global routes. On the earlier tree the
-estimates went from 641 ps on placement to 732 ps on global routes and about
-870 ps after grt and detailed routing, while flat timing on extracted wires
-gave 727.7 ps, so of these the global routes came nearest. The largest clock
-slew at a register (60.3 ps at ``u_xbar_up.contrib_target[7][2]``) was read
-at SS, and the limit applies at TT. The partition's view was read at a clock
-slew of 20 ps.
+Flat timing was run in func at SS only, not at FF or in shift mode, and the
+sign-off command was not run on this layout. The largest clock slew at a
+register (60.3 ps at ``u_xbar_up.contrib_target[7][2]`` on global routes)
+was read at SS, and the limit applies at TT. The partition's view was read at
+a clock slew of 20 ps.
