@@ -145,11 +145,26 @@ The next ends are the lock table's clock gate enables (-151.5 ps), whose gates
 the builder clocks ahead of their registers. The hold miss is on two scan
 inputs in the sequencer (-7.0 ps).
 
+At FF (``xlevel/flat_func_FF.log``) insertion is 431.7 ps and skew 97.8 ps,
+but hold is worse than on the earlier tree: -16.8 ps at the link pins, from
+``g_link[4].u_link.dn_data[113]`` into ``u_channel4`` (+3.3 ps before), and
+-42.9 ps at the ``fab_rd_data`` outputs, whose budget counts from the flat
+mean (-15.9 ps before, in the fabric port). The top's own repair, which times
+the partition through its view and the ports from the top's mean, saw neither.
+
+=======================================  ==================  ==================
+figure, func at FF                       litija_plm-flat-2   this run
+=======================================  ==================  ==================
+hold WNS                                 -15.9 ps            -42.9 ps
+setup / hold at the link pins            +279.3 / +3.3 ps    +311.2 / -16.8 ps
+``core_clk`` insertion, skew             468.2, 66.1 ps      431.7, 97.8 ps
+=======================================  ==================  ==================
+
 Not checked
 -----------
 
-Flat timing was run in func at SS only, not at FF or in shift mode, and the
-sign-off command was not run on this layout. The largest clock slew at a
+Flat timing was run in func at SS and FF, not in shift mode, and the sign-off
+command was not run on this layout. The largest clock slew at a
 register (60.3 ps at ``u_xbar_up.contrib_target[7][2]`` on global routes)
 was read at SS, and the limit applies at TT. The partition's view was read at
 a clock slew of 20 ps.
