@@ -31,20 +31,8 @@ set data_inputs [get_ports {fab_wr_valid fab_wr_op[*] fab_wr_addr[*] fab_wr_data
 set outside [at_mean_arrival scan_clk]
 set_input_delay {*}$outside -max 3000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
-set core_outputs [get_ports {fab_wr_ready fab_rd_valid fab_rd_data[*] fab_rd_tag[*] fab_rd_last fab_rd_error fab_error_irq scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
-set_output_delay {*}$outside -max 3000 $core_outputs
-set_output_delay {*}$outside -min 0 $core_outputs
-
-# channel outputs
-# These leave from registers on the partitions' chN_clk trees, which scan_clk
-# reaches about 400 ps before the mean of all registers, because core_clk
-# first crosses the top's own tree. They count from the edge at the clock
-# ports, as a tester that drives every clock port sees them, since from the
-# mean their hold would ask for 260 ps that neither a tester nor a controller
-# on its own chN_clk tree needs.
-set channel_outputs [get_ports {ch*_req_valid ch*_req_write ch*_req_tag[*] ch*_req_addr[*] ch*_req_data[*] ch*_req_mask[*] ch*_req_last scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27]}]
-set_output_delay -clock scan_clk -max 3000 $channel_outputs
-set_output_delay -clock scan_clk -min 0 $channel_outputs
+set_output_delay {*}$outside -max 3000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
 
 # resets
 # core_rst_n is asynchronous and only reaches the reset synchronizer's

@@ -101,13 +101,6 @@ Chains 0 to 11 are clocked by ``core_clk``, and chains 12 + 2N and 13 + 2N by
 longest, about 16,000 flops each, so one load takes about 160 us.
 Reset synchronizer flops are not in any chain.
 
-In ``shift`` every port keeps 3 ns of the 10 ns cycle outside the block.
-Most ports count from the mean clock arrival, as in ``func``. The
-``chN_req`` outputs and ``scan_out`` 12 to 27 count from the edge at the
-clock ports instead, because their registers sit on the ``chN_clk`` trees,
-about 400 ps ahead of the others. They never change before ``scan_clk``
-reaches the block's clock ports.
-
 Power
 -----
 

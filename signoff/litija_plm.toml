@@ -74,21 +74,6 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
-# In shift mode the channel outputs count from the edge at the clock ports
-# (see the shift constraints), because their registers sit on the chN_clk
-# trees, about 400 ps ahead of the mean of all scan_clk registers.
-[[timing.port]]
-name = [
-    "ch*_req_valid", "ch*_req_write", "ch*_req_tag*", "ch*_req_addr*",
-    "ch*_req_data*", "ch*_req_mask*", "ch*_req_last",
-    "scan_out[12]", "scan_out[13]", "scan_out[14]", "scan_out[15]",
-    "scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]",
-    "scan_out[20]", "scan_out[21]", "scan_out[22]", "scan_out[23]",
-    "scan_out[24]", "scan_out[25]", "scan_out[26]", "scan_out[27]",
-]
-modes = ["shift"]
-against = "pin"
-
 [[timing.port]]
 name = [
     "scan_in[12]", "scan_out[12]", "scan_in[13]", "scan_out[13]",
