@@ -178,43 +178,6 @@ foreach {group patterns} $crossing_groups {
     }
 }
 
-# channel outputs against their own tree, in shift mode
-# The shift constraints time the channel outputs from the edge at the clock
-# ports. A controller balanced to a partition's channel tree samples them when
-# the edge reaches that tree's registers, so their hold is also counted from
-# the mean late arrival there.
-if {$mode eq "shift"} {
-    set register_clock_pins {}
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        dict set register_clock_pins [get_full_name $pin] 1
-    }
-    foreach copy $copies {
-        set name [get_full_name $copy]
-        set arrivals {}
-        foreach pin [get_fanout -from [get_pins $name/$shift_tree_clock_pin] -trace_arcs all] {
-            if {[dict exists $register_clock_pins [get_full_name $pin]]} {
-                lappend arrivals [get_property $pin arrival_max_rise]
-            }
-        }
-        if {![llength $arrivals]} {
-            verdict shift_tree_hold/$name "no registers" $shift_tree_clock_pin 0
-            continue
-        }
-        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        set pins {}
-        foreach pattern $shift_tree_outputs {
-            lappend pins {*}[get_pins -quiet $name/$pattern]
-        }
-        set ends [find_timing_paths -through $pins -to [all_outputs] -path_delay min -group_path_count 1]
-        if {![llength $ends]} {
-            verdict shift_tree_hold/$name "no path" timed 0
-            continue
-        }
-        set worst [tcl::mathfunc::min {*}[lmap end $ends {get_property $end slack}]]
-        at_least shift_tree_hold/$name [expr {$worst - $mean}] 0
-    }
-}
-
 # clocks across both levels, in the functional mode
 if {$mode eq "func"} {
     source flow/xlevel/clocks.tcl

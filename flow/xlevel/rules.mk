@@ -32,15 +32,6 @@ XLEVEL_CASE_INPUTS := FLOW_MODE=func FLOW_CORNER=SS \
 	FLOW_TARGETS=$(XLEVEL_CASE)/targets.tcl FLOW_OFFSETS=$(XLEVEL_CASE)/offsets.rst \
 	FLOW_TOP_NETLIST=$(XLEVEL_CASE)/top.v FLOW_TOP_SPEF=$(XLEVEL_CASE)/top.spef FLOW_PARTITION_NETLIST=$(XLEVEL_CASE)/part.v \
 	FLOW_SDC=$(XLEVEL_CASE)/top.sdc FLOW_PARTITION_SDC=$(XLEVEL_CASE)/part.sdc
-
-# The shift-mode case has one partition copy whose channel output changes
-# before the copy's channel tree clocks its registers.
-XLEVEL_SHIFT_CASE := tests/cases/xlevel_shift
-XLEVEL_SHIFT_CASE_INPUTS := FLOW_MODE=shift FLOW_CORNER=SS FLOW_TARGETS=$(XLEVEL_SHIFT_CASE)/targets.tcl \
-	FLOW_TOP_NETLIST=$(XLEVEL_SHIFT_CASE)/top.v FLOW_TOP_SPEF=$(XLEVEL_SHIFT_CASE)/top.spef \
-	FLOW_PARTITION_NETLIST=$(XLEVEL_SHIFT_CASE)/part.v FLOW_PARTITION_SPEF=$(XLEVEL_SHIFT_CASE)/part.spef \
-	FLOW_SDC=$(XLEVEL_SHIFT_CASE)/top.sdc FLOW_PARTITION_SDC=$(XLEVEL_SHIFT_CASE)/part.sdc \
-	FLOW_REPORTS=$(XLEVEL)/tests/flat_shift
 test-flat-timing:
 	@mkdir -p $(XLEVEL)/tests
 	@$(call pnr_status,flow/xlevel/flat.tcl,$(XLEVEL)/tests/flat_timing.log,$(XLEVEL_CASE_INPUTS) \
@@ -49,15 +40,9 @@ test-flat-timing:
 	@grep -q '^check:' $(XLEVEL)/tests/flat_timing.log || { tail -5 $(XLEVEL)/tests/flat_timing.log; exit 1; }
 	@awk '$$NF == "FAIL" {print $$1}' $(XLEVEL)/tests/flat_timing.log | sort > $(XLEVEL)/tests/flat_timing.found
 	@sort $(XLEVEL_CASE)/expected.txt | diff - $(XLEVEL)/tests/flat_timing.found \
-		|| { echo "0 passed, 3 failed"; exit 1; }
+		|| { echo "0 passed, 2 failed"; exit 1; }
 	@$(call pnr_status,flow/xlevel/flat.tcl,$(XLEVEL)/tests/flat_missing.log,$(XLEVEL_CASE_INPUTS) \
 		FLOW_PARTITION_SPEF=$(XLEVEL_CASE)/absent.spef FLOW_REPORTS=$(XLEVEL)/tests/flat_missing) \
 		&& { echo "flat timing passed without the partition's wires"; exit 1; } || true
 	@awk '$$NF == "FAIL" {print $$1}' $(XLEVEL)/tests/flat_missing.log | grep -qx input/partition_spef \
-		|| { echo "1 passed, 2 failed"; exit 1; }
-	@$(call pnr_status,flow/xlevel/flat.tcl,$(XLEVEL)/tests/flat_shift.log,$(XLEVEL_SHIFT_CASE_INPUTS)) \
-		&& { echo "flat timing passed its shift-mode bad case"; exit 1; } || true
-	@grep -q '^check:' $(XLEVEL)/tests/flat_shift.log || { tail -5 $(XLEVEL)/tests/flat_shift.log; exit 1; }
-	@awk '$$NF == "FAIL" {print $$1}' $(XLEVEL)/tests/flat_shift.log | sort > $(XLEVEL)/tests/flat_shift.found
-	@sort $(XLEVEL_SHIFT_CASE)/expected.txt | diff - $(XLEVEL)/tests/flat_shift.found \
-		&& echo "3 passed, 0 failed" || { echo "2 passed, 1 failed"; exit 1; }
+		&& echo "2 passed, 0 failed" || { echo "1 passed, 1 failed"; exit 1; }

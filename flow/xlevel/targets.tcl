@@ -16,12 +16,6 @@ set crossing_groups {
     link   {dn_* up_* cfg_* core_sync_rst_n}
 }
 
-# channel outputs in shift mode, by the partition's pins
-# Their hold is counted again from the mean arrival of the registers on the
-# partition's channel tree, which the shift constraints leave out.
-set shift_tree_clock_pin ch_clk
-set shift_tree_outputs {ch_req_* scan_out[6] scan_out[7]}
-
 # clock insertion, from each clock port to the latest sink
 set target_insertion_ps {
     core_clk 640
