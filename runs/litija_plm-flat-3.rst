@@ -134,3 +134,14 @@ The typical corner was not run. The top's sign-off has not yet timed shift
 with the new port entry, so its judgement of pin timing on these ports is
 still to come. The partition's shift constraints are unchanged: alone, its
 two trees are clocked at about 205 and 228 ps, so one mean serves there.
+
+Reverted
+--------
+
+The pin timing of the channel outputs in shift was reverted at commit 556b3cb:
+the sign-off's lock check fails on an entry of the project's own sign-off
+configuration that sets a port's ``against``, which moves the locked budgets
+(first attempt of litija_plm-signoff-3). The check ``shift_tree_hold``, which
+assumed that timing, was dropped with it, so the figures above describe
+constraints that are no longer committed. The channel outputs' hold in shift
+is open again (litija_plm-route-3 gives the figures on the new top).
