@@ -160,6 +160,13 @@ setup / hold at the link pins            +279.3 / +3.3 ps    +311.2 / -16.8 ps
 ``core_clk`` insertion, skew             468.2, 66.1 ps      431.7, 97.8 ps
 =======================================  ==================  ==================
 
+A trial in ``build/clock/cts-4`` gave the view's hold checks at the partitions'
+``core_clk`` pins 25 ps of hold uncertainty in place of 8 ps during the
+tree's hold repair. Flat, the link hold at FF came to -6.6 ps and the hold at
+SS to +2.3 ps, but the link setup at SS fell from +33.5 to +9.8 ps, the
+``fab_rd_data`` outputs stayed at -40.3 ps at FF, and that run's ECO stage
+rerouted and reported -1,347 ps of setup on its estimate. It is not taken.
+
 Not checked
 -----------
 
