@@ -150,9 +150,9 @@ Open items
   clock at its own pin.
 * At the top's placement the ``chN_req`` outputs miss their budget by
   79.5 ps, inside the partition.
-* On the top's global routes the ``core_clk`` insertion at the partitions'
-  registers is about 760 ps, against 640 ps, so the figure that the chip
-  balances against is not final.
+* Timed flat on the routed top (run ``litija_plm-route-3``), the
+  ``core_clk`` insertion at the latest register of either level is 571.5 ps
+  at SS, against 640 ps, and 396.6 ps at FF.
 * No clock offsets exist yet, and the offset record is empty.
 * IR drop and power have not been measured.
 * The sustained workload gives 0.478 to 0.494 lines a cycle, below the

@@ -15,9 +15,15 @@ builder is bounded to 30 ps of skew, so that it spends none on data paths. The
 design plan expects offsets, if anywhere, on the top's lock-table flops and
 SRAM clock pins.
 
-The top's ``core_clk`` tree has no intentional offset either. Its builder is
-bounded to 80 ps of skew, and each SRAM takes its clock from a copy of the
-leaf buffer nearest its pin.
+The top's ``core_clk`` tree has no intentional offset either. Its builder
+clocks the top's own registers alone, bounded to 25 ps of skew, and each SRAM
+takes its clock from a copy of the leaf buffer nearest its pin. The eight
+partitions' ``core_clk`` pins hang on a trunk of their own, which reaches each
+pin over the same length of wire and the same eight buffers. A few buffers
+ahead of the top's tree delay the whole of it, so that the middle of its
+arrivals meets the middle of the partitions' registers (run
+``litija_plm-cts-3``). They move a whole level, not a group of sinks within
+it, so they are no offset in the sense of this record.
 
 ============================  ===================  =====================  ==========================
 pin group                     target offset (ps)   achieved offset (ps)   path it pays for

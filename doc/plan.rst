@@ -501,6 +501,18 @@ registers (run ``litija_plm-grt-1``). Insertion is therefore the tightest
 clock figure, as we expected, and the trunk has to move to M6 and M7 and come
 down by more than 100 ps.
 
+The tree now takes the partitions apart from the top's own registers (run
+``litija_plm-cts-3``). The partitions' ``core_clk`` pins are taken off the net
+before the tree is built and hang on a trunk of placed BUFx12f buffers, about
+130 um apart, from the entry down the fabric column and along the middle of
+the link band, branching midway between the pins that each branch serves, so
+that every pin is reached over the same wire and the same eight buffers. The
+builder then clocks the top's registers alone, bounded to 25 ps of skew, and
+buffers ahead of its tree delay it until the middle of its arrivals meets the
+middle of the partitions' registers. Timed flat on the routed top of run
+``litija_plm-route-3``, insertion over both levels is 571.5 ps at SS and the
+skew across the levels 78.1 ps.
+
 Sizes and margins
 -----------------
 
