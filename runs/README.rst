@@ -26,6 +26,10 @@ litija_plm-route-1         litija_plm    detailed route   -205.2  n/a       -138
 litija_plm-flat-1          litija_plm    flat, estimated  -195.5  -110583   -32.6   n/a       n/a    n/a     `litija_plm-flat-1 <litija_plm-flat-1.rst>`_
 litija_plm-flat-2          litija_plm    flat timing      -148.6  -78138    -264.0  n/a       6,586  n/a     `litija_plm-flat-2 <litija_plm-flat-2.rst>`_
 litija_plm-flat-3          litija_plm    flat, shift      +181.3  0         -64.1   n/a       6,586  n/a     `litija_plm-flat-3 <litija_plm-flat-3.rst>`_
+litija_plm-place-5         litija_plm    placement        -198.6  -463400   n/a     293       n/a    n/a     `litija_plm-place-5 <litija_plm-place-5.rst>`_
+litija_plm-cts-3           litija_plm    clock tree       -201.6  -471177   -137.5  n/a       n/a    17,405  `litija_plm-cts-3 <litija_plm-cts-3.rst>`_
+litija_plm-route-2         litija_plm    detailed route   -207.6  n/a       -137.9  756       854    17,496  `litija_plm-route-2 <litija_plm-route-2.rst>`_
+litija_plm-route-3         litija_plm    detailed route   -201.7  -408647   -138.5  0         0      17,303  `litija_plm-route-3 <litija_plm-route-3.rst>`_
 litija_plm-signoff-1       litija_plm    sign-off         n/a     n/a       n/a     0         985    18,930  `litija_plm-signoff-1 <litija_plm-signoff-1.rst>`_
 plm_channel-route-1        plm_channel   detailed route   -56.0   -375      +4.5    0         0      11,276  `plm_channel-route-1 <plm_channel-route-1.rst>`_
 plm_channel-signoff-1      plm_channel   sign-off         -54.4   -189      +2.4    0         0      11,276  `plm_channel-signoff-1 <plm_channel-signoff-1.rst>`_

@@ -79,6 +79,17 @@ of both levels, equivalence of both levels, cell shares of both levels, gate
 simulation, scan shift and X checks, and the bad cases of each) passed, with
 the top's gate passing on the listed slack misses.
 
+Reading the functional constraints
+----------------------------------
+
+The constraints now find each clock's reference register once, before any
+port delay is set. Read in plain OpenROAD, one thread, on the routed top of
+litija_plm-route-1 with its extracted wires at SS, the old constraints took
+2,669 s and the new ones 131 s, and both give the same 1,246 reference pins
+(all ``u_xbar_up.e1_data[100]$_DFF_P_/CLK`` in the layout tool, which finds
+no register on the channel clocks at this level). The whole top flow from
+synthesis to detailed routing then took about ten minutes.
+
 Not checked
 -----------
 
