@@ -1,4 +1,4 @@
-# litija_plm ECO on the routed layout: SLVT cells with setup to spare go back to LVT
+# litija_plm ECO on the routed layout: setup repair with incremental routing, then Vt recovery
 
 source flow/common/setup.tcl
 source flow/common/parasitics.tcl
@@ -11,15 +11,168 @@ load_constraints
 free_scan_enable
 set_propagated_clock [all_clocks]
 run_hook
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-# timing on the extracted wires
-# The routes still hold the router's shorts, which stop a full extraction, so
-# the wires are extracted for timing alone, without coupling capacitance, and
-# each short is only a warning.
+# The request outputs are timed through the partition's view, which gives
+# them about 200 ps less than flat timing does, and no cell of the top can
+# mend that. The repair leaves them out, and the top's own worst ends are
+# read the same way. The exception goes through the partitions' pins, because
+# taking one off by its ports also takes off the constraints' own maximum
+# delay to them. Hold into the partitions' channel inputs is met inside the
+# partition, as in the global route stage.
+set request_pins [get_pins -filter "direction == output" u_channel*/ch_req_*]
+set channel_inputs [get_pins {u_channel*/ch_rsp* u_channel*/ch_req_ready}]
+
+proc own_paths_only {} {
+    set_false_path -setup -through $::request_pins
+    set_false_path -hold -to $::channel_inputs
+}
+
+proc all_paths {} {
+    unset_path_exceptions -setup -through $::request_pins
+    unset_path_exceptions -hold -to $::channel_inputs
+}
+
+proc report_own_slack {label} {
+    own_paths_only
+    set slacks [list [sta::worst_slack -max -corner ss] [sta::worst_slack -min -corner ff] [sta::worst_slack -min -corner ss]]
+    all_paths
+    puts [format "eco: %s own setup at SS %.1f, own hold at FF %.1f, at SS %.1f" $label {*}$slacks]
+    return $slacks
+}
+
+proc placement_of {inst} {
+    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
+proc pin_list {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+# repair rounds
+# Each round repairs on the extracted wires of the round before, because the
+# repair times the nets that it changes on estimates. Three rounds took the
+# top's own worst end from -146.3 to +10.4 ps, and flat timing from -146.8 to
+# -2.2 ps. Flat timing reads about 12 ps less here, hence the margin. At 30 ps
+# the third round rebuilt 17,000 cells and left hold at FF at -2.3 ps.
+set eco_rounds 3
+set eco_setup_margin 15
+set block [ord::get_db_block]
+remove_fillers
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+
+    # timing on the extracted wires
+    # The wires are extracted for timing alone, without coupling capacitance,
+    # as the hand-off does.
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    time_extracted $build/eco.spef
+    report_worst_slack -max
+    report_worst_slack -min
+    set slacks [report_own_slack "round $round"]
+    if {$round == 1} {
+        set before $slacks
+    }
+
+    # layout as routed
+    set placed {}
+    foreach inst [$block getInsts] {
+        dict set placed [$inst getName] [placement_of $inst]
+    }
+    set connected {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set connected [$net getName] [pin_list $net]
+        }
+    }
+
+    # setup repair, then hold at the ends that miss
+    # The repair must not place the die again.
+    global_route -start_incremental
+    own_paths_only
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_placing_again
+    repair_timing -hold -hold_margin 0 -hold_missed_only -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+    all_paths
+
+    # legal sites for the new and resized cells
+    # The cells that the repair left as they were are locked, so that only the
+    # changed ones move and the wires of the others stay valid.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name] &&
+            [dict get $placed $name] eq [placement_of $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # wires of the changed nets
+    # A net whose pins changed, or whose cells moved or changed, loses its
+    # wire and is routed afresh.
+    set changed_cells {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $placed $name] || [dict get $placed $name] ne [placement_of $inst]} {
+            dict set changed_cells $name 1
+        }
+    }
+    set rerouted 0
+    set clock_rerouted 0
+    set new_nets 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $connected $name]} {
+            incr new_nets
+            continue
+        }
+        set changed [expr {[dict get $connected $name] ne [pin_list $net]}]
+        foreach iterm [$net getITerms] {
+            if {$changed} {
+                break
+            }
+            set changed [dict exists $changed_cells [[$iterm getInst] getName]]
+        }
+        if {$changed && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+            if {[$net getSigType] eq "CLOCK"} {
+                incr clock_rerouted
+            }
+        }
+    }
+    puts "eco: round $round, [dict size $changed_cells] cells new, moved or resized, $rerouted nets to route again ($clock_rerouted clock nets), $new_nets new nets"
+    global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+
+    # routes
+    detailed_route -output_drc $build/eco_drc.rpt \
+        -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+}
+
+# fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# timing on the new wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 time_extracted $build/eco.spef
 report_worst_slack -max
 report_worst_slack -min
+set after [report_own_slack after]
 
 # Vt recovery
 # Setup repair reaches for SLVT cells, which leaves more than the quarter of
@@ -28,7 +181,6 @@ report_worst_slack -min
 # wires stay as they are and hold only gains. Clock cells keep their SLVT.
 set vt_recovery_slack 40
 set vt_recovery_share 0.24
-set block [ord::get_db_block]
 set clock_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {
@@ -83,6 +235,17 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_checks -path_delay max -group_path_count 20 -format end
+report_checks -path_delay min -group_path_count 20 -format end
+report_core_clock eco
 report_figures eco
 report_hold_share eco
+set stream [open $build/eco.figures a]
+foreach {key index} {own_setup_wns_SS 0 own_hold_wns_FF 1 own_hold_wns_SS 2} {
+    foreach {label values} [list ${key}_route $before $key $after] {
+        set line [format "%s %.1f" $label [lindex $values $index]]
+        puts "figure $line"
+        puts $stream $line
+    }
+}
+close $stream
 save_stage eco
