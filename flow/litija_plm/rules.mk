@@ -91,12 +91,14 @@ $(LITIJA_PLM)/route.odb: $(LITIJA_PLM)/route.stamp
 	$(call pnr,litija_plm,../litija_plm/route,$(LITIJA_PLM_CORNERS))
 	@grep -E '^figure ' $(LITIJA_PLM)/route.log
 
-# ECO on the routed top: Vt recovery, with no change to the wires
-$(LITIJA_PLM)/eco.stamp: STAMP_FILES = $(LITIJA_PLM)/route.def $(LITIJA_PLM_FLOW) flow/litija_plm/eco.tcl flow/common/parasitics.tcl
+# ECO on the routed top: setup and hold repair on the extracted wires with the
+# changed nets routed again, then Vt recovery
+$(LITIJA_PLM)/eco.stamp: STAMP_FILES = $(LITIJA_PLM)/route.def $(LITIJA_PLM_FLOW) flow/litija_plm/eco.tcl flow/common/parasitics.tcl \
+	flow/litija_plm/clocks.tcl flow/common/report.tcl
 $(LITIJA_PLM)/eco.stamp: $(LITIJA_PLM)/route.odb
 $(LITIJA_PLM)/eco.odb: $(LITIJA_PLM)/eco.stamp
 	$(call pnr,litija_plm,../litija_plm/eco,$(LITIJA_PLM_CORNERS))
-	@grep -E '^(eco:|figure (setup_wns|hold_wns|slvt))' $(LITIJA_PLM)/eco.log
+	@grep -E '^(eco:|figure (setup_wns|hold_wns|slvt|own_))' $(LITIJA_PLM)/eco.log
 .PHONY: eco-litija_plm
 eco-litija_plm: $(LITIJA_PLM)/eco.odb
 
@@ -134,7 +136,7 @@ handoff-litija_plm: $(LITIJA_PLM_HANDOFF)
 # flow gate on the routed top, in each mode at SS and FF, one corner a session,
 # with the partition's timing view of that corner
 LITIJA_PLM_GATE = FLOW_LEVEL=litija_plm FLOW_NAME=litija_plm FLOW_DEF=$(LITIJA_PLM_FINAL)/litija_plm.def \
-	FLOW_DRC=$(LITIJA_PLM)/route_drc.rpt FLOW_PENDING='tb/pending signoff/pending' FLOW_PARTITION_VIEWS=$(LITIJA_PLM_VIEWS)
+	FLOW_DRC=$(LITIJA_PLM)/eco_drc.rpt FLOW_PENDING='tb/pending signoff/pending' FLOW_PARTITION_VIEWS=$(LITIJA_PLM_VIEWS)
 LITIJA_PLM_GATE_RUNS := func/SS func/FF shift/SS shift/FF
 .PHONY: gate-litija_plm
 gate-litija_plm: $(LITIJA_PLM_FINAL)/litija_plm.def $(LITIJA_PLM_FINAL)/litija_plm_ff.spef
