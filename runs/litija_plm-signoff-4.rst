@@ -16,7 +16,23 @@ reproduced the partition-view misses of the tool row.
 Verdicts
 --------
 
-@@VERDICTS@@
+Verdicts printed when this record was written (the timing audits had run
+for over an hour)::
+
+    PASS  lock, size, structure, design, bench, equiv, crossings, coverage,
+          gatesim, grid, mutants, rtl, placement, macros, power, ir,
+          parasitics, electrical, corners
+    N/A   antenna (the kit has no antenna rules), rebuilt, frozen
+    FAIL  drc          3 of 4 items passed, 2881 s
+            fail pending/*: nothing fails under the pending row litija_plm:drc: remove the row
+    OPEN  slack        33 of 42 items passed, 5620 s
+
+The checks sdc, constrained, exceptions, clocks, lvs, routing, levels, goals
+and record had given no verdict, so the run has no overall verdict. LVS and
+routing were started on their own on the same layout (``--only lvs,routing
+--out build/signoff/litija_plm-signoff-5``): LVS passed (7 of 7 items, 693 s),
+and routing had not ended. The IR check's worst static drop is 1.43% on VDD
+and 1.44% on VSS (limit 2%).
 
 The one DRC failure is the open-items row that the layout no longer needs:
 the deck found nothing on the 779 windows that it ran, and the command asks
