@@ -11,7 +11,11 @@ LITIJA_PLM_SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.li
 # the layout tool's own settings for the top, read by every stage
 LITIJA_PLM_HOOK := tools/hooks/litija_plm.tcl
 LITIJA_PLM_FLOW := flow/common/setup.tcl flow/litija_plm/config.tcl $(LITIJA_PLM_SDC) $(LITIJA_PLM_HOOK)
-LITIJA_PLM_PARTITION := $(LITIJA_PLM_VIEWS)/plm_channel.lef $(wildcard $(LITIJA_PLM_VIEWS)/plm_channel_ss.lib)
+# The views are named in full, not found, and are prerequisites of the stages
+# that read them, so that a parallel build from an empty folder waits for the
+# partition and each stage's input sum is the same in every make run.
+LITIJA_PLM_PARTITION := $(LITIJA_PLM_VIEWS)/plm_channel.lef $(LITIJA_PLM_VIEWS)/plm_channel_ss.lib
+LITIJA_PLM_PARTITION_LIBS := $(addprefix $(LITIJA_PLM_VIEWS)/plm_channel_,ss.lib tt.lib ff.lib)
 LITIJA_PLM_STAGE := FLOW_PARTITION_VIEWS=$(LITIJA_PLM_VIEWS) FLOW_HOOK=$(LITIJA_PLM_HOOK)
 
 .PHONY: synth-litija_plm floorplan-litija_plm place-litija_plm route-check-litija_plm \
@@ -47,7 +51,7 @@ $(LITIJA_PLM)/synth/litija_plm.v: $(LITIJA_PLM)/synth.stamp $(LITIJA_PLM)/synth_
 # floorplan: partitions, bank row, pins, taps, grid and scan flops
 $(LITIJA_PLM)/floorplan.stamp: STAMP_FILES = $(LITIJA_PLM)/synth/litija_plm.v $(LITIJA_PLM_PARTITION) \
 	$(LITIJA_PLM_FLOW) flow/litija_plm/floorplan.tcl flow/litija_plm/power.tcl flow/common/pins.tcl flow/common/scan.tcl
-$(LITIJA_PLM)/floorplan.stamp: $(LITIJA_PLM)/synth/litija_plm.v
+$(LITIJA_PLM)/floorplan.stamp: $(LITIJA_PLM)/synth/litija_plm.v $(LITIJA_PLM_PARTITION)
 $(LITIJA_PLM)/floorplan.odb: $(LITIJA_PLM)/floorplan.stamp
 	$(call pnr,litija_plm,../litija_plm/floorplan,$(LITIJA_PLM_STAGE))
 	@grep -E '^(floorplan|scan):' $(LITIJA_PLM)/floorplan.log
@@ -70,9 +74,9 @@ $(LITIJA_PLM)/cuts.rpt: $(LITIJA_PLM)/route_check.stamp
 
 # clock tree and repair, with the partition's SS and FF views in one session
 LITIJA_PLM_CORNERS := FLOW_CORNERS="SS FF" $(LITIJA_PLM_STAGE)
-$(LITIJA_PLM)/cts.stamp: STAMP_FILES = $(LITIJA_PLM)/place.def $(LITIJA_PLM_FLOW) $(wildcard $(LITIJA_PLM_VIEWS)/plm_channel_*.lib) \
+$(LITIJA_PLM)/cts.stamp: STAMP_FILES = $(LITIJA_PLM)/place.def $(LITIJA_PLM_FLOW) $(LITIJA_PLM_PARTITION_LIBS) \
 	flow/litija_plm/cts.tcl flow/litija_plm/clocks.tcl flow/common/report.tcl
-$(LITIJA_PLM)/cts.stamp: $(LITIJA_PLM)/place.odb
+$(LITIJA_PLM)/cts.stamp: $(LITIJA_PLM)/place.odb $(LITIJA_PLM_PARTITION_LIBS)
 $(LITIJA_PLM)/cts.odb: $(LITIJA_PLM)/cts.stamp
 	$(call pnr,litija_plm,../litija_plm/cts,$(LITIJA_PLM_CORNERS))
 	@grep -E '^figure ' $(LITIJA_PLM)/cts.log
@@ -109,9 +113,9 @@ LITIJA_PLM_FINAL := $(LITIJA_PLM)/final
 LITIJA_PLM_HANDOFF := $(addprefix $(LITIJA_PLM_FINAL)/litija_plm,.v .def .gds _ss.spef _tt.spef _ff.spef)
 .PHONY: final-litija_plm handoff-litija_plm
 
-$(LITIJA_PLM)/final.stamp: STAMP_FILES = $(LITIJA_PLM)/eco.def $(LITIJA_PLM_FLOW) $(wildcard $(LITIJA_PLM_VIEWS)/plm_channel_*.lib) \
+$(LITIJA_PLM)/final.stamp: STAMP_FILES = $(LITIJA_PLM)/eco.def $(LITIJA_PLM_FLOW) $(LITIJA_PLM_PARTITION_LIBS) \
 	flow/litija_plm/final.tcl flow/common/parasitics.tcl
-$(LITIJA_PLM)/final.stamp: $(LITIJA_PLM)/eco.odb
+$(LITIJA_PLM)/final.stamp: $(LITIJA_PLM)/eco.odb $(LITIJA_PLM_PARTITION_LIBS)
 $(LITIJA_PLM_FINAL)/litija_plm.v: $(LITIJA_PLM)/final.stamp
 	$(call pnr,litija_plm,../litija_plm/final,FLOW_CORNER=SS FLOW_WRITE_LAYOUT=1 $(LITIJA_PLM_STAGE),final_ss)
 $(LITIJA_PLM_FINAL)/litija_plm.def $(LITIJA_PLM_FINAL)/litija_plm_ss.spef: $(LITIJA_PLM_FINAL)/litija_plm.v
