@@ -64,6 +64,29 @@ proc pin_list {net} {
 # the third round rebuilt 17,000 cells and left hold at FF at -2.3 ps.
 set eco_rounds 3
 set eco_setup_margin 15
+
+# The fabric outputs' budgets count from the mean of the top's own registers
+# here, and in flat timing from the mean over the registers of both levels,
+# which lies later. At the last layout, the outputs' worst hold read +21.2 ps
+# here and -14.6 ps at FF in flat timing. Hold at those outputs is therefore
+# repaired against a minimum output delay this much lower (a larger outside
+# hold time), and the constraints' own value is put back before any figure is
+# read.
+set fabric_outputs [get_ports {fab_wr_ready fab_rd_valid fab_rd_data[*] fab_rd_tag[*] fab_rd_last fab_rd_error fab_error_irq}]
+set fabric_hold_margin 40
+set fabric_reference [at_mean_arrival core_clk]
+proc fabric_output_hold {margin} {
+    set_output_delay {*}$::fabric_reference -min [expr {-$margin}] $::fabric_outputs
+    set worst INF
+    foreach port $::fabric_outputs {
+        set port_slack [get_property $port slack_min]
+        if {$port_slack ne "INF" && ($worst eq "INF" || $port_slack < $worst)} {
+            set worst $port_slack
+        }
+    }
+    puts [format "eco: fabric outputs' minimum delay %d ps, their worst hold %s ps" [expr {-$margin}] $worst]
+    return $worst
+}
 set block [ord::get_db_block]
 remove_fillers
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -97,7 +120,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     global_route -start_incremental
     own_paths_only
     repair_timing -setup -setup_margin $eco_setup_margin -skip_placing_again
+    set plain [fabric_output_hold 0]
+    set tight [fabric_output_hold $fabric_hold_margin]
+    if {$plain ne "INF" && abs($plain - $tight - $fabric_hold_margin) > 0.5} {
+        error "the fabric outputs' hold margin did not replace the constraints' minimum delay ($plain, $tight)"
+    }
     repair_timing -hold -hold_margin 0 -hold_missed_only -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+    fabric_output_hold 0
     all_paths
 
     # legal sites for the new and resized cells
