@@ -65,14 +65,17 @@ proc pin_list {net} {
 set eco_rounds 3
 set eco_setup_margin 15
 
-# The fabric outputs' budgets count from the mean of the top's own registers
-# here, and in flat timing from the mean over the registers of both levels,
-# which lies later. At the last layout, the outputs' worst hold read +21.2 ps
-# here and -14.6 ps at FF in flat timing. Hold at those outputs is therefore
-# repaired against a minimum output delay this much lower (a larger outside
-# hold time), and the constraints' own value is put back before any figure is
-# read.
-set fabric_outputs [get_ports {fab_wr_ready fab_rd_valid fab_rd_data[*] fab_rd_tag[*] fab_rd_last fab_rd_error fab_error_irq}]
+# The budgets of the outputs on core_clk (the fabric's and chains 0 to 11)
+# count from the mean of the top's own registers here, and in flat timing
+# from the mean over the registers of both levels, which lies later. At the
+# layout of commit b3ebf48, the fabric outputs' worst hold read +21.2 ps here
+# and -14.6 ps at FF in flat timing, and with only those repaired, scan_out[9]
+# missed by 4.4 ps flat. Hold at these outputs is therefore repaired against
+# a minimum output delay this much lower (a larger outside hold time), and the
+# constraints' own value is put back before any figure is read.
+set fabric_outputs [get_ports {fab_wr_ready fab_rd_valid fab_rd_data[*] fab_rd_tag[*] fab_rd_last fab_rd_error fab_error_irq
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
+    scan_out[10] scan_out[11]}]
 set fabric_hold_margin 40
 set fabric_reference [at_mean_arrival core_clk]
 proc fabric_output_hold {margin} {
