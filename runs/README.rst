@@ -31,6 +31,8 @@ litija_plm-cts-3           litija_plm    clock tree       -201.6  -471177   -137
 litija_plm-route-2         litija_plm    detailed route   -207.6  n/a       -137.9  756       854    17,496  `litija_plm-route-2 <litija_plm-route-2.rst>`_
 litija_plm-route-3         litija_plm    detailed route   -201.7  -408647   -138.5  0         0      17,303  `litija_plm-route-3 <litija_plm-route-3.rst>`_
 litija_plm-eco-1           litija_plm    ECO, routed      -201.7  -395088   -138.5  0         0      17,327  `litija_plm-eco-1 <litija_plm-eco-1.rst>`_
+litija_plm-eco-2           litija_plm    ECO, routed      -201.7  -395086   -138.5  0         0      17,354  `litija_plm-eco-2 <litija_plm-eco-2.rst>`_
+litija_plm-flat-4          litija_plm    flat, both modes +2.2    0         -130.0  n/a       0      n/a     `litija_plm-eco-2 <litija_plm-eco-2.rst>`_
 litija_plm-signoff-1       litija_plm    sign-off         n/a     n/a       n/a     0         985    18,930  `litija_plm-signoff-1 <litija_plm-signoff-1.rst>`_
 litija_plm-signoff-4       litija_plm    sign-off         -201.8  n/a       -138.5  0         0      17,327  `litija_plm-signoff-4 <litija_plm-signoff-4.rst>`_
 plm_channel-route-1        plm_channel   detailed route   -56.0   -375      +4.5    0         0      11,276  `plm_channel-route-1 <plm_channel-route-1.rst>`_
@@ -39,4 +41,5 @@ plm_channel-route-2        plm_channel   detailed route   +4.2    0         +2.8
 plm_channel-signoff-2      plm_channel   sign-off         +4.2    0         +2.0    0         0      11,521  `plm_channel-signoff-2 <plm_channel-signoff-2.rst>`_
 plm_channel-signoff-3      plm_channel   sign-off         +4.2    0         +2.0    0         0      11,521  `plm_channel-signoff-3 <plm_channel-signoff-3.rst>`_
 plm_channel-signoff-4      plm_channel   sign-off         +4.2    0         +2.0    0         0      11,521  `plm_channel-signoff-4 <plm_channel-signoff-4.rst>`_
+plm_channel-signoff-5      plm_channel   sign-off         +4.2    0         +2.0    0         0      11,521  `plm_channel-signoff-5 <plm_channel-signoff-5.rst>`_
 =========================  ============  ===============  ======  ========  ======  ========  =====  ======  ================================================
