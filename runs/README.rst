@@ -42,4 +42,5 @@ plm_channel-signoff-2      plm_channel   sign-off         +4.2    0         +2.0
 plm_channel-signoff-3      plm_channel   sign-off         +4.2    0         +2.0    0         0      11,521  `plm_channel-signoff-3 <plm_channel-signoff-3.rst>`_
 plm_channel-signoff-4      plm_channel   sign-off         +4.2    0         +2.0    0         0      11,521  `plm_channel-signoff-4 <plm_channel-signoff-4.rst>`_
 plm_channel-signoff-5      plm_channel   sign-off         +4.2    0         +2.0    0         0      11,521  `plm_channel-signoff-5 <plm_channel-signoff-5.rst>`_
+plm_channel-signoff-6      plm_channel   sign-off         +4.2    0         +2.0    0         0      11,521  `plm_channel-signoff-6 <plm_channel-signoff-6.rst>`_
 =========================  ============  ===============  ======  ========  ======  ========  =====  ======  ================================================
