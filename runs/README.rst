@@ -32,9 +32,12 @@ litija_plm-route-2         litija_plm    detailed route   -207.6  n/a       -137
 litija_plm-route-3         litija_plm    detailed route   -201.7  -408647   -138.5  0         0      17,303  `litija_plm-route-3 <litija_plm-route-3.rst>`_
 litija_plm-eco-1           litija_plm    ECO, routed      -201.7  -395088   -138.5  0         0      17,327  `litija_plm-eco-1 <litija_plm-eco-1.rst>`_
 litija_plm-eco-2           litija_plm    ECO, routed      -201.7  -395086   -138.5  0         0      17,354  `litija_plm-eco-2 <litija_plm-eco-2.rst>`_
-litija_plm-flat-4          litija_plm    flat, both modes +2.2    0         -130.0  n/a       0      n/a     `litija_plm-eco-2 <litija_plm-eco-2.rst>`_
+litija_plm-flat-4          litija_plm    flat, two modes  +2.2    0         -130.0  n/a       0      n/a     `litija_plm-eco-2 <litija_plm-eco-2.rst>`_
 litija_plm-signoff-1       litija_plm    sign-off         n/a     n/a       n/a     0         985    18,930  `litija_plm-signoff-1 <litija_plm-signoff-1.rst>`_
 litija_plm-signoff-4       litija_plm    sign-off         -201.8  n/a       -138.5  0         0      17,327  `litija_plm-signoff-4 <litija_plm-signoff-4.rst>`_
+litija_plm-flat-5          litija_plm    flat, two modes  +2.2    0         -130.0  n/a       0      n/a     `litija_plm-signoff-7 <litija_plm-signoff-7.rst>`_
+litija_plm-signoff-7       litija_plm    sign-off         -201.8  n/a       -138.5  0         0      17,354  `litija_plm-signoff-7 <litija_plm-signoff-7.rst>`_
+litija_plm-signoff-8       litija_plm    LVS, routing     n/a     n/a       n/a     n/a       n/a    17,354  `litija_plm-signoff-7 <litija_plm-signoff-7.rst>`_
 plm_channel-route-1        plm_channel   detailed route   -56.0   -375      +4.5    0         0      11,276  `plm_channel-route-1 <plm_channel-route-1.rst>`_
 plm_channel-signoff-1      plm_channel   sign-off         -54.4   -189      +2.4    0         0      11,276  `plm_channel-signoff-1 <plm_channel-signoff-1.rst>`_
 plm_channel-route-2        plm_channel   detailed route   +4.2    0         +2.8    0         0      11,521  `plm_channel-route-2 <plm_channel-route-2.rst>`_

@@ -1,5 +1,5 @@
 plm_channel-signoff-6: the partition signed off again from an empty build folder
-==============================================================================
+================================================================================
 
 A new checkout on a new machine (15 cores, 47 GB) started from an empty
 build folder. Both levels were rebuilt at commit 28fdb44 with ``make -j 4
