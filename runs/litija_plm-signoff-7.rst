@@ -49,8 +49,7 @@ clocks, lvs, routing, levels, goals, faults and record had given no verdict,
 so the run has no overall verdict yet. LVS and routing were started on
 their own on the same layout at 16:22 UTC (``signoff run signoff/litija_plm.toml
 -j 4 --only lvs,routing --out build/signoff/litija_plm-signoff-8``): LVS
-passed (7 of 7 items, 879 s), and routing had not ended when this was
-written.
+passed (7 of 7 items, 879 s), and so did routing (5 of 5 items, 2,516 s).
 
 Slack
 -----
