@@ -1,9 +1,13 @@
 include = "signoff/litija_plm.limits.toml"
 design = "$design_json"
 
-# The top reads eight partitions and 120,000 cells of its own, so every tool gets
-# three times its usual time.
-patience = 3
+# The top reads eight partitions and 120,000 cells of its own. The timing
+# audit searches from each of its 5,583 ports alone, twice (with the path
+# exceptions held back, then with them), on one thread: about 1.7 s a search,
+# some five hours in all, beyond the hour that a tool gets by default (run
+# litija_plm-signoff-7 was still at its 822nd port of the second pass after
+# three hours). Every tool therefore gets eight times its usual time.
+patience = 8
 
 [vars]
 design_json = "design.json"
