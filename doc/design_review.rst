@@ -66,7 +66,7 @@ First review of the plan
        that reach 0.5.
      - bench run ``workload`` (``write_lines_per_cycle``, 0.478 to 0.494 at
        depth 6, below 0.5); run ``plm_channel-synth-1`` (cells at each depth);
-       workload at depths 4 and 5: none yet
+       run ``plm_channel-depths-1`` (0.311 and 0.365 at depths 4 and 5)
    * - R5
      - The rate had no address pattern and the planned run was too short to
        evict. Random stripes evict on every write and the hold buffers bound
@@ -213,8 +213,8 @@ Second review of the plan
        issues their controller requests again once the channel side is
        released. Such writes are counted. A recompute would not do, because
        it cannot repair a stripe with another subchannel failed.
-     - message model; bench run ``channel_reset`` (listed as failing, see
-       below); the partition's unit test; unit run ``chreset``
+     - message model; bench run ``channel_reset``; the partition's unit
+       test; unit run ``chreset``
    * - C6
      - A core reset with reads outstanding, then a new read reusing tag 0
        while the controller answers out of order. The stale-response count
@@ -305,8 +305,8 @@ stripe 0x00409, which shares its cache line.
        channel side is released. A write counts as finished only when the
        controller has taken its last beat.
      - model variant ``REPLAY_AFTER_CHANNEL_RESET``; the partition's unit
-       test (no ``FIX`` after any reset); bench run ``channel_reset`` (listed
-       as failing, see below); unit run ``chreset``
+       test (no ``FIX`` after any reset); bench run ``channel_reset``; unit
+       run ``chreset``
    * - S7
      - ``FIX`` had no grant rule and the recompute queue no depth. A reset of
        every channel at once can send 56 ``FIX`` within 28 cycles. Granting
@@ -371,8 +371,13 @@ stripe 0x00409, which shares its cache line.
      - The link stages and the fabric column widened to 136 um. At
        placement the cuts beside the hub came down by 13 to 23 points, but
        they stay at 112.6% and 121.6% of the top region's tracks, and 70.3%
-       and 76.0% with M6 over the partitions. Still open.
-     - runs ``litija_plm-place-2`` and ``litija_plm-place-3``
+       and 76.0% with M6 over the partitions. The 80 um link band with a
+       quarter of each layer held back in global routing then routed with
+       no overflow and no router violation. The share of each cut was not
+       measured again on the routed top.
+     - runs ``litija_plm-place-2`` and ``litija_plm-place-3`` (cuts at
+       placement), ``litija_plm-grt-4`` (no overflow), ``litija_plm-route-3``
+       (no router violation), ``litija_plm-signoff-8`` (routing check)
    * - S13
      - The end links of 535 um need about 577 ps of the top's 560, and the
        uncommon clock path costs another 55 ps of OCV, so they miss by about
@@ -380,10 +385,12 @@ stripe 0x00409, which shares its cache line.
      - minor
      - A link stage on every link of every partition. The parity update
        takes 5 of its 6 cycles, and the interface gives the grant and booking
-       timing with the stage. At placement the end links still miss on their first
-       hop (``u_channel0`` -128.6 ps, ``u_channel7`` -140.7 ps), which the
-       routes decide.
-     - run ``litija_plm-place-3``
+       timing with the stage. At placement the end links still missed on
+       their first hop (``u_channel0`` -128.6 ps, ``u_channel7`` -140.7 ps).
+       On the routed levels every functional path meets setup in flat timing
+       (+2.2 ps at SS), the links included.
+     - runs ``litija_plm-place-3`` (placement), ``litija_plm-flat-5`` (flat
+       timing of the routed levels)
    * - S14
      - All seven deltas of a stripe meet in one bank, which takes a line
        every 4 cycles, and one eviction slot a bank would bound the
@@ -467,16 +474,17 @@ about the lent rebuild entry.
 Open items
 ----------
 
-The bench run ``channel_reset`` stands in the testbench's list of failing
-runs. After the channel reset the block counts two uncorrectable old lines
-and two spoilt gathers although no byte is flagged, while every line and
-parity is right. Until it is taken off that list, the channel reset of R8,
-C5 and S6 is shown fixed by the unit tests only.
+The bench run ``channel_reset`` once stood in the testbench's list of failing
+runs, for error counts after the reset that no flagged byte caused. It has
+passed since the replay of the partition's requests (the bench of the top's
+sign-off, litija_plm-signoff-7, 22 of 22 runs), and the list no longer holds
+it.
 
-The cuts beside the hub (R11, S12) and the end links (S13) are over their
-limits at placement and wait for the top's routing. The workload rate at
-``LINE_DEPTH`` 6 is below 0.5 (R4, S14), and the workload has not been run at
-depths 4 and 5.
+The cuts beside the hub (R11, S12) and the end links (S13) were over their
+limits at placement. The routed top has no overflow and no router violation,
+and its functional paths meet setup in flat timing; the cut shares were not
+measured again after routing. The workload rate at ``LINE_DEPTH`` 6 is below
+0.5 (R4, S14), the largest depth that the specification allows.
 
 Also checked and found sound by the first review: the 4-cycle parity update
 (now 5 with the link stage), the macro loop, the lock lookup-and-set, a 515 um

@@ -46,4 +46,5 @@ plm_channel-signoff-3      plm_channel   sign-off         +4.2    0         +2.0
 plm_channel-signoff-4      plm_channel   sign-off         +4.2    0         +2.0    0         0      11,521  `plm_channel-signoff-4 <plm_channel-signoff-4.rst>`_
 plm_channel-signoff-5      plm_channel   sign-off         +4.2    0         +2.0    0         0      11,521  `plm_channel-signoff-5 <plm_channel-signoff-5.rst>`_
 plm_channel-signoff-6      plm_channel   sign-off         +4.2    0         +2.0    0         0      11,521  `plm_channel-signoff-6 <plm_channel-signoff-6.rst>`_
+plm_channel-depths-1       plm_channel   bench, depths    n/a     n/a       n/a     n/a       n/a    n/a     `plm_channel-depths-1 <plm_channel-depths-1.rst>`_
 =========================  ============  ===============  ======  ========  ======  ========  =====  ======  ================================================

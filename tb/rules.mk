@@ -45,3 +45,22 @@ sim: $(TB_DIR)/bench.f
 			> $(TB_DIR)/sim_$$run.log 2>&1 || echo "exit status $$?" >> $(TB_DIR)/sim_$$run.log; \
 		$(call tb_verdict,$(TB_DIR)/sim_$$run.log,$$run); \
 	done; exit $$fail
+
+# The workload and random runs at each line depth (review finding R4), on
+# copies of the RTL with the depth changed. A rate below the run's floor
+# fails the run; the rates are printed either way.
+TB_DEPTHS := 4 5 6
+.PHONY: bench-depths
+bench-depths:
+	@fail=0; for depth in $(TB_DEPTHS); do \
+		dir=$(TB_DIR)/depth$$depth; rm -rf $$dir; mkdir -p $$dir/rtl; cp rtl/*.v rtl/*.vh $$dir/rtl/; \
+		sed -i "s/^\`define PLM_LINE_DEPTH .*/\`define PLM_LINE_DEPTH $$depth/" $$dir/rtl/plm_defines.vh; \
+		grep -q "^\`define PLM_LINE_DEPTH $$depth\$$" $$dir/rtl/plm_defines.vh || { echo "FAIL depth $$depth: not set"; exit 1; }; \
+		verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -I$$dir/rtl \
+			--top-module $(TB_TOP) -Mdir $$dir/obj -j $(TOOL_THREADS) $(patsubst rtl/%,$$dir/rtl/%,$(TB_RTL)) \
+			$(TB_FILES) $(TB_CELLS) > $$dir/build.log 2>&1 || { grep -m 20 '%Error' $$dir/build.log; exit 1; }; \
+		for run in workload random; do \
+			./$$dir/obj/V$(TB_TOP) +test=$$run +seed=$(TB_SEED) +period_ns=$(TB_PERIOD) > $$dir/$$run.log 2>&1; \
+			printf 'depth %s: ' $$depth; $(call tb_verdict,$$dir/$$run.log,$$run); \
+		done; \
+	done; exit $$fail
