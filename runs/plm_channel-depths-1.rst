@@ -1,7 +1,8 @@
 plm_channel-depths-1: the workload at line depths 4, 5 and 6
 ============================================================
 
-``make bench-depths`` at commit 201b882 (RTL of commit 9d54d13): the top's
+``make bench-depths`` as committed with this record, on top of commit
+201b882 (RTL of commit 9d54d13): the top's
 bench in Verilator, seed 1, on copies of the RTL with ``PLM_LINE_DEPTH`` set
 to 4, 5 and 6, runs ``workload`` and ``random`` at each. It answers the
 part of review finding R4 that had no run: the rate at the depths below 6.
