@@ -1,13 +1,15 @@
 include = "signoff/litija_plm.limits.toml"
 design = "$design_json"
 
-# The top reads eight partitions and 120,000 cells of its own. The timing
-# audit searches from each of its 5,583 ports alone, twice (with the path
-# exceptions held back, then with them), on one thread: about 1.7 s a search,
-# some five hours in all, beyond the hour that a tool gets by default (run
-# litija_plm-signoff-7 was still at its 822nd port of the second pass after
-# three hours). Every tool therefore gets eight times its usual time.
-patience = 8
+# The top's timing audit searches from each of its 5,583 ports alone, twice
+# (with the path exceptions held back, then with them), on one thread. Run
+# litija_plm-signoff-9 measured about 2 s a search in each mode, so the audit
+# needs some six hours, beyond what a working session leaves after the two
+# hours that the run takes to reach it. The longest of the other tool runs is
+# a 45-minute timing session. One and a half times every time-out leaves that
+# one twice its time and stops the audit after 90 minutes, so the run ends
+# with the audit's checks open under the tool row instead of never ending.
+patience = 1.5
 
 [vars]
 design_json = "design.json"
