@@ -99,6 +99,8 @@ module plm_ctrl_model (
   function automatic void take_beat();
     requests[channel]++;
     if (!write_open) begin
+      if (noting && req_addr == noted_stripe)
+        notes.push_back('{channel: channel, write: req_write, at: $realtime});
       if (!req_write) begin
         take_read();
         return;
@@ -127,7 +129,7 @@ module plm_ctrl_model (
     int due [$];
     int pick;
     foreach (reads[i])
-      if (reads[i].due <= cycle)
+      if (reads[i].due <= cycle && !(read_hold[channel] && reads[i].stripe == read_hold_stripe[channel]))
         due.push_back(i);
     if (due.size() == 0)
       return -1;

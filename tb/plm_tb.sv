@@ -1167,6 +1167,170 @@ module plm_tb;
       end
   endtask
 
+  function automatic int error_count(bit [63:0] word, int kind);
+    return word[16 + 8*kind +: 8];
+  endfunction
+
+  function automatic string queue_text(bit [63:0] word);
+    string text = word[12] ? "not empty" : "empty";
+    return text;
+  endfunction
+
+  task automatic wait_unlocked(string where, int limit, output bit [63:0] word);
+    longint started = cycle;
+    status_now(0, LOCK_COUNT, word);
+    while (word[11:6] != 0 || word[12]) begin
+      if (cycle - started > limit)
+        fail($sformatf("%s: %0d lock entries in use and recompute queue %s after %0d cycles", where,
+                       word[11:6], queue_text(word), limit));
+      repeat (20) @(posedge core_clk);
+      status_now(0, LOCK_COUNT, word);
+    end
+  endtask
+
+  function automatic string notes_text(int from);
+    string text = "";
+    for (int i = from; i < notes.size(); i++) begin
+      string kind = notes[i].write ? "write" : "read";
+      text = {text, $sformatf(" %s at %0d (%t)", kind, notes[i].channel, notes[i].at)};
+    end
+    return text == "" ? " none" : text;
+  endfunction
+
+  function automatic void check_spoilt_counts(string where, bit [63:0] word, int old_lines, int merges,
+                                              int rebuilds);
+    for (int k = 0; k < ERR_KINDS; k++) begin
+      int expected = k == ERR_OLD_LINE ? old_lines : k == ERR_MERGE ? merges : k == ERR_REBUILD ? rebuilds : 0;
+      if (error_count(word, k) != expected)
+        fail($sformatf("%s: %s %0d, expected %0d", where, error_name(k), error_count(word, k), expected));
+    end
+  endfunction
+
+  // A spoilt gather writes nothing, so the parity line keeps its old bytes
+  // and its flag.
+  function automatic void check_parity_kept(bit [26:0] s, line_t old_parity, bytes_t bad);
+    if (dram[s[2:0]].read(s) != old_parity || dram[s[2:0]].flagged(s) != bad)
+      fail($sformatf("parity of stripe %0h changed in bytes %h, flagged %h, expected flagged %h", s,
+                     differing_bytes(dram[s[2:0]].read(s), old_parity), dram[s[2:0]].flagged(s), bad));
+  endfunction
+
+  // Case M18 of the protocol models. A merge of stripe s finds its parity
+  // bad, and the recompute reserves the stripe while a write to (s, 2) waits
+  // for its old line, which is bad too. The redo must pass the recompute,
+  // and both end spoilt without a DRAM write.
+  task automatic recompute_behind_bad_write(bit [26:0] s);
+    bit [2:0]  home = s[2:0];
+    line_t     parity_before;
+    bytes_t    parity_bad = 64'd1 << $urandom_range(63);
+    bit [63:0] word;
+    bit        queue_seen = 0;
+    longint    started;
+    longint    reserved_cycle;
+    int        held_notes;
+    int        reads [8];
+    realtime   last_redo_read = 0;
+    realtime   first_recompute_read = 0;
+
+    // partial in the bank, counters at zero
+    write_line({s, 3'd3}, random_line(), '1);
+    send_config(CFG_CLEAR_ERRORS);
+    wait_unlocked("partial of the stripe", 2000, word);
+
+    // bad parity and bad (s, 2), whose old line is held at its controller
+    parity_before = dram[home].read(s);
+    flag_bytes({s, home}, parity_bad);
+    flag_bytes({s, 3'd2}, 64'd1 << $urandom_range(63));
+    read_hold_stripe[2] = s;
+    read_hold[2] = 1;
+    notes.delete();
+    noted_stripe = s;
+    noting = 1;
+
+    // write to (s, 2), then an eviction by a stripe of the same bank line
+    write_line({s, 3'd2}, random_line(), random_mask(50));
+    started = cycle;
+    while (notes.size() == 0) begin
+      if (cycle - started > 2000)
+        fail($sformatf("stripe %0h: no old-line read of line 2 after 2000 cycles", s));
+      @(posedge core_clk);
+    end
+    write_line({s + 27'(512), 3'd6}, random_line(), '1);
+    model.count_later(ERR_MERGE);
+    model.count_later(ERR_REBUILD);
+    // The parity line keeps its old bytes without the dropped partial, so the
+    // end check skips it and check_parity_kept compares it instead.
+    model.unknown[s] = 1;
+
+    // ERR_MERGE shows the bad merge, and an empty queue after it shows that
+    // the recompute has taken the stripe. It must then wait for line 2.
+    started = cycle;
+    do begin
+      if (cycle - started > 3000)
+        fail($sformatf("stripe %0h: ERR_MERGE %0d and recompute queue %s 3000 cycles after the eviction", s,
+                       error_count(word, ERR_MERGE), queue_text(word)));
+      status_now(0, LOCK_COUNT, word);
+      queue_seen |= word[12];
+    end while (error_count(word, ERR_MERGE) == 0 || word[12]);
+    repeat (200) @(posedge core_clk);
+    status_now(0, LOCK_COUNT, word);
+    if (word[11:6] == 0 || word[12] || error_count(word, ERR_OLD_LINE) != 0 || error_count(word, ERR_REBUILD) != 0)
+      fail($sformatf("stripe %0h: status %h with line 2 held, expected the stripe locked, %s", s, word,
+                     "the recompute queue empty and no old-line or rebuild error"));
+    if (notes.size() != 2 || notes[0].channel != 2 || notes[0].write || notes[1].channel != home || notes[1].write)
+      fail($sformatf("stripe %0h: requests with line 2 held were%s, expected its read and the merge's", s,
+                     notes_text(0)));
+    reserved_cycle = cycle;
+    $display("stripe %0h: recompute reserved with line 2 held at cycle %0d, queue bit seen %0d", s, cycle,
+             queue_seen);
+
+    // old line back, flagged
+    held_notes = notes.size();
+    read_hold[2] = 0;
+    wait_unlocked($sformatf("stripe %0h after its old line came back", s), 4000, word);
+    noting = 0;
+
+    // The redo reads every line but line 2, and only then the recompute
+    // reads every data line. Neither may write.
+    foreach (reads[c])
+      reads[c] = 0;
+    for (int i = held_notes; i < notes.size(); i++) begin
+      int c = notes[i].channel;
+      if (notes[i].write)
+        fail($sformatf("stripe %0h: requests after the old line came back were%s, with a write", s,
+                       notes_text(held_notes)));
+      reads[c]++;
+      if (c == home || (c != 2 && reads[c] == 1))
+        last_redo_read = notes[i].at;
+      else if (first_recompute_read == 0)
+        first_recompute_read = notes[i].at;
+    end
+    for (int c = 0; c < 8; c++)
+      if (reads[c] != (c == home || c == 2 ? 1 : 2))
+        fail($sformatf("stripe %0h: requests after the old line came back were%s, expected %s", s,
+                       notes_text(held_notes), "a read of every line for the redo, then of every data line"));
+    if (first_recompute_read <= last_redo_read)
+      fail($sformatf("stripe %0h: a recompute read at %t before the redo's last read at %t", s,
+                     first_recompute_read, last_redo_read));
+    $display("stripe %0h: redo and recompute done %0d cycles later, redo reads up to %t, recompute reads from %t",
+             s, cycle - reserved_cycle, last_redo_read, first_recompute_read);
+
+    quiesce("redo ahead of a reserved recompute");
+    check_spoilt_counts("redo ahead of a reserved recompute", last_status, 1, 1, 2);
+    check_parity_kept(s, parity_before, parity_bad);
+    if (dram[2].flagged(s) == 0)
+      fail($sformatf("line %0h lost its flag with both gathers spoilt", {s, 3'd2}));
+
+    // Later writes go through. The redo of line 2 is spoilt by the parity,
+    // and the flush's merge of line 7's delta queues another spoilt recompute.
+    write_line({s, 3'd7}, random_line(), random_mask(50));
+    write_line({s, 3'd2}, random_line(), '1);
+    model.count_later(ERR_MERGE);
+    model.count_later(ERR_REBUILD);
+    quiesce("writes after the spoilt recompute");
+    check_spoilt_counts("writes after the spoilt recompute", last_status, 2, 2, 4);
+    check_parity_kept(s, parity_before, parity_bad);
+  endtask
+
   // Controllers flag uncorrectable bytes in old lines and old parity.
   task automatic run_errors();
     bit [26:0] base = region_base(8);
@@ -1231,6 +1395,10 @@ module plm_tb;
     repeat (2)
       reserved_op();
     quiesce("errors, no subchannel failed");
+
+    // A stripe homed at subchannel 0, so that its merge and FIX run in the
+    // partition that draws the partition's mutants.
+    recompute_behind_bad_write(base + 27'(4096 + 8));
 
     set_failed(1, failed_sub);
 

@@ -53,22 +53,36 @@ package plm_tb_pkg;
   plm_dram dram [8];
 
   // controller knobs
-  int     ready_pct [8];
-  bit     ready_hold [8];
-  bit     write_hold [8];
-  bit     barred [8];        // failed subchannel, which must see no request
-  int     latency_cycles = 32;
-  int     jitter_cycles = 16;
+  int        ready_pct [8];
+  bit        ready_hold [8];
+  bit        write_hold [8];
+  bit        barred [8];     // failed subchannel, which must see no request
+  bit        read_hold [8];  // reads of read_hold_stripe are not answered
+  bit [26:0] read_hold_stripe [8];
+  int        latency_cycles = 32;
+  int        jitter_cycles = 16;
 
   // controller activity
   longint requests [8];
   int     outstanding [8];
+
+  // requests of one stripe at every controller, in the order taken
+  typedef struct {
+    int      channel;
+    bit      write;
+    realtime at;
+  } request_note_t;
+
+  bit            noting;
+  bit [26:0]     noted_stripe;
+  request_note_t notes [$];
 
   // Gate-level runs start every variable at random or all ones, so each knob
   // is set here before the first clock edge.
   function automatic void make_drams();
     latency_cycles = 32;
     jitter_cycles = 16;
+    noting = 0;
     for (int c = 0; c < 8; c++) begin
       if (dram[c] == null)
         dram[c] = new(c);
@@ -76,6 +90,8 @@ package plm_tb_pkg;
       ready_hold[c] = 0;
       write_hold[c] = 0;
       barred[c] = 0;
+      read_hold[c] = 0;
+      read_hold_stripe[c] = 0;
       requests[c] = 0;
       outstanding[c] = 0;
     end
