@@ -486,6 +486,16 @@ and its functional paths meet setup in flat timing; the cut shares were not
 measured again after routing. The workload rate at ``LINE_DEPTH`` 6 is below
 0.5 (R4, S14), the largest depth that the specification allows.
 
+The message model's widest run found a case that follows from the fix of C3
+(M19 in Protocol model findings). When a merge finds a bad parity byte it
+drops its partial and queues a recompute, and when a second bad line in the
+stripe spoils the recompute, nothing is written, so the parity's good bytes
+miss the dropped partial with no byte marked. Every gather over the stripe
+still ends with an error while the bad data byte stays, and the ``errors``
+bench run shows this behaviour. A fix (keep the partial until the recompute
+ends, and merge it into the good bytes when the recompute is spoilt) is not
+built.
+
 Also checked and found sound by the first review: the 4-cycle parity update
 (now 5 with the link stage), the macro loop, the lock lookup-and-set, a 515 um
 link, the 1% and 2% IR split, the clock and port limits, address-order

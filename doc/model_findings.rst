@@ -187,7 +187,25 @@ Decisions and their counterexamples
        reserves stripe 0 and waits for line (0, 2). (4) The old line of
        (0, 2) comes back marked and the write answers ``OLD_BAD``, but its
        redo cannot reserve the stripe. Deadlock.
-     - Needed, see Two old lines of one stripe.
+     - A redo goes ahead of a gather that has reserved the stripe but not
+       started. The model ends the recompute's reservation and queues it
+       again, and it reserves once no redo of the stripe waits
+       (``REDO_PASSES_RESERVED``).
+     - in the interface
+   * - M19
+     - No subchannel failed, stripe 0's partial cached, (0, 1) and parity
+       line (0, 0) have uncorrectable bytes. (1) A flush evicts the
+       partial. (2) Its merge finds the bad parity byte, drops the partial
+       and queues a recompute. (3) The recompute starts, and the
+       contribution of (0, 1) carries ``ERROR``. (4) The recompute ends
+       spoilt and writes nothing. The good bytes of the parity line now
+       miss the dropped partial, and no byte marks them.
+     - None yet. Every gather over the stripe still ends with ``ERROR``
+       while (0, 1) keeps its marked byte, so no wrong line is returned
+       unflagged, but the parity line no longer matches its stripe on bytes
+       that read as good. A fix would keep the partial until the recompute
+       ends and, when it ends spoilt, merge the partial into the parity's
+       good bytes as with a failed subchannel.
      - open
 
 Lending the rebuild entry
@@ -248,14 +266,21 @@ of the same stripe or in the other stripe's parity line. That run passes and
 reaches a redo starting beside the other ``OLD_BAD`` write. With the rule
 turned off it deadlocks as in M16.
 
-A recompute has no such exception, and M18 shows that the interface still
-deadlocks when a recompute has reserved the stripe and a write it waits for
-then gets ``OLD_BAD``. The run that allows the second latent byte in the
-stripe's own parity line finds it, and it is kept in the list as a known
-miss. We suggest that a recompute, like a redo, does not wait for a write of
-its stripe that has reported ``OLD_BAD``. It would gather the marked line,
-end spoilt and write nothing, and the redo that follows would be spoilt by
-the bad parity line, with both counted. This has not been modelled yet.
+A recompute that has reserved the stripe and waits for a write that then
+gets ``OLD_BAD`` deadlocked in the same way (M18), which the run with the
+second latent byte in the stripe's own parity line found. The interface lets
+the redo go ahead of a reserved gather that has not started, and the model
+now does the same. With the rule turned off that run deadlocks as M18, and
+with it on the deadlock is gone and the new cover (a redo going ahead of a
+reserved recompute) is reached.
+
+The same run then fails the invariant that parity and partials match the
+data lines (M19). A merge that finds a bad parity byte drops its partial and
+queues a recompute, and when the recompute is spoilt by a second bad line it
+writes nothing, so the partial's change is lost from the parity's good bytes.
+The committed model before the M18 rule reaches the same trace once its
+deadlock check is off, so the fault is the interface's and not the new
+rule's. M19 is open and the run stays in the list as a known miss.
 
 A write in a lent rebuild entry with a bad old line is finished as
 ``BAD_DONE`` (M17). The main run reaches it with no subchannel failed, and the
@@ -284,8 +309,9 @@ These were needed to write the models and are in the interface, or should be:
 Runs
 ----
 
-All runs use 4 threads on a shared machine, whose load average was between
-26 and 31 on 15 cores at the time.
+The runs below use 4 threads. Those after the M18 rule ran on a machine whose
+load average was 2 to 6 on 15 cores. The run with M12 turned off is from
+before that rule, at a load of 26 to 31, and was not repeated.
 
 .. list-table::
    :header-rows: 1
@@ -297,25 +323,29 @@ All runs use 4 threads on a shared machine, whose load average was between
      - result
    * - message model, ``make model``
      - 9,471,798
-     - 232 s
+     - 152 s
      - no error, all covers hit
    * - bank pipeline model, ``make model``
      - 2,999,310
-     - 41 s
+     - 30 s
      - no error, all covers hit
    * - message model, two events and two requests
      - 1,713,299
-     - 37 s
+     - 26 s
      - no error, all covers hit
    * - the same with M16 turned off
-     - 199,026
-     - 4 s
+     - 171,662
+     - 2 s
      - deadlock (M16)
    * - the same with ``SECOND_PLACES`` 3
-     - 986,032
-     - 19 s
-     - deadlock (M18), a known miss
-   * - message model with M12 turned off
+     - 1,266,083
+     - 18 s
+     - parity invariant fails (M19), a known miss
+   * - the same with M18 turned off
+     - 998,962
+     - 14 s
+     - deadlock (M18)
+   * - message model with M12 turned off, before the M18 rule
      - 9,471,798
      - 239 s
      - no error
@@ -327,14 +357,15 @@ of the same model timed out at about 9.8 million states. We then recorded the
 cut-off write of case C5 with a cover inside the channel reset instead of a
 flag in the state, which removed about 730,000 states and gave the run in the
 table. The margin to the five-minute limit is still thin, and a busier
-machine can make the run fail by time-out. The same holds for the slowest
+machine or fewer threads can make the run fail by time-out (on 2 threads it
+needed 318 s). The same holds for the slowest
 variants, which take 2 to 4 minutes before they find their counterexample
 (M9 needed 8,704,017 states and 234 s).
 
-In the last ``make model-variants`` run, which took about 27 minutes, every
-decision in the list gave its counterexample and the runs that must pass
-passed, except the run with ``SECOND_PLACES`` 3. It deadlocks as M18, so the
-target fails until that case is settled.
+In the last ``make model-variants`` run, which took about 24 minutes, every
+decision in the list gave its counterexample, M18's included, and the runs
+that must pass passed, except the run with ``SECOND_PLACES`` 3. It fails the
+parity invariant as M19, so the target fails until that case is settled.
 
 Bench tests
 -----------
@@ -349,5 +380,14 @@ contribution sits behind a waiting delta, M15 three evictions with both
 merges held at the controller, M16 two writes of one stripe whose old lines
 both have a latent byte, and M17 a write in a lent entry whose old line has a
 latent byte. M13 now becomes a channel reset between a write's old-line read
-and its return, which must show no DRAM write before the old line. M18 waits
-for a decision.
+and its return, which must show no DRAM write before the old line. M18 is a
+phase of the ``errors`` run. A merge of a stripe whose parity line has a
+latent byte queues a recompute, which reserves the stripe while a write to
+another of its lines, also with a latent byte, waits for its old line. The
+controller model holds that old line back until the recompute has left its
+queue, so the write reports ``OLD_BAD`` behind the reservation. The redo must
+then go ahead of the recompute, both must end spoilt and write nothing, the
+counters must read exactly 1 for ``ERR_OLD_LINE``, 1 for ``ERR_MERGE`` and 2
+for ``ERR_REBUILD``, and later writes to the stripe must go through. The same
+phase shows M19 as the block stands: the parity line keeps its old bytes and
+misses the dropped partial.

@@ -42,6 +42,7 @@ const
   REQUEST_MAY_CHANGE: true;  -- M14
   RESERVE_RECORD: true;  -- M15
   REDO_PASSES_OLD_BAD: true;  -- M16
+  REDO_PASSES_RESERVED: true;  -- M18
   LENT_ENTRY_NEVER_REDOES: true;  -- M17
 
 type
@@ -743,6 +744,20 @@ begin
   s := slots[i][j].stripe;
   slots[i][j].redo := true;
   slots[i][j].phase := P_OLD;
+
+  cover "redo goes ahead of a reserved recompute that waits for its line"
+    EVENTS < 2 | SECOND_PLACES < 3 | (sop[s].kind = S_RECOMPUTE & !sop[s].started);
+
+  -- A reserved recompute that has not started waits for this line, so the
+  -- redo goes ahead of it. The model hands the reservation to the redo and
+  -- queues the recompute again, which holds back new requests of the stripe
+  -- as the reservation did and lets it reserve once no redo waits. The other
+  -- gathers need a failed subchannel, where no write is redone.
+  if REDO_PASSES_RESERVED & sop[s].kind = S_RECOMPUTE & !sop[s].started then
+    finish_op(s);
+    recompute_due[s] := true;
+  end;
+
   if sop[s].kind = S_NONE then
     reserve_op(s, S_REDO, i);
   end;
@@ -1746,8 +1761,9 @@ endrule;
 
 -- Scenarios that must be reached
 
--- Covers that need three requests, or two events, are taken as hit in runs
--- that allow fewer.
+-- Covers that need three requests, two events or a second latent byte in
+-- the stripe's own parity line are taken as hit in runs that cannot reach
+-- them.
 
 cover "R1 victim of a started rebuild pinned while its contributions pass"
   exists s: stripe_t do
