@@ -39,6 +39,7 @@ litija_plm-flat-5          litija_plm    flat, two modes  +2.2    0         -130
 litija_plm-signoff-7       litija_plm    sign-off         -201.8  n/a       -138.5  0         0      17,354  `litija_plm-signoff-7 <litija_plm-signoff-7.rst>`_
 litija_plm-signoff-8       litija_plm    LVS, routing     n/a     n/a       n/a     n/a       n/a    17,354  `litija_plm-signoff-7 <litija_plm-signoff-7.rst>`_
 litija_plm-signoff-9       litija_plm    sign-off, audit  -201.8  n/a       -138.5  n/a       0      17,354  `litija_plm-signoff-9 <litija_plm-signoff-9.rst>`_
+litija_plm-signoff-10      litija_plm    sign-off         -201.8  n/a       -138.5  0         0      17,354  `litija_plm-signoff-10 <litija_plm-signoff-10.rst>`_
 plm_channel-route-1        plm_channel   detailed route   -56.0   -375      +4.5    0         0      11,276  `plm_channel-route-1 <plm_channel-route-1.rst>`_
 plm_channel-signoff-1      plm_channel   sign-off         -54.4   -189      +2.4    0         0      11,276  `plm_channel-signoff-1 <plm_channel-signoff-1.rst>`_
 plm_channel-route-2        plm_channel   detailed route   +4.2    0         +2.8    0         0      11,521  `plm_channel-route-2 <plm_channel-route-2.rst>`_
