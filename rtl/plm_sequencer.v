@@ -197,9 +197,16 @@ module plm_sequencer (
         end
     endgenerate
 
+    // head of the queue
+    // The head never passes the last entry, but a read there must still be
+    // defined, so that the netlist can be proved against the RTL with no
+    // freedom at undefined values.
+    wire        head_used = fix_head < FIX_DEPTH ? fix_used[fix_head] : 1'b0;
+    wire [26:0] head_stripe = fix_head < FIX_DEPTH ? fix_entry[fix_head] : 27'd0;
+
     // A recompute's lookup pops the queue a cycle later, off the lookup's
     // path, and the next recompute waits a cycle more for it.
-    wire        fix_valid = fix_used[fix_head] && !fix_pop_q;
+    wire        fix_valid = head_used && !fix_pop_q;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -263,12 +270,12 @@ module plm_sequencer (
     reg [31:0]  look_bit_copy;
     reg [2:0]   look_line;
 
-    wire [2:0] line_next = use_fix_next ? fix_entry[fix_head][2:0] : head_next_addr[2:0];
+    wire [2:0] line_next = use_fix_next ? head_stripe[2:0] : head_next_addr[2:0];
 
     always @(posedge clk) begin
         look_line <= line_next;
         for (i = 0; i < 4; i = i + 1) begin
-            look_stripe_copy[i*27 +: 27] <= use_fix_next ? fix_entry[fix_head] : head_next_addr[29:3];
+            look_stripe_copy[i*27 +: 27] <= use_fix_next ? head_stripe : head_next_addr[29:3];
             look_bit_copy[i*8 +: 8] <= 8'd1 << line_next;
         end
     end
@@ -357,8 +364,8 @@ module plm_sequencer (
 
     always @(posedge clk) begin
         if (rst_n && assertions_armed && look_valid) begin
-            assert (look_stripe == (use_fix ? fix_entry[fix_head] : port_stripe));
-            assert (look_line == (use_fix ? fix_entry[fix_head][2:0] : port_sub));
+            assert (look_stripe == (use_fix ? head_stripe : port_stripe));
+            assert (look_line == (use_fix ? head_stripe[2:0] : port_sub));
         end
     end
 

@@ -7,12 +7,8 @@ LITIJA_PLM_EQ_LIBS = $(PLM_CHANNEL_LIBS) $(LITIJA_PLM_SRAM_LIBS)
 # The partitions are compared at their pins, as boxes with the ports of their
 # RTL, because eq-plm_channel proves the partition itself. The SRAMs are
 # compared at their pins too.
-#
-# The RTL reads the 56-entry recompute queue at a 6-bit head and leaves a read
-# past the end undefined, which synthesis fills as it chooses. The netlist may
-# then take any value where the RTL gives x.
 LITIJA_PLM_EQ_SETTINGS = EQUIVALENCE_CLOCKS='core_clk $(foreach index,0 1 2 3 4 5 6 7,ch$(index)_clk)' \
-	EQUIVALENCE_BOXES=plm_channel EQUIVALENCE_UNDEFINED=any EQUIVALENCE_THREADS=$(TOOL_THREADS)
+	EQUIVALENCE_BOXES=plm_channel EQUIVALENCE_THREADS=$(TOOL_THREADS)
 
 .PHONY: eq-litija_plm test-eq-litija_plm
 
