@@ -6,14 +6,9 @@ top=$1 list=$2 include=$3 netlist=$4 hints=$5 work=$6
 shift 6
 root=$(pwd)
 
-# the level's clocks, boxed modules and treatment of undefined RTL values
+# the level's clocks and boxed modules
 clocks=${EQUIVALENCE_CLOCKS:-core_clk ch_clk}
 threads=${EQUIVALENCE_THREADS:-4}
-case ${EQUIVALENCE_UNDEFINED:-strict} in
-    strict) golden_x=free ;;
-    any) golden_x=dont_care ;;
-    *) echo "equivalence: FAIL unknown EQUIVALENCE_UNDEFINED ${EQUIVALENCE_UNDEFINED}"; exit 4 ;;
-esac
 start=$(date +%s)
 
 # Every end prints one verdict line and keeps eqcheck's exit status.
@@ -57,7 +52,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [$(quoted "$@")]
 mode: replace
-golden_x: $golden_x
+golden_x: free
 coarse_cells: true
 clock: [$(quoted $clocks)]
 control_rule: off
