@@ -134,7 +134,7 @@ First review of the plan
        and hold buffers add 8 to 24%.
      - minor
      - The partition is sized for its routed area at 68%. It is routed at
-       161.136 by 103.68 um, and the die is 1,383.7 by 230.0 um.
+       161.136 by 103.68 um, and the die is 1,383.7 by 272.16 um.
      - runs ``plm_channel-synth-1`` and ``litija_plm-place-3``; floorplan
        check of placed utilization (``check-floorplan-plm_channel``); a run
        record of the routed utilization: none yet
@@ -189,9 +189,10 @@ Second review of the plan
        already hold a newer write whose delta is in the cache. That delta is
        counted twice and the parity is wrong with good ECC.
      - serious
-     - The partial is dropped and the partition sends a ``FIX``. The top
-       recomputes under a whole-stripe lock, from the data lines and the
-       partials still held.
+     - The merge writes only its good bytes, so the bad ones stay marked,
+       and the partition sends a ``FIX``. The top recomputes under a
+       whole-stripe lock, from the data lines and the partials still held
+       (see M19 for why the good bytes are merged first).
      - message model; bench run ``errors``
    * - C4
      - Subchannel 5 failed and its line is stale in DRAM. A recompute or a
@@ -406,14 +407,15 @@ stripe 0x00409, which shares its cache line.
      - The plan kept the die 1,225 um wide and grew it to 239 um, a strip of
        5.1 to 1 against the requirement's 6 to 1.
      - serious
-     - The die follows the routed partition at 6 to 1. It is 1,383.7 by
-       230.0 um (6.02 to 1).
-     - run ``litija_plm-place-3``
+     - The die followed the routed partition at 6 to 1 (1,383.7 by 230.0
+       um). The link band then grew from 38 to 80 um for routing, so the die
+       is 1,383.7 by 272.16 um, 5.08 to 1, and the strip's shape is open.
+     - runs ``litija_plm-place-3`` and ``litija_plm-place-5``
 
 Findings of the protocol models
 -------------------------------
 
-M7 to M16 came from the protocol models after the specification was revised,
+M7 to M19 came from the protocol models after the specification was revised,
 and carry their numbers in *Protocol model findings*. L1 came from reasoning
 about the lent rebuild entry.
 
@@ -470,6 +472,20 @@ about the lent rebuild entry.
        write) and completes with ``BAD_DONE``.
      - the partition's unit test (a lent write with a bad old line); at the
        top: none yet
+   * - M19
+     - A merge finds a bad byte in its old parity line, drops its partial and
+       queues a recompute. A second bad line in the stripe spoils the
+       recompute, which writes nothing, so the parity's good bytes miss the
+       partial with no byte marked. A later rebuild in the stripe returns
+       wrong data without an error.
+     - serious
+     - Such a merge writes its good bytes before the recompute, as a merge
+       with another subchannel failed does, and finishes only once the
+       controller has taken that write. The recompute, when it is not
+       spoilt, then also repairs the bad bytes.
+     - model decision ``MERGE_GOOD_BYTES_FIRST`` (its variant and the widest
+       run); bench run ``errors`` (the M18 phase and the repair after a bad
+       merge)
 
 Open items
 ----------
@@ -485,16 +501,6 @@ limits at placement. The routed top has no overflow and no router violation,
 and its functional paths meet setup in flat timing; the cut shares were not
 measured again after routing. The workload rate at ``LINE_DEPTH`` 6 is below
 0.5 (R4, S14), the largest depth that the specification allows.
-
-The message model's widest run found a case that follows from the fix of C3
-(M19 in Protocol model findings). When a merge finds a bad parity byte it
-drops its partial and queues a recompute, and when a second bad line in the
-stripe spoils the recompute, nothing is written, so the parity's good bytes
-miss the dropped partial with no byte marked. Every gather over the stripe
-still ends with an error while the bad data byte stays, and the ``errors``
-bench run shows this behaviour. A fix (keep the partial until the recompute
-ends, and merge it into the good bytes when the recompute is spoilt) is not
-built.
 
 Also checked and found sound by the first review: the 4-cycle parity update
 (now 5 with the link stage), the macro loop, the lock lookup-and-set, a 515 um

@@ -473,15 +473,21 @@ queue is merged with it, so ``FIX`` never waits.
 
 ``up_mdone_valid`` pulses when a merge is finished, with its record on
 ``up_mdone_rec``, so the bank frees the record. ``up_mdone_error`` marks a
-merge whose old parity had uncorrectable bytes. With no subchannel failed,
-the partial is then dropped and the partition sends ``FIX`` for the stripe,
-so the top recomputes its parity under a whole-stripe lock (rebuilding the
-parity line from the seven data lines and the partials still held). With a
-subchannel failed, the merge writes only the good bytes, the bad ones stay
-marked in DRAM, and ``ERR_MERGE`` counts it.
+merge whose old parity had uncorrectable bytes, and ``ERR_MERGE`` counts
+it. Such a merge writes only the good bytes, so the bad ones stay marked in
+DRAM. With no subchannel failed, the partition also sends ``FIX`` for the
+stripe, so the top recomputes its parity under a whole-stripe lock
+(rebuilding the parity line from the seven data lines and the partials still
+held), which repairs the bad bytes. The good bytes are merged all the same,
+because a recompute that a second bad line spoils writes nothing, and the
+parity line must then still cover the partial. The recompute starts only
+once no eviction record holds the stripe, and the merge frees its record
+only after the controller has taken its write, so that write always comes
+first.
 
 ``up_mdone_valid`` comes once the merged parity has been taken by the
-controller, or once the merge's ``FIX`` has been granted. Merges of one
+controller and, for a merge that sends ``FIX``, the ``FIX`` has been
+granted. Merges of one
 parity line are ordered by the partition, which reads the old parity of a
 merge only when no older merge or recompute of the same stripe is left in its
 hold buffer. Otherwise a merge could read the parity line before a recompute

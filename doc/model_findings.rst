@@ -200,13 +200,11 @@ Decisions and their counterexamples
        contribution of (0, 1) carries ``ERROR``. (4) The recompute ends
        spoilt and writes nothing. The good bytes of the parity line now
        miss the dropped partial, and no byte marks them.
-     - None yet. Every gather over the stripe still ends with ``ERROR``
-       while (0, 1) keeps its marked byte, so no wrong line is returned
-       unflagged, but the parity line no longer matches its stripe on bytes
-       that read as good. A fix would keep the partial until the recompute
-       ends and, when it ends spoilt, merge the partial into the parity's
-       good bytes as with a failed subchannel.
-     - open
+     - A merge whose old parity has bad bytes writes the good ones, as
+       with a failed subchannel, and with no subchannel failed it also
+       queues the recompute. The merge finishes once the controller has
+       taken that write (``MERGE_GOOD_BYTES_FIRST``).
+     - in the interface
 
 Lending the rebuild entry
 -------------------------
@@ -274,13 +272,21 @@ now does the same. With the rule turned off that run deadlocks as M18, and
 with it on the deadlock is gone and the new cover (a redo going ahead of a
 reserved recompute) is reached.
 
-The same run then fails the invariant that parity and partials match the
-data lines (M19). A merge that finds a bad parity byte drops its partial and
-queues a recompute, and when the recompute is spoilt by a second bad line it
-writes nothing, so the partial's change is lost from the parity's good bytes.
+The same run then failed the invariant that parity and partials match the
+data lines (M19). A merge that found a bad parity byte dropped its partial
+and queued a recompute, and when a second bad line spoilt the recompute it
+wrote nothing, so the partial's change was lost from the parity's good bytes.
 The committed model before the M18 rule reaches the same trace once its
-deadlock check is off, so the fault is the interface's and not the new
-rule's. M19 is open and the run stays in the list as a known miss.
+deadlock check is off, so the fault was the interface's and not the new
+rule's.
+
+The interface now has such a merge write its good bytes all the same, with
+the bad ones left marked, and queue the recompute as well. The merge ends
+like any other, once the controller has taken its write. A recompute starts
+only when no record holds its stripe, so the merge's write always reaches
+the controller first, as the interface states. With the rule the run passes and reaches a
+recompute spoilt while the parity line keeps its bad byte, and with the rule
+turned off it fails the parity invariant as M19.
 
 A write in a lent rebuild entry with a bad old line is finished as
 ``BAD_DONE`` (M17). The main run reaches it with no subchannel failed, and the
@@ -309,9 +315,9 @@ These were needed to write the models and are in the interface, or should be:
 Runs
 ----
 
-The runs below use 4 threads. Those after the M18 rule ran on a machine whose
-load average was 2 to 6 on 15 cores. The run with M12 turned off is from
-before that rule, at a load of 26 to 31, and was not repeated.
+The runs below use 4 threads. ``make model`` ran at a load average of 4 to
+7 on 15 cores. The other rows are from the last ``make model-variants`` run,
+which ran at low priority while the load average rose from 4 to 14.
 
 .. list-table::
    :header-rows: 1
@@ -322,32 +328,36 @@ before that rule, at a load of 26 to 31, and was not repeated.
      - time
      - result
    * - message model, ``make model``
-     - 9,471,798
-     - 152 s
+     - 9,775,340
+     - 149 s
      - no error, all covers hit
    * - bank pipeline model, ``make model``
      - 2,999,310
-     - 30 s
+     - 27 s
      - no error, all covers hit
    * - message model, two events and two requests
-     - 1,713,299
-     - 26 s
+     - 1,771,419
+     - 27 s
      - no error, all covers hit
    * - the same with M16 turned off
-     - 171,662
+     - 178,140
      - 2 s
      - deadlock (M16)
    * - the same with ``SECOND_PLACES`` 3
-     - 1,266,083
-     - 18 s
-     - parity invariant fails (M19), a known miss
+     - 2,068,053
+     - 32 s
+     - no error, all covers hit
    * - the same with M18 turned off
-     - 998,962
-     - 14 s
+     - 1,126,477
+     - 16 s
      - deadlock (M18)
-   * - message model with M12 turned off, before the M18 rule
-     - 9,471,798
-     - 239 s
+   * - the same with M19 turned off
+     - 1,249,256
+     - 17 s
+     - parity invariant fails (M19)
+   * - message model with M12 turned off
+     - 9,775,340
+     - 165 s
      - no error
 
 The message model had 8,954,264 states with the early write. Holding the
@@ -359,13 +369,15 @@ flag in the state, which removed about 730,000 states and gave the run in the
 table. The margin to the five-minute limit is still thin, and a busier
 machine or fewer threads can make the run fail by time-out (on 2 threads it
 needed 318 s). The same holds for the slowest
-variants, which take 2 to 4 minutes before they find their counterexample
-(M9 needed 8,704,017 states and 234 s).
+variants, which take 2 to 3 minutes before they find their counterexample
+(M9 needed 9,009,973 states and 141 s). The M19 rule keeps the merge of a
+bad parity line in its entry until its write is taken, which added 303,542
+states to the main run (9,471,798 with the rule turned off, checked again on
+the same machine).
 
-In the last ``make model-variants`` run, which took about 24 minutes, every
-decision in the list gave its counterexample, M18's included, and the runs
-that must pass passed, except the run with ``SECOND_PLACES`` 3. It fails the
-parity invariant as M19, so the target fails until that case is settled.
+In the last ``make model-variants`` run, which took about 18 minutes, every
+decision in the list gave its counterexample, M19's included, and the runs
+that must pass passed.
 
 Bench tests
 -----------
@@ -389,5 +401,7 @@ queue, so the write reports ``OLD_BAD`` behind the reservation. The redo must
 then go ahead of the recompute, both must end spoilt and write nothing, the
 counters must read exactly 1 for ``ERR_OLD_LINE``, 1 for ``ERR_MERGE`` and 2
 for ``ERR_REBUILD``, and later writes to the stripe must go through. The same
-phase shows M19 as the block stands: the parity line keeps its old bytes and
-misses the dropped partial.
+phase holds the block to the decision on M19. Each merge must write the
+parity line under a mask that leaves out exactly the latent byte, and the
+good bytes must match the data lines although every recompute of the stripe
+ends spoilt.

@@ -44,6 +44,7 @@ const
   REDO_PASSES_OLD_BAD: true;  -- M16
   REDO_PASSES_RESERVED: true;  -- M18
   LENT_ENTRY_NEVER_REDOES: true;  -- M17
+  MERGE_GOOD_BYTES_FIRST: true;  -- M19
 
 type
   sub_t: 0..SUBS - 1;
@@ -814,12 +815,22 @@ begin
     end;
     slots[i][j].phase := P_TAIL;
   elsif RECOMPUTE_UNDER_LOCK then
-    -- partial dropped, the sequencer recomputes the stripe under its lock
-    assert records[slots[i][j].rec].valid "merge of a free eviction record";
-    records[slots[i][j].rec].valid := false;
-    undefine records[slots[i][j].rec].stripe;
+    -- the sequencer recomputes the stripe under its lock
     recompute_due[s] := true;
-    clear_slot(i, j);
+    if MERGE_GOOD_BYTES_FIRST then
+      -- A recompute that a second bad line spoils writes nothing, so the good
+      -- bytes take the partial now and the merge finishes like any other.
+      if bnot(bad) != 0 then
+        push_write(i, j, merge_line(old, old ^ slots[i][j].data, bnot(bad)), bnot(bad));
+      end;
+      slots[i][j].phase := P_TAIL;
+    else
+      -- partial dropped
+      assert records[slots[i][j].rec].valid "merge of a free eviction record";
+      records[slots[i][j].rec].valid := false;
+      undefine records[slots[i][j].rec].stripe;
+      clear_slot(i, j);
+    end;
   else
     -- parity rebuilt at once from the data lines as they are now
     parity := 0;
@@ -1805,6 +1816,11 @@ cover "C4 merge of good bytes only with a subchannel failed"
     slots[i][j].kind = K_MERGE & slots[i][j].phase = P_TAIL & slots[i][j].writes > 0 & slots[i][j].wmask != FULL
   end end;
 
+cover "merge of good bytes only with no subchannel failed"
+  !MERGE_GOOD_BYTES_FIRST | failed = NONE & exists i: sub_t do exists j: slot_t do
+    slots[i][j].kind = K_MERGE & slots[i][j].phase = P_TAIL & slots[i][j].writes > 0 & slots[i][j].wmask != FULL
+  end end;
+
 cover "C6 stale reads still return after a core reset while a new read waits"
   exists i: sub_t do
     drop[i] > 0 & exists j: slot_t do slots[i][j].kind != K_FREE & slots[i][j].phase = P_ISSUE end
@@ -1840,6 +1856,12 @@ cover "redo starts beside another write of its stripe that has reported OLD_BAD"
   EVENTS < 2 | exists s: stripe_t do
     sop[s].kind = S_REDO & sop[s].started
     & exists i: sub_t do i != sop[s].target & old_bad_write(s, i) end
+  end;
+
+cover "recompute spoilt while its parity line keeps a bad byte"
+  EVENTS < 2 | SECOND_PLACES < 3 | exists s: stripe_t do
+    sop[s].kind = S_RECOMPUTE & dram[s][home(s)].bad != 0
+    & slots[home(s)][SOURCE_SLOT].kind = K_GATHER & slots[home(s)][SOURCE_SLOT].err
   end;
 
 cover "victim in its slot while an earlier victim's merge still holds a record"

@@ -23,12 +23,10 @@ MODEL_VARIANTS := \
 	plm_messages:RESERVE_RECORD \
 	plm_messages:REDO_PASSES_OLD_BAD:EVENTS=2,OPS=2 \
 	plm_messages:REDO_PASSES_RESERVED:EVENTS=2,OPS=2,SECOND_PLACES=3 \
+	plm_messages:MERGE_GOOD_BYTES_FIRST:EVENTS=2,OPS=2,SECOND_PLACES=3 \
 	plm_bank_pipeline:HUB_COUNTS_E3
 
-# Decisions that guard progress only, and wider runs. These must pass. The
-# run with a second latent byte in the stripe's own parity line fails the
-# parity invariant (M19 in the model findings) and stays listed until that
-# case is settled.
+# Decisions that guard progress only, and wider runs. These must pass.
 MODEL_CLEAN_VARIANTS := \
 	plm_messages:LEND_STOPS_FOR_GATHER \
 	plm_messages::EVENTS=2,OPS=2 \
