@@ -789,14 +789,18 @@ generate
                         contribs_q <= 3'd0;
                     end else begin
                         phase_q    <= PH_ACT;
-                        degraded_q <= old_bad & keep_bad;
+                        degraded_q <= old_bad & (keep_bad | (op_q == OP_MERGE));
                         case (op_q)
                             OP_WRITE: begin
                                 send_q  <= 1'b1;
                                 write_q <= flags_q[`DNF_WRITE_DRAM];
                             end
                             OP_MERGE: begin
-                                write_q <= ~old_bad | other_failed;
+                                // A bad parity byte stays marked, and the
+                                // recompute repairs it. The good bytes are
+                                // merged first, because a spoilt recompute
+                                // writes nothing.
+                                write_q <= 1'b1;
                                 fix_q   <= old_bad & ~other_failed;
                             end
                             default: begin
