@@ -99,9 +99,10 @@ module plm_ctrl_model (
   function automatic void take_beat();
     requests[channel]++;
     if (!write_open) begin
-      if (noting && req_addr == noted_stripe)
-        notes.push_back('{channel: channel, write: req_write, at: $realtime});
       if (!req_write) begin
+        if (noting && noted.exists(req_addr))
+          notes.push_back('{channel: channel, stripe: req_addr, tag: req_tag, write: 0, mask: '0,
+                            flagged: dram[channel].flagged(req_addr), at: $realtime});
         take_read();
         return;
       end
@@ -122,6 +123,9 @@ module plm_ctrl_model (
     dram[channel].write_half(write_stripe, 0, write_data, write_mask);
     dram[channel].write_half(write_stripe, 1, req_data, req_mask);
     write_open = 0;
+    if (noting && noted.exists(write_stripe))
+      notes.push_back('{channel: channel, stripe: write_stripe, tag: write_tag, write: 1,
+                        mask: {req_mask, write_mask}, flagged: '0, at: $realtime});
   endfunction
 
   // Pick any read that is due, then the oldest read of its line.

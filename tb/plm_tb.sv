@@ -1188,12 +1188,24 @@ module plm_tb;
     end
   endtask
 
+  function automatic string note_text(request_note_t note);
+    if (note.write)
+      return $sformatf(" write at %0d tag %0d mask %h (%t)", note.channel, note.tag, note.mask, note.at);
+    return $sformatf(" read at %0d tag %0d (%t)", note.channel, note.tag, note.at);
+  endfunction
+
   function automatic string notes_text(int from);
     string text = "";
-    for (int i = from; i < notes.size(); i++) begin
-      string kind = notes[i].write ? "write" : "read";
-      text = {text, $sformatf(" %s at %0d (%t)", kind, notes[i].channel, notes[i].at)};
-    end
+    for (int i = from; i < notes.size(); i++)
+      text = {text, note_text(notes[i])};
+    return text == "" ? " none" : text;
+  endfunction
+
+  function automatic string parity_notes_text(bit [26:0] s);
+    string text = "";
+    foreach (notes[i])
+      if (notes[i].stripe == s && notes[i].channel == s[2:0])
+        text = {text, note_text(notes[i])};
     return text == "" ? " none" : text;
   endfunction
 
@@ -1206,18 +1218,92 @@ module plm_tb;
     end
   endfunction
 
-  // A spoilt gather writes nothing, so the parity line keeps its old bytes
-  // and its flag.
-  function automatic void check_parity_kept(bit [26:0] s, line_t old_parity, bytes_t bad);
-    if (dram[s[2:0]].read(s) != old_parity || dram[s[2:0]].flagged(s) != bad)
-      fail($sformatf("parity of stripe %0h changed in bytes %h, flagged %h, expected flagged %h", s,
-                     differing_bytes(dram[s[2:0]].read(s), old_parity), dram[s[2:0]].flagged(s), bad));
+  // A merge over bad parity writes only the good bytes, and a spoilt
+  // recompute writes nothing, so the bad bytes keep their old value and flag.
+  // The caller makes sure that no partial of the stripe is cached.
+  function automatic void check_parity_merged(string where, bit [26:0] s, line_t old_parity, bytes_t bad);
+    line_t  parity = dram[s[2:0]].read(s);
+    bytes_t flagged = dram[s[2:0]].flagged(s);
+    bytes_t changed = differing_bytes(parity, old_parity) & bad;
+    bytes_t wrong = differing_bytes(parity, model.parity(s)) & ~bad;
+    if (flagged != bad)
+      fail($sformatf("%s: parity of stripe %0h flagged in bytes %h, expected %h", where, s, flagged, bad));
+    if (changed != 0)
+      fail($sformatf("%s: parity of stripe %0h changed in its bad bytes %h", where, s, changed));
+    if (wrong != 0)
+      fail($sformatf("%s: parity of stripe %0h differs from its data lines in good bytes %h", where, s, wrong));
+  endfunction
+
+  // Every noted parity write must leave out exactly the bad bytes.
+  function automatic void check_parity_masks(string where, bit [26:0] s, bytes_t bad);
+    foreach (notes[i])
+      if (notes[i].write && notes[i].stripe == s && notes[i].channel == s[2:0] && notes[i].mask != ~bad)
+        fail($sformatf("%s: parity of stripe %0h written with mask %h, expected %h", where, s, notes[i].mask, ~bad));
+  endfunction
+
+  // A merge reads and writes the parity line under one tag and leaves out the
+  // bytes that its read returned flagged. A parity write with no read before
+  // it is a recompute's, which writes every byte. Each problem is displayed
+  // and counted.
+  function automatic int check_repaired(string where, bit [26:0] s, bytes_t bad);
+    bit [2:0] home = s[2:0];
+    line_t    data_sum = '0;
+    line_t    parity = dram[home].read(s);
+    bytes_t   read_flags [bit [2:0]];
+    int       masked_merges = 0;
+    int       recomputes = 0;
+    string    problems [$];
+
+    // the flush has merged every partial, so the data lines alone give the parity
+    for (int j = 0; j < 8; j++)
+      if (j != home)
+        data_sum ^= dram[j].read(s);
+    if (dram[home].flagged(s) != 0)
+      problems.push_back($sformatf("still flagged in bytes %h", dram[home].flagged(s)));
+    if (differing_bytes(parity, data_sum) != 0)
+      problems.push_back($sformatf("differs from the XOR of its data lines in bytes %h",
+                                   differing_bytes(parity, data_sum)));
+
+    // merges and recomputes at the parity home
+    foreach (notes[i]) begin
+      request_note_t note = notes[i];
+      if (note.stripe != s || note.channel != home)
+        continue;
+      if (!note.write) begin
+        if (read_flags.exists(note.tag))
+          problems.push_back($sformatf("read twice under tag %0d without a write", note.tag));
+        read_flags[note.tag] = note.flagged;
+      end else if (read_flags.exists(note.tag)) begin
+        if (note.mask != ~read_flags[note.tag])
+          problems.push_back($sformatf("written by a merge with mask %h, expected %h", note.mask,
+                                       ~read_flags[note.tag]));
+        else if (read_flags[note.tag] == bad)
+          masked_merges++;
+        read_flags.delete(note.tag);
+      end else begin
+        if (note.mask != '1)
+          problems.push_back($sformatf("written by a recompute with mask %h, expected every byte", note.mask));
+        recomputes++;
+      end
+    end
+    foreach (read_flags[tag])
+      problems.push_back($sformatf("read under tag %0d and never written", tag));
+    if (masked_merges == 0)
+      problems.push_back($sformatf("never written by a merge with mask %h", ~bad));
+    if (recomputes == 0)
+      problems.push_back("never written by a recompute");
+
+    foreach (problems[i])
+      $display("%s: parity of stripe %0h %s, requests at its home were%s", where, s, problems[i],
+               parity_notes_text(s));
+    return problems.size();
   endfunction
 
   // Case M18 of the protocol models. A merge of stripe s finds its parity
-  // bad, and the recompute reserves the stripe while a write to (s, 2) waits
-  // for its old line, which is bad too. The redo must pass the recompute,
-  // and both end spoilt without a DRAM write.
+  // bad, writes the good bytes and sends FIX, and the recompute reserves the
+  // stripe while a write to (s, 2) waits for its old line, which is bad too.
+  // The redo must pass the recompute, and both end spoilt without a DRAM
+  // write.
   task automatic recompute_behind_bad_write(bit [26:0] s);
     bit [2:0]  home = s[2:0];
     line_t     parity_before;
@@ -1228,6 +1314,7 @@ module plm_tb;
     longint    reserved_cycle;
     int        held_notes;
     int        reads [8];
+    int        writes [8];
     realtime   last_redo_read = 0;
     realtime   first_recompute_read = 0;
 
@@ -1243,7 +1330,8 @@ module plm_tb;
     read_hold_stripe[2] = s;
     read_hold[2] = 1;
     notes.delete();
-    noted_stripe = s;
+    noted.delete();
+    noted[s] = 1;
     noting = 1;
 
     // write to (s, 2), then an eviction by a stripe of the same bank line
@@ -1257,9 +1345,6 @@ module plm_tb;
     write_line({s + 27'(512), 3'd6}, random_line(), '1);
     model.count_later(ERR_MERGE);
     model.count_later(ERR_REBUILD);
-    // The parity line keeps its old bytes without the dropped partial, so the
-    // end check skips it and check_parity_kept compares it instead.
-    model.unknown[s] = 1;
 
     // ERR_MERGE shows the bad merge, and an empty queue after it shows that
     // the recompute has taken the stripe. It must then wait for line 2.
@@ -1276,9 +1361,14 @@ module plm_tb;
     if (word[11:6] == 0 || word[12] || error_count(word, ERR_OLD_LINE) != 0 || error_count(word, ERR_REBUILD) != 0)
       fail($sformatf("stripe %0h: status %h with line 2 held, expected the stripe locked, %s", s, word,
                      "the recompute queue empty and no old-line or rebuild error"));
-    if (notes.size() != 2 || notes[0].channel != 2 || notes[0].write || notes[1].channel != home || notes[1].write)
-      fail($sformatf("stripe %0h: requests with line 2 held were%s, expected its read and the merge's", s,
-                     notes_text(0)));
+    if (notes.size() != 3 || notes[0].channel != 2 || notes[0].write || notes[1].channel != home || notes[1].write
+        || notes[2].channel != home || !notes[2].write)
+      fail($sformatf("stripe %0h: requests with line 2 held were%s, expected its read, then the merge's %s", s,
+                     notes_text(0), "read and write"));
+    check_parity_masks("merge with line 2 held", s, parity_bad);
+    // Line 3's partial has been merged and line 2 has sent no delta, so
+    // nothing of the stripe is cached here.
+    check_parity_merged("merge with line 2 held", s, parity_before, parity_bad);
     reserved_cycle = cycle;
     $display("stripe %0h: recompute reserved with line 2 held at cycle %0d, queue bit seen %0d", s, cycle,
              queue_seen);
@@ -1316,19 +1406,33 @@ module plm_tb;
 
     quiesce("redo ahead of a reserved recompute");
     check_spoilt_counts("redo ahead of a reserved recompute", last_status, 1, 1, 2);
-    check_parity_kept(s, parity_before, parity_bad);
+    check_parity_merged("redo ahead of a reserved recompute", s, parity_before, parity_bad);
     if (dram[2].flagged(s) == 0)
       fail($sformatf("line %0h lost its flag with both gathers spoilt", {s, 3'd2}));
 
     // Later writes go through. The redo of line 2 is spoilt by the parity,
-    // and the flush's merge of line 7's delta queues another spoilt recompute.
+    // and the flush's merge of line 7's delta writes the good bytes and
+    // queues another recompute, which line 2 spoils.
+    notes.delete();
+    noting = 1;
     write_line({s, 3'd7}, random_line(), random_mask(50));
     write_line({s, 3'd2}, random_line(), '1);
     model.count_later(ERR_MERGE);
     model.count_later(ERR_REBUILD);
     quiesce("writes after the spoilt recompute");
+    noting = 0;
     check_spoilt_counts("writes after the spoilt recompute", last_status, 2, 2, 4);
-    check_parity_kept(s, parity_before, parity_bad);
+    check_parity_merged("writes after the spoilt recompute", s, parity_before, parity_bad);
+    check_parity_masks("writes after the spoilt recompute", s, parity_bad);
+    foreach (writes[c])
+      writes[c] = 0;
+    foreach (notes[i])
+      if (notes[i].write)
+        writes[notes[i].channel]++;
+    for (int c = 0; c < 8; c++)
+      if (writes[c] != (c == home || c == 7 ? 1 : 0))
+        fail($sformatf("stripe %0h: requests of the later writes were%s, expected one write of line 7 and %s", s,
+                       notes_text(0), "one of the parity line"));
   endtask
 
   // Controllers flag uncorrectable bytes in old lines and old parity.
@@ -1336,6 +1440,8 @@ module plm_tb;
     bit [26:0] base = region_base(8);
     bit [2:0]  failed_sub = 0;
     bit [63:0] word;
+    bytes_t    repaired [bit [26:0]];
+    int        misses = 0;
     set_ready(90);
     jitter_cycles = 16;
     gap_pct = 10;
@@ -1366,10 +1472,20 @@ module plm_tb;
         write_line({s, partner}, random_line(), random_mask(50));
     end
 
-    // old parity in a merge, no subchannel failed: the parity is recomputed
+    // old parity in a merge, no subchannel failed: the merge writes the good
+    // bytes and the recompute the whole line
+    notes.delete();
+    noted.delete();
+    noting = 1;
     for (int i = 0; i < 6; i++) begin
       bit [26:0] s = base + 27'(64 + i * 5);
-      flag_bytes({s, s[2:0]}, 64'd1 << $urandom_range(63));
+      bytes_t    bad = 64'd1 << $urandom_range(63);
+      // bad bytes in both halves of the line, so in both beats of the writes
+      if (i == 0)
+        bad = (64'd1 << 9) | (64'd1 << 52);
+      flag_bytes({s, s[2:0]}, bad);
+      noted[s] = 1;
+      repaired[s] = bad;
       model.count_later(ERR_MERGE);
       write_line(random_data_line(s), random_line(), '1);
     end
@@ -1379,6 +1495,8 @@ module plm_tb;
       bit [26:0] s = base + 27'(128);
       bit [2:0]  sub = data_sub(s, 1);
       flag_bytes({s, s[2:0]}, 64'hff << 8);
+      noted[s] = 1;
+      repaired[s] = 64'hff << 8;
       model.count_later(ERR_MERGE);
       model.count_hi[ERR_MERGE]++;
       write_line({s, sub}, random_line(), '1);
@@ -1395,6 +1513,12 @@ module plm_tb;
     repeat (2)
       reserved_op();
     quiesce("errors, no subchannel failed");
+    noting = 0;
+    foreach (repaired[s])
+      misses += check_repaired("errors, no subchannel failed", s, repaired[s]);
+    if (misses != 0)
+      fail($sformatf("errors, no subchannel failed: %0d problems in the parity of stripes after bad merges", misses));
+    $display("errors, no subchannel failed: %0d stripes repaired after bad merges", repaired.size());
 
     // A stripe homed at subchannel 0, so that its merge and FIX run in the
     // partition that draws the partition's mutants.

@@ -66,15 +66,21 @@ package plm_tb_pkg;
   longint requests [8];
   int     outstanding [8];
 
-  // requests of one stripe at every controller, in the order taken
+  // requests of the noted stripes at every controller, in the order taken, a
+  // write at its last beat with the mask of both, a read with the bytes that
+  // it returns flagged
   typedef struct {
-    int      channel;
-    bit      write;
-    realtime at;
+    int        channel;
+    bit [26:0] stripe;
+    bit [2:0]  tag;
+    bit        write;
+    bytes_t    mask;
+    bytes_t    flagged;
+    realtime   at;
   } request_note_t;
 
   bit            noting;
-  bit [26:0]     noted_stripe;
+  bit            noted [bit [26:0]];
   request_note_t notes [$];
 
   // Gate-level runs start every variable at random or all ones, so each knob
@@ -83,6 +89,7 @@ package plm_tb_pkg;
     latency_cycles = 32;
     jitter_cycles = 16;
     noting = 0;
+    noted.delete();
     for (int c = 0; c < 8; c++) begin
       if (dram[c] == null)
         dram[c] = new(c);

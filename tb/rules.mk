@@ -41,8 +41,10 @@ $(TB_DIR)/bench.f: rtl/litija_plm.f tb/rules.mk FORCE
 
 sim: $(TB_DIR)/bench.f
 	@fail=0; for run in $(TB_RUNS); do \
+		start=$$(date +%s%N); \
 		$(call sim,$(TB_DIR)/bench.f,$(TB_TOP),$(TB_SEED),+test=$$run +seed=$(TB_SEED) +period_ns=$(TB_PERIOD)) \
 			> $(TB_DIR)/sim_$$run.log 2>&1 || echo "exit status $$?" >> $(TB_DIR)/sim_$$run.log; \
+		awk "BEGIN { printf \"%6.1f s  \", ($$(date +%s%N) - $$start) / 1e9 }"; \
 		$(call tb_verdict,$(TB_DIR)/sim_$$run.log,$$run); \
 	done; exit $$fail
 
