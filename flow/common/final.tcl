@@ -7,9 +7,13 @@ set final $build/final
 set view [string tolower $corner]
 
 # constraints as the level above sees the block
-driverless_constraints $final/[file rootname [file tail $sdc_file]].nodriver.sdc
+# The corners' sessions run side by side, so each writes its own copy.
+driverless_constraints $final/[file rootname [file tail $sdc_file]].nodriver.$view.sdc
 set ::clock_tree_built 1
 load_constraints
+if {[llength [all_clocks]] == 0} {
+    error "final: no clock in $sdc_file"
+}
 set_propagated_clock [all_clocks]
 
 # parasitics

@@ -15,6 +15,29 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 detailed_route -output_drc $build/route_drc.rpt \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 
+# edge registers of the link inputs
+# The link leaves these registers 155.7 ps at SS, and at FF their clock comes
+# some 20 ps after the ports' reference, so a hold buffer there costs setup
+# that they lack. The SLVT scan flop of the same footprint needs 9 ps less
+# setup time at SS and 4 ps less hold time at FF than the RVT one, and goes in
+# on the wires as they stand.
+if {[info exists slvt_edge_inputs]} {
+    set edge_inputs [get_ports -filter "direction == input" $slvt_edge_inputs]
+    set edge_registers [get_cells -of_objects [get_fanout -from $edge_inputs -endpoints_only] -filter "is_sequential"]
+    set block [ord::get_db_block]
+    set swapped 0
+    foreach cell $edge_registers {
+        set inst [$block findInst [get_full_name $cell]]
+        set slvt_name [regsub {_(R|L)$} [[$inst getMaster] getName] {_SL}]
+        set slvt_master [[ord::get_db] findMaster $slvt_name]
+        if {$slvt_master ne "NULL" && $slvt_name ne [[$inst getMaster] getName]} {
+            $inst swapMaster $slvt_master
+            incr swapped
+        }
+    }
+    puts "route: $swapped of [llength $edge_registers] link input registers now SLVT"
+}
+
 # setup and hold on the extracted wires
 # Fixed on global routes, a few scan and port paths still missed hold at FF by
 # up to 5 ps once the wires were extracted, so we repair them here and route

@@ -75,6 +75,9 @@ set cts_root_buffer BUFx24_ASAP7_75t_SL
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_max_skew 30
 
+# registers at the link inputs' edge, SLVT after routing
+set slvt_edge_inputs {dn_* up_* cfg_*}
+
 # repair after the tree
 set setup_margin 5
 set hold_margin 5
