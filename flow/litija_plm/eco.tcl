@@ -76,8 +76,21 @@ set eco_setup_margin 15
 set fabric_outputs [get_ports {fab_wr_ready fab_rd_valid fab_rd_data[*] fab_rd_tag[*] fab_rd_last fab_rd_error fab_error_irq
     scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
     scan_out[10] scan_out[11]}]
-set fabric_hold_margin 40
+set fabric_hold_margin 50
 set fabric_reference [at_mean_arrival core_clk]
+
+# The fabric inputs count from the same two means. On the layout of the M19
+# partition the reference lay at 494.1 ps at SS here and at 524.0 ps in flat
+# timing, and with the hold margin at 40 ps the outputs still missed by 0.8 ps
+# at FF flat. Setup from these inputs is therefore repaired against a maximum
+# input delay this much higher, and both margins cover those offsets (29.9 ps
+# for setup, 41.5 ps for hold) with 8 to 10 ps to spare.
+set fabric_inputs [get_ports {fab_wr_valid fab_wr_op[*] fab_wr_addr[*] fab_wr_data[*] fab_wr_mask[*] fab_wr_tag[*] fab_rd_ready}]
+set fabric_setup_margin 40
+proc fabric_input_setup {margin} {
+    set_input_delay {*}$::fabric_reference -max [expr {300 + $margin}] $::fabric_inputs
+    puts [format "eco: fabric inputs' maximum delay %d ps" [expr {300 + $margin}]]
+}
 proc fabric_output_hold {margin} {
     set_output_delay {*}$::fabric_reference -min [expr {-$margin}] $::fabric_outputs
     set worst INF
@@ -122,7 +135,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # The repair must not place the die again.
     global_route -start_incremental
     own_paths_only
+    fabric_input_setup $fabric_setup_margin
     repair_timing -setup -setup_margin $eco_setup_margin -skip_placing_again
+    fabric_input_setup 0
     set plain [fabric_output_hold 0]
     set tight [fabric_output_hold $fabric_hold_margin]
     if {$plain ne "INF" && abs($plain - $tight - $fabric_hold_margin) > 0.5} {
