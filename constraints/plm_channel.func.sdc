@@ -34,10 +34,13 @@ source /opt/signoff/sdc.tcl
 # planned at about 555 ps; we give it 560 ps as the outside delay, and the
 # partition keeps 155.7 ps for clock-to-output and its short run to the north
 # pins, or for the run from the pins to its edge register with setup.
+# Routed, the links across both levels kept 41.8 ps of setup at SS in flat
+# timing, while the partition's edge registers could not meet hold at FF
+# within their share, so the inputs give 20 ps of that to the partition.
 set core_outside [at_mean_arrival core_clk]
 set link_inputs [get_ports -filter "direction == input" {dn_* up_* cfg_*}]
 set link_outputs [get_ports -filter "direction == output" {dn_* up_*}]
-set_input_delay {*}$core_outside -max 560 $link_inputs
+set_input_delay {*}$core_outside -max 540 $link_inputs
 set_input_delay {*}$core_outside -min 0 $link_inputs
 set_output_delay {*}$core_outside -max 560 $link_outputs
 set_output_delay {*}$core_outside -min 0 $link_outputs

@@ -629,10 +629,10 @@ taken against the mean clock arrival.
      - 445 ps, the block's 440 plus 5 ps for the top's 4 um of wire
      - ``chN_req`` outputs miss by 79.5 ps, inside the partition
    * - link, inside the partition (clock to pin, or pin to edge register)
-     - 155.7 ps
+     - 155.7 ps out, 175.7 ps in
      -
    * - link, partition pin to link stage or back
-     - 560 ps, the partition's link port delay
+     - 560 ps out, 540 ps in, the partition's link port delays
      - ``u_channel0`` up-link -128.6 ps, ``u_channel7`` up-link -140.7 ps
    * - link stage to hub and back
      - 715.7 ps, inside the top
@@ -650,7 +650,11 @@ taken against the mean clock arrival.
 A link shares one cycle between the levels from the partition's edge
 register to the link stage. After the 25 ps uncertainty 715.7 ps are left,
 the top's side gets 560 ps and the partition 155.7 ps. The link stage then
-has a whole cycle to the hub. At placement the end links miss only on their
+has a whole cycle to the hub. Routed, the links kept 41.8 ps of setup at SS
+across both levels (flat timing, run ``litija_plm-eco-3``), while the
+partition's edge registers behind the down-link inputs could not meet hold
+at FF in their 155.7 ps. The down-link inputs therefore count 540 ps outside
+and leave the partition 175.7 ps. At placement the end links miss only on their
 first hop, where about 300 um of wire from ``u_channel0``'s pins to its stage
 was buffered at the platform's average wire resistance. On M6 that wire has
 about a third of the resistance, so the routes decide.

@@ -41,8 +41,8 @@ if {[info exists slvt_edge_inputs]} {
 # setup and hold on the extracted wires
 # Fixed on global routes, a few scan and port paths still missed hold at FF by
 # up to 5 ps once the wires were extracted, so we repair them here and route
-# the changed nets again. The margin is smaller than before routing, because
-# the link inputs pay for each ps of hold at FF with about two of setup at SS.
+# the changed nets again. The link inputs pay for each ps of hold at FF with
+# about two of setup at SS, which their SLVT edge registers now leave room for.
 # The repair times the nets that it changes on estimates, and its first round
 # here can end with its setup changes taken back, so a second round on the new
 # wires takes up what the first one left.

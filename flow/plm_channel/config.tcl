@@ -81,7 +81,12 @@ set slvt_edge_inputs {dn_* up_* cfg_*}
 # repair after the tree
 set setup_margin 5
 set hold_margin 5
-set routed_hold_margin 2
+
+# The flow times SS and FF in one session, where each port's reference is one
+# register for both corners. At FF it lay 4.7 ps after the register that the
+# sign-off picks in its FF session (plm_channel-signoff-7), so the routed
+# repair keeps that much more hold in hand.
+set routed_hold_margin 8
 
 # Hold buffers are capped by count here. Most of them sit on the shift paths,
 # and their area (under 7% of the cells') is reported at each stage.
