@@ -197,10 +197,12 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 
     # The clock gates' test enables still hang on the freed port, which the
-    # mode's constraints leave without a delay, so it gets one on the mode's
-    # clocks here to keep their gating checks timed.
+    # top's constraints leave without a delay, so it gets one on the mode's
+    # clocks here to keep their gating checks timed. It counts from the mean
+    # clock arrival, as every port's budget does, and so matches the delay
+    # that the partition's constraints give the port.
     foreach clock [all_clocks] {
-        set_input_delay 0 -clock $clock -add_delay $enable
+        set_input_delay {*}[at_mean_arrival [get_name $clock]] 0 -add_delay $enable
     }
 }
 verdict [expr {[llength $::gate::unmatched] == 0}] constraints_matched \
