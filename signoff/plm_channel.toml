@@ -41,10 +41,13 @@ name = ["ch_req_*", "ch_rsp_*"]
 modes = ["shift"]
 load_ff = 6
 
+# The link's cycle is split between the levels as the design plan derives it:
+# 560 ps outside for the outputs, and 540 ps for the inputs, whose edge
+# registers need the other 20 ps for hold at FF.
 [[timing.port]]
 name = ["dn_*", "up_*", "cfg_*"]
 modes = ["func"]
-input_ns = [0.0, 0.56]
+input_ns = [0.0, 0.54]
 output_ns = [0.0, 0.56]
 
 [[timing.port]]
