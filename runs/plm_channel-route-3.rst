@@ -57,18 +57,54 @@ to one shared file, so one session read it while another was writing it.
 Each session now writes its own copy and stops when the constraints give no
 clock.
 
+The sign-off of that layout (plm_channel-signoff-7, run on 8 cores) then
+failed slack alone, by 3.5 ps of hold at FF on 115 link inputs
+(``dn_data[81]`` to ``dn_data_q[81]``), with 12.1 ps of setup at SS:
+
+::
+
+   FAIL  slack        35 of 36 items passed, 204 s
+         fail hold/func/FF: -0.003533 ns (at least 0), dn_data[81] to dn_data_q[81]$_DFF_P_/D;
+         115 of 35556 endpoints miss, by 0.2146 ns in all
+
+The sign-off times one corner a session and puts the ports' reference at FF
+on ``u_hold.acc_entry[4].u_acc.quarter[1].acc[21]`` (123.4 ps), while the
+flow's session with both corners used one register for both, 4.7 ps later
+at FF. So the flow saw these ends 4.7 ps better than the sign-off did, and
+the edge registers still had too little setup to pay for the rest. Two
+changes followed, both in one rebuild:
+
+* The down-link inputs count 540 ps outside the partition instead of 560,
+  which leaves their edge registers 175.7 ps. Flat timing of the routed
+  links had kept 41.8 ps of setup at SS across both levels
+  (litija_plm-eco-3), so the top's side had that room to give.
+* The routed repair keeps 8 ps of hold in hand instead of 2, to cover the
+  reference's offset.
+
+A first try with the margin alone left the flow gate at -6.1 ps of hold at FF
+on ``dn_stripe_q``, since the repair then had even less setup to spend.
+With both changes the gate passed func at both corners, and missed shift at
+FF by 2.4 ps at the clock gates' test enables. That miss came from the gate
+itself, which gave the freed scan enable a delay from the ideal clock edge
+rather than from the mean arrival that the partition's constraints use, and
+the gate was corrected (it passes at +1.9 ps with the constraints' delay).
+
 Results
 -------
 
-============================================  ============  ============
-figure, flow's report after routing           before        this run
-============================================  ============  ============
-setup at SS (ps)                              +0.6          +0.9
-hold at FF (ps)                               -10.5         +2.1
-hold TNS at FF (ps)                           -693.8        0
-hold buffers, share of cell area              4.71%         4.80%
-SLVT cells                                    8.22%         8.63%
-cells                                         59,874        60,025
-============================================  ============  ============
+============================================  ============  ============  ============
+figure                                        first build   SLVT flops    this layout
+============================================  ============  ============  ============
+flow's setup at SS after routing (ps)         +0.6          +0.9          +0.3
+flow's hold at FF after routing (ps)          -10.5         +2.1          -0.7
+flow gate, hold at FF, func (ps)              -15.1         not run       +2.5        
+sign-off hold at FF (ps)                      not run       -3.5          see signoff-8
+hold buffers, share of cell area              4.71%         4.80%         5.05%
+SLVT cells                                    8.22%         8.63%         10.72%
+cells                                         59,874        60,025        59,966
+============================================  ============  ============  ============
 
-The sign-off figures of this layout are in plm_channel-signoff-7.
+The flow's last report reads the two-corner session, whose reference at FF
+is not the sign-off's, so its -0.7 ps at FF on ``dn_data_q[65]`` is not the
+sign-off's figure. The flow gate, one corner a session, reads +2.5 ps there. The sign-off figures of the last layout are in
+plm_channel-signoff-8.
