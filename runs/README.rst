@@ -52,6 +52,7 @@ plm_channel-depths-1       plm_channel   bench, depths    n/a     n/a       n/a 
 plm_channel-route-3        plm_channel   detailed route   +0.3    0         +2.5    0         0      11,329  `plm_channel-route-3 <plm_channel-route-3.rst>`_
 plm_channel-signoff-7      plm_channel   sign-off         +12.1   0         -3.5    0         0      11,338  `plm_channel-route-3 <plm_channel-route-3.rst>`_
 plm_channel-signoff-8      plm_channel   sign-off         +2.0    0         +2.1    0         0      11,329  `plm_channel-route-3 <plm_channel-route-3.rst>`_
+plm_channel-signoff-9      plm_channel   sign-off         +2.0    0         +2.1    0         0      11,329  `plm_channel-route-3 <plm_channel-route-3.rst>`_
 litija_plm-eco-3           litija_plm    ECO, routed      -195.5  -406400   -147.8  0         0      17,525  `litija_plm-eco-3 <litija_plm-eco-3.rst>`_
 litija_plm-flat-6          litija_plm    flat, two modes  +13.0   0         -140.9  n/a       0      n/a     `litija_plm-eco-3 <litija_plm-eco-3.rst>`_
 =========================  ============  ===============  ======  ========  ======  ========  =====  ======  ================================================

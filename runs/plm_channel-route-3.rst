@@ -98,7 +98,7 @@ figure                                        first build   SLVT flops    this l
 flow's setup at SS after routing (ps)         +0.6          +0.9          +0.3
 flow's hold at FF after routing (ps)          -10.5         +2.1          -0.7
 flow gate, hold at FF, func (ps)              -15.1         not run       +2.5        
-sign-off hold at FF (ps)                      not run       -3.5          see signoff-8
+sign-off hold at FF (ps)                      not run       -3.5          +2.1         
 hold buffers, share of cell area              4.71%         4.80%         5.05%
 SLVT cells                                    8.22%         8.63%         10.72%
 cells                                         59,874        60,025        59,966
@@ -106,5 +106,25 @@ cells                                         59,874        60,025        59,966
 
 The flow's last report reads the two-corner session, whose reference at FF
 is not the sign-off's, so its -0.7 ps at FF on ``dn_data_q[65]`` is not the
-sign-off's figure. The flow gate, one corner a session, reads +2.5 ps there. The sign-off figures of the last layout are in
-plm_channel-signoff-8.
+sign-off's figure. The flow gate, one corner a session, reads +2.5 ps there.
+
+Sign-off
+--------
+
+The first sign-off of the last layout (plm_channel-signoff-8) passed slack
+(setup +2.0 ps at SS, hold +2.1 ps at FF) and failed only sdc, because the
+partition's own configuration still held the link inputs to 560 ps:
+
+::
+
+   FAIL  sdc          20 of 21 items passed, 1668 s
+         fail input_delay/func: cfg_channel_id[0], cfg_channel_id[1], cfg_channel_id[2] and 198 more:
+         [0, 0.54] ns against the mean clock arrival at SS (min at most 0, max at least 0.56)
+
+The configuration's port entry now follows the plan's split. The whole run
+again on the same layout (plm_channel-signoff-9, 8 cores, beside the top's
+run) gave ``SIGNOFF PASS plm_channel: 26 passed``, with setup +2.0 ps at SS,
+hold +2.1 ps at FF, clock skew 32.9 ps, IR drop 0.31%, power 8.48 mW, 44,975
+cells after synthesis and 59,966 placed (11,328.7 um2, 69.3%), line and
+branch coverage 100%, and 28 of 30 mutants (15 of 20 control mutants)
+caught.
