@@ -16,7 +16,7 @@ detailed_route -output_drc $build/route_drc.rpt \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 
 # edge registers of the link inputs
-# The link leaves these registers 155.7 ps at SS, and at FF their clock comes
+# The link leaves these registers 175.7 ps at SS, and at FF their clock comes
 # some 20 ps after the ports' reference, so a hold buffer there costs setup
 # that they lack. The SLVT scan flop of the same footprint needs 9 ps less
 # setup time at SS and 4 ps less hold time at FF than the RVT one, and goes in
