@@ -1,0 +1,40 @@
+litija_plm-signoff-11: the top's whole sign-off on the M19 layout
+=================================================================
+
+The top's whole sign-off on the hand-off of litija_plm-eco-3 (both levels
+rebuilt for the RTL of commits a127d6e and b8490e2, build of commit
+ed53341), with ``signoff run signoff/litija_plm.toml -j 14 --record --out
+build/signoff/litija_plm-signoff-11`` and the command's version 1.6d. A first
+start at 05:06 UTC was ended by the machine's out-of-memory killer after
+five minutes, when the partition's sign-off and a CI run ran beside it; the
+run started again at 05:31 UTC, beside the partition's run alone, and CI ran
+later at a lower priority and with a higher claim to be killed first.
+
+Checks ended when this record was written
+-----------------------------------------
+
+Every check up to slack passed, as in litija_plm-signoff-10: lock, size,
+design, structure, bench (22 of 22), equivalence, coverage, placement, gate
+simulation (22 of 22), mutants, RTL match, DRC (0 markers on 779 windows),
+grid, crossings, power, macros, parasitics, electrical limits and corners.
+Slack ended at 6,261 s, open:
+
+::
+
+   fail output_setup/func/SS: -0.19556 ns, u_channel5/ch_req_addr[10] to ch5_req_addr[10]
+   fail hold/func/SS: -0.14773 ns, ch7_rsp_data[17] to u_channel7/ch_rsp_data[17]
+   fail output_hold/shift/FF: -0.10461 ns, u_channel4/scan_out[6] to scan_out[20]
+   fail hold/shift/FF: -0.006673 ns, g_link[4].u_link.up_data[98]$_DFF_P_/QN
+        to u_xbar_up.e1_data[610]$_DFF_P_/D; 57 of 53373 endpoints miss
+
+All but the last item are the partition's edge seen through its Liberty
+view, under the tool row, and flat timing of the same hand-off passes them
+in func (litija_plm-flat-6). The last is new, and is the design's: hold in
+shift at FF between the top's own up-link stages and the hub. The top's ECO
+repairs hold in func only, where these paths pass, and the flat check's
+list of its 50 worst ends in shift holds only channel outputs, so neither
+showed it. It stands open in its own row; the fix is a hold repair of the
+top in shift.
+
+The timing audit (cut at 90 minutes), LVS, routing and levels had not ended
+when this record was written.
