@@ -36,5 +36,22 @@ list of its 50 worst ends in shift holds only channel outputs, so neither
 showed it. It stands open in its own row; the fix is a hold repair of the
 top in shift.
 
-The timing audit (cut at 90 minutes), LVS, routing and levels had not ended
-when this record was written.
+The rest of the run
+-------------------
+
+The run ended after 14,600 s. The verdict::
+
+    SIGNOFF OPEN litija_plm (not signed off): 23 passed; open: slack, clocks,
+    sdc, constrained, exceptions, goals; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+The timing audit's four checks were cut at 90 minutes again and stand open
+under their tool rows. IR drop (1.43% on VDD, 1.44% on VSS), LVS (7 of 7),
+routing (5 of 5) and levels, on the partition's run plm_channel-signoff-9,
+passed. Goals is open under the throughput row (0.478 lines a cycle). The
+command wrote its figures to ``runs/signoff.csv`` with ``--record``: setup
+slack -195.6 ps, hold slack -147.7 ps, 17,525 um2 of cells, 81,324
+synthesized cells, 213.0 mW and 2.34 m of wire.
+
+With this run's report and the partition's, the IR drop of both levels added
+(``make shares-ir``) is 1.74% on VDD and on VSS, against 3%.
