@@ -1,10 +1,10 @@
-# litija_plm hand-off from the routed layout after its ECO, one corner a session
+# litija_plm hand-off from the routed layout after its hold ECO, one corner a session
 
 source flow/common/setup.tcl
 source flow/common/parasitics.tcl
 source flow/common/report.tcl
 source flow/litija_plm/clocks.tcl
-load_design eco
+load_design hold
 set final $build/final
 set view [string tolower $corner]
 file mkdir $final

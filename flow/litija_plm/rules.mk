@@ -106,6 +106,22 @@ $(LITIJA_PLM)/eco.odb: $(LITIJA_PLM)/eco.stamp
 .PHONY: eco-litija_plm
 eco-litija_plm: $(LITIJA_PLM)/eco.odb
 
+# hold ECO on the routed top, timed on OpenROAD's extraction of the ECO's DEF
+# (the sign-off's extractor), with the changed nets routed again
+$(LITIJA_PLM)/eco_rcx.stamp: STAMP_FILES = $(LITIJA_PLM)/eco.def flow/litija_plm/config.tcl flow/litija_plm/rcx.tcl $(LITIJA_PLM_VIEWS)/plm_channel.lef
+$(LITIJA_PLM)/eco_rcx.stamp: $(LITIJA_PLM)/eco.odb
+$(LITIJA_PLM)/eco_rcx.spef: $(LITIJA_PLM)/eco_rcx.stamp
+	$(call openroad,flow/litija_plm/rcx.tcl,$(LITIJA_PLM)/eco_rcx.log,FLOW_LEVEL=litija_plm FLOW_BUILD=$(LITIJA_PLM) FLOW_STAGE=eco FLOW_SPEF=$@ FLOW_PARTITION_VIEWS=$(LITIJA_PLM_VIEWS))
+	@grep '^rcx:' $(LITIJA_PLM)/eco_rcx.log
+$(LITIJA_PLM)/hold.stamp: STAMP_FILES = $(LITIJA_PLM)/eco.def $(LITIJA_PLM)/eco_rcx.stamp $(LITIJA_PLM_FLOW) flow/litija_plm/hold.tcl \
+	flow/common/parasitics.tcl flow/litija_plm/clocks.tcl flow/common/report.tcl
+$(LITIJA_PLM)/hold.stamp: $(LITIJA_PLM)/eco_rcx.spef
+$(LITIJA_PLM)/hold.odb: $(LITIJA_PLM)/hold.stamp
+	$(call pnr,litija_plm,../litija_plm/hold,FLOW_SPEF=$(LITIJA_PLM)/eco_rcx.spef $(LITIJA_PLM_CORNERS))
+	@grep -E '^(hold:|figure (setup_wns|hold_wns|slvt|own_))' $(LITIJA_PLM)/hold.log
+.PHONY: hold-litija_plm
+hold-litija_plm: $(LITIJA_PLM)/hold.odb
+
 # hand-off from the routed top, one corner a session: extracted parasitics,
 # with the netlist and DEF from the slow corner's session, then the GDS with
 # the partitions merged
@@ -113,9 +129,9 @@ LITIJA_PLM_FINAL := $(LITIJA_PLM)/final
 LITIJA_PLM_HANDOFF := $(addprefix $(LITIJA_PLM_FINAL)/litija_plm,.v .def .gds _ss.spef _tt.spef _ff.spef)
 .PHONY: final-litija_plm handoff-litija_plm
 
-$(LITIJA_PLM)/final.stamp: STAMP_FILES = $(LITIJA_PLM)/eco.def $(LITIJA_PLM_FLOW) $(LITIJA_PLM_PARTITION_LIBS) \
+$(LITIJA_PLM)/final.stamp: STAMP_FILES = $(LITIJA_PLM)/hold.def $(LITIJA_PLM_FLOW) $(LITIJA_PLM_PARTITION_LIBS) \
 	flow/litija_plm/final.tcl flow/common/parasitics.tcl
-$(LITIJA_PLM)/final.stamp: $(LITIJA_PLM)/eco.odb $(LITIJA_PLM_PARTITION_LIBS)
+$(LITIJA_PLM)/final.stamp: $(LITIJA_PLM)/hold.odb $(LITIJA_PLM_PARTITION_LIBS)
 $(LITIJA_PLM_FINAL)/litija_plm.v: $(LITIJA_PLM)/final.stamp
 	$(call pnr,litija_plm,../litija_plm/final,FLOW_CORNER=SS FLOW_WRITE_LAYOUT=1 $(LITIJA_PLM_STAGE),final_ss)
 $(LITIJA_PLM_FINAL)/litija_plm.def $(LITIJA_PLM_FINAL)/litija_plm_ss.spef: $(LITIJA_PLM_FINAL)/litija_plm.v
@@ -140,7 +156,7 @@ handoff-litija_plm: $(LITIJA_PLM_HANDOFF)
 # flow gate on the routed top, in each mode at SS and FF, one corner a session,
 # with the partition's timing view of that corner
 LITIJA_PLM_GATE = FLOW_LEVEL=litija_plm FLOW_NAME=litija_plm FLOW_DEF=$(LITIJA_PLM_FINAL)/litija_plm.def \
-	FLOW_DRC=$(LITIJA_PLM)/eco_drc.rpt FLOW_PENDING='tb/pending signoff/pending' FLOW_PARTITION_VIEWS=$(LITIJA_PLM_VIEWS)
+	FLOW_DRC=$(LITIJA_PLM)/hold_drc.rpt FLOW_PENDING='tb/pending signoff/pending' FLOW_PARTITION_VIEWS=$(LITIJA_PLM_VIEWS)
 LITIJA_PLM_GATE_RUNS := func/SS func/FF shift/SS shift/FF
 .PHONY: gate-litija_plm
 gate-litija_plm: $(LITIJA_PLM_FINAL)/litija_plm.def $(LITIJA_PLM_FINAL)/litija_plm_ff.spef
