@@ -56,4 +56,6 @@ plm_channel-signoff-9      plm_channel   sign-off         +2.0    0         +2.1
 litija_plm-eco-3           litija_plm    ECO, routed      -195.5  -406400   -147.8  0         0      17,525  `litija_plm-eco-3 <litija_plm-eco-3.rst>`_
 litija_plm-flat-6          litija_plm    flat, two modes  +13.0   0         -140.9  n/a       0      n/a     `litija_plm-eco-3 <litija_plm-eco-3.rst>`_
 litija_plm-signoff-11      litija_plm    sign-off         -195.6  n/a       -147.7  n/a       0      17,525  `litija_plm-signoff-11 <litija_plm-signoff-11.rst>`_
+litija_plm-hold-1          litija_plm    hold ECO, own    +13.0   0         +1.4    0         0      17,552  `litija_plm-hold-1 <litija_plm-hold-1.rst>`_
+litija_plm-flat-7          litija_plm    flat, two modes  +13.0   0         -140.9  n/a       0      n/a     `litija_plm-hold-1 <litija_plm-hold-1.rst>`_
 =========================  ============  ===============  ======  ========  ======  ========  =====  ======  ================================================
