@@ -55,3 +55,14 @@ synthesized cells, 213.0 mW and 2.34 m of wire.
 
 With this run's report and the partition's, the IR drop of both levels added
 (``make shares-ir``) is 1.74% on VDD and on VSS, against 3%.
+
+Later finding
+-------------
+
+The cause given above for the last slack item was wrong. The same 57 ends
+miss in func at FF too, hidden there under the partition's edge (2,409
+missing ends at FF against 2,352 at SS), and the flow read them at +0.1 ps or
+more in both modes. The gap lies in the extraction: the layout tool's
+extractor reads the top's clock trunks lighter than the sign-off's, and hold
+at FF differs by up to 23 ps. The hold ECO of litija_plm-hold-1 repairs on
+the sign-off's extractor, and litija_plm-signoff-12 finds the 57 ends passing.
