@@ -52,3 +52,13 @@ the throughput row (0.478 lines a cycle). The command wrote its figures to
 ``runs/signoff.csv`` with ``--record``: setup slack -195.6 ps, hold slack
 -147.7 ps, 17,552 um2 of cells, 81,324 synthesized cells, 213.0 mW and
 2.34 m of wire.
+
+Slack alone after the row's removal
+-----------------------------------
+
+``signoff run signoff/litija_plm.toml --only slack -j 3 --out
+build/signoff/litija_plm-slack-13`` on the same layout, with the row removed
+(commit 4c49360), ends with slack **open**: every failing item stands under
+the tool row, with the same figures (setup -195.6 ps, hold -147.7 ps), and
+the verdict is SIGNOFF PARTIAL, as for any run of some checks. The whole run
+was not repeated, so no whole run on this layout gives SIGNOFF OPEN.
