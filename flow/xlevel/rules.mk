@@ -12,13 +12,35 @@ XLEVEL_PARTITION ?= $(BUILD)/plm_channel/final
 XLEVEL_RUNS := func/SS func/FF shift/SS shift/FF
 XLEVEL_INPUTS := FLOW_TARGETS=flow/xlevel/targets.tcl FLOW_OFFSETS=doc/offsets.rst \
 	FLOW_TOP_NETLIST=$(XLEVEL_TOP)/litija_plm.v FLOW_PARTITION_NETLIST=$(XLEVEL_PARTITION)/plm_channel.v
-flat-timing:
+# Each level's final DEF extracted by OpenROAD's extractor with the kit's via
+# resistances, as the sign-off extracts it. The hand-off's own SPEF comes from
+# the layout tool's extraction, which read the top's clock trunks about 5%
+# lighter and hold at FF up to 23 ps better (run litija_plm-hold-1), so flat
+# timing reads these files instead. The kit has one set of extraction rules,
+# so one file serves every corner.
+XLEVEL_RCX_TOP := $(XLEVEL)/litija_plm_rcx.spef
+XLEVEL_RCX_PARTITION := $(XLEVEL)/plm_channel_rcx.spef
+$(XLEVEL)/litija_plm_rcx.stamp: STAMP_FILES = $(XLEVEL_TOP)/litija_plm.def flow/litija_plm/config.tcl flow/litija_plm/rcx.tcl \
+	$(XLEVEL_PARTITION)/plm_channel.lef
+$(XLEVEL)/litija_plm_rcx.stamp: $(XLEVEL_TOP)/litija_plm.def
+$(XLEVEL_RCX_TOP): $(XLEVEL)/litija_plm_rcx.stamp
+	$(call openroad,flow/litija_plm/rcx.tcl,$(XLEVEL)/litija_plm_rcx.log,FLOW_LEVEL=litija_plm FLOW_BUILD=$(XLEVEL_TOP) \
+		FLOW_STAGE=litija_plm FLOW_SPEF=$@ FLOW_PARTITION_VIEWS=$(XLEVEL_PARTITION))
+	@grep '^rcx:' $(XLEVEL)/litija_plm_rcx.log
+$(XLEVEL)/plm_channel_rcx.stamp: STAMP_FILES = $(XLEVEL_PARTITION)/plm_channel.def flow/plm_channel/config.tcl flow/litija_plm/rcx.tcl
+$(XLEVEL)/plm_channel_rcx.stamp: $(XLEVEL_PARTITION)/plm_channel.def
+$(XLEVEL_RCX_PARTITION): $(XLEVEL)/plm_channel_rcx.stamp
+	$(call openroad,flow/litija_plm/rcx.tcl,$(XLEVEL)/plm_channel_rcx.log,FLOW_LEVEL=plm_channel FLOW_BUILD=$(XLEVEL_PARTITION) \
+		FLOW_STAGE=plm_channel FLOW_SPEF=$@)
+	@grep '^rcx:' $(XLEVEL)/plm_channel_rcx.log
+
+flat-timing: $(XLEVEL_RCX_TOP) $(XLEVEL_RCX_PARTITION)
 	@mkdir -p $(XLEVEL)
 	@fail=0; for run in $(XLEVEL_RUNS); do \
-		mode=$${run%/*}; corner=$${run#*/}; lower=$$(echo $$corner | tr A-Z a-z); \
+		mode=$${run%/*}; corner=$${run#*/}; \
 		log=$(XLEVEL)/flat_$${mode}_$$corner.log; \
 		$(call pnr_status,flow/xlevel/flat.tcl,$$log,$(XLEVEL_INPUTS) FLOW_MODE=$$mode FLOW_CORNER=$$corner \
-			FLOW_TOP_SPEF=$(XLEVEL_TOP)/litija_plm_$$lower.spef FLOW_PARTITION_SPEF=$(XLEVEL_PARTITION)/plm_channel_$$lower.spef \
+			FLOW_TOP_SPEF=$(XLEVEL_RCX_TOP) FLOW_PARTITION_SPEF=$(XLEVEL_RCX_PARTITION) \
 			FLOW_SDC=constraints/litija_plm.$$mode.sdc FLOW_PARTITION_SDC=constraints/plm_channel.$$mode.sdc \
 			FLOW_REPORTS=$(XLEVEL)/$${mode}_$$corner) || fail=1; \
 		grep -E '(pass|FAIL)$$|^check:' $$log | sed "s|^|$$run: |"; \
