@@ -41,6 +41,33 @@ proc own_slacks {label} {
 }
 set before [own_slacks before]
 
+# The budgets of the outputs on core_clk (the fabric's and chains 0 to 11)
+# count from the mean of the top's own registers here, and in flat timing from the mean over the registers of both
+# levels, which the partitions' registers put later. Here the reference
+# register also shares the top's trunk with the output registers, and the
+# clock reconvergence credit of that shared path counts for the output; flat,
+# the reference sits in a partition and shares much less. On the hand-off of
+# commit 74c62ef, fab_rd_data[166] read +48.7 ps of hold at FF here and
+# -5.0 ps in flat timing on the same extraction (run litija_plm-flat-8): the
+# reference's late arrival lay 26.7 ps later flat, and 25.7 ps of credit was
+# gone; with only the fabric's outputs repaired, scan_out[8] was left with
+# +0.8 ps flat. Hold at these outputs is therefore repaired against a minimum
+# output delay this much lower, a larger outside hold time, which leaves
+# about 6 ps flat with the repair's own margin, and the constraints' own
+# value is put back before any figure is read.
+set fabric_outputs [get_ports {fab_wr_ready fab_rd_valid fab_rd_data[*] fab_rd_tag[*] fab_rd_last fab_rd_error fab_error_irq
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
+    scan_out[10] scan_out[11]}]
+set fabric_hold_margin 56
+set fabric_reference [at_mean_arrival core_clk]
+proc fabric_hold {margin} {
+    set_output_delay {*}$::fabric_reference -min [expr {-$margin}] $::fabric_outputs
+    set slacks [lmap port $::fabric_outputs { get_property $port slack_min }]
+    set worst [tcl::mathfunc::min {*}[lsearch -all -inline -not -exact $slacks INF]]
+    puts [format "hold: fabric outputs' minimum delay %d ps, their worst hold %.1f ps" [expr {-$margin}] $worst]
+    return $worst
+}
+
 set block [ord::get_db_block]
 proc cell_key {inst} {
     list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
@@ -62,7 +89,13 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
+set plain [fabric_hold 0]
+set tight [fabric_hold $fabric_hold_margin]
+if {abs($plain - $tight - $fabric_hold_margin) > 0.5} {
+    error "the fabric outputs' hold margin did not replace the constraints' minimum delay ($plain, $tight)"
+}
 repair_timing -hold -hold_margin $hold_eco_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+fabric_hold 0
 
 # Only the new and resized cells move to legal sites; the rest stay locked.
 set locked [lmap inst [$block getInsts] {
@@ -115,10 +148,13 @@ check_placement -verbose
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 time_extracted $build/hold.spef
 set after [own_slacks after]
+set fabric_after [fabric_hold 0]
 report_checks -path_delay min -group_path_count 20 -format end
 report_figures hold
 report_hold_share hold
 set stream [open $build/hold.figures a]
+puts [format "figure fabric_output_hold %.1f" $fabric_after]
+puts $stream [format "fabric_output_hold %.1f" $fabric_after]
 foreach {key index} {own_setup_wns_SS 0 own_hold_wns_FF 1 own_hold_wns_SS 2} {
     foreach {label values} [list ${key}_eco $before $key $after] {
         set line [format "%s %.1f" $label [lindex $values $index]]
