@@ -60,4 +60,6 @@ litija_plm-hold-1          litija_plm    hold ECO, own    +13.0   0         +1.4
 litija_plm-flat-7          litija_plm    flat, two modes  +13.0   0         -140.9  n/a       0      n/a     `litija_plm-hold-1 <litija_plm-hold-1.rst>`_
 litija_plm-signoff-12      litija_plm    sign-off         -195.6  n/a       -147.7  n/a       0      17,552  `litija_plm-signoff-12 <litija_plm-signoff-12.rst>`_
 litija_plm-flat-8          litija_plm    flat, two modes  +22.9   0         -163.2  n/a       0      n/a     `litija_plm-flat-8 <litija_plm-flat-8.rst>`_
+litija_plm-hold-2          litija_plm    hold ECO, own    +13.0   0         +1.4    0         0      17,573  `litija_plm-hold-2 <litija_plm-hold-2.rst>`_
+litija_plm-flat-9          litija_plm    flat, two modes  +22.9   0         -163.2  n/a       0      n/a     `litija_plm-hold-2 <litija_plm-hold-2.rst>`_
 =========================  ============  ===============  ======  ========  ======  ========  =====  ======  ================================================
