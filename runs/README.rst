@@ -62,4 +62,6 @@ litija_plm-signoff-12      litija_plm    sign-off         -195.6  n/a       -147
 litija_plm-flat-8          litija_plm    flat, two modes  +22.9   0         -163.2  n/a       0      n/a     `litija_plm-flat-8 <litija_plm-flat-8.rst>`_
 litija_plm-hold-2          litija_plm    hold ECO, own    +13.0   0         +1.4    0         0      17,573  `litija_plm-hold-2 <litija_plm-hold-2.rst>`_
 litija_plm-flat-9          litija_plm    flat, two modes  +22.9   0         -163.2  n/a       0      n/a     `litija_plm-hold-2 <litija_plm-hold-2.rst>`_
+litija_plm-signoff-14      litija_plm    sign-off         -195.6  n/a       -147.7  n/a       0      17,573  `litija_plm-signoff-14 <litija_plm-signoff-14.rst>`_
+litija_plm-levels-15       litija_plm    levels alone     n/a     n/a       n/a     n/a       n/a    n/a     `litija_plm-signoff-14 <litija_plm-signoff-14.rst>`_
 =========================  ============  ===============  ======  ========  ======  ========  =====  ======  ================================================
