@@ -53,11 +53,15 @@ port               dir    meaning
 ``fab_wr_tag``     in     request tag, returned with the response
 =================  =====  ====================================================
 
+Byte ``i`` of a beat is data bits ``[8i+7:8i]``, on this port and on every
+other port below.
+
 A line write takes two beats. ``op``, ``addr`` and ``tag`` are taken from the
-first beat and ignored on the second. The port takes one beat a cycle, so one
-line write every two cycles is the sustained rate. A rebuild read and a
-configuration packet take one beat each, and their mask is ignored. An
-operation code of 3 is taken, dropped and counted in ``ERR_REQUEST``.
+first beat and ignored on the second. ``fab_wr_valid`` may be low between the
+two beats of a line write. The port takes one beat a cycle, so one line write
+every two cycles is the sustained rate. A rebuild read and a configuration
+packet take one beat each, and their mask is ignored. An operation code of 3
+is taken, dropped and counted in ``ERR_REQUEST``. It is one beat.
 
 ``fab_wr_ready`` depends on registered state only, because the port's input
 and output budgets leave no time for a path from ``fab_wr_addr`` to it. The
@@ -74,7 +78,8 @@ cycle. A request at the head of the queue waits there while:
   holds or has reserved the whole stripe, has not finished),
 * the lock table has no free entry and the stripe has none,
 * the partition of the line has no free hold-buffer entry for a write,
-* a flush is running or a configuration packet waits for the block to drain.
+* a flush is running or a configuration packet waits for the block to drain,
+* a status or error response finds the port's response full.
 
 Requests leave the queue in the order they were taken.
 
@@ -92,7 +97,8 @@ could leave two lines of one stripe unknown after a channel reset, which no
 parity can rebuild.)
 Its partition reads the old line, writes the new bytes under the mask, and
 sends ``(old XOR new) AND mask`` to the stripe's parity bank, which adds it to
-the stripe's partial parity. The write has no response on the fabric.
+the stripe's partial parity. The write has no response on the fabric. A write
+with mask zero reads its old line and writes with mask zero.
 
 ================================  ============================================
 condition                         what happens
@@ -102,7 +108,9 @@ normal                            read old, write new under mask, delta to the
 line's subchannel failed          old line rebuilt from the other seven, delta
                                   to the bank, nothing written to the failed
                                   subchannel
-parity home failed                new bytes written, no delta
+parity home failed                new bytes written, no delta. The old line
+                                  is not read, so its bad bytes are not
+                                  counted.
 old line has uncorrectable        no delta. The write is redone as a write to a
 bytes, no subchannel failed       failed line, then the whole line (rebuilt old
                                   bytes with the new bytes under the mask) is
@@ -205,13 +213,20 @@ opcode [3:0]      name                  effect
 6 to 15           reserved              counted in ``ERR_REQUEST``
 ================  ====================  ======================================
 
+Bits that an opcode does not use are ignored.
+
 ``SET_FAILED`` and ``FLUSH`` wait until the lock table is empty, every
 eviction record is clear and the recompute queue is empty, and the port takes
 no further request until they have finished. Once a subchannel is marked
 failed, a victim whose parity home is that subchannel is dropped when it
-leaves the cache, because its parity line can no longer be written. A flush has finished when every bank has walked all its lines
-and every record is clear. Other packets take effect in the cycle after they
-are taken, in order with the requests around them.
+leaves the cache, because its parity line can no longer be written.
+Returning a failed subchannel to service is not built. Once ``FAILED_VALID``
+is cleared, by the packet or by a core reset, the lines of that subchannel
+written while it was failed and the parity lines of stripes whose home it is
+are stale. A flush has finished when every bank has walked all its lines and
+every record is clear. Other packets take effect when they leave the head of
+the port's queue, in order with the requests around them, and
+``fab_error_irq`` follows a cycle later.
 
 Registers
 ~~~~~~~~~
@@ -232,14 +247,17 @@ register              bits   meaning
 ``ERR_REQUEST``       8      reserved operation codes and opcodes
 ====================  =====  ============================================
 
-Counters stop at 255.
+Counters stop at 255. An error of an operation still in flight when a
+``STATUS`` or ``CLEAR_ERRORS`` leaves the queue may be counted before or after
+it.
 
 The status beat holds, from bit 0: ``FAILED_SUB`` [2:0], ``FAILED_VALID``
 [3], ``IRQ_ENABLE`` [4], flush running [5], lock entries in use [11:6],
 recompute queue not empty [12],
 ``ERR_PARITY_HOME`` [23:16], ``ERR_OLD_LINE`` [31:24], ``ERR_MERGE`` [39:32],
 ``ERR_CHANNEL`` [47:40], ``ERR_REBUILD`` [55:48], ``ERR_REQUEST`` [63:56].
-Other bits are zero.
+Other bits are zero. A recompute leaves the recompute queue when it reserves
+its stripe.
 
 Controller ports
 ----------------
@@ -267,9 +285,13 @@ port                 dir    meaning
 
 A read is one beat (``last`` high, data and mask zero). A write is two beats,
 bytes 0 to 31 then 32 to 63, with the same tag and address, and
-``ch_req_valid`` may be low between them. A write burst that a core reset
-cuts is closed with a second beat whose mask is zero. Of the two response
-beats, the one with ``ch_rsp_last`` low carries bytes 0 to 31. The controller
+``ch_req_valid`` may be low between them. An offered request beat stays
+unchanged until taken, except around a reset of either domain. A write burst
+that a core reset cuts is closed with a second beat whose mask is zero. A
+second beat that the controller has not taken within four ``ch_clk`` edges
+after the core domain enters reset carries mask zero. Of the two response
+beats, the one with ``ch_rsp_last`` low carries bytes 0 to 31, and
+``ch_rsp_valid`` may be low between the two beats of a read. The controller
 must keep the order of requests to one address, and may return reads of
 different addresses in any order. A read returns two beats in order, and the
 beats of two reads are never interleaved. A partition issues a read only when
@@ -503,8 +525,11 @@ whole core domain leaves reset in one cycle. The core domain is in reset from
 the third ``core_clk`` edge after ``core_rst_n`` falls (the synchronizer's
 output and the two pipeline registers), and ``fab_wr_ready`` and
 ``fab_rd_valid`` are low from then on. A beat taken in the two cycles before
-is lost with the rest of the domain's state. A channel reset enters its
-partition's channel side through that partition's own synchronizer.
+is lost with the rest of the domain's state. The core domain leaves reset at
+the fourth ``core_clk`` edge after ``core_rst_n`` rises. A channel reset
+enters its partition's channel side through that partition's own
+synchronizer, and ``ch_req_valid`` is low from the first ``ch_clk`` edge after
+``chN_rst_n`` falls.
 
 A core reset alone:
 

@@ -626,7 +626,7 @@ taken against the mean clock arrival.
      - 770 ps (1,250 - 440 - 40)
      -
    * - partition channel port delay
-     - 445 ps, the block's 440 plus 5 ps for the top's 4 um of wire
+     - 440 ps, from the mean arrival of ``ch_clk`` at the channel registers
      - ``chN_req`` outputs miss by 79.5 ps, inside the partition
    * - link, inside the partition (clock to pin, or pin to edge register)
      - 155.7 ps out, 175.7 ps in

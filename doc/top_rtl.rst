@@ -56,10 +56,8 @@ ready register and the queue count, we count the first beat of a parity-home
 write as a request and give its slot back in the next cycle, while the port
 takes the second beat. Ready is then the same as with the exact count (an
 assertion compares the two). An empty head is loaded from the port in every
-cycle, so ``fab_wr_valid`` drives no head register. After a ``SET_FAILED`` or ``FLUSH`` packet the port takes
-nothing until it has finished. Note that this holds up to four waiting
-requests, where *Litija-PLM interface* describes an ingress buffer of two
-beats.
+cycle, so ``fab_wr_valid`` drives no head register. After a ``SET_FAILED``
+or ``FLUSH`` packet the port takes nothing until it has finished.
 
 Rebuilt lines land in one of two response lines, booked when the hub grants
 them. The free line is offered to the hub from registers, and the hub's
