@@ -30,20 +30,31 @@ GDS                                  partition                                bu
 netlist                              partition                                built
 parasitics (SPEF)                    partition     SS, TT and FF              built
 constraints (SDC)                    partition     ``func`` and ``shift``     built
-GDS, with the partitions merged      top                                      not yet
-netlist                              top                                      not yet
-parasitics (SPEF)                    top           SS and FF                  not yet
-constraints (SDC)                    top           ``func`` and ``shift``     written, not yet
-                                                                              handed off
-clock offset record                  both                                     no offsets yet
+abstract (LEF)                       top                                      built
+timing model (Liberty)               top           SS, TT and FF              built
+GDS, with the partitions merged      top                                      built
+netlist                              top                                      built
+parasitics (SPEF)                    top           one file for every corner  built
+constraints (SDC)                    top           ``func`` and ``shift``     built
+clock offset record                  both                                     no offsets
 ===================================  ============  =========================  ====================
 
-Each timing model is written in a run of its own for its corner, from
+Each timing model is written in a session of its own for its corner, from
 the routed layout with its extracted wires and propagated clocks, and from
 the ``func`` constraints without their driving cells, so that the level above
 gives each input its real driver. The kit has one set of extraction rules, so
-the three parasitics files hold the same wires. The top is placed and routed
-with the partition's routed abstract and timing models.
+the partition's three parasitics files hold the same wires, and the top hands
+off a single file. The top's file and its timing models come from the
+extraction that its sign-off, its hold ECO and flat timing use (OpenROAD's
+extractor with the kit's via resistances and coupling capacitance). The top
+is placed and routed with the partition's routed abstract and timing models.
+
+The top's timing model gives ``core_clk`` an insertion of about 547 ps at SS,
+446 ps at TT and 394 ps at FF, and each ``chN_clk`` about 233, 183 and 158 ps
+(its clock tree arcs at a sharp input edge). The model leaves out the
+exceptions that name their end points, so the ``chN_req`` outputs carry
+``core_clk`` arcs beside their ``chN_clk`` ones. The handed-off constraints
+bound those paths to one ``core_clk`` period without a hold check.
 
 Placement and pins
 ------------------

@@ -24,14 +24,13 @@ CI_CORES ?= 10
 # RTL, and the project's own checks across the levels
 ci-flow: place-plm_channel views-plm_channel ci-flow-plm_channel place-litija_plm handoff-litija_plm
 	@fail=0; for check in $(CI_FLOW_CHECKS); do \
-		echo "-- $$check"; $(MAKE) --no-print-directory $$check && continue; \
-		if grep -q "^$$check[[:space:]]" signoff/pending; then echo "-- $$check failed, listed as pending"; \
-		else fail=1; fi; \
+		echo "-- $$check"; $(MAKE) --no-print-directory $$check || { echo "-- $$check failed"; fail=1; }; \
 	done; exit $$fail
 
-# The checks of the routed levels that CI runs, each with its bad case. A check
-# that fails on the design passes CI only while the list of open items holds a
-# row under its own name; a bad case has no such row.
+# The checks of the routed levels that CI runs, each with its bad case. The
+# flow gate and flat timing compare each failing item with the list of open
+# items themselves, so a check passes only when every miss is listed by its
+# item, and a crash or a missing input fails it.
 CI_FLOW_CHECKS ?= gate-litija_plm eq-litija_plm test-eq-litija_plm shares-plm_channel shares-litija_plm test-shares \
 	test-shares-ir gate-sim test-scan-shift test-x-check flat-timing test-flat-timing
 

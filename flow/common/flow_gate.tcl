@@ -124,7 +124,9 @@ verdict [expr {[llength $unrouted] == 0}] routed "[llength $unrouted] nets witho
 
 # open items
 # A miss of the slack or of the router's check passes when the list of open
-# items holds it, under the check slack or routing.
+# items holds it, under the check slack or routing. A slack row names its item
+# exactly (a pattern excuses nothing here), and a row of this mode and corner
+# whose item passes fails, as the sign-off treats it.
 # The project keeps one list of open items, in tb/pending or signoff/pending,
 # so FLOW_PENDING may name both.
 set rows {}
@@ -145,7 +147,10 @@ proc listed {check item} {
     global rows name
     foreach key $rows {
         lassign [split $key :] row_name row_check row_item
-        if {[string match $row_name $name] && $row_check eq $check && ($row_item eq "" || [string match $row_item $item])} {
+        if {![string match $row_name $name] || $row_check ne $check} {
+            continue
+        }
+        if {$check eq "slack" ? $row_item eq $item : ($row_item eq "" || [string match $row_item $item])} {
             return 1
         }
     }
@@ -229,12 +234,50 @@ foreach line [split $setup_text "\n"] {
 verdict [expr {[llength $findings] == 0}] constrained \
     "[llength $findings] findings of check_setup [lrange $findings 0 3], unused inputs: [lsort $unused]"
 
-foreach {kind side} {setup max hold min} {
-    set slack [sta::worst_slack -$side]
-    set item $kind/$mode/$corner
-    set note [expr {[listed slack $item] ? ", listed as pending" : ""}]
-    verdict [expr {$slack >= 0 || $note ne ""}] slack/$item [format "%.1f ps%s" $slack $note]
-    if {$slack < 0} {
+# slack, by the sign-off's items
+# Ends at an output port count as output_setup or output_hold, recovery and
+# removal checks under their own names, and every other end as setup or hold.
+# Each item is judged alone, so a listed miss hides no other item's.
+foreach {side kinds} {max {setup output_setup recovery gating_setup} min {hold output_hold removal gating_hold}} {
+    set worst {}
+    set missed {}
+    set ends [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
+    foreach end $ends {
+        set slack [get_property $end slack]
+        if {$slack >= 0} {
+            continue
+        }
+        set role [$end check_role]
+        set pin [get_full_name [get_property $end endpoint]]
+        if {[$block findBTerm $pin] ne "NULL"} {
+            set kind [lindex $kinds 1]
+        } elseif {[string match *recovery* $role] || [string match *removal* $role]} {
+            set kind [lindex $kinds 2]
+        } elseif {[string match *gat* $role]} {
+            set kind [lindex $kinds 3]
+        } else {
+            set kind [lindex $kinds 0]
+        }
+        if {![dict exists $worst $kind] || $slack < [dict get $worst $kind]} {
+            dict set worst $kind $slack
+        }
+        dict set missed $kind $pin 1
+    }
+    set stale 0
+    foreach kind $kinds {
+        set item $kind/$mode/$corner
+        if {[dict exists $worst $kind]} {
+            set note [expr {[listed slack $item] ? ", listed as pending" : ""}]
+            verdict [expr {$note ne ""}] slack/$item \
+                [format "%.1f ps, %d ends%s" [dict get $worst $kind] [dict size [dict get $missed $kind]] $note]
+        } elseif {[listed slack $item]} {
+            verdict 0 slack/$item "listed as pending, but no end misses"
+            incr stale
+        }
+    }
+    if {![llength $worst] && !$stale} {
+        verdict 1 slack/[lindex $kinds 0]/$mode/$corner [format "%.1f ps, no end misses" [sta::worst_slack -$side]]
+    } else {
         report_checks -path_delay $side -format end -group_path_count 10
         report_checks -path_delay $side -digits 1
     }

@@ -108,8 +108,6 @@ remove_fillers
 for {set round 1} {$round <= $eco_rounds} {incr round} {
 
     # timing on the extracted wires
-    # The wires are extracted for timing alone, without coupling capacitance,
-    # as the hand-off does.
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
     time_extracted $build/eco.spef
     report_worst_slack -max

@@ -122,24 +122,40 @@ $(LITIJA_PLM)/hold.odb: $(LITIJA_PLM)/hold.stamp
 .PHONY: hold-litija_plm
 hold-litija_plm: $(LITIJA_PLM)/hold.odb
 
-# hand-off from the routed top, one corner a session: extracted parasitics,
-# with the netlist and DEF from the slow corner's session, then the GDS with
-# the partitions merged
+# hand-off from the routed top: netlist and DEF, the sign-off's extraction of
+# that DEF, then a timing view a corner, each in a session of its own, with the
+# abstract from the slow corner's, and the GDS with the partitions merged
 LITIJA_PLM_FINAL := $(LITIJA_PLM)/final
-LITIJA_PLM_HANDOFF := $(addprefix $(LITIJA_PLM_FINAL)/litija_plm,.v .def .gds _ss.spef _tt.spef _ff.spef)
-.PHONY: final-litija_plm handoff-litija_plm
+LITIJA_PLM_HANDOFF := $(addprefix $(LITIJA_PLM_FINAL)/litija_plm,.v .def .gds .spef .lef _ss.lib _tt.lib _ff.lib)
+.PHONY: final-litija_plm views-litija_plm handoff-litija_plm
 
-$(LITIJA_PLM)/final.stamp: STAMP_FILES = $(LITIJA_PLM)/hold.def $(LITIJA_PLM_FLOW) $(LITIJA_PLM_PARTITION_LIBS) \
-	flow/litija_plm/final.tcl flow/common/parasitics.tcl
-$(LITIJA_PLM)/final.stamp: $(LITIJA_PLM)/hold.odb $(LITIJA_PLM_PARTITION_LIBS)
+$(LITIJA_PLM)/final.stamp: STAMP_FILES = $(LITIJA_PLM)/hold.def $(LITIJA_PLM_FLOW) flow/litija_plm/final.tcl
+$(LITIJA_PLM)/final.stamp: $(LITIJA_PLM)/hold.odb
 $(LITIJA_PLM_FINAL)/litija_plm.v: $(LITIJA_PLM)/final.stamp
-	$(call pnr,litija_plm,../litija_plm/final,FLOW_CORNER=SS FLOW_WRITE_LAYOUT=1 $(LITIJA_PLM_STAGE),final_ss)
-$(LITIJA_PLM_FINAL)/litija_plm.def $(LITIJA_PLM_FINAL)/litija_plm_ss.spef: $(LITIJA_PLM_FINAL)/litija_plm.v
+	$(call pnr,litija_plm,../litija_plm/final,$(LITIJA_PLM_STAGE))
+$(LITIJA_PLM_FINAL)/litija_plm.def: $(LITIJA_PLM_FINAL)/litija_plm.v
 	@test -f $@
-$(LITIJA_PLM_FINAL)/litija_plm_tt.spef: $(LITIJA_PLM)/final.stamp
-	$(call pnr,litija_plm,../litija_plm/final,FLOW_CORNER=TT $(LITIJA_PLM_STAGE),final_tt)
-$(LITIJA_PLM_FINAL)/litija_plm_ff.spef: $(LITIJA_PLM)/final.stamp
-	$(call pnr,litija_plm,../litija_plm/final,FLOW_CORNER=FF $(LITIJA_PLM_STAGE),final_ff)
+
+# The kit has one set of extraction rules, so one file serves every corner.
+$(LITIJA_PLM)/final_rcx.stamp: STAMP_FILES = $(LITIJA_PLM_FINAL)/litija_plm.def flow/litija_plm/config.tcl flow/litija_plm/rcx.tcl \
+	$(LITIJA_PLM_VIEWS)/plm_channel.lef
+$(LITIJA_PLM)/final_rcx.stamp: $(LITIJA_PLM_FINAL)/litija_plm.def
+$(LITIJA_PLM_FINAL)/litija_plm.spef: $(LITIJA_PLM)/final_rcx.stamp
+	$(call openroad,flow/litija_plm/rcx.tcl,$(LITIJA_PLM)/final_rcx.log,FLOW_LEVEL=litija_plm FLOW_BUILD=$(LITIJA_PLM_FINAL) \
+		FLOW_STAGE=litija_plm FLOW_SPEF=$@ FLOW_PARTITION_VIEWS=$(LITIJA_PLM_VIEWS))
+	@grep '^rcx:' $(LITIJA_PLM)/final_rcx.log
+
+$(LITIJA_PLM)/views.stamp: STAMP_FILES = $(LITIJA_PLM_FINAL)/litija_plm.def $(LITIJA_PLM)/final_rcx.stamp $(LITIJA_PLM_FLOW) \
+	$(LITIJA_PLM_PARTITION_LIBS) flow/litija_plm/views.tcl flow/litija_plm/clocks.tcl
+$(LITIJA_PLM)/views.stamp: $(LITIJA_PLM_FINAL)/litija_plm.spef $(LITIJA_PLM_PARTITION_LIBS)
+$(LITIJA_PLM_FINAL)/litija_plm.lef: $(LITIJA_PLM)/views.stamp
+	$(call pnr,litija_plm,../litija_plm/views,FLOW_CORNER=SS FLOW_VIEW_LEF=1 $(LITIJA_PLM_STAGE),views_ss)
+$(LITIJA_PLM_FINAL)/litija_plm_ss.lib: $(LITIJA_PLM_FINAL)/litija_plm.lef
+	@test -f $@
+$(LITIJA_PLM_FINAL)/litija_plm_tt.lib: $(LITIJA_PLM)/views.stamp
+	$(call pnr,litija_plm,../litija_plm/views,FLOW_CORNER=TT $(LITIJA_PLM_STAGE),views_tt)
+$(LITIJA_PLM_FINAL)/litija_plm_ff.lib: $(LITIJA_PLM)/views.stamp
+	$(call pnr,litija_plm,../litija_plm/views,FLOW_CORNER=FF $(LITIJA_PLM_STAGE),views_ff)
 
 # The kit's SRAMs have no layout, so they stay empty cells (black boxes).
 $(LITIJA_PLM_FINAL)/litija_plm.gds: $(LITIJA_PLM_FINAL)/litija_plm.def $(LITIJA_PLM_VIEWS)/plm_channel.gds
@@ -149,6 +165,7 @@ $(LITIJA_PLM_FINAL)/litija_plm.gds: $(LITIJA_PLM_FINAL)/litija_plm.def $(LITIJA_
 	@grep '^gds:' $(LITIJA_PLM)/gds.log
 
 final-litija_plm: $(LITIJA_PLM_FINAL)/litija_plm.v
+views-litija_plm: $(LITIJA_PLM_FINAL)/litija_plm.lef $(LITIJA_PLM_FINAL)/litija_plm_tt.lib $(LITIJA_PLM_FINAL)/litija_plm_ff.lib
 handoff-litija_plm: $(LITIJA_PLM_HANDOFF)
 	cp $(LITIJA_PLM_SDC) constraints/litija_plm.shift.sdc $(LITIJA_PLM_FINAL)/
 	@ls $(LITIJA_PLM_FINAL)
@@ -159,11 +176,10 @@ LITIJA_PLM_GATE = FLOW_LEVEL=litija_plm FLOW_NAME=litija_plm FLOW_DEF=$(LITIJA_P
 	FLOW_DRC=$(LITIJA_PLM)/hold_drc.rpt FLOW_PENDING='tb/pending signoff/pending' FLOW_PARTITION_VIEWS=$(LITIJA_PLM_VIEWS)
 LITIJA_PLM_GATE_RUNS := func/SS func/FF shift/SS shift/FF
 .PHONY: gate-litija_plm
-gate-litija_plm: $(LITIJA_PLM_FINAL)/litija_plm.def $(LITIJA_PLM_FINAL)/litija_plm_ff.spef
+gate-litija_plm: $(LITIJA_PLM_FINAL)/litija_plm.def $(LITIJA_PLM_FINAL)/litija_plm.spef
 	@fail=0; for run in $(LITIJA_PLM_GATE_RUNS); do \
 		mode=$${run%/*}; corner=$${run#*/}; log=$(LITIJA_PLM)/gate_$${mode}_$$corner.log; \
-		spef=$(LITIJA_PLM_FINAL)/litija_plm_$$(echo $$corner | tr A-Z a-z).spef; \
-		$(call pnr_status,flow/common/flow_gate.tcl,$$log,$(LITIJA_PLM_GATE) FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_SDC=constraints/litija_plm.$$mode.sdc FLOW_SPEF=$$spef) \
+		$(call pnr_status,flow/common/flow_gate.tcl,$$log,$(LITIJA_PLM_GATE) FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_SDC=constraints/litija_plm.$$mode.sdc FLOW_SPEF=$(LITIJA_PLM_FINAL)/litija_plm.spef) \
 			|| fail=1; grep -E '^(pass|FAIL|gate)' $$log | sed "s|^|$$run: |"; \
 	done; exit $$fail
 

@@ -8,12 +8,49 @@ source $::env(FLOW_TARGETS)
 file mkdir $reports
 
 set passed 0
+set open 0
 set failed 0
+set judged {}
+
+# open items
+# A failed item passes as open while the list of open items holds a row keyed
+# flat-timing/MODE/CORNER/ITEM for it, exactly. Checks of the inputs are never
+# excused, and a row of this mode and corner whose item passes or was not
+# judged fails.
+set pending_rows {}
+set prefix flat-timing/$mode/$corner/
+foreach path [expr {[info exists ::env(FLOW_PENDING)] ? $::env(FLOW_PENDING) : ""}] {
+    if {![file exists $path]} {
+        continue
+    }
+    set stream [open $path]
+    foreach line [split [read $stream] "\n"] {
+        set key [lindex [split [string trim $line]] 0]
+        if {[string first $prefix $key] == 0} {
+            lappend pending_rows [string range $key [string length $prefix] end]
+        }
+    }
+    close $stream
+}
+set input_checks {input/* partition_copies partition_exceptions parasitics* *_drivers ports/*}
+
+proc listed {name} {
+    foreach pattern $::input_checks {
+        if {[string match $pattern $name]} {
+            return 0
+        }
+    }
+    expr {$name in $::pending_rows}
+}
 
 proc verdict {name value limit ok} {
+    dict set ::judged $name $ok
     if {$ok} {
         incr ::passed
         set state pass
+    } elseif {[listed $name]} {
+        incr ::open
+        set state open
     } else {
         incr ::failed
         set state FAIL
@@ -30,7 +67,18 @@ proc at_most {name value limit} {
 }
 
 proc finish {} {
-    puts "check: $::passed passed, $::failed failed"
+    foreach item $::pending_rows {
+        if {![dict exists $::judged $item]} {
+            set reason "no such item"
+        } elseif {[dict get $::judged $item]} {
+            set reason "item passes"
+        } else {
+            continue
+        }
+        incr ::failed
+        puts [format "%-40s %10s %10s  %s" pending/$item $reason row FAIL]
+    }
+    puts "check: $::passed passed, $::open open, $::failed failed"
     exit [expr {$::failed > 0}]
 }
 
@@ -147,17 +195,7 @@ set stream [open $reports/unannotated.rpt w]
 puts $stream [join $missing "\n"]
 close $stream
 
-# slack of the whole block
-at_least setup_wns [sta::worst_slack -max] 0
-at_least setup_tns [sta::total_negative_slack -max] 0
-at_least hold_wns [sta::worst_slack -min] 0
-at_least hold_tns [sta::total_negative_slack -min] 0
-save_report setup_endpoints {report_checks -path_delay max -group_path_count 50 -format end -digits 1}
-save_report hold_endpoints {report_checks -path_delay min -group_path_count 50 -format end -digits 1}
-save_report setup_paths {report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1}
-save_report hold_paths {report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1}
-
-# slack of the paths across the partition's edge
+# paths across the partition's edge
 foreach {group patterns} $crossing_groups {
     set pins {}
     foreach copy $copies {
@@ -177,6 +215,51 @@ foreach {group patterns} $crossing_groups {
             -format full_clock_expanded -fields {slew cap fanout} -digits 1]
     }
 }
+
+save_report setup_endpoints {report_checks -path_delay max -group_path_count 50 -format end -digits 1}
+save_report hold_endpoints {report_checks -path_delay min -group_path_count 50 -format end -digits 1}
+save_report setup_paths {report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1}
+save_report hold_paths {report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1}
+
+# slack at each group of output ports
+# Worst and total negative slack over the group's ports, each port counted once.
+set grouped {}
+foreach {group patterns} $endpoint_groups {
+    set ports [get_ports -quiet -filter "direction == output" $patterns]
+    if {![llength $ports]} {
+        verdict ports/$group 0 ">=1" 0
+        continue
+    }
+    lappend grouped {*}$ports
+    foreach {check delay} {setup max hold min} {
+        set ends [find_timing_paths -to $ports -path_delay $delay -group_path_count [llength $ports] -endpoint_path_count 1]
+        if {![llength $ends]} {
+            verdict ${check}_wns/$group "no path" timed 0
+            continue
+        }
+        set worst {}
+        foreach end $ends {
+            set port [get_full_name [get_property $end endpoint]]
+            set slack [get_property $end slack]
+            if {![dict exists $worst $port] || $slack < [dict get $worst $port]} {
+                dict set worst $port $slack
+            }
+        }
+        set slacks [dict values $worst]
+        at_least ${check}_wns/$group [tcl::mathfunc::min {*}$slacks] 0
+        at_least ${check}_tns/$group [tcl::mathop::+ 0.0 {*}[lmap slack $slacks {expr {min($slack, 0.0)}}]] 0
+    }
+}
+
+# slack of the rest of the block
+# The groups' ports are taken out by a false path in this session alone.
+if {[llength $grouped]} {
+    set_false_path -to $grouped
+}
+at_least setup_wns [sta::worst_slack -max] 0
+at_least setup_tns [sta::total_negative_slack -max] 0
+at_least hold_wns [sta::worst_slack -min] 0
+at_least hold_tns [sta::total_negative_slack -min] 0
 
 # clocks across both levels, in the functional mode
 if {$mode eq "func"} {

@@ -8,25 +8,18 @@ XLEVEL_PARTITION ?= $(BUILD)/plm_channel/final
 
 # Both final netlists with their extracted wires, in each mode at SS and FF,
 # one corner a session. The functional sessions also measure the clocks, and
-# the one at SS checks the offset record.
+# the one at SS checks the offset record. A miss passes as open while the list
+# of open items holds its item.
 XLEVEL_RUNS := func/SS func/FF shift/SS shift/FF
-XLEVEL_INPUTS := FLOW_TARGETS=flow/xlevel/targets.tcl FLOW_OFFSETS=doc/offsets.rst \
+XLEVEL_INPUTS := FLOW_TARGETS=flow/xlevel/targets.tcl FLOW_OFFSETS=doc/offsets.rst FLOW_PENDING='tb/pending signoff/pending' \
 	FLOW_TOP_NETLIST=$(XLEVEL_TOP)/litija_plm.v FLOW_PARTITION_NETLIST=$(XLEVEL_PARTITION)/plm_channel.v
 # Each level's final DEF extracted by OpenROAD's extractor with the kit's via
-# resistances, as the sign-off extracts it. The hand-off's own SPEF comes from
-# the layout tool's extraction, which read the top's clock trunks about 5%
-# lighter and hold at FF up to 23 ps better (run litija_plm-hold-1), so flat
-# timing reads these files instead. The kit has one set of extraction rules,
-# so one file serves every corner.
-XLEVEL_RCX_TOP := $(XLEVEL)/litija_plm_rcx.spef
+# resistances, as the sign-off extracts it. The top's hand-off SPEF is that
+# extraction. The partition's hand-off SPEF comes from the layout tool's, so
+# its DEF is extracted here. The kit has one set of extraction rules, so one
+# file serves every corner.
+XLEVEL_RCX_TOP := $(XLEVEL_TOP)/litija_plm.spef
 XLEVEL_RCX_PARTITION := $(XLEVEL)/plm_channel_rcx.spef
-$(XLEVEL)/litija_plm_rcx.stamp: STAMP_FILES = $(XLEVEL_TOP)/litija_plm.def flow/litija_plm/config.tcl flow/litija_plm/rcx.tcl \
-	$(XLEVEL_PARTITION)/plm_channel.lef
-$(XLEVEL)/litija_plm_rcx.stamp: $(XLEVEL_TOP)/litija_plm.def
-$(XLEVEL_RCX_TOP): $(XLEVEL)/litija_plm_rcx.stamp
-	$(call openroad,flow/litija_plm/rcx.tcl,$(XLEVEL)/litija_plm_rcx.log,FLOW_LEVEL=litija_plm FLOW_BUILD=$(XLEVEL_TOP) \
-		FLOW_STAGE=litija_plm FLOW_SPEF=$@ FLOW_PARTITION_VIEWS=$(XLEVEL_PARTITION))
-	@grep '^rcx:' $(XLEVEL)/litija_plm_rcx.log
 $(XLEVEL)/plm_channel_rcx.stamp: STAMP_FILES = $(XLEVEL_PARTITION)/plm_channel.def flow/plm_channel/config.tcl flow/litija_plm/rcx.tcl
 $(XLEVEL)/plm_channel_rcx.stamp: $(XLEVEL_PARTITION)/plm_channel.def
 $(XLEVEL_RCX_PARTITION): $(XLEVEL)/plm_channel_rcx.stamp
@@ -43,7 +36,7 @@ flat-timing: $(XLEVEL_RCX_TOP) $(XLEVEL_RCX_PARTITION)
 			FLOW_TOP_SPEF=$(XLEVEL_RCX_TOP) FLOW_PARTITION_SPEF=$(XLEVEL_RCX_PARTITION) \
 			FLOW_SDC=constraints/litija_plm.$$mode.sdc FLOW_PARTITION_SDC=constraints/plm_channel.$$mode.sdc \
 			FLOW_REPORTS=$(XLEVEL)/$${mode}_$$corner) || fail=1; \
-		grep -E '(pass|FAIL)$$|^check:' $$log | sed "s|^|$$run: |"; \
+		grep -E '(pass|open|FAIL)$$|^check:' $$log | sed "s|^|$$run: |"; \
 		grep -q '^check:' $$log || { fail=1; tail -5 $$log; }; \
 	done; exit $$fail
 
@@ -53,7 +46,7 @@ XLEVEL_CASE := tests/cases/xlevel
 XLEVEL_CASE_INPUTS := FLOW_MODE=func FLOW_CORNER=SS \
 	FLOW_TARGETS=$(XLEVEL_CASE)/targets.tcl FLOW_OFFSETS=$(XLEVEL_CASE)/offsets.rst \
 	FLOW_TOP_NETLIST=$(XLEVEL_CASE)/top.v FLOW_TOP_SPEF=$(XLEVEL_CASE)/top.spef FLOW_PARTITION_NETLIST=$(XLEVEL_CASE)/part.v \
-	FLOW_SDC=$(XLEVEL_CASE)/top.sdc FLOW_PARTITION_SDC=$(XLEVEL_CASE)/part.sdc
+	FLOW_SDC=$(XLEVEL_CASE)/top.sdc FLOW_PARTITION_SDC=$(XLEVEL_CASE)/part.sdc FLOW_PENDING=$(XLEVEL_CASE)/pending
 test-flat-timing:
 	@mkdir -p $(XLEVEL)/tests
 	@$(call pnr_status,flow/xlevel/flat.tcl,$(XLEVEL)/tests/flat_timing.log,$(XLEVEL_CASE_INPUTS) \

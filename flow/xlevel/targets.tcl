@@ -16,6 +16,15 @@ set crossing_groups {
     link   {dn_* up_* cfg_* core_sync_rst_n}
 }
 
+# output ports judged apart from the rest of the block: the channel ports and
+# the chains on the channel clocks (12 to 27), whose registers sit on the
+# partitions' trees
+set channel_outputs {ch*_req_*}
+for {set chain 12} {$chain < 28} {incr chain} {
+    lappend channel_outputs "scan_out\[$chain\]"
+}
+set endpoint_groups [list channel_outputs $channel_outputs]
+
 # clock insertion, from each clock port to the latest sink
 set target_insertion_ps {
     core_clk 640

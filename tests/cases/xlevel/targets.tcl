@@ -5,6 +5,7 @@ set partition case_part
 set cell_vts {RVT}
 set partition_exceptions_heading "# crossings"
 set crossing_groups {link {link_*}}
+set endpoint_groups {outputs {data_out}}
 
 # Insertion and skew within a copy are set below what the case gives.
 set target_insertion_ps {core_clk 20}
