@@ -898,10 +898,9 @@ module litija_plm (
     wire [1:0]   head_pool;
     wire [3:0]   head_opcode;
     wire [4:0]   head_value;
+    wire         head_home;
     wire         head_pop;
     wire         block_release;
-    wire         parity_home_event;
-    wire         port_request_event;
     wire         pool_grant;
     wire [1:0]   pool_grant_index;
     wire [4:0]   pool_grant_lock;
@@ -959,10 +958,9 @@ module litija_plm (
         .head_pool            (head_pool),
         .head_opcode          (head_opcode),
         .head_value           (head_value),
+        .head_home            (head_home),
         .head_pop             (head_pop),
         .block_release        (block_release),
-        .parity_home_event    (parity_home_event),
-        .request_event        (port_request_event),
         .pool_grant           (pool_grant),
         .pool_grant_index     (pool_grant_index),
         .pool_grant_lock      (pool_grant_lock),
@@ -1245,7 +1243,8 @@ module litija_plm (
     wire [7:0] channel_event;
     wire [7:0] rebuild_event;
     wire       recompute_waiting;
-    wire       config_request_event;
+    wire       parity_home_event;
+    wire       request_event;
 
     plm_sequencer u_sequencer (
         .clk                  (core_clk),
@@ -1258,6 +1257,7 @@ module litija_plm (
         .head_tag             (head_tag),
         .head_pool            (head_pool),
         .head_opcode          (head_opcode),
+        .head_home            (head_home),
         .head_pop             (head_pop),
         .block_release        (block_release),
         .pool_grant           (pool_grant),
@@ -1308,7 +1308,8 @@ module litija_plm (
         .old_line_event       (old_line_event),
         .channel_event        (channel_event),
         .rebuild_event        (rebuild_event),
-        .request_event        (config_request_event),
+        .parity_home_event    (parity_home_event),
+        .request_event        (request_event),
         .tag_lock             (line_write_lock),
         .tag_value            (line_write_tag)
     );
@@ -1326,7 +1327,7 @@ module litija_plm (
         .merge_event       (mdone_valid & mdone_error),
         .channel_event     (channel_event),
         .rebuild_event     (rebuild_event),
-        .request_event     ({port_request_event, config_request_event}),
+        .request_event     (request_event),
         .flush_running     (flush_running),
         .recompute_waiting (recompute_waiting),
         .locks_in_use      (locks_in_use),

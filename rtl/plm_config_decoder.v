@@ -18,7 +18,7 @@ module plm_config_decoder (
     input  wire [7:0]  merge_event,
     input  wire [7:0]  channel_event,
     input  wire [7:0]  rebuild_event,
-    input  wire [1:0]  request_event,
+    input  wire        request_event,
 
     // state for the status word
     input  wire        flush_running,
@@ -78,9 +78,10 @@ module plm_config_decoder (
         end
     endfunction
 
-    // Completion events are registered once before they are counted. Port
-    // events are counted at once, so a status beat right behind their request
-    // already sees them.
+    // Completion events are registered once before they are counted. Events
+    // of the port's requests come as the request leaves the head of the queue
+    // and are counted at once, so a status beat right behind it sees them and
+    // a CLEAR_ERRORS ahead of it does not clear them.
     reg [7:0] old_line_q;
     reg [7:0] merge_q;
     reg [7:0] channel_q;
@@ -114,7 +115,7 @@ module plm_config_decoder (
             err_merge <= bump(err_merge, ones({1'b0, merge_q}));
             err_channel <= bump(err_channel, ones({1'b0, channel_q}));
             err_rebuild <= bump(err_rebuild, ones({1'b0, rebuild_q}));
-            err_request <= bump(err_request, ones({7'd0, request_event}));
+            err_request <= bump(err_request, {3'd0, request_event});
         end
     end
 

@@ -37,10 +37,9 @@ module plm_fabric_port (
     output reg  [1:0]   head_pool,
     output reg  [3:0]   head_opcode,
     output reg  [4:0]   head_value,
+    output reg          head_home,
     input  wire         head_pop,
     input  wire         block_release,
-    output reg          parity_home_event,
-    output reg          request_event,
 
     // write lines
     input  wire         pool_grant,
@@ -106,8 +105,6 @@ module plm_fabric_port (
     wire port_parity_home = fab_wr_addr[2:0] == fab_wr_addr[5:3];
     wire taking_line = taking_first && fab_wr_op == 2'd0;
     wire taking_real_line = taking_line && !port_parity_home;
-    wire taking_request = taking_first && (taking_real_line || fab_wr_op == 2'd1 || fab_wr_op == 2'd2);
-    wire taking_slot = taking_first && fab_wr_op != 2'd3;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -136,22 +133,15 @@ module plm_fabric_port (
     wire in_first = in_valid && !in_second;
     wire in_line = in_first && in_real;
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            parity_home_event <= 1'b0;
-            request_event <= 1'b0;
-        end else begin
-            parity_home_event <= taking_line && port_parity_home;
-            request_event <= taking_first && fab_wr_op == 2'd3;
-        end
-    end
-
     // Header queue. Every request's first beat is written into the queue, and
     // the head is copied into the head registers, which are the sequencer's
     // lookup operand. When the head leaves, the copy is loaded from the entry
     // behind it, or straight from the port if the queue holds no other, so a
     // request can be looked up in the cycle after it arrived and headers
-    // queued behind a stall go to the lookup back to back.
+    // queued behind a stall go to the lookup back to back. Requests that are
+    // dropped, a parity-home write or operation code 3, queue like the others
+    // and are counted as they leave the head, in order with STATUS and
+    // CLEAR_ERRORS.
     localparam QUEUE_DEPTH = 4;
 
     reg [1:0]  queue_op [0:QUEUE_DEPTH-1];
@@ -160,18 +150,13 @@ module plm_fabric_port (
     reg [1:0]  queue_pool [0:QUEUE_DEPTH-1];
     reg [3:0]  queue_opcode [0:QUEUE_DEPTH-1];
     reg [4:0]  queue_value [0:QUEUE_DEPTH-1];
+    reg        queue_home [0:QUEUE_DEPTH-1];
     reg [1:0]  queue_read;
     reg [1:0]  queue_write;
-    reg [2:0]  queue_slots;
+    reg [2:0]  queue_count;
     wire [1:0] alloc_index;
 
     wire [1:0] behind = queue_read + 2'd1;
-
-    // A parity-home write's first beat takes a slot for one cycle, and
-    // parity_home_event gives it back in the next. This keeps the
-    // parity-home compare on fab_wr_addr off the slot count, and
-    // queue_count is the exact number of queued requests.
-    wire [2:0] queue_count = queue_slots - {2'd0, parity_home_event};
 
     // The head's source depends on registers alone, and only its load waits
     // for the lookup. An empty head takes the port in every cycle, whether a
@@ -185,16 +170,16 @@ module plm_fabric_port (
         if (!rst_n) begin
             queue_read <= 2'd0;
             queue_write <= 2'd0;
-            queue_slots <= 3'd0;
+            queue_count <= 3'd0;
             head_valid <= 1'b0;
         end else begin
             if (head_pop) begin
-                queue_slots <= taking_slot ? queue_count : count_down;
+                queue_count <= taking_first ? queue_count : count_down;
             end else begin
-                queue_slots <= taking_slot ? count_up : queue_count;
+                queue_count <= taking_first ? count_up : queue_count;
             end
-            head_valid <= taking_request || queue_count >= 3'd2 || (queue_count == 3'd1 && !head_pop);
-            if (taking_request) begin
+            head_valid <= taking_first || queue_count >= 3'd2 || (queue_count == 3'd1 && !head_pop);
+            if (taking_first) begin
                 queue_write <= queue_write + 2'd1;
             end
             if (head_pop) begin
@@ -213,6 +198,7 @@ module plm_fabric_port (
             queue_pool[queue_write] <= alloc_index;
             queue_opcode[queue_write] <= fab_wr_data[3:0];
             queue_value[queue_write] <= port_value;
+            queue_home[queue_write] <= port_parity_home;
         end
     end
 
@@ -229,6 +215,7 @@ module plm_fabric_port (
     wire [1:0] load_pool = behind_queued ? queue_pool[behind] : alloc_index;
     wire [3:0] load_opcode = behind_queued ? queue_opcode[behind] : fab_wr_data[3:0];
     wire [4:0] load_value = behind_queued ? queue_value[behind] : port_value;
+    wire       load_home = behind_queued ? queue_home[behind] : port_parity_home;
 
     always @(posedge clk) begin
         head_addr <= head_next_addr;
@@ -238,12 +225,14 @@ module plm_fabric_port (
             head_pool <= load_pool;
             head_opcode <= load_opcode;
             head_value <= load_value;
+            head_home <= load_home;
         end else if (hold_load) begin
             head_op <= fab_wr_op;
             head_tag <= fab_wr_tag;
             head_pool <= alloc_index;
             head_opcode <= fab_wr_data[3:0];
             head_value <= port_value;
+            head_home <= port_parity_home;
         end
     end
 
@@ -389,14 +378,12 @@ module plm_fabric_port (
     wire block_next = block ? !block_release : blocking_packet;
     wire second_next = taking ? taking_line : expect_second;
 
-    // Ready counts every first beat but a reserved one as a request, which
-    // keeps the parity-home compare on fab_wr_addr off its path. A parity-home
-    // write's first beat is always followed by its second, for which ready is
-    // high anyway, so ready equals the one from the exact count, as the
-    // assertion below checks. The pool's room is read before the take alike.
+    // The pool's room is read before the take. A line write's first beat is
+    // always followed by its second, for which ready is high anyway, so ready
+    // equals the one from the exact count, as the assertion below checks.
     wire pool_room = free_count != 3'd0;
-    wire room_pop = !taking_slot || queue_count != QUEUE_DEPTH;
-    wire room_hold = taking_slot ? queue_count < 3'd3 : queue_count != QUEUE_DEPTH;
+    wire room_pop = !taking_first || queue_count != QUEUE_DEPTH;
+    wire room_hold = taking_first ? queue_count < 3'd3 : queue_count != QUEUE_DEPTH;
 
     // The pop ends the lookup, so it only picks between two finished values.
     wire ready_pop = !block_next && (second_next || (room_pop && pool_room));
@@ -412,7 +399,7 @@ module plm_fabric_port (
         end
     end
 
-    wire [2:0] queue_next = queue_count + {2'd0, taking_request} - {2'd0, head_pop};
+    wire [2:0] queue_next = queue_count + {2'd0, taking_first} - {2'd0, head_pop};
     wire       exact_ready = !block_next && (second_next || (queue_next < QUEUE_DEPTH && free_count > {2'd0, taking_real_line}));
 
     always @(posedge clk) begin

@@ -19,6 +19,7 @@ module plm_sequencer (
     input  wire [29:0]  head_next_addr,
     input  wire [1:0]   head_pool,
     input  wire [3:0]   head_opcode,
+    input  wire         head_home,
     output wire         head_pop,
     output wire         block_release,
 
@@ -87,6 +88,7 @@ module plm_sequencer (
     output wire [7:0]   old_line_event,
     output wire [7:0]   channel_event,
     output wire [7:0]   rebuild_event,
+    output wire         parity_home_event,
     output wire         request_event,
 
     // response tags by lock
@@ -222,9 +224,11 @@ module plm_sequencer (
     wire [26:0] port_stripe = head_addr[29:3];
     wire [2:0]  port_sub = head_addr[2:0];
     wire [2:0]  port_home = head_addr[5:3];
-    wire        is_write = head_op == 2'd0;
+    wire        is_write = head_op == 2'd0 && !head_home;
+    wire        is_home_write = head_op == 2'd0 && head_home;
     wire        is_rebuild = head_op == 2'd1;
     wire        is_config = head_op == 2'd2;
+    wire        is_reserved = head_op == 2'd3;
     wire        sub_failed = failed_valid && port_sub == failed_sub;
     wire        home_failed = failed_valid && port_home == failed_sub;
     wire        rebuild_ok = sub_failed && port_sub != port_home;
@@ -378,9 +382,10 @@ module plm_sequencer (
     wire failed_now = port_turn && is_config && head_opcode == CFG_SET_FAILED && drained;
     wire flush_now = port_turn && is_config && head_opcode == CFG_FLUSH && drained && !flush_running;
     wire flush_end = port_turn && is_config && head_opcode == CFG_FLUSH && flush_running && drained;
+    wire drop_now = port_turn && (is_home_write || is_reserved);
 
     assign head_pop = (port_lookup && look_done) || error_response || status_response || config_now
-                      || failed_now || flush_end;
+                      || failed_now || flush_end || drop_now;
     assign block_release = failed_now || flush_end;
     assign fix_pop = fix_lookup && look_done;
 
@@ -415,7 +420,8 @@ module plm_sequencer (
     assign set_irq = config_now && head_opcode == CFG_SET_IRQ;
     assign clear_errors = config_now && head_opcode == CFG_CLEAR_ERRORS;
     assign flush_start = flush_now;
-    assign request_event = config_now && head_opcode > CFG_SET_IRQ;
+    assign parity_home_event = drop_now && is_home_write;
+    assign request_event = (drop_now && is_reserved) || (config_now && head_opcode > CFG_SET_IRQ);
 
     always @(posedge clk) begin
         if (!rst_n) begin
