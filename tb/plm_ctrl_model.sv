@@ -128,13 +128,16 @@ module plm_ctrl_model (
                         mask: {req_mask, write_mask}, flagged: '0, at: $realtime});
   endfunction
 
-  // Pick any read that is due, then the oldest read of its line.
+  // Pick any read that is due, then the oldest read of its line. In order,
+  // the oldest read that is due goes first.
   function automatic int next_read();
     int due [$];
     int pick;
     foreach (reads[i])
       if (reads[i].due <= cycle && !(read_hold[channel] && reads[i].stripe == read_hold_stripe[channel]))
         due.push_back(i);
+    if (in_order && due.size() != 0)
+      return due[0];
     if (due.size() == 0)
       return -1;
     pick = due[$urandom_range(due.size() - 1)];

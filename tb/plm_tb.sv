@@ -275,6 +275,7 @@ module plm_tb;
   bit         drop_requests;
   bit         stop_traffic;
   int         gap_pct;
+  int         stall_limit;
   longint     cycle;
   longint     last_progress;
   int         core_low_edges;
@@ -485,9 +486,9 @@ module plm_tb;
     end
     fab_rd_ready <= #DRIVE_SKEW !rd_hold && $urandom_range(99) < rd_ready_pct;
 
-    if ((beats.size() != 0 || fab_wr_valid || model.expected.size() != 0) && cycle - last_progress > STALL_LIMIT)
+    if ((beats.size() != 0 || fab_wr_valid || model.expected.size() != 0) && cycle - last_progress > stall_limit)
       fail($sformatf("no progress for %0d cycles: op %0d to %0h waits on the port, %0d beats queued, %0d responses due",
-                     STALL_LIMIT, on_port.op, on_port.addr, beats.size(), model.expected.size()));
+                     stall_limit, on_port.op, on_port.addr, beats.size(), model.expected.size()));
   end
 
   // request helpers
@@ -1762,6 +1763,248 @@ module plm_tb;
     wait_responses();
   endtask
 
+  // bad parity behind evictions
+
+  function automatic string repair_progress();
+    int merges = 0;
+    int recomputes = 0;
+    foreach (notes[i])
+      if (notes[i].write && notes[i].channel == notes[i].stripe[2:0]) begin
+        if (notes[i].mask == '1)
+          recomputes++;
+        else
+          merges++;
+      end
+    return $sformatf("%0d merges and %0d recomputes have written parity", merges, recomputes);
+  endfunction
+
+  task automatic status_within(string where, int limit, output bit [63:0] word);
+    bit [7:0] tag;
+    longint   started = cycle;
+    status_request(0, LOCK_COUNT, tag);
+    while (!status_words.exists(tag)) begin
+      if (cycle - started > limit)
+        fail($sformatf("%s: STATUS not answered after %0d cycles, %s", where, limit, repair_progress()));
+      @(posedge core_clk);
+    end
+    status_word(tag, word);
+  endtask
+
+  // A stripe evicted once after its parity was flagged must see at its parity
+  // home the merge's read and its write of the good bytes, then the
+  // recompute's write of the whole line, and nothing else.
+  function automatic int check_merge_then_recompute(string where, bit [26:0] s, bytes_t bad);
+    request_note_t home_notes [$];
+    foreach (notes[i])
+      if (notes[i].stripe == s && notes[i].channel == s[2:0])
+        home_notes.push_back(notes[i]);
+    if (home_notes.size() == 3 && !home_notes[0].write && home_notes[0].flagged == bad && home_notes[1].write
+        && home_notes[1].tag == home_notes[0].tag && home_notes[1].mask == ~bad && home_notes[2].write
+        && home_notes[2].mask == '1)
+      return 0;
+    $display("%s: parity of stripe %0h had requests at its home%s, expected a merge's read and write of mask %h, %s",
+             where, s, parity_notes_text(s), ~bad, "then a recompute's write of every byte");
+    return 1;
+  endfunction
+
+  function automatic void check_all_repaired(string where, bit [26:0] stripes [$], bytes_t bad [$]);
+    int misses = 0;
+    foreach (stripes[i])
+      if (check_repaired(where, stripes[i], bad[i]) != 0 || check_merge_then_recompute(where, stripes[i], bad[i]) != 0)
+        misses++;
+    if (misses != 0)
+      fail($sformatf("%s: %0d of %0d stripes not repaired after their bad merges, %s", where, misses,
+                     stripes.size(), repair_progress()));
+    $display("%s: %0d stripes repaired, %s", where, stripes.size(), repair_progress());
+  endfunction
+
+  // Flags one byte of the parity line of each stripe, whose partial is cached,
+  // and notes their requests from here on.
+  function automatic void flag_parity(bit [26:0] stripes [$], ref bytes_t bad [$]);
+    notes.delete();
+    noted.delete();
+    bad.delete();
+    foreach (stripes[i]) begin
+      bad.push_back(64'd1 << $urandom_range(63));
+      flag_bytes({stripes[i], stripes[i][2:0]}, bad[i]);
+      noted[stripes[i]] = 1;
+      model.count_later(ERR_MERGE);
+    end
+    noting = 1;
+  endfunction
+
+  // Sixty-four stripes on distinct cache lines, whose parity homes cover every
+  // subchannel, hold partials in the banks and one bad byte in each parity
+  // line. Writes to the next tag of each evict them at the port's rate, so
+  // every merge sends FIX while deltas wait for eviction room.
+  task automatic fix_behind_deltas(string where);
+    bit [26:0] base = region_base(15);
+    bit [26:0] stripes [$];
+    bytes_t    bad [$];
+    bit [63:0] word;
+    longint    started;
+    int        taken_before;
+    stall_limit = 40000;
+    set_ready(100);
+    gap_pct = 0;
+
+    for (int i = 0; i < 64; i++)
+      stripes.push_back(base | 27'((7 * i) % 512));
+    foreach (stripes[i])
+      write_line(random_data_line(stripes[i]), random_line(), '1);
+    set_failed(0, 0);
+    flag_parity(stripes, bad);
+
+    // evictions, back to back
+    foreach (stripes[i]) begin
+      beat_t first;
+      beat_t second;
+      write_beats(random_data_line(stripes[i] + 27'(512)), random_line(), '1, first, second);
+      beats.push_back(first);
+      beats.push_back(second);
+    end
+    taken_before = lines_taken;
+    started = cycle;
+    while (beats.size() != 0 || fab_wr_valid) begin
+      if (cycle - started > 30000)
+        fail($sformatf("%s: the port took %0d of 64 evicting writes in 30000 cycles, %s", where,
+                       lines_taken - taken_before, repair_progress()));
+      @(posedge core_clk);
+    end
+
+    // SET_FAILED with the current value drains the block
+    send_config(CFG_SET_FAILED);
+    status_within(where, 30000, word);
+    noting = 0;
+    check_spoilt_counts(where, word, 0, 64, 0);
+    check_all_repaired(where, stripes, bad);
+  endtask
+
+  task automatic run_fix_order();
+    latency_cycles = 32;
+    jitter_cycles = 0;
+    in_order = 1;
+    fix_behind_deltas("FIX behind deltas, reads in order");
+  endtask
+
+  task automatic run_fix_order_shuffled();
+    latency_cycles = 1;
+    jitter_cycles = 59;
+    fix_behind_deltas("FIX behind deltas, reads in any order");
+  endtask
+
+  // More stripes than the recompute queue's stated size (two and a half times
+  // it) on distinct cache lines hold partials and one bad parity byte each,
+  // and a flush merges them all, so FIXes arrive faster than recomputes run.
+  task automatic fix_flood(string where, bit [26:0] stripes [$]);
+    bytes_t    bad [$];
+    bit [63:0] word;
+    stall_limit = 40000;
+    set_ready(100);
+    latency_cycles = 1;
+    jitter_cycles = 9;
+    gap_pct = 0;
+
+    foreach (stripes[i])
+      write_line(random_data_line(stripes[i]), random_line(), '1);
+    set_failed(0, 0);
+    flag_parity(stripes, bad);
+    send_config(CFG_FLUSH);
+    send_config(CFG_NOP);
+    status_within($sformatf("%s, flush", where), 30000, word);
+    wait_unlocked(where, 40000, word);
+    noting = 0;
+    check_spoilt_counts(where, word, 0, stripes.size(), 0);
+    check_all_repaired(where, stripes, bad);
+  endtask
+
+  task automatic run_fix_queue();
+    bit [26:0] stripes [$];
+    for (int i = 0; i < 20 * (`PLM_LINE_DEPTH + 1); i++)
+      stripes.push_back(region_base(16) | 27'((3 * i) % 512));
+    fix_flood($sformatf("%0d FIXes at once", stripes.size()), stripes);
+  endtask
+
+  // 150 cache lines drawn from the seed, each with a random tag
+  task automatic run_fix_queue_random();
+    bit [26:0] stripes [$];
+    int        lines [512];
+    foreach (lines[l])
+      lines[l] = l;
+    for (int l = 511; l > 0; l--) begin
+      int pick = $urandom_range(l);
+      int kept = lines[l];
+      lines[l] = lines[pick];
+      lines[pick] = kept;
+    end
+    for (int i = 0; i < 150; i++)
+      stripes.push_back(region_base(17) | {10'd0, 8'($urandom), 9'(lines[i])});
+    fix_flood("150 FIXes of random stripes at once", stripes);
+  endtask
+
+  // A second write to a line waits at the head of the port's queue while the
+  // first one's old line is held at its controller. Errors of requests taken
+  // behind it are counted after the packets ahead of them.
+  task automatic errors_behind_busy_line(int choice);
+    bit [26:0] s = region_base(18) + 27'(64 * choice + 9);
+    bit [2:0]  sub = data_sub(s, 2);
+    bit [26:0] home_stripe = region_base(18) + 27'(64 * choice + 20);
+    string     where = choice == 0 ? "STATUS, then a write to a parity home"
+                     : choice == 1 ? "STATUS, then operation code 3"
+                     : "CLEAR_ERRORS, then a write to a parity home and operation code 3";
+    bit [7:0]  tag;
+    bit [63:0] word;
+    longint    started;
+    $display("%s, behind a write that waits for its line", where);
+
+    read_hold_stripe[sub] = s;
+    read_hold[sub] = 1;
+    notes.delete();
+    noted.delete();
+    noted[s] = 1;
+    noting = 1;
+    write_line({s, sub}, random_line(), random_mask(50));
+    started = cycle;
+    while (notes.size() == 0) begin
+      if (cycle - started > 2000)
+        fail($sformatf("%s: no old-line read of line %0h after 2000 cycles", where, {s, sub}));
+      @(posedge core_clk);
+    end
+    noting = 0;
+    $display("%s: old-line read of line %0h held from cycle %0d", where, {s, sub}, cycle);
+
+    write_line({s, sub}, random_line(), random_mask(50));
+    if (choice < 2)
+      status_request(0, LOCK_COUNT, tag);
+    else
+      send_config(CFG_CLEAR_ERRORS);
+    if (choice != 1)
+      write_line({home_stripe, home_stripe[2:0]}, random_line(), '1);
+    if (choice != 0)
+      reserved_op();
+    started = cycle;
+    while (beats.size() != 0 || fab_wr_valid) begin
+      if (cycle - started > 500)
+        fail($sformatf("%s: the port did not take the requests behind a write that waits for its line", where));
+      @(posedge core_clk);
+    end
+    repeat (100) @(posedge core_clk);
+    if (choice < 2 && status_words.exists(tag))
+      fail($sformatf("%s: STATUS answered ahead of the write taken before it", where));
+
+    read_hold[sub] = 0;
+    if (choice < 2)
+      status_word(tag, word);
+    wait_unlocked(where, 4000, word);
+  endtask
+
+  task automatic run_error_order();
+    set_ready(100);
+    gap_pct = 0;
+    for (int choice = 0; choice < 3; choice++)
+      errors_behind_busy_line(choice);
+  endtask
+
   // main
   initial begin
     $timeformat(-9, 3, " ns", 0);
@@ -1771,6 +2014,7 @@ module plm_tb;
     rd_ready_pct = 90;
     rd_hold = 0;
     gap_pct = 0;
+    stall_limit = STALL_LIMIT;
     cycle = 0;
     last_progress = 0;
     core_low_edges = 0;
@@ -1821,6 +2065,11 @@ module plm_tb;
       "core_reset":    run_core_reset();
       "channel_reset": run_channel_reset();
       "lock_full":     run_lock_full();
+      "fix_order":     run_fix_order();
+      "fix_order_shuffled": run_fix_order_shuffled();
+      "fix_queue":     run_fix_queue();
+      "fix_queue_random": run_fix_queue_random();
+      "error_order":   run_error_order();
       default:         fail($sformatf("no run named %s", test_name));
     endcase
 

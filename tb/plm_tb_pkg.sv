@@ -61,6 +61,7 @@ package plm_tb_pkg;
   bit [26:0] read_hold_stripe [8];
   int        latency_cycles = 32;
   int        jitter_cycles = 16;
+  bit        in_order;       // reads answered in the order taken
 
   // controller activity
   longint requests [8];
@@ -88,6 +89,7 @@ package plm_tb_pkg;
   function automatic void make_drams();
     latency_cycles = 32;
     jitter_cycles = 16;
+    in_order = 0;
     noting = 0;
     noted.delete();
     for (int c = 0; c < 8; c++) begin

@@ -5,7 +5,7 @@ TB_TOP    := plm_tb
 TB_PERIOD := 0.7407
 TB_SEED   ?= 1
 TB_RUNS   := workload random collisions flush degraded config backpressure errors core_reset \
-             channel_reset lock_full
+             channel_reset lock_full fix_order fix_order_shuffled fix_queue fix_queue_random error_order
 TB_FILES  := tb/models/fakeram_256x128.v tb/models/fakeram7_128x64.v model/plm_ref_model.sv \
              tb/plm_tb_pkg.sv tb/plm_ctrl_model.sv tb/plm_tb.sv
 TB_RTL    := $(call list_files,rtl/litija_plm.f)
@@ -48,21 +48,31 @@ sim: $(TB_DIR)/bench.f
 		$(call tb_verdict,$(TB_DIR)/sim_$$run.log,$$run); \
 	done; exit $$fail
 
-# The workload and random runs at each line depth (review finding R4), on
-# copies of the RTL with the depth changed. A rate below the run's floor
-# fails the run; the rates are printed either way.
-TB_DEPTHS := 4 5 6
-.PHONY: bench-depths
-bench-depths:
-	@fail=0; for depth in $(TB_DEPTHS); do \
+# Builds the bench on a copy of the RTL at each line depth of $(1) and runs
+# $(2) there.
+define depth_bench
+	@fail=0; for depth in $(1); do \
 		dir=$(TB_DIR)/depth$$depth; rm -rf $$dir; mkdir -p $$dir/rtl; cp rtl/*.v rtl/*.vh $$dir/rtl/; \
 		sed -i "s/^\`define PLM_LINE_DEPTH .*/\`define PLM_LINE_DEPTH $$depth/" $$dir/rtl/plm_defines.vh; \
 		grep -q "^\`define PLM_LINE_DEPTH $$depth\$$" $$dir/rtl/plm_defines.vh || { echo "FAIL depth $$depth: not set"; exit 1; }; \
 		verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -I$$dir/rtl \
 			--top-module $(TB_TOP) -Mdir $$dir/obj -j $(TOOL_THREADS) $(patsubst rtl/%,$$dir/rtl/%,$(TB_RTL)) \
 			$(TB_FILES) $(TB_CELLS) > $$dir/build.log 2>&1 || { grep -m 20 '%Error' $$dir/build.log; exit 1; }; \
-		for run in workload random; do \
+		for run in $(2); do \
 			./$$dir/obj/V$(TB_TOP) +test=$$run +seed=$(TB_SEED) +period_ns=$(TB_PERIOD) > $$dir/$$run.log 2>&1; \
 			printf 'depth %s: ' $$depth; $(call tb_verdict,$$dir/$$run.log,$$run); \
 		done; \
 	done; exit $$fail
+endef
+
+# The workload and random runs at each line depth (review finding R4). A
+# rate below the run's floor fails the run; the rates are printed either way.
+TB_DEPTHS := 4 5 6
+.PHONY: bench-depths bench-depth2
+bench-depths:
+	$(call depth_bench,$(TB_DEPTHS),workload random)
+
+# The runs of bad parity behind evictions at the smallest accepted depth,
+# where the hold buffers fill soonest.
+bench-depth2:
+	$(call depth_bench,2,fix_order fix_order_shuffled fix_queue fix_queue_random)
