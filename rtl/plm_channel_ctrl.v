@@ -305,8 +305,11 @@ end
 // up-link request and transmit
 // The request shows a different waiting line each cycle, round robin within
 // the first class that has one, so a delta that waits for eviction room holds
-// back neither a contribution nor a delta for another bank. The grant names a
-// kind and bank, and we send a line of that kind and bank.
+// back no delta for another bank. Contributions come first, then FIX, then
+// rebuilt lines, then deltas. A FIX frees an eviction record, so it must
+// never sit behind a delta that waits for room or a rebuilt line that waits
+// for the read-response port. The grant names a kind and bank, and we send a
+// line of that kind and bank.
 reg                up_shown;
 reg                tx_active;
 reg  [ENTRIES-1:0] tx_entry;
@@ -315,12 +318,14 @@ reg  [1:0]         tx_next;
 reg  [ENTRIES-1:0] up_last;
 
 wire [ENTRIES-1:0] send_cand;
-wire [ENTRIES-1:0] pass_cand;
+wire [ENTRIES-1:0] contrib_cand;
+wire [ENTRIES-1:0] rebuilt_cand;
 wire [ENTRIES-1:0] fix_cand = fix_pend & ~send_pend;
-wire [ENTRIES-1:0] delta_cand = send_cand & ~pass_cand;
-wire [ENTRIES-1:0] class_cand = (|pass_cand)  ? pass_cand :
-                                (|delta_cand) ? delta_cand :
-                                                fix_cand;
+wire [ENTRIES-1:0] delta_cand = send_cand & ~contrib_cand & ~rebuilt_cand;
+wire [ENTRIES-1:0] class_cand = (|contrib_cand) ? contrib_cand :
+                                (|fix_cand)     ? fix_cand :
+                                (|rebuilt_cand) ? rebuilt_cand :
+                                                  delta_cand;
 wire [ENTRIES-1:0] up_pick = rotate_pick(class_cand, up_last);
 wire               grant   = up_gnt;
 
@@ -686,7 +691,8 @@ generate
                              & ((phase_q == PH_READ) | ((phase_q == PH_FILL) & early_read & ~read_sent_q));
         assign write_cand[e] = write_q & ~issued_q;
         assign send_cand[e]  = send_q;
-        assign pass_cand[e]  = send_cand[e] & ((op_q == OP_CONTRIB) | (op_q == OP_REBUILD));
+        assign contrib_cand[e] = send_cand[e] & (op_q == OP_CONTRIB);
+        assign rebuilt_cand[e] = send_cand[e] & (op_q == OP_REBUILD);
 
         assign retire_ready[e] = busy_q & (phase_q == PH_ACT) & ~send_q & ~fix_q & ~write_q
                                & ~(tx_active & tx_entry[e]);
