@@ -1116,6 +1116,8 @@ module litija_plm (
     wire [3:0]   query_hit;
     wire         flush_start;
     wire [3:0]   walk_busy;
+    wire [3:0]   walk_quiet;
+    wire         walk_hold;
     wire [3:0]   records_empty;
 
     genvar b;
@@ -1165,6 +1167,8 @@ module litija_plm (
                 .query_stripe      (query_stripe),
                 .query_hit         (query_hit[b]),
                 .flush_start       (flush_start),
+                .walk_hold         (walk_hold),
+                .walk_quiet        (walk_quiet[b]),
                 .flush_busy        (walk_busy[b]),
                 .records_empty     (records_empty[b])
             );
@@ -1297,6 +1301,8 @@ module litija_plm (
         .pin_stripe           (pin_stripe),
         .records_empty        (records_empty == 4'hf),
         .walk_busy            (walk_busy != 4'd0),
+        .walk_quiet           (walk_quiet),
+        .walk_hold            (walk_hold),
         .flush_start          (flush_start),
         .failed_valid         (failed_valid),
         .failed_sub           (failed_sub),

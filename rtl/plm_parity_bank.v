@@ -69,6 +69,8 @@ module plm_parity_bank #(
 
     // flush
     input  wire         flush_start,
+    input  wire         walk_hold,
+    output reg          walk_quiet,
     output wire         flush_busy,
     output wire         records_empty
 );
@@ -121,7 +123,8 @@ module plm_parity_bank #(
     wire walk_start;
     wire walk_skip = !walk_line && !line_valid[walk_index];
 
-    // stage input: the walk takes the pipeline only while the block is drained
+    // stage input: the walk takes the pipeline only in a flush, and starts
+    // no line while a recompute waits or holds its lock
     wire        walk_inject = walking & (walk_line | walk_start);
     wire        stage_valid = walk_inject | in_valid;
     wire [1:0]  stage_kind = walk_inject ? KIND_WALK : in_kind;
@@ -320,7 +323,25 @@ module plm_parity_bank #(
         end
     end
 
-    assign walk_start = !walk_line && line_valid[walk_index] && free_slot_any && free_rec_any && reserved == 2'd0;
+    assign walk_start = !walk_line && line_valid[walk_index] && free_slot_any && free_rec_any && reserved == 2'd0
+                        && !walk_hold;
+
+    // Quiet once a held walk has no line left in the stage input, E2 or E3,
+    // so a recompute's flits cannot meet it and its victim is in a record.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            walk_quiet <= 1'b1;
+        end else begin
+            walk_quiet <= (!walking || walk_hold) && !walk_inject
+                          && !(s2_valid && s2_kind == KIND_WALK) && !(s3_valid && s3_kind == KIND_WALK);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && assertions_armed) begin
+            assert (!(walk_inject && in_valid));
+        end
+    end
 
     // valid bits
     always @(posedge clk) begin

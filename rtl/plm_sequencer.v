@@ -72,6 +72,8 @@ module plm_sequencer (
     output wire [53:0]  pin_stripe,
     input  wire         records_empty,
     input  wire         walk_busy,
+    input  wire [3:0]   walk_quiet,
+    output reg          walk_hold,
     output wire         flush_start,
 
     // configuration
@@ -115,15 +117,19 @@ module plm_sequencer (
     localparam CFG_CLEAR_ERRORS = 4'd4;
     localparam CFG_SET_IRQ      = 4'd5;
 
-    // one entry for every hold-buffer entry that can send FIX
-    localparam FIX_DEPTH = 8 * (`PLM_LINE_DEPTH + 1);
+    // one place for every eviction record and every hold-buffer entry that
+    // can hold a write
+    localparam FIX_DEPTH = 4 * 8 + 8 * (`PLM_LINE_DEPTH + 1);
 
     integer i;
 
     // Recompute queue. A FIX is always taken, and one for a stripe that is
-    // already queued is merged with it, so the queue never overflows. The
-    // incoming FIX is registered first, because the compare with every entry
-    // is long.
+    // already queued is merged with it. Every FIX comes from the merge of an
+    // eviction record, and every record from a write's delta or the flush
+    // walk. Writes are not looked up while a FIX waits, and the walk pauses,
+    // so the records and writes present when the queue was last empty bound
+    // what it can ever hold. The incoming FIX is registered first, because
+    // the compare with every entry is long.
     reg         fix_in_valid;
     reg  [26:0] fix_in_stripe;
 
@@ -141,8 +147,8 @@ module plm_sequencer (
 
     wire [26:0] fix_entry [0:FIX_DEPTH-1];
     reg  [FIX_DEPTH-1:0] fix_used;
-    reg  [5:0]  fix_head;
-    reg  [5:0]  fix_tail;
+    reg  [6:0]  fix_head;
+    reg  [6:0]  fix_tail;
     reg         fix_match;
     wire        fix_pop;
     reg         fix_pop_q;
@@ -150,7 +156,7 @@ module plm_sequencer (
     always @(*) begin
         fix_match = 1'b0;
         for (i = 0; i < FIX_DEPTH; i = i + 1) begin
-            if (fix_used[i] && !(fix_pop_q && fix_head == i[5:0]) && fix_entry[i] == fix_in_stripe) begin
+            if (fix_used[i] && !(fix_pop_q && fix_head == i[6:0]) && fix_entry[i] == fix_in_stripe) begin
                 fix_match = 1'b1;
             end
         end
@@ -161,24 +167,30 @@ module plm_sequencer (
     always @(posedge clk) begin
         if (!rst_n) begin
             fix_used <= {FIX_DEPTH{1'b0}};
-            fix_head <= 6'd0;
-            fix_tail <= 6'd0;
+            fix_head <= 7'd0;
+            fix_tail <= 7'd0;
         end else begin
             if (fix_new) begin
                 fix_used[fix_tail] <= 1'b1;
-                fix_tail <= fix_tail == FIX_DEPTH - 1 ? 6'd0 : fix_tail + 6'd1;
+                fix_tail <= fix_tail == FIX_DEPTH - 1 ? 7'd0 : fix_tail + 7'd1;
             end
             if (fix_pop_q) begin
                 fix_used[fix_head] <= 1'b0;
-                fix_head <= fix_head == FIX_DEPTH - 1 ? 6'd0 : fix_head + 6'd1;
+                fix_head <= fix_head == FIX_DEPTH - 1 ? 7'd0 : fix_head + 7'd1;
             end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && assertions_armed) begin
+            assert (!(fix_new && fix_used[fix_tail]));
         end
     end
 
     genvar g;
     generate
         for (g = 0; g < FIX_DEPTH; g = g + 1) begin : g_fix
-            localparam [5:0] INDEX = g;
+            localparam [6:0] INDEX = g;
             wire       entry_clk;
             reg [26:0] entry_stripe;
 
@@ -217,6 +229,18 @@ module plm_sequencer (
     end
 
     assign recompute_waiting = fix_used != {FIX_DEPTH{1'b0}} || fix_in_valid;
+
+    // Writes wait while a FIX is queued. A FIX still on its way from the hub
+    // holds its eviction record until it is in fix_in, so the bound counts it.
+    reg fix_waiting;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fix_waiting <= 1'b0;
+        end else begin
+            fix_waiting <= recompute_waiting;
+        end
+    end
 
     // port request decode
     wire [26:0] port_stripe = head_addr[29:3];
@@ -280,10 +304,20 @@ module plm_sequencer (
         end
     end
 
-    // A recompute's contributions would meet a flush walk in the banks, so
-    // recomputes wait while the banks walk.
+    // A recompute's contributions would meet a flush walk in the banks. The
+    // walk starts no line while a recompute waits or any lock is held, and a
+    // recompute looks up only once every bank has no walk line in its stages,
+    // so its record check also sees the last victim of the walk.
     wire port_lookup = !use_fix && head_valid && needs_lock;
-    wire fix_lookup = use_fix && fix_valid && !walk_busy;
+    wire fix_lookup = use_fix && fix_valid && walk_quiet == 4'hf;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            walk_hold <= 1'b0;
+        end else begin
+            walk_hold <= recompute_waiting || lock_in_use != 32'd0;
+        end
+    end
 
     // A write whose partition has no data credit left borrows the rebuild
     // entry, as long as no gathering operation waits to start.
@@ -296,7 +330,8 @@ module plm_sequencer (
     wire [26:0] look_stripe = look_stripe_copy[26:0];
     wire        look_whole = use_fix || sub_failed;
     wire [1:0]  look_kind = use_fix ? OP_RECOMPUTE : (is_write ? OP_FAILED_WRITE : OP_REBUILD_READ);
-    wire        look_allowed = use_fix || !is_write || (partition_ready[port_sub] && (port_data_ok || port_lend));
+    wire        look_allowed = use_fix || !is_write
+                               || (partition_ready[port_sub] && (port_data_ok || port_lend) && !fix_waiting);
     wire        look_done;
     wire [4:0]  look_lock;
 
