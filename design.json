@@ -145,7 +145,10 @@
       "+test=errors",
       "+test=core_reset",
       "+test=channel_reset",
-      "+test=lock_full"
+      "+test=lock_full",
+      "+test=fix_order",
+      "+test=fix_queue",
+      "+test=error_order"
     ],
     "timescale": "1ns/1ps"
   },

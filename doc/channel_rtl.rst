@@ -174,11 +174,13 @@ response beats reserved in a counter that starts at 16, loses two for each
 read issued and gains one for each beat popped. A write needs room for both
 its beats, which are pushed in consecutive cycles.
 
-The up-link request shows one waiting line at a time. Rebuilt lines and
-contributions come first, deltas next and ``FIX`` last, and within that class
-the request moves on to the next waiting line every cycle. A delta that
-waits for eviction room therefore never holds back a contribution, and a
-delta for a full bank does not hold back one for another bank. The grant
+The up-link request shows one waiting line at a time. Contributions come
+first, then ``FIX``, then rebuilt lines and last deltas, and within that class
+the request moves on to the next waiting line every cycle. A ``FIX`` frees its
+merge's eviction record when it is granted, so it must never wait behind a
+delta that waits for room or a rebuilt line that waits for the read-response
+port. A contribution waits only for its turn at the hub, and a delta for a
+full bank does not hold back one for another bank. The grant
 names a kind and a bank (``up_gnt_kind``, ``up_gnt_bank``), and we send the
 lowest entry with a line of that kind and bank. That pick is made a cycle
 ahead for each bank from registered state, so it stays off the flit path. It

@@ -60,8 +60,9 @@ A line write takes two beats. ``op``, ``addr`` and ``tag`` are taken from the
 first beat and ignored on the second. ``fab_wr_valid`` may be low between the
 two beats of a line write. The port takes one beat a cycle, so one line write
 every two cycles is the sustained rate. A rebuild read and a configuration
-packet take one beat each, and their mask is ignored. An operation code of 3
-is taken, dropped and counted in ``ERR_REQUEST``. It is one beat.
+packet take one beat each, and their mask is ignored. A request with
+operation code 3 is one beat. It is taken and queued like any other, and
+dropped and counted in ``ERR_REQUEST`` when it leaves the queue.
 
 ``fab_wr_ready`` depends on registered state only, because the port's input
 and output budgets leave no time for a path from ``fab_wr_addr`` to it. The
@@ -79,12 +80,14 @@ cycle. A request at the head of the queue waits there while:
 * the lock table has no free entry and the stripe has none,
 * the partition of the line has no free hold-buffer entry for a write,
 * a flush is running or a configuration packet waits for the block to drain,
-* a status or error response finds the port's response full.
+* a status or error response finds the port's response full,
+* it is a line write and the recompute queue is not empty (see Completions).
 
 Requests leave the queue in the order they were taken.
 
 A line write to a parity home (``addr[2:0] == addr[5:3]``) is taken on both
-beats, dropped and counted in ``ERR_PARITY_HOME``. It gives no response.
+beats and queued like any other request. It is dropped and counted in
+``ERR_PARITY_HOME`` when it leaves the queue, and it gives no response.
 
 Line write
 ~~~~~~~~~~
@@ -223,8 +226,10 @@ leaves the cache, because its parity line can no longer be written.
 Returning a failed subchannel to service is not built. Once ``FAILED_VALID``
 is cleared, by the packet or by a core reset, the lines of that subchannel
 written while it was failed and the parity lines of stripes whose home it is
-are stale. A flush has finished when every bank has walked all its lines and
-every record is clear. Other packets take effect when they leave the head of
+are stale. A flush has finished when every bank has walked all its lines, every
+record is clear and the lock table and the recompute queue are empty. A bank
+starts no line of its walk while a recompute waits or holds its lock, so the
+recomputes that the walk's merges ask for run during the flush. Other packets take effect when they leave the head of
 the port's queue, in order with the requests around them, and
 ``fab_error_irq`` follows a cycle later.
 
@@ -370,7 +375,9 @@ free by the cycle in which the first flit of a ``WRITE`` sent on that credit
 can reach the partition.
 
 The merge and rebuild entries are what keeps the block free of deadlock. A
-merge never waits for a data entry, so the eviction buffers always drain. A
+merge never waits for a data entry, so the eviction buffers always drain.
+Its ``FIX`` is requested ahead of every line that can wait for room, so a
+merge never waits for a delta either. A
 contribution never waits for a data entry either, so a rebuild passes even
 when every data entry holds a write whose delta waits for eviction room, and
 the victim that the rebuild pins is freed once it has passed. A write in a
@@ -385,7 +392,7 @@ Up-link
 A partition asks for the up-link for a whole line with ``up_req``,
 ``up_req_kind`` and ``up_req_bank`` (``stripe[1:0]`` of the line, for every
 kind). It may change its request in any cycle before a grant, for example to
-put a contribution ahead of a delta that waits for eviction room. The top
+put a contribution or a ``FIX`` ahead of a delta that waits for eviction room. The top
 answers with ``up_gnt`` and names what it grants on ``up_gnt_kind`` and
 ``up_gnt_bank``, taken from a request that it has seen. The partition then
 sends a line of that kind and bank, which it still holds, because a line
@@ -400,7 +407,9 @@ flit never waits, so the parity update latency is fixed.
 
 Without the change of request, a partition whose delta waits for room in a
 bank that holds a victim pinned by a rebuild could never send its
-contribution to that rebuild, and the block would hang.
+contribution to that rebuild, and the block would hang. In the same way, a
+``FIX`` that waited behind such a delta would keep its merge's eviction
+record, which is the room that the delta waits for.
 
 ==============  ======  ======================================================
 kind            flits   meaning
@@ -414,7 +423,9 @@ kind            flits   meaning
 ``REBUILT``     4       rebuilt line for the read-response port. Granted only
                         with a free line of the read-response buffer booked
 ``FIX``         1       ask the top to recompute the parity of
-                        ``up_stripe``. Always granted
+                        ``up_stripe``. Always granted, and requested
+                        ahead of rebuilt lines and deltas, because its
+                        grant frees an eviction record
 ==============  ======  ======================================================
 
 ``up_flags`` carries ``ERROR`` (the data is not valid, for a contribution or a
@@ -489,9 +500,14 @@ holds the victim or is known to be free again. Keeping the records apart
 from the slots lets a slot take the next victim while the merge before it is
 still at the controller.
 
-The recompute queue holds one entry for every hold-buffer entry that can send
-``FIX`` (``8 x (LINE_DEPTH + 1)``), and a ``FIX`` for a stripe already in the
-queue is merged with it, so ``FIX`` never waits.
+The recompute queue has ``32 + 8 x (LINE_DEPTH + 1)`` places (88 at
+``LINE_DEPTH`` 6), one for each eviction record and each hold-buffer entry that
+can hold a write, and a ``FIX`` for a stripe already in the queue is merged
+with it. Every ``FIX`` comes from the merge of a record, and every record from
+a write's delta or a line of the flush walk. No line write is looked up and no
+walk line starts while the queue is not empty, so the queue never holds more
+stripes than there were records and writes when it was last empty, and
+``FIX`` never waits.
 
 ``up_mdone_valid`` pulses when a merge is finished, with its record on
 ``up_mdone_rec``, so the bank frees the record. ``up_mdone_error`` marks a

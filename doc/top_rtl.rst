@@ -13,7 +13,7 @@ unit                      what it holds
 ``plm_fabric_port``       ingress register, header queue (4) and its head
                           registers, write pool (4 lines), response lines
                           (2), port response
-``plm_sequencer``         lookup stage, recompute queue (56), issue stage,
+``plm_sequencer``         lookup stage, recompute queue (88), issue stage,
                           pins (2), drain and flush control
 ``plm_lock_table``        32 entries of stripe, busy bits and the state of a
                           whole-stripe operation
@@ -51,11 +51,14 @@ last mux into the head registers and the next lookup operand.
 
 ``fab_wr_ready`` comes from a register. It is high when the queue will have a
 free entry after the current cycle and, for the first beat of a line, a pool
-line is free. To keep the parity-home compare on ``fab_wr_addr`` off the
-ready register and the queue count, we count the first beat of a parity-home
-write as a request and give its slot back in the next cycle, while the port
-takes the second beat. Ready is then the same as with the exact count (an
-assertion compares the two). An empty head is loaded from the port in every
+line is free. A parity-home write and a request with operation code 3 queue like every
+other request, and the sequencer drops and counts them when they reach the
+head, in order with ``STATUS`` and ``CLEAR_ERRORS``. The parity-home compare
+is made as the first beat is taken and kept in the queue entry, so the lookup
+reads it from a flop (``head_home``). The pool's room is read before the take,
+which is safe because a line's first beat is always followed by its second,
+for which ready is high anyway. An assertion compares ready with the one from
+the exact count. An empty head is loaded from the port in every
 cycle, so ``fab_wr_valid`` drives no head register. After a ``SET_FAILED``
 or ``FLUSH`` packet the port takes nothing until it has finished.
 
@@ -105,9 +108,16 @@ waiting for a redo. A redo that waited for the other bad write too would
 hang both. With two bad old lines in one stripe, each redo gathers the other
 line, which is still flagged, so both end spoilt.
 
-The recompute queue has one entry for each hold-buffer entry that can send
-``FIX`` (56 at ``LINE_DEPTH`` 6), and a ``FIX`` for a stripe that is already
-queued is merged with it, so the hub grants ``FIX`` at once. A recompute
+The recompute queue has a place for each eviction record and each
+hold-buffer entry that can hold a write (32 + 56 = 88 at ``LINE_DEPTH`` 6), and
+a ``FIX`` for a stripe that is already queued is merged with it. While the
+queue holds a stripe, line writes wait at the port and the walk starts no
+line, so everything that can still send ``FIX`` was already a record or a
+write in a hold-buffer entry when the queue was last empty. For example, if
+the queue empties with 20 records and 40 writes in flight, at most 60 ``FIX``
+can follow before it is empty again. The queue therefore never fills, and the
+hub grants ``FIX`` at once. Writes wait only after a merge has found bad
+parity bytes, so normal traffic is not slowed. A recompute
 reserves its stripe when it reaches the head. Its lookups alternate with the
 port's, because the head stripe is read into a register a cycle ahead.
 
@@ -318,7 +328,12 @@ Flush
 empty. Each bank then walks its 128 indexes, one cycle for an invalid line. A
 valid line goes through the pipeline as a walk line, which reads the tag and
 the four flits into a slot and clears the valid bit, and only starts with a
-slot and a record free. Recomputes wait while the banks walk. The packet is
+slot and a record free. The walk starts no line while a recompute waits or a
+lock entry is in use (``walk_hold``). A recompute looks up only once every
+bank reports no walk line in its stage input, E2 or E3 (``walk_quiet``), so
+its contributions never meet a walk line and the bank's record check sees the
+last walk victim. The recomputes that the walk's own merges ask for therefore
+run during the flush. The packet is
 done when every walk has ended and the lock table, the records and the
 recompute queue are empty again.
 
@@ -390,7 +405,7 @@ Known limits
   37,000 of the estimate and the specification's ceiling of 74,000. Some
   24,000 are flip-flops, and most of the rest are the inverters behind them,
   because the kit's flip-flops have only a QN output. The link stages hold
-  about 3,300 of the flip-flops, the recompute queue 1,500.
+  about 3,300 of the flip-flops, the recompute queue about 2,400.
 * In the block smoke test, address-order writes reach 0.49 lines a cycle
   with ``LINE_DEPTH`` 6 and writes to random stripes about 0.2. The partition's
   entry lifetime sets most of the first figure, and a port stall that lasts

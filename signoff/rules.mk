@@ -27,11 +27,12 @@ ci-flow: place-plm_channel views-plm_channel ci-flow-plm_channel place-litija_pl
 		echo "-- $$check"; $(MAKE) --no-print-directory $$check || { echo "-- $$check failed"; fail=1; }; \
 	done; exit $$fail
 
-# The checks of the routed levels that CI runs, each with its bad case. The
+# Every run of the testbench, of which the sign-off's bench takes fourteen,
+# and the checks of the routed levels that CI runs, each with its bad case. The
 # flow gate and flat timing compare each failing item with the list of open
 # items themselves, so a check passes only when every miss is listed by its
 # item, and a crash or a missing input fails it.
-CI_FLOW_CHECKS ?= gate-litija_plm eq-litija_plm test-eq-litija_plm shares-plm_channel shares-litija_plm test-shares \
+CI_FLOW_CHECKS ?= bench gate-litija_plm eq-litija_plm test-eq-litija_plm shares-plm_channel shares-litija_plm test-shares \
 	test-shares-ir gate-sim test-scan-shift test-x-check flat-timing test-flat-timing
 
 # constraints and taps of each placed level
