@@ -297,9 +297,18 @@ still reaches 0.5, whose partition cell count comes nearest 35,000. Depth 4
 comes nearest (35,149 cells in run ``plm_channel-synth-1``), but depth 6 is
 already below 0.5, and the requirements expect the rate to fall roughly in
 proportion below 6. Only depth 6 comes near the target, so we keep it at 43,176 cells,
-23% over the estimate. At depths 4 and 5 the workload gives 0.311 and 0.365
-lines a cycle (``make bench-depths``, run ``plm_channel-depths-1``), so no
-depth reaches 0.5.
+23% over the estimate. The workload gives these rates at the accepted depths (``make
+bench-depths``, run ``plm_channel-depths-2``), so no depth reaches 0.5.
+
+=====  ======================
+depth  lines a cycle
+=====  ======================
+2      0.195
+3      0.256
+4      0.311
+5      0.365
+6      0.478
+=====  ======================
 
 A second run writes random stripes and reports
 ``random_write_lines_per_cycle`` with the cause of its limit. Here every write

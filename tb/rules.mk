@@ -67,7 +67,7 @@ endef
 
 # The workload and random runs at each line depth (review finding R4). A
 # rate below the run's floor fails the run; the rates are printed either way.
-TB_DEPTHS := 4 5 6
+TB_DEPTHS := 2 3 4 5 6
 .PHONY: bench-depths bench-depth2
 bench-depths:
 	$(call depth_bench,$(TB_DEPTHS),workload random)
