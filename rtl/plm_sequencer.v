@@ -216,17 +216,29 @@ module plm_sequencer (
     // defined, so that the netlist can be proved against the RTL with no
     // freedom at undefined values.
     wire        head_used = fix_head < FIX_DEPTH ? fix_used[fix_head] : 1'b0;
-    wire [26:0] head_stripe = fix_head < FIX_DEPTH ? fix_entry[fix_head] : 27'd0;
+
+    // The head entry is read into a register, because the read of 88 places
+    // does not fit in the cycle of the lookup operand. The copy is good a
+    // cycle after the head was used and not popped, since the head moves
+    // only after a pop and a used place is never written.
+    reg  [26:0] head_stripe;
+    reg         head_ready;
+
+    always @(posedge clk) begin
+        head_stripe <= fix_head < FIX_DEPTH ? fix_entry[fix_head] : 27'd0;
+    end
 
     // A recompute's lookup pops the queue a cycle later, off the lookup's
-    // path, and the next recompute waits a cycle more for it.
-    wire        fix_valid = head_used && !fix_pop_q;
+    // path, and the next recompute waits two cycles more for it.
+    wire        fix_valid = head_ready && head_used && !fix_pop_q;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             fix_pop_q <= 1'b0;
+            head_ready <= 1'b0;
         end else begin
             fix_pop_q <= fix_pop;
+            head_ready <= head_used && !fix_pop_q;
         end
     end
 
@@ -404,6 +416,7 @@ module plm_sequencer (
     always @(posedge clk) begin
         if (rst_n && assertions_armed && look_valid) begin
             assert (look_stripe == (use_fix ? head_stripe : port_stripe));
+            assert (!fix_valid || fix_head >= FIX_DEPTH || head_stripe == fix_entry[fix_head]);
             assert (look_line == (use_fix ? head_stripe[2:0] : port_sub));
         end
     end
