@@ -146,9 +146,7 @@
       "+test=core_reset",
       "+test=channel_reset",
       "+test=lock_full",
-      "+test=fix_order",
-      "+test=fix_queue",
-      "+test=error_order"
+      "+test=fixes"
     ],
     "timescale": "1ns/1ps"
   },

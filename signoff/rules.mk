@@ -27,7 +27,7 @@ ci-flow: place-plm_channel views-plm_channel ci-flow-plm_channel place-litija_pl
 		echo "-- $$check"; $(MAKE) --no-print-directory $$check || { echo "-- $$check failed"; fail=1; }; \
 	done; exit $$fail
 
-# Every run of the testbench, of which the sign-off's bench takes fourteen,
+# Every run of the testbench, of which the sign-off's bench takes twelve,
 # and the checks of the routed levels that CI runs, each with its bad case. The
 # flow gate and flat timing compare each failing item with the list of open
 # items themselves, so a check passes only when every miss is listed by its

@@ -2005,6 +2005,17 @@ module plm_tb;
       errors_behind_busy_line(choice);
   endtask
 
+  // The sign-off's bench takes at most twelve runs, so it runs these three
+  // cases in one, with the errors cleared between them.
+  task automatic run_fixes();
+    run_fix_order();
+    in_order = 0;
+    send_config(CFG_CLEAR_ERRORS);
+    run_fix_queue();
+    send_config(CFG_CLEAR_ERRORS);
+    run_error_order();
+  endtask
+
   // main
   initial begin
     $timeformat(-9, 3, " ns", 0);
@@ -2070,6 +2081,7 @@ module plm_tb;
       "fix_queue":     run_fix_queue();
       "fix_queue_random": run_fix_queue_random();
       "error_order":   run_error_order();
+      "fixes":         run_fixes();
       default:         fail($sformatf("no run named %s", test_name));
     endcase
 

@@ -5,7 +5,7 @@ TB_TOP    := plm_tb
 TB_PERIOD := 0.7407
 TB_SEED   ?= 1
 TB_RUNS   := workload random collisions flush degraded config backpressure errors core_reset \
-             channel_reset lock_full fix_order fix_order_shuffled fix_queue fix_queue_random error_order
+             channel_reset lock_full fix_order fix_order_shuffled fix_queue fix_queue_random error_order fixes
 TB_FILES  := tb/models/fakeram_256x128.v tb/models/fakeram7_128x64.v model/plm_ref_model.sv \
              tb/plm_tb_pkg.sv tb/plm_ctrl_model.sv tb/plm_tb.sv
 TB_RTL    := $(call list_files,rtl/litija_plm.f)
