@@ -84,9 +84,12 @@ set fabric_reference [at_mean_arrival core_clk]
 # timing, and with the hold margin at 40 ps the outputs still missed by 0.8 ps
 # at FF flat. Setup from these inputs is therefore repaired against a maximum
 # input delay this much higher, and both margins cover those offsets (29.9 ps
-# for setup, 41.5 ps for hold) with 8 to 10 ps to spare.
+# for setup, 41.5 ps for hold) with 8 to 10 ps to spare. On the layout after
+# the recompute-queue mend, flat timing read 563.5 ps and a miss of 0.9 ps at
+# SS behind fab_wr_addr with the margin at 40, so it is now 60. At 80 the
+# repair stopped at -32 ps with 1,109 ends left.
 set fabric_inputs [get_ports {fab_wr_valid fab_wr_op[*] fab_wr_addr[*] fab_wr_data[*] fab_wr_mask[*] fab_wr_tag[*] fab_rd_ready}]
-set fabric_setup_margin 40
+set fabric_setup_margin 60
 proc fabric_input_setup {margin} {
     set_input_delay {*}$::fabric_reference -max [expr {300 + $margin}] $::fabric_inputs
     puts [format "eco: fabric inputs' maximum delay %d ps" [expr {300 + $margin}]]

@@ -54,11 +54,13 @@ set before [own_slacks before]
 # +0.8 ps flat. Hold at these outputs is therefore repaired against a minimum
 # output delay this much lower, a larger outside hold time, which leaves
 # about 6 ps flat with the repair's own margin, and the constraints' own
-# value is put back before any figure is read.
+# value is put back before any figure is read. On the layout after the
+# recompute-queue mend, 56 ps left fab_rd_data 7.8 ps short at FF flat, so the
+# margin is now 70.
 set fabric_outputs [get_ports {fab_wr_ready fab_rd_valid fab_rd_data[*] fab_rd_tag[*] fab_rd_last fab_rd_error fab_error_irq
     scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
     scan_out[10] scan_out[11]}]
-set fabric_hold_margin 56
+set fabric_hold_margin 70
 set fabric_reference [at_mean_arrival core_clk]
 proc fabric_hold {margin} {
     set_output_delay {*}$::fabric_reference -min [expr {-$margin}] $::fabric_outputs
@@ -94,6 +96,7 @@ set tight [fabric_hold $fabric_hold_margin]
 if {abs($plain - $tight - $fabric_hold_margin) > 0.5} {
     error "the fabric outputs' hold margin did not replace the constraints' minimum delay ($plain, $tight)"
 }
+
 repair_timing -hold -hold_margin $hold_eco_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
 fabric_hold 0
 

@@ -256,6 +256,9 @@ foreach {group patterns} $endpoint_groups {
 if {[llength $grouped]} {
     set_false_path -to $grouped
 }
+save_report rest_setup_endpoints {report_checks -path_delay max -group_path_count 50 -format end -digits 1}
+save_report rest_hold_endpoints {report_checks -path_delay min -group_path_count 50 -format end -digits 1}
+save_report rest_hold_paths {report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1}
 at_least setup_wns [sta::worst_slack -max] 0
 at_least setup_tns [sta::total_negative_slack -max] 0
 at_least hold_wns [sta::worst_slack -min] 0
