@@ -315,11 +315,13 @@ stripe 0x00409, which shares its cache line.
        a busy line, a full eviction buffer and the merge waiting to send
        ``FIX``.
      - serious
-     - ``FIX`` is always granted. The queue has a place for every entry that
-       can send ``FIX`` (``8 x (LINE_DEPTH + 1)``, 56), and a ``FIX`` for a
+     - ``FIX`` is always granted. The queue has a place for each eviction
+       record and each hold-buffer entry that can hold a write
+       (``32 + 8 x (LINE_DEPTH + 1)``, 88), no line write is looked up and
+       no walk line starts while it holds a stripe, and a ``FIX`` for a
        queued stripe is merged with it.
-     - bench run ``errors``; unit run ``errors``; a burst that fills the
-       queue: none yet
+     - bench runs ``errors``, ``fix_queue`` and ``fix_queue_random``; unit
+       run ``errors``
    * - S8
      - A cut write queues ``FIX``, software flushes, the flush finds the lock
        table and records empty, and the planned core reset then clears the

@@ -149,7 +149,9 @@ specification).
   under a whole-stripe lock, from the seven data lines and the partials still
   held. It cannot run inside the merge, because evictions hold no lock and a
   newer write's delta would then be counted twice. The recompute queue has a
-  place for every entry that can send ``FIX``, so ``FIX`` never waits.
+  place for each eviction record and each hold-buffer entry that can hold a
+  write, and line writes wait at the port while it holds a stripe, so
+  ``FIX`` never waits.
 * With another subchannel failed there is nothing to rebuild from. A write
   and a merge write only their good bytes and leave the bad ones marked in
   DRAM, so a later rebuild that needs them reports an error rather than wrong
@@ -608,7 +610,8 @@ because the kit's flops without scan have only an inverted output and
 registers keep their polarity, and a hold multiplexer on every enabled
 register (14,419 of them), because the top had no clock gates yet. Its
 registers then grew from 18,577 to 23,872 with the link stages (about 3,300
-flops), the 56-entry recompute queue (about 1,500), the request queue and the
+flops), the recompute queue (about 1,500 at its first 56 entries, about 2,400 at
+today's 88), the request queue and the
 eviction records. The top's count stays the miss that it is, and no function
 is cut to reach the estimate.
 

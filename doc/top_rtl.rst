@@ -401,9 +401,9 @@ plusarg            what it does
 Known limits
 ------------
 
-* After synthesis without scan the top has about 81,400 cells, against the
+* After synthesis without scan the top has about 84,600 cells, against the
   37,000 of the estimate and the specification's ceiling of 74,000. Some
-  24,000 are flip-flops, and most of the rest are the inverters behind them,
+  25,000 are flip-flops, and most of the rest are the inverters behind them,
   because the kit's flip-flops have only a QN output. The link stages hold
   about 3,300 of the flip-flops, the recompute queue about 2,400.
 * In the block smoke test, address-order writes reach 0.49 lines a cycle

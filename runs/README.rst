@@ -64,4 +64,10 @@ litija_plm-hold-2          litija_plm    hold ECO, own    +13.0   0         +1.4
 litija_plm-flat-9          litija_plm    flat, two modes  +22.9   0         -163.2  n/a       0      n/a     `litija_plm-hold-2 <litija_plm-hold-2.rst>`_
 litija_plm-signoff-14      litija_plm    sign-off         -195.6  n/a       -147.7  n/a       0      17,573  `litija_plm-signoff-14 <litija_plm-signoff-14.rst>`_
 litija_plm-levels-15       litija_plm    levels alone     n/a     n/a       n/a     n/a       n/a    n/a     `litija_plm-signoff-14 <litija_plm-signoff-14.rst>`_
+plm_channel-depths-2       plm_channel   bench, depths    n/a     n/a       n/a     n/a       n/a    n/a     `plm_channel-depths-2 <plm_channel-depths-2.rst>`_
+litija_plm-bench-1         litija_plm    bench, mends     n/a     n/a       n/a     n/a       n/a    n/a     `litija_plm-bench-1 <litija_plm-bench-1.rst>`_
+plm_channel-route-4        plm_channel   detailed route   +0.9    0         +7.0    0         0      11,417  `plm_channel-route-4 <plm_channel-route-4.rst>`_
+plm_channel-signoff-10     plm_channel   sign-off         +6.3    0         +1.2    0         0      11,417  `plm_channel-signoff-10 <plm_channel-signoff-10.rst>`_
+litija_plm-route-4         litija_plm    routed, ECOs     -208.6  n/a       -141.2  0         0      18,226  `litija_plm-route-4 <litija_plm-route-4.rst>`_
+litija_plm-flat-10         litija_plm    flat, two modes  -0.8    -0.8      -157.3  n/a       0      n/a     `litija_plm-route-4 <litija_plm-route-4.rst>`_
 =========================  ============  ===============  ======  ========  ======  ========  =====  ======  ================================================
