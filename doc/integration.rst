@@ -49,8 +49,8 @@ extraction that its sign-off, its hold ECO and flat timing use (OpenROAD's
 extractor with the kit's via resistances and coupling capacitance). The top
 is placed and routed with the partition's routed abstract and timing models.
 
-The top's timing model gives ``core_clk`` an insertion of about 547 ps at SS,
-446 ps at TT and 394 ps at FF, and each ``chN_clk`` about 233, 183 and 158 ps
+The top's timing model gives ``core_clk`` an insertion of about 554 ps at SS,
+452 ps at TT and 399 ps at FF, and each ``chN_clk`` about 226, 179 and 155 ps
 (its clock tree arcs at a sharp input edge). The model leaves out the
 exceptions that name their end points, so the ``chN_req`` outputs carry
 ``core_clk`` arcs beside their ``chN_clk`` ones. The handed-off constraints
@@ -100,10 +100,10 @@ cycle outside the block, counted from the mean arrival of ``core_clk`` at the
 block's registers. The controller ports get 440 ps, and controller N times
 its port against ``chN_clk`` as it reaches partition N's channel registers.
 That is later than the edge at the block's pin by the insertion that the
-handed-off timing model gives for each corner (at SS about 223 ps in the
-partition alone and 253.5 ps in flat timing of both levels, run
-``litija_plm-flat-9``). For example, at SS a response beat must stay on the
-``chN_rsp`` pins until about 253.5 ps after the edge at the ``chN_clk`` pin.
+handed-off timing model gives for each corner (at SS about 216 ps in the
+partition alone and 246.5 ps in flat timing of both levels, run
+``litija_plm-flat-10``). For example, at SS a response beat must stay on the
+``chN_rsp`` pins until about 246.5 ps after the edge at the ``chN_clk`` pin.
 
 Each reset can be asserted alone, and the block then keeps the ports
 behind it from taking transfers (see the Resets section of the interface
@@ -131,11 +131,12 @@ drop inside the block is held to 3% per rail, of which 1% is spent in the
 partitions and 2% in the top. The chip's own drop down to the block's straps
 comes on top of that. The twelve macros are counted at 38 mW together.
 
-The routed levels drop 0.31% in the partition (run ``plm_channel-signoff-9``)
-and 1.43% on VDD and 1.44% on VSS in the top (run ``litija_plm-signoff-14``),
-so both levels added drop 1.74% on each rail against 3%. The sign-off's power
-check, on the final netlist with its parasitics and a simulated workload,
-reports 8.48 mW for the partition and 145.2 mW for the top.
+The routed partition drops 0.36% (run ``plm_channel-signoff-10``), and the
+sign-off's power check, on the final netlist with its parasitics and a
+simulated workload, reports 8.35 mW for it. The top's own run on the layout of commit 9e07294
+had not ended when this was written. On the previous layout the top dropped
+1.43% on VDD and 1.44% on VSS, and both levels added 1.74% on each rail
+against 3%.
 
 What the chip must guarantee
 ----------------------------
@@ -170,22 +171,24 @@ What the chip must guarantee
 Open items
 ----------
 
-* The top's sign-off has not passed. Run ``litija_plm-signoff-14`` failed
-  only its levels check, because that build had merged the partition's GDS
-  again, and the check passes with the judged file put back (run
-  ``litija_plm-levels-15``). The top's slack items stand open under a tool
-  row, because the sign-off command times
-  the top with the partition's timing model and counts the controller port
-  budgets from the top's own registers, not from the partitions' channel
-  registers. There it sees the ``chN_req`` outputs 195.6 ps late at SS and
-  the ``chN_rsp`` inputs 147.7 ps short of hold. Against the controller port
-  contract above, flat timing of both levels gives the same paths +22.9 ps of
-  setup and +60.9 ps of hold at SS (run ``litija_plm-flat-9``).
+* The top's sign-off has not passed. Its whole run on the layout of commit 9e07294
+  (``litija_plm-signoff-16``) had not ended when this was written, and slack
+  there is open at the partitions' edges alone. The top's slack items
+  at the partitions' edges stand open under tool rows, because the sign-off
+  command times the top with the partition's timing model and counts the
+  controller port budgets from the block's pins, not from the partitions'
+  channel registers. In the flow gate on the same extraction it sees the
+  ``chN_req`` outputs 208.6 ps late at SS and the ``chN_rsp`` inputs
+  141.2 ps short of hold. Against the controller port contract above, flat
+  timing of both levels gives the same paths +21.6 ps of setup and +60.6 ps
+  of hold at SS (run ``litija_plm-flat-10``).
 * The sign-off command's timing audit is stopped after 90 minutes on the top,
   so its four checks that read it (sdc, constrained, exceptions and clocks)
   stay open under a tool row.
 * In mode ``shift``, flat timing misses hold at the channel outputs by
-  163.2 ps at SS and 127.9 ps at FF.
+  157.3 ps at SS and 148.0 ps at FF, and by 3.5 ps at FF behind the fabric
+  inputs. In func at SS it misses setup from ``fab_wr_tag[7]`` into the
+  fabric port by 0.8 ps.
 * The sustained workload gives 0.478 lines a cycle, below the target of 0.5
   (design plan, section Throughput), so the sign-off's goals stay open.
 * The top's cell count is over the specification's ceiling (design plan,
