@@ -133,10 +133,10 @@ comes on top of that. The twelve macros are counted at 38 mW together.
 
 The routed partition drops 0.36% (run ``plm_channel-signoff-10``), and the
 sign-off's power check, on the final netlist with its parasitics and a
-simulated workload, reports 8.35 mW for it. The top's own run on the layout of commit 9e07294
-had not ended when this was written. On the previous layout the top dropped
-1.43% on VDD and 1.44% on VSS, and both levels added 1.74% on each rail
-against 3%.
+simulated workload, reports 8.35 mW for it. The top drops 1.43% on VDD and 1.44% on VSS (run
+``litija_plm-signoff-16``), so both levels added drop 1.79% on VDD and 1.74%
+on VSS against 3%, and its power check reports 214.2 mW, each partition
+counted with its own run's.
 
 What the chip must guarantee
 ----------------------------
@@ -172,8 +172,8 @@ Open items
 ----------
 
 * The top's sign-off has not passed. Its whole run on the layout of commit 9e07294
-  (``litija_plm-signoff-16``) had not ended when this was written, and slack
-  there is open at the partitions' edges alone. The top's slack items
+  (``litija_plm-signoff-16``) gives SIGNOFF OPEN, with slack open at the
+  partitions' edges alone. The top's slack items
   at the partitions' edges stand open under tool rows, because the sign-off
   command times the top with the partition's timing model and counts the
   controller port budgets from the block's pins, not from the partitions'

@@ -44,10 +44,23 @@ channel outputs, which flat timing shows too.
 Other checks
 ------------
 
-By 12:36 UTC, twenty checks had ended: lock, size, design, structure, bench
-(23 of 23), equivalence, coverage, crossings, placement, gate simulation
-(24 of 24), mutants (27 of 30 and 16 of 20, every survivor listed in the
-testbench's notes), RTL match, grid, DRC (3 of 3 on 779 of 3,892 windows),
-power, macros, parasitics, electrical limits and corners pass, and slack is
-open as above. The timing audit had started, and IR drop, LVS, routing,
-levels and goals had not ended.
+The run ended after 15,596 s (about 4 h 20 min)::
+
+    SIGNOFF OPEN litija_plm (not signed off): 23 passed; open: slack, clocks,
+    sdc, constrained, exceptions, goals; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+The 23 checks that pass: lock, size, design, structure, bench (23 of 23),
+equivalence, coverage, crossings, placement, gate simulation (24 of 24),
+mutants (27 of 30 and 16 of 20, every survivor listed in the testbench's
+notes), RTL match, grid, DRC (3 of 3 on 779 of 3,892 windows), power
+(214.2 mW), macros, parasitics, electrical limits, corners, IR drop (1.43% on
+VDD, 1.44% on VSS), LVS (7 of 7), routing (5 of 5) and levels, which found
+the partition's passing run on the same GDS. The timing audit was stopped at
+90 minutes in both modes, as in every run of the top, and its four checks
+stand under their tool rows, tried again with this version of the command.
+Goals stand under the throughput row (0.478 lines a cycle). With this run's
+IR report and the partition's, the drop of both levels added is 1.79% on VDD
+and 1.74% on VSS against 3% (``make shares-ir``). The command wrote its
+figures to ``runs/signoff.csv`` with ``--record``: 84,558 synthesized cells,
+18,226 um2 of cells, 214.2 mW and 2.37 m of wire.

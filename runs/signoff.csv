@@ -2,15 +2,15 @@ name,figure,value
 litija_plm,bench_cycles,9601
 litija_plm,bench_random_write_lines_per_cycle,0.24
 litija_plm,bench_write_lines_per_cycle,0.478
-litija_plm,cell_area_um2,17572.8
+litija_plm,cell_area_um2,18225.8
 litija_plm,core_area_um2,376587
 litija_plm,die_area_um2,376587
-litija_plm,hold_slack_ns,-0.147731
+litija_plm,hold_slack_ns,-0.141191
 litija_plm,period_ns,0.7407
-litija_plm,power_mw,145.222
-litija_plm,setup_slack_ns,-0.195564
-litija_plm,synth_cells,81324
-litija_plm,wire_length_um,2.34321e+06
+litija_plm,power_mw,214.245
+litija_plm,setup_slack_ns,-0.208652
+litija_plm,synth_cells,84558
+litija_plm,wire_length_um,2.37285e+06
 plm_channel,bench_cycles,9601
 plm_channel,bench_random_write_lines_per_cycle,0.24
 plm_channel,bench_write_lines_per_cycle,0.478
