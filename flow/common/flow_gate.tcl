@@ -2,7 +2,8 @@
 #
 # Run by the layout tool or openroad as: -exit flow_gate.tcl, with FLOW_LEVEL (or FLOW_CONFIG), FLOW_NAME,
 # FLOW_DEF, FLOW_SDC, FLOW_MODE, FLOW_CORNER, FLOW_DRC, FLOW_PENDING and
-# FLOW_SPEF in the environment. Exits 1 on any miss.
+# FLOW_SPEF in the environment, and FLOW_GATE_GROUPS where the level's ends
+# are judged in groups. Exits 1 on any miss.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set config [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/$::env(FLOW_LEVEL)/config.tcl"}]
@@ -123,12 +124,13 @@ foreach net [$block getNets] {
 verdict [expr {[llength $unrouted] == 0}] routed "[llength $unrouted] nets without wires [lrange $unrouted 0 3]"
 
 # open items
-# A miss of the slack or of the router's check passes when the list of open
-# items holds it, under the check slack or routing. A slack row names its item
-# exactly (a pattern excuses nothing here), and a row of this mode and corner
-# whose item passes fails, as the sign-off treats it.
 # The project keeps one list of open items, in tb/pending or signoff/pending,
-# so FLOW_PENDING may name both.
+# so FLOW_PENDING may name both. A miss of the router's check passes when the
+# list holds it under the sign-off's check routing. The gate judges slack by
+# items of its own, finer than the sign-off's (see the slack section below),
+# so a slack miss passes only under a row of the project's own, keyed
+# flow-gate/NAME/ITEM with the item exactly (a pattern excuses nothing). A
+# row of this mode and corner whose item passes fails.
 set rows {}
 foreach path $::env(FLOW_PENDING) {
     if {![file exists $path]} {
@@ -143,18 +145,23 @@ foreach path $::env(FLOW_PENDING) {
     }
     close $stream
 }
-proc listed {check item} {
+proc listed_routing {item} {
     global rows name
     foreach key $rows {
         lassign [split $key :] row_name row_check row_item
-        if {![string match $row_name $name] || $row_check ne $check} {
-            continue
-        }
-        if {$check eq "slack" ? $row_item eq $item : ($row_item eq "" || [string match $row_item $item])} {
+        if {[string match $row_name $name] && $row_check eq "routing" && ($row_item eq "" || [string match $row_item $item])} {
             return 1
         }
     }
     return 0
+}
+# slack items of this level in the list, without the prefix
+set slack_rows {}
+foreach key $rows {
+    set parts [split $key /]
+    if {[lindex $parts 0] eq "flow-gate" && [llength $parts] > 2 && [string match [lindex $parts 1] $name]} {
+        lappend slack_rows [join [lrange $parts 2 end] /]
+    }
 }
 # the router's own check
 if {![file exists $::env(FLOW_DRC)]} {
@@ -167,7 +174,7 @@ if {![file exists $::env(FLOW_DRC)]} {
     if {$count == 0 && [string trim $text] ne ""} {
         verdict 0 router_drc "[file tail $::env(FLOW_DRC)] holds lines that are no violation report"
     } else {
-        set note [expr {$count > 0 && [listed routing router_drc] ? ", listed as pending" : ""}]
+        set note [expr {$count > 0 && [listed_routing router_drc] ? ", listed as pending" : ""}]
         verdict [expr {$count == 0 || $note ne ""}] router_drc "$count violations in [file tail $::env(FLOW_DRC)]$note"
     }
 }
@@ -234,10 +241,36 @@ foreach line [split $setup_text "\n"] {
 verdict [expr {[llength $findings] == 0}] constrained \
     "[llength $findings] findings of check_setup [lrange $findings 0 3], unused inputs: [lsort $unused]"
 
-# slack, by the sign-off's items
+# groups of ends
+# A level may judge groups of ends apart, each group named with the ports or
+# pins that it holds (FLOW_GATE_GROUPS sets gate_end_groups, a list of names
+# and patterns). An end takes the first group that holds it. Each group must
+# match something.
+set end_group {}
+if {[info exists ::env(FLOW_GATE_GROUPS)]} {
+    source $::env(FLOW_GATE_GROUPS)
+    foreach {group patterns} $gate_end_groups {
+        set count 0
+        foreach pattern $patterns {
+            foreach object [concat [get_ports -quiet $pattern] [get_pins -quiet $pattern]] {
+                set full [get_full_name $object]
+                if {![dict exists $end_group $full]} {
+                    dict set end_group $full $group
+                    incr count
+                }
+            }
+        }
+        verdict [expr {$count > 0}] groups/$group "$count ports and pins"
+    }
+}
+
+# slack, by the sign-off's items and the level's groups of ends
 # Ends at an output port count as output_setup or output_hold, recovery and
-# removal checks under their own names, and every other end as setup or hold.
-# Each item is judged alone, so a listed miss hides no other item's.
+# removal checks under their own names, and every other end as setup or hold,
+# as the sign-off's items do. An end in one of the level's groups counts under
+# the item with the group's name added (output_setup/func/SS/channel_outputs),
+# so that a listed miss of one group hides no miss of another. Each item is
+# judged alone.
 foreach {side kinds} {max {setup output_setup recovery gating_setup} min {hold output_hold removal gating_hold}} {
     set worst {}
     set missed {}
@@ -258,19 +291,29 @@ foreach {side kinds} {max {setup output_setup recovery gating_setup} min {hold o
         } else {
             set kind [lindex $kinds 0]
         }
-        if {![dict exists $worst $kind] || $slack < [dict get $worst $kind]} {
-            dict set worst $kind $slack
-        }
-        dict set missed $kind $pin 1
-    }
-    set stale 0
-    foreach kind $kinds {
         set item $kind/$mode/$corner
-        if {[dict exists $worst $kind]} {
-            set note [expr {[listed slack $item] ? ", listed as pending" : ""}]
-            verdict [expr {$note ne ""}] slack/$item \
-                [format "%.1f ps, %d ends%s" [dict get $worst $kind] [dict size [dict get $missed $kind]] $note]
-        } elseif {[listed slack $item]} {
+        if {[dict exists $end_group $pin]} {
+            append item /[dict get $end_group $pin]
+        }
+        if {![dict exists $worst $item] || $slack < [dict get $worst $item]} {
+            dict set worst $item $slack
+        }
+        if {![dict exists $missed $item $pin] || $slack < [dict get $missed $item $pin]} {
+            dict set missed $item $pin $slack
+        }
+    }
+    foreach item [lsort [dict keys $worst]] {
+        set note [expr {$item in $slack_rows ? ", listed as pending" : ""}]
+        set first [lrange [lsort -real -stride 2 -index 1 [dict get $missed $item]] 0 5]
+        verdict [expr {$note ne ""}] slack/$item \
+            [format "%.1f ps, %d ends%s, the worst %s" [dict get $worst $item] [dict size [dict get $missed $item]] $note \
+                [join [dict keys $first] " "]]
+    }
+    # rows of this side, mode and corner under which nothing misses
+    set stale 0
+    foreach item $slack_rows {
+        lassign [split $item /] row_kind row_mode row_corner
+        if {$row_kind in $kinds && $row_mode eq $mode && $row_corner eq $corner && ![dict exists $worst $item]} {
             verdict 0 slack/$item "listed as pending, but no end misses"
             incr stale
         }

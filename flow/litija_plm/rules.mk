@@ -170,11 +170,13 @@ handoff-litija_plm: $(LITIJA_PLM_HANDOFF)
 	cp $(LITIJA_PLM_SDC) constraints/litija_plm.shift.sdc $(LITIJA_PLM_FINAL)/
 	@ls $(LITIJA_PLM_FINAL)
 
-# flow gate on the routed top, in each mode at SS and FF, one corner a session,
-# with the partition's timing view of that corner
+# flow gate on the routed top, in each mode at SS, TT and FF as the sign-off
+# times it, one corner a session, with the partition's timing view of that
+# corner and the top's groups of ends
 LITIJA_PLM_GATE = FLOW_LEVEL=litija_plm FLOW_NAME=litija_plm FLOW_DEF=$(LITIJA_PLM_FINAL)/litija_plm.def \
-	FLOW_DRC=$(LITIJA_PLM)/hold_drc.rpt FLOW_PENDING='tb/pending signoff/pending' FLOW_PARTITION_VIEWS=$(LITIJA_PLM_VIEWS)
-LITIJA_PLM_GATE_RUNS := func/SS func/FF shift/SS shift/FF
+	FLOW_DRC=$(LITIJA_PLM)/hold_drc.rpt FLOW_PENDING='tb/pending signoff/pending' FLOW_PARTITION_VIEWS=$(LITIJA_PLM_VIEWS) \
+	FLOW_GATE_GROUPS=flow/litija_plm/gate_groups.tcl
+LITIJA_PLM_GATE_RUNS := func/SS func/TT func/FF shift/SS shift/TT shift/FF
 .PHONY: gate-litija_plm
 gate-litija_plm: $(LITIJA_PLM_FINAL)/litija_plm.def $(LITIJA_PLM_FINAL)/litija_plm.spef
 	@fail=0; for run in $(LITIJA_PLM_GATE_RUNS); do \

@@ -161,7 +161,7 @@ gate-plm_channel: $(PLM_CHANNEL_FINAL)/plm_channel.def $(PLM_CHANNEL_FINAL)/plm_
 FLOW_GATE_CASE := tests/cases/flow_gate
 test-flow-gate:
 	@mkdir -p $(BUILD)/tests
-	@$(call pnr_status,flow/common/flow_gate.tcl,$(BUILD)/tests/flow_gate.log,FLOW_CONFIG=$(FLOW_GATE_CASE)/config.tcl FLOW_NAME=gate_case FLOW_DEF=$(FLOW_GATE_CASE)/bad.def FLOW_SDC=$(FLOW_GATE_CASE)/bad.sdc FLOW_MODE=func FLOW_CORNER=SS FLOW_DRC=$(FLOW_GATE_CASE)/drc.rpt FLOW_PENDING=$(FLOW_GATE_CASE)/pending) \
+	@$(call pnr_status,flow/common/flow_gate.tcl,$(BUILD)/tests/flow_gate.log,FLOW_CONFIG=$(FLOW_GATE_CASE)/config.tcl FLOW_GATE_GROUPS=$(FLOW_GATE_CASE)/groups.tcl FLOW_NAME=gate_case FLOW_DEF=$(FLOW_GATE_CASE)/bad.def FLOW_SDC=$(FLOW_GATE_CASE)/bad.sdc FLOW_MODE=func FLOW_CORNER=SS FLOW_DRC=$(FLOW_GATE_CASE)/drc.rpt FLOW_PENDING=$(FLOW_GATE_CASE)/pending) \
 		&& { echo "the flow gate passed its bad case"; exit 1; } || true
 	@grep -oE '^FAIL [^:]+' $(BUILD)/tests/flow_gate.log | sort > $(BUILD)/tests/flow_gate.found
 	@sort $(FLOW_GATE_CASE)/expected.txt | diff - $(BUILD)/tests/flow_gate.found \

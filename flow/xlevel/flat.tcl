@@ -251,10 +251,45 @@ foreach {group patterns} $endpoint_groups {
     }
 }
 
+# slack of the paths from each group of input ports
+# Worst and total negative slack over the ends that the group's paths reach,
+# each end counted once.
+set grouped_inputs {}
+foreach {group patterns} $startpoint_groups {
+    set ports [get_ports -quiet -filter "direction == input" $patterns]
+    if {![llength $ports]} {
+        verdict ports/$group 0 ">=1" 0
+        continue
+    }
+    lappend grouped_inputs {*}$ports
+    foreach {check delay} {setup max hold min} {
+        set paths [find_timing_paths -from $ports -path_delay $delay -group_path_count 1]
+        if {![llength $paths]} {
+            verdict ${check}_wns/$group "no path" timed 0
+            continue
+        }
+        at_least ${check}_wns/$group [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]] 0
+        set worst {}
+        foreach end [find_timing_paths -from $ports -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0] {
+            set pin [get_full_name [get_property $end endpoint]]
+            set slack [get_property $end slack]
+            if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+                dict set worst $pin $slack
+            }
+        }
+        at_least ${check}_tns/$group [tcl::mathop::+ 0.0 {*}[lmap slack [dict values $worst] {expr {min($slack, 0.0)}}]] 0
+        save_report ${check}_$group [list report_checks -from $ports -path_delay $delay -group_path_count 3 \
+            -fields {slew cap fanout} -digits 1]
+    }
+}
+
 # slack of the rest of the block
-# The groups' ports are taken out by a false path in this session alone.
+# The groups' ports are taken out by false paths in this session alone.
 if {[llength $grouped]} {
     set_false_path -to $grouped
+}
+if {[llength $grouped_inputs]} {
+    set_false_path -from $grouped_inputs
 }
 save_report rest_setup_endpoints {report_checks -path_delay max -group_path_count 50 -format end -digits 1}
 save_report rest_hold_endpoints {report_checks -path_delay min -group_path_count 50 -format end -digits 1}

@@ -25,6 +25,14 @@ for {set chain 12} {$chain < 28} {incr chain} {
 }
 set endpoint_groups [list channel_outputs $channel_outputs]
 
+# input ports judged apart from the rest of the block, by the paths that
+# start there: the fabric port's inputs, and in shift the scan inputs, which
+# the functional mode holds off
+set startpoint_groups {fabric_inputs {fab_*}}
+if {$mode eq "shift"} {
+    lappend startpoint_groups scan_inputs {scan_in*}
+}
+
 # clock insertion, from each clock port to the latest sink
 set target_insertion_ps {
     core_clk 640

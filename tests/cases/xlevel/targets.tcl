@@ -6,6 +6,7 @@ set cell_vts {RVT}
 set partition_exceptions_heading "# crossings"
 set crossing_groups {link {link_*}}
 set endpoint_groups {outputs {data_out}}
+set startpoint_groups {inputs {data_in}}
 
 # Insertion and skew within a copy are set below what the case gives.
 set target_insertion_ps {core_clk 20}
