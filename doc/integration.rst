@@ -16,8 +16,8 @@ Hand-off
 Both levels are routed to GDS at full size, and each level's flow writes its
 views into its final folder (``make handoff-plm_channel`` and ``make
 handoff-litija_plm``). The top's GDS holds the partitions' own layout. The
-partition is signed off (run ``plm_channel-signoff-9``, setup +2.0 ps at SS
-and hold +2.1 ps at FF), and the top is not (see Open items). Neither level
+partition is signed off (run ``plm_channel-signoff-10``, setup +6.3 ps at SS
+and hold +1.2 ps at FF), and the top is not (see Open items). Neither level
 has an intentional clock offset, so the offset record lists none, and flat
 timing of both levels reads that record at SS.
 
@@ -100,10 +100,11 @@ cycle outside the block, counted from the mean arrival of ``core_clk`` at the
 block's registers. The controller ports get 440 ps, and controller N times
 its port against ``chN_clk`` as it reaches partition N's channel registers.
 That is later than the edge at the block's pin by the insertion that the
-handed-off timing model gives for each corner (at SS about 216 ps in the
-partition alone and 246.5 ps in flat timing of both levels, run
-``litija_plm-flat-10``). For example, at SS a response beat must stay on the
-``chN_rsp`` pins until about 246.5 ps after the edge at the ``chN_clk`` pin.
+handed-off timing model gives for each corner: about 226 ps at SS, 179 ps at
+TT and 155 ps at FF (its ``chN_clk`` clock tree arcs at a sharp edge; the
+model's tables add the rest for a slower edge). For example, at SS a
+response beat must stay on the ``chN_rsp`` pins until about 226 ps after the
+edge at the ``chN_clk`` pin.
 
 Each reset can be asserted alone, and the block then keeps the ports
 behind it from taking transfers (see the Resets section of the interface
@@ -177,17 +178,18 @@ Open items
   at the partitions' edges stand open under tool rows, because the sign-off
   command times the top with the partition's timing model and counts the
   controller port budgets from the block's pins, not from the partitions'
-  channel registers. In the flow gate on the same extraction it sees the
-  ``chN_req`` outputs 208.6 ps late at SS and the ``chN_rsp`` inputs
-  141.2 ps short of hold. Against the controller port contract above, flat
-  timing of both levels gives the same paths +21.6 ps of setup and +60.6 ps
-  of hold at SS (run ``litija_plm-flat-10``).
+  channel registers. It and the flow gate on the same extraction see the
+  ``chN_req`` outputs 208.7 ps late at SS and the ``chN_rsp`` and
+  ``chN_req_ready`` inputs at the partitions' pins 141.2 ps short of hold.
+  Against the controller port contract above, flat timing of both levels
+  gives the same paths +21.6 ps of setup and +60.6 ps of hold at SS (run
+  ``litija_plm-flat-11``).
 * The sign-off command's timing audit is stopped after 90 minutes on the top,
   so its four checks that read it (sdc, constrained, exceptions and clocks)
   stay open under a tool row.
 * In mode ``shift``, flat timing misses hold at the channel outputs by
-  157.3 ps at SS and 148.0 ps at FF, and by 3.5 ps at FF behind the fabric
-  inputs. In func at SS it misses setup from ``fab_wr_tag[7]`` into the
+  157.3 ps at SS and 148.0 ps at FF, by 3.5 ps at FF behind the fabric
+  inputs and by 2.9 ps at FF behind ``scan_in[0]``. In func at SS it misses setup from ``fab_wr_tag[7]`` into the
   fabric port by 0.8 ps.
 * The sustained workload gives 0.478 lines a cycle, below the target of 0.5
   (design plan, section Throughput), so the sign-off's goals stay open.
