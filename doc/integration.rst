@@ -135,7 +135,7 @@ comes on top of that. The twelve macros are counted at 38 mW together.
 The routed partition drops 0.36% (run ``plm_channel-signoff-10``), and the
 sign-off's power check, on the final netlist with its parasitics and a
 simulated workload, reports 8.35 mW for it. The top drops 1.43% on VDD and 1.44% on VSS (run
-``litija_plm-signoff-16``), so both levels added drop 1.79% on VDD and 1.74%
+``litija_plm-signoff-17``), so both levels added drop 1.79% on VDD and 1.74%
 on VSS against 3%, and its power check reports 214.2 mW, each partition
 counted with its own run's.
 
@@ -173,7 +173,7 @@ Open items
 ----------
 
 * The top's sign-off has not passed. Its whole run on the layout of commit 9e07294
-  (``litija_plm-signoff-16``) gives SIGNOFF OPEN, with slack open at the
+  (``litija_plm-signoff-17``) gives SIGNOFF OPEN, with slack open at the
   partitions' edges alone. The top's slack items
   at the partitions' edges stand open under tool rows, because the sign-off
   command times the top with the partition's timing model and counts the

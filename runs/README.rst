@@ -72,4 +72,5 @@ litija_plm-route-4         litija_plm    routed, ECOs     -208.6  n/a       -141
 litija_plm-flat-10         litija_plm    flat, two modes  -0.8    -0.8      -157.3  n/a       0      n/a     `litija_plm-route-4 <litija_plm-route-4.rst>`_
 litija_plm-signoff-16      litija_plm    sign-off         -208.7  n/a       -141.2  0         0      18,226  `litija_plm-signoff-16 <litija_plm-signoff-16.rst>`_
 litija_plm-flat-11         litija_plm    flat, groups     -0.8    -0.8      -157.3  n/a       0      n/a     `litija_plm-flat-11 <litija_plm-flat-11.rst>`_
+litija_plm-signoff-17      litija_plm    sign-off         -208.7  n/a       -141.2  0         0      18,226  `litija_plm-signoff-17 <litija_plm-signoff-17.rst>`_
 =========================  ============  ===============  ======  ========  ======  ========  =====  ======  ================================================
