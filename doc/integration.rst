@@ -16,7 +16,7 @@ Hand-off
 Both levels are routed to GDS at full size, and each level's flow writes its
 views into its final folder (``make handoff-plm_channel`` and ``make
 handoff-litija_plm``). The top's GDS holds the partitions' own layout. The
-partition is signed off (run ``plm_channel-signoff-10``, setup +6.3 ps at SS
+partition is signed off (run ``plm_channel-signoff-12``, setup +6.3 ps at SS
 and hold +1.2 ps at FF), and the top is not (see Open items). Neither level
 has an intentional clock offset, so the offset record lists none, and flat
 timing of both levels reads that record at SS.
@@ -132,7 +132,7 @@ drop inside the block is held to 3% per rail, of which 1% is spent in the
 partitions and 2% in the top. The chip's own drop down to the block's straps
 comes on top of that. The twelve macros are counted at 38 mW together.
 
-The routed partition drops 0.36% (run ``plm_channel-signoff-10``), and the
+The routed partition drops 0.36% (run ``plm_channel-signoff-12``), and the
 sign-off's power check, on the final netlist with its parasitics and a
 simulated workload, reports 8.35 mW for it. The top drops 1.43% on VDD and 1.44% on VSS (run
 ``litija_plm-signoff-17``), so both levels added drop 1.79% on VDD and 1.74%

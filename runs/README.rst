@@ -73,4 +73,6 @@ litija_plm-flat-10         litija_plm    flat, two modes  -0.8    -0.8      -157
 litija_plm-signoff-16      litija_plm    sign-off         -208.7  n/a       -141.2  0         0      18,226  `litija_plm-signoff-16 <litija_plm-signoff-16.rst>`_
 litija_plm-flat-11         litija_plm    flat, groups     -0.8    -0.8      -157.3  n/a       0      n/a     `litija_plm-flat-11 <litija_plm-flat-11.rst>`_
 litija_plm-signoff-17      litija_plm    sign-off         -208.7  n/a       -141.2  0         0      18,226  `litija_plm-signoff-17 <litija_plm-signoff-17.rst>`_
+plm_channel-signoff-11     plm_channel   stopped, memory  n/a     n/a       n/a     n/a       n/a    n/a     `plm_channel-signoff-12 <plm_channel-signoff-12.rst>`_
+plm_channel-signoff-12     plm_channel   sign-off         +6.3    0         +1.2    0         0      11,417  `plm_channel-signoff-12 <plm_channel-signoff-12.rst>`_
 =========================  ============  ===============  ======  ========  ======  ========  =====  ======  ================================================
